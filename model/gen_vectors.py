@@ -1,0 +1,764 @@
+#!/usr/bin/env python3
+# Bench vector generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hfc_model as model
+
+GENERATOR = "model/gen_vectors.py"
+FORMAT_VERSION = 1
+MAX_BEATS = 16384
+MAX_VERDICTS = 4096
+MAX_WRITES = 64
+BEAT_BYTES = 16
+HALF_LIFE_NO_DECAY = 0x2323
+RUN_SEEDS = {"workload": 101, "virus": 202, "hot_uri": 303, "latency": 404,
+             "segments": 505, "random": 606}
+
+CHECK_EXACT = 0
+CHECK_HOT_URI = 1
+
+URI_CHARACTERS = b"abcdefghijklmnopqrstuvwxyz0123456789-_./"
+HOST_WORDS = ("shop", "api", "cdn", "mail", "static", "video", "news", "auth", "img", "docs")
+HOST_DOMAINS = ("example.com", "example.net", "linseyan.org", "test.io")
+AGENTS = (b"Mozilla/5.0 (X11; Linux x86_64)", b"curl/8.4.0", b"Wget/1.21.4",
+          b"python-requests/2.31", b"Go-http-client/1.1", b"bot/0.1",
+          b"Mozilla/5.0 (Windows NT 10.0; Win64; x64) AppleWebKit/537.36")
+
+
+class Beat:
+    __slots__ = ("idle", "phase", "new", "eos", "sos", "data", "flow", "src", "ends", "fill")
+
+    def __init__(self, idle, phase, new, eos, sos, data, flow, src, fill):
+        self.idle = idle
+        self.phase = phase
+        self.new = new
+        self.eos = eos
+        self.sos = sos
+        self.data = data
+        self.flow = flow
+        self.src = src
+        self.ends = 0
+        self.fill = fill
+
+    def line(self):
+        control = self.phase << 8 | self.new << 2 | self.eos << 1 | self.sos
+        payload = self.data + self.fill[len(self.data):]
+        return "%04x%04x%04x%04x%04x0000%08x%032x" % (
+            self.idle, control, len(self.data), self.flow, self.ends, self.src,
+            int.from_bytes(payload, "little"))
+
+
+class LaneTraffic:
+    def __init__(self, lane, rng, random_src=False):
+        self.lane = lane
+        self.rng = rng
+        self.random_src = random_src
+        self.beats = []
+        self.cycle_count = 0
+        self.estimate = 0
+
+    def segment(self, flow, data, src, new=False, idle=0, phase=0, first_beat=BEAT_BYTES,
+                inside_idle=None):
+        """Append one segment. inside_idle(k) gives the idle cycles before beat k > 0."""
+        assert data, "empty segment"
+        sizes = []
+        offset = 0
+        size = min(first_beat, BEAT_BYTES)
+        while offset < len(data):
+            sizes.append(min(size, len(data) - offset))
+            offset += sizes[-1]
+            size = BEAT_BYTES
+        offset = 0
+        for position, size in enumerate(sizes):
+            first = position == 0
+            last = position == len(sizes) - 1
+            beat_src = src if first or not self.random_src else self.rng.getrandbits(32)
+            beat_idle = idle if first else (inside_idle(position) if inside_idle else 0)
+            fill = bytes(self.rng.getrandbits(8) for _ in range(BEAT_BYTES))
+            self.beats.append(Beat(beat_idle, phase, int(new and first), int(last), int(first),
+                                   data[offset:offset + size], flow, beat_src, fill))
+            self.cycle_count += beat_idle + 1 + int(last)
+            offset += size
+
+    def cycles(self):
+        return self.cycle_count
+
+
+class Run:
+    def __init__(self, name, seed, random_src=False):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.lanes = [LaneTraffic(lane, self.rng, random_src) for lane in range(model.LANES)]
+        self.weights = (1, 1)
+        self.writes = []
+        self.hot_uri = False
+        self.bank_per_lane = False
+        self.phases = {}
+
+
+# Request text
+
+def request_bytes(method, uri, headers=(), version=b"HTTP/1.1", ending=b"\r\n"):
+    text = method + b" " + uri + b" " + version + ending
+    for name, value in headers:
+        text += name + b": " + value + ending
+    return text + ending
+
+
+def owned(uri_hash, lane, bank_per_lane):
+    if bank_per_lane and uri_hash & 3 != lane:
+        return False
+    return uri_hash >> 2 & 3 == lane
+
+
+def make_uri(rng, lane, bank_per_lane=False, shortest=1, longest=24):
+    while True:
+        length = rng.randint(shortest, longest)
+        uri = b"/" + bytes(rng.choice(URI_CHARACTERS) for _ in range(length - 1))
+        if owned(model.hash32(uri), lane, bank_per_lane):
+            return uri
+
+
+def make_host(rng):
+    host = "%s%d.%s" % (rng.choice(HOST_WORDS), rng.randint(0, 9), rng.choice(HOST_DOMAINS))
+    return "".join(letter.upper() if rng.random() < 0.2 else letter for letter in host).encode()
+
+
+def uri_pool(rng, lane, size, bank_per_lane=False, longest=24):
+    return [make_uri(rng, lane, bank_per_lane, 1, longest) for _ in range(size)]
+
+
+def long_request(rng, uri, host, agent, shortest=53):
+    method = rng.choice((b"GET", b"GET", b"HEAD"))
+    headers = [(b"Host", host), (b"User-Agent", agent)]
+    if rng.random() < 0.5:
+        headers.append((b"Accept", b"*/*"))
+    text = request_bytes(method, uri, headers)
+    if len(text) < shortest:
+        headers.append((b"Accept-Language", b"en" + b"x" * (shortest - len(text))))
+        text = request_bytes(method, uri, headers)
+    return text
+
+
+def random_field(rng, length, forbidden):
+    allowed = [byte for byte in range(256) if byte not in forbidden]
+    return bytes(rng.choice(allowed) for _ in range(length))
+
+
+def emit_segments(traffic, flow, stream, src, new, size, phase=0, idle=0):
+    """Cut a flow's stream into segments of the given size."""
+    for offset in range(0, len(stream), size):
+        traffic.segment(flow, stream[offset:offset + size], src,
+                        new and offset == 0, idle if offset == 0 else 0, phase)
+
+
+def interleave(rng, traffic, connections, size, phase=0):
+    """Send several flows' streams as segments in random order, one segment at a time."""
+    cursors = [[flow, stream, src, 0] for flow, stream, src in connections]
+    while cursors:
+        cursor = rng.choice(cursors)
+        flow, stream, src, offset = cursor
+        traffic.segment(flow, stream[offset:offset + size], src, offset == 0, 0, phase)
+        cursor[3] = offset + size
+        if cursor[3] >= len(stream):
+            cursors.remove(cursor)
+
+
+# Runs
+
+def build_workload(run):
+    rng = run.rng
+    run.weights = (3, 2)
+    for traffic in run.lanes:
+        uris = uri_pool(rng, traffic.lane, 48, longest=40)
+        hosts = [make_host(rng) for _ in range(6)]
+        sources = [rng.getrandbits(32) for _ in range(24)]
+        def connection():
+            host = rng.choice(hosts)
+            agent = rng.choice(AGENTS)
+            stream = b"".join(long_request(rng, rng.choice(uris), host, agent)
+                              for _ in range(rng.randint(8, 20)))
+            return [stream, rng.choice(sources), 0]
+
+        # Send 64-byte segments of random flows, opening a new connection when one ends
+        connections = {flow: connection() for flow in rng.sample(range(model.FLOWS), 8)}
+        flows = sorted(connections)
+        while traffic.cycles() < 9000:
+            flow = rng.choice(flows)
+            stream, src, offset = connections[flow]
+            traffic.segment(flow, stream[offset:offset + 64], src, offset == 0, 0, 1)
+            connections[flow][2] = offset + 64
+            if connections[flow][2] >= len(stream):
+                connections[flow] = connection()
+    run.phases = {1: "lane_bytes_per_cycle"}
+
+
+def build_virus(run):
+    rng = run.rng
+    run.weights = (1, 4)
+    for traffic in run.lanes:
+        uris = []
+        while len(uris) < 48:
+            uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+            if owned(model.hash32(uri), traffic.lane, False) and uri not in uris:
+                uris.append(uri)
+        flows = rng.sample(range(model.FLOWS), 6)
+        requests = 0
+        while requests < 2000:
+            connections = []
+            for flow in flows:
+                count = rng.randint(40, 120)
+                stream = b"".join(
+                    random_field(rng, 3, (0x20, 0x0D, 0x0A)) + b" " + rng.choice(uris) + b" "
+                    + random_field(rng, 8, (0x0D, 0x0A)) + b"\r\n\r\n"
+                    for _ in range(count))
+                connections.append((flow, stream, rng.getrandbits(32)))
+                requests += count
+            interleave(rng, traffic, connections, 64, 1)
+        for beat in traffic.beats[:48]:
+            beat.phase = 0
+    run.phases = {1: "lane_cycles_per_verdict"}
+
+
+def build_hot_uri(run):
+    rng = run.rng
+    run.hot_uri = True
+    run.weights = (0, 1)
+    for traffic in run.lanes:
+        flows = rng.sample(range(model.FLOWS), 4)
+        connections = []
+        for flow in flows:
+            stream = b"".join(rng.choice((b"GET", b"PUT")) + b" / HTTP/1." + rng.choice(b"01")
+                              .to_bytes(1, "big") + b"\r\n\r\n" for _ in range(250))
+            connections.append((flow, stream, rng.getrandbits(32)))
+        interleave(rng, traffic, connections, 64, 1)
+
+        hosts = [make_host(rng) for _ in range(4)]
+        connections = []
+        for flow in flows:
+            stream = b"".join(long_request(rng, b"/", rng.choice(hosts), rng.choice(AGENTS))
+                              for _ in range(120))
+            connections.append((flow, stream, rng.getrandbits(32)))
+        start = len(traffic.beats)
+        interleave(rng, traffic, connections, 64, 2)
+        traffic.beats[start].idle = 64
+        traffic.cycle_count += 64
+    run.phases = {1: "lane_cycles_per_verdict", 2: "lane_bytes_per_cycle"}
+
+
+def build_latency(run):
+    rng = run.rng
+    run.bank_per_lane = True
+    run.weights = (2, 2)
+    for traffic in run.lanes:
+        lane = traffic.lane
+        uris = uri_pool(rng, lane, 16, True)
+        hosts = [make_host(rng) for _ in range(3)]
+        flows = rng.sample(range(model.FLOWS), 4)
+        sources = {flow: rng.getrandbits(32) for flow in flows}
+        started = set()
+
+        # Send single requests after idle gaps
+        for number in range(40):
+            flow = rng.choice(flows)
+            text = long_request(rng, rng.choice(uris), rng.choice(hosts), rng.choice(AGENTS),
+                                rng.randint(18, 100))
+            if number % 4 == 3:
+                # End the request in a segment of its own after another flow's request
+                other = rng.choice([candidate for candidate in flows if candidate != flow])
+                cut = len(text) - rng.randint(1, 2)
+                traffic.segment(flow, text[:cut], sources[flow], flow not in started, 40, 1)
+                started.add(flow)
+                traffic.segment(other, request_bytes(b"GET", rng.choice(uris)), sources[other],
+                                other not in started, 40, 1)
+                started.add(other)
+                traffic.segment(flow, text[cut:], sources[flow], False, 40, 1)
+            else:
+                traffic.segment(flow, text, sources[flow], flow not in started, 40, 1)
+                started.add(flow)
+
+        # Send back-to-back shortest requests on one flow
+        shortest = []
+        while len(shortest) < 8:
+            uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+            if owned(model.hash32(uri), lane, True):
+                shortest.append(b"GET " + uri + b" HTTP/1.0\r\n\r\n")
+        flow = flows[0]
+        stream = b"".join(rng.choice(shortest) for _ in range(160))
+        emit_segments(traffic, flow, stream, sources[flow], False, 64, 2, 60)
+
+        # Send shortest requests on interleaved flows, one a segment
+        for number in range(160):
+            flow = flows[number % 3]
+            traffic.segment(flow, rng.choice(shortest), sources[flow], False,
+                            60 if number == 0 else 0, 3)
+    run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
+                  3: "verdict_latency_cycles"}
+
+
+def segments_scenarios(run, traffic):
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 12)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 64))
+
+    def pick_source():
+        return rng.choice(sources)
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    # Split one request at every offset over two segments
+    flow = next(flows)
+    text = long_request(rng, rng.choice(uris), rng.choice(hosts), rng.choice(AGENTS), 70)
+    source = pick_source()
+    traffic.segment(flow, get(), source, True)
+    for cut in range(1, len(text)):
+        traffic.segment(flow, text[:cut], source, False, 0, 0, 1 + cut * 7 % 16)
+        traffic.segment(flow, text[cut:], source, False, 0, 0, 1 + cut * 5 % 16)
+
+    # Send keep-alive POSTs with bodies split across segments, each followed by a GET
+    flow = next(flows)
+    source = pick_source()
+    traffic.segment(flow, get(), source, True)
+    for length in (0, 1, 11, 15, 16, 17, 33, 64, 100):
+        body = bytes(rng.choice(b"abcdefghij=&\r\n") for _ in range(length))
+        head = request_bytes(b"POST", rng.choice(uris),
+                             [(b"Host", rng.choice(hosts)), (b"Content-Length", b"%d" % length)])
+        stream = head + body + get()
+        cuts = sorted(set(rng.sample(range(1, len(stream)), 3) + [len(head) + length // 2 + 1]))
+        previous = 0
+        for cut in cuts + [len(stream)]:
+            if cut > previous:
+                traffic.segment(flow, stream[previous:cut], source, False, 0, 0,
+                                rng.randint(1, 16))
+            previous = cut
+
+    # Parse Content-Length forms, last occurrence winning
+    flow = next(flows)
+    source = pick_source()
+    forms = [
+        (11, [(b"Content-Length", b"0011")]),
+        (5, [(b"Content-Length", b"5 \t")]),
+        (4, [(b"Content-Length", b"abc"), (b"content-length", b"4")]),
+        (3, [(b"CONTENT-LENGTH", b"\t 3")]),
+    ]
+    traffic.segment(flow, get(), source, True)
+    for length, headers in forms:
+        text = request_bytes(b"POST", rng.choice(uris), headers) + b"Z" * length + get()
+        traffic.segment(flow, text, source, False, 0, 0, rng.randint(1, 16))
+
+    # Skip 99999999 bytes after a length split inside its digits
+    flow = next(flows)
+    source = pick_source()
+    head = request_bytes(b"PUT", rng.choice(uris), [(b"Content-Length", b"99999999")])
+    cut = head.index(b"9999") + 4
+    traffic.segment(flow, head[:cut], source, True)
+    traffic.segment(flow, head[cut:] + get(), source, False)
+    traffic.segment(flow, get() + get(), source, False)
+    traffic.segment(flow, get(), source, True)
+
+    # Lose a flow to a nine-digit length, then restart it
+    flow = next(flows)
+    source = pick_source()
+    head = request_bytes(b"POST", rng.choice(uris), [(b"Content-Length", b"100000000")])
+    traffic.segment(flow, get() + head[:20], source, True)
+    traffic.segment(flow, head[20:] + get(), source, False)
+    traffic.segment(flow, get(), source, False)
+    traffic.segment(flow, get() + get(), source, True)
+
+    # Send one-byte chunks at every alignment
+    flow = next(flows)
+    source = pick_source()
+    traffic.segment(flow, get(), source, True)
+    for alignment in range(16):
+        head = request_bytes(b"POST", rng.choice(uris),
+                             [(b"Transfer-Encoding", b"chunked"), (b"X-Pad", b"p" * alignment)])
+        chunks = b"".join(b"1\r\n" + bytes([rng.choice(b"xyz\r\n")]) + b"\r\n" for _ in range(9))
+        stream = head + chunks + b"0\r\n\r\n" + get()
+        emit_segments(traffic, flow, stream, source, False, rng.choice((16, 23, 64, 200)))
+
+    # Use extensions, lone LF, hex sizes and trailers
+    flow = next(flows)
+    source = pick_source()
+    chunked = [(b"Transfer-Encoding", b"Chunked  "), (b"Content-Length", b"xx")]
+    bodies = [
+        b"a;name=value\r\n0123456789\r\n1F\r\n" + b"q" * 31 + b"\n0\r\n\r\n",
+        b"1\n!\n2;x\n!!\n0\nX-Checksum: 1\nAnother: two\n\n",
+        b"A\r\n" + b"\r\n" * 5 + b"\r\n0;end\r\nTrailer-One: a\r\n\r\n",
+    ]
+    traffic.segment(flow, get(), source, True)
+    for body in bodies:
+        stream = request_bytes(b"POST", rng.choice(uris), chunked) + body + get()
+        emit_segments(traffic, flow, stream, source, False, rng.randint(5, 40))
+    traffic.segment(flow, request_bytes(b"POST", rng.choice(uris),
+                                        [(b"Transfer-Encoding", b"gzip")]) + get(), source)
+
+    # Lose flows to bad chunk framing, each restarted by in_new
+    bad_bodies = (b"xyz\r\n", b"1\r\nXY\r\n", b"12345678\r\n", b"1 \r\nA\r\n", b"\r\n",
+                  b"2\r\nab\rX")
+    for body in bad_bodies:
+        flow = next(flows)
+        source = pick_source()
+        stream = request_bytes(b"POST", rng.choice(uris), [(b"Transfer-Encoding", b"chunked")])
+        stream += body + get() + get()
+        emit_segments(traffic, flow, stream, source, True, 32)
+        traffic.segment(flow, get(), source, True)
+
+    # Drop a partial request and a partial body with in_new
+    flow = next(flows)
+    source = pick_source()
+    text = get()
+    traffic.segment(flow, get() + text[:len(text) // 2], source, True)
+    traffic.segment(flow, get(), source, True)
+    head = request_bytes(b"POST", rng.choice(uris), [(b"Content-Length", b"40")])
+    traffic.segment(flow, head + b"b" * 20, source, False)
+    traffic.segment(flow, get(), source, True)
+
+    # Send one-beat segments of one flow back to back
+    flow = next(flows)
+    source = pick_source()
+    stream = b"".join(get() for _ in range(6))
+    for offset in range(0, len(stream), 16):
+        traffic.segment(flow, stream[offset:offset + 16], source, offset == 0)
+
+    # Alternate flows A, B, A in one-beat segments
+    flow_a = next(flows)
+    flow_b = next(flows)
+    streams = {flow_a: b"".join(get() for _ in range(5)), flow_b: b"".join(get() for _ in range(5))}
+    offsets = {flow_a: 0, flow_b: 0}
+    pattern = [flow_a, flow_b, flow_a, flow_a, flow_b, flow_b, flow_a]
+    step = 0
+    while any(offsets[flow] < len(streams[flow]) for flow in streams):
+        flow = pattern[step % len(pattern)]
+        step += 1
+        if offsets[flow] >= len(streams[flow]):
+            continue
+        size = rng.randint(1, 16)
+        traffic.segment(flow, streams[flow][offsets[flow]:offsets[flow] + size],
+                        sources[flow == flow_b], offsets[flow] == 0)
+        offsets[flow] += size
+
+    # Match header names and values
+    flow = next(flows)
+    source = pick_source()
+    uri = rng.choice(uris)
+    odd_requests = [
+        b"\r\n\r\nGET " + uri + b" HTTP/1.1\r\nHOST: Shop.EXAMPLE.com\r\nuser-AGENT: a\r\n\r\n",
+        b"GET " + uri + b" HTTP/1.1\r\nHost: first.example\r\nHost: \t Second.Example \r\n"
+        b"User-Agent: one\r\nUser-Agent: two\r\n\r\n",
+        b"GET " + uri + b" HTTP/1.1\r\nHost : ignored\r\nno colon line\r\nX-Host: ignored\r\n\r\n",
+        b"GET " + uri + b" HTTP/1.1\nHost: lf.example\nUser-Agent: lf\n\n",
+        b"GET " + uri + b"\r\nHost: one-space\r\n\r\n",
+        b"GET " + uri + b"\rtail HTTP/1.1\r\nHost:\r\nUser-Agent:\r\n\r\n",
+        b"GET " + uri + b" HTTP/1.1\r\n\rHost: not-empty\r\n\r\n",
+    ]
+    traffic.segment(flow, b"".join(odd_requests[:3]), source, True, 0, 0, 7)
+    traffic.segment(flow, b"".join(odd_requests[3:]), source, False, 0, 0, 3)
+
+    # End two requests within one beat
+    flow = next(flows)
+    source = pick_source()
+    tiny = [b"G " + make_uri(rng, lane, False, 2, 3) + b"\n\n" for _ in range(4)]
+    stream = b"".join(tiny[number % len(tiny)] for number in range(8))
+    emit_segments(traffic, flow, stream, source, True, 48)
+    if lane == 1:
+        emit_segments(traffic, flow, b"A\n\nB\r\n\r\nGET\r\n\r\n", source, True, 16)
+
+    # Wrap the sequence number and saturate the score with one client
+    flow = next(flows)
+    source = pick_source()
+    host = rng.choice(hosts)
+    stream = b"".join(request_bytes(b"GET", rng.choice(uris), [(b"Host", host)])
+                      for _ in range(320))
+    emit_segments(traffic, flow, stream, source, True, 100)
+
+
+def build_segments(run):
+    run.weights = (220, 3)
+    for traffic in run.lanes:
+        segments_scenarios(run, traffic)
+
+
+def random_body(rng):
+    choice = rng.random()
+    if choice < 0.5:
+        return [], b""
+    if choice < 0.75:
+        length = rng.choice((0, 1, 2, rng.randint(3, 40), rng.randint(41, 300)))
+        body = bytes(rng.getrandbits(8) for _ in range(length))
+        return [(b"Content-Length", b"%d" % length)], body
+    body = b""
+    for _ in range(rng.randint(0, 5)):
+        size = rng.choice((1, 1, 2, rng.randint(3, 60)))
+        extension = rng.choice((b"", b";a=b", b";chunk-ext"))
+        ending = rng.choice((b"\r\n", b"\n"))
+        digits = (b"%x" if rng.random() < 0.5 else b"%X") % size
+        body += digits + extension + ending + bytes(rng.getrandbits(8) for _ in range(size)) + ending
+    body += b"0" + rng.choice((b"\r\n", b"\n"))
+    if rng.random() < 0.3:
+        body += b"X-Trailer: t\r\n"
+    body += rng.choice((b"\r\n", b"\n"))
+    return [(b"Transfer-Encoding", rng.choice((b"chunked", b"CHUNKED", b"chunked \t")))], body
+
+
+def random_request(rng, uris, hosts):
+    headers = []
+    if rng.random() < 0.9:
+        headers.append((rng.choice((b"Host", b"host", b"HOST")), rng.choice(hosts)))
+    if rng.random() < 0.7:
+        headers.append((b"User-Agent", rng.choice(AGENTS)))
+    if rng.random() < 0.1:
+        headers.append((b"Host", rng.choice(hosts)))
+    if rng.random() < 0.3:
+        headers.append((b"Accept", b"text/html"))
+    framing, body = random_body(rng)
+    headers += framing
+    rng.shuffle(headers)
+    method = b"POST" if body or framing else rng.choice((b"GET", b"HEAD", b"DELETE"))
+    ending = b"\n" if rng.random() < 0.1 else b"\r\n"
+    text = request_bytes(method, rng.choice(uris), headers, b"HTTP/1.1", ending) + body
+    if rng.random() < 0.03:
+        text += b"\r\n"
+    return text
+
+
+def build_random(run):
+    rng = run.rng
+    run.weights = (rng.randint(0, 255), rng.randint(0, 255))
+    for traffic in run.lanes:
+        uris = uri_pool(rng, traffic.lane, 24)
+
+        # Add URIs that share a bank entry but not its tag
+        base = model.hash32(uris[0]) & 0x3FF
+        while len(uris) < 28:
+            uri = make_uri(rng, traffic.lane, False, 2, 4)
+            if model.hash32(uri) & 0x3FF == base and uri not in uris:
+                uris.append(uri)
+        hosts = [make_host(rng) for _ in range(5)]
+
+        # Add sources that fall in one client set
+        sources = [rng.getrandbits(32) for _ in range(10)]
+        host = model.host_hash(hosts[0])
+        for _ in range(4):
+            high = rng.getrandbits(24) << 8
+            key = high | (0x5A ^ (high >> 8 & 0xFF))
+            sources.append(key ^ model.rotate_left(host, 16, 32))
+
+        flows = rng.sample(range(model.FLOWS), 8)
+        progress = {flow: b"" for flow in flows}
+        source_of = {flow: rng.choice(sources) for flow in flows}
+        started = set()
+
+        def inside(position):
+            return rng.choice((0, 0, 0, 0, 1, rng.randint(2, 9)))
+
+        # Open, continue or abandon a connection, then send its next segment
+        while traffic.cycles() < 9000:
+            flow = rng.choice(flows)
+            new = False
+            if not progress[flow] or rng.random() < 0.02:
+                new = flow not in started or bool(progress[flow]) or rng.random() < 0.3
+                started.add(flow)
+                if new:
+                    source_of[flow] = rng.choice(sources)
+                progress[flow] = b"".join(random_request(rng, uris, hosts)
+                                          for _ in range(rng.randint(1, 6)))
+                if rng.random() < 0.04:
+                    progress[flow] += request_bytes(b"POST", rng.choice(uris),
+                                                    [(b"Content-Length", b"123456789")])
+            size = rng.choice((rng.randint(1, 16), rng.randint(17, 64), 64, rng.randint(65, 200)))
+            piece = progress[flow][:size]
+            progress[flow] = progress[flow][size:]
+            idle = rng.choice((0, 0, 0, 1, rng.randint(2, 30)))
+            traffic.segment(flow, piece, source_of[flow], new, idle, 0, rng.randint(1, 16),
+                            inside)
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "virus": build_virus,
+    "hot_uri": build_hot_uri,
+    "latency": build_latency,
+    "segments": build_segments,
+    "random": build_random,
+}
+
+
+# Evaluation
+
+def pick_thresholds(scores):
+    ordered = sorted(scores)
+    chosen = []
+    for fraction in (0.3, 0.6, 0.85):
+        value = max(ordered[int(fraction * (len(ordered) - 1))], 1)
+        if chosen and value <= chosen[-1]:
+            value = chosen[-1] + 1
+        chosen.append(min(value, model.SCORE_MAX))
+    return chosen
+
+
+def evaluate(run):
+    """Parse every lane, score the requests, and fill the expected verdicts."""
+    classifier = model.Classifier()
+    classifier.registers.write(model.REGISTER_HALF_LIFE, HALF_LIFE_NO_DECAY)
+
+    # Parse lanes and estimate request times
+    requests = [[] for _ in run.lanes]
+    events = []
+    for traffic in run.lanes:
+        lane = traffic.lane
+        parser = classifier.parsers[lane]
+        time = 0
+        last = -4
+        for beat in traffic.beats:
+            time += beat.idle + 1
+            ended = parser.beat(beat.flow, beat.data, beat.sos, beat.new, beat.src)
+            beat.ends = len(ended)
+            for request in ended:
+                time = max(time, last + 4)
+                last = time
+                events.append((time, lane, len(requests[lane])))
+                requests[lane].append(request)
+            time += beat.eos
+        traffic.estimate = time
+    events.sort()
+
+    # Count clients and URIs in time order
+    rates = {}
+    for time, lane, index in events:
+        request = requests[lane][index]
+        if not run.hot_uri:
+            assert owned(request.uri_hash, lane, run.bank_per_lane), (run.name, lane, request)
+        client = classifier.client_rate(request, time >> 8)
+        uri = classifier.uri_banks.access(request.uri_hash, time >> 8,
+                                          classifier.registers.half_life_uri)[0]
+        rates[(lane, index)] = (client, uri)
+
+    # Choose thresholds that spread the actions
+    weight_client, weight_uri = run.weights
+    scores = [model.score(weight_client, client, weight_uri, uri)
+              for client, uri in rates.values()]
+    thresholds = pick_thresholds(scores)
+    half_life = 0x3F3F if run.name == "random" else HALF_LIFE_NO_DECAY
+    run.writes = [
+        (model.REGISTER_WEIGHTS, weight_uri << 8 | weight_client),
+        (model.REGISTER_T_CHALLENGE, thresholds[0]),
+        (model.REGISTER_T_LIMIT, thresholds[1]),
+        (model.REGISTER_T_DROP, thresholds[2]),
+        (model.REGISTER_HALF_LIFE, half_life),
+    ]
+    for address, data in run.writes:
+        classifier.registers.write(address, data)
+    assert classifier.registers.half_life_client == 35 == classifier.registers.half_life_uri
+
+    # Pack verdicts per lane in request order
+    kind = CHECK_HOT_URI if run.hot_uri else CHECK_EXACT
+    run.verdicts = []
+    run.actions = [0, 0, 0, 0]
+    for lane, lane_requests in enumerate(requests):
+        verdicts = []
+        for index, request in enumerate(lane_requests):
+            verdict = classifier.verdict(request, *rates[(lane, index)])
+            verdicts.append((kind, verdict))
+            run.actions[verdict >> 32 & 3] += 1
+        run.verdicts.append(verdicts)
+
+
+# Output
+
+def header_line(run, what):
+    return "// Generated by %s (run %s, seed %d): %s\n" % (GENERATOR, run.name, run.seed, what)
+
+
+def write_run(run, folder):
+    os.makedirs(folder, exist_ok=True)
+    paths = []
+
+    def write(name, text):
+        path = os.path.join(folder, name)
+        with open(path, "w") as stream:
+            stream.write(text)
+        paths.append(path)
+
+    for traffic in run.lanes:
+        assert len(traffic.beats) < MAX_BEATS, (run.name, traffic.lane, len(traffic.beats))
+        lines = [beat.line() for beat in traffic.beats]
+        lines.append("%04x%04x%056x" % (0, 0x8000, 0))
+        write("lane%d.beats.hex" % traffic.lane,
+              header_line(run, "lane %d beats" % traffic.lane) + "\n".join(lines) + "\n")
+
+        verdicts = run.verdicts[traffic.lane]
+        assert len(verdicts) < MAX_VERDICTS, (run.name, traffic.lane, len(verdicts))
+        lines = ["%x%03x%012x" % (kind, 0, verdict) for kind, verdict in verdicts]
+        lines.append("f%015x" % 0)
+        write("lane%d.verdicts.hex" % traffic.lane,
+              header_line(run, "lane %d expected verdicts" % traffic.lane) + "\n".join(lines) + "\n")
+
+    assert len(run.writes) < MAX_WRITES
+    lines = ["0%03x%08x" % (address, data) for address, data in run.writes]
+    lines.append("f%011x" % 0)
+    write("config.hex", header_line(run, "register writes") + "\n".join(lines) + "\n")
+
+    beats = [len(traffic.beats) for traffic in run.lanes]
+    verdicts = [len(lane_verdicts) for lane_verdicts in run.verdicts]
+    estimate = max(traffic.estimate for traffic in run.lanes)
+    hot = sum(verdicts) if run.hot_uri else 0
+    words = [FORMAT_VERSION] + beats + verdicts + [len(run.writes), estimate, hot, 0, 0, 0, 0]
+    write("counts.hex", header_line(run, "counts") + "".join("%08x\n" % word for word in words))
+
+    lines = [
+        "# Generated by %s" % GENERATOR,
+        "run = %s" % run.name,
+        "seed = %d" % run.seed,
+        "check = %s" % ("hot_uri set rules" if run.hot_uri else "exact"),
+        "weights = client %d, uri %d" % run.weights,
+        "thresholds = challenge %d, limit %d, drop %d" % tuple(data for _, data in run.writes[1:4]),
+        "half_life_write = 0x%04x" % run.writes[4][1],
+        "cycles_estimate = %d" % estimate,
+        "hot_uri_verdicts = %d" % hot,
+        "actions = pass %d, challenge %d, rate-limit %d, drop %d" % tuple(run.actions),
+    ]
+    for traffic in run.lanes:
+        lines.append("lane%d = beats %d, segments %d, verdicts %d, cycles %d" % (
+            traffic.lane, len(traffic.beats), sum(beat.eos for beat in traffic.beats),
+            len(run.verdicts[traffic.lane]), traffic.estimate))
+    for phase, figure in sorted(run.phases.items()):
+        ranges = []
+        for traffic in run.lanes:
+            indices = [index for index, beat in enumerate(traffic.beats) if beat.phase == phase]
+            ranges.append("lane%d %d-%d" % (traffic.lane, indices[0], indices[-1]))
+        lines.append("phase%d = %s; beat lines %s" % (phase, figure, ", ".join(ranges)))
+    write("meta.txt", "\n".join(lines) + "\n")
+    return paths, beats, verdicts, estimate
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the bench's vector runs")
+    parser.add_argument("--out", default="tests/cases", help="folder that receives one folder a run")
+    parser.add_argument("--seed", type=int, default=RUN_SEEDS["random"], help="seed of the random run")
+    parser.add_argument("--runs", nargs="+", choices=sorted(BUILDERS), default=list(BUILDERS))
+    arguments = parser.parse_args(argv)
+
+    for name in arguments.runs:
+        seed = arguments.seed if name == "random" else RUN_SEEDS[name]
+        run = Run(name, seed, random_src=name in ("virus", "random"))
+        print("building %s (seed %d)" % (name, seed), flush=True)
+        BUILDERS[name](run)
+        evaluate(run)
+        paths, beats, verdicts, estimate = write_run(run, os.path.join(arguments.out, name))
+        print("  beats %s, verdicts %s, about %d cycles" % (beats, verdicts, estimate))
+        for path in paths:
+            print("  wrote %s" % path)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+# Reference model tests
+
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hfc_model as model
+import gen_vectors
+
+
+def parse(stream, flow=0, src=0, new=True, parser=None):
+    parser = parser or model.LaneParser(0)
+    return parser.segment(flow, stream, new, src), parser
+
+
+# Hashes
+
+def test_hash32_by_hand():
+    assert model.hash32(b"") == 0x2B7E1516
+
+    # Absorb "a" (0x61: bits 0, 5, 6)
+    assert model.rotate_left(0x2B7E1516, 5, 32) == 0x6FC2A2C5
+    assert 0x9E3779B9 ^ 0x27D4EB2F ^ 0x165667B1 == 0xAFB5F527
+    assert model.SPREAD32[0x61] == 0xAFB5F527
+    assert 0x6FC2A2C5 ^ 0xAFB5F527 == 0xC07757E2
+    assert model.hash32(b"a") == 0xC07757E2
+
+    # Absorb "b" (0x62: bits 1, 5, 6)
+    assert model.rotate_left(0xC07757E2, 5, 32) == 0x0EEAFC58
+    assert 0x7F4A7C15 ^ 0x27D4EB2F ^ 0x165667B1 == 0x4EC8F08B
+    assert 0x0EEAFC58 ^ 0x4EC8F08B == 0x40220CD3
+    assert model.hash32(b"ab") == 0x40220CD3
+
+
+def test_hash16_by_hand():
+    assert model.hash16(b"") == 0x6A09
+
+    # Absorb "a" (bits 0, 5, 6)
+    assert model.rotate_left(0x6A09, 3, 16) == 0x504B
+    assert 0x8F1B ^ 0x1F2D ^ 0xA659 == 0x366F
+    assert model.hash16(b"a") == 0x504B ^ 0x366F == 0x6624
+
+    # Absorb "b" (bits 1, 5, 6)
+    assert model.rotate_left(0x6624, 3, 16) == 0x3123
+    assert 0x3C6E ^ 0x1F2D ^ 0xA659 == 0x851A
+    assert model.hash16(b"ab") == 0x3123 ^ 0x851A == 0xB439
+
+
+def test_host_hash_folds_case():
+    assert model.host_hash(b"Example.COM") == model.hash32(b"example.com")
+    assert model.host_hash(b"[@Z`z{]") == model.hash32(b"[@z`z{]")
+
+
+def test_beat_form_matches_serial():
+    rng = random.Random(1)
+    for length in range(17):
+        for _ in range(20):
+            state = rng.getrandbits(32)
+            data = bytes(rng.getrandbits(8) for _ in range(length))
+            assert model.hash32_beat(state, data) == model.hash32(data, state)
+            assert model.hash16_beat(state & 0xFFFF, data) == model.hash16(data, state & 0xFFFF)
+
+
+# Parser
+
+def test_request_fields():
+    stream = (b"GET /index.html HTTP/1.1\r\nHost: Shop.Example.COM\r\n"
+              b"User-Agent: curl/8.4.0\r\nAccept: */*\r\n\r\n")
+    requests, parser = parse(stream, flow=7, src=0x0A000001)
+    assert len(requests) == 1
+    request = requests[0]
+    assert request.flow == 7 and request.sequence == 0 and request.src == 0x0A000001
+    assert request.uri_hash == model.hash32(b"/index.html")
+    assert request.host_hash == model.hash32(b"shop.example.com")
+    assert request.ua_hash == model.hash16(b"curl/8.4.0")
+    assert parser.flow(7).state == model.State.REQ_START
+
+
+def test_missing_fields_hash_empty():
+    requests, _ = parse(b"GET / HTTP/1.0\r\n\r\n")
+    assert len(requests) == 1
+    assert requests[0].host_hash == model.HASH32_INIT
+    assert requests[0].ua_hash == model.HASH16_INIT
+
+
+def test_last_occurrence_wins():
+    stream = (b"GET /a HTTP/1.1\r\nHost: one\r\nHost: \t Two \r\nUser-Agent: x\r\n"
+              b"user-AGENT:\r\n\r\n")
+    request = parse(stream)[0][0]
+    assert request.host_hash == model.hash32(b"two ")
+    assert request.ua_hash == model.HASH16_INIT
+
+
+def test_name_match_is_exact():
+    stream = b"GET /a HTTP/1.1\r\nHost : no\r\nX-Host: no\r\nno colon\r\n\rHost: no\r\n\r\n"
+    request = parse(stream)[0][0]
+    assert request.host_hash == model.HASH32_INIT
+
+
+def test_request_line_forms():
+    requests, _ = parse(b"\r\n\nGET\r\n\r\nGET /one\r\n\r\nGET /two\rx HTTP/1.1\n\nG  x\n\n")
+    assert [request.uri_hash for request in requests] == [
+        model.hash32(b""), model.hash32(b"/one"), model.hash32(b"/two"), model.hash32(b"")]
+    assert [request.sequence for request in requests] == [0, 1, 2, 3]
+
+
+def test_two_requests_in_one_beat():
+    requests, _ = parse(b"G /x\n\nG /y\n\n")
+    assert [request.uri_hash for request in requests] == [model.hash32(b"/x"),
+                                                          model.hash32(b"/y")]
+
+
+def vars_of(request):
+    return (request.flow, request.sequence, request.uri_hash, request.host_hash,
+            request.ua_hash, request.src)
+
+
+def test_split_at_every_offset():
+    stream = (b"GET /split/me HTTP/1.1\r\nHost: Split.Example\r\nUser-Agent: agent\r\n\r\n"
+              b"GET /next HTTP/1.1\r\n\r\n")
+    whole = [vars_of(request) for request in parse(stream)[0]]
+    for cut in range(1, len(stream)):
+        parser = model.LaneParser(0)
+        first, _ = parse(stream[:cut], parser=parser)
+        second, _ = parse(stream[cut:], new=False, parser=parser)
+        assert [vars_of(request) for request in first + second] == whole, cut
+
+
+def test_src_of_end_of_headers_segment():
+    parser = model.LaneParser(0)
+    parser.segment(3, b"GET / HTTP/1.1\r\nHost: a\r\n", True, 0x11111111)
+    requests = parser.segment(3, b"\r\n", False, 0x22222222)
+    assert requests[0].src == 0x22222222
+
+
+def test_keep_alive_post_then_get():
+    body = b"hello=world"
+    stream = (b"POST /form HTTP/1.1\r\nContent-Length: 11\r\n\r\n" + body
+              + b"GET /after HTTP/1.1\r\n\r\n")
+    for cut in range(1, len(stream)):
+        parser = model.LaneParser(0)
+        requests = parse(stream[:cut], parser=parser)[0] + parse(stream[cut:], new=False,
+                                                                 parser=parser)[0]
+        assert [request.uri_hash for request in requests] == [model.hash32(b"/form"),
+                                                              model.hash32(b"/after")], cut
+        assert [request.sequence for request in requests] == [0, 1]
+
+
+def test_content_length_forms():
+    cases = [(b"0011", 11), (b"5 \t", 5), (b"\t 3", 3), (b"99999999", 99999999),
+             (b"0", 0), (b"00000000", 0)]
+    for value, length in cases:
+        requests, parser = parse(b"POST / HTTP/1.1\r\nContent-Length: " + value + b"\r\n\r\n")
+        flow = parser.flow(0)
+        assert len(requests) == 1
+        if length:
+            assert flow.state == model.State.BODY and flow.remaining == length, value
+        else:
+            assert flow.state == model.State.REQ_START, value
+    for value in (b"", b"12a", b"1 2", b"-1", b"+1", b"123456789", b"0x10"):
+        requests, parser = parse(b"POST / HTTP/1.1\r\nContent-Length: " + value + b"\r\n\r\n")
+        assert len(requests) == 1 and parser.flow(0).state == model.State.LOST, value
+
+
+def test_content_length_last_occurrence():
+    head = b"POST / HTTP/1.1\r\nContent-Length: abc\r\ncontent-length: 4\r\n\r\n"
+    requests, parser = parse(head + b"body" + b"GET /x HTTP/1.1\r\n\r\n")
+    assert len(requests) == 2
+    head = b"POST / HTTP/1.1\r\nContent-Length: 4\r\nContent-Length: x\r\n\r\n"
+    requests, parser = parse(head + b"body" + b"GET /x HTTP/1.1\r\n\r\n")
+    assert len(requests) == 1 and parser.flow(0).state == model.State.LOST
+
+
+def test_nine_digit_length_is_lost_after_verdict():
+    parser = model.LaneParser(0)
+    requests = parser.segment(0, b"POST /big HTTP/1.1\r\nContent-Length: 100000000\r\n\r\n",
+                              True, 0)
+    assert len(requests) == 1 and requests[0].sequence == 0
+    assert parser.flow(0).state == model.State.LOST
+    assert parser.segment(0, b"GET /x HTTP/1.1\r\n\r\n", False, 0) == []
+    requests = parser.segment(0, b"GET /x HTTP/1.1\r\n\r\n", True, 0)
+    assert len(requests) == 1 and requests[0].sequence == 0
+
+
+def test_eight_digit_length_split_across_segments():
+    parser = model.LaneParser(0)
+    assert parser.segment(0, b"PUT /big HTTP/1.1\r\nContent-Len", True, 0) == []
+    assert parser.segment(0, b"gth: 9999", False, 0) == []
+    requests = parser.segment(0, b"9999\r\n\r\nGET /x HTTP/1.1\r\n\r\n", False, 0)
+    assert len(requests) == 1
+    flow = parser.flow(0)
+    assert flow.state == model.State.BODY
+    assert flow.remaining == 99999999 - len(b"GET /x HTTP/1.1\r\n\r\n")
+
+
+def test_one_byte_chunks_every_alignment():
+    for pad in range(16):
+        head = (b"POST /c HTTP/1.1\r\nTransfer-Encoding: chunked\r\nX-Pad: " + b"p" * pad
+                + b"\r\n\r\n")
+        body = b"".join(b"1\r\n" + bytes([byte]) + b"\r\n" for byte in b"\r\n0;x")
+        stream = head + body + b"0\r\n\r\n" + b"GET /tail HTTP/1.1\r\n\r\n"
+        for size in (1, 3, 16):
+            parser = model.LaneParser(0)
+            requests = []
+            for offset in range(0, len(stream), size):
+                requests += parser.segment(0, stream[offset:offset + size], offset == 0, 0)
+            assert [request.uri_hash for request in requests] == [
+                model.hash32(b"/c"), model.hash32(b"/tail")], (pad, size)
+
+
+def test_chunk_forms_and_trailer():
+    head = b"POST /c HTTP/1.1\r\nTransfer-Encoding: Chunked \t\r\nContent-Length: bad\r\n\r\n"
+    body = (b"a;name=value\r\n0123456789\r\n1F\n" + b"q" * 31 + b"\n"
+            b"0;end\r\nX-Checksum: 1\nAnother: two\r\n\r\n")
+    requests, parser = parse(head + body + b"GET /tail HTTP/1.1\r\n\r\n")
+    assert len(requests) == 2 and parser.flow(0).state == model.State.REQ_START
+
+
+def test_transfer_encoding_other_values_ignored():
+    head = b"POST /c HTTP/1.1\r\nTransfer-Encoding: gzip\r\nTransfer-Encoding: chunkedx\r\n\r\n"
+    requests, parser = parse(head + b"GET /x HTTP/1.1\r\n\r\n")
+    assert len(requests) == 2
+
+
+def test_chunk_framing_errors_are_lost():
+    for body in (b"xyz\r\n", b"1\r\nXY\r\n", b"12345678\r\n", b"1 \r\nA\r\n", b"\r\n",
+                 b"2\r\nab\rX", b";x\r\n"):
+        stream = b"POST /c HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n" + body
+        requests, parser = parse(stream + b"GET /x HTTP/1.1\r\n\r\n")
+        assert len(requests) == 1 and parser.flow(0).state == model.State.LOST, body
+    requests, parser = parse(b"POST /c HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n"
+                             b"1234567\r\n")
+    assert parser.flow(0).state == model.State.CHUNK_DATA
+    assert parser.flow(0).remaining == 0x1234567
+
+
+def test_new_segment_drops_partial_request():
+    parser = model.LaneParser(0)
+    assert len(parser.segment(5, b"GET /a HTTP/1.1\r\n\r\nGET /b HT", True, 0)) == 1
+    requests = parser.segment(5, b"GET /c HTTP/1.1\r\n\r\n", True, 0)
+    assert requests[0].sequence == 0 and requests[0].uri_hash == model.hash32(b"/c")
+
+
+def test_sequence_wraps():
+    requests, _ = parse(b"GET / HTTP/1.0\r\n\r\n" * 70)
+    assert [request.sequence for request in requests] == [n % 32 for n in range(70)]
+
+
+def test_flows_are_independent():
+    parser = model.LaneParser(0)
+    parser.segment(1, b"GET /one HT", True, 0)
+    parser.segment(2, b"GET /two HTTP/1.1\r\n", True, 0)
+    first = parser.segment(1, b"TP/1.1\r\n\r\n", False, 0)
+    second = parser.segment(2, b"\r\n", False, 0)
+    assert first[0].uri_hash == model.hash32(b"/one") and first[0].flow == 1
+    assert second[0].uri_hash == model.hash32(b"/two") and second[0].flow == 2
+
+
+# Decay and counters
+
+def test_decay_half_life_over_two_settles():
+    # Access at half-life/2 intervals with H = 30, so every other access crosses an epoch
+    half_life = 30
+    step = (1 << half_life) // 2 >> 8
+    for start_count, expected in ((0, {2, 3}), (100, {3, 4})):
+        counter = model.ClientCounter()
+        now = 12345
+        for _ in range(start_count):
+            counter.access(0x0A000001, 0, now, half_life)
+        counts = []
+        for _ in range(200):
+            now += step
+            counts.append(counter.access(0x0A000001, 0, now & model.MASK32, half_life))
+        print("    start %d: %s" % (start_count, counts[:16]))
+        assert set(counts[30:]) == expected, counts[30:40]
+
+
+def test_half_life_change_keeps_count():
+    # Store 4000 at H = 20 near 2^30 cycles, change H to 19, access a few cycles later
+    counter = model.ClientCounter()
+    start = 1 << 30
+    for cycle in range(4000):
+        rate = counter.access(0x0A000002, 0x1234, (start + cycle) >> 8, 20)
+    assert rate == 4000
+    rate = counter.access(0x0A000002, 0x1234, (start + 4000 + 5) >> 8, 19)
+    assert rate == 4001
+
+    # Check the same from a stored entry
+    assert model.decay(4000, (start >> 8) & model.MASK24, (start + 5) >> 8, 19) == 4000
+
+
+def test_decay_epochs():
+    assert model.decay(1000, 0, 0, 8) == 1000
+    assert model.decay(1000, 0, 1, 8) == 500
+    assert model.decay(1000, 0, 3, 8) == 125
+    assert model.decay(1000, 0, 16, 8) == 0
+    assert model.decay(0xFFFF, 0, 15, 8) == 1
+    assert model.decay(1000, 0, 1023, 18) == 1000
+    assert model.decay(1000, 1023, 1024, 18) == 500
+    assert model.decay(1000, 5, (1 << 24) + 4, 35) == 1000
+
+
+def test_decay_across_time_wrap():
+    # Cross the wrap of tm_time, which is an epoch boundary at every H
+    assert model.decay(1000, 0xFFFFF8, 0x00000008, 12) == 500
+    assert model.decay(1000, 0xFFFFF8, 0x00000008, 35) == 500
+    assert model.decay(1000, 0xFFFFF0, 0xFFFFFFF8, 12) == 1000
+
+
+def test_scrub_changes_no_rate():
+    rng = random.Random(7)
+    for half_life in (8, 12, 20):
+        plain = model.ClientCounter()
+        scrubbed = model.ClientCounter()
+        now = 0
+        for _ in range(3000):
+            now += rng.choice((1, 3, 40, 300, 5000))
+            if rng.random() < 0.2:
+                scrubbed.scrub(now, half_life)
+            src = rng.choice((1, 0x101, 0x202, 0x303, 0x10000, 0x20000))
+            assert plain.access(src, 0, now, half_life) == scrubbed.access(src, 0, now, half_life)
+
+
+def test_scrub_keeps_long_gaps():
+    # Leave a client idle for 2^24 units, which aliases its 24-bit stamp without a scrub
+    request = model.LaneParser(0).segment(1, b"GET /x HTTP/1.1\r\n\r\n", True, 7)[0]
+    for scrub in (True, False):
+        classifier = model.Classifier()
+        for _ in range(100):
+            rate = classifier.client_rate(request, 0)
+        assert rate == 100
+        if scrub:
+            classifier.scrub(1 << 23)
+        rate = classifier.client_rate(request, (1 << 24) + 5)
+        assert rate == (1 if scrub else 101)
+
+
+def test_client_set_and_tag():
+    key = model.ClientCounter.key(0x12345678, 0xABCD0000)
+    assert key == 0x12345678 ^ 0x0000ABCD
+    index, tag = model.ClientCounter.set_and_tag(key)
+    assert index == (key & 0xFF) ^ (key >> 8 & 0xFF) and tag == key >> 9
+
+
+def test_client_replacement():
+    counter = model.ClientCounter()
+
+    # Fill both ways of set 0 and evict the smaller count
+    keys = [0x00010000, 0x00020000, 0x00030000]
+    assert [model.ClientCounter.set_and_tag(key)[0] for key in keys] == [0, 0, 0]
+    for _ in range(3):
+        counter.access(keys[0], 0, 0, 35)
+    counter.access(keys[1], 0, 0, 35)
+    assert counter.entry(keys[0], 0)[0] == 0 and counter.entry(keys[1], 0)[0] == 1
+    assert counter.access(keys[2], 0, 0, 35) == 1
+    assert counter.entry(keys[1], 0) is None and counter.entry(keys[2], 0)[0] == 1
+    assert counter.access(keys[0], 0, 0, 35) == 4
+
+    # Evict way 0 on a tie
+    counter = model.ClientCounter()
+    counter.access(keys[0], 0, 0, 35)
+    counter.access(keys[1], 0, 0, 35)
+    counter.access(keys[2], 0, 0, 35)
+    assert counter.entry(keys[0], 0) is None and counter.entry(keys[2], 0)[0] == 0
+
+
+def test_client_zero_count_is_empty():
+    keys = [0x00010000, 0x00020000, 0x00030000]
+
+    # Refill way 0 once its count decays to 0, ahead of the invalid way 1
+    counter = model.ClientCounter()
+    counter.access(keys[0], 0, 0, 8)
+    assert counter.access(keys[2], 0, 20, 8) == 1
+    assert counter.entry(keys[2], 0)[0] == 0
+
+    # Miss on a tag whose count decayed to 0 and take the first empty way
+    counter = model.ClientCounter()
+    counter.access(keys[0], 0, 0, 8)
+    counter.access(keys[1], 0, 0, 8)
+    assert counter.access(keys[1], 0, 20, 8) == 1
+    assert counter.entry(keys[1], 0)[0] == 0
+
+
+def test_client_saturates():
+    counter = model.ClientCounter()
+    for _ in range(0x10005):
+        rate = counter.access(9, 9, 0, 35)
+    assert rate == 0xFFFF
+
+
+def test_uri_bank_mapping_and_joins():
+    banks = model.UriBanks(4)
+    uri_hash = 0xDEADBEEF
+    assert banks.locate(uri_hash) == (3, 0xBB, 0x37AB6F)
+    assert banks.access(uri_hash, 0, 35, 3) == [1, 2, 3]
+    assert banks.access(uri_hash, 0, 35, 2) == [4, 5]
+    other = uri_hash ^ 1 << 12
+    assert banks.access(other, 0, 35) == [1]
+    assert banks.access(uri_hash, 0, 35) == [1]
+    assert model.UriBanks(8).locate(uri_hash) == (7, uri_hash >> 3 & 0x7F, uri_hash >> 10)
+    assert model.UriBanks(2).locate(uri_hash)[:2] == (1, uri_hash >> 2 & 0xFF)
+
+
+def test_uri_bank_saturates_in_join():
+    banks = model.UriBanks(4)
+    for _ in range(0xFFFD):
+        banks.access(5, 0, 35)
+    assert banks.access(5, 0, 35, 4) == [0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF]
+
+
+# Scorer, verdict and registers
+
+def test_score_and_action():
+    thresholds = (0x100, 0x400, 0x1000)
+    assert model.score(1, 0xFF, 1, 0) == 0xFF
+    assert model.action(0xFF, thresholds) == model.PASS
+    assert model.action(0x100, thresholds) == model.CHALLENGE
+    assert model.action(0x400, thresholds) == model.RATE_LIMIT
+    assert model.action(0x1000, thresholds) == model.DROP
+    assert model.score(255, 0xFFFF, 255, 0xFFFF) == 0xFFFF
+
+
+def test_verdict_packing():
+    verdict = model.pack_verdict(0x1FF, 31, 3, 0xFFFF, 0xFFFF)
+    assert verdict == (1 << 48) - 1
+    verdict = model.pack_verdict(0x101, 5, 2, 0x1234, 0xABCD)
+    assert verdict == 0x101 << 39 | 5 << 34 | 2 << 32 | 0x1234 << 16 | 0xABCD
+    assert model.unpack_verdict(verdict) == {"flow": 0x101, "sequence": 5, "action": 2,
+                                             "score": 0x1234, "ua_hash": 0xABCD}
+
+
+def test_register_reset_and_writes():
+    registers = model.Registers()
+    assert registers.read(0x00) == 0x48464301
+    assert (registers.weight_client, registers.weight_uri) == (1, 1)
+    assert registers.thresholds == (0x100, 0x400, 0x1000)
+    assert (registers.half_life_client, registers.half_life_uri) == (20, 20)
+    registers.write(0x05, 0x0203)
+    assert registers.read(0x05) == 0x0808
+    registers.write(0x05, 0x3F24)
+    assert registers.read(0x05) == 0x2323
+    registers.write(0x00, 0)
+    registers.write(0x07, 5)
+    registers.write(0x40, 5)
+    assert registers.read(0x00) == 0x48464301 and registers.read(0x07) == 0
+    assert registers.read(0x40) == 0
+    registers.write(0x01, 0xFFFF1234)
+    assert registers.read(0x01) == 0x1234
+
+
+def test_classifier_end_to_end():
+    classifier = model.Classifier()
+    stream = b"GET /a HTTP/1.1\r\nHost: h\r\nUser-Agent: u\r\n\r\n" * 3
+    requests = classifier.beat(0, 9, stream, True, True, 0x01020304)
+    verdicts = [classifier.classify(request, 0) for request in requests]
+    assert [model.unpack_verdict(verdict)["score"] for verdict in verdicts] == [2, 4, 6]
+    assert model.unpack_verdict(verdicts[2])["sequence"] == 2
+    assert model.unpack_verdict(verdicts[2])["ua_hash"] == model.hash16(b"u")
+
+    # Join two lanes on one URI entry
+    other = classifier.beat(2, 9, b"GET /a HTTP/1.1\r\n\r\n", True, True, 5)[0]
+    joined = classifier.classify_joined([other, requests[0]], 0)
+    assert [model.unpack_verdict(verdict)["score"] for verdict in joined] == [1 + 4, 4 + 5]
+
+
+# Vector files
+
+def read_hex(path):
+    with open(path) as stream:
+        return [int(line, 16) for line in stream if line.strip() and not line.startswith("//")]
+
+
+def replay(folder, lane_order):
+    """Rebuild one run's verdicts from its files, serving the lanes in the given order."""
+    classifier = model.Classifier()
+    for line in read_hex(os.path.join(folder, "config.hex")):
+        if line >> 44 == 0xF:
+            break
+        classifier.registers.write(line >> 32 & 0xFF, line & model.MASK32)
+    verdicts = {}
+    for lane in lane_order:
+        verdicts[lane] = []
+        for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
+            if line >> 239 & 1:
+                break
+            count = line >> 208 & 0xFFFF
+            data = (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+            requests = classifier.beat(lane, line >> 192 & 0x1FF, data, bool(line >> 224 & 1),
+                                       bool(line >> 226 & 1), line >> 128 & model.MASK32)
+            assert len(requests) == line >> 176 & 0xFFFF
+            verdicts[lane] += [classifier.classify(request, 0) for request in requests]
+    return verdicts
+
+
+def expected(folder, lane):
+    lines = read_hex(os.path.join(folder, "lane%d.verdicts.hex" % lane))
+    assert lines[-1] >> 60 == 0xF
+    return [(line >> 60, line & (1 << 48) - 1) for line in lines[:-1]]
+
+
+def test_vectors_replay_in_any_lane_order():
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "segments", "latency", "random", "hot_uri"])
+        for run in ("segments", "latency", "random"):
+            for order in ((0, 1, 2, 3), (3, 1, 2, 0)):
+                verdicts = replay(os.path.join(folder, run), order)
+                for lane in range(4):
+                    assert [verdict for _, verdict in expected(os.path.join(folder, run), lane)] \
+                        == verdicts[lane], (run, lane, order)
+
+        # Check the hot URI run by its set rules
+        scores = []
+        for lane in range(4):
+            lines = expected(os.path.join(folder, "hot_uri"), lane)
+            assert all(kind == 1 for kind, _ in lines)
+            lane_scores = [verdict >> 16 & 0xFFFF for _, verdict in lines]
+            assert lane_scores == sorted(set(lane_scores))
+            scores += lane_scores
+        assert sorted(scores) == list(range(1, len(scores) + 1))
+
+
+def test_committed_vectors_are_current():
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    if not os.path.isdir(committed):
+        print("    no committed vectors to compare")
+        return
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder])
+        for run in sorted(os.listdir(folder)):
+            for name in sorted(os.listdir(os.path.join(folder, run))):
+                with open(os.path.join(folder, run, name)) as fresh, \
+                        open(os.path.join(committed, run, name)) as stored:
+                    assert fresh.read() == stored.read(), (run, name)
+
+
+# Runner without pytest
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith("test_") and callable(value)]
+    failed = 0
+    for number, (name, test) in enumerate(tests, 1):
+        try:
+            test()
+            print("[%2d/%d] pass  %s" % (number, len(tests), name), flush=True)
+        except Exception as error:
+            failed += 1
+            print("[%2d/%d] FAIL  %s: %r" % (number, len(tests), name, error), flush=True)
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
