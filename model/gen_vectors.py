@@ -146,6 +146,18 @@ def long_request(rng, uri, host, agent, shortest=53):
     return text
 
 
+def padded_stream(requests, size=64):
+    """Join requests, lengthening the last one by a header so the stream fills whole segments."""
+    stream = b"".join(requests[:-1])
+    last = requests[-1]
+    pad = (-(len(stream) + len(last))) % size
+    if 0 < pad < 10:
+        pad += size
+    if pad:
+        last = last[:-2] + b"X-Pad: " + b"x" * (pad - 9) + b"\r\n" + last[-2:]
+    return stream + last
+
+
 def random_field(rng, length, forbidden):
     allowed = [byte for byte in range(256) if byte not in forbidden]
     return bytes(rng.choice(allowed) for _ in range(length))
@@ -182,8 +194,8 @@ def build_workload(run):
         def connection():
             host = rng.choice(hosts)
             agent = rng.choice(AGENTS)
-            stream = b"".join(long_request(rng, rng.choice(uris), host, agent)
-                              for _ in range(rng.randint(8, 20)))
+            stream = padded_stream([long_request(rng, rng.choice(uris), host, agent)
+                                    for _ in range(rng.randint(8, 20))])
             return [stream, rng.choice(sources), 0]
 
         # Send 64-byte segments of random flows, opening a new connection when one ends
@@ -242,8 +254,8 @@ def build_hot_uri(run):
         hosts = [make_host(rng) for _ in range(4)]
         connections = []
         for flow in flows:
-            stream = b"".join(long_request(rng, b"/", rng.choice(hosts), rng.choice(AGENTS))
-                              for _ in range(120))
+            stream = padded_stream([long_request(rng, b"/", rng.choice(hosts), rng.choice(AGENTS))
+                                    for _ in range(120)])
             connections.append((flow, stream, rng.getrandbits(32)))
         start = len(traffic.beats)
         interleave(rng, traffic, connections, 64, 2)
