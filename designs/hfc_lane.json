@@ -1,0 +1,79 @@
+{
+  "top": "hfc_lane",
+  "files": [
+    "rtl/hfc_parser_pkg.sv",
+    "rtl/hfc_lane.sv",
+    "rtl/hfc_ingress.sv",
+    "rtl/hfc_context.sv",
+    "rtl/hfc_aligner.sv",
+    "rtl/hfc_parser.sv",
+    "rtl/hfc_parser_classes.sv",
+    "rtl/hfc_parser_fields.sv",
+    "rtl/hfc_parser_names.sv",
+    "rtl/hfc_parser_loop.sv",
+    "rtl/hfc_field_hash.sv",
+    "rtl/hfc_client_counter.sv",
+    "rtl/hfc_lane_request.sv",
+    "rtl/hfc_mbist.sv",
+    "rtl/hfc_sram_256x128.sv",
+    "rtl/hfc_sram_256x64.sv",
+    "rtl/hfc_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hfc_tb",
+    "files": [
+      "rtl/hfc_top.sv",
+      "rtl/hfc_time.sv",
+      "rtl/hfc_xbar.sv",
+      "rtl/hfc_uri_bank.sv",
+      "rtl/hfc_scorer.sv",
+      "rtl/hfc_regs.sv",
+      "rtl/hfc_tap.sv",
+      "rtl/hfc_mbist_ctrl.sv",
+      "rtl/hfc_bank_mbist.sv",
+      "rtl/hfc_sync.sv",
+      "tb/hfc_tb_pkg.sv",
+      "tb/hfc_tb_traffic.sv",
+      "tb/hfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hfc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

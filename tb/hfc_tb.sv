@@ -1,0 +1,1644 @@
+// HFC top-level testbench
+
+module hfc_tb;
+
+  import hfc_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic tck       = 1'b0;
+  logic rst_n     = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic trst_n    = 1'b0;
+
+  // Ingress
+  logic [3:0]   in_valid;
+  logic [3:0]   in_ready;
+  logic [511:0] in_data;
+  logic [35:0]  in_flow;
+  logic [19:0]  in_bytes;
+  logic [3:0]   in_sos;
+  logic [3:0]   in_eos;
+  logic [3:0]   in_new;
+  logic [127:0] in_src;
+
+  // Verdicts
+  logic [3:0]   vd_valid;
+  logic [3:0]   vd_ready = 4'hF;
+  logic [191:0] vd_data;
+
+  // Register port
+  logic         reg_req   = 1'b0;
+  logic         reg_we    = 1'b0;
+  logic [7:0]   reg_addr  = 8'h00;
+  logic [31:0]  reg_wdata = 32'h0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // Test access port and scan
+  logic         tms       = 1'b1;
+  logic         tdi       = 1'b0;
+  logic         tdo;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [39:0]  scan_in   = 40'h0;
+  logic [39:0]  scan_out;
+
+  hfc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_flow   (in_flow),
+    .in_bytes  (in_bytes),
+    .in_sos    (in_sos),
+    .in_eos    (in_eos),
+    .in_new    (in_new),
+    .in_src    (in_src),
+    .vd_valid  (vd_valid),
+    .vd_ready  (vd_ready),
+    .vd_data   (vd_data),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .tck       (tck),
+    .trst_n    (trst_n),
+    .tms       (tms),
+    .tdi       (tdi),
+    .tdo       (tdo),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Core clock, period from the command line
+  real clk_half_ns = 0.5;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  // Run the register clock 0.03% slow so that its phase walks across the core clock
+  initial begin
+    #3.7;
+    forever #10.003 reg_clk = ~reg_clk;
+  end
+
+  localparam real TCK_HALF_NS = 5.0;
+
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Run state
+  string  test_name = "workload";
+  bit     finished  = 1'b0;
+  bit     armed     = 1'b0;
+  int unsigned random_state = 32'h1F2E_3D4C;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  task automatic note(input string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endtask
+
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("[%0d] ERROR %s", cycle, reason);
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Lane drivers. A variable loop bound keeps the lane loops rolled, so that Verilator builds
+  // the driver and the verdict check once and not once a lane.
+  int           lane_count = 4;
+
+  localparam int LANE_EMPTY = 0;
+  localparam int LANE_WAIT  = 1;
+  localparam int LANE_OFFER = 2;
+
+  hfc_tb_traffic traffic = new();
+  beat_t        current    [4];
+  int           lane_state [4];
+  int           wait_count [4];
+  bit   [3:0]   traffic_on   = 4'h0;
+  bit   [3:0]   flush_lanes  = 4'h0;
+  int           extra_idle_percent = 0;
+  int           extra_idle_max     = 0;
+  int           ready_percent      = 100;
+
+  logic [3:0]   drive_valid = 4'h0;
+  logic [127:0] lane_data  [4];
+  logic [8:0]   lane_flow  [4];
+  logic [4:0]   lane_bytes [4];
+  logic [3:0]   lane_sos = 4'h0;
+  logic [3:0]   lane_eos = 4'h0;
+  logic [3:0]   lane_new = 4'h0;
+  logic [31:0]  lane_src [4];
+
+  always_comb begin
+    in_valid = drive_valid;
+    in_sos   = lane_sos;
+    in_eos   = lane_eos;
+    in_new   = lane_new;
+    for (int lane = 0; lane < 4; lane++) begin
+      in_data[128*lane +: 128] = lane_data[lane];
+      in_flow[9*lane +: 9]     = lane_flow[lane];
+      in_bytes[5*lane +: 5]    = lane_bytes[lane];
+      in_src[32*lane +: 32]    = lane_src[lane];
+    end
+  end
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_state[lane] = LANE_EMPTY;
+      wait_count[lane] = 0;
+      lane_data[lane]  = '0;
+      lane_flow[lane]  = '0;
+      lane_bytes[lane] = 5'd1;
+      lane_src[lane]   = '0;
+    end
+  end
+
+  // Acceptance records
+  typedef struct {
+    longint cycle;
+    int     phase;
+  } end_record_t;
+
+  end_record_t end_queue [4][$];
+  longint      phase_bytes        [4][8];
+  longint      phase_first_offer  [4][8];
+  longint      phase_last_accept  [4][8];
+  longint      lane_bytes_total   [4];
+  longint      lane_beats_total   [4];
+  longint      stall_cycles       [4];
+  longint      segment_count      [4];
+
+  task automatic record_accept(input int lane, input beat_t beat);
+    end_record_t record;
+    if (beat.bytes < 1 || beat.bytes > 16)
+      fail($sformatf("lane %0d driver offered %0d bytes", lane, beat.bytes));
+    phase_bytes[lane][beat.phase] += beat.bytes;
+    phase_last_accept[lane][beat.phase] = cycle;
+    lane_bytes_total[lane] += beat.bytes;
+    lane_beats_total[lane] += 1;
+    if (beat.eos)
+      segment_count[lane] += 1;
+    for (int i = 0; i < beat.ends; i++) begin
+      record.cycle = cycle;
+      record.phase = beat.phase;
+      end_queue[lane].push_back(record);
+    end
+  endtask
+
+  // Offer beats, each after its idle cycles, and hold it until accepted
+  always @(posedge clk) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (flush_lanes[lane]) begin
+        lane_state[lane] = LANE_EMPTY;
+        flush_lanes[lane] = 1'b0;
+      end else if (lane_state[lane] == LANE_OFFER && in_ready[lane] === 1'b1) begin
+        record_accept(lane, current[lane]);
+        lane_state[lane] = LANE_EMPTY;
+      end else if (lane_state[lane] == LANE_OFFER) begin
+        stall_cycles[lane] += 1;
+      end
+
+      if (lane_state[lane] == LANE_EMPTY && traffic_on[lane] && traffic.beats[lane].size() > 0) begin
+        current[lane] = traffic.beats[lane].pop_front();
+        wait_count[lane] = current[lane].idle;
+        if (extra_idle_percent > 0 && random_below(100) < extra_idle_percent)
+          wait_count[lane] += 1 + random_below(extra_idle_max);
+        lane_state[lane] = LANE_WAIT;
+      end
+
+      if (lane_state[lane] == LANE_WAIT) begin
+        if (wait_count[lane] == 0) begin
+          lane_state[lane] = LANE_OFFER;
+          if (phase_first_offer[lane][current[lane].phase] < 0)
+            phase_first_offer[lane][current[lane].phase] = cycle;
+        end else begin
+          wait_count[lane] -= 1;
+        end
+      end
+
+      drive_valid[lane]    <= (lane_state[lane] == LANE_OFFER);
+      lane_data[lane]      <= current[lane].data;
+      lane_flow[lane]      <= current[lane].flow;
+      lane_bytes[lane]     <= 5'(current[lane].bytes);
+      lane_sos[lane]       <= current[lane].sos;
+      lane_eos[lane]       <= current[lane].eos;
+      lane_new[lane]       <= current[lane].is_new;
+      lane_src[lane]       <= current[lane].src;
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      vd_ready[lane] <= (ready_percent >= 100) || (random_below(100) < ready_percent);
+  end
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_state[lane] != LANE_EMPTY || traffic.beats[lane].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Scoring settings seen by the verdicts
+  typedef struct {
+    int w_client;
+    int w_uri;
+    int t_challenge;
+    int t_limit;
+    int t_drop;
+  } score_config_t;
+
+  score_config_t config_history [$];
+  int            config_index [4];
+
+  function automatic score_config_t reset_score_config();
+    score_config_t value;
+    value.w_client    = WEIGHTS_RESET[7:0];
+    value.w_uri       = WEIGHTS_RESET[15:8];
+    value.t_challenge = T_CHALLENGE_RESET[15:0];
+    value.t_limit     = T_LIMIT_RESET[15:0];
+    value.t_drop      = T_DROP_RESET[15:0];
+    return value;
+  endfunction
+
+  // Forget older settings once no verdict can still use them
+  task automatic settle_config();
+    score_config_t last;
+    last = config_history[config_history.size() - 1];
+    config_history.delete();
+    config_history.push_back(last);
+    for (int lane = 0; lane < 4; lane++)
+      config_index[lane] = 0;
+  endtask
+
+  task automatic track_register_write(input logic [7:0] addr, input logic [31:0] data);
+    score_config_t next;
+    next = config_history[config_history.size() - 1];
+    case (addr)
+      ADDR_WEIGHTS: begin
+        next.w_client = data[7:0];
+        next.w_uri    = data[15:8];
+      end
+      ADDR_T_CHALLENGE: next.t_challenge = data[15:0];
+      ADDR_T_LIMIT:     next.t_limit     = data[15:0];
+      ADDR_T_DROP:      next.t_drop      = data[15:0];
+      ADDR_HALF_LIFE: begin
+        traffic.half_life_client = clamp_half_life(int'(data[5:0]));
+        traffic.half_life_uri    = clamp_half_life(int'(data[13:8]));
+      end
+      default: ;
+    endcase
+    if (addr inside {ADDR_WEIGHTS, ADDR_T_CHALLENGE, ADDR_T_LIMIT, ADDR_T_DROP})
+      config_history.push_back(next);
+  endtask
+
+  // Shared URI scores
+  int          shared_scores [$];
+  int          shared_last   [4];
+
+  // Verdict measurements
+  longint      verdict_first   [4][8];
+  longint      verdict_last    [4][8];
+  int          verdict_count   [4][8];
+  real         verdict_sum_x   [4][8];
+  real         verdict_sum_y   [4][8];
+  real         verdict_sum_xx  [4][8];
+  real         verdict_sum_xy  [4][8];
+  int          latency_max     [4][8];
+  int          verdicts_total  [4];
+  bit          trace_verdicts = 1'b0;
+
+  bit   [3:0]  presented = 4'h0;
+  longint      present_cycle [4];
+  bit   [3:0]  held_valid = 4'h0;
+  logic [47:0] held_data [4];
+
+  task automatic clear_measurements();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        phase_bytes[lane][phase]       = 0;
+        phase_first_offer[lane][phase] = -1;
+        phase_last_accept[lane][phase] = -1;
+        verdict_first[lane][phase]     = -1;
+        verdict_last[lane][phase]      = -1;
+        verdict_count[lane][phase]     = 0;
+        verdict_sum_x[lane][phase]     = 0.0;
+        verdict_sum_y[lane][phase]     = 0.0;
+        verdict_sum_xx[lane][phase]    = 0.0;
+        verdict_sum_xy[lane][phase]    = 0.0;
+        latency_max[lane][phase]       = 0;
+      end
+      lane_bytes_total[lane] = 0;
+      lane_beats_total[lane] = 0;
+      stall_cycles[lane]     = 0;
+      segment_count[lane]    = 0;
+      verdicts_total[lane]   = 0;
+    end
+  endtask
+
+  task automatic check_verdict(input int lane, input logic [47:0] got, input longint shown);
+    expected_t   want;
+    end_record_t record;
+    int          latency;
+    int          score;
+    bit          matched;
+    logic [47:0] candidate;
+    score_config_t setting;
+    real         index;
+    real         offset;
+
+    if (traffic.wanted[lane].size() == 0)
+      fail($sformatf("lane %0d unexpected verdict %s", lane, verdict_text(got)));
+    want = traffic.wanted[lane].pop_front();
+    if (end_queue[lane].size() == 0)
+      fail($sformatf("lane %0d verdict %s before its end of headers was accepted", lane, verdict_text(got)));
+    record = end_queue[lane].pop_front();
+
+    // Measure
+    latency = int'(shown - record.cycle);
+    if (latency > latency_max[lane][record.phase])
+      latency_max[lane][record.phase] = latency;
+    if (verdict_first[lane][record.phase] < 0)
+      verdict_first[lane][record.phase] = cycle;
+    verdict_last[lane][record.phase] = cycle;
+    index = real'(verdict_count[lane][record.phase]);
+    offset = real'(cycle - verdict_first[lane][record.phase]);
+    verdict_sum_x[lane][record.phase]  += index;
+    verdict_sum_y[lane][record.phase]  += offset;
+    verdict_sum_xx[lane][record.phase] += index * index;
+    verdict_sum_xy[lane][record.phase] += index * offset;
+    verdict_count[lane][record.phase] += 1;
+    verdicts_total[lane] += 1;
+    if (trace_verdicts)
+      $display("[%0d] lane %0d verdict %0d phase %0d end %0d shown %0d latency %0d: %s", cycle, lane,
+               verdicts_total[lane] - 1, record.phase, record.cycle, shown, latency, verdict_text(got));
+
+    if (want.end_latest > 0 && (record.cycle < want.end_earliest || record.cycle > want.end_latest))
+      fail($sformatf("lane %0d end of headers accepted at cycle %0d outside its planned window %0d..%0d",
+                     lane, record.cycle, want.end_earliest, want.end_latest));
+
+    // Compare
+    score = int'(got[31:16]);
+    setting = config_history[config_history.size() - 1];
+    if (want.kind == CHECK_EXACT && !want.rates_known) begin
+      if (got !== want.verdict)
+        fail($sformatf("lane %0d verdict %0d: got %s, expected %s", lane, verdicts_total[lane] - 1,
+                       verdict_text(got), verdict_text(want.verdict)));
+    end else if (want.kind == CHECK_EXACT) begin
+      matched = 1'b0;
+      for (int j = config_index[lane]; j < config_history.size() && !matched; j++) begin
+        setting = config_history[j];
+        score = score_of(setting.w_client, setting.w_uri, want.client_rate, want.uri_rate);
+        candidate = make_verdict(want.verdict[47:39], int'(want.verdict[38:34]),
+                                 action_of(score, setting.t_challenge, setting.t_limit, setting.t_drop),
+                                 score, want.verdict[15:0]);
+        if (got === candidate) begin
+          matched = 1'b1;
+          config_index[lane] = j;
+        end
+      end
+      if (!matched)
+        fail($sformatf("lane %0d verdict %0d: got %s, expected %s (client rate %0d, URI rate %0d)",
+                       lane, verdicts_total[lane] - 1, verdict_text(got), verdict_text(candidate),
+                       want.client_rate, want.uri_rate));
+    end else begin
+      if (got[47:34] !== want.verdict[47:34] || got[15:0] !== want.verdict[15:0])
+        fail($sformatf("lane %0d verdict %0d: got %s, expected flow, sequence and agent of %s", lane,
+                       verdicts_total[lane] - 1, verdict_text(got), verdict_text(want.verdict)));
+      if (got[33:32] !== action_of(score, setting.t_challenge, setting.t_limit, setting.t_drop))
+        fail($sformatf("lane %0d verdict %s: action does not follow from its score", lane, verdict_text(got)));
+      if (want.kind == CHECK_SHARED) begin
+        if (score <= shared_last[lane])
+          fail($sformatf("lane %0d shared URI score %0d after %0d", lane, score, shared_last[lane]));
+        shared_last[lane] = score;
+        shared_scores.push_back(score);
+      end else if (score < want.low || score > want.high) begin
+        fail($sformatf("lane %0d verdict %s: score outside %0d..%0d", lane, verdict_text(got), want.low, want.high));
+      end
+    end
+  endtask
+
+  // Core reset tracking
+  bit     core_reset_high   = 1'b0;
+  longint core_reset_assert  = 0;
+  longint core_reset_release = 0;
+
+  // Check handshakes and reset behaviour at the core clock
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_high) begin
+        core_reset_high   = 1'b0;
+        core_reset_assert = cycle;
+      end
+    end else if (!core_reset_high) begin
+      core_reset_high    = 1'b1;
+      core_reset_release = cycle;
+    end
+
+    if (armed && !finished) begin
+      if ($isunknown(in_ready) || $isunknown(vd_valid))
+        fail($sformatf("unknown control output: in_ready %b vd_valid %b", in_ready, vd_valid));
+
+      if (!rst_n && cycle - core_reset_assert >= CORE_RESET_ALLOWANCE) begin
+        if (in_ready !== 4'h0)
+          fail($sformatf("in_ready %b while rst_n is asserted", in_ready));
+        if (vd_valid !== 4'h0)
+          fail($sformatf("vd_valid %b while rst_n is asserted", vd_valid));
+      end
+      if (rst_n && cycle - core_reset_release < SWEEP_CYCLES && in_ready !== 4'h0)
+        fail($sformatf("in_ready %b %0d cycles after rst_n ended, inside the clearing sweep",
+                       in_ready, cycle - core_reset_release));
+
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (held_valid[lane] && (vd_valid[lane] !== 1'b1 || vd_data[48*lane +: 48] !== held_data[lane]))
+          fail($sformatf("lane %0d vd_valid or vd_data changed while vd_ready was low", lane));
+        if (rst_n && vd_valid[lane]) begin
+          if ($isunknown(vd_data[48*lane +: 48]))
+            fail($sformatf("lane %0d unknown vd_data with vd_valid", lane));
+          if (!presented[lane]) begin
+            presented[lane]     = 1'b1;
+            present_cycle[lane] = cycle;
+          end
+          if (vd_ready[lane]) begin
+            check_verdict(lane, vd_data[48*lane +: 48], present_cycle[lane]);
+            presented[lane] = 1'b0;
+          end
+        end
+        if (!rst_n)
+          presented[lane] = 1'b0;
+        held_valid[lane] = rst_n && vd_valid[lane] && !vd_ready[lane];
+        held_data[lane]  = vd_data[48*lane +: 48];
+      end
+    end
+  end
+
+  // Register port tracking
+  bit     reg_reset_high    = 1'b0;
+  int     reg_reset_edges   = 0;
+  bit     reg_ack_previous  = 1'b0;
+  bit     reg_req_previous  = 1'b0;
+  bit     reg_transfer_reset = 1'b0;
+
+  // Note resets shorter than a register clock period
+  bit     reset_pulse_seen  = 1'b0;
+
+  always @(negedge rst_n or negedge reg_rst_n)
+    reset_pulse_seen = 1'b1;
+
+  // Check the four-phase handshake at the register clock
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_reset_edges += 1;
+    else
+      reg_reset_edges = 0;
+    if (!rst_n || !reg_rst_n || reset_pulse_seen)
+      reg_transfer_reset = 1'b1;
+    reset_pulse_seen = 1'b0;
+    if (!reg_req && !reg_ack)
+      reg_transfer_reset = 1'b0;
+
+    if (armed && !finished) begin
+      if ($isunknown(reg_ack))
+        fail("unknown reg_ack");
+      if (reg_ack && reg_reset_edges >= REG_RESET_ALLOWANCE)
+        fail("reg_ack high while reg_rst_n is asserted");
+      if (reg_ack && !reg_ack_previous && !reg_req_previous)
+        fail("reg_ack rose without reg_req");
+      if (reg_ack && !rst_n)
+        fail("reg_ack high while rst_n is asserted");
+      if (!reg_ack && reg_ack_previous && reg_req_previous && !reg_transfer_reset)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && $isunknown(reg_rdata))
+        fail("unknown reg_rdata with reg_ack");
+    end
+    reg_ack_previous = reg_ack;
+    reg_req_previous = reg_req;
+  end
+
+  // Register transfers
+  localparam int REG_TIMEOUT = 40;
+
+  longint request_core_reset_cycle = -1;
+
+  task automatic reg_start(input bit write, input logic [7:0] addr, input logic [31:0] data);
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    request_core_reset_cycle = rst_n ? -1 : cycle;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] data, input int timeout);
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      waited += 1;
+      if (waited > timeout)
+        fail($sformatf("no reg_ack for address %02h", reg_addr));
+    end
+    if (request_core_reset_cycle >= 0 && !core_reset_high)
+      fail($sformatf("reg_ack for a request raised in core reset before rst_n ended"));
+    data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited += 1;
+      if (waited > timeout)
+        fail($sformatf("reg_ack stuck high for address %02h", reg_addr));
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    @(negedge reg_clk);
+    track_register_write(addr, data);
+    reg_start(1'b1, addr, data);
+    @(negedge reg_clk);
+    reg_finish(ignored, REG_TIMEOUT);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    @(negedge reg_clk);
+    reg_start(1'b0, addr, 32'h0);
+    @(negedge reg_clk);
+    reg_finish(data, REG_TIMEOUT);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  // Test access port
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_HALF_NS);
+    tdo_value = tdo;
+    tck = 1'b1;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_idle_from_reset();
+    bit ignored;
+    for (int i = 0; i < 5; i++)
+      tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  // Shift a register from Run-Test/Idle and return there
+  task automatic tap_shift(input bit instruction, input logic [63:0] value, input int length,
+                           output logic [63:0] captured);
+    bit bit_out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], bit_out);
+      if ($isunknown(tdo))
+        fail("unknown tdo while shifting");
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Shift as above, passing through Pause and Exit2 after the given bit
+  task automatic tap_shift_paused(input bit instruction, input logic [63:0] value, input int length,
+                                  input int pause_after, output logic [63:0] captured);
+    bit bit_out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_after, value[i], bit_out);
+      captured[i] = bit_out;
+      if (i == pause_after) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [63:0] captured;
+    tap_shift(1'b1, {60'h0, instruction}, 4, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("TAP instruction register captured %b, expected ..01", captured[3:0]));
+  endtask
+
+  task automatic tap_expect_bypass(input string what);
+    logic [63:0] captured;
+    tap_shift(1'b0, 64'h0000_0000_B5C3_96E1, 33, captured);
+    if (captured[0] !== 1'b0 || captured[32:1] !== 32'hB5C3_96E1)
+      fail($sformatf("%s: BYPASS returned %09h", what, captured[32:0]));
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [63:0] captured;
+    tap_shift(1'b0, 64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %08h", what, captured[31:0]));
+  endtask
+
+  // Core reset with its bookkeeping
+  task automatic clear_bookkeeping();
+    traffic.flush();
+    traffic.clear_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      end_queue[lane].delete();
+      shared_last[lane]  = 0;
+      config_index[lane] = 0;
+    end
+    shared_scores.delete();
+    config_history.delete();
+    config_history.push_back(reset_score_config());
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n       = 1'b0;
+    traffic_on  = 4'h0;
+    flush_lanes = 4'hF;
+    clear_bookkeeping();
+  endtask
+
+  // Reset the core for a number of cycles, offering new requests once the reset has settled
+  task automatic core_reset(input int length, input int requests);
+    @(negedge clk);
+    assert_core_reset();
+    repeat (CORE_RESET_ALLOWANCE + 1) @(negedge clk);
+    if (requests > 0) begin
+      traffic.queue_mixed(requests, 40, 0);
+      traffic_on = 4'hF;
+    end
+    repeat (length - CORE_RESET_ALLOWANCE - 1) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    int waited;
+    waited = 0;
+    while (in_ready !== 4'hF) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > SWEEP_CYCLES + 64)
+        fail($sformatf("%s: in_ready %b is still low %0d cycles after rst_n ended", what, in_ready, waited));
+    end
+  endtask
+
+  // Run queued traffic until every verdict is in
+  task automatic run_traffic(input string what, input int timeout);
+    int waited;
+    int outstanding;
+    int report;
+    if (traffic_on == 4'h0) begin
+      clear_measurements();
+      @(negedge clk);
+      traffic_on = 4'hF;
+    end
+    waited = 0;
+    report = 0;
+    forever begin
+      outstanding = 0;
+      for (int lane = 0; lane < 4; lane++)
+        outstanding += traffic.wanted[lane].size();
+      if (outstanding == 0 && lanes_idle())
+        break;
+      @(posedge clk);
+      waited += 1;
+      report += 1;
+      if (report == 20000) begin
+        report = 0;
+        note($sformatf("%s: %0d verdicts outstanding", what, outstanding));
+      end
+      if (waited > timeout)
+        fail($sformatf("%s: %0d verdicts still missing after %0d cycles (lane 0..3: %0d %0d %0d %0d)",
+                       what, outstanding, timeout, traffic.wanted[0].size(), traffic.wanted[1].size(),
+                       traffic.wanted[2].size(), traffic.wanted[3].size()));
+    end
+
+    // Wait for stray verdicts
+    wait_cycles(40);
+    for (int lane = 0; lane < 4; lane++)
+      if (end_queue[lane].size() != 0)
+        fail($sformatf("%s: lane %0d has %0d ends of headers without a verdict", what, lane, end_queue[lane].size()));
+    check_shared();
+    settle_config();
+    traffic_on = 4'h0;
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("%s: lane %0d took %0d bytes in %0d beats and %0d segments, %0d cycles refused", what, lane,
+                     lane_bytes_total[lane], lane_beats_total[lane], segment_count[lane], stall_cycles[lane]));
+    note($sformatf("%s: %0d, %0d, %0d, %0d verdicts checked", what, verdicts_total[0], verdicts_total[1],
+                   verdicts_total[2], verdicts_total[3]));
+  endtask
+
+  // Check that shared URI scores are 1 to N, each once
+  task automatic check_shared();
+    int sorted [$];
+    sorted = shared_scores;
+    sorted.sort();
+    if (sorted.size() != traffic.shared_total)
+      fail($sformatf("%0d shared URI verdicts seen, %0d expected", sorted.size(), traffic.shared_total));
+    for (int i = 0; i < sorted.size(); i++)
+      if (sorted[i] != i + 1)
+        fail($sformatf("shared URI scores are not 1 to %0d: position %0d holds %0d", sorted.size(), i, sorted[i]));
+    shared_scores.delete();
+    traffic.shared_total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      shared_last[lane] = 0;
+  endtask
+
+  // Figures
+  function automatic real lowest_bytes_per_cycle(input int phase);
+    real lowest;
+    real value;
+    lowest = 1.0e9;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (phase_last_accept[lane][phase] < 0)
+        continue;
+      value = real'(phase_bytes[lane][phase])
+              / real'(phase_last_accept[lane][phase] - phase_first_offer[lane][phase]);
+      if (value < lowest)
+        lowest = value;
+    end
+    return lowest;
+  endfunction
+
+  // Take the least-squares slope of acceptance cycle over verdict number, so that the jitter of
+  // the first and last verdicts does not count as a rate
+  function automatic real highest_cycles_per_verdict(input int phase);
+    real highest;
+    real count;
+    real value;
+    highest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (verdict_count[lane][phase] < 2)
+        continue;
+      count = real'(verdict_count[lane][phase]);
+      value = (count * verdict_sum_xy[lane][phase] - verdict_sum_x[lane][phase] * verdict_sum_y[lane][phase])
+              / (count * verdict_sum_xx[lane][phase] - verdict_sum_x[lane][phase] * verdict_sum_x[lane][phase]);
+      if (value > highest)
+        highest = value;
+    end
+    return highest;
+  endfunction
+
+  // Figures are held to their targets at the printed resolution of 0.001
+  task automatic report_bytes_per_cycle(input int phase);
+    real value;
+    for (int lane = 0; lane < 4; lane++)
+      if (phase_last_accept[lane][phase] >= 0)
+        note($sformatf("lane %0d phase %0d: %0d bytes in %0d cycles", lane, phase, phase_bytes[lane][phase],
+                       phase_last_accept[lane][phase] - phase_first_offer[lane][phase]));
+    value = $floor(lowest_bytes_per_cycle(phase) * 1000.0 + 0.5) / 1000.0;
+    $display("FIGURE lane_bytes_per_cycle %0.3f", value);
+    if (value < MIN_LANE_BYTES_PER_CYCLE)
+      fail($sformatf("lane_bytes_per_cycle %0.3f is below %0.1f", value, MIN_LANE_BYTES_PER_CYCLE));
+  endtask
+
+  task automatic report_cycles_per_verdict(input int phase);
+    real value;
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("lane %0d phase %0d: %0d verdicts from cycle %0d to %0d", lane, phase,
+                     verdict_count[lane][phase], verdict_first[lane][phase], verdict_last[lane][phase]));
+    value = $floor(highest_cycles_per_verdict(phase) * 1000.0 + 0.5) / 1000.0;
+    $display("FIGURE lane_cycles_per_verdict %0.3f", value);
+    if (value > MAX_LANE_CYCLES_PER_VERDICT)
+      fail($sformatf("lane_cycles_per_verdict %0.3f is above %0.1f", value, MAX_LANE_CYCLES_PER_VERDICT));
+  endtask
+
+  task automatic report_latency();
+    int largest;
+    largest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int phase = 0; phase < 8; phase++) begin
+        if (verdict_count[lane][phase] > 0)
+          note($sformatf("lane %0d phase %0d: largest latency %0d cycles", lane, phase, latency_max[lane][phase]));
+        if (latency_max[lane][phase] > largest)
+          largest = latency_max[lane][phase];
+      end
+    $display("FIGURE verdict_latency_cycles %0d", largest);
+    if (largest > MAX_VERDICT_LATENCY)
+      fail($sformatf("verdict_latency_cycles %0d is above %0d", largest, MAX_VERDICT_LATENCY));
+  endtask
+
+  // Vector-driven runs
+  task automatic run_case(input string name);
+    string fault;
+    fault = traffic.load_case(name);
+    if (fault != "")
+      fail(fault);
+    foreach (traffic.writes[i])
+      reg_write(traffic.writes[i].addr, traffic.writes[i].data);
+    settle_config();
+    note($sformatf("loaded %s: %0d, %0d, %0d, %0d beats", name, traffic.counts[1], traffic.counts[2],
+                   traffic.counts[3], traffic.counts[4]));
+    run_traffic(name, 4 * traffic.longest + 5000);
+  endtask
+
+  task automatic test_workload();
+    run_case("workload");
+    report_bytes_per_cycle(1);
+  endtask
+
+  task automatic test_virus();
+    run_case("virus");
+    report_cycles_per_verdict(1);
+  endtask
+
+  task automatic test_hot_uri();
+    run_case("hot_uri");
+    report_cycles_per_verdict(1);
+    report_bytes_per_cycle(2);
+  endtask
+
+  task automatic test_latency();
+    run_case("latency");
+    report_latency();
+  endtask
+
+  task automatic test_segments();
+    ready_percent = 70;
+    run_case("segments");
+  endtask
+
+  task automatic test_random();
+    ready_percent      = 60;
+    extra_idle_percent = 15;
+    extra_idle_max     = 6;
+    run_case("random");
+  endtask
+
+  task automatic write_setting(input logic [7:0] addr, input logic [31:0] data);
+    reg_write(addr, data);
+    settle_config();
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] data;
+    longint      quiet_start;
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    traffic.queue_mixed(24, 48, 0);
+    run_traffic("traffic before idle", 20000);
+
+    // Hold every port quiet
+    note("quiet for 30000 cycles");
+    quiet_start = cycle;
+    $display("FIGURE idle_start_ns %0d", longint'($time));
+    for (int i = 0; i < 30000; i++) begin
+      @(posedge clk);
+      if (in_ready !== 4'hF)
+        fail($sformatf("in_ready %b dropped while idle", in_ready));
+      if (vd_valid !== 4'h0)
+        fail($sformatf("vd_valid %b while idle", vd_valid));
+      if (reg_ack !== 1'b0)
+        fail("reg_ack while the register port is quiet");
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($time));
+
+    // Resume on the same flows, clients and URIs
+    note("resuming traffic");
+    traffic.queue_mixed(24, 48, 0);
+    run_traffic("traffic after idle", 20000);
+    reg_read(ADDR_HALF_LIFE, data);
+    if (data !== 32'h2323)
+      fail($sformatf("HALF_LIFE reads %08h after idle", data));
+  endtask
+
+  task automatic test_contention();
+    string    shared_path;
+    string    pair_first;
+    string    pair_second;
+    string    own [4][4];
+    request_t request;
+    int       pick;
+
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    write_setting(ADDR_WEIGHTS, 32'h0000_0100);
+    write_setting(ADDR_T_CHALLENGE, 32'd3);
+    write_setting(ADDR_T_LIMIT, 32'd6);
+    write_setting(ADDR_T_DROP, 32'd12);
+    ready_percent = 80;
+
+    // Place every URI in bank 0: own entries per lane, one shared URI and one entry with two tags.
+    // Every tenth round all four lanes send the shared URI together, so that their requests meet.
+    shared_path = traffic.new_uri(0, 0, 1'b0, "shared");
+    pair_first  = traffic.new_uri(0, 0, 1'b0, "pair");
+    pair_second = traffic.rival_uri(pair_first, "pair");
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 4; i++)
+        own[lane][i] = traffic.new_uri(lane, 0, 1'b1, "bank");
+    note($sformatf("shared %s, pair %s and %s", shared_path, pair_first, pair_second));
+
+    for (int i = 0; i < 40; i++)
+      for (int lane = 0; lane < 4; lane++) begin
+        pick = (i % 10 == 9) ? 0 : (i + lane) % 5;
+        request = traffic.plain_request(lane, 32 * lane + (i % 4), 32'hC0A8_0000 + lane, "", "c.example", $sformatf("a%0d", i % 7));
+        request.segment_size = 64;
+        if (pick == 0 || pick == 3) begin
+          request.uri  = shared_path;
+          request.kind = CHECK_SHARED;
+        end else if (pick == 1 && lane < 2) begin
+          request.uri  = (lane == 0) ? pair_first : pair_second;
+          request.kind = CHECK_BOUNDED;
+        end else begin
+          request.uri  = own[lane][i % 4];
+        end
+        traffic.queue_request(request);
+      end
+    run_traffic("bank contention", 40000);
+  endtask
+
+  // Decay: one lane, one client and one URI, requests placed in the middle of epochs
+  longint   time_origin;
+  logic [31:0] decay_source;
+  int       decay_flow = 7;
+
+  task automatic decay_request(input int unit, input int offset);
+    request_t request;
+    longint   target;
+    target = time_origin + 256 * longint'(unit) + offset;
+    if (cycle > target - 8)
+      fail($sformatf("decay schedule is late for unit %0d", unit));
+    while (cycle < target - 6)
+      @(posedge clk);
+    request = traffic.plain_request(0, decay_flow, decay_source, "/decay", "decay.example", "agent");
+    request.segment_size = 48;
+    request.beat_size    = 16;
+    request.now          = unit;
+    request.end_earliest = time_origin + 256 * longint'(unit) + 24;
+    request.end_latest   = time_origin + 256 * longint'(unit) + 216;
+    traffic.queue_request(request);
+  endtask
+
+  task automatic decay_wait();
+    int waited;
+    waited = 0;
+    while (traffic.wanted[0].size() != 0) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 2000)
+        fail("decay verdict missing");
+    end
+  endtask
+
+  task automatic test_decay();
+    int unit;
+    time_origin = core_reset_release;
+    decay_source = traffic.new_client(0, "decay.example");
+    write_setting(ADDR_HALF_LIFE, 32'h0908);
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'h1;
+
+    // Build up counts over three epochs
+    note("building counts at H 8 for clients and 9 for URIs");
+    for (unit = 4; unit < 7; unit++)
+      for (int i = 0; i < 8; i++)
+        decay_request(unit, 48 + 16 * i);
+
+    // Leave gaps of many half-lives with the lane idle
+    note("gap of twenty half-lives");
+    for (int i = 0; i < 8; i++)
+      decay_request(27, 48 + 16 * i);
+    note("gap of three half-lives");
+    decay_request(30, 100);
+    decay_request(50, 100);
+
+    // Access the key every half of a half-life
+    note("access every half of a half-life");
+    for (unit = 52; unit < 76; unit++) begin
+      decay_request(unit, 40);
+      decay_request(unit, 168);
+    end
+
+    // Change both half-lives with live entries
+    note("half-life change with live entries");
+    decay_request(78, 30);
+    decay_wait();
+    reg_write(ADDR_HALF_LIFE, 32'h080A);
+    settle_config();
+    decay_request(79, 100);
+    decay_request(81, 100);
+    decay_request(84, 100);
+    decay_request(85, 30);
+    decay_wait();
+    reg_write(ADDR_HALF_LIFE, 32'h0A08);
+    settle_config();
+    for (unit = 86; unit < 94; unit += 2)
+      decay_request(unit, 100);
+    decay_wait();
+    run_traffic("decay", 4000);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] patterns [4];
+    logic [31:0] clamp_in  [8];
+    logic [31:0] clamp_out [8];
+    logic [7:0]  unlisted [5];
+
+    // Check reset values
+    fork begin
+        note("reset values");
+        reg_expect(ADDR_ID, ID_VALUE, "reset");
+        reg_expect(ADDR_WEIGHTS, WEIGHTS_RESET, "reset");
+        reg_expect(ADDR_T_CHALLENGE, T_CHALLENGE_RESET, "reset");
+        reg_expect(ADDR_T_LIMIT, T_LIMIT_RESET, "reset");
+        reg_expect(ADDR_T_DROP, T_DROP_RESET, "reset");
+        reg_expect(ADDR_HALF_LIFE, HALF_LIFE_RESET, "reset");
+        reg_expect(ADDR_MBIST_CONTROL, 32'h0, "reset");
+        reg_expect(ADDR_MBIST_STATUS, 32'h0, "reset");
+        unlisted = '{8'h08, 8'h0F, 8'h41, 8'h80, 8'hFF};
+        for (int i = 0; i < 5; i++)
+          reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end join
+
+    // Check read-back and field widths
+    fork begin
+        note("write and read back");
+        patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h1234_8001};
+        for (int i = 0; i < 4; i++) begin
+          reg_write(ADDR_WEIGHTS, patterns[i]);
+          reg_write(ADDR_T_CHALLENGE, ~patterns[i]);
+          reg_write(ADDR_T_LIMIT, patterns[i] ^ 32'h0F0F_0F0F);
+          reg_write(ADDR_T_DROP, patterns[i] + 32'd1);
+          reg_expect(ADDR_WEIGHTS, {16'h0, patterns[i][15:0]}, "read back");
+          reg_expect(ADDR_T_CHALLENGE, {16'h0, ~patterns[i][15:0]}, "read back");
+          reg_expect(ADDR_T_LIMIT, {16'h0, patterns[i][15:0] ^ 16'h0F0F}, "read back");
+          reg_expect(ADDR_T_DROP, {16'h0, 16'(patterns[i] + 32'd1)}, "read back");
+        end
+    end join
+
+    // Check that read-only and unlisted writes are ignored
+    fork begin
+        reg_write(ADDR_ID, 32'h0);
+        reg_write(ADDR_MBIST_STATUS, 32'hFFFF_FFFF);
+        for (int i = 0; i < 5; i++)
+          reg_write(unlisted[i], 32'hFFFF_FFFF);
+        reg_expect(ADDR_ID, ID_VALUE, "after write");
+        reg_expect(ADDR_MBIST_STATUS, 32'h0, "after write");
+        for (int i = 0; i < 5; i++)
+          reg_expect(unlisted[i], 32'h0, "unlisted after write");
+    end join
+
+    // Check half-life clamping
+    fork begin
+        note("half-life clamping");
+        clamp_in  = '{32'h0000_0000, 32'h0000_3F3F, 32'h0000_0708, 32'h0000_0807,
+                      32'h0000_2324, 32'h0000_2423, 32'h0000_0923, 32'hFFFF_FFFF};
+        clamp_out = '{32'h0000_0808, 32'h0000_2323, 32'h0000_0808, 32'h0000_0808,
+                      32'h0000_2323, 32'h0000_2323, 32'h0000_0923, 32'h0000_2323};
+        for (int i = 0; i < 8; i++) begin
+          reg_write(ADDR_HALF_LIFE, clamp_in[i]);
+          reg_expect(ADDR_HALF_LIFE, clamp_out[i], $sformatf("HALF_LIFE written %08h", clamp_in[i]));
+        end
+        reg_write(ADDR_MBIST_CONTROL, 32'h0);
+        reg_expect(ADDR_MBIST_CONTROL, 32'h0, "MBIST_CONTROL");
+    end join
+
+    // Restore the reset values
+    fork begin
+        reg_write(ADDR_WEIGHTS, WEIGHTS_RESET);
+        reg_write(ADDR_T_CHALLENGE, T_CHALLENGE_RESET);
+        reg_write(ADDR_T_LIMIT, T_LIMIT_RESET);
+        reg_write(ADDR_T_DROP, T_DROP_RESET);
+        reg_write(ADDR_HALF_LIFE, 32'h2323);
+        settle_config();
+    end join
+
+    // Write while requests are in flight, some of them split across segments
+    fork begin
+        note("writes during traffic");
+        ready_percent = 85;
+        traffic.queue_mixed(40, 24, 12);
+        clear_measurements();
+        @(negedge clk);
+        traffic_on = 4'hF;
+        wait_cycles(150);
+        reg_write(ADDR_WEIGHTS, 32'h0000_0302);
+        wait_cycles(77);
+        reg_write(ADDR_T_CHALLENGE, 32'h0000_0004);
+        reg_read(ADDR_WEIGHTS, data);
+        if (data !== 32'h0000_0302)
+          fail($sformatf("WEIGHTS reads %08h during traffic", data));
+        reg_write(ADDR_T_LIMIT, 32'h0000_0009);
+        wait_cycles(31);
+        reg_write(ADDR_T_DROP, 32'h0000_0011);
+        reg_write(ADDR_WEIGHTS, 32'h0000_0105);
+        run_traffic("writes during traffic", 30000);
+        reg_expect(ADDR_WEIGHTS, 32'h0000_0105, "after traffic");
+        reg_expect(ADDR_T_CHALLENGE, 32'h0000_0004, "after traffic");
+        reg_expect(ADDR_T_LIMIT, 32'h0000_0009, "after traffic");
+        reg_expect(ADDR_T_DROP, 32'h0000_0011, "after traffic");
+    end join
+
+    // Saturate the score with full weights and one busy client and URI
+    fork begin
+        note("score saturation");
+        ready_percent = 100;
+        write_setting(ADDR_WEIGHTS, 32'h0000_FFFF);
+        write_setting(ADDR_T_CHALLENGE, 32'h0000_8000);
+        write_setting(ADDR_T_LIMIT, 32'h0000_FFFE);
+        write_setting(ADDR_T_DROP, 32'h0000_FFFF);
+        queue_same(2, 150);
+        run_traffic("score saturation", 20000);
+    end join
+  endtask
+
+  // Send one request many times on one flow of a lane
+  task automatic queue_same(input int lane, input int count);
+    request_t    request;
+    logic [31:0] src;
+    string       path;
+    src  = traffic.new_client(lane, "busy.example");
+    path = traffic.new_uri(lane, -1, 1'b1, "busy");
+    request = traffic.plain_request(lane, 500, src, path, "busy.example", "loop");
+    for (int i = 0; i < count; i++)
+      traffic.queue_request(request);
+  endtask
+
+  // Memory BIST
+  task automatic expect_mbist_idle(input string what);
+    logic [31:0] data;
+    logic [63:0] captured;
+    reg_read(ADDR_MBIST_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: MBIST_STATUS reads %08h", what, data));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift(1'b0, 64'h0, 22, captured);
+    if (captured[21:0] !== 22'h0)
+      fail($sformatf("%s: TAP MBIST status reads %06h", what, captured[21:0]));
+  endtask
+
+  task automatic check_ready_dropped(input string what);
+    int waited;
+    waited = 0;
+    while (in_ready !== 4'h0) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 400)
+        fail($sformatf("%s: in_ready %b still high after MBIST start", what, in_ready));
+    end
+  endtask
+
+  task automatic test_tap_mbist();
+    logic [63:0] captured;
+    logic [31:0] data;
+    int          polls;
+
+    // Check IDCODE and BYPASS
+    fork begin
+        note("IDCODE after reset");
+        tap_idle_from_reset();
+        tap_expect_idcode("after Test-Logic-Reset");
+        note("BYPASS");
+        tap_instruction(IR_BYPASS);
+        tap_expect_bypass("BYPASS");
+    end join
+
+    // Expect BYPASS for an unused instruction, as IEEE 1149.1 requires
+    fork begin
+        tap_instruction(4'b0110);
+        tap_expect_bypass("unused instruction");
+        tap_instruction(IR_IDCODE);
+        tap_expect_idcode("after loading IDCODE");
+    end join
+
+    // Pause in the middle of an instruction scan and of a data scan
+    fork begin
+        note("scans with a pause");
+        tap_shift_paused(1'b1, {60'h0, IR_BYPASS}, 4, 1, captured);
+        if (captured[1:0] !== 2'b01)
+          fail($sformatf("TAP instruction register captured %b through a pause", captured[3:0]));
+        tap_expect_bypass("BYPASS loaded through a pause");
+        tap_instruction(IR_IDCODE);
+        tap_shift_paused(1'b0, 64'h0, 32, 15, captured);
+        if (captured[31:0] !== IDCODE_VALUE)
+          fail($sformatf("IDCODE reads %08h through a pause", captured[31:0]));
+    end join
+
+    // Try a start in service
+    fork begin
+        note("MBIST start refused with test_mode 0");
+        write_setting(ADDR_HALF_LIFE, 32'h2323);
+        traffic.queue_mixed(12, 64, 0);
+        clear_measurements();
+        @(negedge clk);
+        traffic_on = 4'hF;
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h1, 1, captured);
+        tap_shift(1'b0, 64'h0, 1, captured);
+        run_traffic("traffic after a refused start", 20000);
+        expect_mbist_idle("refused start");
+        reg_expect(ADDR_MBIST_CONTROL, 32'h0, "refused start");
+    end join
+
+    // Run MBIST through the register
+    fork begin
+        note("MBIST through the register");
+        reg_write(ADDR_MBIST_CONTROL, 32'h1);
+        check_ready_dropped("register start");
+        reg_expect(ADDR_MBIST_CONTROL, 32'h1, "MBIST running");
+        polls = 0;
+        do begin
+          reg_read(ADDR_MBIST_STATUS, data);
+          polls += 1;
+          if (polls > 100)
+            fail($sformatf("MBIST through the register not done after %0d reads, status %08h", polls - 1, data));
+          if (!data[31] && in_ready !== 4'h0)
+            fail("in_ready high while MBIST runs");
+          if (!data[31] && !data[30])
+            fail($sformatf("MBIST_STATUS %08h shows neither busy nor done after the start", data));
+        end while (!data[31]);
+        if (data[19:0] !== 20'h0)
+          fail($sformatf("MBIST through the register failed: status %08h", data));
+        note($sformatf("MBIST through the register done after %0d polls, status %08h", polls, data));
+        reg_write(ADDR_MBIST_CONTROL, 32'h0);
+        wait_core_ready("after MBIST through the register");
+    end join
+
+    // Expect every flow to restart at sequence 0 and every count at 1
+    fork begin
+        traffic.clear_model();
+        write_setting(ADDR_HALF_LIFE, 32'h2323);
+        traffic.mark_new = 1'b0;
+        traffic.queue_mixed(12, 64, 0);
+        traffic.mark_new = 1'b1;
+        run_traffic("traffic after MBIST through the register", 20000);
+    end join
+
+    // Run MBIST through the TAP in test mode
+    fork begin
+        note("MBIST through the TAP");
+        test_mode = 1'b1;
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h1, 1, captured);
+        check_ready_dropped("TAP start");
+        tap_instruction(IR_MBIST_STATUS);
+        polls = 0;
+        do begin
+          wait_cycles(200);
+          tap_shift(1'b0, 64'h0, 22, captured);
+          polls += 1;
+          if (polls > 60)
+            fail($sformatf("MBIST through the TAP not done after %0d scans, status %06h", polls - 1, captured[21:0]));
+        end while (!captured[21]);
+        if (captured[19:0] !== 20'h0)
+          fail($sformatf("MBIST through the TAP failed: status %06h", captured[21:0]));
+        note($sformatf("MBIST through the TAP done, status %06h", captured[21:0]));
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h0, 1, captured);
+        test_mode = 1'b0;
+        wait_core_ready("after MBIST through the TAP");
+        reg_read(ADDR_MBIST_STATUS, data);
+        if (data[19:0] !== 20'h0)
+          fail($sformatf("MBIST_STATUS %08h after the TAP run", data));
+
+        traffic.clear_model();
+        write_setting(ADDR_HALF_LIFE, 32'h2323);
+        traffic.mark_new = 1'b0;
+        traffic.queue_mixed(12, 64, 0);
+        traffic.mark_new = 1'b1;
+        run_traffic("traffic after MBIST through the TAP", 20000);
+    end join
+  endtask
+
+  // Resets
+  task automatic hold_reg_reset(input int length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Reset the TAP with tck stopped
+  task automatic pulse_tap_reset();
+    tck    = 1'b0;
+    trst_n = 1'b0;
+    #10;
+    trst_n = 1'b1;
+  endtask
+
+  task automatic start_mixed(input int requests, input int gap);
+    traffic.queue_mixed(requests, 40, gap);
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'hF;
+  endtask
+
+  task automatic read_right_after(input logic [7:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_start(1'b0, addr, 32'h0);
+    @(negedge reg_clk);
+    reg_finish(data, 3 * REG_TIMEOUT);
+    if (data !== value)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          moved;
+    ready_percent = 90;
+
+    // Reset the core in mid-traffic, offering new beats through the reset
+    fork begin
+        note("rst_n alone in mid-traffic");
+        write_setting(ADDR_WEIGHTS, 32'h0000_0203);
+        tap_instruction(IR_BYPASS);
+        start_mixed(20, 3);
+        wait_cycles(180);
+        core_reset(CORE_RESET_CYCLES, 6);
+        @(negedge reg_clk);
+        read_right_after(ADDR_WEIGHTS, WEIGHTS_RESET, "first register access after rst_n");
+        tap_expect_bypass("TAP after rst_n alone");
+        run_traffic("traffic offered from inside rst_n", 20000);
+    end join
+
+    // Reset the register port in mid-traffic
+    fork begin
+        note("reg_rst_n alone in mid-traffic");
+        write_setting(ADDR_WEIGHTS, 32'h0000_0302);
+        start_mixed(10, 2);
+        wait_cycles(100);
+        hold_reg_reset(REG_RESET_CYCLES);
+        read_right_after(ADDR_WEIGHTS, 32'h0000_0302, "first register access after reg_rst_n");
+        run_traffic("traffic across reg_rst_n", 20000);
+    end join
+
+    // Reset the TAP in mid-traffic and in mid-scan
+    fork begin
+        note("trst_n alone in mid-traffic");
+        start_mixed(6, 2);
+        tap_instruction(IR_BYPASS);
+        tap_step(1'b1, 1'b0, moved);
+        tap_step(1'b0, 1'b0, moved);
+        tap_step(1'b0, 1'b0, moved);
+        pulse_tap_reset();
+        tap_step(1'b0, 1'b0, moved);
+        tap_expect_idcode("first move after trst_n");
+        run_traffic("traffic across trst_n", 20000);
+    end join
+
+    // Reset the TAP in the middle of a register write
+    fork begin
+        note("trst_n in mid register transfer");
+        @(negedge reg_clk);
+        reg_start(1'b1, ADDR_T_CHALLENGE, 32'h0000_0123);
+        @(negedge reg_clk);
+        pulse_tap_reset();
+        reg_finish(data, REG_TIMEOUT);
+        track_register_write(ADDR_T_CHALLENGE, 32'h0000_0123);
+        settle_config();
+        reg_expect(ADDR_T_CHALLENGE, 32'h0000_0123, "write across trst_n");
+        tap_step(1'b0, 1'b0, moved);
+        tap_expect_idcode("after trst_n in a register transfer");
+    end join
+
+    // Reset the register port in each cycle of a write
+    fork begin
+        note("reg_rst_n in each cycle of a transfer");
+        write_setting(ADDR_T_LIMIT, 32'h0000_0111);
+        for (int offset = 0; offset < 12; offset++) begin
+          value = 32'h0000_0200 + offset;
+          @(negedge reg_clk);
+          reg_start(1'b1, ADDR_T_LIMIT, value);
+          repeat (offset) @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          reg_req   = 1'b0;
+          repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          reg_start(1'b0, ADDR_T_LIMIT, 32'h0);
+          @(negedge reg_clk);
+          reg_finish(data, 3 * REG_TIMEOUT);
+          if (data !== value && data !== 32'h0000_0111 + offset)
+            fail($sformatf("T_LIMIT reads %08h after reg_rst_n in cycle %0d of a write", data, offset));
+          reg_write(ADDR_T_LIMIT, 32'h0000_0112 + offset);
+          reg_expect(ADDR_T_LIMIT, 32'h0000_0112 + offset, "after reg_rst_n in a write");
+        end
+        settle_config();
+    end join
+
+    // Reset the core in each cycle of a write, holding the request through it
+    fork begin
+        note("rst_n in each cycle of a transfer");
+        for (int offset = 0; offset < 150; offset += 3) begin
+          value = 32'h0000_0400 + offset;
+          @(negedge reg_clk);
+          reg_start(1'b1, ADDR_T_DROP, value);
+          repeat (offset) @(negedge clk);
+          core_reset(CORE_RESET_CYCLES, 0);
+          reg_finish(data, 3 * REG_TIMEOUT);
+          reg_read(ADDR_T_DROP, data);
+          if (data !== value && data !== T_DROP_RESET)
+            fail($sformatf("T_DROP reads %08h after rst_n in cycle %0d of a write", data, offset));
+          track_register_write(ADDR_T_DROP, data);
+          settle_config();
+          reg_expect(ADDR_WEIGHTS, WEIGHTS_RESET, "after rst_n in a write");
+        end
+        wait_core_ready("after the resets in a transfer");
+        traffic.queue_mixed(6, 40, 0);
+        run_traffic("traffic after the resets in a transfer", 20000);
+    end join
+
+    // Hold an acknowledged request through a long core reset
+    fork begin
+        note("acknowledge held through rst_n");
+        @(negedge reg_clk);
+        reg_start(1'b0, ADDR_ID, 32'h0);
+        while (reg_ack !== 1'b1)
+          @(negedge reg_clk);
+        @(negedge clk);
+        assert_core_reset();
+        wait_cycles(200);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge reg_clk);
+        reg_finish(data, 3 * REG_TIMEOUT);
+        if (data !== ID_VALUE)
+          fail($sformatf("ID reads %08h for a request held through rst_n", data));
+        wait_core_ready("after the acknowledge held through rst_n");
+    end join
+
+    // Raise requests while the core is held in reset
+    fork begin
+        note("requests raised while rst_n is asserted");
+        @(negedge clk);
+        assert_core_reset();
+        wait_cycles(CORE_RESET_ALLOWANCE + 1);
+        traffic.queue_mixed(4, 40, 0);
+        traffic_on = 4'hF;
+        @(negedge reg_clk);
+        reg_start(1'b0, ADDR_HALF_LIFE, 32'h0);
+        wait_cycles(300);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge reg_clk);
+        reg_finish(data, 3 * REG_TIMEOUT);
+        if (data !== HALF_LIFE_RESET)
+          fail($sformatf("HALF_LIFE reads %08h for a request held through rst_n", data));
+        run_traffic("traffic offered through rst_n", 20000);
+    end join
+
+    // Apply all three resets together at their minimum lengths
+    fork begin
+        note("all resets together at minimum length");
+        start_mixed(8, 2);
+        wait_cycles(120);
+        fork
+          core_reset(CORE_RESET_CYCLES, 4);
+          hold_reg_reset(REG_RESET_CYCLES);
+          pulse_tap_reset();
+        join
+        reg_start(1'b0, ADDR_ID, 32'h0);
+        tap_step(1'b0, 1'b0, moved);
+        tap_expect_idcode("first move after all resets");
+        @(negedge reg_clk);
+        reg_finish(data, 3 * REG_TIMEOUT);
+        if (data !== ID_VALUE)
+          fail($sformatf("ID reads %08h after all resets", data));
+        run_traffic("traffic after all resets", 20000);
+    end join
+
+    // Apply each reset alone at its minimum length and use its port at once
+    fork begin
+        note("rst_n alone at minimum length");
+        start_mixed(3, 0);
+        wait_cycles(60);
+        core_reset(CORE_RESET_CYCLES, 3);
+        @(negedge reg_clk);
+        read_right_after(ADDR_ID, ID_VALUE, "after minimum rst_n");
+        run_traffic("traffic around minimum rst_n", 20000);
+
+        note("reg_rst_n alone at minimum length");
+        start_mixed(3, 0);
+        wait_cycles(67);
+        hold_reg_reset(REG_RESET_CYCLES);
+        read_right_after(ADDR_HALF_LIFE, HALF_LIFE_RESET, "after minimum reg_rst_n");
+        run_traffic("traffic around minimum reg_rst_n", 20000);
+
+        note("trst_n alone at minimum length");
+        start_mixed(3, 0);
+        wait_cycles(74);
+        pulse_tap_reset();
+        tap_step(1'b0, 1'b0, moved);
+        tap_expect_idcode("after minimum trst_n");
+        run_traffic("traffic around minimum trst_n", 20000);
+    end join
+  endtask
+
+  // Start every run from all three resets
+  task automatic power_on_reset();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n    = 1'b0;
+    clear_bookkeeping();
+    clear_measurements();
+    #40;
+    trst_n = 1'b1;
+    wait_cycles(20);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+    armed = 1'b1;
+    tap_idle_from_reset();
+    wait_core_ready("power-on");
+    note("out of reset");
+  endtask
+
+  // Watchdog
+  longint watchdog_ns = 150_000;
+
+  initial begin
+    longint seed;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($test$plusargs("trace"))
+      trace_verdicts = 1'b1;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h1F2E_3D4C ^ (32'(seed) * 32'h2545_F491);
+    watchdog_ns = (test_name == "resets") ? 250_000 : 150_000;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog after %0d ns", watchdog_ns));
+  end
+
+  // Main sequence. Every test and every part of a long test runs in a fork of its own, because
+  // otherwise a Verilator build puts the whole run into one function and takes minutes to compile.
+  initial begin
+    note("start");
+    power_on_reset();
+    case (test_name)
+      "workload":   fork test_workload(); join
+      "virus":      fork test_virus(); join
+      "hot_uri":    fork test_hot_uri(); join
+      "latency":    fork test_latency(); join
+      "segments":   fork test_segments(); join
+      "random":     fork test_random(); join
+      "idle":       fork test_idle(); join
+      "contention": fork test_contention(); join
+      "decay":      fork test_decay(); join
+      "regs":       fork test_regs(); join
+      "tap_mbist":  fork test_tap_mbist(); join
+      "resets":     fork test_resets(); join
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!finished) begin
+      finished = 1'b1;
+      note("done");
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
