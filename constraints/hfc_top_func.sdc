@@ -1,0 +1,22 @@
+# Top constraints, functional mode
+
+# Clocks
+set clk_period 1000
+create_clock -name clk -period $clk_period [get_ports clk]
+set reg_period 20000
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set tck_period 10000
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# mbist_en is left free, so the functional and BIST paths into the SRAM wrappers are both timed
+
+# Test mode is off in service
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in service
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/hfc_top_environment.sdc
+source constraints/hfc_top_ports.sdc

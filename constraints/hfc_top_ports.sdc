@@ -1,0 +1,67 @@
+# Top ports
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Ingress from the abutting reassembly block
+set ingress [get_ports {in_valid* in_data* in_flow* in_bytes* in_sos* in_eos* in_new* in_src*}]
+set_input_delay {*}$core_clock -max 400 $ingress
+set_input_delay {*}$core_clock -min 0 $ingress
+set_output_delay {*}$core_clock -max 600 [get_ports in_ready*]
+set_output_delay {*}$core_clock -min 0 [get_ports in_ready*]
+
+# Verdicts to the policy engine across the die
+set_output_delay {*}$core_clock -max 550 [get_ports {vd_valid* vd_data*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {vd_valid* vd_data*}]
+set_input_delay {*}$core_clock -max 550 [get_ports vd_ready*]
+set_input_delay {*}$core_clock -min 0 [get_ports vd_ready*]
+
+# Scan and test, 25% of the core clock's period in each mode
+# The lanes take 40% at their own pins, which leaves 15% for the top's wire to four lanes
+set test_budget [expr {0.25 * $clk_period}]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_clock -max $test_budget $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
+set_output_delay {*}$core_clock -max $test_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Register port, 40% of its period
+set register_clock [at_mean_arrival reg_clk]
+set register_budget [expr {0.4 * $reg_period}]
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register_clock -max $register_budget $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max $register_budget [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Test access port, 40% of its period
+set tap_clock [at_mean_arrival tck]
+set tap_budget [expr {0.4 * $tck_period}]
+set_input_delay {*}$tap_clock -max $tap_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap_clock -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_clock -max $tap_budget [get_ports tdo]
+set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
+
+# Asynchronous resets
+# Each reset is asserted at any time and meets only the asynchronous clears of its synchronizer. Bound its wire to one period of the clock it is synchronized to, and time no hold, since the synchronizer absorbs the release.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $register_budget -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+set_max_delay $tap_budget -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# Register port crossings
+# reg_clk is asynchronous to clk. The request and acknowledge pass two-flop synchronizers and the words beside them are held while the handshake is up, so bound each path to one core period, which keeps every word settled before the synchronized handshake reads it, and time no hold.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Test access port crossings
+# tck is asynchronous to clk. The MBIST start and status pass two-flop synchronizers and the status word is captured only once done is synchronized, so bound each path to one core period and time no hold.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
