@@ -1,0 +1,39 @@
+# Top layout settings
+
+export DESIGN_NAME = hfc_top
+export PLATFORM = asap7
+export WORK_HOME = build/hfc_top
+export SDC_FILE = constraints/hfc_top_flow.sdc
+
+# Libraries and corners, the lanes by their abstracts
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) build/hfc_lane/abstract/hfc_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) build/hfc_lane/abstract/hfc_lane_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/hfc_lane/abstract/hfc_lane.lef
+
+# Floorplan
+-include $(WORK_HOME)/floorplan.mk
+export POST_FLOORPLAN_TCL = flow/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/top_pdn.tcl
+
+# Routing layers, with M8 and M9 for power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# Resistance of M8 and M9 for the drop analysis
+export PRE_FINAL_REPORT_TCL = flow/top_layer_rc.tcl
