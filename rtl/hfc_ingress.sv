@@ -1,0 +1,381 @@
+// Lane ingress buffer
+
+module hfc_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         accept_enable,
+  input  logic         ingress_hold,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  input  logic [8:0]   in_flow,
+  input  logic [4:0]   in_bytes,
+  input  logic         in_sos,
+  input  logic         in_eos,
+  input  logic         in_new,
+  input  logic [31:0]  in_src,
+
+  output logic         bt_valid,
+  input  logic         bt_ready,
+  output logic [127:0] bt_data,
+  output logic [4:0]   bt_bytes,
+  output logic [8:0]   bt_flow,
+  output logic         bt_sos,
+  output logic         bt_eos,
+  output logic         bt_new,
+  output logic [31:0]  bt_src,
+
+  input  logic         req_done_early,
+  input  logic         beat_retired,
+  input  logic         rq_done,
+
+  output logic         request_soon,
+  output logic         ingress_busy
+);
+
+  localparam int DRAIN_CYCLES    = 15;
+  localparam int FLIGHT_DEPTH    = 8;
+  localparam int HISTORY_ENTRIES = 16;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic [8:0]   flow;
+    logic         sos;
+    logic         eos;
+    logic         new_flow;
+    logic [31:0]  src;
+    logic [15:0]  ends;
+    logic         after_lf;
+  } beat_t;
+
+  beat_t        entry [2];
+  logic         head;
+  logic [1:0]   count;
+  logic         ready_flop;
+  logic         gap;
+
+  logic         last_entry;
+  logic         tail_lf;
+  logic         tail_lf_cr;
+  logic [15:0]  last_lf;
+  logic [15:0]  last_cr;
+  logic [3:0]   last_byte;
+
+  logic signed [6:0] tokens;
+  logic [1:0]   refill_phase;
+  logic [3:0]   credits_used;
+  logic [4:0]   flight_ends [FLIGHT_DEPTH];
+  logic [2:0]   flight_head;
+  logic [2:0]   flight_tail;
+  logic [6:0]   flight_sum;
+  logic [4:0]   retired_ends;
+  logic [3:0]   drain_count;
+  logic [1:0]   done_recent;
+
+  // Line ends of recent segments, by flow
+  logic         history_valid [HISTORY_ENTRIES];
+  logic [8:0]   history_flow  [HISTORY_ENTRIES];
+  logic         history_lf    [HISTORY_ENTRIES];
+  logic         history_lf_cr [HISTORY_ENTRIES];
+  logic [3:0]   history_victim;
+  logic [HISTORY_ENTRIES-1:0] history_hit;
+  logic         history_known;
+  logic         history_said_lf;
+  logic         history_said_lf_cr;
+  logic         record;
+  logic [HISTORY_ENTRIES-1:0] record_hit;
+
+  logic [15:0]  byte_lf;
+  logic [15:0]  byte_cr;
+  logic [15:0]  byte_valid;
+  logic [15:0]  incoming_ends;
+  logic         incoming_end;
+  logic         before_lf;
+  logic         before_lf_cr;
+
+  logic         accept;
+  logic         handoff;
+  logic [1:0]   count_next;
+
+  logic [4:0]   entry_ends [2];
+  logic [6:0]   pending;
+  logic [6:0]   pending_next;
+  logic signed [6:0] tokens_next;
+  logic signed [7:0] tokens_sum;
+  logic         accepted_last;
+  logic [4:0]   spent_ends;
+  logic [3:0]   credits_next;
+  logic signed [8:0] token_margin;
+  logic signed [8:0] credit_margin;
+  logic [1:0]   count_kept;
+  logic         ready_if_idle;
+  logic         ready_if_plain;
+  logic         ready_if_end;
+  logic         ready_next;
+
+  // Classify incoming bytes
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      byte_lf[i]    = in_data[8*i +: 8] == 8'h0A;
+      byte_cr[i]    = in_data[8*i +: 8] == 8'h0D;
+      byte_valid[i] = 5'(i) < in_bytes;
+    end
+  end
+
+  // Look up how the flow's previous segment ended
+  always_comb begin
+    history_said_lf    = 1'b0;
+    history_said_lf_cr = 1'b0;
+    for (int e = 0; e < HISTORY_ENTRIES; e++) begin
+      history_hit[e] = history_valid[e] && history_flow[e] == in_flow;
+      history_said_lf    = history_said_lf || (history_hit[e] && history_lf[e]);
+      history_said_lf_cr = history_said_lf_cr || (history_hit[e] && history_lf_cr[e]);
+    end
+  end
+
+  assign history_known = |history_hit;
+
+  // Assume both line ends for a continued flow that is not in the history, so no end of headers is missed
+  always_comb begin
+    if (!in_sos) begin
+      before_lf    = tail_lf;
+      before_lf_cr = tail_lf_cr;
+    end else if (in_new) begin
+      before_lf    = 1'b0;
+      before_lf_cr = 1'b0;
+    end else if (history_known) begin
+      before_lf    = history_said_lf;
+      before_lf_cr = history_said_lf_cr;
+    end else begin
+      before_lf    = 1'b1;
+      before_lf_cr = 1'b1;
+    end
+  end
+
+  // Mark every LF that could end an empty line
+  always_comb begin
+    incoming_ends[0] = byte_valid[0] && byte_lf[0] && (before_lf || before_lf_cr);
+    incoming_ends[1] = byte_valid[1] && byte_lf[1] && (byte_lf[0] || (byte_cr[0] && before_lf));
+    for (int i = 2; i < 16; i++)
+      incoming_ends[i] = byte_valid[i] && byte_lf[i] && (byte_lf[i-1] || (byte_cr[i-1] && byte_lf[i-2]));
+  end
+
+  assign incoming_end = |incoming_ends;
+
+  // Count request ends held in the buffer
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      entry_ends[e] = 5'($countones(entry[e].ends));
+  end
+
+  assign accept  = in_valid && ready_flop;
+  assign handoff = bt_valid && bt_ready;
+
+  assign count_kept = count - 2'(handoff);
+  assign count_next = count_kept + 2'(accept);
+
+  // Sum request ends not yet parsed
+  always_comb begin
+    pending = 7'd0;
+    for (int e = 0; e < 2; e++)
+      if (2'(e) < count)
+        pending = pending + 7'(entry_ends[head ^ e[0]]);
+    pending = pending + flight_sum;
+  end
+
+  assign retired_ends = beat_retired ? flight_ends[flight_head] : 5'd0;
+  assign pending_next = pending - 7'(retired_ends);
+
+  // Spend a token for every possible end one cycle after its beat is accepted
+  assign spent_ends = accepted_last ? entry_ends[last_entry] : 5'd0;
+
+  // Refill up to the depth, then spend
+  always_comb begin
+    tokens_sum = 8'(tokens);
+    if (refill_phase == 2'd3 && tokens < 7'sd2)
+      tokens_sum = tokens_sum + 8'sd1;
+    tokens_next = 7'(tokens_sum - signed'({3'b000, spent_ends}));
+  end
+
+  assign credits_next = credits_used + 4'(req_done_early) - 4'(rq_done);
+
+  // Let the next beat take at most one token or credit beyond what is free
+  assign token_margin  = 9'(tokens_next);
+  assign credit_margin = 9'sd4 - signed'({5'b00000, credits_next}) - signed'({2'b00, pending_next});
+
+  // Decide for each kind of incoming beat first, so the beat's own bytes only select
+  assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
+  assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
+  assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1;
+
+  always_comb begin
+    if (!accept)
+      ready_next = ready_if_idle;
+    else if (in_eos)
+      ready_next = 1'b0;
+    else if (incoming_end)
+      ready_next = ready_if_end;
+    else
+      ready_next = ready_if_plain;
+  end
+
+  // Register the ready flag
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_flop <= 1'b0;
+    else
+      ready_flop <= ready_next;
+  end
+
+  assign in_ready = ready_flop;
+
+  // Store accepted beats
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry[head ^ count[0]].data     <= in_data;
+      entry[head ^ count[0]].bytes    <= in_bytes;
+      entry[head ^ count[0]].flow     <= in_flow;
+      entry[head ^ count[0]].sos      <= in_sos;
+      entry[head ^ count[0]].eos      <= in_eos;
+      entry[head ^ count[0]].new_flow <= in_new;
+      entry[head ^ count[0]].src      <= in_src;
+      entry[head ^ count[0]].ends     <= incoming_ends;
+      entry[head ^ count[0]].after_lf <= before_lf;
+    end
+  end
+
+  // Track occupancy and the segment gap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= 1'b0;
+      count <= 2'd0;
+      gap   <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (handoff)
+        head <= !head;
+      gap <= handoff && entry[head].eos;
+    end
+  end
+
+  // Find how the last accepted beat ended, from its entry, which no new beat overwrites before it is used
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_entry <= 1'b0;
+    else if (accept)
+      last_entry <= head ^ count[0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      last_lf[i] = entry[last_entry].data[8*i +: 8] == 8'h0A;
+      last_cr[i] = entry[last_entry].data[8*i +: 8] == 8'h0D;
+    end
+  end
+
+  assign last_byte  = 4'(entry[last_entry].bytes - 5'd1);
+  assign tail_lf    = last_lf[last_byte];
+  assign tail_lf_cr = last_cr[last_byte] && (last_byte == 4'd0 ? entry[last_entry].after_lf : last_lf[last_byte - 4'd1]);
+
+  // Record the line end of every segment in the cycle after its last beat, which the segment gap leaves free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record     <= 1'b0;
+      record_hit <= '0;
+    end else begin
+      record     <= accept && in_eos;
+      record_hit <= history_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_victim <= 4'd0;
+      for (int e = 0; e < HISTORY_ENTRIES; e++)
+        history_valid[e] <= 1'b0;
+    end else if (record) begin
+      if (record_hit == '0)
+        history_victim <= history_victim + 4'd1;
+      for (int e = 0; e < HISTORY_ENTRIES; e++) begin
+        if (record_hit[e] || (record_hit == '0 && history_victim == 4'(e))) begin
+          history_valid[e] <= 1'b1;
+          history_flow[e]  <= entry[last_entry].flow;
+          history_lf[e]    <= tail_lf;
+          history_lf_cr[e] <= tail_lf_cr;
+        end
+      end
+    end
+  end
+
+  // Keep the request ends of each beat until the parser retires it
+  always_ff @(posedge clk) begin
+    if (handoff)
+      flight_ends[flight_tail] <= entry_ends[head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_head <= 3'd0;
+      flight_tail <= 3'd0;
+      flight_sum  <= 7'd0;
+    end else begin
+      if (handoff)
+        flight_tail <= flight_tail + 3'd1;
+      if (beat_retired)
+        flight_head <= flight_head + 3'd1;
+      flight_sum <= flight_sum + (handoff ? 7'(entry_ends[head]) : 7'd0) - 7'(retired_ends);
+    end
+  end
+
+  // Update the token bucket and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens        <= 7'sd2;
+      refill_phase  <= 2'd0;
+      accepted_last <= 1'b0;
+      credits_used <= 4'd0;
+    end else begin
+      tokens        <= tokens_next;
+      refill_phase  <= refill_phase + 2'd1;
+      accepted_last <= accept;
+      credits_used <= credits_next;
+    end
+  end
+
+  // Hold the lane awake while the parser drains
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drain_count <= 4'd0;
+    else if (handoff)
+      drain_count <= 4'(DRAIN_CYCLES);
+    else if (drain_count != 4'd0)
+      drain_count <= drain_count - 4'd1;
+  end
+
+  // Warn the client counter while a request may still arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      done_recent <= 2'd0;
+    else
+      done_recent <= {done_recent[0], req_done_early};
+  end
+
+  assign request_soon = pending != 7'd0 || req_done_early || done_recent != 2'd0;
+
+  assign ingress_busy = count != 2'd0 || flight_head != flight_tail || drain_count != 4'd0
+                        || credits_used != 4'd0 || tokens != 7'sd2;
+
+  // Present the head beat
+  assign bt_valid = count != 2'd0 && !gap && !ingress_hold;
+  assign bt_data  = entry[head].data;
+  assign bt_bytes = entry[head].bytes;
+  assign bt_flow  = entry[head].flow;
+  assign bt_sos   = entry[head].sos;
+  assign bt_eos   = entry[head].eos;
+  assign bt_new   = entry[head].new_flow;
+  assign bt_src   = entry[head].src;
+
+endmodule
