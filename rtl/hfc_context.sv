@@ -1,6 +1,8 @@
 // Flow context store
 
-module hfc_context (
+module hfc_context #(
+  parameter int BACK_DEPTH = 4
+) (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           mbist_en,
@@ -29,6 +31,8 @@ module hfc_context (
   output logic [255:0]   ctx_bist_rdata
 );
 
+  localparam int BACK_INDEX = $clog2(BACK_DEPTH);
+
   logic [7:0]   sweep_address;
   logic         read;
   logic         capture;
@@ -44,16 +48,21 @@ module hfc_context (
   logic         slot_read;
   logic [1:0]   slot_count;
 
-  logic         back_valid;
-  logic         back_pending;
-  logic [8:0]   back_flow;
-  logic [127:0] back_data;
-  logic         back_write;
+  logic [BACK_DEPTH-1:0] back_valid;
+  logic [8:0]   back_flow [BACK_DEPTH];
+  logic [127:0] back_data [BACK_DEPTH];
+  logic [BACK_DEPTH-1:0] back_hit;
+  logic [BACK_DEPTH-1:0] back_free;
+  logic [BACK_DEPTH-1:0] back_fill;
+  logic [BACK_DEPTH-1:0] back_written;
+  logic [1:0]   back_write;
+  logic [BACK_INDEX-1:0] back_pick [2];
 
+  logic [1:0]   macro_read;
   logic [1:0]   macro_ce;
   logic [1:0]   macro_we;
   logic [7:0]   macro_address [2];
-  logic [127:0] macro_wdata;
+  logic [127:0] macro_wdata [2];
   logic [127:0] macro_rdata [2];
 
   // Clear every context after reset
@@ -71,32 +80,38 @@ module hfc_context (
   // Read a context when its first beat is accepted
   assign read = bt_valid && bt_ready && bt_sos && !bt_new;
 
-  // Hold back beats during the sweep, and a first beat while no slot is free or a write-back to its macro waits
-  assign context_ready = !sweep_busy && !(bt_sos && !bt_new && (slot_count == 2'd2
-                           || (back_pending && back_flow[8] == bt_flow[8])));
+  // Hold back beats during the sweep, and a first beat while both slots are taken
+  assign context_ready = !sweep_busy && !(bt_sos && !bt_new && slot_count == 2'd2);
 
-  // Write back on the cycle after an eviction
-  assign back_write = back_pending && !mbist_en && !(read && bt_flow[8] == back_flow[8]);
-
+  // Give reads the macro, and write one waiting entry of each macro otherwise
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      macro_ce[m]      = sweep_busy || (read && bt_flow[8] == m[0]) || (back_write && back_flow[8] == m[0]);
-      macro_we[m]      = sweep_busy || !(read && bt_flow[8] == m[0]);
-      macro_address[m] = sweep_busy ? sweep_address : (read && bt_flow[8] == m[0]) ? bt_flow[7:0] : back_flow[7:0];
+      macro_read[m] = read && bt_flow[8] == m[0];
+      back_write[m] = 1'b0;
+      back_pick[m]  = '0;
+      for (int k = BACK_DEPTH - 1; k >= 0; k--) begin
+        if (back_valid[k] && back_flow[k][8] == m[0]) begin
+          back_write[m] = !mbist_en && !macro_read[m];
+          back_pick[m]  = BACK_INDEX'(k);
+        end
+      end
+      macro_ce[m]      = sweep_busy || macro_read[m] || back_write[m];
+      macro_we[m]      = sweep_busy || !macro_read[m];
+      macro_address[m] = sweep_busy ? sweep_address : macro_read[m] ? bt_flow[7:0] : back_flow[back_pick[m]][7:0];
+      macro_wdata[m]   = sweep_busy ? 128'd0 : back_data[back_pick[m]];
     end
-    macro_wdata = sweep_busy ? 128'd0 : back_data;
   end
 
   hfc_sram_256x128 u_context0 (
     .clk, .mbist_en,
-    .ce (macro_ce[0]), .we (macro_we[0]), .addr (macro_address[0]), .wdata (macro_wdata),
+    .ce (macro_ce[0]), .we (macro_we[0]), .addr (macro_address[0]), .wdata (macro_wdata[0]),
     .bist_ce (ctx_bist_ce[0]), .bist_we (ctx_bist_we[0]), .bist_addr (ctx_bist_addr[7:0]),
     .bist_wdata (ctx_bist_wdata[127:0]), .rdata (macro_rdata[0])
   );
 
   hfc_sram_256x128 u_context1 (
     .clk, .mbist_en,
-    .ce (macro_ce[1]), .we (macro_we[1]), .addr (macro_address[1]), .wdata (macro_wdata),
+    .ce (macro_ce[1]), .we (macro_we[1]), .addr (macro_address[1]), .wdata (macro_wdata[1]),
     .bist_ce (ctx_bist_ce[1]), .bist_we (ctx_bist_we[1]), .bist_addr (ctx_bist_addr[15:8]),
     .bist_wdata (ctx_bist_wdata[255:128]), .rdata (macro_rdata[1])
   );
@@ -106,10 +121,11 @@ module hfc_context (
   // Take the newest copy of the flow that was read
   always_comb begin
     read_data = macro_rdata[capture_flow[8]];
+    for (int k = 0; k < BACK_DEPTH; k++)
+      if (back_valid[k] && back_flow[k] == capture_flow)
+        read_data = back_data[k];
     if (evict_valid && evict_flow == capture_flow)
       read_data = evict_data;
-    else if (back_valid && back_flow == capture_flow)
-      read_data = back_data;
   end
 
   assign slot_read     = context_pop && context_valid;
@@ -154,24 +170,38 @@ module hfc_context (
 
   assign capture_flow = slot_flow[capture_slot];
 
-  assign context_busy = capture || slot_count != 2'd0 || back_pending;
+  assign context_busy = capture || slot_count != 2'd0 || back_valid != '0;
 
-  // Hold the last eviction until it is written
-  always_ff @(posedge clk) begin
-    if (!rst_n || mbist_en) begin
-      back_valid   <= 1'b0;
-      back_pending <= 1'b0;
-    end else if (evict_valid) begin
-      back_valid   <= 1'b1;
-      back_pending <= 1'b1;
-    end else if (back_write)
-      back_pending <= 1'b0;
+  // Keep one entry per flow, an eviction of a waiting flow replaces its entry
+  always_comb begin
+    for (int k = 0; k < BACK_DEPTH; k++) begin
+      back_hit[k]     = back_valid[k] && back_flow[k] == evict_flow;
+      back_free[k]    = !back_valid[k];
+      back_written[k] = (back_write[0] && back_pick[0] == BACK_INDEX'(k))
+                        || (back_write[1] && back_pick[1] == BACK_INDEX'(k));
+    end
+    back_fill = '0;
+    if (evict_valid) begin
+      if (back_hit != '0)
+        back_fill = back_hit;
+      else
+        back_fill = back_free & ~(back_free - 1'b1);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (evict_valid) begin
-      back_flow <= evict_flow;
-      back_data <= evict_data;
+    if (!rst_n || mbist_en)
+      back_valid <= '0;
+    else
+      back_valid <= (back_valid & ~back_written) | back_fill;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BACK_DEPTH; k++) begin
+      if (back_fill[k]) begin
+        back_flow[k] <= evict_flow;
+        back_data[k] <= evict_data;
+      end
     end
   end
 

@@ -31,7 +31,6 @@ module hfc_ingress (
   input  logic         beat_retired,
   input  logic         rq_done,
 
-  output logic         request_soon,
   output logic         ingress_busy
 );
 
@@ -73,7 +72,6 @@ module hfc_ingress (
   logic [6:0]   flight_sum;
   logic [4:0]   retired_ends;
   logic [3:0]   drain_count;
-  logic [1:0]   done_recent;
 
   // Line ends of recent segments, by flow
   logic         history_valid [HISTORY_ENTRIES];
@@ -206,7 +204,9 @@ module hfc_ingress (
   assign token_margin  = 9'(tokens_next);
   assign credit_margin = 9'sd4 - signed'({5'b00000, credits_next}) - signed'({2'b00, pending_next});
 
-  // Decide for each kind of incoming beat first, so the beat's own bytes only select
+  // Decide for each kind of incoming beat first, so the beat's own bytes only select.
+  // A beat with an end right behind another one closes the port for a cycle, because a third request
+  // in consecutive beats would wait two cycles for the client counter.
   assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
   assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
   assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1;
@@ -217,7 +217,7 @@ module hfc_ingress (
     else if (in_eos)
       ready_next = 1'b0;
     else if (incoming_end)
-      ready_next = ready_if_end;
+      ready_next = ready_if_end && spent_ends == 5'd0;
     else
       ready_next = ready_if_plain;
   end
@@ -354,16 +354,6 @@ module hfc_ingress (
     else if (drain_count != 4'd0)
       drain_count <= drain_count - 4'd1;
   end
-
-  // Warn the client counter while a request may still arrive
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      done_recent <= 2'd0;
-    else
-      done_recent <= {done_recent[0], req_done_early};
-  end
-
-  assign request_soon = pending != 7'd0 || req_done_early || done_recent != 2'd0;
 
   assign ingress_busy = count != 2'd0 || flight_head != flight_tail || drain_count != 4'd0
                         || credits_used != 4'd0 || tokens != 7'sd2;

@@ -56,7 +56,6 @@ module hfc_lane (
   logic         accept_enable;
   logic         ingress_hold;
   logic         ingress_busy;
-  logic         request_soon;
 
   // Aligner to parser
   logic         head_valid;
@@ -159,7 +158,6 @@ module hfc_lane (
     .req_done_early (req_done_early),
     .beat_retired   (beat_retired),
     .rq_done        (rq_done),
-    .request_soon   (request_soon),
     .ingress_busy   (ingress_busy)
   );
 
@@ -247,11 +245,13 @@ module hfc_lane (
   assign context_rdata[0] = context_bist_rdata[127:0];
   assign context_rdata[1] = context_bist_rdata[255:128];
 
+  // Let the scrub take the first free read slot. That delays at most one request by a cycle, where
+  // waiting for a quiet lane never ends at full rate and the forced slot then stalls the parser.
   hfc_client_counter u_client_counter (
     .clk           (lane_clk),
     .rst_n         (rst_n),
     .scrub_hold    (mbist_busy),
-    .request_soon  (request_soon),
+    .request_soon  (1'b0),
     .cfg_half_life (cfg_half_life),
     .tm_time       (tm_time),
     .req_valid     (req_valid),

@@ -634,6 +634,20 @@ def case_random(rng):
     return stream.beats
 
 
+def case_shortflows(rng):
+    """Back-to-back 18-byte requests, one a segment, on interleaved flows of one and of both macros, at the admission spacing."""
+    stream = Stream(rng)
+    flows = [506, 311, 137, 40, 300]
+    order = [506, 311, 137] * 40 + [506, 311] * 20 + [rng.choice(flows) for _ in range(200)]
+    started = set()
+    for flow_id in order:
+        uri = bytes([rng.choice(b"abcdefghijklmnopqrstuvwxyz*.<")])
+        stream.segment(flow_id, b"GET " + uri + b" HTTP/1.0\r\n\r\n", new=flow_id not in started,
+                       idle=rng.choice([0, 1, 1, 2]))
+        started.add(flow_id)
+    return stream.beats
+
+
 CASES = [
     ("split", case_split, 1),
     ("backtoback", case_backtoback, 2),
@@ -647,6 +661,7 @@ CASES = [
     ("double", case_double, 9),
     ("workload", case_workload, 10),
     ("random", case_random, 11),
+    ("shortflows", case_shortflows, 13),
 ]
 
 

@@ -80,17 +80,21 @@ module parser_tb;
   beat_t        beats [$];
   record_t      expected [$];
   longint       accept_cycle [$];
+  longint       offer_cycle [$];
   longint       cycle;
   int           received;
   int           errors;
   int           accepted;
   int           stall_percent;
   int           forwarded;
+  int           back_most = 0;
   int           early;
   int           valid_count;
   int           retired;
   int           max_latency;
   int           latency_limit;
+  int           early_limit;
+  int           max_early = 0;
   longint       last_record_cycle;
   longint       first_accept;
   longint       last_accept;
@@ -189,8 +193,10 @@ module parser_tb;
     req_stall <= stall_percent > 0 && $urandom_range(99) < stall_percent;
   end
 
-  // Note when each beat is accepted
+  // Note when each beat is first offered and when it is accepted
   always @(posedge clk) begin
+    if (rst_n && bt_valid && offer_cycle.size() == accepted)
+      offer_cycle.push_back(cycle);
     if (rst_n && bt_valid && bt_ready) begin
       accept_cycle.push_back(cycle);
       if (accepted == 0)
@@ -264,8 +270,22 @@ module parser_tb;
         errors++;
         $display("ERROR record offered while stalled at cycle %0d", cycle);
       end
-      if (req_done_early)
+      if (req_done_early) begin
+        if (early < expected.size() && expected[early].beat < accept_cycle.size()) begin
+          int first;
+          first = expected[early].beat;
+          while (first > 0 && !beats[first].sos)
+            first--;
+          if (int'(cycle - 1 - offer_cycle[first]) > max_early)
+            max_early = int'(cycle - 1 - offer_cycle[first]);
+          if (early_limit > 0 && cycle - 1 - offer_cycle[first] > early_limit) begin
+            errors++;
+            $display("ERROR request %0d completed %0d cycles after its segment was offered at cycle %0d",
+                     early, cycle - 1 - offer_cycle[first], offer_cycle[first]);
+          end
+        end
         early++;
+      end
       if (req_valid && early <= valid_count) begin
         errors++;
         $display("ERROR record without an earlier completion at cycle %0d", cycle);
@@ -279,10 +299,12 @@ module parser_tb;
 
   // Watch the write-back buffer
   always @(posedge clk) begin
-    if (rst_n && evict_valid && u_context.back_pending && !u_context.back_write) begin
+    if (rst_n && evict_valid && u_context.back_hit == '0 && u_context.back_free == '0) begin
       errors++;
-      $display("ERROR eviction while a write-back waits at cycle %0d", cycle);
+      $display("ERROR eviction with the write-back buffer full at cycle %0d", cycle);
     end
+    if (rst_n && $countones(u_context.back_valid) > back_most)
+      back_most = $countones(u_context.back_valid);
   end
 
   // Offer the beats with the ingress spacing
@@ -307,6 +329,8 @@ module parser_tb;
       stall_percent = 0;
     if (!$value$plusargs("latency=%d", latency_limit))
       latency_limit = 0;
+    if (!$value$plusargs("early=%d", early_limit))
+      early_limit = 0;
     tracing = $test$plusargs("trace");
     load_case(case_name);
     $display("case %s: %0d beats, %0d requests, stall %0d%%", case_name, beats.size(), expected.size(), stall_percent);
@@ -377,6 +401,8 @@ module parser_tb;
              real'(payload_bytes) / real'(last_accept - first_accept + 1));
     $display("latency: largest %0d cycles from acceptance of the end-of-headers beat", max_latency);
     $display("forwarding: %0d segment starts took the state of the flow evicted one cycle before", forwarded);
+    $display("completion: largest %0d cycles from the offer of the segment holding the end of headers", max_early);
+    $display("write-back buffer: at most %0d entries waiting", back_most);
     if (errors == 0)
       $display("PASS case %s (%0d records)", case_name, received);
     else

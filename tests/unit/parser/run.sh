@@ -59,6 +59,7 @@ run alternate +stall=50
 run double
 run workload +latency=3
 run random
+run shortflows +early=3
 run split +stall=25
 run bodies +stall=25
 run chunked +stall=25
