@@ -1,0 +1,159 @@
+==========================
+Linseyan-HFC design review
+==========================
+
+The plan was reviewed against the requirements before design work began, and
+again after the first changes to it. Each row gives a case that the plan failed,
+its severity, the resolution in this design, and the run or check that covers
+it. Runs are the top testbench's, named by their plusargs (+test=NAME).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - All four lanes flood one URI. One bank entry serves one read-modify-write
+       per two cycles, so each lane gets one verdict per 8 cycles against 4.
+     - serious
+     - The crossbar joins same-entry requests into one grant, and the bank adds
+       their number in one access. URI_BANKS is 4, because 2 banks only equal
+       the need.
+     - +test=hot_uri, with the bytes-per-cycle and cycles-per-verdict goals
+   * - R2
+     - A gated lane's time stops, so a client's count is not decayed over an
+       idle gap and its next request is scored as a flood.
+     - serious
+     - One free-running time base on the ungated clock, sent to the lanes on
+       tm_time. Its power counts in the idle budget.
+     - +test=decay (idle gap of many half-lives with the lane gated), the idle
+       power script
+   * - R3
+     - A shift by the elapsed half-lives drops the part of a half-life already
+       elapsed, so a key accessed every half half-life grows without bound,
+       where it should alternate between 3 and 4 (3.41 with exact decay).
+     - serious
+     - Each access shifts by the number of epoch boundaries crossed, which
+       carries the remainder to the next access.
+     - +test=decay (accesses at half-life/2 intervals, against the model)
+   * - R4
+     - Back-to-back 19-byte requests on one flow queue in the lane, and their
+       latency settles near 17 cycles.
+     - serious
+     - The ingress admission rule keeps an accepted request from waiting in
+       the lane behind other requests, and closes the port for a cycle after
+       two beats in a row with request ends. The URI part leaves two cycles
+       ahead of the client part, no segment start waits for a context
+       write-back, and the client counter's scrub takes free slots. The
+       latency run now measures at most 13 cycles.
+     - +test=latency, back-to-back shortest requests on one flow and on
+       interleaved flows
+   * - R5
+     - A keep-alive POST body is parsed as the next request line.
+     - serious
+     - The parser skips bodies by Content-Length or chunk-size lines.
+     - +test=segments (POST then GET, body split over segments, chunked
+       bodies)
+   * - R6
+     - A closed root clock gate hides the synchronous reset and stops the
+       clearing sweep.
+     - serious
+     - The root gates are held open during reset and the sweep by a term from
+       the ungated reset pipeline.
+     - +test=resets (idle lane reset, access in the first cycle after it), the
+       four-state run
+   * - R7
+     - trst_n does not reset a synchronous TAP with tck stopped, a power-up
+       start bit can start MBIST in service, and mbist_en's switch is never
+       timed.
+     - serious
+     - The TAP resets asynchronously. MBIST starts only with test_mode high or
+       from a register that rst_n clears. func leaves mbist_en free, so both
+       wrapper paths are timed.
+     - +test=resets (tck stopped, random start), +test=tap_mbist (start
+       refused with test_mode 0), func timing
+   * - R8
+     - A 262 x 290 um die leaves a 40 um spine below the 42 um bank and a top
+       utilization of 38%.
+     - serious
+     - Upright banks in a 50 um spine, abutting lanes with all pins on the
+       spine edge, and a die derived from the first synthesis (235 x 402 um
+       at the first placement).
+     - the floorplan target script in CI, the first global route's congestion
+   * - R9
+     - The locked cell limits are twice the estimates, so a block three times
+       the estimate passes.
+     - minor
+     - None to the limits, which are twice the estimates because synthesis
+       settings alone move the count by half. The first synthesis gave
+       39,979 cells for the lane, 43% over its estimate, and 17,601 for the
+       top. The 128x64 macro's power would join the top's limits only at
+       URI_BANKS = 8, which is not built.
+     - the cell counts of the first synthesis, recorded with the URI_BANKS
+       choice
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Resolution in this design
+     - Covered by
+   * - S1
+     - The 128-bit context cannot hold Content-Length with three live 32-bit
+       hashes and the parser state.
+     - serious
+     - The User-Agent hash is kept as the 16-bit half that the verdict
+       carries, the Content-Length as eight BCD digits, and a body or chunk
+       length takes the URI hash's bits while it is skipped. The context is
+       laid out bit by bit in the specification.
+     - +test=segments (fields split at each offset over segments, with
+       Content-Length)
+   * - S2
+     - Floods of different URIs that share one bank are not joined, and halt
+       lanes below line rate.
+     - serious
+     - Open, with no fix in this design. Four lanes that flood URIs of one
+       bank get one verdict per 8 cycles each (8 bytes per cycle with one
+       request per 64-byte segment) and lose none, because their credits
+       hold in_ready low. The hashes are unkeyed, so a sender can choose such
+       URIs.
+     - +test=contention (all lanes on one bank, checked for results but not
+       for rate). No run holds a rate goal for this case.
+   * - S3
+     - A registered in_ready cannot refuse a beat because of what it contains,
+       so it cannot hold back only the beats that end a request.
+     - serious
+     - The ingress counts the possible request ends of each accepted beat
+       against a token bucket and the credits, and sets in_ready one cycle
+       ahead. Only the beat in flight may overdraw them, by one.
+     - +test=virus (one verdict per 4 cycles), +test=latency,
+       +test=workload (never throttled)
+   * - S4
+     - Writing a new half-life turns the stored epochs into wrong ones and so
+       destroys the stored rates.
+     - serious
+     - Timestamps are kept in a fixed unit of 256 cycles, and the epoch
+       difference is formed at each access with the current H.
+     - +test=decay (half-life written mid-run, against the model)
+   * - S5
+     - Small chunks need several dependent steps of the parser loop within
+       one beat.
+     - serious
+     - Each framing event ends the loop's pass right after it, and the next
+       pass starts at the next byte, so a pass handles at most one event. A
+       one-byte chunk costs three cycles at any alignment.
+     - +test=segments (one-byte chunks at each alignment), the parser's
+       unit test of chunked bodies

@@ -1,0 +1,1733 @@
+==========================
+Linseyan-HFC specification
+==========================
+
+Design
+======
+
+Linseyan-HFC is the HTTP flood classifier of a 400 GbE application-layer DDoS
+appliance. It sits between the TCP reassembly block and the policy engine. Each
+of its four lanes serves one 100 GbE port. A lane takes the port's reassembled
+TCP payload, finds the method, URI, Host and User-Agent of each HTTP request,
+and counts the request rate of each client. The top counts the request rate of
+each URI over all four ports, weighs the client and URI rates into a score, and
+returns one verdict per request: pass, challenge, rate-limit or drop. The
+policy engine acts on the verdict, and the classifier itself drops no payload.
+
+The block is built in ASAP7 at 1.0 GHz as two levels. The lane partition
+(hfc_lane) is hardened once and placed four times, as u_lane0 to u_lane3. The
+top (hfc_top) holds the lanes, the shared URI counters, the scorer, the register
+file and the test logic.
+
+::
+
+     in_* (lane L)                                   hfc_top
+        |
+   +----v---------------------- hfc_lane ---+
+   | ingress > aligner > parser > hashes    |
+   |             ^   context store   |      |
+   |             +-------------------+      |
+   |                 client counter         |
+   |                 request port           |
+   +---------------------+--------+---------+
+                rq_uri_* |        | rq_cl_*
+                         v        |
+                     crossbar     |
+                         v        v
+                    URI banks > scorer > vd_* (lane L)
+                                   ^
+                   register file --+   (reg_*)
+
+A lane accepts one 128-bit beat per cycle. Payload arrives in segments, and
+segments of up to 512 flows (connections) may interleave. The parser keeps the
+state of each flow in a context store, and a request may span any number of
+beats and segments. When a request's headers end, the lane sends the URI hash
+to the top at once, looks up and increments the client's rate, and then sends
+the client part of the request (flow, sequence number, client rate and
+User-Agent hash). The crossbar routes the URI hash to a URI bank, which returns
+the URI's rate after decay and increment. The scorer joins the two parts in
+request order, computes the score and places the verdict on the lane's slice of
+vd_*.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Core clock
+     - 1.0 GHz
+   * - Lanes
+     - 4, one per 100 GbE port
+   * - Flows
+     - 512 per lane
+   * - Payload rate
+     - 12.8 bytes per cycle per lane with 64-byte segments (102.4 Gb/s)
+   * - Verdict rate
+     - one per 4 cycles per lane
+   * - Verdict latency
+     - at most 14 cycles after the last header byte, without bank contention
+   * - Client counters
+     - 512 per lane (256 sets of 2 ways)
+   * - URI counters
+     - 1,024 in 4 banks (URI_BANKS = 4)
+   * - SRAM macros
+     - 20 (16 in the lanes, 4 in the top)
+   * - Size
+     - about 193,000 placed cells, about 64,000 of them unique (first
+       placement, an estimate)
+
+The only sizing parameter is URI_BANKS, the number of URI banks. The RTL
+accepts 2 or 4, and 4 are built. The choice is explained under `Throughput`_
+and `Area and utilization`_.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 1.0 ns in func and mbist, 10 ns in scan_shift
+     - core logic of the lanes and the top
+   * - reg_clk
+     - 20 ns in func and mbist, 10 ns in scan_shift
+     - register port, asynchronous to clk
+   * - tck
+     - 10 ns
+     - test access port, asynchronous to clk and reg_clk
+
+All clocks have 30 ps of setup uncertainty and 8 ps of hold uncertainty in
+all modes. Signals that pass between the domains go through two-flop
+synchronizers (hfc_sync) or are held stable while a synchronized qualifier
+samples them. The crossings are listed under `Register file`_ and
+`Test access port`_. Paths between clk and reg_clk, and between clk and tck,
+are bounded to 1 ns of data delay without clock latency and are not checked
+for hold, because each ends in a synchronizer or in a register that a
+synchronized qualifier reads. rst_n, reg_rst_n and trst_n are asynchronous
+inputs, bounded in the same way to 1 ns, 8 ns (40% of reg_clk) and 4 ns (40%
+of tck).
+
+Modes
+-----
+
+The lanes and the top have the same three modes. Each mode fixes its control
+inputs by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 15 40
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - mbist_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - free
+     - service. Both the functional and the BIST paths into the SRAM wrappers
+       are timed at 1.0 GHz, as is the switch of mbist_en itself.
+   * - scan_shift
+     - 1
+     - 1
+     - free
+     - scan shift at 100 MHz on the chains of clk and reg_clk
+   * - mbist
+     - free
+     - 0
+     - 1
+     - memory test at 1.0 GHz, with the wrappers on their BIST path
+
+At the top, mbist_en is an internal net driven by the MBIST sequencer
+(hfc_mbist_ctrl). It reaches each lane through a port of the lane, and each
+SRAM wrapper.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 18 36
+
+   * - Reset
+     - Domain
+     - Synchronization
+     - Minimum length
+     - Clears
+   * - rst_n
+     - clk
+     - two-flop synchronizer in the top, then two register stages to the
+       lanes and the top's core logic
+     - 8 clk cycles
+     - all core flops, the configuration registers, the time base, the
+       reg_clk side of the register handshake, and (through the clearing
+       sweep) all contexts and counters
+   * - reg_rst_n
+     - reg_clk
+     - two-flop synchronizer in reg_clk
+     - 4 reg_clk cycles
+     - the register port's reg_clk side of the handshake
+   * - trst_n
+     - tck
+     - none (asynchronous)
+     - 10 ns
+     - the TAP state machine, its instruction register and its MBIST start
+       bit
+
+The scanned flops have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The reset synchronizers and the TAP are kept off the scan
+chains and reset asynchronously, which lets trst_n reset the TAP with tck
+stopped. rst_n may be asserted asynchronously, and its synchronizer passes the
+assertion at once. Its release leaves the synchronizer on the second clk edge
+and reaches the lanes and the top's core two edges later. All lanes and the top
+leave reset in the same cycle.
+
+A root clock gate is held open while its reset is asserted and while its
+clearing sweep runs, by a term taken from the ungated reset pipeline, because a
+closed gate would hide the synchronous reset from the flops behind it.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum lengths are derived from the stages that each reset must pass.
+
+rst_n must reach each core flop through the synchronizer and the two register
+stages, open the root clock gates, and then give the flops behind them one
+clock edge. The synchronizer's output falls as soon as rst_n is asserted. The
+first stage follows at the next clk edge, and in_ready at the top's port falls
+with it. The lanes' rst_n and the top's core reset follow at the second edge.
+The root gates open for the third edge, and the flops behind them take the
+reset there. The clk-domain synchronizers of the register request and the TAP
+start are cleared asynchronously by the core reset. Holding rst_n for 8 cycles
+gives twice the four edges of this path, and the assertion is seen by all flops
+even when it misses an edge. rst_n also reaches a synchronizer in reg_clk,
+which is asserted at once and released two reg_clk edges after rst_n rises.
+While it is asserted, reg_ack is held at 0 and the port side of the register
+handshake is cleared.
+
+reg_rst_n asserts its synchronizer at once, which also clears the acknowledge
+synchronizer. The port's reg_clk flops take the reset at the next edge and
+withdraw the request to the core. The core lowers its acknowledge within three
+clk cycles, well inside one reg_clk cycle, and the port's reset releases two
+reg_clk edges after reg_rst_n rises. Four reg_clk cycles cover these steps
+with one cycle of margin.
+
+trst_n clears the TAP's flops asynchronously and needs no tck edge. 10 ns is
+one tck period.
+
+What a reset does
+~~~~~~~~~~~~~~~~~
+
+A reset acts on its own domain, and the other domains keep their state and
+finish the transfers that they can finish. The one exception is that rst_n
+also clears the reg_clk side of the register handshake, so that no acknowledge
+is given while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Effect in its own domain
+     - Effect on transfers in flight
+   * - rst_n
+     - The lanes, URI banks, scorer, time base, register file and
+       the MBIST sequencer return to their reset state. The configuration
+       registers take their reset values. After the release each lane and
+       bank clears its SRAMs in a 256-cycle sweep, so all flows restart in
+       the idle state with sequence number 0 and all rates are 0.
+     - in_ready is 0 while the lane is in reset and during the sweep. Beats
+       already accepted, partial requests and verdicts not yet taken on vd_*
+       are discarded without a verdict, and vd_valid falls. A register access
+       in flight is abandoned. reg_ack falls as rst_n is asserted and stays 0
+       until two reg_clk edges after rst_n rises, which is after the core has
+       left reset. If reg_req is still high then, the port takes it as a new
+       request, which is performed on the reset values. A write that was
+       acknowledged, and whose reg_req fell, before the reset is lost and
+       must be repeated. A running MBIST stops, and its status is cleared.
+   * - reg_rst_n
+     - The reg_clk side of the handshake returns to idle and reg_ack falls.
+       The configuration registers keep their values.
+     - An access that the port had captured is performed by the core, and no
+       acknowledge is given for it on reg_ack. Traffic on the lanes is not
+       affected.
+   * - trst_n
+     - The TAP goes to Test-Logic-Reset, its instruction register holds
+       IDCODE, and its MBIST start bit is cleared.
+     - A shift through the TAP is lost. A memory test that the TAP started
+       stops, as described under `Memory BIST`_. A test started from the
+       register is not affected.
+
+Clearing sweep
+~~~~~~~~~~~~~~
+
+After rst_n ends, each lane writes zero to all 256 words of its two context
+macros and its two client-counter macros, and each URI bank does the same to
+its macro, one word per cycle for 256 cycles. An all-zero context is the idle
+state with sequence number 0, and an all-zero counter entry is invalid. in_ready
+stays 0 until the sweep is done. The lanes leave reset 4 clk edges after rst_n
+rises, so the first beat can be accepted about 260 cycles after that. A beat
+that is offered in the first cycle after the reset ends waits on the port
+until then. Register accesses are served during the sweep.
+
+Lane
+====
+
+Ingress and admission
+---------------------
+
+The ingress buffer (hfc_ingress) is a two-entry buffer, which lets in_ready
+come from a flop. It takes one beat per cycle and passes it to the aligner on
+the internal bt_* stream. After a beat with in_eos it leaves one idle cycle
+before the next beat, which keeps two context reads out of consecutive cycles.
+A 64-byte segment therefore takes five cycles.
+
+A lane issues at most one request per four cycles, but short requests can end
+more often than that. A registered in_ready cannot refuse a beat because of
+what the beat contains, so the ingress decides one cycle ahead, from what it
+has already accepted, whether it can take any next beat. A token bucket of
+depth 2, refilled once every four cycles, is charged one token for each
+possible request end of a beat in the cycle after the beat is accepted.
+Credits count the requests that have completed and have no rq_done yet. The
+ingress keeps these quantities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Term
+     - Meaning
+   * - E(b)
+     - the possible request ends of beat b. These are the valid byte positions
+       i where byte i is LF and byte i-1 is LF, or byte i-1 is CR and byte i-2
+       is LF.
+   * - history
+     - the bytes before the first byte of b. Inside a segment they are the
+       last bytes of the previous beat, and a segment with in_new has none. A
+       segment without in_new takes the last bytes of its flow's previous
+       segment from a 16-entry table, which is filled at each in_eos with
+       round-robin replacement. A flow that is not in the table is taken to
+       have ended with both LF and LF CR.
+   * - T
+     - tokens. The bucket holds at most 2 and may go below 0. When a
+       free-running 2-bit phase counter is 3 and T is below 2, T gains one
+       token. In the cycle after a beat is accepted, T drops by E of that
+       beat.
+   * - P
+     - the sum of E over the beats accepted and not yet retired, that is,
+       held in the ingress buffer or handed to the aligner and not yet
+       finished by the parser's loop
+   * - C
+     - requests completed and not yet answered by rq_done
+   * - a
+     - 1 if a beat is accepted in this cycle and it has a possible end
+
+T', P' and C' are the values after the coming edge. They count the cycle's
+refill, retirements, completed requests, rq_done and the charge for the beat
+accepted in the previous cycle, but not the beat accepted in this cycle. The
+flop is loaded with
+
+   in_ready = enable and (occupancy < 2) and (no beat with in_eos accepted)
+   and (T' - a >= 0) and (4 - C' - P' - a >= 0)
+   and not (a = 1 and the beat accepted in the cycle before had a possible end)
+
+enable is 0 while a clearing sweep runs and from a rising mbist_start until the
+test has ended and mbist_start has fallen. The last term closes the port for
+one cycle after two beats in a row with possible ends, because a third request
+ending in consecutive beats would wait two cycles for the client counter. The
+beat that arrives while in_ready is 1 is not known when in_ready is set, and it
+may overdraw the bucket or the credits by one. The beat's own bytes only select
+among three answers computed ahead (no beat, a beat without a possible end, a
+beat with one), so the path from in_data and in_flow is a byte compare, the
+history lookup and an OR over 16 positions. The lane's clock gate stays open
+while in_ready is 0, so the port reopens after a sweep or a test without
+traffic.
+
+No request escapes the count, because every end of headers is among the
+possible ends. Lines in REQ_START, bodies, chunk framing and flows missing
+from the history table can add possible ends that never complete. Their tokens
+are not given back, so such traffic is admitted a little more slowly than its
+real request rate, never faster. The rule has three properties:
+
+* Under saturation a lane completes one request per 4 cycles. Each possible
+  end costs a token, and over any W cycles at most 3 + W/4 ends are admitted
+  (two stored tokens, one overdrawn, and the refills).
+* A request does not queue inside the lane behind other requests. The bucket
+  is charged when a beat is accepted, so the ends that reach the parser keep
+  to the bucket's rate, plus the one overdrawn beat. For requests of 18 bytes
+  or more a beat holds at most one end, and after the end of headers the lane
+  adds a fixed four cycles (request record, counter read, modify, client
+  part). The credits keep the requests in the lane and at the top to four, or
+  five with the overdrawn beat, and the request port then holds the URI part
+  of the fifth until an rq_done arrives.
+* Traffic of requests longer than 52 bytes at 12.8 bytes per cycle is never
+  held. With the history table its possible ends are exactly its ends of
+  headers. Any W cycles then hold at most 1 + (12.8 W + 16) / 53 ends, which
+  never exceeds the 2 + floor(W/4) tokens that the bucket can give, because
+  12.8 / 53 is below 1/4. in_ready then falls only in the cycle after each
+  beat with in_eos.
+
+in_ready is reset to 0. At the lane's port it falls at the first edge with the
+lane's rst_n low. The top ANDs each lane's in_ready with the stage of its reset
+pipeline one cycle ahead of the lane, so at the top's port in_ready is 0 from
+the first cycle in which the lane is in reset.
+
+Aligner
+-------
+
+The aligner (hfc_aligner) registers each beat that the ingress hands over, with
+the bytes at and above its count cleared, in a two-entry FIFO for the parser.
+For the first beat of a segment without in_new it issues the context read in
+the same cycle. No payload byte is kept in the context. A field that spans a
+beat or segment boundary is carried only by its partial hash.
+
+Context store
+-------------
+
+The context store (hfc_context) holds the resumable state of 512 flows in two
+256x128 macros. Bit 8 of the flow ID selects the macro and bits 7:0 the word.
+The parser's loop keeps the context of the flow it is working on in its own
+registers, and writes it back only when a segment of another flow starts. A
+segment's first beat reads its flow's context, unless in_new is set, in which
+case the flow starts at REQ_START with sequence number 0 without a read. The
+read data fills one of two slots, kept in arrival order, by edge 2, and the
+loop can start the segment at edge 3 without waiting.
+
+Layout
+~~~~~~
+
+A context word holds everything that the parser needs to resume a flow. A
+flow is never written back in the middle of a beat, nor while its
+end-of-headers decision is pending, so no pass offset or decision state is
+stored. An all-zero word is REQ_START with sequence number 0, which is what the
+clearing sweep writes. The hash fields are meaningful only while a request is
+in progress (mode codes 1 to 38 and 64 to 127). In the other modes the parser
+starts from the hashes' initial values.
+
+.. list-table:: Context word
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Bits
+     - Request in progress
+     - BODY, CHUNK_DATA
+     - CHUNK_SIZE, CHUNK_EXT, CHUNK_SIZE_CR
+   * - 127:96
+     - URI hash
+     - [127:100] bytes left, [99:96] zero
+     - [127:100] size so far, [99:96] zero
+   * - 95:64
+     - Host hash
+     - not used
+     - not used
+   * - 63:48
+     - User-Agent hash (16 bits)
+     - not used
+     - not used
+   * - 47:16
+     - Content-Length, eight BCD digits, the last digit in [19:16]
+     - not used
+     - not used
+   * - 15:9
+     - mode code
+     - mode code
+     - mode code
+   * - 8:4
+     - sequence number
+     - sequence number
+     - sequence number
+   * - 3
+     - a Content-Length or Transfer-Encoding name was completed in this
+       request
+     - same
+     - same
+   * - 2
+     - chunked seen
+     - same
+     - same
+   * - 1
+     - the last Content-Length was invalid
+     - same
+     - same
+   * - 0
+     - zero
+     - zero
+     - zero
+
+The three 32-bit hashes and a 32-bit Content-Length would not fit with the
+state in 128 bits. The User-Agent hash is therefore kept only as the 16-bit
+half that the verdict carries, and the Content-Length is kept as eight BCD
+digits, which are converted to binary only at the end of headers. A body or
+chunk length of up to 28 bits replaces the URI hash while it is skipped,
+because no hash is live then.
+
+.. list-table:: Mode codes
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Code
+     - State
+   * - 0
+     - REQ_START
+   * - 1, 2, 3
+     - request line: method, URI, version
+   * - 4
+     - header line start
+   * - 5
+     - header line holding one CR
+   * - 6
+     - rest of a header line ignored
+   * - 8 + n
+     - name n complete, colon expected (n is 0 for Host, 1 for User-Agent, 2
+       for Content-Length, 3 for Transfer-Encoding)
+   * - 12 + n
+     - after the colon of name n, in leading SP and HTAB
+   * - 16, 17
+     - inside the Host value, inside the User-Agent value
+   * - 18
+     - Content-Length value, in trailing SP and HTAB
+   * - 19
+     - Transfer-Encoding value chunked complete, in trailing SP and HTAB
+   * - 23 + d
+     - Content-Length value, d digits so far (1 to 8)
+   * - 31 + j
+     - Transfer-Encoding value, j characters of chunked matched (1 to 6)
+   * - 40
+     - BODY
+   * - 41
+     - CHUNK_DATA
+   * - 42
+     - CHUNK_END, CR or LF expected
+   * - 43
+     - CHUNK_END, LF expected after CR
+   * - 44
+     - chunk extension after the semicolon
+   * - 45
+     - chunk size line, LF expected after CR
+   * - 48 + d
+     - CHUNK_SIZE, d hex digits so far (0 to 7)
+   * - 56, 57, 58
+     - TRAILER: line start, line holding one CR, rest of line
+   * - 60
+     - LOST
+   * - 64 + 16n + (k - 1)
+     - k bytes of name n matched, k below the name's length
+
+Forwarding
+~~~~~~~~~~
+
+Each context write is the write-back of a flow that has left the loop. A flow
+leaves the loop at the edge where a segment of another flow starts. Its loop
+state is staged at that edge, and the write-back is issued at the next edge
+with the field-stage registers, which then hold the flow's final state. The
+eviction enters a write-back buffer of four entries, which keeps at most one
+entry per flow. An eviction of a flow that is still waiting replaces its entry,
+so a read never meets two copies. A context read always has its macro, and
+each macro writes one waiting entry in every cycle in which it is not read.
+
+The newest copy of a flow is taken from the first of these sources that holds
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source
+     - Used when
+   * - loop registers
+     - the segment belongs to the flow that the loop holds
+   * - staging and field-stage registers
+     - the flow left the loop at the previous edge, and its eviction is on
+       the bus in the cycle the read data returns
+   * - write-back buffer
+     - an entry of the flow is still waiting
+   * - macro
+     - all other cases
+
+Segment starts are at least two cycles apart, because the ingress leaves an
+idle cycle after each segment, so each macro has a write cycle at least every
+second cycle and the buffer drains faster than it fills. No segment start
+waits for a write-back. This covers back-to-back segments of one flow and
+patterns such as A,B,A and A,B,C,A with one-beat segments, on one macro or on
+both.
+
+Parser
+------
+
+The parser (hfc_parser) is byte-parallel over the 16 bytes of a beat. It finds
+the method, the URI, the Host and User-Agent values and the end of headers
+across beat and segment boundaries. It then skips a request body by its
+Content-Length or its chunk-size lines, which keeps a keep-alive stream in
+step.
+
+Each flow's payload is one byte stream. A segment runs from the beat with
+in_sos to the beat with in_eos, both inclusive, and may be a single beat. in_new
+on a segment's first beat starts the flow from the idle state (REQ_START, with
+sequence number 0), and a partial request of that flow is dropped without a
+verdict. A flow not seen since reset also starts at REQ_START with sequence
+number 0.
+
+Parsing rules
+~~~~~~~~~~~~~
+
+The rules below are stated byte by byte. The parser applies them to a whole
+beat in each cycle and gives the same result.
+
+Request line
+   In REQ_START, CR and LF are skipped and any other byte, SP included, is the
+   first byte of the method. The method is the bytes before the first SP after
+   that byte. The URI is the bytes after that SP, up to the next SP, CR or LF,
+   which is not part of it. The rest of the line is the version, which is not
+   checked. An LF ends the line, and a CR just before an LF belongs to no
+   field. A request line with no SP has an empty URI, and with one SP the URI
+   runs to the CR or LF.
+
+Header lines
+   Each header line ends with an LF, and a CR just before it is dropped. A line
+   that is empty (nothing, or a single CR, before its LF) is the end of
+   headers.
+   The request is complete at that LF, and its verdict is issued for it. In
+   other lines, the name is the bytes before the first colon, and a line with
+   no colon is ignored. Names are compared with host, user-agent,
+   content-length and transfer-encoding without regard to case, and there may
+   be no whitespace before the colon. The value is the bytes after the colon,
+   without leading SP and HTAB, up to the first CR or LF. Trailing whitespace is
+   kept. A CR ends the value even when no LF follows it, and the rest of the
+   line up to the LF is ignored, so ``Host: a<CR>b`` gives the Host value
+   ``a``.
+
+Field hashes
+   The URI hash covers the URI bytes. The Host hash covers the Host value with
+   A to Z folded to a to z. The User-Agent hash covers the User-Agent value.
+   When a header occurs twice the last occurrence wins, because the hash
+   restarts at each occurrence. A missing field hashes as the empty string,
+   which gives the hash's initial value.
+
+Content-Length
+   The value must be 1 to 8 decimal digits, which may be followed by SP or
+   HTAB. Any other value (no digit, another character, 9 or more digits) makes
+   the Content-Length invalid. Leading zeros count as digits, so ``00000000``
+   is a valid 0 and ``000000001`` is invalid. The last occurrence wins.
+
+Transfer-Encoding
+   The value chunked, in any case and optionally followed by SP or HTAB, marks
+   the request as chunked. Any other value is ignored, and does not clear an
+   earlier chunked.
+
+End of headers
+   The verdict is issued, and the next state is chosen in this order: CHUNK_SIZE
+   if the request is chunked, LOST if its Content-Length is invalid, BODY if its
+   Content-Length is above 0, and REQ_START otherwise. The request's hashes,
+   Content-Length and chunked mark are cleared for the next request, and the
+   flow's sequence number is incremented modulo 32.
+
+Body
+   BODY skips exactly Content-Length bytes and returns to REQ_START.
+
+Chunked body
+   CHUNK_SIZE takes a line of 1 to 7 hex digits, optionally followed by a
+   semicolon and any bytes (CR included), and then an LF. A CR right after the
+   digits must be followed by the LF. Any other line (no digit, 8 or more
+   digits, another byte such as SP between the digits and the semicolon, CR or
+   LF) leads to LOST. A size of 0 leads to TRAILER. Any other size leads
+   to CHUNK_DATA, which skips that many bytes and then goes to CHUNK_END.
+   CHUNK_END takes exactly CR LF or a lone LF and returns to CHUNK_SIZE. Any
+   other byte leads to LOST. TRAILER ignores lines up to an empty line and then
+   returns to REQ_START.
+
+Lost stream
+   In LOST all bytes are ignored until a segment with in_new.
+
+Client key
+   The verdict's client key is the in_src of the segment in which the
+   end-of-headers byte arrived.
+
+Legal requests
+~~~~~~~~~~~~~~
+
+A legal request, for the throughput figures and the virus load, is a request
+line with a method, a URI of at least one byte and an HTTP version, followed by
+any header lines and the empty line that ends the headers, with each line
+ended by CR LF. The shortest is ``GET / HTTP/1.1`` followed by two CR LF pairs,
+which is 18 bytes.
+
+Pipeline and passes
+~~~~~~~~~~~~~~~~~~~
+
+The parser is a pipeline of three stages behind the aligner. The class stage
+(hfc_parser_classes) types each byte and each line of the beat that ends at
+an LF, and holds two classified beats. The loop stage (hfc_parser_loop) runs
+one pass over the current beat in each cycle, from a start offset to the end of
+the beat, and carries the line structure from beat to beat. The field stage
+(hfc_parser_fields, with hfc_parser_names) finds the field bytes, forms the
+Content-Length and Transfer-Encoding values, runs the hashes and issues the
+request record.
+
+A pass does not walk the bytes in order. A line is in one of two phases. In the
+request-start phase CR and LF are skipped, and a line with any other byte
+becomes the request line. In the header phase an empty line is an end of
+headers, and the request-start phase follows it. The loop decides only the
+phase in which the first line of the pass starts, and scans the phase across
+the LFs with a parallel prefix. The field stage receives the phase after each
+LF and places the field bytes from the same phases. The two stages thus agree
+without sharing logic. This is the one loop that must close in a cycle, and
+it is a shallow function of the class stage's per-beat summary.
+
+At an end of headers the loop assumes that no body follows and goes on into the
+next request in the same pass. A pass ends early, right after the LF that ends
+the headers or the framing event, in three cases only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Next pass
+   * - a Content-Length or Transfer-Encoding name was completed (its colon
+       seen) in the request before its end of headers
+     - two or four decision cycles, then a body, chunk, LOST or request-start
+       pass from the next byte
+   * - a second end of headers would fall in the same pass
+     - the rest of the beat, from the next byte
+   * - a body or chunk framing event (body end, chunk size line end, chunk
+       data end, chunk end, trailer end)
+     - the rest of the beat, from the next byte
+
+The decision waits one loop cycle for the field stage to finish the value and
+then selects the next state by the end-of-headers rule. That takes two loop
+cycles, and four when a body follows, because the eight BCD digits of the
+Content-Length are then converted to binary in two more registered steps. Each
+pass handles at most one framing event, so a small chunk never needs several
+dependent steps of the loop within one cycle, and the loop never loses its
+place, because each event ends a pass at a known offset. The remaining body or
+chunk length (28 bits) and the chunk size, gathered from its hex digits as they
+arrive, are held in the loop.
+
+.. list-table:: Cost in loop cycles
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Traffic
+     - Loop cycles
+   * - header-only, at most one end of headers per beat
+     - one per beat
+   * - a request with a Content-Length body
+     - one per beat, plus one if bytes follow the end of headers in its beat,
+       plus four decision cycles, plus one if the body ends before the end of
+       a beat
+   * - a request with Transfer-Encoding, or an invalid or zero
+       Content-Length
+     - one per beat, plus one if bytes follow the end of headers in its beat,
+       plus two decision cycles
+   * - body bytes
+     - one per beat of at most 16 bytes
+   * - a chunk
+     - one pass ending at the size line's LF, one ending at the data's end,
+       one for the CR LF after the data, plus one per beat that the size line
+       or the data spans
+   * - the last chunk (size 0) and trailer
+     - the size line's pass, then one pass ending at the empty line
+   * - LOST
+     - one per beat
+
+A run of one-byte chunks therefore costs three cycles a chunk at any
+alignment. Requests of 18 bytes or more hold at most one end of headers in a
+16-byte beat, so header-only traffic of such requests runs at one beat per
+cycle with the request ends anywhere in the beat. req_valid pulses are at
+least two cycles apart, and a pass that would complete a request in the cycle
+right after another one waits one cycle. Requests shorter than about 32 bytes
+can end in consecutive beats and then see that cycle.
+
+Field hashes
+------------
+
+The field hashers (hfc_field_hash) are linear hashes built from XOR trees. Each
+absorbs up to two runs of bytes in a beat, 0 to 16 bytes in all, so a field
+can end and the next occurrence start in the same beat. Host bytes are folded
+to lower case before they enter the hash.
+
+The 32-bit hash used for the URI and the Host starts at h = 0x2B7E1516 and takes
+each byte b as h = rotl32(h, 5) XOR E32(b). E32(b) is the XOR of K32[j] over the
+set bits j of b, with these constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - K32[j]
+     - 9E3779B9
+     - 7F4A7C15
+     - F39CC060
+     - 5D2D1E2F
+     - C2B2AE35
+     - 27D4EB2F
+     - 165667B1
+     - D3A2646C
+   * - K16[j]
+     - 8F1B
+     - 3C6E
+     - D2A5
+     - 5B97
+     - E4C3
+     - 1F2D
+     - A659
+     - 74B1
+
+The 16-bit User-Agent hash starts at u = 0x6A09 and takes each byte as
+u = rotl16(u, 3) XOR E16(b), with E16 formed from K16 in the same way. The
+requirements ask for a 32-bit User-Agent hash. It is defined as two independent
+16-bit halves, and only the half that the verdict carries is computed and
+stored.
+
+Because the hashes are linear, absorbing m bytes b(0) to b(m-1) in one beat is
+
+   h' = rotl(h, 5m mod 32) XOR (XOR over j of rotl(E(b(j)), 5(m-1-j) mod 32))
+
+which is one fixed XOR tree over the masked bytes at their beat positions,
+followed by one variable rotation. The 16-bit hash has the same form with
+rotations by 3.
+
+.. list-table:: Check values
+   :header-rows: 1
+
+   * - Field
+     - Input
+     - Hash
+   * - any 32-bit field
+     - empty
+     - 0x2B7E1516
+   * - URI
+     - ``/``
+     - 0x07DA9209
+   * - URI
+     - ``/index.html``
+     - 0xB0F51277
+   * - Host
+     - ``example.com`` or ``EXAMPLE.com``
+     - 0xDD9B7E8D
+   * - User-Agent
+     - empty
+     - 0x6A09
+   * - User-Agent
+     - ``curl/8.0``
+     - 0xF8C6
+
+Client counter
+--------------
+
+The client counter (hfc_client_counter) counts requests per client and Host.
+It is a two-way set-associative table of 256 sets, with one way in each of two
+256x64 macros that are read together. Both ways are read at the edge after the
+request arrives, and the chosen way is written three edges later. Reads and
+writes take alternate slots and never meet on the single-port macros. A
+read may not fall on a write edge or directly after another read, so a request
+waits one cycle only when it arrives exactly three cycles after the previous
+one. An access that reads while the previous one's write is pending takes the
+written entry instead of the stale read data. The table thus starts one
+request every two cycles, against a need of one every four.
+
+The key and the entry are formed as follows:
+
+* key = src XOR rotl32(host_hash, 16)
+* set = key[7:0] XOR key[15:8]
+* tag = key[31:9] (23 bits)
+
+.. list-table:: Client counter entry
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 63
+     - valid
+     - the entry holds a client
+   * - 62:40
+     - tag
+     - key[31:9]
+   * - 39:24
+     - count
+     - decayed request count, saturating at 0xFFFF
+   * - 23:0
+     - ts
+     - time of the last write, tm_time[23:0]
+
+A valid entry whose decayed count is 0 is treated as an invalid one. It never
+hits, so the scrub, which turns such entries into invalid ones, changes no rate.
+On a hit the matching way is updated. On a miss the victim is the first way,
+starting with way 0, that is invalid or has decayed to 0, or else the way whose
+decayed count is smaller (way 0 on a tie), and the new count is 1. The client
+rate sent with the request is the count after the increment.
+
+Note that the set and tag cannot tell a key from the same key XOR 0x101, so
+those two clients share one counter.
+
+Decay
+~~~~~
+
+Counters decay by a shift on access, with a half-life of 2^H cycles. H is set
+separately for clients and for URIs through the HALF_LIFE register and lies
+between 8 and 35. Let k = H - 8. Time is counted in units U of 256 cycles, by
+the time base of the top (see `Time base`_), which the lanes read on tm_time.
+
+An entry stores ts, the low 24 bits of tm_time at its last write. An access at
+time now (the 32-bit tm_time) computes:
+
+* elapsed = (now[23:0] - ts) mod 2^24
+* then = (now - elapsed) mod 2^32
+* d = ((now >> k) - (then >> k)) mod 2^(32 - k)
+* shift = min(d, 16)
+* count' = min((count >> shift) + n, 0xFFFF)
+
+n is 1 for a client. For a URI it is the number of requests joined in one
+access. The entry's ts becomes now[23:0].
+
+d is the number of epoch boundaries, each 2^k units long, that lie between the
+last write and the access. Time shorter than a half-life is therefore carried
+to the next access and not dropped. A key that is accessed every half
+half-life alternates between 3 and 4 after starting high, and between 2 and 3
+from a cold start, against 3.41 for exact exponential decay. A shift by the raw
+elapsed time would let it grow without bound.
+
+Timestamps in a fixed unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ts is kept in the fixed unit U and never in epochs of the current H. A write to
+HALF_LIFE therefore leaves the stored counts and timestamps valid. The next
+access to an entry decays it with the new H over the whole time since its last
+write, so a rate is neither lost nor doubled when H changes.
+
+Epoch wrap
+~~~~~~~~~~
+
+tm_time is 32 bits of U and wraps every 2^40 cycles (about 18.3 minutes), and
+ts wraps every 2^32 cycles. Both differences are taken modulo their width.
+elapsed is exact while the entry is younger than 2^32 cycles, which the scrub
+below guarantees. The epoch difference d is taken modulo 2^(32 - k), which is
+exact across the wrap of tm_time because 2^40 is a multiple of each epoch
+length 2^(8 + k).
+
+Background scrub
+~~~~~~~~~~~~~~~~
+
+Every table, client or URI, visits each entry at least once every 2^24 +
+2^14 cycles. A scrub access applies the same decay with n = 0, writes the
+decayed count with ts = now[23:0], and clears valid when that count is 0. With
+the rule that a count of 0 never hits, a scrub changes no count that a later
+access returns.
+
+A scrub pass of 256 accesses starts whenever tm_time[15:0] becomes 0, which is
+every 2^24 cycles, and no pass or sweep is running. A gated unit opens its
+clock gate for it. The URI bank takes any slot in which no lane is granted, and
+when none comes for 63 cycles it reports itself unavailable for one slot and
+takes that. A pass therefore lasts between 512 and 16,384 cycles. The client
+counter also scrubs one set in the background while the lane is awake. Once 64
+cycles have passed since its last scrub access, it takes the first free read
+slot, which delays at most one request by one cycle. If none comes within 127
+cycles, it holds new requests for one slot.
+
+No stored ts is therefore older than about 2^24 + 2^14 cycles, far inside the
+2^32-cycle range of its 24 bits.
+
+Request port
+------------
+
+The request port (hfc_lane_request) sends each completed request to the top in
+two parts, both from flops at the lane's edge. The URI part (rq_uri_valid,
+rq_uri_hash) is a valid/ready transfer that is held until the top takes it. The
+client part (rq_cl_valid with flow, sequence number, User-Agent hash and client
+rate) is a one-cycle pulse that the top never refuses. The URI part is offered
+at the edge after the request record, and the client part two edges after the
+client counter's read, so normally two cycles after the URI part. A client
+part is sent only after its URI part has been taken. Both parts of a request
+carry the same order, and the top pairs the n-th URI part with the n-th client
+part.
+
+The request port offers a URI part only while fewer than four of the lane's
+URI parts are taken and not yet answered, so the top holds at most four
+requests of a lane, and it sizes its queues for four. The top returns one
+rq_done pulse for each of the lane's verdicts taken on vd_*, which frees one
+credit. The parser stops while the port's queues are full.
+
+Top
+===
+
+Lane wiring
+-----------
+
+Ingress runs from the top's ports to the lanes with no top register. Lane L
+takes slice L of each in_* port. The reset reaches the lanes from the top's
+reset pipeline.
+
+Time base
+---------
+
+The time base (hfc_time) is a 40-bit free-running cycle counter on the
+ungated clock, cleared by rst_n. Bits 39:8 go to the lanes on tm_time and to
+the URI banks. It runs ahead of all clock gates, so time passes while a lane
+or bank is idle and gated.
+
+Crossbar
+--------
+
+The crossbar (hfc_xbar) connects the four lanes' URI parts to URI_BANKS banks.
+It has a two-entry buffer for each lane. rq_uri_ready therefore comes from a
+flop, and a lane's request is accepted without waiting for arbitration.
+rq_uri_ready is 1 when the buffer will hold fewer than two requests after the
+cycle's push and pop. It is 0 in the cycle after reset ends and while both
+entries are full.
+
+Arbitration looks only at the head of each lane's buffer. The requesters of a
+bank are the lanes whose head maps to it (uri_hash[1:0] at 4 banks,
+uri_hash[0] at 2). If the bank is available, the first requester at or after
+the bank's round-robin pointer wins. Each requester whose head has the same
+uri_hash[31:2] (the same bank, index and tag) is granted with it, and all
+granted heads leave their buffers at the same edge. The pointer then moves to
+the lane after the last lane granted, counted from the pointer. Requests for
+the same bank with a different index or tag are not joined. Grant and select
+take one cycle, and the bank reads its SRAM at the end of it. A lane's
+requests are granted in the order they were taken, and each is answered
+exactly once, two edges after its read. The counts thus return to the scorer in
+request order.
+
+URI banks
+---------
+
+Each URI bank (hfc_uri_bank) holds one 256x64 macro, direct-mapped by the URI
+hash. The RTL accepts URI_BANKS = 2 or 4. At 8 banks each bank would hold one
+128x64 macro, which needs a wrapper of its own, and that configuration is not
+built. At 2 banks hash bit 1 takes no part in the address, and two URIs that
+differ only in that bit share an entry.
+
+.. list-table:: URI bank addressing
+   :header-rows: 1
+
+   * - URI_BANKS
+     - Bank
+     - Index
+     - Tag
+     - Entries per bank
+   * - 2
+     - uri_hash[0]
+     - uri_hash[9:2]
+     - uri_hash[31:10]
+     - 256
+   * - 4
+     - uri_hash[1:0]
+     - uri_hash[9:2]
+     - uri_hash[31:10]
+     - 256
+   * - 8 (not built)
+     - uri_hash[2:0]
+     - uri_hash[9:3]
+     - uri_hash[31:10]
+     - 128
+
+.. list-table:: URI bank entry
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 63
+     - valid
+     - the entry holds a URI
+   * - 62:41
+     - tag
+     - uri_hash[31:10]
+   * - 40
+     - reserved
+     - 0
+   * - 39:24
+     - count
+     - decayed request count, saturating at 0xFFFF
+   * - 23:0
+     - ts
+     - time of the last write, tm_time[23:0]
+
+A bank alternates read and write slots. A grant or scrub access reads at one
+edge, and decay, tag check, increment and write complete at the next. The bank
+is not available in the cycle between. It completes one access every two cycles
+and needs no forwarding. The time and half-life of an access are tm_time and
+H_uri as they stand in the grant cycle. The decay rule is the client counter's
+(see `Decay`_).
+
+A hit is a valid entry with the same tag. The base is the decayed count on a
+hit and 0 otherwise, so a miss replaces the entry. With n lanes joined, the
+write stores min(base + n, 0xFFFF), and the lane ranked r (0 for the winner,
+then in round-robin order from the pointer) gets min(base + r + 1, 0xFFFF).
+
+Scorer
+------
+
+The scorer (hfc_scorer) joins each lane's client part with its URI rate in
+request order and computes
+
+   score = min(w_client x client_rate + w_uri x uri_rate, 0xFFFF)
+
+with 8-bit unsigned weights. The action is drop (3) if the score is at least
+T_DROP, else rate-limit (2) if it is at least T_LIMIT, else challenge (1) if it
+is at least T_CHALLENGE, else pass (0).
+
+The scorer keeps three queues of four entries for each lane: client parts, URI
+counts and verdicts. The verdict queue is a head register that drives vd_data
+and vd_valid, with three entries behind it. When both the client queue and the
+URI queue of a lane hold an entry, their heads are joined and leave at the next
+edge, and each lane's verdicts leave in request order. The credit limit of four
+requests per lane keeps the queues from overflowing, so the scorer never stalls
+a lane. The weights are read at the edge that registers the products, and the
+thresholds one edge later, when the verdict is registered.
+
+Register file
+-------------
+
+The register file (hfc_regs) holds the weights, thresholds and half-lives in
+the clk domain, behind a four-phase handshake from reg_clk. A write below 8 to
+a half-life is stored as 8, and above 35 as 35. The client half-life reaches
+every lane on cfg_half_life.
+
+The port side samples reg_req in reg_clk and, when it rises, captures reg_we,
+reg_addr and reg_wdata in reg_clk flops that hold still until the transfer
+ends. The request crosses to clk through a synchronizer. The core performs the
+access once, at the clk edge after it sees the request, holds the read data in
+clk flops and raises its acknowledge, which crosses back through a
+synchronizer. The captured address and data, and the held read data, are
+qualified crossings. Each is stable for at least two cycles of the receiving
+clock before the synchronized request or acknowledge lets it be read. reg_ack
+and reg_rdata come from reg_clk flops. The handshake is given in the interface
+document.
+
+Test access port
+----------------
+
+The TAP (hfc_tap) is an IEEE 1149.1 state machine on tck with a 4-bit
+instruction register, which holds IDCODE after reset. Its instructions are
+BYPASS, IDCODE, MBIST_START and MBIST_STATUS, with the codes and data
+registers listed in the interface document.
+
+The start bit is a tck flop that Update-DR sets only while test_mode is 1, and
+Test-Logic-Reset or trst_n clears it. It reaches clk through a
+synchronizer. Busy and done reach tck through synchronizers, and the fail bits
+are captured only when the synchronized done is set, because they are stable
+from then on.
+
+Memory BIST
+-----------
+
+The MBIST sequencer (hfc_mbist_ctrl) starts the engines of the four lanes
+(hfc_mbist) and the engine of the URI banks (hfc_bank_mbist), and gathers their
+20 pass/fail bits. The test starts on a rising start request, which is the
+start bit of MBIST_CONTROL or the TAP's start bit, and only the TAP's start
+bit needs test_mode high. rst_n clears the register's bit and trst_n the TAP's,
+so no power-up state can start a test in service.
+
+The test runs in these steps:
+
+#. The sequencer raises mbist_start to all lanes. Each lane drops in_ready,
+   finishes its requests in flight through the functional SRAM ports, and
+   offers no URI part later than 32 cycles after mbist_start rises.
+#. 64 cycles after mbist_start, the sequencer raises mbist_en. Each SRAM
+   wrapper takes its BIST path, and the engines run March C- on their macros
+   at 1.0 GHz. The bank engine tests all banks at once in 2,560 cycles. The
+   last elements write and read zeros, which leaves all macros clear.
+#. When all lanes' mbist_done and the bank engine are done, MBIST_STATUS
+   shows done with the 20 fail bits, and busy falls. A fail bit is set by any
+   read that differs from the expected all-zeros or all-ones word. done and
+   the fail bits hold until the next start.
+#. mbist_en stays high until the start request falls. Traffic resumes only
+   after you clear the start bit that began the test. mbist_start and mbist_en
+   then fall, and each bank sweeps its SRAM (256 cycles).
+
+All flow contexts and counts are lost, and each flow restarts at REQ_START with
+sequence number 0. A test whose start request falls before done (the start bit
+cleared, trst_n, or test_mode low during a TAP test) stops at once. Each lane
+and each bank then clears its macros with a 256-cycle sweep, done does not
+rise, and traffic resumes after the sweep.
+
+Verdict
+=======
+
+A verdict is 48 bits, one on each lane's slice of vd_data.
+
+.. include:: verdict_layout.inc
+
+Register map
+============
+
+reg_addr is a word address. Unlisted addresses read 0 and ignore writes.
+
+.. include:: register_map.inc
+
+Latency
+=======
+
+Latency is counted in cycles, with no bank contention and vd_ready high. The
+cycle in which the beat that holds a request's last header byte is accepted is
+cycle 0, and edge 0 ends it. A register loaded at edge n shows its value in
+cycle n + 1, and the latency is the first cycle in which vd_valid is 1 for the
+request. The target is 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Lane
+     - Top
+   * - 0
+     - ingress buffer
+     -
+   * - 1
+     - aligner FIFO, context read issued
+     -
+   * - 2
+     - classified beat, context slot filled
+     -
+   * - 3
+     - parser loop (end of headers found)
+     -
+   * - 4
+     - field stage with the final hashes and the request record
+     -
+   * - 5
+     - URI part at the lane's port, client counter read
+     -
+   * - 6
+     -
+     - crossbar input buffer
+   * - 7
+     - client part at the lane's port
+     - grant registered, URI bank read
+   * - 8
+     - client count written
+     - URI bank write, client part in the scorer's queue
+   * - 9
+     -
+     - URI count in the scorer's queue
+   * - 10
+     -
+     - products registered
+   * - 11
+     -
+     - verdict register, vd_valid rises
+
+vd_valid rises in cycle 12, so the latency is 12 cycles. This holds also when
+the beat that ends the request opens a segment whose context must be read,
+because the read issued at edge 1 fills a slot by edge 2. The latency is 13
+when the request would complete in the cycle after another request, because
+request records are at least two cycles apart. The URI part leaves the lane as
+soon as the hashes are final, two cycles ahead of the client part, and the
+crossbar and bank work while the client counter does. A client counter read
+that falls on a write slot waits one cycle, which moves the client part to
+edge 9, still no later than the URI count.
+
+The admission rule keeps requests from queueing in the lane behind other
+requests. The remaining cycle of the 14 covers a top input register on
+ingress, if placement needs one on the spine.
+
+The count grows in three cases. Each cycle that a request waits in the
+crossbar for its bank adds one, which the limit excludes as bank contention. A
+scrub access of the client counter or of a URI bank can take the slot that a
+request would have used, which delays that request by one slot. Each cycle
+that the request's beat waits in the parser's FIFOs, behind a pass that
+stopped early, also adds one. This happens after a request with Content-Length
+or Transfer-Encoding (two or four decision cycles), a body or chunk event, or
+a beat with two ends of headers. A request whose last header byte is accepted
+right behind a request with Content-Length or Transfer-Encoding therefore
+takes about 17 cycles, above the limit. The latency run measures header-only
+traffic, where this does not occur, and no run measures this case.
+
+Throughput
+==========
+
+Payload rate
+------------
+
+A lane takes one 16-byte beat per cycle and loses one cycle at each segment
+boundary. A 64-byte segment takes four beats and one idle cycle, so a lane
+takes 64 bytes in 5 cycles, which is 12.8 bytes per cycle. 100 Gb/s is 12.5
+bytes per ns, so the lane needs 12.5 / 12.8 x 1 GHz = 977 MHz, and 1.0 GHz
+gives 102.4 Gb/s.
+
+Verdict rate
+------------
+
+A lane issues at most one verdict per 4 cycles. At 12.8 bytes per cycle, 4
+cycles carry 51.2 bytes, so a stream of requests longer than 52 bytes never
+reaches the verdict limit at line rate. Shorter requests are held to one per 4
+cycles by the admission rule, so a stream of 18-byte requests runs at 4.5
+bytes per cycle.
+
+Bank capacity
+-------------
+
+Four lanes at one verdict per 4 cycles need one URI update per cycle. Each bank
+completes one read-modify-write every two cycles. The banks together therefore
+sustain URI_BANKS / 2 updates per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - URI_BANKS
+     - Capacity (updates per cycle)
+     - Load with spread hashes
+   * - 2
+     - 1
+     - 100%
+   * - 4
+     - 2
+     - 50%
+   * - 8
+     - 4
+     - 25%
+
+At 2 banks the capacity only equals the need, and any uneven spread of hashes
+makes lanes wait. The design therefore uses 4 banks, which run at half their
+capacity on spread hashes.
+
+Hot URI
+-------
+
+When all lanes flood one URI, all requests go to one entry of one bank.
+Without joining, that bank's one update per two cycles would be shared by four
+lanes, and each lane would get one verdict per 8 cycles. Joined requests share
+one read-modify-write, so the bank serves up to four lanes every two cycles,
+which is more than the one request per cycle that the lanes offer. The hot_uri
+run measures both figures with short and with long requests.
+
+Several URIs in one bank
+------------------------
+
+Requests for different entries of one bank are not joined. If several lanes
+flood different URIs that all map to one bank, that bank serves one of them
+every two cycles. With all four lanes on one bank each lane gets one verdict
+per 8 cycles, and with one request in each 64-byte segment it takes 64 bytes in
+8 cycles, which is 8 bytes per cycle against 12.8. The lanes hold in_ready low
+through their credit limit meanwhile, and no verdict is lost. The hashes are
+not keyed, so a sender who knows them can choose such URIs. This case is open.
+The contention run checks its results, but no run holds a rate goal for it.
+
+Context store and client counter
+--------------------------------
+
+Each segment start needs at most one context read, and the flow that it
+replaces in the loop needs one write-back. Both fit in the segment's beats and
+the idle cycle after it, which also keeps two reads out of consecutive cycles.
+A one-beat segment thus uses both of its two cycles. The client counter needs
+one read-modify-write per 4 cycles and starts one every 2, and the spare slots
+carry the scrub.
+
+Area and utilization
+====================
+
+The plan sized each level from a cell estimate of about 0.13 um2 per cell and
+the macro sizes (16.72 x 84.0 um for a 256x128 macro, 16.72 x 42.0 um for a
+256x64). Utilization is standard cells with taps plus macros over the level's
+core, and at the top the core excludes the lanes. The target is 52% at both
+levels.
+
+.. list-table:: Plan
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - Macros
+     - Macro area (um2)
+     - Core at 52% (um2)
+   * - hfc_lane
+     - 28,000
+     - 3,640
+     - 2 x 256x128, 2 x 256x64
+     - 4,213
+     - 15,100
+   * - hfc_top (own logic)
+     - 18,000
+     - 2,340
+     - 4 x 256x64
+     - 2,809
+     - 9,900
+
+The first synthesis and placement give the counts below, with the timing of
+the SS libraries and placement parasitics. They rest on the typical-only SRAM
+views and on an unrouted layout, so they are estimates until the routed run
+replaces them.
+
+.. list-table:: First synthesis and placement (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Placed cells (with taps)
+     - Placed utilization
+   * - hfc_lane
+     - 39,979
+     - 5,354
+     - 42,982 (45,675)
+     - 52.0%
+   * - hfc_top, URI_BANKS = 4
+     - 17,601
+     - 3,537
+     - 21,405 (23,169)
+     - 49.4%
+   * - hfc_top, URI_BANKS = 2
+     - 15,072
+     - 3,157
+     - 17,468 (19,058)
+     - 33.6%
+   * - 4 x lane and top, 4 banks
+     - 177,517
+     -
+     - 193,333 (205,869)
+     -
+
+The lane synthesizes to about 43% over its planned 28,000 cells, and it sets
+the chip's total of about 193,000 placed cells against the planned 130,000. The
+top's own logic is close to its plan. Both stay inside the limit of twice the
+estimate. SLVT cells are 18.7% of the lane's placed cells and 16.2% of the
+top's, within the 35% limit. These counts move a little with each change of the
+RTL.
+
+URI_BANKS is 4. At 2 banks the top has fewer cells, but its capacity only
+equals the need, and its utilization falls to 33.6%, because the spine cannot
+be lower than one upright bank with its halos and the die's width is set by the
+lanes. 8 banks would need a wrapper for the 128x64 macro (16.72 x 21.6 um,
+1.5 mW) and more MBIST_STATUS bits, for capacity that is not needed.
+
+Floorplan
+=========
+
+The die is a rectangle. A horizontal spine runs across its full width between
+two rows of lanes: u_lane0 in the north-west, u_lane1 in the north-east,
+u_lane2 in the south-west and u_lane3 in the south-east. The lanes of a row
+abut, and the rows abut the spine, which leaves no channel between partitions.
+The upper lanes stand in R0 and the lower ones in MX. Each lane thus has all its
+pins on its spine-facing edge.
+
+The outline is computed from the synthesized netlists, for 52% utilization at
+each level. A lane's core is sized for its cells (each flop counted as the
+scan flop it becomes), its taps and its macros, with a height of 1.5 times its
+width. The spine is as tall as the greater of an upright bank with its halos
+and the top's own cells and banks at 52% over the die's width. The die is two
+lanes wide and two lanes plus the spine tall, with a margin of 2.16 um.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Plan
+     - From the first synthesis (estimate)
+   * - Lane die
+     - about 100 x 150 um (15,100 um2 of core)
+     - 115.344 x 172.8 um
+   * - Spine
+     - about 50 um
+     - 51.84 um, set by an upright bank (42 um), its 2 um halos and two
+       2.16 um row strips. The top's own cells and banks at 52% would need
+       48 um.
+   * - Die
+     - about 200 x 355 um
+     - 235.008 x 401.76 um
+   * - Channels
+     - at most 12 um
+     - 0 um (lanes abut, banks abut back to back)
+
+The die is larger than planned because the lane synthesizes to about 40,000
+cells instead of 28,000. The figures move a little with each rebuild of the
+netlists.
+
+.. list-table:: Placement
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Object
+     - Place
+   * - in_* ports, clk, rst_n
+     - west edge, inside the spine, on M4 and M6 in turn. Lane 0 and lane 1's
+       ingress lie to the north of clk and rst_n, and lane 3 and lane 2's to
+       the south. The west lanes take theirs at once, and the east lanes' run
+       east along the spine to the die's centre.
+   * - vd_* ports
+     - east edge, inside the spine, on M4 and M6
+   * - reg_*, TAP and scan ports
+     - south edge, in the middle 90 um, on M7, which reaches the spine over
+       the lower lanes
+   * - lane pins
+     - the spine-facing edge, on M5. The in_* pins take the west 47% of the
+       edge and rq_* the east 30%, with the clock, reset, cfg_*, tm_*, MBIST
+       and test pins between.
+   * - URI banks
+     - at the centre of the spine in facing pairs, with a 16 um logic
+       channel between the two banks of a pair and the pairs back to back.
+       The banks stand upright (16.72 x 42 um), with their M4 pins toward
+       that channel.
+   * - crossbar and scorer
+     - placed with the banks, the scorer toward the verdict ports
+   * - context macros
+     - at the lane's outer edge in its west half, facing each other across a
+       20 um channel. The parser lies between them and the ingress pins, where
+       the power grid is denser.
+   * - client counter macros
+     - stacked on the lane's east edge, pins west toward the counter logic
+
+An east lane's requests run back about one lane width to the crossbar. Lanes
+route on M1 to M6. The top routes on M1 to M7, and M7 is its only layer over
+the lanes. M8 and M9 carry power only.
+
+Clocking
+========
+
+The top's tree runs from the clk port at the spine's west end along the spine
+to the lanes' clock pins, the top's flops and the bank macros. It is balanced to
+the insertion delay in the lanes' timing views, for at most 100 ps of skew
+through the hierarchy, which a flat timing run across both levels checks. The
+reg_clk tree serves the register port's flops and one scan chain, and the tck
+tree the TAP alone.
+
+Each lane, each URI bank and the scorer sit behind a root clock gate of their
+own (hfc_clock_gate). A gate is open in the cases below and closed otherwise.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Unit
+     - Open while
+   * - lane
+     - reset, test_mode, a beat offered on in_valid, a beat, request or
+       credit held in the ingress, parser, client counter or request port, a
+       scrub pass, the clearing sweep, MBIST from its start until mbist_start
+       falls, and tm_time[15:0] = 0
+   * - URI bank
+     - reset, test_mode, mbist_en or the bank's registered copy of it, the
+       sweep, a head request for this bank in the crossbar, an access in its
+       write slot or a result in its result register, a scrub pass, and
+       tm_time[15:0] = 0
+   * - scorer
+     - reset, test_mode, a client part or URI count arriving, any queue or
+       the product stage holding an entry, and rq_done high
+
+The time base, the reset pipeline, the crossbar, the register file and the
+synchronizers stay on the ungated clock. At idle (no segments and a quiet
+register port) only the trunk to the gates and these units toggle, which keeps
+the idle standard-cell power within 15% of the sustained workload's.
+
+The test enable of each gate is scan_en, and test_mode is a term of its
+functional enable, so all gates are open in the test modes. SLVT cells are
+held to at most 35% of the cells.
+
+Power grid and IR drop
+======================
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
+die, starting 25 um from its corner, with VDD where the column and row numbers
+add up to an even number. A bump is placed only where its whole 20 um pad lies
+on the die. That gives about 28 sites on the planned 200 x 355 um, and 4
+columns by 8 rows (16 VDD, 16 VSS) on the first outline of 235 x 402 um. The
+bumps land on M9. The grid's sources are points on the M9 straps under each
+pad, three on each of the four straps of the bump's own net.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Layer
+     - Level
+     - Width and pitch (um)
+     - Use
+   * - M1, M2
+     - both
+     - 0.018 on the 0.54 row pitch
+     - rails along the cell rows
+   * - M5
+     - both
+     - 0.12, a VDD and VSS pair on every 5.4
+     - vertical straps, which also meet the SRAMs' M4 supply pins. The lane
+       adds a second set over the parser.
+   * - M6
+     - both
+     - 0.288, a pair on every 5.4
+     - horizontal straps, doubled over the parser. The lane's M6 straps are
+       its supply pins for the top.
+   * - M7
+     - top
+     - 0.544, a pair on every 10.8
+     - over the whole die, down to the lanes' M6 pins and the spine's M6
+   * - M8, M9
+     - top
+     - 1.5, a pair on every 5.0
+     - horizontal (M8) and vertical (M9) mesh, aligned so that each 20 um pad
+       covers four straps of its own net
+
+Static drop must stay within 3% per rail at 1.25 times the power-virus power.
+Drop is linear in current, so at the virus power itself the two levels may drop
+3% / 1.25 = 2.4% between them, and their drops add. The lane is given 0.8% and
+the top 1.6%, measured at SS (0.63 V). The top takes the larger share because
+its M7 to M9 grid carries the current of all four lanes as well as its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at virus power
+     - At 0.63 V
+   * - hfc_lane
+     - 0.8%
+     - 5.0 mV
+   * - hfc_top
+     - 1.6%
+     - 10.1 mV
+   * - Sum
+     - 2.4%
+     - 15.1 mV
+
+The virus load is all lanes at full rate with random payload and shortest
+legal requests, and all banks busy. The SRAM power in it is 3.5 mW per 256x128
+and 2.0 mW per 256x64 macro at 1.0 GHz, which is 11 mW per lane and 8 mW for
+the banks. These macro figures come from typical-only views, and each power
+and IR figure that contains them is an estimate.
+
+The grid is sized at floorplan for the sustained workload. After routing, the
+IR ECO adds straps and vias and spreads clock buffers where the virus map
+exceeds the limit, as a script on the routed databases of both levels. It is
+signed off separately (hfc_lane_ireco, hfc_top_ireco) with the same limits and
+the virus run as its workload, and the IR maps from before and after it are
+hand-off views.
+
+Lane port budgets
+=================
+
+All rq_* outputs and all cfg_*, tm_*, mbist_*, rq_uri_ready and rq_done
+input is registered on both sides of the lane boundary. The budgets below are
+for func and mbist. In scan_shift the test pins get 40% of the 10 ns scan clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Lane ports
+     - Budget
+     - Derivation
+   * - in_* inputs
+     - 450 ps input delay
+     - 400 ps at the die edge plus up to 50 ps of top wiring along the spine
+   * - in_ready output
+     - 650 ps output delay
+     - 600 ps at the die edge plus 50 ps of top wiring
+   * - rq_* outputs, mbist_done, mbist_fail
+     - 600 ps output delay
+     - leaves the top 600 ps for wire and logic to its register
+   * - rq_uri_ready, rq_done, cfg_*, tm_*, mbist_en, mbist_start
+     - 400 ps input delay
+     - a top flop and the spine wire
+   * - rst_n
+     - 400 ps input delay
+     - from the last stage of the top's reset pipeline
+   * - test_mode, scan_en, scan_in, scan_out
+     - 40% of the scan clock period
+     - static in func
+
+The die-edge figures come from the top's budgets. in_* arrives 400 ps after the
+clock edge, because the reassembly block abuts. At the first placement the east
+lanes' ingress pins lie 115 to 170 um from the west edge, and the top needs 100
+to 130 ps to reach them. The 450 ps budget then held with 29 ps to spare at the
+top and 45 ps in the lane, before the clock tree adds its skew (an estimate).
+This budget is the tightest of the lane's ports. in_ready gets 600 ps of output
+delay, so each side of the abutment keeps 400 ps of the 1 ns cycle. The lane's
+test pins take 40% of the scan period, and the top's own test ports 25%, which
+leaves the top time for its wiring to four lanes.
+
+Equivalence check
+=================
+
+The lane's placed netlist is proved equal to its RTL, register by register,
+from matching start states, in two steps. The synthesized netlist is proved
+against the RTL, and the placed netlist against the synthesized one, which
+placement changes only by sizing, buffers and the scan muxes. Scan is compared
+in functional mode, with scan_en held at 0 and the scan outputs taken off both
+sides, which fixes a mode of the block and assumes nothing about traffic.
+Where the RTL gives X, either value is accepted. The check assumes nothing else
+about the lane's inputs. In particular it does not assume that in_bytes lies
+between 1 and 16, that segments are well formed, that
+rq_done follows a verdict, or that cfg_half_life lies between 8 and 35.
+
+A constraint on a block's inputs that the driving logic does not guarantee
+would let the proof skip input states that can occur, and so hide a fault. The
+problem of validating such constraints at the outputs of the blocks that drive
+them is described in *An Efficient Assertion Checker for Combinational
+Properties*, section 1, and section 4 of that paper reports faults that were
+hidden by over-constrained inputs. For that reason any property of its inputs
+that the lane relies on is checked as an assertion on the top logic that drives
+them, in the top's testbench, and is not given to the proof as an assumption.
+
+Test
+====
+
+Scan
+----
+
+Each flop, except those with an asynchronous reset, becomes a scan flop of the
+same size and threshold voltage after the floorplan, with its scan enable on
+scan_en. The flops with an asynchronous reset (the synchronizers and the TAP)
+have no scan twin and stay off the chains. After global placement the scan
+flops are grouped by the clock port that reaches them, ordered by location and
+cut into chains.
+
+.. list-table:: Scan chains (first placement)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - scan_in, scan_out bits
+     - Longest chain (flops)
+   * - hfc_lane (each)
+     - 8
+     - clk
+     - [8L+7:8L] for lane L
+     - 670
+   * - hfc_top
+     - 7
+     - clk
+     - [38:32]
+     - 488
+   * - hfc_top
+     - 1
+     - reg_clk
+     - [39]
+     - 61
+
+The chains shift at 100 MHz in scan_shift. The scan flop has only an inverted
+output, so each stage inverts, and a chain of n flops presents scan_in
+inverted n times at scan_out after n shifts. A scan shift simulation through
+each chain checks the stitching.
+
+Memory BIST and TAP
+-------------------
+
+All 20 macros are tested by March C- at 1.0 GHz, as described under
+`Memory BIST`_. You start the test from MBIST_CONTROL in service, or from the
+TAP with test_mode high, and read the result from MBIST_STATUS or from the
+TAP's MBIST_STATUS register. The TAP also gives BYPASS and IDCODE. It is reset
+asynchronously by trst_n and works with tck stopped. The tap_mbist run checks
+both paths, on the RTL and on the final netlist.
