@@ -354,6 +354,26 @@ def segments_scenarios(run, traffic):
                                 rng.randint(1, 16))
             previous = cut
 
+    # Carry three live hashes and an eight-digit length across a segment boundary
+    flow = next(flows)
+    source = pick_source()
+    traffic.segment(flow, get(), source, True)
+    for split in ("after length", "inside length", "inside agent"):
+        body = b"GET /body HTTP/1.1\r\nHost: x\r\n\r\n" + b"q" * 9
+        head = request_bytes(b"POST", rng.choice(uris),
+                             [(b"Host", rng.choice(hosts)), (b"User-Agent", rng.choice(AGENTS)),
+                              (b"Content-Length", b"%08d" % len(body))])
+        tail = b"Accept: */*\r\n\r\n"
+        if split == "after length":
+            cut = len(head) - 2
+        elif split == "inside length":
+            cut = head.index(b"Content-Length") + 20
+        else:
+            cut = head.index(b"User-Agent") + 15
+        stream = head[:-2] + tail + body + get()
+        traffic.segment(flow, stream[:cut], source, False, 0, 0, rng.randint(1, 16))
+        traffic.segment(flow, stream[cut:], source, False, 0, 0, rng.randint(1, 16))
+
     # Parse Content-Length forms, last occurrence winning
     flow = next(flows)
     source = pick_source()
