@@ -48,9 +48,28 @@ module hfc_uri_bank (
 
   logic        idle_slot;
   logic        read_now;
+  logic        port_busy;
+
+  logic [3:0]  slot_valid;
+  logic [7:0]  slot_index [4];
+  logic [62:0] slot_word [4];
+  logic [1:0]  slot_age [4];
+  logic [3:0]  grant_match;
+  logic [3:0]  scrub_match;
+  logic [3:0]  lookup_match;
+  logic [62:0] cached_word;
+  logic [3:0]  victim_slot;
+  logic        victim_valid;
+  logic [7:0]  victim_index;
+  logic [62:0] victim_word;
+  logic [3:0]  touched_slot;
+  logic [1:0]  touched_age;
+  logic        write_back;
 
   logic        rmw_active;
   logic        rmw_scrub;
+  logic        rmw_miss;
+  logic [3:0]  rmw_match;
   logic [3:0]  rmw_lanes;
   logic [1:0]  rmw_pointer;
   logic [7:0]  rmw_index;
@@ -76,6 +95,7 @@ module hfc_uri_bank (
   logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
 
+  logic [63:0] entry_word;
   logic        entry_valid;
   logic [21:0] entry_tag;
   logic [15:0] entry_count;
@@ -130,7 +150,8 @@ module hfc_uri_bank (
   end
 
   // Decide the slot
-  assign idle_slot   = rst_n && !sweep_active && !rmw_active && !mbist_en && !test_select;
+  assign port_busy   = rmw_active && rmw_miss;
+  assign idle_slot   = rst_n && !sweep_active && !port_busy && !mbist_en && !test_select;
   assign scrub_force = scrub_wait == 6'h3F;
   assign available   = idle_slot && !scrub_force;
   assign scrub_take  = scrub_pass && idle_slot && !grant_valid;
@@ -166,6 +187,15 @@ module hfc_uri_bank (
     previous_high = tm_time[31:24] - 8'd1;
   end
 
+  // Look up the cached entries
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      grant_match[s] = slot_valid[s] && slot_index[s] == grant_hash[9:2];
+      scrub_match[s] = slot_valid[s] && slot_index[s] == scrub_address;
+    end
+    lookup_match = grant_valid ? grant_match : scrub_match;
+  end
+
   // Capture the access at the read edge
   always_ff @(posedge engine_clk) begin
     if (!rst_n)
@@ -177,6 +207,8 @@ module hfc_uri_bank (
   always_ff @(posedge engine_clk) begin
     if (read_now) begin
       rmw_scrub           <= !grant_valid;
+      rmw_miss            <= lookup_match == 4'd0;
+      rmw_match           <= lookup_match;
       rmw_lanes           <= grant_valid ? grant_lanes : 4'd0;
       rmw_pointer         <= grant_pointer;
       rmw_index           <= grant_valid ? grant_hash[9:2] : scrub_address;
@@ -194,11 +226,21 @@ module hfc_uri_bank (
     end
   end
 
+  // Take the entry from its slot or the SRAM
+  always_comb begin
+    cached_word = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (rmw_match[s])
+        cached_word = cached_word | slot_word[s];
+    end
+    entry_word = rmw_miss ? sram_rdata : {cached_word[62:40], 1'b0, cached_word[39:0]};
+  end
+
   // Split the entry
-  assign entry_valid = sram_rdata[63];
-  assign entry_tag   = sram_rdata[62:41];
-  assign entry_count = sram_rdata[39:24];
-  assign entry_stamp = sram_rdata[23:0];
+  assign entry_valid = entry_word[63];
+  assign entry_tag   = entry_word[62:41];
+  assign entry_count = entry_word[39:24];
+  assign entry_stamp = entry_word[23:0];
 
   // Decay by the epochs since the stamp
   always_comb begin
@@ -283,15 +325,78 @@ module hfc_uri_bank (
     end
   end
 
+  // Pick the least recently used slot
+  always_comb begin
+    victim_valid = 1'b0;
+    victim_index = '0;
+    victim_word  = '0;
+    for (int s = 0; s < 4; s++) begin
+      victim_slot[s] = slot_age[s] == 2'd3;
+      if (victim_slot[s]) begin
+        victim_valid = slot_valid[s];
+        victim_index = slot_index[s];
+        victim_word  = slot_word[s];
+      end
+    end
+  end
+
+  // Find the slot this access writes
+  always_comb begin
+    touched_slot = rmw_miss ? victim_slot : rmw_match;
+    touched_age  = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (touched_slot[s])
+        touched_age = slot_age[s];
+    end
+  end
+
+  // Write every access into its slot, never into the SRAM
+  always_ff @(posedge engine_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n || sweep_active)
+        slot_valid[s] <= 1'b0;
+      else if (rmw_active && touched_slot[s])
+        slot_valid[s] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rmw_active && touched_slot[s]) begin
+        slot_index[s] <= rmw_index;
+        slot_word[s]  <= {write_word[63:41], write_word[39:0]};
+      end
+    end
+  end
+
+  // Age the slots on each lane access
+  // A scrub leaves the ages alone, so a pass replaces only the least recently used slot.
+  always_ff @(posedge engine_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n || sweep_active)
+        slot_age[s] <= 2'(s);
+      else if (rmw_active && !rmw_scrub) begin
+        if (touched_slot[s])
+          slot_age[s] <= 2'd0;
+        else if (slot_age[s] < touched_age)
+          slot_age[s] <= slot_age[s] + 2'd1;
+      end
+    end
+  end
+
+  // Write the victim back in the slot after a miss
+  // A miss keeps the bank unavailable for that slot, so the port is free and the next lookup sees the new entry.
+  assign write_back = port_busy && victim_valid;
+
   // Drive the SRAM
   always_comb begin
-    sram_ce    = rst_n && (sweep_active || rmw_active || read_now);
-    sram_we    = sweep_active || rmw_active;
-    sram_wdata = sweep_active ? 64'd0 : write_word;
+    sram_ce    = rst_n && (sweep_active || write_back || read_now);
+    sram_we    = sweep_active || write_back;
+    sram_wdata = sweep_active ? 64'd0 : {victim_word[62:40], 1'b0, victim_word[39:0]};
     if (sweep_active)
       sram_addr = sweep_address;
-    else if (rmw_active)
-      sram_addr = rmw_index;
+    else if (write_back)
+      sram_addr = victim_index;
     else if (grant_valid)
       sram_addr = grant_hash[9:2];
     else

@@ -49,6 +49,8 @@ bank_files=("$rtl/hfc_uri_bank.sv" "$rtl/hfc_sram_256x64.sv" "$rtl/hfc_clock_gat
 
 run_bench uri4 tb_uri "$root/tests/unit/top/tb_uri.sv" "$rtl/hfc_xbar.sv" "${bank_files[@]}" -GBANKS=4
 run_bench uri2 tb_uri "$root/tests/unit/top/tb_uri.sv" "$rtl/hfc_xbar.sv" "${bank_files[@]}" -GBANKS=2
+run_bench rate4 tb_uri_rate "$root/tests/unit/top/tb_uri_rate.sv" "$rtl/hfc_xbar.sv" "${bank_files[@]}" -GBANKS=4
+run_bench rate2 tb_uri_rate "$root/tests/unit/top/tb_uri_rate.sv" "$rtl/hfc_xbar.sv" "${bank_files[@]}" -GBANKS=2
 run_bench scorer tb_scorer "$root/tests/unit/top/tb_scorer.sv" "$rtl/hfc_scorer.sv" "$rtl/hfc_clock_gate.sv" \
   "$models/ICGx1_ASAP7_75t_R.sv"
 run_bench regs tb_regs "$root/tests/unit/top/tb_regs.sv" "$rtl/hfc_regs.sv" "$rtl/hfc_sync.sv"
