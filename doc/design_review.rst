@@ -123,15 +123,15 @@ Second review
        Content-Length)
    * - S2
      - Floods of different URIs that share one bank are not joined, and halt
-       lanes below line rate.
+       lanes below line rate (one verdict per 6 cycles with three lanes, 8
+       with four).
      - serious
-     - Open, with no fix in this design. Four lanes that flood URIs of one
-       bank get one verdict per 8 cycles each (8 bytes per cycle with one
-       request per 64-byte segment) and lose none, because their credits
-       hold in_ready low. The hashes are unkeyed, so a sender can choose such
-       URIs.
-     - +test=contention (all lanes on one bank, checked for results but not
-       for rate). No run holds a rate goal for this case.
+     - Each bank keeps its four most recently used words in flops and serves
+       a hit in one cycle, writing the evicted word back in the miss's own
+       slot. Three or four lanes on one bank now get one verdict per 4 cycles
+       each.
+     - tests/unit/top run rate4 (0.166 and 0.125 requests per cycle before
+       the change, 0.250 after); +test=contention for the results
    * - S3
      - A registered in_ready cannot refuse a beat because of what it contains,
        so it cannot hold back only the beats that end a request.

@@ -931,7 +931,10 @@ Every table, client or URI, visits each entry at least once every 2^24 +
 2^14 cycles. A scrub access applies the same decay with n = 0, writes the
 decayed count with ts = now[23:0], and clears valid when that count is 0. With
 the rule that a count of 0 never hits, a scrub changes no count that a later
-access returns.
+access returns, as long as the half-life is the same at both. Epoch counts
+telescope only under one H, so after H is written, an entry scrubbed between
+the write and its next access can decay by one epoch more or less than an
+entry that was not.
 
 A scrub pass of 256 accesses starts whenever tm_time[15:0] becomes 0, which is
 every 2^24 cycles, and no pass or sweep is running. A gated unit opens its
@@ -1063,10 +1066,41 @@ differ only in that bit share an entry.
      - ts
      - time of the last write, tm_time[23:0]
 
-A bank alternates read and write slots. A grant or scrub access reads at one
-edge, and decay, tag check, increment and write complete at the next. The bank
-is not available in the cycle between. It completes one access every two cycles
-and needs no forwarding. The time and half-life of an access are tm_time and
+A grant or scrub access reads its word at one edge, and decay, tag check,
+increment and write complete at the next. Each bank keeps its four most
+recently used words in flops, each with its index, so a cached word is the
+current copy of that SRAM word. An access hits when its index matches a
+cached slot, whatever the tag, and then takes the word from the slot instead
+of the SRAM. The lookup is made in the grant cycle against the index of the
+grant (or of the scrub address when no lane is granted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Source of the word
+     - Write
+     - Bank available in the next cycle
+   * - hit
+     - the slot
+     - the slot is rewritten
+     - yes
+   * - miss
+     - the SRAM, read at the read edge
+     - the word enters the least recently used slot, and the word it replaces
+       is written to the SRAM at the same edge
+     - no
+
+A bank therefore takes one grant per cycle while its lanes hit, and one every
+two cycles on misses. Because a miss always leaves the next cycle free, the
+SRAM port never has a read and a write-back in one cycle, and no write-back
+buffer or forwarding is needed. Replacement is least recently used, by a
+2-bit age per slot. A lane access makes its slot the youngest, and a scrub
+changes no age. A scrub of a cached index works on the slot, and a scrub miss
+fills the least recently used slot, which stays the least recently used. The
+clearing sweep, a reset and the end of MBIST empty every slot. Every count a
+bank returns is the one that the same bank without the cache would return, in
+any order of requests. The time and half-life of an access are tm_time and
 H_uri as they stand in the grant cycle. The decay rule is the client counter's
 (see `Decay`_).
 
@@ -1280,8 +1314,9 @@ Bank capacity
 -------------
 
 Four lanes at one verdict per 4 cycles need one URI update per cycle. Each bank
-completes one read-modify-write every two cycles. The banks together therefore
-sustain URI_BANKS / 2 updates per cycle.
+completes one read-modify-write every two cycles when it misses its cache. The
+banks together therefore sustain at least URI_BANKS / 2 updates per cycle, and
+up to URI_BANKS while the requests hit the cached words.
 
 .. list-table::
    :header-rows: 1
@@ -1317,13 +1352,14 @@ Several URIs in one bank
 ------------------------
 
 Requests for different entries of one bank are not joined. If several lanes
-flood different URIs that all map to one bank, that bank serves one of them
-every two cycles. With all four lanes on one bank each lane gets one verdict
-per 8 cycles, and with one request in each 64-byte segment it takes 64 bytes in
-8 cycles, which is 8 bytes per cycle against 12.8. The lanes hold in_ready low
-through their credit limit meanwhile, and no verdict is lost. The hashes are
-not keyed, so a sender who knows them can choose such URIs. This case is open.
-The contention run checks its results, but no run holds a rate goal for it.
+flood different URIs that all map to one bank, each URI's word stays in the
+bank's four-word cache, so the bank serves one of them every cycle. With three
+or four lanes on one bank each lane still gets one verdict per 4 cycles
+(0.250 requests per cycle in the unit run rate4). While a scrub pass runs,
+once every 2^24 cycles for at most 16,384 cycles, a scrub that misses can push
+out a hot word, and each lane of a bank flooded by four lanes gets about 0.238
+requests per cycle. A fifth hot URI in one bank would miss the cache, and
+each miss costs the bank one cycle.
 
 Context store and client counter
 --------------------------------
