@@ -1,0 +1,61 @@
+# Lane partition sign-off configuration
+include = "signoff/hfc_lane.limits.toml"
+design = "designs/hfc_lane.json"
+
+[files]
+synth = "build/hfc_lane/synth.v"
+def = "build/hfc_lane/final.def"
+gds = "build/hfc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hfc_lane_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/hfc_lane_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hfc_lane_mbist.sdc"]
+
+# Port budgets of the lane, drivers and loads
+[[timing.port]]
+name = ["in_ready"]
+output_ns = [0.0, 0.65]
+[[timing.port]]
+name = ["in_*"]
+input_ns = [0.0, 0.45]
+[[timing.port]]
+name = ["rq_uri_ready", "rq_done", "cfg_*", "tm_*", "rst_n", "mbist_en", "mbist_start"]
+input_ns = [0.0, 0.4]
+[[timing.port]]
+name = ["rq_*", "mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.6]
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in"]
+input_pct = [0, 40]
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0, 40]
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Kit memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
