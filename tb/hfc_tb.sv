@@ -153,6 +153,7 @@ module hfc_tb;
   int           extra_idle_percent = 0;
   int           extra_idle_max     = 0;
   int           ready_percent      = 100;
+  bit   [3:0]   hold_verdicts      = 4'h0;
 
   logic [3:0]   drive_valid = 4'h0;
   logic [127:0] lane_data  [4];
@@ -261,7 +262,7 @@ module hfc_tb;
     end
 
     for (int lane = 0; lane < 4; lane++)
-      vd_ready[lane] <= (ready_percent >= 100) || (random_below(100) < ready_percent);
+      vd_ready[lane] <= !hold_verdicts[lane] && ((ready_percent >= 100) || (random_below(100) < ready_percent));
   end
 
   function automatic bit lanes_idle();
@@ -906,7 +907,110 @@ module hfc_tb;
 
   task automatic test_segments();
     ready_percent = 70;
-    run_case("segments");
+    fork run_case("segments"); join
+    fork test_split_ends(); join
+    fork test_interleaved(); join
+  endtask
+
+  // End the headers at the start of a segment, after CR LF or after CR LF CR, with verdicts held.
+  // Sixteen flows a lane take every entry of the line-end history in turn.
+  task automatic test_split_ends();
+    request_t    requests [$];
+    request_t    request;
+    logic [31:0] sources [4];
+    string       uris [4][4];
+
+    // Start from empty counters, which the vector traffic has filled
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_core_ready("before the split ends");
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "");
+      for (int i = 0; i < 4; i++)
+        uris[lane][i] = traffic.new_uri(lane, -1, 1'b1, "s");
+    end
+
+    for (int offset = 2; offset > 0; offset--) begin
+      note($sformatf("ends of headers %0d bytes into a segment on sixteen flows, verdicts held", offset));
+      for (int flow = 0; flow < 16; flow++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          requests.delete();
+          for (int i = 0; i < 6; i++) begin
+            request = traffic.plain_request(lane, 32 * lane + 256 * (offset % 2) + flow, sources[lane],
+                                            uris[lane][i % 4], "", "");
+            requests.push_back(request);
+          end
+          traffic.queue_offset_stream(requests, offset);
+        end
+        ready_percent = 100;
+        hold_verdicts = 4'hF;
+        clear_measurements();
+        @(negedge clk);
+        traffic_on = 4'hF;
+        wait_cycles(200);
+        for (int lane = 0; lane < 4; lane++)
+          if (end_queue[lane].size() > MAX_REQUESTS_IN_FLIGHT)
+            fail($sformatf("lane %0d took %0d ends of headers on flow %0d with verdicts held, more than %0d", lane,
+                           end_queue[lane].size(), flow, MAX_REQUESTS_IN_FLIGHT));
+        hold_verdicts = 4'h0;
+        run_traffic($sformatf("ends %0d bytes into a segment, flow %0d", offset, flow), 20000);
+      end
+    end
+    ready_percent = 70;
+  endtask
+
+  // Interleave one-beat segments of six flows a lane, on one context macro or on both. Flows N and
+  // 256 + N share a word address, one in each macro.
+  bit interleave_running = 1'b0;
+
+  task automatic test_interleaved();
+    request_t    group [$];
+    request_t    request;
+    logic [31:0] sources [4][6];
+    string       uris [4][6];
+    string       agents [3];
+    int          flow;
+    agents = '{"curl/8.5", "Mozilla/5.0 (X11; Linux x86_64)", "probe"};
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 6; k++) begin
+        sources[lane][k] = traffic.new_client(lane, "mix.example");
+        uris[lane][k]    = traffic.new_uri(lane, -1, 1'b1, "mix");
+      end
+    note("one-beat segments of six flows in turn");
+    for (int round = 0; round < 9; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        group.delete();
+        for (int k = 0; k < 6; k++) begin
+          case (round % 3)
+            0:       flow = 64 * lane + 2 * k + 1;
+            1:       flow = 256 + 64 * lane + 2 * k + 1;
+            default: flow = 256 * (k % 2) + 64 * lane + 2 * k + 1;
+          endcase
+          request = traffic.plain_request(lane, flow, sources[lane][k], uris[lane][k], "mix.example",
+                                          agents[(k + round) % 3]);
+          request.segment_size = (round % 2 == 0) ? 16 : 11;
+          request.beat_size    = 16;
+          group.push_back(request);
+        end
+        traffic.queue_interleaved(group);
+      end
+    end
+
+    // Refuse verdicts in bursts, so that the parser stops with segments of several flows queued
+    ready_percent = 100;
+    interleave_running = 1'b1;
+    fork
+      begin
+        run_traffic("interleaved segments", 40000);
+        interleave_running = 1'b0;
+      end
+      while (interleave_running) begin
+        hold_verdicts = 4'hF;
+        wait_cycles(24 + random_below(16));
+        hold_verdicts = 4'h0;
+        wait_cycles(4 + random_below(12));
+      end
+    join
+    hold_verdicts = 4'h0;
   endtask
 
   task automatic test_random();

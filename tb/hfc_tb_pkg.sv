@@ -31,6 +31,9 @@ package hfc_tb_pkg;
   localparam real MAX_LANE_CYCLES_PER_VERDICT = 4.0;
   localparam int  MAX_VERDICT_LATENCY        = 14;
 
+  // Requests a lane may hold with its verdicts refused, one of them overdrawn
+  localparam int  MAX_REQUESTS_IN_FLIGHT     = 5;
+
   // Reset lengths and settling allowances
   localparam int CORE_RESET_CYCLES     = 8;
   localparam int REG_RESET_CYCLES      = 4;

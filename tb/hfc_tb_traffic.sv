@@ -178,9 +178,14 @@ class hfc_tb_traffic;
     int          take;
     bit          first_beat;
 
-    // Spell CR in octal, because the standard string escapes have no \r
-    text = {"GET ", request.uri, " HTTP/1.1\015\nHost: ", request.host, "\015\nUser-Agent: ", request.agent,
-            "\015\n\015\n"};
+    // Spell CR in octal, because the standard string escapes have no \r. An empty Host or
+    // User-Agent is left out, which the parser hashes as the same empty string.
+    text = {"GET ", request.uri, " HTTP/1.1\015\n"};
+    if (request.host != "")
+      text = {text, "Host: ", request.host, "\015\n"};
+    if (request.agent != "")
+      text = {text, "User-Agent: ", request.agent, "\015\n"};
+    text = {text, "\015\n"};
     slot = request.lane * 512 + request.flow;
     first_beat = !flow_sequence.exists(slot);
     sequence_number = first_beat ? 0 : flow_sequence[slot];
@@ -265,6 +270,100 @@ class hfc_tb_traffic;
         request.gap          = gap;
         queue_request(request);
       end
+  endfunction
+
+  // Queue one request on each of several flows of a lane and send their segments in turn, so
+  // that every segment start evicts another flow. Verdicts follow the order of the last segments.
+  function void queue_interleaved(input request_t requests [$]);
+    beat_t     held [16][$];
+    expected_t want [16];
+    beat_t     beat;
+    int        lane;
+    int        first;
+    int        left;
+    lane = requests[0].lane;
+    foreach (requests[r]) begin
+      first = beats[lane].size();
+      queue_request(requests[r]);
+      want[r] = wanted[lane].pop_back();
+      while (beats[lane].size() > first)
+        held[r].push_front(beats[lane].pop_back());
+    end
+
+    // Take one segment of each request in turn
+    left = requests.size();
+    while (left > 0)
+      foreach (requests[r]) begin
+        if (held[r].size() == 0)
+          continue;
+        do begin
+          beat = held[r].pop_front();
+          beats[lane].push_back(beat);
+        end while (!beat.eos);
+        if (held[r].size() == 0) begin
+          wanted[lane].push_back(want[r]);
+          left -= 1;
+        end
+      end
+  endfunction
+
+  // Queue requests of one flow and one source as one byte stream, and cut it into segments that
+  // end a given number of bytes before each end of headers, so that every end of headers opens a
+  // segment
+  function void queue_offset_stream(input request_t requests [$], input int offset);
+    beat_t       held [$];
+    beat_t       beat;
+    beat_t       opening;
+    logic [7:0]  stream [$];
+    bit          ends_here [$];
+    bit          starts_here [$];
+    int          lane;
+    int          first;
+    int          position;
+    int          take;
+    lane = requests[0].lane;
+    first = beats[lane].size();
+    foreach (requests[r])
+      queue_request(requests[r]);
+    while (beats[lane].size() > first)
+      held.push_front(beats[lane].pop_back());
+    opening = held[0];
+
+    // Gather the bytes and mark the cuts
+    foreach (held[b])
+      for (int i = 0; i < held[b].bytes; i++) begin
+        stream.push_back(held[b].data[8*i +: 8]);
+        ends_here.push_back(held[b].ends > 0 && i == held[b].bytes - 1);
+      end
+    for (int p = 0; p <= stream.size(); p++)
+      starts_here.push_back(1'b0);
+    foreach (ends_here[p])
+      if (ends_here[p] && p + 1 - offset > 0)
+        starts_here[p + 1 - offset] = 1'b1;
+
+    // Cut beats of up to 16 bytes inside the segments
+    position = 0;
+    while (position < stream.size()) begin
+      beat        = opening;
+      beat.idle   = 0;
+      beat.sos    = (position == 0) || starts_here[position];
+      beat.is_new = (position == 0) && opening.is_new;
+      beat.ends   = 0;
+      take = 0;
+      while (take < 16 && position + take < stream.size() && (take == 0 || !starts_here[position + take]))
+        take += 1;
+      for (int i = 0; i < 4; i++)
+        beat.data[32*i +: 32] = next_filler();
+      for (int i = 0; i < take; i++) begin
+        beat.data[8*i +: 8] = stream[position + i];
+        if (ends_here[position + i])
+          beat.ends += 1;
+      end
+      beat.bytes = take;
+      position  += take;
+      beat.eos   = (position == stream.size()) || starts_here[position];
+      beats[lane].push_back(beat);
+    end
   endfunction
 
   // Read one vector file into a queue of lines
