@@ -33,7 +33,7 @@ so.
 | Utilization | 52% | 51.4% lane, 53.4% top (placed) | scripts/check_floorplan.py |
 | Size | about 130,000 cells placed | about 207,000 (4 x 44,970 + 26,995) | runs/03 |
 | Testbench | every run passes | 12 of 12 | signoff --only lock,design,bench |
-| Mutants | 85% and 70% caught | see runs/ | signoff --only mutants |
+| Mutants | 85% and 70% caught | 73% (22 of 30) and 75% (15 of 20); listed in signoff/pending | make ci, runs/04 |
 
 ## Layout
 
@@ -84,4 +84,5 @@ tools/, whose README.rst gives their versions and the step each one runs.
   parser. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
+- Mutants: 22 of 30 caught over all modules, below the bar of 26 (runs/04).
 - Build stages are redone by file date, not by content.
