@@ -27,7 +27,11 @@ LANE_MARGIN_Y = 1.08
 # Top: die margin, bank pairs with rows above and below them, bump array
 TOP_MARGIN = 2.16
 BANK_CHANNEL = 16.0
-BANK_ROWS = 2.16
+# Banks that stand back to back keep their blocked M4 apart by more than its spacing
+BANK_GAP = 0.216
+# Rows above and below the banks carry the wires that pass them on M2 and M4, since the banks leave only
+# M6 free over them (about 720 wires cross a bank: the east lanes' ingress, requests and verdicts)
+BANK_ROWS = 8.64
 SOUTH_PINS = 90.0
 BUMP_PITCH = 50.0
 BUMP_PAD = 20.0
@@ -245,7 +249,7 @@ def top_plan(args, sizes):
         x = core[0] + snap_up(cursor - core[0], SITE_WIDTH)
         bank_slots.append({"x": round(x, 3), "y": round(bank_y, 3), "orient": "MY" if facing_east else "R0",
                            "pins": "east" if facing_east else "west"})
-        cursor = x + bank_width + (BANK_CHANNEL if facing_east else 0.0)
+        cursor = x + bank_width + (BANK_CHANNEL if facing_east else BANK_GAP)
 
     # Ingress west and verdicts east, both inside the spine; lanes of the north row above
     def lane_ingress(lane_index):

@@ -15,7 +15,7 @@ foreach {group master} $groups {
   }
   foreach name $macros slot $slots {
     place_macro -macro_name $name -location [list [dict get $slot x] [dict get $slot y]] \
-      -orientation [dict get $slot orient] -exact
+      -orientation [dict get $slot orient]
   }
 }
 

@@ -8,7 +8,7 @@ set halo [dict get $::floorplan halo]
 # Place the lanes round the spine, the lower row mirrored to face it
 dict for {name slot} [dict get $::floorplan lanes] {
   place_macro -macro_name $name -location [list [dict get $slot x] [dict get $slot y]] \
-    -orientation [dict get $slot orient] -exact
+    -orientation [dict get $slot orient]
 }
 
 # Place the banks upright in facing pairs at the centre of the spine
@@ -20,7 +20,7 @@ if {[llength $banks] != [llength $slots]} {
 }
 foreach name $banks slot $slots {
   place_macro -macro_name $name -location [list [dict get $slot x] [dict get $slot y]] \
-    -orientation [dict get $slot orient] -exact
+    -orientation [dict get $slot orient]
 }
 
 # Keep cells off a halo round each block, within the core
@@ -35,14 +35,16 @@ foreach inst [$block getInsts] {
 }
 
 # Place the pins by interface, ingress west and verdicts east in the spine, register port and test south
+# Each pin is as wide as its layer's wires, since the width table of M4 admits no other width
 lassign [dict get $::floorplan die] die_x0 die_y0 die_x1 die_y1
 foreach {edge x} [list west $die_x0 east $die_x1] {
   set layers [dict get $::floorplan pins $edge layers]
   set index 0
   foreach pin [dict get $::floorplan pins $edge pins] {
     lassign $pin name y
-    place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] -location [list $x $y] \
-      -pin_size {0.48 0.032} -force_to_die_boundary
+    set layer [lindex $layers [expr {$index % 2}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list 0.48 [dict get {M4 0.024 M6 0.032} $layer]] -force_to_die_boundary
     incr index
   }
 }
