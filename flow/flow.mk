@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement
+# Synthesis, layout and views of both levels
 
 NUM_CORES ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -8,104 +8,205 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 URI_BANKS ?= 4
 
+# Content stamps
+# A stage is redone when the content of its inputs changes, never for a date alone. Each stage runs in a
+# make call of its own, so that its stamp reads the outputs of the stages before it.
+stamp = $(shell scripts/content_stamp.sh build/stamps/$(1) $(2))
+
 # Stock flow, one call a stage, each from the database of the stage before
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 LANE_LAYOUT = $(LAYOUT) DESIGN_CONFIG=flow/hfc_lane/config.mk
 TOP_LAYOUT = $(LAYOUT) DESIGN_CONFIG=flow/hfc_top/config.mk
 LANE_RESULTS = build/hfc_lane/results/asap7/hfc_lane/base
 TOP_RESULTS = build/hfc_top/results/asap7/hfc_top/base
+STAGE = $(MAKE) --no-print-directory -f Makefile
 
-.PHONY: synth-lane synth-top floorplan-lane floorplan-top place-lane place-top early-lane abstract-lane
+LANE_STAGES = synth plan floorplan place cts route final views
+TOP_STAGES = synth plan floorplan place cts route final views
 
-# Synthesis
-synth-lane: build/hfc_lane/synth.v
-synth-top: build/hfc_top/synth.v
+.PHONY: synth-lane synth-top place-lane place-top lane top layout early-lane handoff
 
-build/hfc_lane/synth.v: $(RTL_FILES) $(wildcard constraints/hfc_lane_*.sdc) tools/synth.tcl
-	mkdir -p build/hfc_lane
+# Level entry points
+synth-lane:
+	$(STAGE) build/hfc_lane/done/synth
+synth-top:
+	$(STAGE) build/hfc_top/done/synth
+place-lane:
+	for stage in synth plan floorplan place; do $(STAGE) build/hfc_lane/done/$$stage || exit 1; done
+lane:
+	for stage in $(LANE_STAGES); do $(STAGE) build/hfc_lane/done/$$stage || exit 1; done
+place-top: lane
+	for stage in synth plan floorplan place; do $(STAGE) build/hfc_top/done/$$stage || exit 1; done
+top: lane
+	for stage in $(TOP_STAGES); do $(STAGE) build/hfc_top/done/$$stage || exit 1; done
+layout: top
+
+# Lane synthesis
+build/hfc_lane/done/synth: $(call stamp,hfc_lane/synth,$(RTL_FILES) $(wildcard constraints/hfc_lane_*.sdc) tools/synth.tcl)
+	mkdir -p build/hfc_lane/done
 	SYNTH_TOP=hfc_lane SYNTH_OUT=build/hfc_lane SYNTH_SDC=constraints/hfc_lane_flow.sdc \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_BLACKBOXES="" SYNTH_PARAMETERS="" \
 	SYNTH_MACROS="fakeram_256x128 fakeram_256x64" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(SYNTHESIS) > build/hfc_lane/synth.log 2>&1 || (tail -20 build/hfc_lane/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" build/hfc_lane/synth.log
+	touch $@
 
-build/hfc_top/synth.v: $(RTL_FILES) $(wildcard constraints/hfc_top_*.sdc) tools/synth.tcl
-	mkdir -p build/hfc_top
+# Lane floorplan plan
+build/hfc_lane/done/plan: $(call stamp,hfc_lane/plan,build/hfc_lane/synth.v flow/floorplan.py)
+	python3 flow/floorplan.py hfc_lane --netlist build/hfc_lane/synth.v --lef $(CELL_LEFS) --out build/hfc_lane
+	touch $@
+
+# Lane floorplan, grid and scan swap
+LANE_FLOORPLAN_INPUTS = build/hfc_lane/synth.v build/hfc_lane/floorplan.json build/hfc_lane/floorplan.tcl \
+	build/hfc_lane/floorplan.mk flow/hfc_lane/config.mk flow/lane_floorplan.tcl flow/scan_swap.tcl flow/lane_pdn.tcl \
+	$(wildcard constraints/hfc_lane_*.sdc)
+build/hfc_lane/done/floorplan: $(call stamp,hfc_lane/floorplan,$(LANE_FLOORPLAN_INPUTS))
+	rm -rf $(LANE_RESULTS) build/hfc_lane/logs build/hfc_lane/reports
+	mkdir -p $(LANE_RESULTS)
+	cp build/hfc_lane/synth.v $(LANE_RESULTS)/1_2_yosys.v
+	cp constraints/hfc_lane_flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_LAYOUT) do-1_synth
+	$(LANE_LAYOUT) do-floorplan
+	touch $@
+
+# Lane placement and scan stitching
+build/hfc_lane/done/place: $(call stamp,hfc_lane/place,$(LANE_RESULTS)/2_floorplan.odb flow/hfc_lane/config.mk \
+	  flow/scan_stitch.tcl flow/place_repair.tcl)
+	$(LANE_LAYOUT) do-place
+	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
+	  DATABASE=$(LANE_RESULTS)/$$stage.odb SDC=constraints/hfc_lane_flow.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash flow/report_placement.tcl > build/hfc_lane/$$stage.timing.txt 2>&1; \
+	  echo "$$stage: $$(grep -E '^(wns|tns)' build/hfc_lane/$$stage.timing.txt | tr '\n' ' ')"; done
+	DATABASE=$(LANE_RESULTS)/3_place.odb DEF=build/hfc_lane/placed.def \
+	  $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > build/hfc_lane/write_def.log 2>&1
+	touch $@
+
+# Lane clock tree
+build/hfc_lane/done/cts: $(call stamp,hfc_lane/cts,$(LANE_RESULTS)/3_place.odb flow/hfc_lane/config.mk \
+	  flow/pre_cts.tcl flow/post_cts.tcl)
+	$(LANE_LAYOUT) do-cts
+	touch $@
+
+# Lane routing
+build/hfc_lane/done/route: $(call stamp,hfc_lane/route,$(LANE_RESULTS)/4_cts.odb flow/hfc_lane/config.mk)
+	$(LANE_LAYOUT) do-route
+	touch $@
+
+# Lane final database, DEF, netlist, parasitics and GDS
+build/hfc_lane/done/final: $(call stamp,hfc_lane/final,$(LANE_RESULTS)/5_route.odb flow/hfc_lane/config.mk)
+	$(LANE_LAYOUT) do-finish
+	$(LANE_LAYOUT) do-gds
+	for kind in def v gds spef sdc; do cp $(LANE_RESULTS)/6_final.$$kind build/hfc_lane/final.$$kind; done
+	touch $@
+
+# Lane views for the top, one corner a session, so that no view takes another corner's delays
+LANE_VIEW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+build/hfc_lane/done/views: $(call stamp,hfc_lane/views,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+	  constraints/hfc_lane_views.sdc constraints/hfc_lane_ports.sdc flow/write_abstract.tcl)
+	for corner in SS TT FF; do \
+	  DESIGN=hfc_lane DATABASE=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef CORNER=$$corner \
+	  BLOCK_LIBS="$(LANE_VIEW_LIBS)" OUT=build/hfc_lane \
+	  $(OPENROAD_EXE) -exit -no_splash flow/write_abstract.tcl > build/hfc_lane/views_$$corner.log 2>&1 \
+	  || (tail build/hfc_lane/views_$$corner.log; false) || exit 1; done
+	touch $@
+
+# Top synthesis, the lanes as black boxes
+build/hfc_top/done/synth: $(call stamp,hfc_top/synth,$(RTL_FILES) $(wildcard constraints/hfc_top_*.sdc) tools/synth.tcl)
+	mkdir -p build/hfc_top/done
 	SYNTH_TOP=hfc_top SYNTH_OUT=build/hfc_top SYNTH_SDC=constraints/hfc_top_flow.sdc \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_BLACKBOXES="hfc_lane" SYNTH_PARAMETERS="URI_BANKS=$(URI_BANKS)" \
 	SYNTH_MACROS="$(if $(filter 8,$(URI_BANKS)),fakeram7_128x64,fakeram_256x64)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(SYNTHESIS) > build/hfc_top/synth.log 2>&1 || (tail -20 build/hfc_top/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" build/hfc_top/synth.log
+	touch $@
 
-# Floorplan plans
-build/hfc_lane/floorplan.json: build/hfc_lane/synth.v flow/floorplan.py
-	python3 flow/floorplan.py hfc_lane --netlist $< --lef $(CELL_LEFS) --out build/hfc_lane
-
-build/hfc_top/floorplan.json: build/hfc_top/synth.v build/hfc_lane/floorplan.json flow/floorplan.py
-	python3 flow/floorplan.py hfc_top --netlist $< --lef $(CELL_LEFS) \
+# Top floorplan plan
+build/hfc_top/done/plan: $(call stamp,hfc_top/plan,build/hfc_top/synth.v build/hfc_lane/floorplan.json flow/floorplan.py)
+	python3 flow/floorplan.py hfc_top --netlist build/hfc_top/synth.v --lef $(CELL_LEFS) \
 	  --lane-plan build/hfc_lane/floorplan.json --out build/hfc_top
+	touch $@
 
-# Lane layout
-$(LANE_RESULTS)/1_synth.odb: build/hfc_lane/synth.v $(wildcard constraints/hfc_lane_*.sdc)
-	mkdir -p $(LANE_RESULTS)
-	cp build/hfc_lane/synth.v $(LANE_RESULTS)/1_2_yosys.v
-	cp constraints/hfc_lane_flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
-	$(LANE_LAYOUT) do-1_synth
-
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb build/hfc_lane/floorplan.json flow/hfc_lane/config.mk \
-	  flow/lane_floorplan.tcl flow/scan_swap.tcl flow/lane_pdn.tcl
-	$(LANE_LAYOUT) do-floorplan
-
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
-	$(LANE_LAYOUT) do-place
-	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
-	  DATABASE=$(LANE_RESULTS)/$$stage.odb SDC=constraints/hfc_lane_flow.sdc \
-	  $(OPENROAD_EXE) -exit -no_splash flow/report_placement.tcl > build/hfc_lane/$$stage.timing.txt 2>&1; \
-	  echo "$$stage: $$(grep -E '^(wns|tns)' build/hfc_lane/$$stage.timing.txt | tr '\n' ' ')"; done
-
-# Placed lane as DEF and netlist, for the early checks and the equivalence check
-build/hfc_lane/placed.def: $(LANE_RESULTS)/3_place.odb
-	DATABASE=$< DEF=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > build/hfc_lane/write_def.log 2>&1
-
-floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
-place-lane: build/hfc_lane/placed.def
-
-# Lane abstract from the placed lane, one corner a session
-abstract-lane: build/hfc_lane/abstract/hfc_lane.lef
-
-build/hfc_lane/abstract/hfc_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/hfc_lane_views.sdc
-	mkdir -p build/hfc_lane/abstract
-	for corner in slow fast; do \
-	  DATABASE=$< CORNER=$$corner OUT=build/hfc_lane/abstract $(OPENROAD_EXE) -exit -no_splash flow/write_abstract.tcl \
-	    > build/hfc_lane/abstract/$$corner.log 2>&1 || (tail build/hfc_lane/abstract/$$corner.log; false); done
-
-# Top layout
-$(TOP_RESULTS)/1_synth.odb: build/hfc_top/synth.v build/hfc_lane/abstract/hfc_lane.lef $(wildcard constraints/hfc_top_*.sdc)
+# Top floorplan, grid and scan swap, on the routed lane's views
+LANE_VIEWS = build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hfc_lane/hfc_lane_TT.lib \
+	build/hfc_lane/hfc_lane_FF.lib
+TOP_FLOORPLAN_INPUTS = build/hfc_top/synth.v build/hfc_top/floorplan.json build/hfc_top/floorplan.tcl \
+	build/hfc_top/floorplan.mk flow/hfc_top/config.mk flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl \
+	$(wildcard constraints/hfc_top_*.sdc) $(LANE_VIEWS)
+build/hfc_top/done/floorplan: $(call stamp,hfc_top/floorplan,$(TOP_FLOORPLAN_INPUTS))
+	rm -rf $(TOP_RESULTS) build/hfc_top/logs build/hfc_top/reports
 	mkdir -p $(TOP_RESULTS)
 	cp build/hfc_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/hfc_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_LAYOUT) do-1_synth
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb build/hfc_top/floorplan.json flow/hfc_top/config.mk \
-	  flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl
 	$(TOP_LAYOUT) do-floorplan
+	touch $@
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+# Top placement and scan stitching
+build/hfc_top/done/place: $(call stamp,hfc_top/place,$(TOP_RESULTS)/2_floorplan.odb flow/hfc_top/config.mk \
+	  flow/scan_stitch.tcl flow/place_repair.tcl)
 	$(TOP_LAYOUT) do-place
 	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
-	  DATABASE=$(TOP_RESULTS)/$$stage.odb SDC=constraints/hfc_top_flow.sdc BLOCK_LIBS=build/hfc_lane/abstract/hfc_lane_slow.lib \
+	  DATABASE=$(TOP_RESULTS)/$$stage.odb SDC=constraints/hfc_top_flow.sdc BLOCK_LIBS=build/hfc_lane/hfc_lane_SS.lib \
 	  $(OPENROAD_EXE) -exit -no_splash flow/report_placement.tcl > build/hfc_top/$$stage.timing.txt 2>&1; \
 	  echo "$$stage: $$(grep -E '^(wns|tns)' build/hfc_top/$$stage.timing.txt | tr '\n' ' ')"; done
+	DATABASE=$(TOP_RESULTS)/3_place.odb DEF=build/hfc_top/placed.def \
+	  $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > build/hfc_top/write_def.log 2>&1
+	touch $@
 
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: build/hfc_top/placed.def
+# Top clock tree
+build/hfc_top/done/cts: $(call stamp,hfc_top/cts,$(TOP_RESULTS)/3_place.odb flow/hfc_top/config.mk \
+	  flow/pre_cts.tcl flow/post_cts.tcl)
+	$(TOP_LAYOUT) do-cts
+	touch $@
 
-# Placed top as DEF and netlist
-build/hfc_top/placed.def: $(TOP_RESULTS)/3_place.odb
-	DATABASE=$< DEF=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > build/hfc_top/write_def.log 2>&1
+# Top routing
+build/hfc_top/done/route: $(call stamp,hfc_top/route,$(TOP_RESULTS)/4_cts.odb flow/hfc_top/config.mk)
+	$(TOP_LAYOUT) do-route
+	touch $@
+
+# Top final database and GDS, with the lane's GDS merged in
+build/hfc_top/done/final: $(call stamp,hfc_top/final,$(TOP_RESULTS)/5_route.odb flow/hfc_top/config.mk \
+	  flow/top_layer_rc.tcl build/hfc_lane/final.gds)
+	$(TOP_LAYOUT) do-finish
+	$(TOP_LAYOUT) do-gds
+	for kind in def v gds spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind build/hfc_top/final.$$kind; done
+	touch $@
+
+# Top views for the chip, one corner a session, on the lanes' views of the same corner
+TOP_VIEW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib build/hfc_lane/hfc_lane_CORNER.lib
+build/hfc_top/done/views: $(call stamp,hfc_top/views,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	  constraints/hfc_top_views.sdc constraints/hfc_top_ports.sdc flow/write_abstract.tcl $(LANE_VIEWS))
+	for corner in SS TT FF; do \
+	  DESIGN=hfc_top DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef CORNER=$$corner \
+	  BLOCK_LIBS="$(TOP_VIEW_LIBS)" OUT=build/hfc_top \
+	  $(OPENROAD_EXE) -exit -no_splash flow/write_abstract.tcl > build/hfc_top/views_$$corner.log 2>&1 \
+	  || (tail build/hfc_top/views_$$corner.log; false) || exit 1; done
+	touch $@
+
+# Placed DEF and netlist, for the early checks and the equivalence check
+build/hfc_lane/placed.def: build/hfc_lane/done/place
+build/hfc_top/placed.def: build/hfc_top/done/place
 
 # Early checks of the placed lane
-early-lane: build/hfc_lane/placed.def
+early-lane: place-lane
 	python3 scripts/check_floorplan.py --level hfc_lane
 	signoff run signoff/hfc_lane.toml --early build/hfc_lane/placed.def
+
+# Hand-off views of each level
+HANDOFF = build/handoff
+handoff: top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hfc_lane $(HANDOFF)/hfc_top
+	cp build/hfc_lane/final.gds build/hfc_lane/final.v build/hfc_lane/final.spef build/hfc_lane/final.def \
+	  build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hfc_lane/hfc_lane_TT.lib \
+	  build/hfc_lane/hfc_lane_FF.lib constraints/hfc_lane_func.sdc constraints/hfc_lane_scan_shift.sdc \
+	  constraints/hfc_lane_mbist.sdc constraints/hfc_lane_environment.sdc constraints/hfc_lane_ports.sdc \
+	  constraints/hfc_lane_views.sdc $(HANDOFF)/hfc_lane/
+	cp build/hfc_top/final.gds build/hfc_top/final.v build/hfc_top/final.spef build/hfc_top/final.def \
+	  build/hfc_top/hfc_top.lef build/hfc_top/hfc_top_SS.lib build/hfc_top/hfc_top_TT.lib \
+	  build/hfc_top/hfc_top_FF.lib constraints/hfc_top_views.sdc constraints/hfc_top_func.sdc \
+	  constraints/hfc_top_scan_shift.sdc constraints/hfc_top_mbist.sdc \
+	  constraints/hfc_top_environment.sdc constraints/hfc_top_ports.sdc $(HANDOFF)/hfc_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"

@@ -4,6 +4,7 @@ export DESIGN_NAME = hfc_lane
 export PLATFORM = asap7
 export WORK_HOME = build/hfc_lane
 export SDC_FILE = constraints/hfc_lane_flow.sdc
+export LAYOUT_SDC = constraints/hfc_lane_flow.sdc
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -34,3 +35,14 @@ export TNS_END_PERCENT = 100
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
+
+# Clock tree
+# Skew is held to 30 ps, since registers on port paths must lie within 30 ps of the mean arrival
+# The tree is built on the repaired placement, then timing is repaired once against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+
+# Reports
+export SKIP_REPORT_METRICS = 1
