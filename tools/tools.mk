@@ -31,7 +31,7 @@ EQUIVALENCE_LAYOUT = $(EQUIVALENCE_COMMON) \
 	"registers: paired" "constants: {scan_en: 0}" "control_rule: off" "report_json: layout.json"
 
 .PHONY: equivalence-lane
-equivalence-lane: build/hfc_lane/placed.def
+equivalence-lane: place-lane
 	rm -rf $(EQUIVALENCE_LANE)
 	mkdir -p $(EQUIVALENCE_LANE)/in
 	gatesyn ref --top hfc_lane $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
