@@ -59,3 +59,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Inputs that the logic does not need
+[[allow]]
+what = "unread_input"
+names = ["cfg_half_life[5]"]
+reason = "the decay shift k = H - 8 is kept in 5 bits, and H is clamped to 8..35, so the subtraction drops H[5]"
+
+[[allow]]
+what = "unread_input"
+names = ["tm_time[31]"]
+reason = "the client counter keeps 24-bit time stamps and masks the time base below bit k, which is at most 27, so bit 31 reaches no register"
