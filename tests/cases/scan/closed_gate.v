@@ -1,0 +1,84 @@
+// Lane netlist with one flop behind a closed clock gate
+
+module hfc_lane (clk, rst_n, in_valid, in_ready, in_data, in_flow, in_bytes, in_sos, in_eos, in_new, in_src,
+    rq_uri_valid, rq_uri_ready, rq_uri_hash, rq_cl_valid, rq_cl_flow, rq_cl_seq, rq_cl_ua, rq_cl_rate, rq_done,
+    cfg_half_life, tm_time, mbist_en, mbist_start, mbist_done, mbist_fail, test_mode, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input in_valid;
+ output in_ready;
+ input [127:0] in_data;
+ input [8:0] in_flow;
+ input [4:0] in_bytes;
+ input in_sos;
+ input in_eos;
+ input in_new;
+ input [31:0] in_src;
+ output rq_uri_valid;
+ input rq_uri_ready;
+ output [31:0] rq_uri_hash;
+ output rq_cl_valid;
+ output [8:0] rq_cl_flow;
+ output [4:0] rq_cl_seq;
+ output [15:0] rq_cl_ua;
+ output [15:0] rq_cl_rate;
+ input rq_done;
+ input [5:0] cfg_half_life;
+ input [31:0] tm_time;
+ input mbist_en;
+ input mbist_start;
+ output mbist_done;
+ output [3:0] mbist_fail;
+ input test_mode;
+ input scan_en;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire enable;
+ wire closed;
+ wire gated;
+ wire [2:0] chain0;
+ wire [2:0] chain1;
+ wire [2:0] chain2;
+ wire [2:0] chain3;
+ wire [2:0] chain4;
+ wire [2:0] chain5;
+ wire [2:0] chain6;
+ wire [2:0] chain7;
+
+ TIELOx1_ASAP7_75t_R tie (.L(closed));
+ ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(closed), .SE(closed), .GCLK(gated));
+ BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en), .Y(enable));
+ SDFHx1_ASAP7_75t_R \flop0_0  (.CLK(clk), .D(1'b0), .QN(chain0[0]), .SE(enable), .SI(scan_in[0]));
+ SDFHx1_ASAP7_75t_R \flop0_1  (.CLK(clk), .D(1'b0), .QN(chain0[1]), .SE(enable), .SI(chain0[0]));
+ SDFHx1_ASAP7_75t_R \flop0_2  (.CLK(clk), .D(1'b0), .QN(chain0[2]), .SE(enable), .SI(chain0[1]));
+ INVx1_ASAP7_75t_R out0 (.A(chain0[2]), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R \flop1_0  (.CLK(clk), .D(1'b0), .QN(chain1[0]), .SE(enable), .SI(scan_in[1]));
+ SDFHx1_ASAP7_75t_R \flop1_1  (.CLK(clk), .D(1'b0), .QN(chain1[1]), .SE(enable), .SI(chain1[0]));
+ SDFHx1_ASAP7_75t_R \flop1_2  (.CLK(clk), .D(1'b0), .QN(chain1[2]), .SE(enable), .SI(chain1[1]));
+ INVx1_ASAP7_75t_R out1 (.A(chain1[2]), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_R \flop2_0  (.CLK(clk), .D(1'b0), .QN(chain2[0]), .SE(enable), .SI(scan_in[2]));
+ SDFHx1_ASAP7_75t_R \flop2_1  (.CLK(clk), .D(1'b0), .QN(chain2[1]), .SE(enable), .SI(chain2[0]));
+ SDFHx1_ASAP7_75t_R \flop2_2  (.CLK(clk), .D(1'b0), .QN(chain2[2]), .SE(enable), .SI(chain2[1]));
+ INVx1_ASAP7_75t_R out2 (.A(chain2[2]), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_R \flop3_0  (.CLK(clk), .D(1'b0), .QN(chain3[0]), .SE(enable), .SI(scan_in[3]));
+ SDFHx1_ASAP7_75t_R \flop3_1  (.CLK(clk), .D(1'b0), .QN(chain3[1]), .SE(enable), .SI(chain3[0]));
+ SDFHx1_ASAP7_75t_R \flop3_2  (.CLK(clk), .D(1'b0), .QN(chain3[2]), .SE(enable), .SI(chain3[1]));
+ INVx1_ASAP7_75t_R out3 (.A(chain3[2]), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_R \flop4_0  (.CLK(clk), .D(1'b0), .QN(chain4[0]), .SE(enable), .SI(scan_in[4]));
+ SDFHx1_ASAP7_75t_R \flop4_1  (.CLK(gated), .D(1'b0), .QN(chain4[1]), .SE(enable), .SI(chain4[0]));
+ SDFHx1_ASAP7_75t_R \flop4_2  (.CLK(clk), .D(1'b0), .QN(chain4[2]), .SE(enable), .SI(chain4[1]));
+ INVx1_ASAP7_75t_R out4 (.A(chain4[2]), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_R \flop5_0  (.CLK(clk), .D(1'b0), .QN(chain5[0]), .SE(enable), .SI(scan_in[5]));
+ SDFHx1_ASAP7_75t_R \flop5_1  (.CLK(clk), .D(1'b0), .QN(chain5[1]), .SE(enable), .SI(chain5[0]));
+ SDFHx1_ASAP7_75t_R \flop5_2  (.CLK(clk), .D(1'b0), .QN(chain5[2]), .SE(enable), .SI(chain5[1]));
+ INVx1_ASAP7_75t_R out5 (.A(chain5[2]), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_R \flop6_0  (.CLK(clk), .D(1'b0), .QN(chain6[0]), .SE(enable), .SI(scan_in[6]));
+ SDFHx1_ASAP7_75t_R \flop6_1  (.CLK(clk), .D(1'b0), .QN(chain6[1]), .SE(enable), .SI(chain6[0]));
+ SDFHx1_ASAP7_75t_R \flop6_2  (.CLK(clk), .D(1'b0), .QN(chain6[2]), .SE(enable), .SI(chain6[1]));
+ INVx1_ASAP7_75t_R out6 (.A(chain6[2]), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_R \flop7_0  (.CLK(clk), .D(1'b0), .QN(chain7[0]), .SE(enable), .SI(scan_in[7]));
+ SDFHx1_ASAP7_75t_R \flop7_1  (.CLK(clk), .D(1'b0), .QN(chain7[1]), .SE(enable), .SI(chain7[0]));
+ SDFHx1_ASAP7_75t_R \flop7_2  (.CLK(clk), .D(1'b0), .QN(chain7[2]), .SE(enable), .SI(chain7[1]));
+ INVx1_ASAP7_75t_R out7 (.A(chain7[2]), .Y(scan_out[7]));
+endmodule
