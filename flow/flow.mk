@@ -42,7 +42,8 @@ top: lane
 layout: top
 
 # Lane synthesis
-build/hfc_lane/done/synth: $(call stamp,hfc_lane/synth,$(RTL_FILES) $(wildcard constraints/hfc_lane_*.sdc) tools/synth.tcl)
+build/hfc_lane/done/synth: $(call stamp,hfc_lane/synth,$(RTL_FILES) $(filter-out %_views.sdc,$(wildcard constraints/hfc_lane_*.sdc)) \
+	  tools/synth.tcl)
 	mkdir -p build/hfc_lane/done
 	SYNTH_TOP=hfc_lane SYNTH_OUT=build/hfc_lane SYNTH_SDC=constraints/hfc_lane_flow.sdc \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_BLACKBOXES="" SYNTH_PARAMETERS="" \
@@ -57,11 +58,13 @@ build/hfc_lane/done/plan: $(call stamp,hfc_lane/plan,build/hfc_lane/synth.v flow
 	touch $@
 
 # Lane floorplan, grid and scan swap
+# The results are cleared first, so every later stage is redone
 LANE_FLOORPLAN_INPUTS = build/hfc_lane/synth.v build/hfc_lane/floorplan.json build/hfc_lane/floorplan.tcl \
 	build/hfc_lane/floorplan.mk flow/hfc_lane/config.mk flow/lane_floorplan.tcl flow/scan_swap.tcl flow/lane_pdn.tcl \
 	$(wildcard constraints/hfc_lane_*.sdc)
 build/hfc_lane/done/floorplan: $(call stamp,hfc_lane/floorplan,$(LANE_FLOORPLAN_INPUTS))
 	rm -rf $(LANE_RESULTS) build/hfc_lane/logs build/hfc_lane/reports
+	rm -f $(addprefix build/hfc_lane/done/,place cts route final views)
 	mkdir -p $(LANE_RESULTS)
 	cp build/hfc_lane/synth.v $(LANE_RESULTS)/1_2_yosys.v
 	cp constraints/hfc_lane_flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
@@ -111,7 +114,8 @@ build/hfc_lane/done/views: $(call stamp,hfc_lane/views,$(LANE_RESULTS)/6_final.o
 	touch $@
 
 # Top synthesis, the lanes as black boxes
-build/hfc_top/done/synth: $(call stamp,hfc_top/synth,$(RTL_FILES) $(wildcard constraints/hfc_top_*.sdc) tools/synth.tcl)
+build/hfc_top/done/synth: $(call stamp,hfc_top/synth,$(RTL_FILES) $(filter-out %_views.sdc,$(wildcard constraints/hfc_top_*.sdc)) \
+	  tools/synth.tcl)
 	mkdir -p build/hfc_top/done
 	SYNTH_TOP=hfc_top SYNTH_OUT=build/hfc_top SYNTH_SDC=constraints/hfc_top_flow.sdc \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_BLACKBOXES="hfc_lane" SYNTH_PARAMETERS="URI_BANKS=$(URI_BANKS)" \
@@ -128,6 +132,7 @@ build/hfc_top/done/plan: $(call stamp,hfc_top/plan,build/hfc_top/synth.v build/h
 	touch $@
 
 # Top floorplan, grid and scan swap, on the routed lane's views
+# The results are cleared first, so every later stage is redone
 LANE_VIEWS = build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hfc_lane/hfc_lane_TT.lib \
 	build/hfc_lane/hfc_lane_FF.lib
 TOP_FLOORPLAN_INPUTS = build/hfc_top/synth.v build/hfc_top/floorplan.json build/hfc_top/floorplan.tcl \
@@ -135,6 +140,7 @@ TOP_FLOORPLAN_INPUTS = build/hfc_top/synth.v build/hfc_top/floorplan.json build/
 	$(wildcard constraints/hfc_top_*.sdc) $(LANE_VIEWS)
 build/hfc_top/done/floorplan: $(call stamp,hfc_top/floorplan,$(TOP_FLOORPLAN_INPUTS))
 	rm -rf $(TOP_RESULTS) build/hfc_top/logs build/hfc_top/reports
+	rm -f $(addprefix build/hfc_top/done/,place cts route final views)
 	mkdir -p $(TOP_RESULTS)
 	cp build/hfc_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/hfc_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
