@@ -357,7 +357,7 @@ def main():
         out.write(f"set ::floorplan {tcl_value(plan)}\n")
     if "sources" in plan:
         with open(os.path.join(args.out, "power_sources.toml"), "w") as out:
-            out.write("# Bump feed points on the M9 straps, for the top's sign-off configuration\n[power]\n")
+            out.write("# Bump feed points on the M9 straps\n# Written by flow/floorplan.py from the top's floorplan, and committed as signoff/hfc_top_sources.toml\n[power]\n")
             for net, points in plan["sources"].items():
                 text = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
                 out.write(f"sources.{net} = [{text}]\n")

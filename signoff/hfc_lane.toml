@@ -2,6 +2,13 @@
 include = "signoff/hfc_lane.limits.toml"
 design = "designs/hfc_lane.json"
 
+# Run whose activity gives power and drop, the sustained workload unless -D load=test=virus
+[vars]
+load = "test=workload"
+
+[power]
+workload = "$load"
+
 [files]
 synth = "build/hfc_lane/synth.v"
 def = "build/hfc_lane/final.def"

@@ -1,6 +1,13 @@
 # Top level sign-off configuration
-include = "signoff/hfc_top.limits.toml"
+include = ["signoff/hfc_top.limits.toml", "signoff/hfc_top_sources.toml"]
 design = "design.json"
+
+# Run whose activity gives power and drop, the sustained workload unless -D load=test=virus
+[vars]
+load = "test=workload"
+
+[power]
+workload = "$load"
 
 [files]
 synth = "build/hfc_top/synth.v"
@@ -65,11 +72,58 @@ lef = "build/hfc_lane/hfc_lane.lef"
 gds = "build/hfc_lane/final.gds"
 lib = { slow = "build/hfc_lane/hfc_lane_SS.lib", typical = "build/hfc_lane/hfc_lane_TT.lib", fast = "build/hfc_lane/hfc_lane_FF.lib" }
 
-# Register port and test access port clocks
+# Clock domain crossings
+# Handshakes of the register port and the TAP's MBIST start and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "reg_rst_n", "trst_n", "rst_n"]
-reason = "asynchronous inputs of the register port, the test access port and the core reset"
+from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_mbist_ctrl.busy", "u_mbist_ctrl.done"]
+reason = "one-bit handshake and status levels, each through a two-flop synchronizer in the receiving domain"
+
+# Words held while the synchronized handshake reads them
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_addr", "u_regs.request_wdata", "u_regs.request_we"]
+reason = "the access is held from reg_req until the acknowledge returns, and the core reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+to = ["u_regs.reg_rdata"]
+reason = "the read word is held while the acknowledge is up, and the port takes it only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+to = ["u_tap.data_shift"]
+reason = "the fail bits stop changing when MBIST is done, and the TAP captures them only once done is synchronized"
+
+# Resets, each into the synchronizers of its domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is synchronized to clk, and to reg_clk for the port's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "the register port reset is synchronized to reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP's flops directly, with tck stopped if need be, and is released with tms high, so the controller stays in Test-Logic-Reset whichever tck edge first sees the release"
+
+# Static test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test starts and held through it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.reg_rdata"]
+to = ["scan_out"]
+reason = "the last flop of the reg_clk chain drives scan_out, which carries data only in scan_shift, where both clocks shift at 100 MHz"
 
 # Scan chains are stitched after placement
 [[inserted]]
@@ -77,3 +131,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Inputs that the logic does not need
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is 16 bits wide or less, so writes take reg_wdata[15:0] and the upper half is ignored"
