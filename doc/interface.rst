@@ -159,7 +159,8 @@ Test
    * - trst_n
      - in
      - 1
-     - TAP reset, asynchronous, active low, at least 10 ns
+     - TAP reset, asynchronous, active low, at least 10 ns. Release it with
+       tms high, so that the TAP stays in Test-Logic-Reset.
    * - tms
      - in
      - 1
@@ -418,7 +419,8 @@ Registers
 =========
 
 reg_addr is a word address. Unlisted addresses read 0 and ignore writes, and
-bits not listed read 0.
+bits not listed read 0. Writes take reg_wdata[15:0] and ignore the upper half,
+because no register is wider than 16 bits.
 
 .. include:: register_map.inc
 
