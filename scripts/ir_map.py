@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -23,6 +24,17 @@ def read_voltages(path):
     if not rows:
         sys.exit(f"ir_map: {path} holds no voltages")
     return numpy.array(rows)
+
+
+def die_size(path):
+    with open(path) as text:
+        content = text.read(200000)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", content)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", content)
+    if not units or not die:
+        sys.exit(f"ir_map: {path} has no DIEAREA or UNITS line")
+    scale = float(units.group(1))
+    return int(die.group(3)) / scale, int(die.group(4)) / scale
 
 
 def colour(share):
@@ -57,6 +69,7 @@ def main():
     parser.add_argument("--scale-pct", type=float, default=3.0, help="drop at the top of the colour scale")
     parser.add_argument("--bin-um", type=float, default=1.0, help="width of a pixel")
     parser.add_argument("--zoom", type=int, default=1, help="pixels on each side of a bin")
+    parser.add_argument("--def", dest="def_file", help="DEF whose die the map covers, else the points' extent")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
 
@@ -65,8 +78,9 @@ def main():
     drop_pct = 100.0 * drop / args.supply
 
     # Bin the worst drop of each pixel, north up
-    columns = int(numpy.ceil(points[:, 0].max() / args.bin_um)) + 1
-    rows = int(numpy.ceil(points[:, 1].max() / args.bin_um)) + 1
+    width, height = die_size(args.def_file) if args.def_file else (points[:, 0].max(), points[:, 1].max())
+    columns = int(numpy.ceil(width / args.bin_um)) + 1
+    rows = int(numpy.ceil(height / args.bin_um)) + 1
     worst = numpy.full((rows, columns), -1.0)
     column_index = (points[:, 0] / args.bin_um).astype(int)
     row_index = rows - 1 - (points[:, 1] / args.bin_um).astype(int)
