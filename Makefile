@@ -6,9 +6,12 @@ NUM_CORES ?= 4
 export TMPDIR ?= /tmp
 
 -include tools/tools.mk
+-include tools/checks.mk
+-include tools/timing.mk
 -include flow/flow.mk
 
-.PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff
+.PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
+	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps
 
 all: place-lane place-top
 
@@ -61,11 +64,79 @@ model-test:
 bench:
 	signoff run signoff/hfc_top.toml --only lock,design,bench --out build/signoff/bench-top
 
-# Layout pictures for the documents
-pictures: build/hfc_lane/placed.def build/hfc_top/placed.def
+# Layout pictures for the documents, routed levels with the power layers hidden
+PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/picture.tcl
+pictures: top
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/hfc_lane/placed.def \
-	IMAGE=doc/images/hfc_lane_placed.png RESOLUTION=0.3 openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_lane.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=build/hfc_lane/abstract/hfc_lane.lef \
-	DEF=build/hfc_top/placed.def IMAGE=doc/images/hfc_top_placed.png RESOLUTION=0.3 \
-	openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_top.log 2>&1
+	DEF=build/hfc_lane/final.def IMAGE=doc/images/hfc_lane_routed.png RESOLUTION=0.15 \
+	  $(PICTURE) > build/picture_lane.log 2>&1
+	BLOCK_LEFS=build/hfc_lane/hfc_lane.lef DEF=build/hfc_top/final.def IMAGE=doc/images/hfc_top_routed.png \
+	  RESOLUTION=0.3 $(PICTURE) > build/picture_top.log 2>&1
+
+# Project checks of the routed levels
+check-layout: check-layout-lane check-layout-top
+
+check-layout-lane:
+	$(PYTHON) scripts/check_layout.py --level hfc_lane --def build/hfc_lane/final.def
+
+check-layout-top:
+	$(PYTHON) scripts/check_layout.py --level hfc_top --def build/hfc_top/final.def --lane-def build/hfc_lane/final.def
+
+scan-shift: scan-shift-lane scan-shift-top
+
+checks: check-layout scan-shift fourstate fourstate-final flat-timing idle-power
+
+checks-selftest:
+	tests/checks/run.sh
+	tests/timing/run.sh
+
+# Static drop maps of the virus run, before the IR ECO
+IR_MAPS = build/ir_maps
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	for level in hfc_lane hfc_top; do \
+	  scale=$$(if [ $$level = hfc_lane ]; then echo 0.8; else echo 1.6; fi); \
+	  $(PYTHON) scripts/ir_map.py build/signoff/$${level}_virus/ir/VDD.voltage.csv --supply 0.63 \
+	    --def build/$$level/final.def --scale-pct $$scale --zoom 2 --out $(IR_MAPS)/$${level}_virus_VDD.png || exit 1; \
+	  $(PYTHON) scripts/ir_map.py build/signoff/$${level}_virus/ir/VSS.voltage.csv --supply 0.63 --ground \
+	    --def build/$$level/final.def --scale-pct $$scale --zoom 2 --out $(IR_MAPS)/$${level}_virus_VSS.png || exit 1; done
+
+# Full sign-off from a clean checkout: layout of both levels, the sign-off runs, the virus drop runs and the
+# project's own checks. Every step runs and leaves its verdict in build/signoff-steps/verdicts.txt.
+SIGNOFF_CORES ?= 4
+signoff:
+	scripts/run_ci.sh signoff
+
+signoff-steps:
+	@echo layout lane top lane-virus top-virus ir-maps sources check-layout scan-shift fourstate \
+	  fourstate-final flat-timing idle-power checks-selftest
+
+signoff-layout: handoff
+
+signoff-lane:
+	signoff run signoff/hfc_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane
+
+signoff-top:
+	signoff run signoff/hfc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_top
+
+signoff-lane-virus:
+	signoff run signoff/hfc_lane.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/hfc_lane_virus
+
+signoff-top-virus:
+	signoff run signoff/hfc_top.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/hfc_top_virus
+
+signoff-ir-maps: ir-maps
+
+# The committed feed points must be those of the floorplan that was built
+signoff-sources:
+	cmp build/hfc_top/power_sources.toml signoff/hfc_top_sources.toml
+
+signoff-check-layout: check-layout
+signoff-scan-shift: scan-shift
+signoff-fourstate: fourstate
+signoff-fourstate-final: fourstate-final
+signoff-flat-timing: flat-timing
+signoff-idle-power: idle-power
+signoff-checks-selftest: checks-selftest

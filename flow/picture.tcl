@@ -17,9 +17,9 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 # Draw the whole die
-# Hide the upper grid layers so the cells and macros show
+# Hide the bump grid layers so the signal routing shows
 set options {}
-foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8 Pad} {
+foreach layer {M8 M9 V7 V8 Pad} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)

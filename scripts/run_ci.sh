@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
-# Continuous integration steps
+# Continuous integration and sign-off steps
+# With the argument signoff it runs the make targets signoff-NAME of `make signoff-steps`
+# instead of ci-NAME, and goes on past a failed step, so that every verdict is left.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-log_dir=build/ci
+kind=${1:-ci}
+log_dir=build/$kind-steps
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 passed=0
@@ -19,21 +22,23 @@ step() {
   if "$@" >"$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   $name passed in $((SECONDS - start)) s"
+    echo "$name passed in $((SECONDS - start)) s" >> "$log_dir/verdicts.txt"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
     echo "   $name FAILED in $((SECONDS - start)) s; last lines:"
+    echo "$name FAILED in $((SECONDS - start)) s" >> "$log_dir/verdicts.txt"
     tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
   fi
 }
 
-for name in ${CI_STEPS:-$(make -s ci-steps)}; do
-  step "$name" make -s "ci-$name"
+for name in ${STEPS:-$(make -s "$kind-steps")}; do
+  step "$name" make -s "$kind-$name"
 done
 
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed" | tee -a "$log_dir/verdicts.txt"
 [ "$failed" -eq 0 ]
