@@ -61,7 +61,7 @@ build/hfc_lane/done/plan: $(call stamp,hfc_lane/plan,build/hfc_lane/synth.v flow
 # The results are cleared first, so every later stage is redone
 LANE_FLOORPLAN_INPUTS = build/hfc_lane/synth.v build/hfc_lane/floorplan.json build/hfc_lane/floorplan.tcl \
 	build/hfc_lane/floorplan.mk flow/hfc_lane/config.mk flow/lane_floorplan.tcl flow/scan_swap.tcl flow/lane_pdn.tcl \
-	$(wildcard constraints/hfc_lane_*.sdc)
+	$(filter-out %_views.sdc,$(wildcard constraints/hfc_lane_*.sdc))
 build/hfc_lane/done/floorplan: $(call stamp,hfc_lane/floorplan,$(LANE_FLOORPLAN_INPUTS))
 	rm -rf $(LANE_RESULTS) build/hfc_lane/logs build/hfc_lane/reports
 	rm -f $(addprefix build/hfc_lane/done/,place cts route final views)
@@ -137,7 +137,7 @@ LANE_VIEWS = build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hf
 	build/hfc_lane/hfc_lane_FF.lib
 TOP_FLOORPLAN_INPUTS = build/hfc_top/synth.v build/hfc_top/floorplan.json build/hfc_top/floorplan.tcl \
 	build/hfc_top/floorplan.mk flow/hfc_top/config.mk flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl \
-	$(wildcard constraints/hfc_top_*.sdc) $(LANE_VIEWS)
+	$(filter-out %_views.sdc,$(wildcard constraints/hfc_top_*.sdc)) $(LANE_VIEWS)
 build/hfc_top/done/floorplan: $(call stamp,hfc_top/floorplan,$(TOP_FLOORPLAN_INPUTS))
 	rm -rf $(TOP_RESULTS) build/hfc_top/logs build/hfc_top/reports
 	rm -f $(addprefix build/hfc_top/done/,place cts route final views)
@@ -203,16 +203,14 @@ early-lane: place-lane
 HANDOFF = build/handoff
 handoff: top
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hfc_lane $(HANDOFF)/hfc_top
+	mkdir -p $(HANDOFF)/hfc_lane/constraints $(HANDOFF)/hfc_top/constraints
 	cp build/hfc_lane/final.gds build/hfc_lane/final.v build/hfc_lane/final.spef build/hfc_lane/final.def \
 	  build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hfc_lane/hfc_lane_TT.lib \
-	  build/hfc_lane/hfc_lane_FF.lib constraints/hfc_lane_func.sdc constraints/hfc_lane_scan_shift.sdc \
-	  constraints/hfc_lane_mbist.sdc constraints/hfc_lane_environment.sdc constraints/hfc_lane_ports.sdc \
-	  constraints/hfc_lane_views.sdc $(HANDOFF)/hfc_lane/
+	  build/hfc_lane/hfc_lane_FF.lib $(HANDOFF)/hfc_lane/
+	cp $(filter-out %_flow.sdc,$(wildcard constraints/hfc_lane_*.sdc)) $(HANDOFF)/hfc_lane/constraints/
 	cp build/hfc_top/final.gds build/hfc_top/final.v build/hfc_top/final.spef build/hfc_top/final.def \
 	  build/hfc_top/hfc_top.lef build/hfc_top/hfc_top_SS.lib build/hfc_top/hfc_top_TT.lib \
-	  build/hfc_top/hfc_top_FF.lib constraints/hfc_top_views.sdc constraints/hfc_top_func.sdc \
-	  constraints/hfc_top_scan_shift.sdc constraints/hfc_top_mbist.sdc \
-	  constraints/hfc_top_environment.sdc constraints/hfc_top_ports.sdc $(HANDOFF)/hfc_top/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	  build/hfc_top/hfc_top_FF.lib $(HANDOFF)/hfc_top/
+	cp $(filter-out %_flow.sdc,$(wildcard constraints/hfc_top_*.sdc)) $(HANDOFF)/hfc_top/constraints/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"
