@@ -5,10 +5,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ingress
-# 400 ps at the die edge plus 50 ps of spine wire to the lane
+# 400 ps at the die edge plus 100 ps of buffered spine wire to the east lanes. The minimum counts on
+# the top's port buffer and wire, 35 ps at FF, so the lane puts no hold buffers on its slowest paths,
+# which start at these pins. The top's hold check against the lane's views covers the rest.
 set ingress [get_ports {in_valid in_data* in_flow* in_bytes* in_sos in_eos in_new in_src*}]
-set_input_delay {*}$outside -max 450 $ingress
-set_input_delay {*}$outside -min 0 $ingress
+set_input_delay {*}$outside -max 500 $ingress
+set_input_delay {*}$outside -min 35 $ingress
 
 # in_ready leaves 400 ps to the reassembly block after 50 ps of spine wire
 set_output_delay {*}$outside -max 650 [get_ports in_ready]

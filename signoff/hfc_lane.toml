@@ -32,7 +32,7 @@ name = ["in_ready"]
 output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["in_*"]
-input_ns = [0.0, 0.45]
+input_ns = [0.035, 0.5]
 [[timing.port]]
 name = ["rq_uri_ready", "rq_done", "cfg_*", "tm_*", "rst_n", "mbist_en", "mbist_start"]
 input_ns = [0.0, 0.4]
