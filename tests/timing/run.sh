@@ -133,7 +133,8 @@ if [ -f $inputs/idle.saif ] && [ -f $inputs/inputs/hfc_top.v ]; then
   expect power_lane_scope 2 "of pins have simulated activity, at least 99.0% are needed" -- \
     python3 tests/power/idle_power.py judge --idle $OUT/lane_scope.rpt --workload $power/workload.rpt
 else
-  echo "case power_lane_scope not run: no $inputs/idle.saif from make idle-power"
+  echo "case power_lane_scope: FAIL, no $inputs/idle.saif from make idle-power, which must run first"
+  failed=$((failed + 1))
 fi
 
 echo "$passed passed, $failed failed"
