@@ -73,6 +73,15 @@ gds = "build/hfc_lane/final.gds"
 lib = { slow = "build/hfc_lane/hfc_lane_SS.lib", typical = "build/hfc_lane/hfc_lane_TT.lib", fast = "build/hfc_lane/hfc_lane_FF.lib" }
 
 # Clock domain crossings
+# The reg_clk chain's last flop drives scan_out[39], which the constraints time against clk. Stitching picks
+# that flop by place, so every register of the reg_clk domain is named.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.port_state", "u_regs.request_out", "u_regs.ack_flop", "u_regs.reg_rdata", "u_regs.request_we",
+        "u_regs.request_addr", "u_regs.request_wdata"]
+to = ["scan_out"]
+reason = "scan_out carries data only in scan_shift, where the tester samples scan_out[39] with the reg_clk chain's own clock, and nothing samples it in service"
+
 # Handshakes of the register port and the TAP's MBIST start and status
 [[crossing]]
 scheme = "synchroniser"
@@ -119,12 +128,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before a test starts and held through it"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regs.reg_rdata"]
-to = ["scan_out"]
-reason = "the last flop of the reg_clk chain drives scan_out, which carries data only in scan_shift, where both clocks shift at 100 MHz"
-
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -139,3 +142,19 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every writable register is 16 bits wide or less, so writes take reg_wdata[15:0] and the upper half is ignored"
+
+# Planted memory fault
+[[fault]]
+patch = "tests/faults/sram64_stuck_bit.patch"
+fails = "bench:run/test=tap_mbist"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "hfc_parser_fields"
+text = ["chunked_state = matched_count >= 4'd7"]
+reason = "a partial match of chunked is taken only while fewer than seven of its bytes are in the pass (word_prefix and word_carry_part require it), so matched_count is at most 6 and the TRAIL arm is never selected"
+
+[[coverage.exclude]]
+module = "hfc_mbist_ctrl"
+text = ["if (!request_seen) begin"]
+reason = "the sequencer enters BIST_IDLE only through rst_n or a cycle with the request low, both of which clear request_seen, and leaves it in the first cycle with the request high, so it never finds the request high with request_seen set in BIST_IDLE"
