@@ -77,3 +77,14 @@ reason = "the decay shift k = H - 8 is kept in 5 bits, and H is clamped to 8..35
 what = "unread_input"
 names = ["tm_time[31]"]
 reason = "the client counter keeps 24-bit time stamps and masks the time base below bit k, which is at most 27, so bit 31 reaches no register"
+
+# Planted memory fault
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:run/test=tap_mbist"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "hfc_parser_fields"
+text = ["chunked_state = matched_count >= 4'd7"]
+reason = "a partial match of chunked is taken only while fewer than seven of its bytes are in the pass (word_prefix and word_carry_part require it), so matched_count is at most 6 and the TRAIL arm is never selected"
