@@ -23,7 +23,7 @@ ci-steps:
 	@echo lock-design-bench model unit docs place-lane floorplan-check floorplan-selftest equivalence-lane early-lane early-top
 
 ci-lock-design-bench:
-	signoff run signoff/hfc_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top-bench -j $(NUM_CORES)
+	signoff run signoff/hfc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-bench -j $(NUM_CORES)
 
 ci-model:
 	$(PYTHON) model/test_model.py
