@@ -74,11 +74,10 @@ lib = { slow = "build/hfc_lane/hfc_lane_SS.lib", typical = "build/hfc_lane/hfc_l
 
 # Clock domain crossings
 # The reg_clk chain's last flop drives scan_out[39], which the constraints time against clk. Stitching picks
-# that flop by place, so every register of the reg_clk domain is named.
+# that flop by place, and in this layout it is a bit of request_wdata.
 [[crossing]]
 scheme = "other"
-from = ["u_regs.port_state", "u_regs.request_out", "u_regs.ack_flop", "u_regs.reg_rdata", "u_regs.request_we",
-        "u_regs.request_addr", "u_regs.request_wdata"]
+from = ["u_regs.request_wdata"]
 to = ["scan_out"]
 reason = "scan_out carries data only in scan_shift, where the tester samples scan_out[39] with the reg_clk chain's own clock, and nothing samples it in service"
 
