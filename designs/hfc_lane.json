@@ -53,10 +53,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=hot_uri",
+      "+test=latency",
+      "+test=segments",
+      "+test=random +seed=1",
+      "+test=idle",
+      "+test=contention",
+      "+test=decay",
+      "+test=regs",
+      "+test=tap_mbist",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

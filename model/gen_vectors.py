@@ -514,10 +514,36 @@ def segments_scenarios(run, traffic):
     emit_segments(traffic, flow, stream, source, True, 100)
 
 
+def chunked_boundaries(run, traffic):
+    rng = run.rng
+    uri = make_uri(rng, traffic.lane)
+    source = rng.getrandbits(32)
+    flow = rng.randrange(model.FLOWS)
+    get = request_bytes(b"GET", uri, [(b"Host", make_host(rng))])
+
+    # End the value chunked exactly at a beat, then exactly at a segment, with and without
+    # trailing white space
+    traffic.segment(flow, get, source, True)
+    for value in (b"chunked", b"chunked \t"):
+        for pad in range(BEAT_BYTES):
+            head = request_bytes(b"POST", uri, [(b"X-Pad", b"p" * pad), (b"Transfer-Encoding", value)])
+            if (head.index(b"chunked") + 7) % BEAT_BYTES == 0:
+                break
+        cut = head.index(b"chunked") + 7
+        stream = head + b"3\r\nabc\r\n0\r\n\r\n" + get
+        traffic.segment(flow, stream, source, False)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
         segments_scenarios(run, traffic)
+
+    # Append after every lane's scenarios, so that the traffic before stays as it was
+    for traffic in run.lanes:
+        chunked_boundaries(run, traffic)
 
 
 def random_body(rng):

@@ -203,10 +203,57 @@ module hfc_tb;
   longint      stall_cycles       [4];
   longint      segment_count      [4];
 
+  // Beats with request ends accepted in the last ADMISSION_SPAN cycles, for the admission bound
+  localparam int ADMISSION_SPAN = 400;
+
+  typedef struct {
+    longint cycle;
+    int     ends;
+  } admitted_t;
+
+  admitted_t admitted [4][$];
+
+  // Check that any W cycles admit at most 2 + ceil(W/4) ends plus what two beats that in_ready
+  // cannot refuse may overdraw, taken at the two largest: all ends of one, all but one of the other
+  task automatic check_admission(input int lane, input int ends);
+    admitted_t beat_record;
+    int        total;
+    int        largest;
+    int        second;
+    longint    span;
+    beat_record.cycle = cycle;
+    beat_record.ends  = ends;
+    admitted[lane].push_back(beat_record);
+    while (cycle - admitted[lane][0].cycle > ADMISSION_SPAN)
+      void'(admitted[lane].pop_front());
+    total   = 0;
+    largest = 0;
+    second  = 0;
+    for (int i = admitted[lane].size() - 1; i >= 0; i--) begin
+      total += admitted[lane][i].ends;
+      if (admitted[lane][i].ends > largest) begin
+        second  = largest;
+        largest = admitted[lane][i].ends;
+      end else if (admitted[lane][i].ends > second) begin
+        second = admitted[lane][i].ends;
+      end
+      span = cycle - admitted[lane][i].cycle + 1;
+      if (total > 1 + int'((span + 3) / 4) + largest + second) begin
+        for (int j = i; j < admitted[lane].size(); j++)
+          note($sformatf("lane %0d admitted %0d ends at cycle %0d", lane, admitted[lane][j].ends,
+                         admitted[lane][j].cycle));
+        fail($sformatf("lane %0d admitted %0d request ends in %0d cycles, more than the token bucket allows",
+                       lane, total, span));
+      end
+    end
+  endtask
+
   task automatic record_accept(input int lane, input beat_t beat);
     end_record_t record;
     if (beat.bytes < 1 || beat.bytes > 16)
       fail($sformatf("lane %0d driver offered %0d bytes", lane, beat.bytes));
+    if (beat.ends > 0)
+      check_admission(lane, beat.ends);
     phase_bytes[lane][beat.phase] += beat.bytes;
     phase_last_accept[lane][beat.phase] = cycle;
     lane_bytes_total[lane] += beat.bytes;
@@ -441,7 +488,7 @@ module hfc_tb;
       if (got[33:32] !== action_of(score, setting.t_challenge, setting.t_limit, setting.t_drop))
         fail($sformatf("lane %0d verdict %s: action does not follow from its score", lane, verdict_text(got)));
       if (want.kind == CHECK_SHARED) begin
-        if (score <= shared_last[lane])
+        if (score < shared_last[lane] || (score == shared_last[lane] && score != 16'hFFFF))
           fail($sformatf("lane %0d shared URI score %0d after %0d", lane, score, shared_last[lane]));
         shared_last[lane] = score;
         shared_scores.push_back(score);
@@ -668,6 +715,29 @@ module hfc_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
+  // Go from Capture to Exit1 and Update with no shift, and expect tdo low in each state on the way
+  task automatic tap_empty_scan(input bit instruction, input string what);
+    bit bit_out;
+    bit seen;
+    seen = 1'b0;
+    tap_step(1'b1, 1'b0, bit_out);
+    seen |= bit_out;
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, bit_out);
+      seen |= bit_out;
+    end
+    tap_step(1'b0, 1'b0, bit_out);
+    seen |= bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    seen |= bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    seen |= bit_out;
+    tap_step(1'b0, 1'b0, bit_out);
+    seen |= bit_out;
+    if (seen)
+      fail($sformatf("%s: tdo was 1 outside Shift-IR and Shift-DR", what));
+  endtask
+
   task automatic tap_instruction(input logic [3:0] instruction);
     logic [63:0] captured;
     tap_shift(1'b1, {60'h0, instruction}, 4, captured);
@@ -780,7 +850,7 @@ module hfc_tb;
                    verdicts_total[2], verdicts_total[3]));
   endtask
 
-  // Check that shared URI scores are 1 to N, each once
+  // Check that shared URI scores are 1 to N, each once, and saturate at 65,535
   task automatic check_shared();
     int sorted [$];
     sorted = shared_scores;
@@ -788,7 +858,7 @@ module hfc_tb;
     if (sorted.size() != traffic.shared_total)
       fail($sformatf("%0d shared URI verdicts seen, %0d expected", sorted.size(), traffic.shared_total));
     for (int i = 0; i < sorted.size(); i++)
-      if (sorted[i] != i + 1)
+      if (sorted[i] != saturate16(i + 1))
         fail($sformatf("shared URI scores are not 1 to %0d: position %0d holds %0d", sorted.size(), i, sorted[i]));
     shared_scores.delete();
     traffic.shared_total = 0;
@@ -909,7 +979,61 @@ module hfc_tb;
     ready_percent = 70;
     fork run_case("segments"); join
     fork test_split_ends(); join
+    fork test_long_splits(); join
     fork test_interleaved(); join
+  endtask
+
+  // Build a request of exactly the given length by padding its User-Agent
+  function automatic request_t sized_request(input int lane, input int flow, input logic [31:0] src,
+                                             input string uri, input string host, input int length);
+    string agent;
+    agent = "a";
+    while (39 + uri.len() + host.len() + agent.len() < length)
+      agent = {agent, "a"};
+    return traffic.plain_request(lane, flow, src, uri, host, agent);
+  endfunction
+
+  // Stream many requests of one flow a lane, each end of headers a few bytes into a new segment.
+  // With CR LF at a segment's start the ingress needs the LF that ended the flow's previous
+  // segment, and with LF CR LF it must not take the leading LF for an end, or the port admits
+  // requests faster than its tokens allow, or holds traffic that it must take at full rate.
+  task automatic test_long_splits();
+    request_t    requests [$];
+    logic [31:0] sources [4];
+    string       uris [4][4];
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "pad.example");
+      for (int i = 0; i < 4; i++)
+        uris[lane][i] = traffic.new_uri(lane, -1, 1'b1, "long");
+    end
+
+    note("shortest requests with CR LF opening each segment");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      requests.delete();
+      for (int i = 0; i < 48; i++)
+        requests.push_back(traffic.plain_request(lane, 200 + lane, sources[lane], uris[lane][i % 4], "", ""));
+      traffic.queue_offset_stream(requests, 2);
+    end
+    run_traffic("CR LF opening each segment", 20000);
+
+    // Open each segment with LF CR LF, then with CR LF CR LF, after a header value
+    for (int offset = 3; offset <= 4; offset++) begin
+      note($sformatf("64-byte requests with their last %0d bytes opening each segment, at full rate", offset));
+      for (int lane = 0; lane < 4; lane++) begin
+        requests.delete();
+        for (int i = 0; i < 40; i++)
+          requests.push_back(sized_request(lane, 296 + 4 * offset + lane, sources[lane], uris[lane][i % 4],
+                                           "pad.example", 64));
+        traffic.queue_offset_stream(requests, offset);
+      end
+      run_traffic($sformatf("last %0d bytes opening each segment", offset), 20000);
+      for (int lane = 0; lane < 4; lane++)
+        if (stall_cycles[lane] > segment_count[lane] - 1)
+          fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of 64-byte requests", lane,
+                         stall_cycles[lane], segment_count[lane] - 1));
+    end
+    ready_percent = 70;
   endtask
 
   // End the headers at the start of a segment, after CR LF or after CR LF CR, with verdicts held.
@@ -1056,6 +1180,9 @@ module hfc_tb;
       fail($sformatf("HALF_LIFE reads %08h after idle", data));
   endtask
 
+  // Requests a lane sends for one URI, so that four lanes take its count past 65,535
+  localparam int SATURATION_REQUESTS = 16_400;
+
   task automatic test_contention();
     string    shared_path;
     string    pair_first;
@@ -1098,6 +1225,23 @@ module hfc_tb;
         traffic.queue_request(request);
       end
     run_traffic("bank contention", 40000);
+
+    // Drive one URI past the count's limit from all lanes, with no decay and the score equal to the
+    // URI rate, so that the joined increments meet the saturation
+    write_setting(ADDR_WEIGHTS, 32'h0000_0100);
+    write_setting(ADDR_T_CHALLENGE, 32'h0000_4000);
+    write_setting(ADDR_T_LIMIT, 32'h0000_8000);
+    write_setting(ADDR_T_DROP, 32'h0000_FFFF);
+    ready_percent = 100;
+    shared_path = traffic.new_uri(0, -1, 1'b0, "full");
+    note($sformatf("%0d requests for %s from all lanes", 4 * SATURATION_REQUESTS, shared_path));
+    for (int lane = 0; lane < 4; lane++) begin
+      request = traffic.plain_request(lane, 100 + lane, 32'hC0A8_0100 + lane, shared_path, "", "");
+      request.kind = CHECK_SHARED;
+      for (int i = 0; i < SATURATION_REQUESTS; i++)
+        traffic.queue_request(request);
+    end
+    run_traffic("URI count saturation", 8 * SATURATION_REQUESTS);
   endtask
 
   // Decay: one lane, one client and one URI, requests placed in the middle of epochs
@@ -1333,6 +1477,59 @@ module hfc_tb;
     end
   endtask
 
+  // Name the macros whose fail bits are set
+  function automatic string failing_macros(input logic [19:0] bits);
+    string text;
+    string name;
+    text = "";
+    for (int i = 0; i < 20; i++) begin
+      if (!bits[i])
+        continue;
+      case (i % 4)
+        0:       name = "ctx0";
+        1:       name = "ctx1";
+        2:       name = "way0";
+        default: name = "way1";
+      endcase
+      name = (i < 16) ? $sformatf("lane %0d %s", i / 4, name) : $sformatf("URI bank %0d", i - 16);
+      text = (text == "") ? name : {text, ", ", name};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // Start MBIST from MBIST_CONTROL, poll it to done and compare the TAP's copy of the result.
+  // The start bit stays set.
+  task automatic run_register_mbist(input string what);
+    logic [31:0] data;
+    logic [63:0] captured;
+    int          polls;
+    reg_write(ADDR_MBIST_CONTROL, 32'h1);
+    check_ready_dropped($sformatf("register start %s", what));
+    reg_expect(ADDR_MBIST_CONTROL, 32'h1, "MBIST running");
+    polls = 0;
+    do begin
+      reg_read(ADDR_MBIST_STATUS, data);
+      polls += 1;
+      if (polls > 100)
+        fail($sformatf("MBIST %s not done after %0d reads, status %08h", what, polls - 1, data));
+      if (!data[31] && in_ready !== 4'h0)
+        fail("in_ready high while MBIST runs");
+      if (!data[31] && !data[30])
+        fail($sformatf("MBIST_STATUS %08h shows neither busy nor done after the start", data));
+    end while (!data[31]);
+    note($sformatf("MBIST %s done after %0d polls, status %08h", what, polls, data));
+
+    // Read the same result through the TAP
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift(1'b0, 64'h0, 22, captured);
+    note($sformatf("TAP MBIST status after the register run %06h", captured[21:0]));
+    if (captured[21:0] !== {data[31], data[30], data[19:0]})
+      fail($sformatf("TAP MBIST status %06h differs from MBIST_STATUS %08h", captured[21:0], data));
+    if (data[30:20] !== 11'h0 || data[19:0] !== 20'h0)
+      fail($sformatf("MBIST %s failed: MBIST_STATUS %08h, TAP MBIST status %06h, failing %s", what, data,
+                     captured[21:0], failing_macros(data[19:0])));
+  endtask
+
   task automatic test_tap_mbist();
     logic [63:0] captured;
     logic [31:0] data;
@@ -1369,6 +1566,29 @@ module hfc_tb;
           fail($sformatf("IDCODE reads %08h through a pause", captured[31:0]));
     end join
 
+    // Pass Capture straight to Update, shifting nothing. The instruction register captures 0001,
+    // which is IDCODE.
+    fork begin
+        note("scans that shift nothing");
+        tap_instruction(IR_BYPASS);
+        tap_empty_scan(1'b1, "empty instruction scan");
+        tap_expect_idcode("after an instruction scan that shifted nothing");
+        tap_empty_scan(1'b0, "empty data scan");
+        tap_expect_idcode("after a data scan that shifted nothing");
+    end join
+
+    // Test every macro before any traffic, then let rst_n end the finished test with its start
+    // bit still set, which must clear the bit, done and the fail bits
+    fork begin
+        note("MBIST through the register after power-on");
+        run_register_mbist("after power-on");
+        note("rst_n with the finished test's start bit set");
+        core_reset(CORE_RESET_CYCLES, 0);
+        wait_core_ready("after rst_n ended a finished MBIST");
+        reg_expect(ADDR_MBIST_CONTROL, 32'h0, "after rst_n ended a finished MBIST");
+        expect_mbist_idle("after rst_n ended a finished MBIST");
+    end join
+
     // Try a start in service
     fork begin
         note("MBIST start refused with test_mode 0");
@@ -1388,23 +1608,7 @@ module hfc_tb;
     // Run MBIST through the register
     fork begin
         note("MBIST through the register");
-        reg_write(ADDR_MBIST_CONTROL, 32'h1);
-        check_ready_dropped("register start");
-        reg_expect(ADDR_MBIST_CONTROL, 32'h1, "MBIST running");
-        polls = 0;
-        do begin
-          reg_read(ADDR_MBIST_STATUS, data);
-          polls += 1;
-          if (polls > 100)
-            fail($sformatf("MBIST through the register not done after %0d reads, status %08h", polls - 1, data));
-          if (!data[31] && in_ready !== 4'h0)
-            fail("in_ready high while MBIST runs");
-          if (!data[31] && !data[30])
-            fail($sformatf("MBIST_STATUS %08h shows neither busy nor done after the start", data));
-        end while (!data[31]);
-        if (data[19:0] !== 20'h0)
-          fail($sformatf("MBIST through the register failed: status %08h", data));
-        note($sformatf("MBIST through the register done after %0d polls, status %08h", polls, data));
+        run_register_mbist("through the register");
         reg_write(ADDR_MBIST_CONTROL, 32'h0);
         wait_core_ready("after MBIST through the register");
     end join
@@ -1436,7 +1640,8 @@ module hfc_tb;
             fail($sformatf("MBIST through the TAP not done after %0d scans, status %06h", polls - 1, captured[21:0]));
         end while (!captured[21]);
         if (captured[19:0] !== 20'h0)
-          fail($sformatf("MBIST through the TAP failed: status %06h", captured[21:0]));
+          fail($sformatf("MBIST through the TAP failed: status %06h, failing %s", captured[21:0],
+                         failing_macros(captured[19:0])));
         note($sformatf("MBIST through the TAP done, status %06h", captured[21:0]));
         tap_instruction(IR_MBIST_START);
         tap_shift(1'b0, 64'h0, 1, captured);
@@ -1453,6 +1658,65 @@ module hfc_tb;
         traffic.mark_new = 1'b1;
         run_traffic("traffic after MBIST through the TAP", 20000);
     end join
+
+    // Stop a register test while the engines run
+    fork begin
+        note("MBIST stopped while it runs");
+        reg_write(ADDR_MBIST_CONTROL, 32'h1);
+        check_ready_dropped("register start before the stop");
+        wait_cycles(400);
+        reg_read(ADDR_MBIST_STATUS, data);
+        if (data !== 32'h4000_0000)
+          fail($sformatf("MBIST_STATUS %08h while the test runs, expected busy alone", data));
+        reg_write(ADDR_MBIST_CONTROL, 32'h0);
+        expect_stopped("after the stop while it runs", 1'b1);
+    end join
+
+    // Stop a TAP test before the engines start, by dropping test_mode
+    fork begin
+        note("MBIST stopped before the engines start");
+        write_setting(ADDR_HALF_LIFE, 32'h2323);
+        traffic.queue_mixed(8, 64, 0);
+        run_traffic("traffic before the early stop", 20000);
+        test_mode = 1'b1;
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h1, 1, captured);
+        check_ready_dropped("TAP start before the stop");
+        wait_cycles(16);
+        test_mode = 1'b0;
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h0, 1, captured);
+        expect_stopped("after the stop before the engines start", 1'b0);
+    end join
+  endtask
+
+  // A stopped test raises no done and lets traffic resume. After a stop while the engines run,
+  // every flow restarts at REQ_START without in_new. A stop before they start touched no macro,
+  // and the traffic after it marks each connection new and takes fresh clients and URIs.
+  task automatic expect_stopped(input string what, input bit erased);
+    logic [31:0] data;
+    logic [63:0] captured;
+    int          waited;
+    waited = 0;
+    while (in_ready !== 4'hF) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 2 * SWEEP_CYCLES + 200)
+        fail($sformatf("%s: in_ready %b still low %0d cycles after the stop", what, in_ready, waited));
+    end
+    reg_read(ADDR_MBIST_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: MBIST_STATUS reads %08h", what, data));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift(1'b0, 64'h0, 22, captured);
+    if (captured[21:0] !== 22'h0)
+      fail($sformatf("%s: TAP MBIST status reads %06h", what, captured[21:0]));
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    traffic.mark_new = !erased;
+    traffic.queue_mixed(12, 64, 0);
+    traffic.mark_new = 1'b1;
+    run_traffic($sformatf("traffic %s", what), 20000);
   endtask
 
   // Resets
