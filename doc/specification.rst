@@ -74,8 +74,8 @@ vd_*.
    * - SRAM macros
      - 20 (16 in the lanes, 4 in the top)
    * - Size
-     - about 193,000 placed cells, about 64,000 of them unique (first
-       placement, an estimate)
+     - about 216,000 routed cells, about 76,100 of them unique (4 x 46,604
+       in the lanes and 29,544 in the top, taps and fillers aside)
 
 The only sizing parameter is URI_BANKS, the number of URI banks. The RTL
 accepts 2 or 4, and 4 are built. The choice is explained under `Throughput`_
@@ -1402,10 +1402,9 @@ levels.
      - 2,809
      - 9,900
 
-The first synthesis and placement give the counts below, with the timing of
-the SS libraries and placement parasitics. They rest on the typical-only SRAM
-views and on an unrouted layout, so they are estimates until the routed run
-replaces them.
+The first synthesis and placement gave the counts below, with the timing of
+the SS libraries and placement parasitics. They set the first outline and the
+choice of URI_BANKS, and they rest on an unrouted layout.
 
 .. list-table:: First synthesis and placement (estimate)
    :header-rows: 1
@@ -1436,12 +1435,56 @@ replaces them.
      - 193,333 (205,869)
      -
 
-The lane synthesizes to about 43% over its planned 28,000 cells, and it sets
-the chip's total of about 193,000 placed cells against the planned 130,000. The
-top's own logic is close to its plan. Both stay inside the limit of twice the
-estimate. SLVT cells are 18.7% of the lane's placed cells and 16.2% of the
-top's, within the 35% limit. These counts move a little with each change of the
-RTL.
+The routed layout of both levels gives the figures below. Cells are counted
+without taps, fillers and macros, and the core of the top excludes the lanes.
+The synthesized cells and registers come from the full sign-off run of each
+level, and the routed figures from the layout check (scripts/check_layout.py)
+on the same final DEF files.
+
+.. list-table:: Routed layout
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Routed cells (taps)
+     - Core (um2)
+     - Utilization
+     - SLVT share
+   * - hfc_lane
+     - 42,254
+     - 5,760
+     - 46,604 (2,757)
+     - 20,256
+     - 52.3%
+     - 18.2%
+   * - hfc_top, URI_BANKS = 4
+     - 23,371
+     - 4,741
+     - 29,544 (2,076)
+     - 15,228
+     - 46.3%
+     - 15.0%
+   * - 4 x lane and top
+     -
+     -
+     - 215,960
+     -
+     -
+     - 17.8%
+
+The lane synthesizes to about 50% over its planned 28,000 cells, and it sets
+the chip's total of about 216,000 routed cells against the planned 130,000.
+Timing repair, the clock tree and the port buffers add about 10% to the lane's
+synthesized cells and about 26% to the top's. Both levels stay inside the limit
+of twice the estimate.
+SLVT cells stay within the 35% limit at each level and over the chip.
+
+The lane meets the 52% target. The top's own core, which is the spine, holds
+46.3% and misses it. The spine's height is set by an upright bank with its
+halos and the rows that carry the wires past the banks (see `Floorplan`_), not
+by the top's logic, which at 52% would fill 53.4 um of the 64.8 um. This miss
+is open, and the layout check reports it.
 
 URI_BANKS is 4. At 2 banks the top has fewer cells, but its capacity only
 equals the need, and its utilization falls to 33.6%, because the spine cannot
@@ -1460,37 +1503,49 @@ The upper lanes stand in R0 and the lower ones in MX. Each lane thus has all its
 pins on its spine-facing edge.
 
 The outline is computed from the synthesized netlists, for 52% utilization at
-each level. A lane's core is sized for its cells (each flop counted as the
-scan flop it becomes), its taps and its macros, with a height of 1.5 times its
-width. The spine is as tall as the greater of an upright bank with its halos
-and the top's own cells and banks at 52% over the die's width. The die is two
-lanes wide and two lanes plus the spine tall, with a margin of 2.16 um.
+each level, by flow/floorplan.py. A lane's core is sized for its cells (each
+flop counted as the scan flop it becomes), its taps and its macros, with a
+height of 1.5 times its width. The spine is as tall as the greater of two
+heights: an upright bank with its halos and a row strip of 8.64 um above and
+below it, or the top's own cells and banks at 52% over the die's width. The die
+is two lanes wide and two lanes plus the spine tall, with a margin of 2.16 um.
+
+About 720 wires pass each bank along the spine: the east lanes' ingress, the
+requests and the verdicts. A bank leaves only M6 free above it, so these wires
+run through the row strips above and below the banks, on M2 and M4. With strips
+of 2.16 um the first global route of the top overflowed there, and the strips
+were widened to 8.64 um. The spine, and not the top's logic, now sets the top's
+utilization (see `Area and utilization`_).
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 30 50
 
    * - Item
      - Plan
-     - From the first synthesis (estimate)
+     - Routed layout
    * - Lane die
      - about 100 x 150 um (15,100 um2 of core)
-     - 115.344 x 172.8 um
+     - 117.504 x 177.12 um, with a core of 115.776 x 174.96 um
    * - Spine
      - about 50 um
-     - 51.84 um, set by an upright bank (42 um), its 2 um halos and two
-       2.16 um row strips. The top's own cells and banks at 52% would need
-       48 um.
+     - 64.8 um, set by an upright bank (42 um), its 2 um halos and two
+       8.64 um row strips, rounded up to the 2.16 um grid. The top's own cells
+       and banks at 52% would need 53.4 um.
    * - Die
      - about 200 x 355 um
-     - 235.008 x 401.76 um
+     - 239.328 x 423.36 um
    * - Channels
      - at most 12 um
-     - 0 um (lanes abut, banks abut back to back)
+     - 0 um between lanes. Back-to-back banks stand 0.236 um apart, and the
+       widest plain channel is 2.24 um.
 
-The die is larger than planned because the lane synthesizes to about 40,000
-cells instead of 28,000. The figures move a little with each rebuild of the
-netlists.
+The routed figures are those of the build that the sign-off runs under `Layout
+flow`_ judged, as flow/floorplan.py wrote them to build/hfc_lane/floorplan.json
+and build/hfc_top/floorplan.json. The channel width comes from the layout check
+on the top's final DEF. The die is larger than planned because the lane
+synthesizes to about 42,000 cells instead of 28,000 and the spine carries the
+row strips. The figures move a little with each rebuild of the netlists.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -1499,24 +1554,25 @@ netlists.
    * - Object
      - Place
    * - in_* ports, clk, rst_n
-     - west edge, inside the spine, on M4 and M6 in turn. Lane 0 and lane 1's
-       ingress lie to the north of clk and rst_n, and lane 3 and lane 2's to
-       the south. The west lanes take theirs at once, and the east lanes' run
-       east along the spine to the die's centre.
+     - west edge, inside the spine, on M4 and M6 in turn (718 pins). Lane 0
+       and lane 1's ingress lie to the north of clk and rst_n, and lane 3 and
+       lane 2's to the south. The west lanes take theirs at once, and the east
+       lanes' run east along the spine to the die's centre.
    * - vd_* ports
-     - east edge, inside the spine, on M4 and M6
+     - east edge, inside the spine, on M4 and M6 in turn (200 pins)
    * - reg_*, TAP and scan ports
      - south edge, in the middle 90 um, on M7, which reaches the spine over
-       the lower lanes
+       the lower lanes (164 pins)
    * - lane pins
      - the spine-facing edge, on M5. The in_* pins take the west 47% of the
        edge and rq_* the east 30%, with the clock, reset, cfg_*, tm_*, MBIST
        and test pins between.
    * - URI banks
      - at the centre of the spine in facing pairs, with a 16 um logic
-       channel between the two banks of a pair and the pairs back to back.
-       The banks stand upright (16.72 x 42 um), with their M4 pins toward
-       that channel.
+       channel between the two banks of a pair. The pairs stand back to back,
+       0.236 um apart (0.216 um rounded up to the site grid), so that the
+       blocked M4 of the two banks keeps more than the M4 spacing. The banks
+       stand upright (16.72 x 42 um), with their M4 pins toward that channel.
    * - crossbar and scorer
      - placed with the banks, the scorer toward the verdict ports
    * - context macros
@@ -1525,6 +1581,13 @@ netlists.
        the power grid is denser.
    * - client counter macros
      - stacked on the lane's east edge, pins west toward the counter logic
+
+Each macro and lane is placed at its slot and then moved to the nearest
+position at which its pins lie on the routing tracks (place_macro without
+-exact), so that every pin has access points. The banks therefore stand at
+y = 190.656 um instead of their slots' 190.62 um. Each top pin is as wide as the
+wires of its layer (0.024 um on M4, 0.032 um on M6 and M7), because the width
+table of M4 admits no other width.
 
 An east lane's requests run back about one lane width to the crossbar. Lanes
 route on M1 to M6. The top routes on M1 to M7, and M7 is its only layer over
@@ -1539,6 +1602,47 @@ the insertion delay in the lanes' timing views, for at most 100 ps of skew
 through the hierarchy, which a flat timing run across both levels checks. The
 reg_clk tree serves the register port's flops and one scan chain, and the tck
 tree the TAP alone.
+
+Both levels build their trees from BUFx4, BUFx8 and BUFx12 in LVT, with a skew
+bound of 30 ps. The port budgets count from the mean clock arrival at the
+level's registers, so every register on a port path must lie close to that
+mean, and sign-off allows it 50 ps. Clock wires are timed as M5, on which the
+tree is routed, because the platform's average wire resistance is more than
+twice M5's and would overstate the tree's delay. The tree is built on the
+repaired placement, and timing is then repaired once against the built tree
+(see `Layout flow`_).
+
+.. list-table:: Clock tree of the routed levels (clk, func)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - hfc_lane
+     - hfc_top
+     - Limit
+   * - Skew between registers
+     - 10.0 ps
+     - 24.0 ps
+     - 100 ps through the hierarchy
+   * - Mean latency at SS, TT, FF
+     - 236, 174, 140 ps
+     - 342, 250, 198 ps
+     -
+   * - Worst port register from the mean, SS
+     - 4.6 ps
+     - 8.2 ps
+     - 50 ps
+   * - Worst clock slew, TT
+     - 26.0 ps
+     - 27.9 ps
+     - 60 ps
+
+The figures come from the full sign-off runs of the routed levels (see
+`Sign-off of the routed layout`_). The top's figures count only its own
+registers. The flat timing run across both routed levels measures the skew
+through the hierarchy over all 27,684 registers on clk: 28.7 ps at SS and
+28.9 ps at FF. The lane's tree has 183 buffers, spread so that no 20 um square
+over the parser holds more than 9 of them.
 
 Each lane, each URI bank and the scorer sit behind a root clock gate of their
 own (hfc_clock_gate). A gate is open in the cases below and closed otherwise.
@@ -1578,10 +1682,19 @@ Power grid and IR drop
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
 die, starting 25 um from its corner, with VDD where the column and row numbers
 add up to an even number. A bump is placed only where its whole 20 um pad lies
-on the die. That gives about 28 sites on the planned 200 x 355 um, and 4
-columns by 8 rows (16 VDD, 16 VSS) on the first outline of 235 x 402 um. The
-bumps land on M9. The grid's sources are points on the M9 straps under each
-pad, three on each of the four straps of the bump's own net.
+over the core. That gives about 28 sites on the planned 200 x 355 um, and 5
+columns by 8 rows (20 VDD, 20 VSS) on the routed outline of 239.3 x 423.4 um.
+The bumps land on M9. The grid's sources are points on the M9 straps under each
+pad, three on each of the four straps of the bump's own net, which makes 240
+points for each rail.
+
+flow/floorplan.py writes the bumps and the source points with the top's
+floorplan, and the source points also to build/hfc_top/power_sources.toml. The
+copy committed as signoff/hfc_top_sources.toml is the one that the top's
+sign-off configuration includes. It must be written again and committed
+whenever the top's outline or the bump array changes, because the drop analysis
+otherwise feeds the grid at points where no bump stands. The committed copy is
+identical to the one written for the routed build.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -1614,6 +1727,12 @@ pad, three on each of the four straps of the bump's own net.
      - 1.5, a pair on every 5.0
      - horizontal (M8) and vertical (M9) mesh, aligned so that each 20 um pad
        covers four straps of its own net
+
+The vias from M6 to M7 and from M8 to M9 stand on a cut pitch of 0.078 um and
+0.114 um, because the default via arrays there break the cut spacing of the
+rules. M8 and M9 are given the extraction rules' resistance before the final
+report (flow/top_layer_rc.tcl), because the platform leaves them without one
+and the drop analysis needs it.
 
 Static drop must stay within 3% per rail at 1.25 times the power-virus power.
 Drop is linear in current, so at the virus power itself the two levels may drop
@@ -1648,7 +1767,56 @@ IR ECO adds straps and vias and spreads clock buffers where the virus map
 exceeds the limit, as a script on the routed databases of both levels. It is
 signed off separately (hfc_lane_ireco, hfc_top_ireco) with the same limits and
 the virus run as its workload, and the IR maps from before and after it are
-hand-off views.
+hand-off views. The ECO and its configurations are not built yet.
+
+The base sign-off runs of the routed levels measure the static drop at SS with
+the activity of the sustained workload (test=workload). A second run of the
+power and drop checks on each routed level takes the virus run's activity
+instead (``-D load=test=virus``). The lane is fed at its 49 M6 pin shapes of
+each rail and the top at its bump source points. At the top each lane counts
+with the power of the lane's own base run, the sustained workload's, which is
+higher than the lane's virus power. Power and drop include the SRAMs at the
+locked macro power and are estimates.
+
+.. list-table:: Static drop at SS, worst point of each rail
+   :header-rows: 1
+
+   * - Level and run
+     - Power
+     - VDD drop
+     - VSS drop
+     - Share at virus power
+   * - hfc_lane, sustained workload
+     - 35.7 mW
+     - 0.51% (3.21 mV)
+     - 0.54% (3.39 mV)
+     - 0.8%
+   * - hfc_lane, virus
+     - 29.7 mW
+     - 0.39% (2.47 mV)
+     - 0.41% (2.58 mV)
+     - 0.8%
+   * - hfc_top, sustained workload
+     - 161.2 mW, the lanes at 35.7 mW each
+     - 1.27% (7.97 mV)
+     - 1.18% (7.46 mV)
+     - 1.6%
+   * - hfc_top, virus
+     - 164.2 mW, the lanes at 35.7 mW each
+     - 1.27% (8.00 mV)
+     - 1.19% (7.48 mV)
+     - 1.6%
+
+The lane draws less in the virus run than in the sustained workload, because
+the shortest requests hold each lane to one verdict every four cycles, and the
+parser then sees fewer bytes than at 12.8 bytes a cycle. At the virus load the
+worst drops of the two levels add to 1.68% (VSS in the lane, VDD at the top),
+within the 2.4% that they share, which is 2.1% against the 3% limit at 1.25
+times the virus power. The top's worst point lies at a pin of u_lane0, at
+(60.9, 318.4) um. The maps of the virus run, before the IR ECO, are
+doc/images/hfc_lane_virus_VDD.png, hfc_lane_virus_VSS.png,
+hfc_top_virus_VDD.png and hfc_top_virus_VSS.png, drawn by ``make ir-maps``
+with the colour scale at the level's share.
 
 Lane port budgets
 =================
@@ -1665,8 +1833,9 @@ for func and mbist. In scan_shift the test pins get 40% of the 10 ns scan clock.
      - Budget
      - Derivation
    * - in_* inputs
-     - 450 ps input delay
-     - 400 ps at the die edge plus up to 50 ps of top wiring along the spine
+     - 500 ps input delay, 35 ps minimum
+     - 400 ps at the die edge plus up to 100 ps of buffered top wiring along
+       the spine. The minimum is the top's port buffer and wire at FF.
    * - in_ready output
      - 650 ps output delay
      - 600 ps at the die edge plus 50 ps of top wiring
@@ -1684,14 +1853,215 @@ for func and mbist. In scan_shift the test pins get 40% of the 10 ns scan clock.
      - static in func
 
 The die-edge figures come from the top's budgets. in_* arrives 400 ps after the
-clock edge, because the reassembly block abuts. At the first placement the east
-lanes' ingress pins lie 115 to 170 um from the west edge, and the top needs 100
-to 130 ps to reach them. The 450 ps budget then held with 29 ps to spare at the
-top and 45 ps in the lane, before the clock tree adds its skew (an estimate).
-This budget is the tightest of the lane's ports. in_ready gets 600 ps of output
-delay, so each side of the abutment keeps 400 ps of the 1 ns cycle. The lane's
-test pins take 40% of the scan period, and the top's own test ports 25%, which
-leaves the top time for its wiring to four lanes.
+clock edge, because the reassembly block abuts. This budget is the tightest of
+the lane's ports, because the admission logic behind it takes the beat's bytes
+and the flow history to the ready flag, about 330 ps at SS.
+
+The first routed build gave in_* 450 ps and no minimum delay. Each level met
+its own side, but flat timing across both routed levels missed setup at SS by
+18.7 ps on the east lanes' ingress. The top's buffers and wire to an east lane
+took about 85 ps, and the lane's repair had put up to 88 ps of hold buffers on
+its ingress pins, because its constraints allowed them no delay at all. With
+500 ps and a minimum of 35 ps, which the top's port buffer and wire give at FF,
+the lane closes these paths with no hold buffers, the top adds none for them,
+and flat timing passes in every mode and corner. The trials that led to these
+figures are recorded in runs/06. The top's hold check against the lane's
+views keeps the minimum honest: a top wire shorter than 35 ps would show there
+as a hold miss at the lane's pins.
+
+in_ready gets 600 ps of output delay, so each side of the abutment keeps 400 ps
+of the 1 ns cycle. The lane's test pins take 40% of the scan period, and the
+top's own test ports 25%, which leaves the top time for its wiring to four
+lanes.
+
+Layout flow
+===========
+
+Both levels are built from synthesis to GDS and timing views by flow/flow.mk,
+one stage at a time. Each stage is a make target (build/LEVEL/done/STAGE) that
+runs in a make call of its own, and it is redone when the content of one of its
+inputs changes, never for a file date alone. scripts/content_stamp.sh keeps a
+digest of each stage's inputs under build/stamps for this. The floorplan stage
+clears the results of all later stages, so a new floorplan rebuilds the level
+from there.
+
+.. list-table:: Stages of each level
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Stage
+     - Work
+     - Main outputs in build/LEVEL
+   * - synth
+     - synthesis from the RTL with constraints/LEVEL_flow.sdc. The top is
+       synthesized with the lanes as black boxes.
+     - synth.v
+   * - plan
+     - flow/floorplan.py: outline, macro and lane slots, pin positions, the
+       parser region, and at the top the bumps and their source points
+     - floorplan.json, floorplan.tcl, floorplan.mk
+   * - floorplan
+     - the floorplan step with flow/lane_floorplan.tcl or
+       flow/top_floorplan.tcl (macros, halos, pins and the scan flop swap),
+       then taps and the grid (flow/lane_pdn.tcl, flow/top_pdn.tcl)
+     - 2_floorplan.odb
+   * - place
+     - global placement, scan stitching by location (flow/scan_stitch.tcl),
+       setup repair before legalization (flow/place_repair.tcl) and detailed
+       placement
+     - placed.def, placed.v, the timing of each placement step
+   * - cts
+     - clock tree, then one timing repair behind it (flow/pre_cts.tcl,
+       flow/post_cts.tcl)
+     - 4_cts.odb
+   * - route
+     - global and detailed routing
+     - 5_route.odb
+   * - final
+     - final database, extraction and GDS. The top's GDS has the lane's GDS
+       merged in.
+     - final.def, final.v, final.gds, final.spef, final.sdc
+   * - views
+     - timing views and LEF for the level above (flow/write_abstract.tcl)
+     - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib, LEVEL.lef
+
+You build a level with the commands below. NUM_CORES sets the threads of every
+layout step (4 unless given).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Builds
+   * - ``make lane NUM_CORES=8``
+     - the lane through all its stages
+   * - ``make top NUM_CORES=8``
+     - the lane first, then the top on the lane's routed views (LEF and the
+       SS, TT and FF Liberty) and with its GDS
+   * - ``make handoff``
+     - both levels, then the hand-off views in build/handoff
+   * - ``make place-lane``, ``make place-top``
+     - a level through placement, the top after the whole lane
+
+Timing is repaired at the slow and fast corners together, with a hold margin of
+20 ps and no setup margin. Placement aims at a density of 0.62.
+
+Hooks
+-----
+
+flow/pre_cts.tcl times clock wires as M5 (see `Clocking`_). The tree step's own
+timing repair is turned off, and flow/post_cts.tcl repairs once behind the
+built tree instead. It reads the layout constraints again with the tree marked
+as built, so that every port budget counts from the tree's mean clock arrival
+and not from the ideal edge. It then sets the clocks propagated, estimates the
+placement parasitics, repairs setup and hold, buffers the ports, and legalizes
+and checks the placement. Budgets counted from the ideal edge would be off by
+the tree's latency, which is 236 ps at SS in the lane.
+
+flow/port_buffers.tcl gives every switching port that repair left wired
+straight to logic a BUFx2 of its own, and marks the port's net dont_touch, so
+that no later repair removes the buffer or hangs other loads on the net. A port
+already on a single buffer only gets the dont_touch. Clock ports and ports tied
+to a constant are left as they are. The routed build added 194 port buffers in
+the lane and 358 at the top. The sign-off's electrical check wants a buffer
+between each port and its logic, and the port's own buffer gives the level
+above a fixed pin load in the views.
+
+flow/write_abstract.tcl writes the views, one corner in each session. It reads
+only that corner's cell libraries, the SRAMs' views and at the top the lanes'
+views of the same corner, then the routed database and its extracted SPEF, and
+constraints/LEVEL_views.sdc with the tree marked as built. That file holds the
+clocks and the port budgets, with no set_driving_cell, no load and no derate,
+which belong to the level above. The clocks are propagated, the source latency
+is set to 0 because the tree above supplies it, and the timing model is
+written as LEVEL_CORNER.lib. The SS session also writes LEVEL.lef. With
+several corners in one session every view would take the slow corner's
+clock-to-output, which hides hold misses at the level above. A driving cell on
+the clock port would be counted into every arc, about 25 ps on ASAP7. The
+SRAMs have a typical view only, so their arcs are the same in all three
+corners' views.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into build/handoff/hfc_lane
+and build/handoff/hfc_top, and writes build/handoff/SHA256SUMS over all of
+them. Each level's folder holds:
+
+* final.gds, final.def, final.v (the routed netlist) and final.spef,
+* LEVEL.lef and LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib,
+* LEVEL_func.sdc, LEVEL_scan_shift.sdc, LEVEL_mbist.sdc and the files they
+  source (LEVEL_environment.sdc, LEVEL_ports.sdc), and LEVEL_views.sdc.
+
+The IR maps at the virus load come with the IR ECO and are not in the hand-off
+yet. The integration notes say how the views are used.
+
+Sign-off of the routed layout
+-----------------------------
+
+Each level is signed off in full with ``signoff run signoff/hfc_lane.toml``
+and then ``signoff run signoff/hfc_top.toml``. The runs below are on the layout
+built from commit c5383f7 with the bench of commit edbece4. Each report is
+build/signoff/LEVEL/report.json, and runs/reports holds an excerpt of each.
+Slack is the worst over all three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - hfc_lane
+     - hfc_top
+   * - Verdict
+     - OPEN, with the mutants listed in signoff/pending
+     - OPEN, with the mutants listed in signoff/pending
+   * - Setup slack, SS
+     - +23.5 ps
+     - +37.1 ps, with the lanes as their views
+   * - Hold slack, FF
+     - +14.5 ps
+     - +17.2 ps
+   * - DRC violations, router violations
+     - 0, 0
+     - 0, 0
+   * - Coverage, lines and branches
+     - 99.3%, 99.1%
+     - 98.7%, 98.2%
+   * - Mutants caught, all and control
+     - 66.7% (bar 85%), 75% (bar 70%)
+     - 73.3% (bar 85%), 75% (bar 70%)
+   * - Planted memory fault
+     - caught by the MBIST run (test=tap_mbist)
+     - caught by the MBIST run (test=tap_mbist)
+
+Every check of the layout passes at both levels (placement, macros, grid,
+routing, DRC, LVS, parasitics, corners, slack, clocks, electrical and drop), and
+so do the bench, coverage, gate-level simulation (MBIST of all 20 macros and
+the TAP on the final netlists among its runs), equivalence and crossings. The
+mutants miss the 85% bar over all modules at both levels and stand in
+signoff/pending. The project's own checks, run by ``make signoff``, add flat
+timing (setup +8.6 ps at SS, hold +17.3 ps at FF, in every mode), skew through
+the hierarchy (28.9 ps), idle power (7.7% of the sustained workload's), the
+scan shift and the four-state runs, which pass, and the layout check, in which
+the top's utilization of 46.3% misses its 52% and is listed in
+signoff/pending.
+
+The top is timed with the lanes' timing views, so its slack leaves out the
+paths inside the lanes, which the flat timing run covers (see `Lane port
+budgets`_). The SRAMs have typical views only, so every slack on a path through
+them is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b7de66, which is the RTL of every layout since
+runs/03 and of the sign-off runs above. The first full pass called for no RTL
+change: its one timing miss was closed by the lane's port budget, and no test
+fails. The request that ends right behind a body-bearing request, which may
+wait longer than 14 cycles, is not measured by any run yet (see the README's
+open items). From here an RTL change needs a reason from a report,
+a review or a failing test, and it is recorded in runs/ with that reason.
 
 Equivalence check
 =================
@@ -1706,6 +2076,12 @@ Where the RTL gives X, either value is accepted. The check assumes nothing else
 about the lane's inputs. In particular it does not assume that in_bytes lies
 between 1 and 16, that segments are well formed, that
 rq_done follows a verdict, or that cfg_half_life lies between 8 and 35.
+
+The full sign-off run also proves each level's routed netlist equal to its
+synthesized netlist and to its RTL, with scan_en and test_mode held at 0. In
+the lane all 86 compared outputs and all 428 macro inputs were proved against
+both. Against the RTL, 37 of the lane's 17,920 compare points rest on 64
+random runs of 20,000 cycles instead of a proof.
 
 A constraint on a block's inputs that the driving logic does not guarantee
 would let the proof skip input states that can occur, and so hide a fault. The
@@ -1729,7 +2105,7 @@ have no scan twin and stay off the chains. After global placement the scan
 flops are grouped by the clock port that reaches them, ordered by location and
 cut into chains.
 
-.. list-table:: Scan chains (first placement)
+.. list-table:: Scan chains (routed netlists)
    :header-rows: 1
 
    * - Level
@@ -1741,12 +2117,12 @@ cut into chains.
      - 8
      - clk
      - [8L+7:8L] for lane L
-     - 670
+     - 720
    * - hfc_top
      - 7
      - clk
      - [38:32]
-     - 488
+     - 660
    * - hfc_top
      - 1
      - reg_clk
@@ -1756,7 +2132,8 @@ cut into chains.
 The chains shift at 100 MHz in scan_shift. The scan flop has only an inverted
 output, so each stage inverts, and a chain of n flops presents scan_in
 inverted n times at scan_out after n shifts. A scan shift simulation through
-each chain checks the stitching.
+each chain checks the stitching. On the routed netlists it shifted all 40
+chains, with every scan flop of both levels on a chain.
 
 Memory BIST and TAP
 -------------------
