@@ -6,3 +6,16 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 03,0b7de66,hfc_lane,detailed placement,0,0,,,,20812,44970,worst slack +57.4 ps
 03,0b7de66,hfc_top,global placement,-410.5,-132121.9,,,,98738,26995,before buffering; URI bank cache added
 03,0b7de66,hfc_top,detailed placement,0,0,,,,98738,26995,worst slack +34.3 ps
+05,623fbab,hfc_lane,detailed route,8.9,0,20.0,22,0,20812,47134,after the clock tree's repair; electrical later failed on 3 unbuffered ports
+05,623fbab,hfc_top,global route,,,,22223,,,,2.16 um bank rows; overflow over the banks
+05,623fbab,hfc_top,detailed route,-12.6,,15.0,987,0,101322,28974,8.64 um bank rows; figures after the clock tree's repair
+06,efc2118,hfc_lane,sign-off,38.8,0,15.4,,0,20812,47134,full run; fails mutants only
+06,efc2118,hfc_top,sign-off,19.9,0,17.9,,0,101322,28974,full run with lane views; flat timing -18.66 ps at SS
+06,trial B,hfc_top,sign-off slack,-40.4,,,7257,0,99771,29600,5.4 um bank rows; utilization 51.4%
+06,trial C,hfc_top,flat timing,-27.33,-68.91,17.3,,,,,5.4 um rows; lane ingress 500 ps
+06,trial D,hfc_top,flat timing,-34.79,-86.63,16.3,,,,,5.4 um rows; lane ingress 500 ps with 50 ps minimum; top hold -7.9 ps
+06,trial E,hfc_top,flat timing,-8.57,-21.79,16.8,,,,,8.64 um rows; lane ingress 450 ps with 20 ps minimum
+06,trial F,hfc_top,flat timing,-6.37,-6.37,16.8,,,,,8.64 um rows; lane ingress 500 ps with 20 ps minimum
+06,trial G,hfc_top,flat timing,4.24,0,17.9,,,,,8.64 um rows; lane ingress 500 ps with 35 ps minimum
+06,c5383f7,hfc_lane,sign-off,23.5,0,14.5,10,0,20812,46604,trial G built from committed files; OPEN with mutants
+06,c5383f7,hfc_top,sign-off,37.1,0,17.2,868,0,101322,29544,trial G; flat timing +8.58 ps setup and +17.25 ps hold
