@@ -15,9 +15,9 @@ The design is **not signed off**. Both levels are routed to GDS and have been
 through the full sign-off run. Each level's run is OPEN: every check passes
 except the mutants, which are listed in signoff/pending with the top's
 utilization. The RTL is frozen at commit 0b7de66. The figures below come from
-the layout built from commit c5383f7 (bench of edbece4), and each run is named in the table.
-Figures that rest on the SRAMs' typical-only views (power, drop, and slack on
-paths through a macro) are estimates.
+the layout built from commit c5383f7 with the bench of commit edbece4, and each
+run is named in the table. Figures that rest on the SRAMs' typical-only views
+(power, drop, and slack on paths through a macro) are estimates.
 
 ## Targets and results
 
@@ -118,6 +118,8 @@ review or a failing test, and it is recorded in runs/.
   and timing it against reg_clk would remove the crossing.
 - The hand-off SDC files source the sign-off tool's SDC library
   (/opt/signoff/sdc.tcl) for at_mean_arrival.
+- Every step of `make signoff` has been run on this layout, but one at a time,
+  not yet as one command from a clean checkout.
 - The design places at about 216,000 cells against the requirement's
   estimate of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
