@@ -2015,7 +2015,8 @@ Slack is the worst over all three modes.
      - hfc_top
    * - Verdict
      - OPEN, with the mutants listed in signoff/pending
-     - OPEN, with the mutants listed in signoff/pending
+     - OPEN, with the mutants listed in signoff/pending and the lane's open
+       verdict
    * - Setup slack, SS
      - +23.5 ps
      - +37.1 ps, with the lanes as their views

@@ -112,10 +112,11 @@ bench of commit edbece4 (runs/reports holds the excerpts):
      - OPEN: 28 checks pass, mutants open (20 of 30); setup +23.5 ps, hold
        +14.5 ps; drop 0.54% at the sustained workload
    * - signoff run signoff/hfc_top.toml
-     - 28 checks pass, mutants open (22 of 30); setup +37.1 ps, hold
-       +17.2 ps; drop 1.27%. Its levels check failed, because the run read the
-       lane's report while the lane's run was still repeated to take in the
-       pending list, and the top's run was repeated after it.
+     - OPEN: 29 checks pass, mutants open (22 of 30) and levels open (the
+       lane's open mutants); setup +37.1 ps, hold +17.2 ps; drop 1.27%. The
+       first run of this layout had failed its levels check, because it read
+       the lane's report of an earlier run, and was repeated once the lane's
+       run gave OPEN.
    * - virus runs of power and ir
      - lane 29.7 mW, 0.41%; top 164.2 mW, 1.27%
    * - make flat-timing
