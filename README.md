@@ -14,7 +14,8 @@ top (hfc_top), with 20 SRAM macros in all.
 The design is **not signed off**. Both levels are routed to GDS and have been
 through the full sign-off run. Each level's run is OPEN: every check passes
 except the mutants, which are listed in signoff/pending with the top's
-utilization. The RTL is frozen at commit 0b7de66. The figures below come from
+utilization, and the top's levels check, which carries the lane's open
+verdict. The RTL is frozen at commit 0b7de66. The figures below come from
 the layout built from commit c5383f7 with the bench of commit edbece4, and each
 run is named in the table. Figures that rest on the SRAMs' typical-only views
 (power, drop, and slack on paths through a macro) are estimates.
