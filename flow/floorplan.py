@@ -25,13 +25,13 @@ LANE_MARGIN_X = 0.864
 LANE_MARGIN_Y = 1.08
 
 # Top: die margin, bank pairs with rows above and below them, bump array
-TOP_MARGIN = 2.16
+TOP_MARGIN = 1.08
 BANK_CHANNEL = 16.0
 # Banks that stand back to back keep their blocked M4 apart by more than its spacing
 BANK_GAP = 0.216
 # Rows above and below the banks carry the wires that pass them on M2 and M4, since the banks leave only
 # M6 free over them (about 720 wires cross a bank: the east lanes' ingress, requests and verdicts)
-BANK_ROWS = 8.64
+BANK_ROWS = 8.1
 SOUTH_PINS = 90.0
 BUMP_PITCH = 50.0
 BUMP_PAD = 20.0
