@@ -9,6 +9,11 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+
+# A port's buffer must stand at its pin, or the outside driver sees the whole wire. An input's buffer
+# drives that wire into the core, so it is a strong one.
+set near [expr {10 * $dbu}]
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -16,13 +21,18 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   if {![llength $iterms]} continue
   set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
-    set_dont_touch [get_nets [$net getName]]
-    continue
+    lassign [[lindex $iterms 0] getAvgXY] found load_x load_y
+    if {abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $near} {
+      set_dont_touch [get_nets [$net getName]]
+      continue
+    }
   }
   if {[lsearch -glob $masters TIE*] >= 0} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer \
-    -net_name port_net
+  set cell [expr {[$bterm getIoType] eq "INPUT" ? "BUFx4f_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_R"}]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer \
+    -net_name port_net -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
   set_dont_touch [get_nets [[$bterm getNet] getName]]
   incr added
 }
