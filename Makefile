@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 -include flow/flow.mk
 
 .PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
-	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps
+	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps congestion-maps
 
 all: place-lane place-top
 
@@ -72,6 +72,13 @@ pictures: top
 	  $(PICTURE) > build/picture_lane.log 2>&1
 	BLOCK_LEFS=build/hfc_lane/hfc_lane.lef DEF=build/hfc_top/final.def IMAGE=doc/images/hfc_top_routed.png \
 	  RESOLUTION=0.3 $(PICTURE) > build/picture_top.log 2>&1
+
+# Global route congestion maps of both levels
+congestion-maps:
+	mkdir -p build/maps
+	for level in hfc_lane hfc_top; do \
+	  $(PYTHON) scripts/congestion_map.py build/$$level/reports/asap7/$$level/base/congestion.rpt \
+	    --def build/$$level/final.def --out build/maps/$${level}_congestion.png || exit 1; done
 
 # Project checks of the routed levels
 check-layout: check-layout-lane check-layout-top

@@ -57,6 +57,13 @@ expect layout_channel 1 \
   "FAIL widest plain channel: 13.00 um" "PASS utilization: 49.6%" "PASS SLVT share of the chip: 33.3%" -- \
   $PYTHON scripts/check_layout.py --level hfc_top --def $cases/layout/wide_channel_top.def \
   --lane-def $cases/layout/small_lane.def
+# Draw a congestion map, and refuse a report line that cannot be read
+expect congestion_small 0 "congestion_map: 1 overflowing gcells, 3 tracks over capacity" -- \
+  $PYTHON scripts/congestion_map.py $cases/layout/small_congestion.rpt --def $cases/layout/small_lane.def \
+  --out "$OUT/small_congestion.png"
+expect congestion_unreadable 1 "cannot be read: comment: capacity:two usage:5" -- \
+  $PYTHON scripts/congestion_map.py $cases/layout/bad_congestion.rpt --def $cases/layout/small_lane.def \
+  --out "$OUT/bad_congestion.png"
 expect layout_truncated 2 "FAIL input: DEF has no COMPONENTS" -- \
   $PYTHON scripts/check_layout.py --level hfc_lane --def $cases/layout/truncated_lane.def
 expect layout_unread_row 2 "FAIL input: $cases/layout/unread_row_lane.def has ROW lines that cannot be read" -- \
