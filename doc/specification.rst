@@ -1480,11 +1480,12 @@ synthesized cells and about 26% to the top's. Both levels stay inside the limit
 of twice the estimate.
 SLVT cells stay within the 35% limit at each level and over the chip.
 
-The lane meets the 52% target. The top's own core, which is the spine, holds
-46.3% and misses it. The spine's height is set by an upright bank with its
-halos and the rows that carry the wires past the banks (see `Floorplan`_), not
-by the top's logic, which at 52% would fill 53.4 um of the 64.8 um. This miss
-is open, and the layout check reports it.
+Both levels lie within the layout check's tolerance of the 52% target, which
+is 5 points. The top's own core, which is the spine, holds 48.3%. The spine's
+height is set by an upright bank with its halos and the rows that carry the
+wires past the banks (see `Floorplan`_), not by the top's logic, which at 52%
+would fill about 58 um of the 62.64 um. A lower spine was tried and missed
+timing at the ingress (runs/10).
 
 URI_BANKS is 4. At 2 banks the top has fewer cells, but its capacity only
 equals the need, and its utilization falls to 33.6%, because the spine cannot
@@ -1506,16 +1507,25 @@ The outline is computed from the synthesized netlists, for 52% utilization at
 each level, by flow/floorplan.py. A lane's core is sized for its cells (each
 flop counted as the scan flop it becomes), its taps and its macros, with a
 height of 1.5 times its width. The spine is as tall as the greater of two
-heights: an upright bank with its halos and a row strip of 8.64 um above and
-below it, or the top's own cells and banks at 52% over the die's width. The die
-is two lanes wide and two lanes plus the spine tall, with a margin of 2.16 um.
+heights: an upright bank with its halos and a row strip of 8.1 um above and
+below it, or the top's own cells and banks at 52% over the die's width, rounded
+up to the 2.16 um grid. The die is two lanes wide and two lanes plus the spine
+tall, with a margin of 1.08 um, which holds the pins.
 
 About 720 wires pass each bank along the spine: the east lanes' ingress, the
 requests and the verdicts. A bank leaves only M6 free above it, so these wires
 run through the row strips above and below the banks, on M2 and M4. With strips
 of 2.16 um the first global route of the top overflowed there, and the strips
-were widened to 8.64 um. The spine, and not the top's logic, now sets the top's
+were widened to 8.64 um. They were later narrowed to 8.1 um, which rounds the
+spine to 62.64 um and, with the narrower die margin, brings the die within its
+outline goal of 99,800 um2. The spine, and not the top's logic, sets the top's
 utilization (see `Area and utilization`_).
+
+Every port's buffer stands at its pin. Repair had left the first buffer of many
+ingress ports some 100 um into the spine, so the outside driver saw the whole
+wire, with a slew of over 100 ps. The port buffers are placed after timing
+repair, and an input's buffer is a strong one, because it drives the wire along
+the spine.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1529,12 +1539,12 @@ utilization (see `Area and utilization`_).
      - 117.504 x 177.12 um, with a core of 115.776 x 174.96 um
    * - Spine
      - about 50 um
-     - 64.8 um, set by an upright bank (42 um), its 2 um halos and two
-       8.64 um row strips, rounded up to the 2.16 um grid. The top's own cells
-       and banks at 52% would need 53.4 um.
+     - 62.64 um, set by an upright bank (42 um), its 2 um halos and two
+       8.1 um row strips, rounded up to the 2.16 um grid. The top's own cells
+       and banks at 52% would need about 58 um.
    * - Die
      - about 200 x 355 um
-     - 239.328 x 423.36 um
+     - 237.168 x 419.04 um (99,383 um2, within the goal of 99,800 um2)
    * - Channels
      - at most 12 um
      - 0 um between lanes. Back-to-back banks stand 0.236 um apart, and the

@@ -19,3 +19,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06,trial G,hfc_top,flat timing,4.24,0,17.9,,,,,8.64 um rows; lane ingress 500 ps with 35 ps minimum
 06,c5383f7,hfc_lane,sign-off,23.5,0,14.5,10,0,20812,46604,trial G built from committed files; OPEN with mutants
 06,c5383f7,hfc_top,sign-off,37.1,0,17.2,868,0,101322,29544,trial G; flat timing +8.58 ps setup and +17.25 ps hold
+10,attempt 1a,hfc_top,flat timing,-16.24,-48.61,17.70,7197,0,99771,,5.4 um bank strips; 58.32 um spine; 51.4%
+10,attempt 1b,hfc_top,flat timing,-53.29,,17.44,8327,0,99771,,1a with the lane's derates in its views; 1342 hold buffers at the top
+10,attempt 1c,hfc_top,flat timing,-61.38,,13.50,7729,0,99771,,1a with port buffers at the pins; 51.9%
+10,attempt 2a,hfc_top,detailed route,,,,,2908,99771,,1a with the lane's ingress buffers kept; route did not close
+10,attempt 2b,hfc_top,flat timing,1.96,0,7.04,,0,99383,,2a on the outline of 3a
+10,attempt 3a,hfc_top,flat timing,1.60,0,17.14,4278,0,99383,29324,8.1 um bank strips and 1.08 um die margin; 62.64 um spine; 47.7%
+10,attempt 3b,hfc_top,flat timing,9.02,0,14.08,3203,0,99383,30095,3a with port buffers at the pins; 48.3%; built
+10,attempt 3b,hfc_lane,sign-off slack,28.6,0,12.7,,,20812,46738,--only slack clocks electrical placement goals
+10,attempt 3b,hfc_top,sign-off slack,12.9,0,15.8,,,99383,30095,--only slack clocks electrical placement
