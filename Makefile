@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 -include tools/timing.mk
 -include flow/flow.mk
 
-.PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
+.PHONY: all test ci ci-steps ci-beside-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
 	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps congestion-maps
 
 all: place-lane place-top
@@ -19,11 +19,17 @@ all: place-lane place-top
 test ci:
 	scripts/run_ci.sh
 
+# The bench, coverage and mutants run beside the layout steps, on threads of their own
+CI_BENCH_CORES ?= 8
 ci-steps:
-	@echo lock-design-bench model unit docs place-lane floorplan-check floorplan-selftest equivalence-lane early-lane early-top
+	@echo model unit docs place-lane floorplan-check floorplan-selftest equivalence-lane early-lane early-top
+
+ci-beside-steps:
+	@echo lock-design-bench
 
 ci-lock-design-bench:
-	signoff run signoff/hfc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-bench -j $(NUM_CORES)
+	signoff run signoff/hfc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-bench \
+	  -j $(CI_BENCH_CORES)
 
 ci-model:
 	$(PYTHON) model/test_model.py

@@ -32,9 +32,31 @@ step() {
   fi
 }
 
+# Start the steps that run beside the others, each with its own thread count
+background=()
+if [ -z "${STEPS:-}" ] && make -s -n "$kind-beside-steps" >/dev/null 2>&1; then
+  for name in $(make -s "$kind-beside-steps"); do
+    step "$name" make -s "$kind-$name" > "$log_dir/$name.summary" &
+    background+=("$!:$name")
+  done
+fi
+
 for name in ${STEPS:-$(make -s "$kind-steps")}; do
   step "$name" make -s "$kind-$name"
 done
+
+# Collect the steps that ran beside the others
+for entry in "${background[@]}"; do
+  pid=${entry%%:*}
+  name=${entry#*:}
+  wait "$pid"
+  cat "$log_dir/$name.summary"
+done
+if [ ${#background[@]} -gt 0 ]; then
+  passed=$(grep -c " passed in " "$log_dir/verdicts.txt")
+  failed=$(grep -c " FAILED in " "$log_dir/verdicts.txt")
+  failed_steps=($(grep " FAILED in " "$log_dir/verdicts.txt" | cut -d' ' -f1))
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then
