@@ -120,9 +120,13 @@ SIGNOFF_CORES ?= 4
 signoff:
 	scripts/run_ci.sh signoff
 
+# Runs of one line stand side by side; the top's runs read the lane's report, and flat timing and idle
+# power read the parasitics of both levels' runs
 signoff-steps:
-	@echo layout lane top lane-virus top-virus ir-maps sources check-layout scan-shift fourstate \
-	  fourstate-final flat-timing idle-power checks-selftest
+	@echo layout \
+	  lane+lane-virus+check-layout+scan-shift+fourstate+fourstate-final+checks-selftest \
+	  top+top-virus \
+	  flat-timing+idle-power+ir-maps+sources
 
 signoff-layout: handoff
 
