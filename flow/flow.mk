@@ -86,7 +86,7 @@ build/hfc_lane/done/place: $(call stamp,hfc_lane/place,$(LANE_RESULTS)/2_floorpl
 
 # Lane clock tree
 build/hfc_lane/done/cts: $(call stamp,hfc_lane/cts,$(LANE_RESULTS)/3_place.odb flow/hfc_lane/config.mk \
-	  flow/pre_cts.tcl flow/post_cts.tcl)
+	  flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl)
 	$(LANE_LAYOUT) do-cts
 	touch $@
 
@@ -162,7 +162,7 @@ build/hfc_top/done/place: $(call stamp,hfc_top/place,$(TOP_RESULTS)/2_floorplan.
 
 # Top clock tree
 build/hfc_top/done/cts: $(call stamp,hfc_top/cts,$(TOP_RESULTS)/3_place.odb flow/hfc_top/config.mk \
-	  flow/pre_cts.tcl flow/post_cts.tcl)
+	  flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl)
 	$(TOP_LAYOUT) do-cts
 	touch $@
 
