@@ -78,6 +78,8 @@ pictures: top
 	  $(PICTURE) > build/picture_lane.log 2>&1
 	BLOCK_LEFS=build/hfc_lane/hfc_lane.lef DEF=build/hfc_top/final.def IMAGE=doc/images/hfc_top_routed.png \
 	  RESOLUTION=0.3 $(PICTURE) > build/picture_top.log 2>&1
+	BLOCK_LEFS=build/hfc_lane/hfc_lane.lef DEF=build/hfc_top/final.def IMAGE=doc/images/hfc_top_small.png \
+	  RESOLUTION=0.8 $(PICTURE) > build/picture_top_small.log 2>&1
 
 # Global route congestion maps of both levels
 congestion-maps:

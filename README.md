@@ -9,7 +9,7 @@ score and returns a pass, challenge, rate-limit or drop verdict for every
 request. The lane (hfc_lane) is hardened once and placed four times in the
 top (hfc_top), with 20 SRAM macros in all.
 
-![Top level, routed](doc/images/hfc_top_routed.png)
+![Top level, routed](doc/images/hfc_top_small.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been
 through the full sign-off run. Each level's run is OPEN: every check passes
