@@ -310,8 +310,49 @@ def build_latency(run):
             flow = flows[number % 3]
             traffic.segment(flow, rng.choice(shortest), sources[flow], False,
                             60 if number == 0 else 0, 3)
+
+    # Append after every lane's phases, so that the traffic before stays as it was
+    for traffic in run.lanes:
+        bodies_then_shortest(run, traffic)
     run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
-                  3: "verdict_latency_cycles"}
+                  3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
+                  5: "verdict_latency_cycles"}
+
+
+LATENCY_BODY_LENGTHS = (1, 6, 16)
+LATENCY_CHUNKS = (b"2\r\nab\r\n0\r\n\r\n", b"1\r\nx\r\n3\r\nabc\r\n0\r\n\r\n")
+
+
+def bodies_then_shortest(run, traffic):
+    """Send a POST with a body and then the shortest GET on one flow, with the body's last byte
+    at each byte of a beat: Content-Length bodies in phase 4, chunked bodies in phase 5."""
+    rng = run.rng
+    lane = traffic.lane
+    flow = rng.randrange(model.FLOWS)
+    source = rng.getrandbits(32)
+    host = make_host(rng)
+    gets = []
+    while len(gets) < 4:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    first = True
+    cases = []
+    for length in LATENCY_BODY_LENGTHS:
+        cases.append((4, [(b"Content-Length", b"%d" % length)], b"b" * length))
+    for chunks in LATENCY_CHUNKS:
+        cases.append((5, [(b"Transfer-Encoding", b"chunked")], chunks))
+
+    # Pick the URI length that puts the body's last byte at each byte of a beat
+    for phase, framing, body in cases:
+        for alignment in range(BEAT_BYTES):
+            base = len(request_bytes(b"POST", b"", [(b"Host", host)] + framing) + body)
+            uri_length = (alignment + 1 - base) % BEAT_BYTES + BEAT_BYTES
+            uri = make_uri(rng, lane, True, uri_length, uri_length)
+            head = request_bytes(b"POST", uri, [(b"Host", host)] + framing)
+            assert (len(head) + len(body) - 1) % BEAT_BYTES == alignment
+            traffic.segment(flow, head + body + rng.choice(gets), source, first, 40, phase)
+            first = False
 
 
 def segments_scenarios(run, traffic):
