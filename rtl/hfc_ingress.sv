@@ -30,6 +30,8 @@ module hfc_ingress (
   input  logic         req_done_early,
   input  logic         beat_retired,
   input  logic         rq_done,
+  input  logic         parse_deciding,
+  input  logic         parse_plain,
 
   output logic         ingress_busy
 );
@@ -37,6 +39,21 @@ module hfc_ingress (
   localparam int DRAIN_CYCLES    = 15;
   localparam int FLIGHT_DEPTH    = 8;
   localparam int HISTORY_ENTRIES = 16;
+
+  // Line of a flow as far as body framing goes: at a line start, the first one to three bytes of
+  // content-length or transfer-encoding (any case), or any other line
+  localparam logic [2:0]  LINE_START = 3'd0;
+  localparam logic [2:0]  LINE_OTHER = 3'd4;
+  localparam logic [31:0] CONTENT_START  = "cont";
+  localparam logic [31:0] TRANSFER_START = "tran";
+
+  typedef struct packed {
+    logic       announced;
+    logic [2:0] line;
+  } framing_t;
+
+  localparam framing_t FRAMING_NEW     = '{announced: 1'b0, line: LINE_START};
+  localparam framing_t FRAMING_UNKNOWN = '{announced: 1'b1, line: LINE_OTHER};
 
   typedef struct packed {
     logic [127:0] data;
@@ -48,6 +65,7 @@ module hfc_ingress (
     logic [31:0]  src;
     logic [15:0]  ends;
     logic         after_lf;
+    framing_t     framing_before;
   } beat_t;
 
   beat_t        entry [2];
@@ -83,6 +101,7 @@ module hfc_ingress (
   logic         history_known;
   logic         history_said_lf;
   logic         history_said_lf_cr;
+  framing_t     history_framing [HISTORY_ENTRIES];
   logic         record;
   logic [HISTORY_ENTRIES-1:0] record_hit;
 
@@ -113,6 +132,39 @@ module hfc_ingress (
   logic         ready_if_plain;
   logic         ready_if_end;
   logic         ready_next;
+
+  framing_t     framing_tracked;
+  framing_t     framing_base;
+  framing_t     framing_folded;
+  framing_t     framing_now;
+  framing_t     framing_looked_up;
+  logic         history_predicts;
+  logic         predict;
+  logic         settle;
+  logic         settle_start;
+  logic         settle_hold;
+  logic         drained;
+  logic         clear_framing;
+  framing_t     framing_before;
+  logic [15:0]  fold_line_feed;
+  logic [4:0]   fold_tail;
+  logic [4:0]   fold_left;
+  logic         fold_whole;
+  logic         fold_whole_from [4];
+  logic         fold_open_from  [4];
+  logic         fold_open_at    [2][16];
+
+  // Compare a byte with a letter of cont or tran, in any case
+  function automatic logic start_byte(input logic [7:0] value, input logic transfer, input int index);
+    logic [7:0] letter;
+    letter = transfer ? TRANSFER_START[8*(3 - index) +: 8] : CONTENT_START[8*(3 - index) +: 8];
+    return (value | 8'h20) == letter;
+  endfunction
+
+  // A request with these bytes behind it may announce a body
+  function automatic logic announces(input framing_t state);
+    return state.announced || state.line[1:0] != 2'd0;
+  endfunction
 
   // Classify incoming bytes
   always_comb begin
@@ -207,7 +259,8 @@ module hfc_ingress (
   // Decide for each kind of incoming beat first, so the beat's own bytes only select.
   // A beat with an end right behind another one closes the port for a cycle, because a third request
   // in consecutive beats would wait two cycles for the client counter.
-  assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
+  assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
+                          && !settle_hold;
   assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
   assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1;
 
@@ -217,7 +270,7 @@ module hfc_ingress (
     else if (in_eos)
       ready_next = 1'b0;
     else if (incoming_end)
-      ready_next = ready_if_end && spent_ends == 5'd0;
+      ready_next = ready_if_end && spent_ends == 5'd0 && !predict;
     else
       ready_next = ready_if_plain;
   end
@@ -244,6 +297,7 @@ module hfc_ingress (
       entry[head ^ count[0]].src      <= in_src;
       entry[head ^ count[0]].ends     <= incoming_ends;
       entry[head ^ count[0]].after_lf <= before_lf;
+      entry[head ^ count[0]].framing_before <= framing_before;
     end
   end
 
@@ -305,6 +359,7 @@ module hfc_ingress (
           history_flow[e]  <= entry[last_entry].flow;
           history_lf[e]    <= tail_lf;
           history_lf_cr[e] <= tail_lf_cr;
+          history_framing[e] <= framing_now;
         end
       end
     end
@@ -356,7 +411,125 @@ module hfc_ingress (
   end
 
   assign ingress_busy = count != 2'd0 || flight_head != flight_tail || drain_count != 4'd0
-                        || credits_used != 4'd0 || tokens != 7'sd2;
+                        || credits_used != 4'd0 || tokens != 7'sd2 || settle;
+
+  // Follow the line starts of the last accepted beat, from the state its flow had before it
+  assign framing_base = entry[last_entry].sos ? entry[last_entry].framing_before : framing_tracked;
+
+  always_comb begin
+    logic [7:0] value;
+    logic       begins;
+    logic       fits;
+    for (int p = 0; p < 16; p++) begin
+      value = entry[last_entry].data[8*p +: 8];
+      fold_line_feed[p] = 5'(p) < entry[last_entry].bytes && value == 8'h0A;
+    end
+
+    // Find four bytes of a name start at a line start
+    fold_whole = 1'b0;
+    for (int p = 0; p < 13; p++) begin
+      begins = p == 0 ? framing_base.line == LINE_START : fold_line_feed[p-1];
+      for (int w = 0; w < 2; w++) begin
+        fits = begins && 5'(p + 3) < entry[last_entry].bytes;
+        for (int k = 0; k < 4; k++)
+          fits = fits && start_byte(entry[last_entry].data[8*(p+k) +: 8], w[0], k);
+        fold_whole = fold_whole || fits;
+      end
+    end
+
+    // Continue a start carried from the previous beat
+    for (int m = 1; m < 4; m++) begin
+      fold_whole_from[m] = 5'(4 - m) <= entry[last_entry].bytes;
+      fold_open_from[m]  = 5'(4 - m) > entry[last_entry].bytes;
+      for (int j = 0; j < 4 - m; j++)
+        if (!start_byte(entry[last_entry].data[8*j +: 8], framing_base.line[2], m + j)) begin
+          fold_whole_from[m] = 1'b0;
+          if (5'(j) < entry[last_entry].bytes)
+            fold_open_from[m] = 1'b0;
+        end
+    end
+    fold_whole_from[0] = 1'b0;
+    fold_open_from[0]  = 1'b0;
+
+    // Match the bytes after each offset that run to the beat's end against a name start
+    for (int q = 0; q < 16; q++)
+      for (int w = 0; w < 2; w++) begin
+        fold_open_at[w][q] = 5'(q) < entry[last_entry].bytes && entry[last_entry].bytes - 5'(q) < 5'd4;
+        for (int k = 0; k < 3; k++)
+          if (q + k < 16 && 5'(q + k) < entry[last_entry].bytes
+              && !start_byte(entry[last_entry].data[8*(q+k) +: 8], w[0], k))
+            fold_open_at[w][q] = 1'b0;
+      end
+  end
+
+  always_comb begin
+    fold_tail = 5'd0;
+    for (int p = 0; p < 16; p++)
+      if (fold_line_feed[p])
+        fold_tail = 5'(p + 1);
+    fold_left = entry[last_entry].bytes - fold_tail;
+  end
+
+  always_comb begin
+    framing_folded.announced = framing_base.announced || fold_whole
+                               || fold_whole_from[framing_base.line[1:0]];
+    if (fold_line_feed != 16'd0 || framing_base.line == LINE_START) begin
+      if (fold_left == 5'd0)
+        framing_folded.line = LINE_START;
+      else if (fold_open_at[0][fold_tail[3:0]])
+        framing_folded.line = {1'b0, fold_left[1:0]};
+      else if (fold_open_at[1][fold_tail[3:0]])
+        framing_folded.line = {1'b1, fold_left[1:0]};
+      else
+        framing_folded.line = LINE_OTHER;
+    end else if (fold_open_from[framing_base.line[1:0]])
+      framing_folded.line = {framing_base.line[2], framing_base.line[1:0] + entry[last_entry].bytes[1:0]};
+    else
+      framing_folded.line = LINE_OTHER;
+  end
+
+  assign framing_now = accepted_last ? framing_folded : framing_tracked;
+
+  // Look up the framing of a segment's flow, which a flow missing from the table may have announced
+  always_comb begin
+    framing_t looked_up;
+    looked_up        = '0;
+    history_predicts = 1'b0;
+    for (int e = 0; e < HISTORY_ENTRIES; e++) begin
+      looked_up        = looked_up | ({4{history_hit[e]}} & history_framing[e]);
+      history_predicts = history_predicts || (history_hit[e] && announces(history_framing[e]));
+    end
+    framing_looked_up = looked_up;
+    if (in_new)
+      framing_before = FRAMING_NEW;
+    else if (history_known)
+      framing_before = framing_looked_up;
+    else
+      framing_before = FRAMING_UNKNOWN;
+  end
+
+  // Hold the port after a possible end of a request that may have a body, until the parser has
+  // taken every beat and decided, because the decision and the body's passes would otherwise
+  // delay the next request inside the lane
+  assign predict = in_sos ? !in_new && (!history_known || history_predicts) : announces(framing_now);
+
+  assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
+  assign settle_start  = accepted_last && announces(framing_base) && entry_ends[last_entry] != 5'd0;
+  assign settle_hold   = settle_start || (settle && !drained);
+  assign clear_framing = settle && drained && parse_plain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle          <= 1'b0;
+      framing_tracked <= FRAMING_NEW;
+    end else begin
+      settle    <= settle_hold;
+      if (clear_framing)
+        framing_tracked <= '{announced: 1'b0, line: framing_now.line[1:0] != 2'd0 ? LINE_OTHER : framing_now.line};
+      else
+        framing_tracked <= framing_now;
+    end
+  end
 
   // Present the head beat
   assign bt_valid = count != 2'd0 && !gap && !ingress_hold;

@@ -79,6 +79,8 @@ module hfc_lane (
   logic [127:0] evict_data;
   logic [255:0] context_bist_rdata;
   logic         beat_retired;
+  logic         parse_deciding;
+  logic         parse_plain;
   logic         parser_busy;
   logic         context_busy;
 
@@ -158,6 +160,8 @@ module hfc_lane (
     .req_done_early (req_done_early),
     .beat_retired   (beat_retired),
     .rq_done        (rq_done),
+    .parse_deciding (parse_deciding),
+    .parse_plain    (parse_plain),
     .ingress_busy   (ingress_busy)
   );
 
@@ -214,6 +218,8 @@ module hfc_lane (
     .req_stall      (req_stall),
     .req_done_early (req_done_early),
     .beat_retired   (beat_retired),
+    .parse_deciding (parse_deciding),
+    .parse_plain    (parse_plain),
     .parser_busy    (parser_busy)
   );
 

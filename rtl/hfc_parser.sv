@@ -31,6 +31,8 @@ module hfc_parser (
   input  logic         req_stall,
   output logic         req_done_early,
   output logic         beat_retired,
+  output logic         parse_deciding,
+  output logic         parse_plain,
   output logic         parser_busy
 );
 
@@ -128,7 +130,9 @@ module hfc_parser (
     .pass_valid, .pass_header, .pass_enter, .pass_new, .pass_context, .pass_phase, .pass_bytes,
     .pass_window, .pass_first_region, .pass_first, .pass_last, .pass_eoh, .pass_phase_after,
     .pass_data, .pass_flow, .pass_seq, .pass_src,
-    .loop_busy
+    .loop_busy,
+    .loop_deciding (parse_deciding),
+    .loop_plain    (parse_plain)
   );
 
   hfc_parser_fields u_fields (

@@ -79,7 +79,9 @@ module hfc_parser_loop
   output logic [8:0]   pass_flow,
   output logic [4:0]   pass_seq,
   output logic [31:0]  pass_src,
-  output logic         loop_busy
+  output logic         loop_busy,
+  output logic         loop_deciding,
+  output logic         loop_plain
 );
 
   loop_mode_t  mode;
@@ -609,6 +611,12 @@ module hfc_parser_loop
   end
 
   assign loop_busy = deciding || staged;
+
+  // Tell the ingress whether the held flow may still announce a body or skip one with extra passes
+  assign loop_deciding = deciding;
+  assign loop_plain    = !body_seen && name_count == 5'd0
+                         && (mode == LOOP_REQUEST_START || mode == LOOP_REQUEST_LINE || mode == LOOP_LINE_START
+                             || mode == LOOP_LINE_CR || mode == LOOP_LINE || mode == LOOP_BODY || mode == LOOP_LOST);
 
   // Stage the loop state of a flow that leaves, its field state lands one cycle later
   always_ff @(posedge clk) begin

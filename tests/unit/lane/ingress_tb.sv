@@ -37,6 +37,8 @@ module ingress_tb;
   always #500 clk = !clk;
 
   logic         beat_retired;
+  logic         parse_deciding = 1'b0;
+  logic         parse_plain = 1'b1;
 
   hfc_ingress dut (.*, .ingress_hold(1'b0));
 
@@ -128,6 +130,34 @@ module ingress_tb;
           send_queue.push_back(beat);
       end
       position = segment_end;
+    end
+  endtask
+
+  // Queue one segment of text, with every line ended by CR LF where the text has a |
+  task automatic queue_text(input string text, input logic [8:0] flow, input logic fresh);
+    byte stream [$];
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "|") begin
+        stream.push_back(8'h0D);
+        stream.push_back(8'h0A);
+      end else
+        stream.push_back(text[i]);
+    end
+    for (int b = 0; b < stream.size(); b += 16) begin
+      beat_t beat;
+      beat.data     = '0;
+      beat.bytes    = 5'((stream.size() - b) >= 16 ? 16 : stream.size() - b);
+      beat.sos      = b == 0;
+      beat.eos      = b + 16 >= stream.size();
+      beat.new_flow = fresh && b == 0;
+      beat.flow     = flow;
+      beat.ends     = 0;
+      for (int k = 0; k < int'(beat.bytes); k++) begin
+        beat.data[8*k +: 8] = stream[b + k];
+        if (b + k >= 3 && stream[b + k] == 8'h0A && stream[b + k - 2] == 8'h0A)
+          beat.ends++;
+      end
+      send_queue.push_back(beat);
     end
   endtask
 
@@ -422,6 +452,39 @@ module ingress_tb;
     if (done_log.size() != 200) begin
       $display("error: lost requests");
       errors++;
+    end
+
+    $display("ingress: a request with a body holds the port until the parser has decided");
+    parse_deciding <= 1'b1;
+    accepted_beats = 0;
+    queue_text("POST /a HTTP/1.1|Host: h|Content-Length: 1||bGET / HTTP/1.1||", 9'd7, 1'b1);
+    repeat (40) @(posedge clk);
+    $display("ingress: %0d of 5 beats taken while the parser decides", accepted_beats);
+    if (accepted_beats != 3) begin
+      $display("error: the beat after an end of headers with a body was not held, or an earlier one was");
+      errors++;
+    end
+    parse_deciding <= 1'b0;
+    wait_drained();
+    if (accepted_beats != 5) begin
+      $display("error: the port did not reopen after the parser decided");
+      errors++;
+    end
+
+    $display("ingress: header-only requests with names that start alike are not held");
+    begin
+      int beats;
+      accepted_beats   = 0;
+      throttled_cycles = 0;
+      queue_text("GET /b HTTP/1.1|Connection: close|Cookie: a=b||GET /c HTTP/1.1|Trailer: t|TE: x||GET / HTTP/1.1||",
+                 9'd8, 1'b1);
+      beats = send_queue.size();
+      wait_drained();
+      $display("ingress: %0d beats, %0d throttled cycles", accepted_beats, throttled_cycles);
+      if (accepted_beats != beats || throttled_cycles != 0) begin
+        $display("error: header-only traffic held");
+        errors++;
+      end
     end
 
     $display("ingress: reset in mid-traffic");
