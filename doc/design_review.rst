@@ -49,18 +49,22 @@ First review
      - serious
      - The ingress admission rule keeps an accepted request from waiting in
        the lane behind other requests, and closes the port for a cycle after
-       two beats in a row with request ends. The URI part leaves two cycles
-       ahead of the client part, no segment start waits for a context
-       write-back, and the client counter's scrub takes free slots. The
-       latency run now measures at most 13 cycles.
+       two beats in a row with request ends. After the end of headers of a
+       request that may have a Content-Length or Transfer-Encoding header it
+       holds the port until the parser has decided and taken every accepted
+       beat, which the GET behind a short body needed (18 and 23 cycles before,
+       runs/07). The URI part leaves two cycles ahead of the client part, no
+       segment start waits for a context write-back, and the client counter's
+       scrub takes free slots. The latency run now measures at most 13 cycles.
      - +test=latency, back-to-back shortest requests on one flow and on
-       interleaved flows
+       interleaved flows, and the shortest GET behind a Content-Length or
+       chunked body ending at each byte of a beat
    * - R5
      - A keep-alive POST body is parsed as the next request line.
      - serious
      - The parser skips bodies by Content-Length or chunk-size lines.
      - +test=segments (POST then GET, body split over segments, chunked
-       bodies)
+       bodies), +test=latency (POST then GET at each body alignment)
    * - R6
      - A closed root clock gate hides the synchronous reset and stops the
        clearing sweep.

@@ -269,8 +269,9 @@ end-of-headers bytes on that lane. With no other lane contending for its URI
 bank and no verdict waiting ahead of it, vd_valid rises 12 cycles after the
 cycle in which the beat holding the end-of-headers byte is accepted, counting
 that cycle as 0, or 13 when the request completes in the cycle after another
-request of the lane. The specification's limit is 14 cycles, and its latency
-section lists the cases that take longer.
+request of the lane or in the beat after the end of a Content-Length body. The
+specification's limit is 14 cycles, and its latency section lists the cases
+that take longer.
 
 vd_ready may stay low for any time. No verdict is dropped. A lane holds at
 most four requests between their completion and their verdict being taken,

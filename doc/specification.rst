@@ -330,6 +330,11 @@ ingress keeps these quantities:
      - requests completed and not yet answered by rq_done
    * - a
      - 1 if a beat is accepted in this cycle and it has a possible end
+   * - M
+     - 1 if the flow of the beat accepted in this cycle may have announced a
+       body (see Requests with a body below)
+   * - H
+     - 1 while the port is held after a possible end with M
 
 T', P' and C' are the values after the coming edge. They count the cycle's
 refill, retirements, completed requests, rq_done and the charge for the beat
@@ -339,6 +344,7 @@ flop is loaded with
    in_ready = enable and (occupancy < 2) and (no beat with in_eos accepted)
    and (T' - a >= 0) and (4 - C' - P' - a >= 0)
    and not (a = 1 and the beat accepted in the cycle before had a possible end)
+   and not (a = 1 and M = 1) and not H'
 
 enable is 0 while a clearing sweep runs and from a rising mbist_start until the
 test has ended and mbist_start has fallen. The last term closes the port for
@@ -380,6 +386,42 @@ in_ready is reset to 0. At the lane's port it falls at the first edge with the
 lane's rst_n low. The top ANDs each lane's in_ready with the stage of its reset
 pipeline one cycle ahead of the lane, so at the top's port in_ready is 0 from
 the first cycle in which the lane is in reset.
+
+Requests with a body
+~~~~~~~~~~~~~~~~~~~~
+
+A request with a Content-Length or Transfer-Encoding header costs the parser's
+loop two or four decision cycles at its end of headers, and each body or chunk
+event costs one more pass (see Pipeline and passes). A request accepted right
+behind it would wait for those cycles in the parser's FIFOs. The ingress
+therefore holds the port after such a request until the parser has settled.
+
+For each flow the ingress keeps a mark M and how far the current line's first
+bytes match. A line that begins with cont or tran, in any case, sets M once
+its fourth byte is accepted, and a line that so far holds only the first one
+to three of those bytes counts as M too. These lines include every header
+that the parser takes as Content-Length or Transfer-Encoding. Such a header
+line starts at least 16 bytes before its request's last header byte, so its
+first byte is accepted in an earlier beat, and M is known when the beat with
+the end of headers arrives. The ingress follows the accepted beats one cycle
+behind the port, off the path from in_data to in_ready. At in_eos M is stored
+with the flow's line ends in the history table. A segment with in_new starts
+with M clear, and a continued flow missing from the table is taken to have M
+set.
+
+When a beat with a possible end and M is accepted, H is set in the next cycle
+and held until the ingress buffer is empty, every accepted beat has been
+finished by the loop, and the loop is not deciding. In that cycle M is cleared
+if the loop holds the flow at a request line, in a header line with no
+Content-Length or Transfer-Encoding name begun or seen, in BODY or in LOST. In
+a chunked body M stays set, and the port is held again after the possible end
+in the empty line that follows the last chunk. A beat accepted after the hold
+waits at most for the pass that ends a Content-Length body.
+
+Other lines that begin like these, such as a Content-Type header or a line
+whose first byte is c or t at the end of a beat, can cost a hold until the
+parser has taken the beats already accepted, but no latency. Traffic without
+such lines is never held, so the three properties above are unchanged for it.
 
 Aligner
 -------
@@ -1282,12 +1324,55 @@ crossbar for its bank adds one, which the limit excludes as bank contention. A
 scrub access of the client counter or of a URI bank can take the slot that a
 request would have used, which delays that request by one slot. Each cycle
 that the request's beat waits in the parser's FIFOs, behind a pass that
-stopped early, also adds one. This happens after a request with Content-Length
-or Transfer-Encoding (two or four decision cycles), a body or chunk event, or
-a beat with two ends of headers. A request whose last header byte is accepted
-right behind a request with Content-Length or Transfer-Encoding therefore
-takes about 17 cycles, above the limit. The latency run measures header-only
-traffic, where this does not occur, and no run measures this case.
+stopped early, also adds one. A request with Content-Length or
+Transfer-Encoding stops its pass at the end of headers for two or four
+decision cycles, and a body or chunk event stops one more pass each, so a
+request accepted right behind it would wait 6 to 11 cycles. The admission rule
+holds the port after such a request until the parser has settled (see
+Requests with a body under Ingress and admission), which leaves a wait of one
+cycle at most, behind the pass that ends a Content-Length body or behind a
+beat with two ends of headers. The latency is then 13 cycles.
+
+The latency run (test=latency) measures single requests, back-to-back
+shortest requests on one flow and on interleaved flows, and a POST followed
+on its flow by the shortest GET. The POST's body has 1, 6 or 16 bytes by
+Content-Length, or is chunked as one chunk of 2 bytes or chunks of 1 and 3
+bytes, each followed by the last chunk. Each body ends once at every byte of a
+beat.
+
+.. list-table:: Latency behind a body, largest over the 16 positions of the body's last byte and the four lanes
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Body
+     - POST
+     - GET, port held
+     - GET, without the hold
+   * - Content-Length 1
+     - 12
+     - 13
+     - 18
+   * - Content-Length 6
+     - 12
+     - 13
+     - 18
+   * - Content-Length 16
+     - 12
+     - 13
+     - 18
+   * - chunked, one 2-byte chunk
+     - 12
+     - 12
+     - 20
+   * - chunked, chunks of 1 and 3 bytes
+     - 12
+     - 12
+     - 23
+
+The GET takes 13 cycles when the body's last byte lies in a later beat than
+the POST's end of headers and is not the last byte of its beat, because the
+pass that ends the body then stops early. Otherwise it takes 12. The column
+without the hold is the frozen RTL's (runs/07).
 
 Throughput
 ==========

@@ -19,3 +19,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06,trial G,hfc_top,flat timing,4.24,0,17.9,,,,,8.64 um rows; lane ingress 500 ps with 35 ps minimum
 06,c5383f7,hfc_lane,sign-off,23.5,0,14.5,10,0,20812,46604,trial G built from committed files; OPEN with mutants
 06,c5383f7,hfc_top,sign-off,37.1,0,17.2,868,0,101322,29544,trial G; flat timing +8.58 ps setup and +17.25 ps hold
+07,d59711f,hfc_lane,synthesis,0,,,,,,44638,layout estimate of synthesis; 42258 cells from the frozen RTL with the same script

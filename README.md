@@ -26,7 +26,7 @@ run is named in the table. Figures that rest on the SRAMs' typical-only views
 |---|---|---|---|
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload, top sign-off run |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 13 | test=latency |
+| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency, commit d59711f (runs/07) |
 | Setup at SS, every mode, lane | slack at least 0 | +23.5 ps | lane sign-off run |
 | Setup at SS, every mode, top with lane views | slack at least 0 | +37.1 ps | top sign-off run |
 | Hold at FF, every mode | slack at least 0 | +14.5 ps lane, +17.2 ps top | sign-off runs |
@@ -84,7 +84,10 @@ their versions and the step each one runs.
 
 The RTL is frozen at commit 0b7de66, the RTL of every layout and sign-off run
 since runs/03. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, and it is recorded in runs/.
+review or a failing test, and it is recorded in runs/. One such change has
+landed: the ingress holds its port after a request that may have a body until
+the parser has decided, because the latency run measured 23 cycles behind a
+chunked body (runs/07). It is not yet in a layout.
 
 ## Documents
 
@@ -108,9 +111,9 @@ review or a failing test, and it is recorded in runs/.
   is within each level's share before it.
 - At the top, the virus drop counts each lane at its sustained-workload power
   (35.7 mW), which is higher than the lane's own virus power (29.7 mW).
-- A request whose end of headers arrives right behind a request with
-  Content-Length or Transfer-Encoding can wait up to about 17 cycles, over the
-  14-cycle limit. No run measures this case yet.
+- The ingress hold behind requests with a body (runs/07) adds about 2,400
+  cells to the lane's synthesis and has not been placed, so the lane's flat
+  timing at the ingress is not checked again with it.
 - Coverage does not reach the background scrub, which starts every 2^24
   cycles, or a client count's saturation, because the bench cannot set the
   time base from the ports.
