@@ -316,7 +316,7 @@ def build_latency(run):
         bodies_then_shortest(run, traffic)
     run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
                   3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
-                  5: "verdict_latency_cycles"}
+                  5: "verdict_latency_cycles", 6: "verdict_latency_cycles"}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -325,7 +325,8 @@ LATENCY_CHUNKS = (b"2\r\nab\r\n0\r\n\r\n", b"1\r\nx\r\n3\r\nabc\r\n0\r\n\r\n")
 
 def bodies_then_shortest(run, traffic):
     """Send a POST with a body and then the shortest GET on one flow, with the body's last byte
-    at each byte of a beat: Content-Length bodies in phase 4, chunked bodies in phase 5."""
+    at each byte of a beat: Content-Length bodies in phase 4, chunked bodies in phase 5. Then
+    send another flow's shortest GET between the segments of a chunked body, in phase 6."""
     rng = run.rng
     lane = traffic.lane
     flow = rng.randrange(model.FLOWS)
@@ -353,6 +354,17 @@ def bodies_then_shortest(run, traffic):
             assert (len(head) + len(body) - 1) % BEAT_BYTES == alignment
             traffic.segment(flow, head + body + rng.choice(gets), source, first, 40, phase)
             first = False
+
+    # Send the shortest GET of another flow after each segment of a chunked body, in phase 6
+    other = rng.choice([candidate for candidate in range(model.FLOWS) if candidate != flow])
+    other_source = rng.getrandbits(32)
+    uri = make_uri(rng, lane, True, 2, 8)
+    head = request_bytes(b"POST", uri, [(b"Host", host), (b"Transfer-Encoding", b"chunked")])
+    chunks = b"".join(b"1\r\n" + bytes([rng.choice(b"xyz")]) + b"\r\n" for _ in range(24))
+    stream = head + chunks + b"0\r\n\r\n"
+    for number, offset in enumerate(range(0, len(stream), 32)):
+        traffic.segment(flow, stream[offset:offset + 32], source, False, 40 if number == 0 else 0, 6)
+        traffic.segment(other, rng.choice(gets), other_source, number == 0, 0, 6)
 
 
 def segments_scenarios(run, traffic):
