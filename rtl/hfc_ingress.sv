@@ -272,7 +272,7 @@ module hfc_ingress (
     else if (incoming_end)
       ready_next = ready_if_end && spent_ends == 5'd0 && !predict;
     else
-      ready_next = ready_if_plain;
+      ready_next = ready_if_plain && !predict;
   end
 
   // Register the ready flag
@@ -508,13 +508,13 @@ module hfc_ingress (
       framing_before = FRAMING_UNKNOWN;
   end
 
-  // Hold the port after a possible end of a request that may have a body, until the parser has
-  // taken every beat and decided, because the decision and the body's passes would otherwise
-  // delay the next request inside the lane
+  // Hold the port after each beat of a request that may have a body, until the parser has taken
+  // every beat and decided, because the decision and the chunks' passes would otherwise delay the
+  // next request inside the lane, on this flow or another
   assign predict = in_sos ? !in_new && (!history_known || history_predicts) : announces(framing_now);
 
   assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
-  assign settle_start  = accepted_last && announces(framing_base) && entry_ends[last_entry] != 5'd0;
+  assign settle_start  = accepted_last && announces(framing_base);
   assign settle_hold   = settle_start || (settle && !drained);
   assign clear_framing = settle && drained && parse_plain;
 
