@@ -47,6 +47,16 @@ module hfc_ingress (
   localparam logic [31:0] CONTENT_START  = "cont";
   localparam logic [31:0] TRANSFER_START = "tran";
 
+  // Byte codes kept with a beat: the letters of cont and tran in any case, and LF
+  localparam logic [2:0] CODE_OTHER = 3'd0;
+  localparam logic [2:0] CODE_C     = 3'd1;
+  localparam logic [2:0] CODE_O     = 3'd2;
+  localparam logic [2:0] CODE_N     = 3'd3;
+  localparam logic [2:0] CODE_T     = 3'd4;
+  localparam logic [2:0] CODE_R     = 3'd5;
+  localparam logic [2:0] CODE_A     = 3'd6;
+  localparam logic [2:0] CODE_LF    = 3'd7;
+
   typedef struct packed {
     logic       announced;
     logic [2:0] line;
@@ -54,6 +64,17 @@ module hfc_ingress (
 
   localparam framing_t FRAMING_NEW     = '{announced: 1'b0, line: LINE_START};
   localparam framing_t FRAMING_UNKNOWN = '{announced: 1'b1, line: LINE_OTHER};
+
+  // Line starts of one beat, independent of the flow's state before it. Bit [w][k] of the
+  // resume fields is for a start of k bytes of name w (0 cont, 1 tran) carried into the beat.
+  typedef struct packed {
+    logic            line_feed;
+    logic            whole_inner;
+    logic            whole_first;
+    logic [2:0]      tail;
+    logic [1:0][3:0] resume_whole;
+    logic [1:0][3:0] resume_open;
+  } starts_t;
 
   typedef struct packed {
     logic [127:0] data;
@@ -65,7 +86,7 @@ module hfc_ingress (
     logic [31:0]  src;
     logic [15:0]  ends;
     logic         after_lf;
-    framing_t     framing_before;
+    logic [47:0]  codes;
   } beat_t;
 
   beat_t        entry [2];
@@ -138,6 +159,7 @@ module hfc_ingress (
   framing_t     framing_folded;
   framing_t     framing_now;
   framing_t     framing_looked_up;
+  framing_t     framing_segment;
   logic         history_predicts;
   logic         predict;
   logic         settle;
@@ -145,20 +167,28 @@ module hfc_ingress (
   logic         settle_hold;
   logic         drained;
   logic         clear_framing;
-  framing_t     framing_before;
-  logic [15:0]  fold_line_feed;
-  logic [4:0]   fold_tail;
-  logic [4:0]   fold_left;
-  logic         fold_whole;
-  logic         fold_whole_from [4];
-  logic         fold_open_from  [4];
-  logic         fold_open_at    [2][16];
+  logic [47:0]  incoming_codes;
+  starts_t      last_starts;
+  logic [1:0]   resume_count;
 
-  // Compare a byte with a letter of cont or tran, in any case
-  function automatic logic start_byte(input logic [7:0] value, input logic transfer, input int index);
+  // Code a byte for the name starts
+  function automatic logic [2:0] code_of(input logic [7:0] value);
+    case (value | 8'h20)
+      8'h63:   return CODE_C;
+      8'h6F:   return CODE_O;
+      8'h6E:   return CODE_N;
+      8'h74:   return CODE_T;
+      8'h72:   return CODE_R;
+      8'h61:   return CODE_A;
+      default: return value == 8'h0A ? CODE_LF : CODE_OTHER;
+    endcase
+  endfunction
+
+  // Compare a coded byte with a letter of cont or tran
+  function automatic logic start_byte(input logic [2:0] code, input logic transfer, input int index);
     logic [7:0] letter;
     letter = transfer ? TRANSFER_START[8*(3 - index) +: 8] : CONTENT_START[8*(3 - index) +: 8];
-    return (value | 8'h20) == letter;
+    return code == code_of(letter);
   endfunction
 
   // A request with these bytes behind it may announce a body
@@ -297,7 +327,7 @@ module hfc_ingress (
       entry[head ^ count[0]].src      <= in_src;
       entry[head ^ count[0]].ends     <= incoming_ends;
       entry[head ^ count[0]].after_lf <= before_lf;
-      entry[head ^ count[0]].framing_before <= framing_before;
+      entry[head ^ count[0]].codes    <= incoming_codes;
     end
   end
 
@@ -413,99 +443,126 @@ module hfc_ingress (
   assign ingress_busy = count != 2'd0 || flight_head != flight_tail || drain_count != 4'd0
                         || credits_used != 4'd0 || tokens != 7'sd2 || settle;
 
-  // Follow the line starts of the last accepted beat, from the state its flow had before it
-  assign framing_base = entry[last_entry].sos ? entry[last_entry].framing_before : framing_tracked;
-
+  // Code the incoming bytes
   always_comb begin
-    logic [7:0] value;
-    logic       begins;
-    logic       fits;
+    for (int i = 0; i < 16; i++)
+      incoming_codes[3*i +: 3] = code_of(in_data[8*i +: 8]);
+  end
+
+  // Summarize the line starts of the last accepted beat from its codes
+  always_comb begin
+    logic [2:0]  code [16];
+    logic [15:0] valid;
+    logic [15:0] line_feed;
+    logic [4:0]  bytes;
+    logic        fits;
+    logic        open;
+    logic [15:0] tail_first;
+    logic [1:0]  tail_left;
+    logic [15:0] open_at [2];
+    bytes = entry[last_entry].bytes;
     for (int p = 0; p < 16; p++) begin
-      value = entry[last_entry].data[8*p +: 8];
-      fold_line_feed[p] = 5'(p) < entry[last_entry].bytes && value == 8'h0A;
+      code[p]      = entry[last_entry].codes[3*p +: 3];
+      valid[p]     = 5'(p) < bytes;
+      line_feed[p] = valid[p] && code[p] == CODE_LF;
     end
+    last_starts = '0;
+    last_starts.line_feed = |line_feed;
 
     // Find four bytes of a name start at a line start
-    fold_whole = 1'b0;
-    for (int p = 0; p < 13; p++) begin
-      begins = p == 0 ? framing_base.line == LINE_START : fold_line_feed[p-1];
+    for (int p = 0; p < 13; p++)
       for (int w = 0; w < 2; w++) begin
-        fits = begins && 5'(p + 3) < entry[last_entry].bytes;
+        fits = 5'(p + 3) < bytes;
         for (int k = 0; k < 4; k++)
-          fits = fits && start_byte(entry[last_entry].data[8*(p+k) +: 8], w[0], k);
-        fold_whole = fold_whole || fits;
+          fits = fits && start_byte(code[p+k], w[0], k);
+        if (p == 0)
+          last_starts.whole_first = last_starts.whole_first || fits;
+        else
+          last_starts.whole_inner = last_starts.whole_inner || (fits && line_feed[p-1]);
       end
-    end
 
-    // Continue a start carried from the previous beat
-    for (int m = 1; m < 4; m++) begin
-      fold_whole_from[m] = 5'(4 - m) <= entry[last_entry].bytes;
-      fold_open_from[m]  = 5'(4 - m) > entry[last_entry].bytes;
-      for (int j = 0; j < 4 - m; j++)
-        if (!start_byte(entry[last_entry].data[8*j +: 8], framing_base.line[2], m + j)) begin
-          fold_whole_from[m] = 1'b0;
-          if (5'(j) < entry[last_entry].bytes)
-            fold_open_from[m] = 1'b0;
-        end
-    end
-    fold_whole_from[0] = 1'b0;
-    fold_open_from[0]  = 1'b0;
-
-    // Match the bytes after each offset that run to the beat's end against a name start
-    for (int q = 0; q < 16; q++)
-      for (int w = 0; w < 2; w++) begin
-        fold_open_at[w][q] = 5'(q) < entry[last_entry].bytes && entry[last_entry].bytes - 5'(q) < 5'd4;
+    // Match the bytes from each offset to the beat's end against a name start
+    for (int w = 0; w < 2; w++)
+      for (int q = 0; q < 16; q++) begin
+        open_at[w][q] = valid[q] && bytes - 5'(q) < 5'd4;
         for (int k = 0; k < 3; k++)
-          if (q + k < 16 && 5'(q + k) < entry[last_entry].bytes
-              && !start_byte(entry[last_entry].data[8*(q+k) +: 8], w[0], k))
-            fold_open_at[w][q] = 1'b0;
+          if (q + k < 16 && valid[q+k] && !start_byte(code[q+k], w[0], k))
+            open_at[w][q] = 1'b0;
+      end
+
+    // Take the line after the last LF, or from the first byte
+    tail_first = 16'd1;
+    for (int p = 0; p < 16; p++)
+      if (line_feed[p])
+        tail_first = p < 15 ? 16'd1 << (p + 1) : 16'd0;
+    tail_left = 2'd0;
+    for (int q = 0; q < 16; q++)
+      if (tail_first[q])
+        tail_left = 2'(bytes - 5'(q));
+    if (!(|(tail_first & valid)))
+      last_starts.tail = LINE_START;
+    else if (|(tail_first & open_at[0]))
+      last_starts.tail = {1'b0, tail_left};
+    else if (|(tail_first & open_at[1]))
+      last_starts.tail = {1'b1, tail_left};
+    else
+      last_starts.tail = LINE_OTHER;
+
+    // Continue a start of one to three bytes carried from the previous beat
+    for (int w = 0; w < 2; w++)
+      for (int m = 1; m < 4; m++) begin
+        fits = 5'(4 - m) <= bytes;
+        open = 5'(4 - m) > bytes;
+        for (int j = 0; j < 4 - m; j++)
+          if (!start_byte(code[j], w[0], m + j)) begin
+            fits = 1'b0;
+            if (5'(j) < bytes)
+              open = 1'b0;
+          end
+        last_starts.resume_whole[w][m] = fits;
+        last_starts.resume_open[w][m]  = open;
       end
   end
 
+  // Follow the flow's line starts over the last accepted beat, from the table for a segment's
+  // first beat, where record_hit still holds the lookup made when the beat was accepted
   always_comb begin
-    fold_tail = 5'd0;
-    for (int p = 0; p < 16; p++)
-      if (fold_line_feed[p])
-        fold_tail = 5'(p + 1);
-    fold_left = entry[last_entry].bytes - fold_tail;
+    framing_t looked_up;
+    looked_up = '0;
+    for (int e = 0; e < HISTORY_ENTRIES; e++)
+      looked_up = looked_up | ({4{record_hit[e]}} & history_framing[e]);
+    framing_looked_up = looked_up;
+    if (entry[last_entry].new_flow)
+      framing_segment = FRAMING_NEW;
+    else if (record_hit != '0)
+      framing_segment = framing_looked_up;
+    else
+      framing_segment = FRAMING_UNKNOWN;
   end
 
+  assign framing_base = entry[last_entry].sos ? framing_segment : framing_tracked;
+  assign resume_count = framing_base.line[1:0];
+
   always_comb begin
-    framing_folded.announced = framing_base.announced || fold_whole
-                               || fold_whole_from[framing_base.line[1:0]];
-    if (fold_line_feed != 16'd0 || framing_base.line == LINE_START) begin
-      if (fold_left == 5'd0)
-        framing_folded.line = LINE_START;
-      else if (fold_open_at[0][fold_tail[3:0]])
-        framing_folded.line = {1'b0, fold_left[1:0]};
-      else if (fold_open_at[1][fold_tail[3:0]])
-        framing_folded.line = {1'b1, fold_left[1:0]};
-      else
-        framing_folded.line = LINE_OTHER;
-    end else if (fold_open_from[framing_base.line[1:0]])
-      framing_folded.line = {framing_base.line[2], framing_base.line[1:0] + entry[last_entry].bytes[1:0]};
+    framing_folded.announced = framing_base.announced || last_starts.whole_inner
+                               || (framing_base.line == LINE_START && last_starts.whole_first)
+                               || last_starts.resume_whole[framing_base.line[2]][resume_count];
+    if (last_starts.line_feed || framing_base.line == LINE_START)
+      framing_folded.line = last_starts.tail;
+    else if (last_starts.resume_open[framing_base.line[2]][resume_count])
+      framing_folded.line = {framing_base.line[2], resume_count + entry[last_entry].bytes[1:0]};
     else
       framing_folded.line = LINE_OTHER;
   end
 
   assign framing_now = accepted_last ? framing_folded : framing_tracked;
 
-  // Look up the framing of a segment's flow, which a flow missing from the table may have announced
+  // Look up whether a segment's flow may have announced a body, which a flow missing from the
+  // table may have
   always_comb begin
-    framing_t looked_up;
-    looked_up        = '0;
     history_predicts = 1'b0;
-    for (int e = 0; e < HISTORY_ENTRIES; e++) begin
-      looked_up        = looked_up | ({4{history_hit[e]}} & history_framing[e]);
+    for (int e = 0; e < HISTORY_ENTRIES; e++)
       history_predicts = history_predicts || (history_hit[e] && announces(history_framing[e]));
-    end
-    framing_looked_up = looked_up;
-    if (in_new)
-      framing_before = FRAMING_NEW;
-    else if (history_known)
-      framing_before = framing_looked_up;
-    else
-      framing_before = FRAMING_UNKNOWN;
   end
 
   // Hold the port after each beat of a request that may have a body, until the parser has taken
