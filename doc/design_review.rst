@@ -49,16 +49,18 @@ First review
      - serious
      - The ingress admission rule keeps an accepted request from waiting in
        the lane behind other requests, and closes the port for a cycle after
-       two beats in a row with request ends. After the end of headers of a
-       request that may have a Content-Length or Transfer-Encoding header it
-       holds the port until the parser has decided and taken every accepted
-       beat, which the GET behind a short body needed (18 and 23 cycles before,
-       runs/07). The URI part leaves two cycles ahead of the client part, no
+       two beats in a row with request ends. After each beat of a request
+       that may have a Content-Length or Transfer-Encoding header it holds the
+       port until the parser has decided and taken every accepted beat, which
+       the GET behind a short body or behind another flow's chunks needed (18,
+       23 and 28 cycles before, runs/07). The URI part leaves two cycles ahead
+       of the client part, no
        segment start waits for a context write-back, and the client counter's
        scrub takes free slots. The latency run now measures at most 13 cycles.
      - +test=latency, back-to-back shortest requests on one flow and on
-       interleaved flows, and the shortest GET behind a Content-Length or
-       chunked body ending at each byte of a beat
+       interleaved flows, the shortest GET behind a Content-Length or chunked
+       body ending at each byte of a beat, and another flow's GET between the
+       segments of a chunked body
    * - R5
      - A keep-alive POST body is parsed as the next request line.
      - serious

@@ -334,7 +334,7 @@ ingress keeps these quantities:
      - 1 if the flow of the beat accepted in this cycle may have announced a
        body (see Requests with a body below)
    * - H
-     - 1 while the port is held after a possible end with M
+     - 1 while the port is held after a beat with M
 
 T', P' and C' are the values after the coming edge. They count the cycle's
 refill, retirements, completed requests, rq_done and the charge for the beat
@@ -344,7 +344,7 @@ flop is loaded with
    in_ready = enable and (occupancy < 2) and (no beat with in_eos accepted)
    and (T' - a >= 0) and (4 - C' - P' - a >= 0)
    and not (a = 1 and the beat accepted in the cycle before had a possible end)
-   and not (a = 1 and M = 1) and not H'
+   and not (a beat is accepted and M = 1) and not H'
 
 enable is 0 while a clearing sweep runs and from a rising mbist_start until the
 test has ended and mbist_start has fallen. The last term closes the port for
@@ -392,9 +392,10 @@ Requests with a body
 
 A request with a Content-Length or Transfer-Encoding header costs the parser's
 loop two or four decision cycles at its end of headers, and each body or chunk
-event costs one more pass (see Pipeline and passes). A request accepted right
-behind it would wait for those cycles in the parser's FIFOs. The ingress
-therefore holds the port after such a request until the parser has settled.
+event costs one more pass (see Pipeline and passes). A request accepted behind
+it, on its flow or on another, would wait for those cycles in the parser's
+FIFOs. The ingress therefore admits such a request one beat at a time, each
+after the parser has settled.
 
 For each flow the ingress keeps a mark M and how far the current line's first
 bytes match. A line that begins with cont or tran, in any case, sets M once
@@ -402,21 +403,24 @@ its fourth byte is accepted, and a line that so far holds only the first one
 to three of those bytes counts as M too. These lines include every header
 that the parser takes as Content-Length or Transfer-Encoding. Such a header
 line starts at least 16 bytes before its request's last header byte, so its
-first byte is accepted in an earlier beat, and M is known when the beat with
-the end of headers arrives. The ingress follows the accepted beats one cycle
-behind the port, off the path from in_data to in_ready. At in_eos M is stored
-with the flow's line ends in the history table. A segment with in_new starts
-with M clear, and a continued flow missing from the table is taken to have M
-set.
+first byte is accepted in an earlier beat, and M is set when the beat with
+the end of headers is accepted. The ingress keeps a 3-bit code for each byte
+of a buffered beat (a letter of cont or tran, LF, or another byte) and follows
+the line starts from these codes one cycle behind the port, off the path from
+in_data to in_ready. At in_eos M is stored with the flow's line ends in the
+history table. A segment with in_new starts with M clear, and a continued flow
+missing from the table is taken to have M set.
 
-When a beat with a possible end and M is accepted, H is set in the next cycle
-and held until the ingress buffer is empty, every accepted beat has been
+When a beat is accepted while M is set for its flow, H is set in the next
+cycle and held until the ingress buffer is empty, every accepted beat has been
 finished by the loop, and the loop is not deciding. In that cycle M is cleared
 if the loop holds the flow at a request line, in a header line with no
-Content-Length or Transfer-Encoding name begun or seen, in BODY or in LOST. In
-a chunked body M stays set, and the port is held again after the possible end
-in the empty line that follows the last chunk. A beat accepted after the hold
-waits at most for the pass that ends a Content-Length body.
+Content-Length or Transfer-Encoding name begun or seen, in BODY or in LOST.
+The beats of a request after its framing header, and every beat of a chunked
+body up to the empty line after its last chunk, are therefore admitted one at
+a time, and a Content-Length body runs at the full rate once the decision is
+made. A beat accepted after a hold waits at most for the pass that ends a
+Content-Length body.
 
 Other lines that begin like these, such as a Content-Type header or a line
 whose first byte is c or t at the end of a beat, can cost a hold until the
@@ -1326,11 +1330,12 @@ request would have used, which delays that request by one slot. Each cycle
 that the request's beat waits in the parser's FIFOs, behind a pass that
 stopped early, also adds one. A request with Content-Length or
 Transfer-Encoding stops its pass at the end of headers for two or four
-decision cycles, and a body or chunk event stops one more pass each, so a
-request accepted right behind it would wait 6 to 11 cycles. The admission rule
-holds the port after such a request until the parser has settled (see
-Requests with a body under Ingress and admission), which leaves a wait of one
-cycle at most, behind the pass that ends a Content-Length body or behind a
+decision cycles, and a body or chunk event stops one more pass each. A request
+accepted right behind it would wait 6 cycles behind a short Content-Length
+body, and up to 16 behind the chunks of another flow. The admission rule
+takes a request with such a header one beat at a time from that header on
+(see Requests with a body under Ingress and admission), which leaves a wait of
+one cycle at most, behind the pass that ends a Content-Length body or behind a
 beat with two ends of headers. The latency is then 13 cycles.
 
 The latency run (test=latency) measures single requests, back-to-back
@@ -1338,9 +1343,10 @@ shortest requests on one flow and on interleaved flows, and a POST followed
 on its flow by the shortest GET. The POST's body has 1, 6 or 16 bytes by
 Content-Length, or is chunked as one chunk of 2 bytes or chunks of 1 and 3
 bytes, each followed by the last chunk. Each body ends once at every byte of a
-beat.
+beat. A last phase sends a POST with 24 one-byte chunks in 32-byte segments,
+and the shortest GET of another flow after each segment.
 
-.. list-table:: Latency behind a body, largest over the 16 positions of the body's last byte and the four lanes
+.. list-table:: Latency behind a body, largest over the body's positions and the four lanes
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1368,6 +1374,10 @@ beat.
      - 12
      - 12
      - 23
+   * - chunked, 24 chunks of 1 byte, GET of another flow
+     - 12
+     - 12
+     - 28
 
 The GET takes 13 cycles when the body's last byte lies in a later beat than
 the POST's end of headers and is not the last byte of its beat, because the

@@ -19,7 +19,7 @@ the frozen RTL the run failed:
 Cause
 -----
 
-A probe bound into the testbench for this run (not kept) printed the lane's
+A probe bound into the testbench for these runs (not kept) printed the lane's
 ingress and parser loop in each cycle. For the 1-byte body that ends at byte
 1, with the POST's end of headers at byte 0 of the same beat, lane 0 gave:
 
@@ -52,24 +52,39 @@ from in_data to it already takes about 330 ps (runs/06).
 Fix
 ---
 
-The ingress now holds the port after a possible end of headers of a request
-that may have announced a body, until the parser has settled (commit
-d59711f). It follows the line starts of each flow one beat behind the port
-and marks a request whose header line begins with cont or tran in any case.
-A framing header line begins at least 16 bytes before its request's last
-header byte, so the mark is known from earlier beats when the beat with the
-end of headers arrives, and only the history lookup of a segment's first beat
-is on the path from the port. The hold ends when the ingress buffer is empty,
+Commit d59711f made the ingress hold the port after a possible end of headers
+of a request that may announce a body, until the ingress buffer is empty,
 every accepted beat has been taken by the parser's loop and the loop is not
-deciding. The loop reports whether the flow is then free of framing, which
-keeps the mark through a chunked body until its last chunk. The specification
-gives the rule under Ingress and admission, Requests with a body. The ingress
-unit test gained two cases: the beat after such an end of headers waits while
-the parser decides, and look-alike names (Connection, Cookie, Trailer, TE)
-are not held. Each case failed on a copy of the ingress that predicted
-nothing or compared only the first letter.
+deciding. The ingress follows the line starts of each flow one beat behind
+the port and marks a request whose header line begins with cont or tran, in
+any case. A framing header line begins at least 16 bytes before its request's
+last header byte, so the mark is known from earlier beats when the beat with
+the end of headers arrives. At the end of a hold the loop reports whether the
+flow is free of framing, which keeps the mark through a chunked body. Phases 4
+and 5 then gave 13 and 12.
 
-The same case with the fix:
+A new phase 6 (commit 652a621) sends a POST with 24 one-byte chunks in 32-byte
+segments, and the shortest GET of another flow after each segment. It failed
+at 28 cycles, with the frozen RTL and with d59711f alike, because chunk beats
+carry no possible end, were admitted at full rate, and queued three passes a
+chunk in front of the other flow's GET. Commit 272c0b1 holds the port after
+every beat of a marked flow instead, so a chunked body is admitted one beat at
+a time. Phase 6 then gave 12.
+
+The lane's synthesis of 272c0b1 put the admission path from in_flow to the
+ready flag at -103.1 ps in a timing without wires, against -62.7 ps for the
+frozen RTL (the next section gives the method). Commit 29e5a83 stores a 3-bit
+code for each byte of a buffered beat and follows the mark from those codes,
+and reads a segment's mark through the registered hits of the history lookup.
+Every bench run then gave the same figures and the same number of holds.
+
+The specification gives the rule under Ingress and admission, Requests with a
+body. The ingress unit test gained two cases: the beat after such an end of
+headers waits while the parser decides, and look-alike names (Connection,
+Cookie, Trailer, TE) are not held. Each case failed on a copy of the ingress
+that predicted nothing or compared only the first letter.
+
+The case of the first trace with the fix:
 
 ::
 
@@ -95,8 +110,8 @@ The GET's latency by the byte of a beat that holds the body's last byte (0 to
    :widths: 22 39 39
 
    * - Body
-     - Before (commit 17acd1b)
-     - After (commit d59711f)
+     - Frozen RTL
+     - Commit 29e5a83
    * - Content-Length 1
      - 17 18 18 18 18 18 18 18 18 18 18 18 18 18 18 17
      - 13 12 12 12 12 12 12 12 12 12 12 12 12 12 12 12
@@ -113,43 +128,79 @@ The GET's latency by the byte of a beat that holds the body's last byte (0 to
      - 23 22 22 22 21 22 21 22 22 21 22 22 21 22 21 20
      - 12 at every byte
 
-The POST took 12 cycles in every case, before and after. The 13s are the
-body's pass that stops early in the beat after the POST's end of headers.
+The POST took 12 cycles in every case. The 13s are the body's pass that stops
+early in the beat after the POST's end of headers. In phase 6 the other
+flow's GETs took at most 28 cycles with the frozen RTL and 12 with the fix.
 
-=============================  ===============  ==============
-Figure                         Before           After
-=============================  ===============  ==============
-verdict_latency_cycles         23               13
-lane_bytes_per_cycle           12.801           12.801
-lane_cycles_per_verdict        4.000            4.000
-hot_uri lane_bytes_per_cycle   12.804           12.804
-=============================  ===============  ==============
+=============================  ===========  ===============
+Figure                         Frozen RTL   Commit 29e5a83
+=============================  ===========  ===============
+verdict_latency_cycles         28           13
+lane_bytes_per_cycle           12.801       12.801
+lane_cycles_per_verdict        4.000        4.000
+hot_uri lane_bytes_per_cycle   12.804       12.804
+=============================  ===========  ===============
 
-The figures after come from ``signoff run signoff/hfc_top.toml --only
-lock,design,bench`` and the same run of signoff/hfc_lane.toml with the RTL of
-commit d59711f, both PARTIAL with lock, design and bench passing, and from
-tb/run_bench.sh, where all 12 runs pass in 25 s of simulation. The figures
-before come from tb/run_bench.sh and from test=latency with the new vectors,
-both on the frozen RTL. The probe counted the holds: none in test=workload
-and test=hot_uri, one in lane 3 of test=virus, whose random request lines can
-begin with c or t, 108 a lane in test=latency, and 108 to 281 a lane in
-test=segments and test=random.
+The figures of the fix come from ``signoff run signoff/hfc_top.toml --only
+lock,design,bench`` and the same run of signoff/hfc_lane.toml, both PARTIAL
+with lock, design and bench passing, and from tb/run_bench.sh, where all 12
+runs pass in 27 s of simulation. The frozen RTL's come from tb/run_bench.sh
+and from test=latency with the new vectors. The probe counted the holds: none
+in test=workload and test=hot_uri, one in lane 3 of test=virus, whose random
+request lines can begin with c or t, 161 a lane in test=latency, and 224 to
+1,079 a lane in test=segments and test=random.
 
-Synthesis of the lane (make synth-lane, 3 threads) gave 44,638 cells, 5,838
-of them registers, where the frozen RTL gives 42,258 and 5,760 with the same
-script, well under the limit of 56,000. The ingress alone, synthesized on its
-own for size, grew from 2,908 to 3,832 cells. The layout estimate met the
-clock with 0 ps to spare, against 6 ps for the frozen RTL, on a path in the
-parser's field stage that the change does not touch. Timing of both netlists
-without wires or repair, with the lane's flow constraints, put the worst path
-into the ingress ready flag at -60.9 ps after and -62.7 ps before, so the
-change did not lengthen the admission path.
+Synthesis and timing
+--------------------
+
+The lane was synthesized with make synth-lane (3 threads), and each netlist
+was timed without wires or repair, with the lane's flow constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 22 23
+
+   * - RTL
+     - Cells
+     - Registers
+     - Layout estimate of synthesis
+     - Worst path into the ready flag, no wires
+   * - frozen (0b7de66)
+     - 42,258
+     - 5,760
+     - met, 6 ps to spare
+     - -62.7 ps
+   * - commit 272c0b1
+     - 44,144
+     - 5,838
+     - missed by 71 ps
+     - -103.1 ps
+   * - commit 29e5a83
+     - 45,164
+     - 5,928
+     - missed by 1 ps
+     - -33.8 ps
+
+The worst path into the ready flag starts at in_flow for the frozen RTL and
+272c0b1, and at rq_done for 29e5a83. The cell counts stay well under the limit
+of 56,000. The estimate's worst path
+moves between runs: for 272c0b1 it lay in the parser's field stage, which the
+change does not touch, and for 29e5a83 it is the ready flag's own output to
+in_ready, whose flop now also enables the 96 code flops. The worst ingress
+input path of 29e5a83 has +72.7 ps in the estimate, where the frozen RTL's
+(in_flow to the ready flag) had +35.7 ps.
 
 Not run
 -------
 
 The lane was not placed or routed with this RTL, so its flat timing at the
-ingress, whose margin was +4.24 ps in runs/06, is not checked again. Coverage,
-mutants, equivalence and the four-state run on netlists were not run; the
-four-state run on the RTL (make fourstate) passes. The new logic adds mutant
+ingress, whose margin was +4.24 ps in runs/06, is not checked again. Mutants,
+equivalence and the four-state run on netlists were not run; the four-state
+run on the RTL (make fourstate) passes. Coverage of the lane (signoff --only
+coverage) passes with 98.9% of lines and 99.0% of branches, where the frozen
+RTL had 99.3% and 99.1%: the bench no longer reaches the loop's forwarding of
+a flow that left it the cycle before (hfc_parser_loop.sv, the branch that
+takes the staged state), which the random run reached before through the
+passes that queued behind bodies. The parser's unit test still takes it 77
+times. The new logic adds mutant
 sites in hfc_ingress and hfc_parser_loop that no mutants run has drawn yet.

@@ -20,3 +20,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06,c5383f7,hfc_lane,sign-off,23.5,0,14.5,10,0,20812,46604,trial G built from committed files; OPEN with mutants
 06,c5383f7,hfc_top,sign-off,37.1,0,17.2,868,0,101322,29544,trial G; flat timing +8.58 ps setup and +17.25 ps hold
 07,d59711f,hfc_lane,synthesis,0,,,,,,44638,layout estimate of synthesis; 42258 cells from the frozen RTL with the same script
+07,272c0b1,hfc_lane,synthesis,-71,,,,,,44144,layout estimate; in_flow to the ready flag -103.1 ps without wires (frozen -62.7)
+07,29e5a83,hfc_lane,synthesis,-1,,,,,,45164,layout estimate; worst path into the ready flag -33.8 ps without wires (from rq_done)

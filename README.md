@@ -26,7 +26,7 @@ run is named in the table. Figures that rest on the SRAMs' typical-only views
 |---|---|---|---|
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload, top sign-off run |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency, commit d59711f (runs/07) |
+| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency, commit 29e5a83 (runs/07) |
 | Setup at SS, every mode, lane | slack at least 0 | +23.5 ps | lane sign-off run |
 | Setup at SS, every mode, top with lane views | slack at least 0 | +37.1 ps | top sign-off run |
 | Hold at FF, every mode | slack at least 0 | +14.5 ps lane, +17.2 ps top | sign-off runs |
@@ -85,9 +85,9 @@ their versions and the step each one runs.
 The RTL is frozen at commit 0b7de66, the RTL of every layout and sign-off run
 since runs/03. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and it is recorded in runs/. One such change has
-landed: the ingress holds its port after a request that may have a body until
-the parser has decided, because the latency run measured 23 cycles behind a
-chunked body (runs/07). It is not yet in a layout.
+landed: the ingress takes a request that may have a body one beat at a time,
+each after the parser has settled, because the latency run measured up to 28
+cycles behind a body (runs/07). It is not yet in a layout.
 
 ## Documents
 
@@ -111,7 +111,7 @@ chunked body (runs/07). It is not yet in a layout.
   is within each level's share before it.
 - At the top, the virus drop counts each lane at its sustained-workload power
   (35.7 mW), which is higher than the lane's own virus power (29.7 mW).
-- The ingress hold behind requests with a body (runs/07) adds about 2,400
+- The ingress hold behind requests with a body (runs/07) adds about 2,900
   cells to the lane's synthesis and has not been placed, so the lane's flat
   timing at the ingress is not checked again with it.
 - Coverage does not reach the background scrub, which starts every 2^24
