@@ -28,3 +28,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10,attempt 3b,hfc_top,flat timing,9.02,0,14.08,3203,0,99383,30095,3a with port buffers at the pins; 48.3%; built
 10,attempt 3b,hfc_lane,sign-off slack,28.6,0,12.7,,,20812,46738,--only slack clocks electrical placement goals
 10,attempt 3b,hfc_top,sign-off slack,12.9,0,15.8,,,99383,30095,--only slack clocks electrical placement
+07,d59711f,hfc_lane,synthesis,0,,,,,,44638,layout estimate of synthesis; 42258 cells from the frozen RTL with the same script
+07,272c0b1,hfc_lane,synthesis,-71,,,,,,44144,layout estimate; in_flow to the ready flag -103.1 ps without wires (frozen -62.7)
+07,29e5a83,hfc_lane,synthesis,-1,,,,,,45164,layout estimate; worst path into the ready flag -33.8 ps without wires (from rq_done)
