@@ -21,6 +21,9 @@ HEIGHT_GRID = 2.16
 CONTEXT_CHANNEL = 20.0
 HALO = 2.0
 LANE_ASPECT = 1.5
+# Outline of the lane at the RTL freeze, at 52%, and the tolerance of the layout check
+LANE_DIE = (117.504, 177.12)
+UTILIZATION_TOLERANCE = 0.05
 LANE_MARGIN_X = 0.864
 LANE_MARGIN_Y = 1.08
 
@@ -134,7 +137,16 @@ def lane_plan(args, sizes):
     core_height = core_area / core_width
     die_width = snap_up(core_width + 2 * LANE_MARGIN_X, WIDTH_GRID)
     die_height = snap_up(core_height + 2 * LANE_MARGIN_Y, HEIGHT_GRID)
+
+    # Keep the outline of the frozen RTL, which the outline goal holds, while the cells fit it
+    if die_width * die_height > LANE_DIE[0] * LANE_DIE[1]:
+        die_width, die_height = LANE_DIE
     core = [LANE_MARGIN_X, LANE_MARGIN_Y, die_width - LANE_MARGIN_X, die_height - LANE_MARGIN_Y]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    filled = (std_area + macro_area + tap_area(core_width, core_height, sizes)) / (core_width * core_height)
+    if filled > UTILIZATION + UTILIZATION_TOLERANCE:
+        sys.exit(f"floorplan: the lane's cells fill {100 * filled:.1f}% of its {die_width} x {die_height} um outline")
 
     # Context macros face each other across their logic, north-west
     context_width, context_height = sizes["fakeram_256x128"]
