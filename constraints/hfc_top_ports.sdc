@@ -18,13 +18,20 @@ set_input_delay {*}$core_clock -max 550 [get_ports vd_ready*]
 set_input_delay {*}$core_clock -min 0 [get_ports vd_ready*]
 
 # Scan and test, 25% of the core clock's period in each mode
-# The lanes take 40% at their own pins, which leaves 15% for the top's wire to four lanes
+# The lanes take 40% at their own pins, which leaves 15% for the top's wire to four lanes. Chains 0 to
+# 38 shift on clk, and chain 39 on reg_clk is timed with the register port.
 set test_budget [expr {0.25 * $clk_period}]
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
 set_input_delay {*}$core_clock -max $test_budget $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
-set_output_delay {*}$core_clock -max $test_budget [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max $test_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 
 # Register port, 40% of its period
 set register_clock [at_mean_arrival reg_clk]
@@ -34,6 +41,13 @@ set_input_delay {*}$register_clock -max $register_budget $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $register_budget [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan chain 39, which holds the register port's flops, 25% of reg_clk's period like the other chains
+set register_chain_budget [expr {0.25 * $reg_period}]
+set_input_delay {*}$register_clock -max $register_chain_budget [get_ports {scan_in[39]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register_clock -max $register_chain_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[39]}]
 
 # Test access port, 40% of its period
 set tap_clock [at_mean_arrival tck]
