@@ -11,6 +11,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
+# test_mode is left free, because MBIST runs with it high when the TAP starts it and low when a register does
 # The chains stand still while the engines run
 set_case_analysis 0 [get_ports scan_en]
 # The BIST select is a sequencer register held at 1, and its flop gives that value inverted on QN

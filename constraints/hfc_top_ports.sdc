@@ -58,11 +58,19 @@ set_output_delay {*}$tap_clock -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 
 # Asynchronous resets
-# Each reset is asserted at any time and meets only the asynchronous clears of its synchronizer. Bound its wire to one period of the clock it is synchronized to, and time no hold, since the synchronizer absorbs the release.
+# Each reset may be asserted at any time and reaches only asynchronous clears, so its wire is bounded
+# and no hold is timed. Two-flop synchronizers absorb the release of rst_n and reg_rst_n, and the TAP
+# stays in Test-Logic-Reset through the release of trst_n, which comes with tms high.
+
+# rst_n clears the core's reset synchronizer and the port's copy of it, within one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n clears the port's reset synchronizer, within the register port's budget
 set_max_delay $register_budget -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+
+# trst_n clears the TAP's flops directly, within the TAP's budget
 set_max_delay $tap_budget -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
