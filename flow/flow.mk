@@ -21,8 +21,8 @@ LANE_RESULTS = build/hfc_lane/results/asap7/hfc_lane/base
 TOP_RESULTS = build/hfc_top/results/asap7/hfc_top/base
 STAGE = $(MAKE) --no-print-directory -f Makefile
 
-LANE_STAGES = synth plan floorplan place cts route final views
-TOP_STAGES = synth plan floorplan place cts route final views
+LANE_STAGES = synth plan floorplan place cts route final views sdc
+TOP_STAGES = synth plan floorplan place cts route final views sdc
 
 .PHONY: synth-lane synth-top place-lane place-top lane top layout early-lane handoff
 
@@ -113,6 +113,27 @@ build/hfc_lane/done/views: $(call stamp,hfc_lane/views,$(LANE_RESULTS)/6_final.o
 	  || (tail build/hfc_lane/views_$$corner.log; false) || exit 1; done
 	touch $@
 
+# Stand-alone constraints of each mode and corner, with the port budgets worked out on the routed layout
+# Arguments: level, flow results, block libraries with CORNER for the corner, hardened blocks
+HANDOFF_MODES = func scan_shift mbist
+HANDOFF_CORNERS = SS TT FF
+define handoff_sdc
+	rm -rf build/$(1)/sdc
+	mkdir -p build/$(1)/sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(NUM_CORES) -L 1 sh -c 'DESIGN=$(1) MODE=$$0 CORNER=$$1 DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef \
+	    BLOCK_LIBS="$(3)" BLOCKS="$(4)" OUT=build/$(1)/sdc/$(1)_$$0_$$1.sdc \
+	    $(OPENROAD_EXE) -threads 1 -exit -no_splash flow/handoff_sdc.tcl > build/$(1)/sdc/$(1)_$$0_$$1.log 2>&1 \
+	    || { tail build/$(1)/sdc/$(1)_$$0_$$1.log; exit 1; }'
+	grep -h "port registers" build/$(1)/sdc/$(1)_*_SS.log
+	touch build/$(1)/done/sdc
+endef
+
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(filter-out %_flow.sdc %_views.sdc,$(wildcard constraints/$(1)_*.sdc))
+build/hfc_lane/done/sdc: $(call stamp,hfc_lane/sdc,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+	  $(call HANDOFF_SDC_INPUTS,hfc_lane))
+	$(call handoff_sdc,hfc_lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS))
+
 # Top synthesis, the lanes as black boxes
 build/hfc_top/done/synth: $(call stamp,hfc_top/synth,$(RTL_FILES) $(filter-out %_views.sdc,$(wildcard constraints/hfc_top_*.sdc)) \
 	  tools/synth.tcl)
@@ -190,6 +211,10 @@ build/hfc_top/done/views: $(call stamp,hfc_top/views,$(TOP_RESULTS)/6_final.odb 
 	  || (tail build/hfc_top/views_$$corner.log; false) || exit 1; done
 	touch $@
 
+build/hfc_top/done/sdc: $(call stamp,hfc_top/sdc,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	  $(call HANDOFF_SDC_INPUTS,hfc_top) $(LANE_VIEWS))
+	$(call handoff_sdc,hfc_top,$(TOP_RESULTS),$(TOP_VIEW_LIBS),hfc_lane)
+
 # Placed DEF and netlist, for the early checks and the equivalence check
 build/hfc_lane/placed.def: build/hfc_lane/done/place
 build/hfc_top/placed.def: build/hfc_top/done/place
@@ -199,18 +224,17 @@ early-lane: place-lane
 	python3 scripts/check_floorplan.py --level hfc_lane
 	signoff run signoff/hfc_lane.toml --early build/hfc_lane/placed.def
 
-# Hand-off views of each level
+# Hand-off views of each level, with constraints that source nothing
 HANDOFF = build/handoff
 handoff: top
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hfc_lane/constraints $(HANDOFF)/hfc_top/constraints
+	mkdir -p $(HANDOFF)/hfc_lane $(HANDOFF)/hfc_top
 	cp build/hfc_lane/final.gds build/hfc_lane/final.v build/hfc_lane/final.spef build/hfc_lane/final.def \
 	  build/hfc_lane/hfc_lane.lef build/hfc_lane/hfc_lane_SS.lib build/hfc_lane/hfc_lane_TT.lib \
-	  build/hfc_lane/hfc_lane_FF.lib $(HANDOFF)/hfc_lane/
-	cp $(filter-out %_flow.sdc,$(wildcard constraints/hfc_lane_*.sdc)) $(HANDOFF)/hfc_lane/constraints/
+	  build/hfc_lane/hfc_lane_FF.lib build/hfc_lane/sdc/*.sdc $(HANDOFF)/hfc_lane/
 	cp build/hfc_top/final.gds build/hfc_top/final.v build/hfc_top/final.spef build/hfc_top/final.def \
 	  build/hfc_top/hfc_top.lef build/hfc_top/hfc_top_SS.lib build/hfc_top/hfc_top_TT.lib \
-	  build/hfc_top/hfc_top_FF.lib $(HANDOFF)/hfc_top/
-	cp $(filter-out %_flow.sdc,$(wildcard constraints/hfc_top_*.sdc)) $(HANDOFF)/hfc_top/constraints/
+	  build/hfc_top/hfc_top_FF.lib build/hfc_top/sdc/*.sdc $(HANDOFF)/hfc_top/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"
+
