@@ -11,7 +11,8 @@ export TMPDIR ?= /tmp
 -include flow/flow.mk
 
 .PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
-	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps
+	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps \
+	check-handoff
 
 all: place-lane place-top
 
@@ -84,11 +85,19 @@ check-layout-top:
 
 scan-shift: scan-shift-lane scan-shift-top
 
-checks: check-layout scan-shift fourstate fourstate-final flat-timing idle-power
+# Load every hand-off SDC on its level's netlist and parasitics, with nothing sourced
+check-handoff:
+	$(PYTHON) tests/handoff/check_sdc.py --folder $(HANDOFF)/hfc_lane --jobs $(NUM_CORES) \
+	  --out build/handoff_check/hfc_lane
+	$(PYTHON) tests/handoff/check_sdc.py --folder $(HANDOFF)/hfc_top --jobs $(NUM_CORES) \
+	  --out build/handoff_check/hfc_top --block-lib $(HANDOFF)/hfc_lane/hfc_lane_CORNER.lib
+
+checks: check-layout scan-shift fourstate fourstate-final flat-timing idle-power check-handoff
 
 checks-selftest:
 	tests/checks/run.sh
 	tests/timing/run.sh
+	tests/handoff/run.sh
 
 # Static drop maps of the virus run, before the IR ECO
 IR_MAPS = build/ir_maps
@@ -109,7 +118,7 @@ signoff:
 
 signoff-steps:
 	@echo layout lane top lane-virus top-virus ir-maps sources check-layout scan-shift fourstate \
-	  fourstate-final flat-timing idle-power checks-selftest
+	  fourstate-final flat-timing idle-power check-handoff checks-selftest
 
 signoff-layout: handoff
 
@@ -139,4 +148,5 @@ signoff-fourstate: fourstate
 signoff-fourstate-final: fourstate-final
 signoff-flat-timing: flat-timing
 signoff-idle-power: idle-power
+signoff-check-handoff: check-handoff
 signoff-checks-selftest: checks-selftest
