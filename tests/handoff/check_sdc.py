@@ -50,6 +50,14 @@ check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
 puts "end check_setup"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Count the unconstrained endpoints again with the ports' case analysis lifted
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
+}
+puts "begin check_setup_free"
+check_setup -unconstrained_endpoints
+puts "end check_setup_free"
 """
 
 
@@ -144,13 +152,23 @@ def load(args, sdc, corner):
     ideal = re.search(r"^ideal clocks: (.*)$", log, re.M)
     if not ideal or ideal.group(1).strip():
         faults.append(f"{name}: clocks left ideal: {ideal.group(1).strip() if ideal else 'not reported'}")
-    setup = re.search(r"begin check_setup\n(.*?)end check_setup", log, re.S)
-    if not setup:
+    # Endpoints that only the case analysis leaves untimed are OpenSTA's, which passes no edge through a
+    # clock gate whose enable and test enable are both held at 1, as scan_shift holds them
+    setup = re.search(r"begin check_setup\n(.*?)end check_setup\n", log, re.S)
+    free = re.search(r"begin check_setup_free\n(.*?)end check_setup_free", log, re.S)
+    note = ""
+    if not setup or not free:
         faults.append(f"{name}: check_setup gave no report")
-    elif setup.group(1).strip():
-        faults.append(f"{name}: check_setup reports {setup.group(1).strip().splitlines()[0]}")
-    slacks = re.findall(r"^worst slack (?:max|min)? ?(-?[0-9.]+)", log, re.M)
-    summary = f"clocks {clocks.group(1) if clocks else 'none'}, worst slack {' and '.join(slacks) or 'not reported'}"
+    else:
+        warnings = [line for line in setup.group(1).splitlines() if line.startswith("Warning")]
+        held = [line for line in warnings if re.search(r"unconstrained endpoints?\.$", line)]
+        if warnings and held == warnings and not free.group(1).strip():
+            count = re.search(r"(\d+) unconstrained", held[0]).group(1)
+            note = f", {count} endpoints untimed under the case analysis alone"
+        elif warnings:
+            faults.append(f"{name}: check_setup reports {warnings[0]}")
+    slacks = re.findall(r"^worst slack (?:max|min)? ?(-?[0-9.]+|INF)", log, re.M)
+    summary = f"clocks {clocks.group(1) if clocks else 'none'}, worst slack {' and '.join(slacks) or 'not reported'}{note}"
     return faults, summary
 
 

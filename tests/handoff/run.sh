@@ -44,8 +44,9 @@ check() {
   python3 tests/handoff/check_sdc.py --level small_block --modes func --corners SS "$@"
 }
 
-# Load a stand-alone file, then refuse one that sources the helper, one that reaches a parent folder,
-# one that calls the helper without it, one that leaves the clock ideal and one that names a missing port
+# Load a stand-alone file and one whose clock gate is held open, which OpenSTA leaves untimed, then
+# refuse one that sources the helper, one that reaches a parent folder, one that calls the helper
+# without it, one that leaves the clock ideal and one that names a missing port
 expect good 0 "PASS small_block_func_SS.sdc loads on final.v and final.spef" \
   "HANDOFF SDC PASS: 0 of 1 files fail" -- \
   check --folder $cases/good --out $OUT/good
@@ -61,6 +62,9 @@ expect helper_command 1 "invalid command name \"mean_clock_arrival\"" -- \
   check --folder $cases/helper_command --out $OUT/helper_command
 expect ideal_clock 1 "clocks left ideal: clk" -- \
   check --folder $cases/ideal_clock --out $OUT/ideal_clock
+expect held_gate 0 "1 endpoints untimed under the case analysis alone" "HANDOFF SDC PASS" -- \
+  python3 tests/handoff/check_sdc.py --level small_block --modes scan_shift --corners SS \
+  --folder $cases/held_gate --out $OUT/held_gate
 expect unknown_port 1 "port 'data_output' not found" "There is 1 unconstrained endpoint" -- \
   check --folder $cases/unknown_port --out $OUT/unknown_port
 
