@@ -35,6 +35,14 @@ read_spef %(spef)s
 rename source hidden_source
 proc source {args} { error "the constraints source [join $args]" }
 
+# Note every object that the constraints hold by case analysis
+set held {}
+rename set_case_analysis held_case_analysis
+proc set_case_analysis {value objects} {
+  lappend ::held $objects
+  held_case_analysis $value $objects
+}
+
 read_sdc %(sdc)s
 read_spef %(spef)s
 puts "clocks: [lsort [lmap clock [all_clocks] { get_name $clock }]]"
@@ -51,9 +59,9 @@ puts "end check_setup"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Count the unconstrained endpoints again with the ports' case analysis lifted
-foreach port [all_inputs] {
-  catch {unset_case_analysis $port}
+# Count the unconstrained endpoints again with the case analysis lifted
+foreach objects $held {
+  unset_case_analysis $objects
 }
 puts "begin check_setup_free"
 check_setup -unconstrained_endpoints
@@ -153,7 +161,7 @@ def load(args, sdc, corner):
     if not ideal or ideal.group(1).strip():
         faults.append(f"{name}: clocks left ideal: {ideal.group(1).strip() if ideal else 'not reported'}")
     # Endpoints that only the case analysis leaves untimed are OpenSTA's, which passes no edge through a
-    # clock gate whose enable and test enable are both held at 1, as scan_shift holds them
+    # clock gate whose enable or test enable is held at 1, as scan_shift and mbist hold some of them
     setup = re.search(r"begin check_setup\n(.*?)end check_setup\n", log, re.S)
     free = re.search(r"begin check_setup_free\n(.*?)end check_setup_free", log, re.S)
     note = ""
