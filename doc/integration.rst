@@ -5,16 +5,19 @@ Linseyan-HFC integration notes
 Linseyan-HFC is delivered as one hard block, hfc_top, with its four lanes
 placed inside it. You place it between the TCP reassembly block, which abuts
 its west edge, and the policy engine, which lies across the die to the east.
-The ports and registers are specified in `interface.rst <interface.rst>`_ and
-the function in `specification.rst <specification.rst>`_.
+The lane partition, hfc_lane, is handed off as well, with its own abstract and
+views, for the level that places it (see `Placing the lane`_). The ports and
+registers are specified in `interface.rst <interface.rst>`_ and the function in
+`specification.rst <specification.rst>`_.
 
 Hand-off views
 ==============
 
 The block is handed off as the views below. ``make handoff`` builds both levels
-and copies their views into build/handoff/hfc_top and build/handoff/hfc_lane,
+and writes their views into build/handoff/hfc_top and build/handoff/hfc_lane,
 with build/handoff/SHA256SUMS over all of them. Check a copy that you receive
-with ``sha256sum -c SHA256SUMS`` in that folder.
+with ``sha256sum -c SHA256SUMS`` in that folder, and check its constraints
+with ``make check-handoff`` (see `Constraints`_).
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +26,10 @@ with ``sha256sum -c SHA256SUMS`` in that folder.
    * - File (hfc_top, and the same for hfc_lane)
      - Content
    * - final.gds
-     - hfc_top with the four lane instances merged. The lane's own GDS is for
-       the lane's checks alone.
+     - hfc_top with the four lane instances merged. The lane's own GDS is the
+       one that those instances hold.
    * - hfc_top.lef
-     - abstract of the block for chip placement and routing
+     - abstract of the block for placement and routing
    * - hfc_top_SS.lib, hfc_top_TT.lib, hfc_top_FF.lib
      - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C)
@@ -34,18 +37,12 @@ with ``sha256sum -c SHA256SUMS`` in that folder.
      - the routed netlist and its extracted parasitics
    * - final.def
      - the routed layout
-   * - hfc_top_func.sdc, hfc_top_scan_shift.sdc, hfc_top_mbist.sdc
-     - the constraints of each mode, and the files that they source
-       (hfc_top_environment.sdc, hfc_top_ports.sdc)
-   * - hfc_top_views.sdc
-     - the constraints from which the timing views were written
+   * - hfc_top_MODE_CORNER.sdc
+     - the constraints of each mode (func, scan_shift, mbist) at each corner
+       (SS, TT, FF), nine files, each complete in itself
 
 The IR maps at the virus load, before and after the IR ECO, belong to the
 hand-off too. The ECO is not built yet, so they are not in build/handoff.
-
-The SRAM macros have typical views only. Timing and power figures of paths and
-loads that include them are estimates, and their instances carry a 10% derate
-in the block's own sign-off.
 
 Using the views
 ---------------
@@ -63,35 +60,83 @@ tree propagated and a source latency of 0. Your tree's latency to the clk pin
 therefore adds to the view's arcs, and the view's clock tree path on clk gives
 the insertion delay that your tree must balance. The views carry no derate and
 no driving cell on the clock port, so their arcs are those of the corner
-itself. The block's own sign-off covers its inner paths with 5% OCV. The lane's
-views are for the top alone, because the lanes are part of the block.
+itself. The block's own sign-off covers its inner paths with 5% OCV.
 
 For a flat run across the hierarchy, read final.v of both levels, link
 hfc_top, read the top's final.spef, and read the lane's final.spef once for
 each of u_lane0 to u_lane3 with ``read_spef -path``.
 
-The SDC files are in ps and fF. The mode files (func, scan_shift, mbist) set
-the mode's clocks, uncertainty and case analysis, and source two others by the
-path constraints/NAME.sdc, relative to the folder you run from:
+Constraints
+-----------
 
-* hfc_top_environment.sdc sets the driving cell (BUFx4) and load (10 fF) that
-  the block assumes at its ports, 5% OCV on cells and nets, and a 10% derate
-  on the SRAMs.
-* hfc_top_ports.sdc sets the port budgets, the bounds on the asynchronous
-  resets and the bounds on the register port and TAP crossings. Their reasons
-  are written beside them.
+Each SDC file holds one mode at one corner and sources nothing. It sets the
+mode's clocks, uncertainty and case analysis, the driving cell and load that
+the level assumes at its ports, 5% OCV on cells and nets with 10% on the
+SRAMs, the port budgets, the bounds on the asynchronous resets and crossings,
+and propagated clocks. The reasons for each exception are written beside it.
+Times are in ps and loads in fF.
 
-Run from a folder that holds the files under constraints/, such as the
-repository's root or a level's hand-off folder, which keeps them there. hfc_top_ports.sdc in
-turn sources /opt/signoff/sdc.tcl, the sign-off tool's SDC library, for its
-at_mean_arrival command. While the clocks are ideal, at_mean_arrival gives the
-clock alone, so the budgets count from the ideal edge. Once the tree is built,
-and with the Tcl variable ::clock_tree_built set to 1 before the SDC is read,
-it names as reference pin the register clock pin nearest the tree's mean
-arrival at every corner, so the budgets count from the mean arrival. A flow
-without that library must define at_mean_arrival and drop the source line.
-hfc_top_views.sdc holds only the clocks and the port budgets, and serves to
-rebuild the views, not to sign off.
+The port budgets count from the mean clock arrival at the registers on port
+paths, so that the level's own clock tree does not eat into its neighbour's
+share. The files carry that arrival already worked out. For each clock they
+give its mean late and early arrival at the corner of the file, measured on the
+routed layout, and every port delay is the budget with the arrival added (an
+input) or taken away (an output): the late arrival in each -max delay and the
+early one in each -min delay. For example, the top's in_* inputs have 400 ps,
+which hfc_top_func_SS.sdc writes as ``-max 806.0``, because clk reaches the
+top's port registers 406.0 ps after its source at SS on average (late figure).
+Use the file of the corner that you time, because the arrival differs between
+corners.
+
+Read the SDC after the netlist, then read the SPEF again: the loads that the
+file sets are timed without parasitics until the SPEF is read after them. The
+files are written by flow/handoff_sdc.tcl from the repository's constraints
+(constraints/LEVEL_MODE.sdc and the files that they source), in which the same
+budgets count from a reference pin that the sign-off tool's SDC library picks.
+``make check-handoff`` loads every file in sta on the hand-off netlist and
+SPEF, with ``source`` disabled, and fails on a file that sources anything,
+names a path outside its folder, leaves a clock ideal or an endpoint
+unconstrained, or names an object that the netlist lacks.
+
+Note that sta and openroad pass no clock edge through an ASAP7 clock gate
+whose enable or test enable is held at 1. In scan_shift, test_mode and
+scan_en hold every root gate open, and in mbist the BIST select holds the
+bank gates open, so these tools leave the registers behind those gates
+untimed (10,392 endpoints of the lane in scan_shift, 6,492 and 3,704 of the
+top in scan_shift and mbist). The block's sign-off times them. The check
+accepts these endpoints only because each of them is timed once the mode's
+case analysis is lifted.
+
+The figures below are those of the hand-off built with ``make handoff`` from
+commit a45b429.
+
+.. list-table:: Mean clock arrival at the port registers (late, early)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - hfc_top, clk (232 registers)
+     - 406.0, 352.7 ps
+     - 301.6, 262.9 ps
+     - 242.5, 212.1 ps
+   * - hfc_top, reg_clk (64)
+     - 189.1, 167.2 ps
+     - 137.2, 121.5 ps
+     - 108.9, 96.6 ps
+   * - hfc_top, tck (50)
+     - 171.4, 150.9 ps
+     - 122.7, 108.1 ps
+     - 95.8, 84.7 ps
+   * - hfc_lane, clk (1,617)
+     - 255.6, 218.1 ps
+     - 188.6, 161.7 ps
+     - 150.6, 129.7 ps
+
+At the top, the lanes are left out of the mean, because their clock pins stand
+ahead of their own trees.
 
 Clocks and resets
 =================
@@ -106,11 +151,10 @@ Clocks and resets
    * - clk
      - 1.0 GHz in service and MBIST, 100 MHz for scan shift
      - The line rate needs at least 977 MHz. The block's clock tree is
-       balanced to 100 ps of skew inside it (28.9 ps in the flat timing of
-       the routed levels). Balance the chip's tree to the
+       balanced to 100 ps of skew inside it. Balance the chip's tree to the
        insertion delay given in the block's timing views, which for a rising
-       edge with a sharp transition is 322 to 362 ps at SS, 235 to 271 ps at
-       TT and 186 to 219 ps at FF.
+       edge with a sharp transition is 353 to 391 ps at SS, 266 to 290 ps at
+       TT and 211 to 233 ps at FF in the hand-off of commit a45b429.
    * - reg_clk
      - 50 MHz in service and MBIST, 100 MHz for scan shift
      - asynchronous to clk
@@ -164,8 +208,9 @@ counted from its bumps. The drop in the package and bumps belongs to the chip.
 Port budgets
 ============
 
-The block's constraints assume the following of its neighbours, in func and
-mbist, at the 1.0 GHz clock.
+The block's constraints assume the following of its neighbours. Each budget
+counts from the mean clock arrival at the block's port registers (see
+`Constraints`_).
 
 .. list-table::
    :header-rows: 1
@@ -189,23 +234,101 @@ mbist, at the 1.0 GHz clock.
      - launch and wire to the pin within 550 ps of the clock edge
    * - reg_* (register host)
      - 40% of the reg_clk period, in and out
-     - 8 ns each way at 50 MHz
-   * - test_mode, scan_en, scan_in, scan_out
-     - 25% of the scan clock period
-     - 2.5 ns each way at 100 MHz. These are static in service.
+     - 8 ns each way at 50 MHz, 4 ns at 100 MHz
+   * - test_mode, scan_en, scan_in[38:0], scan_out[38:0]
+     - 25% of the clk period
+     - 2.5 ns each way at the 100 MHz shift clock. test_mode and scan_en
+       are static in service.
+   * - scan_in[39], scan_out[39]
+     - 25% of the reg_clk period
+     - 2.5 ns each way at 100 MHz. Chain 39 shifts on reg_clk.
    * - tms, tdi, tdo
      - 40% of the tck period
-     - 4 ns each way at 100 MHz
+     - 4 ns each way at 100 MHz. tdo changes on the falling edge of tck.
    * - rst_n, reg_rst_n, trst_n
      - asynchronous
      - no timing relation to any clock. The block synchronizes rst_n and
-       reg_rst_n itself.
+       reg_rst_n itself and bounds each reset's wire inside (1 ns, 8 ns and
+       4 ns).
 
-The budgets count from the mean clock arrival at the block's registers (see
-`Using the views`_). The block meets every one of them in its own sign-off,
-with its lanes timed by their views, and in the flat timing of the two routed
-levels, which passes in every mode at SS and FF. The ingress is the tightest
-port, with 8.6 ps of flat setup slack at SS behind the 400 ps budget.
+The in_* and vd_* budgets hold in every mode. The block meets every budget in
+its own sign-off, with its lanes timed by their views (runs/06 and runs/07),
+and in the flat timing of the two routed levels. The ingress is the tightest
+port, because the lane's admission logic takes the beat's bytes and the flow
+history to its ready flag behind the 400 ps budget.
+
+Placing the lane
+================
+
+The lane is hardened once and placed four times. hfc_lane.lef is 117.504 x
+177.12 um, and all its signal pins are on its south edge, on M5. Place the
+lanes of the north row in R0 and those of the south row in MX, so that every
+lane's pins face the spine between the rows. The lanes of a row abut, with no
+channel between them. The lane routes on M1 to M6 and blocks them, so the level
+above may cross it on M7 only, and M8 and M9 carry power.
+
+The lane's supply pins are its horizontal M6 straps, 0.288 um wide, with a VDD
+and VSS pair on every 5.4 um over the whole core (49 of each). Feed every one
+of them from above. At the top, M7 straps 0.544 um wide, a pair on every
+10.8 um, cross the lanes and join each M6 strap that they cross, with the via
+cuts on a 0.078 um pitch so that the deck's V6 spacing holds. The lane's IR
+budget is 0.8% of each rail at its virus power, counted from its M6 pins with
+all of them fed. The level above takes the remaining 1.6%, because the two
+drops add and share 2.4% between them.
+
+Drive the lane's clk pin from a tree balanced to the lane's insertion delay.
+Its timing views give a clock tree path on clk of 217 to 240 ps at SS, 161 to
+179 ps at TT and 129 to 144 ps at FF, for a rising edge with a sharp
+transition. The top's tree reaches the lanes' clk pins about 147 ps after its
+source at SS, so that the lanes' flops, behind their own tree, are clocked
+close to the top's port registers (406 ps late on average), well within the
+skew bound of 100 ps through the hierarchy.
+
+The lane's budgets count from its own mean clock arrival, as the top's do.
+They are derived in the specification's `Lane port budgets`, and
+hfc_lane_MODE_CORNER.sdc carries them with the arrival worked out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Lane ports
+     - Budget
+     - What the level above must meet
+   * - in_* inputs
+     - 500 ps, 35 ps minimum
+     - arrive between 35 and 500 ps after the clock edge
+   * - in_ready
+     - 650 ps output delay
+     - take it to the die edge within 50 ps
+   * - rq_* outputs, mbist_done, mbist_fail
+     - 600 ps output delay
+     - wire and logic to a register within 600 ps
+   * - rq_uri_ready, rq_done, cfg_*, tm_*, rst_n, mbist_en, mbist_start
+     - 400 ps input delay
+     - drive from a register, with its wire, within 400 ps
+   * - test_mode, scan_en, scan_in, scan_out
+     - 40% of the clk period
+     - 4 ns each way at the 100 MHz shift clock
+
+Estimates
+=========
+
+The SRAM macros (fakeram_256x128 and fakeram_256x64) have a typical Liberty
+view only. Their arcs are the same in the SS, TT and FF views of both levels,
+and their instances carry a 10% derate in each level's sign-off and in the
+hand-off SDC. These figures therefore rest on typical-only views and are
+estimates:
+
+* the slack of every path that starts or ends at an SRAM pin, in the views and
+  in any timing run,
+* the power of both levels and of the SRAMs, whose power is the stated figure
+  at 1.0 GHz (3.5 mW for a 256x128 and 2.0 mW for a 256x64),
+* the static IR drop and the drop maps, which rest on that power.
+
+Register-to-register paths between standard cells, the port budgets and the
+clock arrivals rest on the kit's SS, TT and FF cell views and are not
+estimates.
 
 Test access
 ===========

@@ -1818,12 +1818,101 @@ doc/images/hfc_lane_virus_VDD.png, hfc_lane_virus_VSS.png,
 hfc_top_virus_VDD.png and hfc_top_virus_VSS.png, drawn by ``make ir-maps``
 with the colour scale at the level's share.
 
+Top port budgets
+================
+
+Every port budget of both levels counts from the mean clock arrival at that
+level's registers on port paths, because the level's own tree would otherwise
+eat into its neighbour's share. The constraints get the arrival from the
+sign-off tool's SDC library (at_mean_arrival), which names the register clock
+pin nearest the mean as the reference pin of each port delay once the tree is
+built. A -max delay then counts from that pin's late arrival and a -min delay
+from its early one, at every corner. The hand-off SDC has the same arrivals
+worked out as numbers (see `Hand-off views`_).
+
+The top's ports and the clock that times each of them are below. In the
+requirements' own figures (in_*, vd_*, reg_*) the budget is the one stated
+there. The budgets hold in every mode in which the port is not held by case
+analysis. test_mode is held in func and scan_shift and scan_en in every mode,
+so their budgets bind only in mbist (test_mode) and in the layout flow, which
+leaves both free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 40
+
+   * - Ports
+     - Clock
+     - Budget
+     - Derivation
+   * - in_* inputs
+     - clk
+     - 400 ps input delay
+     - the reassembly block abuts the west edge
+   * - in_ready
+     - clk
+     - 600 ps output delay
+     - each side of the abutment keeps 400 ps of the 1 ns cycle
+   * - vd_valid, vd_data
+     - clk
+     - 550 ps output delay
+     - the policy engine lies across the die
+   * - vd_ready
+     - clk
+     - 550 ps input delay
+     - the same wire back
+   * - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - reg_clk
+     - 40% of the period, in and out
+     - 8 ns at 50 MHz, 4 ns at the 100 MHz shift clock
+   * - tms, tdi, tdo
+     - tck
+     - 40% of the period
+     - the register port's share, 4 ns at 100 MHz. tdo leaves on the
+       falling edge, so the block keeps half the period less 4 ns for it.
+   * - test_mode, scan_en, scan_in[38:0], scan_out[38:0]
+     - clk
+     - 25% of the period
+     - the lanes take 40% at their pins, which leaves 15% for the top's
+       wiring to four lanes. 250 ps at 1.0 GHz, 2.5 ns at 100 MHz.
+   * - scan_in[39], scan_out[39]
+     - reg_clk
+     - 25% of the period
+     - chain 39 holds the register port's flops and shifts on reg_clk, so
+       its ends are timed against its own clock with the share of the other
+       chains. 5 ns at 50 MHz, 2.5 ns at 100 MHz.
+   * - rst_n
+     - none
+     - 1 ns bound, no hold
+     - asynchronous. It reaches only the clears of the core's reset
+       synchronizer and of the register port's copy of it.
+   * - reg_rst_n
+     - none
+     - 40% of the reg_clk period, no hold
+     - asynchronous. It reaches only the clears of the port's reset
+       synchronizer.
+   * - trst_n
+     - none
+     - 40% of the tck period, no hold
+     - asynchronous. It clears the TAP's flops directly, and the TAP stays
+       in Test-Logic-Reset because trst_n is released with tms high.
+
+A reset bound is a set_max_delay without clock latency, with the hold check
+cut, so each reset's wire is held short while the synchronizers, or the TAP's
+reset state, absorb its release. The three resets are therefore the only
+inputs that the sign-off reports as timed by a set_max_delay alone. All -min
+budgets are 0 ps. A neighbour that drives an input therefore meets the block's
+hold when its clock arrival, launch and wire together take at least the mean
+arrival at the block's registers.
+
 Lane port budgets
 =================
 
 All rq_* outputs and all cfg_*, tm_*, mbist_*, rq_uri_ready and rq_done
 input is registered on both sides of the lane boundary. The budgets below are
-for func and mbist. In scan_shift the test pins get 40% of the 10 ns scan clock.
+for func and mbist, and every lane port is timed against clk. In scan_shift the
+other budgets keep their values and the test pins get 40% of the 10 ns scan
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -1924,6 +2013,10 @@ from there.
    * - views
      - timing views and LEF for the level above (flow/write_abstract.tcl)
      - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib, LEVEL.lef
+   * - sdc
+     - stand-alone constraints of each mode and corner for the hand-off
+       (flow/handoff_sdc.tcl)
+     - sdc/LEVEL_MODE_CORNER.sdc
 
 You build a level with the commands below. NUM_CORES sets the threads of every
 layout step (4 unless given).
@@ -1991,8 +2084,40 @@ them. Each level's folder holds:
 
 * final.gds, final.def, final.v (the routed netlist) and final.spef,
 * LEVEL.lef and LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib,
-* LEVEL_func.sdc, LEVEL_scan_shift.sdc, LEVEL_mbist.sdc and the files they
-  source (LEVEL_environment.sdc, LEVEL_ports.sdc), and LEVEL_views.sdc.
+* LEVEL_MODE_CORNER.sdc for the modes func, scan_shift and mbist at SS, TT and
+  FF.
+
+The repository's constraints source the sign-off tool's SDC library, which a
+reader of the hand-off does not have. flow/handoff_sdc.tcl therefore writes
+each mode at each corner as one file that sources nothing. In a session of its
+own it reads the corner's libraries, the routed database and its SPEF, and the
+mode's constraints as the sign-off reads them, with the tree built and the
+clocks propagated. It then finds the registers on port paths (the endpoints
+that the inputs reach and the startpoints that reach the outputs, without the
+hardened lanes) and averages each clock's late and early arrival at them. A
+falling-edge register counts from the falling edge. The constraints are then
+copied with the project's sourced files in place, and each port delay that
+counts from at_mean_arrival is written as a number, the budget plus the late
+or early arrival for an input and the budget minus it for an output. The file
+ends by setting the clocks propagated. The log of each session gives the
+sign-off library's reference pin beside the mean. In the hand-off built from
+commit a45b429 the two lie within 2.8 ps of each other for the top's clk and
+within 0.3 ps for every other clock, in every mode and corner.
+
+``make check-handoff`` (tests/handoff/check_sdc.py) reads every file as text
+and fails on a ``source`` or any other file command and on a path outside the
+folder. It then loads each file in sta on the level's final.v and final.spef,
+at the file's corner, with ``source`` disabled, and fails on an error, an
+object that the netlist lacks, a clock left ideal, or an unclocked register or
+unconstrained endpoint that check_setup reports. OpenSTA passes no clock edge
+through an ASAP7 clock gate whose enable or test enable is held at 1, so the
+registers behind the gates that scan_shift and mbist hold open are untimed
+there. The check accepts those endpoints only when the same session times all
+of them once the case analysis is lifted. tests/handoff/run.sh shows it
+fail on a file that sources the sign-off library, one that sources a file of a
+parent folder, one that calls the library without sourcing it, one that
+leaves the clock ideal and one that names a missing port, and pass a small
+clock gate held open.
 
 The IR maps at the virus load come with the IR ECO and are not in the hand-off
 yet. The integration notes say how the views are used.

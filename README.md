@@ -68,8 +68,8 @@ doc/images/hfc_{lane,top}_virus_{VDD,VSS}.png.
 | `make ci` | the test command: bench, coverage and mutants through the sign-off tool, model and unit tests, document check, lane synthesis and placement, floorplan check, equivalence of the placed lane, and the early sign-off of both levels |
 | `make signoff` | both levels from synthesis to GDS and hand-off views, the full sign-off of each, the virus drop runs and maps, and the project's own checks; every verdict goes to build/signoff-steps/verdicts.txt |
 | `make lane`, `make top` | one level through every layout stage (the top builds the lane first) |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, DEF and SDC of each level in build/handoff |
-| `make check-layout scan-shift fourstate fourstate-final flat-timing idle-power` | the project's own checks on the routed levels |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, DEF and a stand-alone SDC of each mode and corner of each level in build/handoff |
+| `make check-layout scan-shift fourstate fourstate-final flat-timing idle-power check-handoff` | the project's own checks on the routed levels and the hand-off constraints |
 | `make checks-selftest` | each own check run on bad inputs, where it must fail |
 | `make vectors` | regenerates the bench vectors in tests/cases from the reference model |
 | `make pictures`, `make ir-maps` | layout pictures and drop maps in doc/images and build/ir_maps |
@@ -114,11 +114,6 @@ review or a failing test, and it is recorded in runs/.
 - Coverage does not reach the background scrub, which starts every 2^24
   cycles, or a client count's saturation, because the bench cannot set the
   time base from the ports.
-- The crossing entry for scan_out[39] names the register chain's last flop,
-  which stitching picks by place. scan_out[39] is timed against clk in func,
-  and timing it against reg_clk would remove the crossing.
-- The hand-off SDC files source the sign-off tool's SDC library
-  (/opt/signoff/sdc.tcl) for at_mean_arrival.
 - Every step of `make signoff` has been run on this layout, but one at a time,
   not yet as one command from a clean checkout.
 - The design places at about 216,000 cells against the requirement's
