@@ -19,3 +19,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06,trial G,hfc_top,flat timing,4.24,0,17.9,,,,,8.64 um rows; lane ingress 500 ps with 35 ps minimum
 06,c5383f7,hfc_lane,sign-off,23.5,0,14.5,10,0,20812,46604,trial G built from committed files; OPEN with mutants
 06,c5383f7,hfc_top,sign-off,37.1,0,17.2,868,0,101322,29544,trial G; flat timing +8.58 ps setup and +17.25 ps hold
+07,a45b429,hfc_lane,sign-off timing,23.5,0,14.5,,,20812,46604,layout identical to c5383f7's; timing group only
+07,a45b429,hfc_top,sign-off constraints and slack,20.0,0,13.8,,,101322,29135,scan chain 39 on reg_clk; 7 checks pass; top rebuilt with a slower tree
+07,a45b429,hfc_top,flat timing,3.58,0,15.8,,,,,worst u_lane3 in_ready; skew 23.4 ps
