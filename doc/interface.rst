@@ -211,8 +211,11 @@ Port timing
      - 40% of the reg_clk period (8 ns at 20 ns)
    * - tms, tdi, tdo
      - 40% of the tck period
-   * - test_mode, scan_en, scan_in, scan_out
+   * - test_mode, scan_en, scan_in[38:0], scan_out[38:0]
      - 25% of the clk period (2.5 ns in scan_shift)
+   * - scan_in[39], scan_out[39]
+     - 25% of the reg_clk period (2.5 ns in scan_shift), since chain 39
+       shifts on reg_clk
    * - rst_n, reg_rst_n, trst_n
      - asynchronous
 
