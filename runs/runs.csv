@@ -31,3 +31,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07,d59711f,hfc_lane,synthesis,0,,,,,,44638,layout estimate of synthesis; 42258 cells from the frozen RTL with the same script
 07,272c0b1,hfc_lane,synthesis,-71,,,,,,44144,layout estimate; in_flow to the ready flag -103.1 ps without wires (frozen -62.7)
 07,29e5a83,hfc_lane,synthesis,-1,,,,,,45164,layout estimate; worst path into the ready flag -33.8 ps without wires (from rq_done)
+08,a45b429,hfc_lane,sign-off timing,23.5,0,14.5,,,20812,46604,layout identical to c5383f7's; timing group only
+08,a45b429,hfc_top,sign-off constraints and slack,20.0,0,13.8,,,101322,29135,scan chain 39 on reg_clk; 7 checks pass; top rebuilt with a slower tree
+08,a45b429,hfc_top,flat timing,3.58,0,15.8,,,,,worst u_lane3 in_ready; skew 23.4 ps
