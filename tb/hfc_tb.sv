@@ -1149,18 +1149,9 @@ module hfc_tb;
     settle_config();
   endtask
 
-  task automatic test_idle();
-    logic [31:0] data;
-    longint      quiet_start;
-    write_setting(ADDR_HALF_LIFE, 32'h2323);
-    traffic.queue_mixed(24, 48, 0);
-    run_traffic("traffic before idle", 20000);
-
-    // Hold every port quiet
-    note("quiet for 30000 cycles");
-    quiet_start = cycle;
-    $display("FIGURE idle_start_ns %0d", longint'($time));
-    for (int i = 0; i < 30000; i++) begin
+  // Hold every port quiet and expect the idle port values
+  task automatic hold_quiet(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
       @(posedge clk);
       if (in_ready !== 4'hF)
         fail($sformatf("in_ready %b dropped while idle", in_ready));
@@ -1169,6 +1160,18 @@ module hfc_tb;
       if (reg_ack !== 1'b0)
         fail("reg_ack while the register port is quiet");
     end
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] data;
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    traffic.queue_mixed(24, 48, 0);
+    run_traffic("traffic before idle", 20000);
+
+    // Hold every port quiet
+    note("quiet for 30000 cycles");
+    $display("FIGURE idle_start_ns %0d", longint'($time));
+    hold_quiet(30000);
     $display("FIGURE idle_end_ns %0d", longint'($time));
 
     // Resume on the same flows, clients and URIs
@@ -1178,6 +1181,82 @@ module hfc_tb;
     reg_read(ADDR_HALF_LIFE, data);
     if (data !== 32'h2323)
       fail($sformatf("HALF_LIFE reads %08h after idle", data));
+
+    fork test_client_tags(); join
+    fork test_scrub_asleep(); join
+  endtask
+
+  // Give two clients of one set keys that differ in a single tag bit, for every tag bit, and
+  // alternate their requests. Each must keep a count of its own.
+  task automatic test_client_tags();
+    request_t    request;
+    logic [31:0] host_hash;
+    logic [31:0] first_source;
+    logic [31:0] flip;
+    string       path [4];
+    note("clients of one set that differ in one tag bit");
+    host_hash = hash32("pair.example", 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      path[lane] = traffic.new_uri(lane, -1, 1'b1, "pair");
+      for (int tag_bit = 0; tag_bit < 23; tag_bit++) begin
+        first_source = traffic.new_client(lane, "pair.example");
+
+        // Keep the set when the flipped key bit also feeds it
+        flip = 32'd1 << (9 + tag_bit);
+        if (tag_bit < 7)
+          flip = flip ^ (32'd1 << (1 + tag_bit));
+        if (client_set(client_key(first_source, host_hash)) != client_set(client_key(first_source ^ flip, host_hash)))
+          fail($sformatf("tag bit %0d pair is not in one set", tag_bit));
+        for (int i = 0; i < 5; i++) begin
+          request = traffic.plain_request(lane, 128 + lane, (i % 2 == 0) ? first_source : first_source ^ flip,
+                                          path[lane], "pair.example", "pair");
+          traffic.queue_request(request);
+        end
+      end
+    end
+    run_traffic("clients that differ in one tag bit", 20000);
+  endtask
+
+  // Take counts at a short client half-life, let the lanes sleep through a whole background scrub
+  // round, and read them again at the longest half-life. A gated lane takes no scrub access, so
+  // no count has been decayed at the short half-life since its last write.
+  localparam int SCRUB_ROUND_CYCLES = 256 * 65;
+
+  task automatic test_scrub_asleep();
+    request_t    request;
+    logic [31:0] sources [4][4];
+    string       path [4];
+    longint      unit;
+    note("counts at H 8 across a sleep of a whole scrub round");
+    write_setting(ADDR_HALF_LIFE, 32'h2308);
+    for (int lane = 0; lane < 4; lane++) begin
+      path[lane] = traffic.new_uri(lane, -1, 1'b1, "asleep");
+      for (int k = 0; k < 4; k++)
+        sources[lane][k] = traffic.new_client(lane, "asleep.example");
+    end
+
+    // Keep each client's accesses inside one time unit, so that no epoch passes between them
+    unit = (cycle - core_reset_release) / 256 + 2;
+    while (cycle < core_reset_release + 256 * unit + 4)
+      @(posedge clk);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 12; i++) begin
+        request = traffic.plain_request(lane, 160 + lane, sources[lane][i % 4], path[lane], "asleep.example", "");
+        request.end_earliest = core_reset_release + 256 * unit + 4;
+        request.end_latest   = core_reset_release + 256 * (unit + 1) - 64;
+        traffic.queue_request(request);
+      end
+    run_traffic("counts at H 8", 2000);
+    hold_quiet(SCRUB_ROUND_CYCLES + 2000);
+
+    note("the same clients at H 35");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 4; k++) begin
+        request = traffic.plain_request(lane, 160 + lane, sources[lane][k], path[lane], "asleep.example", "");
+        traffic.queue_request(request);
+      end
+    run_traffic("counts after the sleep", 2000);
   endtask
 
   // Requests a lane sends for one URI, so that four lanes take its count past 65,535

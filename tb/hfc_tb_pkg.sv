@@ -83,6 +83,8 @@ package hfc_tb_pkg;
     string       uri;
     string       host;
     string       agent;
+    string       extra;
+    string       body;
     int          segment_size;
     int          beat_size;
     int          gap;

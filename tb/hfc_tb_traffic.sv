@@ -154,6 +154,8 @@ class hfc_tb_traffic;
     request.uri          = uri;
     request.host         = host;
     request.agent        = agent;
+    request.extra        = "";
+    request.body         = "";
     request.segment_size = 64;
     request.beat_size    = 16;
     request.gap          = 0;
@@ -176,6 +178,7 @@ class hfc_tb_traffic;
     int          segment_left;
     int          position;
     int          take;
+    int          header_length;
     bit          first_beat;
 
     // Spell CR in octal, because the standard string escapes have no \r. An empty Host or
@@ -185,7 +188,9 @@ class hfc_tb_traffic;
       text = {text, "Host: ", request.host, "\015\n"};
     if (request.agent != "")
       text = {text, "User-Agent: ", request.agent, "\015\n"};
-    text = {text, "\015\n"};
+    text = {text, request.extra, "\015\n"};
+    header_length = text.len();
+    text = {text, request.body};
     slot = request.lane * 512 + request.flow;
     first_beat = !flow_sequence.exists(slot);
     sequence_number = first_beat ? 0 : flow_sequence[slot];
@@ -241,7 +246,7 @@ class hfc_tb_traffic;
       beat.eos = (segment_left == 0) || (position == text.len());
       if (position == text.len())
         segment_left = 0;
-      beat.ends = (position == text.len()) ? 1 : 0;
+      beat.ends = (position >= header_length && position - take < header_length) ? 1 : 0;
       beats[request.lane].push_back(beat);
     end
   endfunction
