@@ -981,6 +981,97 @@ module hfc_tb;
     fork test_split_ends(); join
     fork test_long_splits(); join
     fork test_interleaved(); join
+    fork test_field_ends(); join
+    fork test_split_names(); join
+  endtask
+
+  // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
+  // Host and User-Agent values whose CR falls on every byte. Each request is sent in beats of 16
+  // and of 11 bytes, so that a hash taken wrongly at one place no longer meets the count of the
+  // same field taken at another.
+  task automatic test_field_ends();
+    request_t    request;
+    logic [31:0] source;
+    logic [31:0] empty_host;
+    string       path;
+    string       text;
+    note("URI, Host and User-Agent ending at every byte of a beat");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      source     = traffic.new_client(lane, "ends.example");
+      empty_host = traffic.new_client(lane, "");
+      path       = traffic.new_uri(lane, -1, 1'b1, "ends");
+      for (int field = 0; field < 5; field++)
+        for (int length = 1; length <= 16; length++) begin
+          text = "";
+          for (int i = 0; i < length; i++)
+            text = {text, string'(8'h61 + 8'((i + field + lane) % 26))};
+          case (field)
+            0:       request = traffic.plain_request(lane, 140 + lane, source, traffic.uri_of_length(lane, length + 1),
+                                                     "ends.example", "ends");
+            1:       request = traffic.plain_request(lane, 140 + lane, traffic.new_client(lane, {text, ".example"}), path,
+                                                     {text, ".example"}, "ends");
+            2:       request = traffic.plain_request(lane, 140 + lane, source, path, "ends.example", text);
+            default: begin
+              request = traffic.plain_request(lane, 140 + lane, (field == 3) ? empty_host : source, path,
+                                              (field == 3) ? "" : "ends.example", "");
+              text = "";
+              for (int i = 1; i < length; i++)
+                text = {text, " "};
+              request.extra = {(field == 3) ? "Host:" : "User-Agent:", text, "\015\n"};
+            end
+          endcase
+          request.segment_size = 128;
+          for (int beat_size = 16; beat_size >= 11; beat_size -= 5) begin
+            request.beat_size = beat_size;
+            traffic.queue_request(request);
+          end
+        end
+    end
+    run_traffic("fields ending at every byte", 20000);
+    ready_percent = 70;
+  endtask
+
+  // Split a Transfer-Encoding name across two beats after each of its characters. Spelled right,
+  // its chunked body is skipped. With any one character of the second beat wrong, the header is
+  // unknown, and a Content-Length of 0 before it says that the request has no body, so the next
+  // request follows at once.
+  task automatic test_split_names();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       name;
+    string       lead;
+    string       pad;
+    int          place;
+    note("Transfer-Encoding split across beats, right and with one character wrong");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "te.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "te");
+      for (int split = 1; split <= 17; split++)
+        for (int wrong = split - 1; wrong <= 16; wrong++) begin
+          name = "Transfer-Encoding";
+          if (wrong >= split)
+            name[wrong] = (name[wrong] == "-") ? "_" : (name[wrong] == "x" ? "y" : "x");
+
+          // Pad so that the name starts split bytes before a beat boundary
+          lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: te.example\015\n",
+                  (wrong < split) ? "" : "Content-Length: 0\015\n", "X-Pad: "};
+          place = (16 - split - (lead.len() + 3) % 16 + 32) % 16;
+          pad = "p";
+          for (int i = 0; i < place; i++)
+            pad = {pad, "p"};
+          request = traffic.plain_request(lane, 150 + lane, sources[lane], path[lane], "te.example", "");
+          request.extra        = {(wrong < split) ? "" : "Content-Length: 0\015\n", "X-Pad: ", pad, "\015\n", name,
+                                  ": chunked\015\n"};
+          request.body         = (wrong < split) ? "4\015\nbody\015\n0\015\n\015\n" : "";
+          request.segment_size = 256;
+          traffic.queue_request(request);
+        end
+    end
+    run_traffic("Transfer-Encoding split across beats", 40000);
+    ready_percent = 70;
   endtask
 
   // Build a request of exactly the given length by padding its User-Agent
@@ -1001,6 +1092,10 @@ module hfc_tb;
     request_t    requests [$];
     logic [31:0] sources [4];
     string       uris [4][4];
+    int          first_beat [4];
+    int          first_want [4];
+    logic [31:0] flow_source;
+    string       flow_uri;
     for (int lane = 0; lane < 4; lane++) begin
       sources[lane] = traffic.new_client(lane, "pad.example");
       for (int i = 0; i < 4; i++)
@@ -1017,23 +1112,51 @@ module hfc_tb;
     end
     run_traffic("CR LF opening each segment", 20000);
 
-    // Open each segment with LF CR LF, then with CR LF CR LF, after a header value
+    // Open each segment with LF CR LF, then with CR LF CR LF, after a header value. Sixteen flows a
+    // lane take every entry of the line-end history, first one flow after the other, then in turn.
+    // In turn, each flow's last segment keeps the end of a long last request, so that the flows'
+    // last ends do not come in a row.
     for (int offset = 3; offset <= 4; offset++) begin
-      note($sformatf("64-byte requests with their last %0d bytes opening each segment, at full rate", offset));
-      for (int lane = 0; lane < 4; lane++) begin
-        requests.delete();
-        for (int i = 0; i < 40; i++)
-          requests.push_back(sized_request(lane, 296 + 4 * offset + lane, sources[lane], uris[lane][i % 4],
-                                           "pad.example", 64));
-        traffic.queue_offset_stream(requests, offset);
-      end
-      run_traffic($sformatf("last %0d bytes opening each segment", offset), 20000);
+      note($sformatf("64-byte requests with their last %0d bytes opening each segment on sixteen flows", offset));
       for (int lane = 0; lane < 4; lane++)
-        if (stall_cycles[lane] > segment_count[lane] - 1)
-          fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of 64-byte requests", lane,
-                         stall_cycles[lane], segment_count[lane] - 1));
+        for (int flow = 0; flow < 16; flow++) begin
+          requests.delete();
+          for (int i = 0; i < 6; i++)
+            requests.push_back(sized_request(lane, 384 + 64 * (offset - 3) + 16 * lane + flow, sources[lane],
+                                             uris[lane][i % 4], "pad.example", 64));
+          traffic.queue_offset_stream(requests, offset);
+        end
+      run_traffic($sformatf("last %0d bytes opening each segment", offset), 20000);
+      check_full_rate($sformatf("last %0d bytes opening each segment", offset));
+
+      note($sformatf("the same on sixteen flows in turn, each with its own client and URI, %0d bytes opening each segment",
+                     offset));
+      for (int lane = 0; lane < 4; lane++) begin
+        first_beat[lane] = traffic.beats[lane].size();
+        first_want[lane] = traffic.wanted[lane].size();
+        for (int flow = 0; flow < 16; flow++) begin
+          flow_source = traffic.new_client(lane, "pad.example");
+          flow_uri    = traffic.new_uri(lane, -1, 1'b1, "turn");
+          requests.delete();
+          for (int i = 0; i < 4; i++)
+            requests.push_back(sized_request(lane, 128 + 16 * lane + flow, flow_source, flow_uri, "pad.example",
+                                             (i == 3) ? 160 : 64 + (flow % 3)));
+          traffic.queue_offset_stream(requests, offset, 1'b0);
+        end
+        traffic.interleave_segments(lane, first_beat[lane], first_want[lane]);
+      end
+      run_traffic($sformatf("%0d bytes opening each segment, flows in turn", offset), 20000);
+      check_full_rate($sformatf("%0d bytes opening each segment, flows in turn", offset));
     end
     ready_percent = 70;
+  endtask
+
+  // Expect requests longer than 52 bytes to pass at full rate, refused only after each segment
+  task automatic check_full_rate(input string what);
+    for (int lane = 0; lane < 4; lane++)
+      if (stall_cycles[lane] > segment_count[lane] - 1)
+        fail($sformatf("%s: lane %0d refused %0d cycles over %0d segment boundaries", what, lane,
+                       stall_cycles[lane], segment_count[lane] - 1));
   endtask
 
   // End the headers at the start of a segment, after CR LF or after CR LF CR, with verdicts held.
@@ -1084,6 +1207,8 @@ module hfc_tb;
 
   // Interleave one-beat segments of six flows a lane, on one context macro or on both. Flows N and
   // 256 + N share a word address, one in each macro.
+  localparam int INTERLEAVE_ROUNDS = 36;
+
   bit interleave_running = 1'b0;
 
   task automatic test_interleaved();
@@ -1099,8 +1224,14 @@ module hfc_tb;
         sources[lane][k] = traffic.new_client(lane, "mix.example");
         uris[lane][k]    = traffic.new_uri(lane, -1, 1'b1, "mix");
       end
+
+    // After nine plain rounds, give requests at random bodies and Content-Length or Transfer-Encoding
+    // headers, whose decision cycles let segments queue up in the parser's FIFOs, so that the loop
+    // then evicts flows in consecutive cycles and the write-back buffer fills. Segments of 5 and 27
+    // bytes move the context reads against those evictions, and requests that open a new
+    // connection need no context slot.
     note("one-beat segments of six flows in turn");
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < INTERLEAVE_ROUNDS; round++) begin
       for (int lane = 0; lane < 4; lane++) begin
         group.delete();
         for (int k = 0; k < 6; k++) begin
@@ -1113,6 +1244,26 @@ module hfc_tb;
                                           agents[(k + round) % 3]);
           request.segment_size = (round % 2 == 0) ? 16 : 11;
           request.beat_size    = 16;
+          if (round >= 9) begin
+            case (random_below(4))
+              0: request.extra = "Content-Length: 0\015\n";
+              1: begin
+                request.extra = "Content-Length: 3\015\n";
+                request.body  = "abc";
+              end
+              2: begin
+                request.extra = "Transfer-Encoding: chunked\015\n";
+                request.body  = "0\015\n\015\n";
+              end
+              default: ;
+            endcase
+            case (random_below(4))
+              0:       request.segment_size = 5;
+              1:       request.segment_size = 27;
+              default: ;
+            endcase
+            request.reopen = random_below(3) == 0;
+          end
           group.push_back(request);
         end
         traffic.queue_interleaved(group);
@@ -1738,6 +1889,20 @@ module hfc_tb;
         run_traffic("traffic after MBIST through the TAP", 20000);
     end join
 
+    // Raise the TAP start for one clk cycle only, by dropping test_mode right after Update-DR. That
+    // is a start, so it clears the last test's done, and it stops before the engines touch a macro.
+    fork begin
+        note("TAP start held for one clk cycle");
+        reg_read(ADDR_MBIST_STATUS, data);
+        if (data !== 32'h8000_0000)
+          fail($sformatf("MBIST_STATUS %08h before the one-cycle start, expected done from the TAP run", data));
+        test_mode = 1'b1;
+        tap_instruction(IR_MBIST_START);
+        tap_start_one_cycle();
+        tap_shift(1'b0, 64'h0, 1, captured);
+        expect_stopped("after a start of one cycle", 1'b0);
+    end join
+
     // Stop a register test while the engines run
     fork begin
         note("MBIST stopped while it runs");
@@ -1767,6 +1932,26 @@ module hfc_tb;
         tap_shift(1'b0, 64'h0, 1, captured);
         expect_stopped("after the stop before the engines start", 1'b0);
     end join
+  endtask
+
+  // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a
+  // clk edge, and drop test_mode just after that edge, so that the start request covers one edge
+  task automatic tap_start_one_cycle();
+    bit ignored;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b1, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tms = 1'b0;
+    #(TCK_HALF_NS);
+    @(negedge clk);
+    tck = 1'b1;
+    @(posedge clk);
+    #0.25;
+    test_mode = 1'b0;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
   endtask
 
   // A stopped test raises no done and lets traffic resume. After a stop while the engines run,

@@ -85,6 +85,7 @@ package hfc_tb_pkg;
     string       agent;
     string       extra;
     string       body;
+    bit          reopen;
     int          segment_size;
     int          beat_size;
     int          gap;

@@ -103,6 +103,29 @@ class hfc_tb_traffic;
     end
   endfunction
 
+  // Find a URI of a given length, at least 2, for the lane's own entries like new_uri
+  function string uri_of_length(input int lane, input int length);
+    string       text;
+    logic [31:0] hash;
+    int          serial;
+    forever begin
+      uri_serial += 1;
+      serial = uri_serial;
+      text = "/";
+      for (int i = 1; i < length; i++) begin
+        text = {text, string'(8'h61 + 8'(serial % 26))};
+        serial = serial / 26;
+      end
+      hash = hash32(text, 1'b0);
+      if (int'(hash[3:2]) == lane && !uri_count.exists(int'(hash[9:0]))) begin
+        uri_count[int'(hash[9:0])] = 0;
+        uri_tag[int'(hash[9:0])]   = hash[31:10];
+        uri_stamp[int'(hash[9:0])] = '0;
+        return text;
+      end
+    end
+  endfunction
+
   // Find a URI with the same entry as another one and a different tag
   function string rival_uri(input string other, input string stem);
     string       text;
@@ -156,6 +179,7 @@ class hfc_tb_traffic;
     request.agent        = agent;
     request.extra        = "";
     request.body         = "";
+    request.reopen       = 1'b0;
     request.segment_size = 64;
     request.beat_size    = 16;
     request.gap          = 0;
@@ -192,6 +216,8 @@ class hfc_tb_traffic;
     header_length = text.len();
     text = {text, request.body};
     slot = request.lane * 512 + request.flow;
+    if (request.reopen)
+      flow_sequence.delete(slot);
     first_beat = !flow_sequence.exists(slot);
     sequence_number = first_beat ? 0 : flow_sequence[slot];
     flow_sequence[slot] = (sequence_number + 1) % 32;
@@ -278,44 +304,23 @@ class hfc_tb_traffic;
   endfunction
 
   // Queue one request on each of several flows of a lane and send their segments in turn, so
-  // that every segment start evicts another flow. Verdicts follow the order of the last segments.
+  // that every segment start evicts another flow
   function void queue_interleaved(input request_t requests [$]);
-    beat_t     held [16][$];
-    expected_t want [16];
-    beat_t     beat;
-    int        lane;
-    int        first;
-    int        left;
-    lane = requests[0].lane;
-    foreach (requests[r]) begin
-      first = beats[lane].size();
+    int lane;
+    int first_beat;
+    int first_want;
+    lane       = requests[0].lane;
+    first_beat = beats[lane].size();
+    first_want = wanted[lane].size();
+    foreach (requests[r])
       queue_request(requests[r]);
-      want[r] = wanted[lane].pop_back();
-      while (beats[lane].size() > first)
-        held[r].push_front(beats[lane].pop_back());
-    end
-
-    // Take one segment of each request in turn
-    left = requests.size();
-    while (left > 0)
-      foreach (requests[r]) begin
-        if (held[r].size() == 0)
-          continue;
-        do begin
-          beat = held[r].pop_front();
-          beats[lane].push_back(beat);
-        end while (!beat.eos);
-        if (held[r].size() == 0) begin
-          wanted[lane].push_back(want[r]);
-          left -= 1;
-        end
-      end
+    interleave_segments(lane, first_beat, first_want);
   endfunction
 
   // Queue requests of one flow and one source as one byte stream, and cut it into segments that
   // end a given number of bytes before each end of headers, so that every end of headers opens a
-  // segment
-  function void queue_offset_stream(input request_t requests [$], input int offset);
+  // segment. Without cut_last the last request keeps its end of headers in its own segment.
+  function void queue_offset_stream(input request_t requests [$], input int offset, input bit cut_last = 1'b1);
     beat_t       held [$];
     beat_t       beat;
     beat_t       opening;
@@ -343,7 +348,7 @@ class hfc_tb_traffic;
     for (int p = 0; p <= stream.size(); p++)
       starts_here.push_back(1'b0);
     foreach (ends_here[p])
-      if (ends_here[p] && p + 1 - offset > 0)
+      if (ends_here[p] && p + 1 - offset > 0 && (cut_last || p + 1 < ends_here.size()))
         starts_here[p + 1 - offset] = 1'b1;
 
     // Cut beats of up to 16 bytes inside the segments
@@ -368,6 +373,46 @@ class hfc_tb_traffic;
       position  += take;
       beat.eos   = (position == stream.size()) || starts_here[position];
       beats[lane].push_back(beat);
+    end
+  endfunction
+
+  // Send the segments queued on a lane since the given beat and verdict, one segment of each flow
+  // in turn, and order the verdicts by the segments that hold their ends of headers
+  function void interleave_segments(input int lane, input int first_beat, input int first_want);
+    beat_t     held [int][$];
+    expected_t waiting [int][$];
+    int        order [$];
+    beat_t     beat;
+    int        flow;
+    int        left;
+    while (beats[lane].size() > first_beat) begin
+      beat = beats[lane].pop_back();
+      flow = int'(beat.flow);
+      if (!held.exists(flow))
+        order.push_front(flow);
+      held[flow].push_front(beat);
+    end
+    while (wanted[lane].size() > first_want) begin
+      flow = int'(wanted[lane][wanted[lane].size() - 1].verdict[47:39]);
+      waiting[flow].push_front(wanted[lane].pop_back());
+    end
+
+    // Take one segment of each flow in turn
+    left = order.size();
+    while (left > 0) begin
+      left = 0;
+      foreach (order[i]) begin
+        flow = order[i];
+        if (held[flow].size() == 0)
+          continue;
+        do begin
+          beat = held[flow].pop_front();
+          beats[lane].push_back(beat);
+          for (int e = 0; e < beat.ends; e++)
+            wanted[lane].push_back(waiting[flow].pop_front());
+        end while (!beat.eos);
+        left += held[flow].size() > 0;
+      end
     end
   endfunction
 
