@@ -981,6 +981,97 @@ module hfc_tb;
     fork test_split_ends(); join
     fork test_long_splits(); join
     fork test_interleaved(); join
+    fork test_field_ends(); join
+    fork test_split_names(); join
+  endtask
+
+  // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
+  // Host and User-Agent values whose CR falls on every byte. Each request is sent in beats of 16
+  // and of 11 bytes, so that a hash taken wrongly at one place no longer meets the count of the
+  // same field taken at another.
+  task automatic test_field_ends();
+    request_t    request;
+    logic [31:0] source;
+    logic [31:0] empty_host;
+    string       path;
+    string       text;
+    note("URI, Host and User-Agent ending at every byte of a beat");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      source     = traffic.new_client(lane, "ends.example");
+      empty_host = traffic.new_client(lane, "");
+      path       = traffic.new_uri(lane, -1, 1'b1, "ends");
+      for (int field = 0; field < 5; field++)
+        for (int length = 1; length <= 16; length++) begin
+          text = "";
+          for (int i = 0; i < length; i++)
+            text = {text, string'(8'h61 + 8'((i + field + lane) % 26))};
+          case (field)
+            0:       request = traffic.plain_request(lane, 140 + lane, source, traffic.uri_of_length(lane, length + 1),
+                                                     "ends.example", "ends");
+            1:       request = traffic.plain_request(lane, 140 + lane, traffic.new_client(lane, {text, ".example"}), path,
+                                                     {text, ".example"}, "ends");
+            2:       request = traffic.plain_request(lane, 140 + lane, source, path, "ends.example", text);
+            default: begin
+              request = traffic.plain_request(lane, 140 + lane, (field == 3) ? empty_host : source, path,
+                                              (field == 3) ? "" : "ends.example", "");
+              text = "";
+              for (int i = 1; i < length; i++)
+                text = {text, " "};
+              request.extra = {(field == 3) ? "Host:" : "User-Agent:", text, "\015\n"};
+            end
+          endcase
+          request.segment_size = 128;
+          for (int beat_size = 16; beat_size >= 11; beat_size -= 5) begin
+            request.beat_size = beat_size;
+            traffic.queue_request(request);
+          end
+        end
+    end
+    run_traffic("fields ending at every byte", 20000);
+    ready_percent = 70;
+  endtask
+
+  // Split a Transfer-Encoding name across two beats after each of its characters. Spelled right,
+  // its chunked body is skipped. With any one character of the second beat wrong, the header is
+  // unknown, and a Content-Length of 0 before it says that the request has no body, so the next
+  // request follows at once.
+  task automatic test_split_names();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       name;
+    string       lead;
+    string       pad;
+    int          place;
+    note("Transfer-Encoding split across beats, right and with one character wrong");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "te.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "te");
+      for (int split = 1; split <= 17; split++)
+        for (int wrong = split - 1; wrong <= 16; wrong++) begin
+          name = "Transfer-Encoding";
+          if (wrong >= split)
+            name[wrong] = (name[wrong] == "-") ? "_" : (name[wrong] == "x" ? "y" : "x");
+
+          // Pad so that the name starts split bytes before a beat boundary
+          lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: te.example\015\n",
+                  (wrong < split) ? "" : "Content-Length: 0\015\n", "X-Pad: "};
+          place = (16 - split - (lead.len() + 3) % 16 + 32) % 16;
+          pad = "p";
+          for (int i = 0; i < place; i++)
+            pad = {pad, "p"};
+          request = traffic.plain_request(lane, 150 + lane, sources[lane], path[lane], "te.example", "");
+          request.extra        = {(wrong < split) ? "" : "Content-Length: 0\015\n", "X-Pad: ", pad, "\015\n", name,
+                                  ": chunked\015\n"};
+          request.body         = (wrong < split) ? "4\015\nbody\015\n0\015\n\015\n" : "";
+          request.segment_size = 256;
+          traffic.queue_request(request);
+        end
+    end
+    run_traffic("Transfer-Encoding split across beats", 40000);
+    ready_percent = 70;
   endtask
 
   // Build a request of exactly the given length by padding its User-Agent
@@ -1001,6 +1092,10 @@ module hfc_tb;
     request_t    requests [$];
     logic [31:0] sources [4];
     string       uris [4][4];
+    int          first_beat [4];
+    int          first_want [4];
+    logic [31:0] flow_source;
+    string       flow_uri;
     for (int lane = 0; lane < 4; lane++) begin
       sources[lane] = traffic.new_client(lane, "pad.example");
       for (int i = 0; i < 4; i++)
@@ -1017,23 +1112,51 @@ module hfc_tb;
     end
     run_traffic("CR LF opening each segment", 20000);
 
-    // Open each segment with LF CR LF, then with CR LF CR LF, after a header value
+    // Open each segment with LF CR LF, then with CR LF CR LF, after a header value. Sixteen flows a
+    // lane take every entry of the line-end history, first one flow after the other, then in turn.
+    // In turn, each flow's last segment keeps the end of a long last request, so that the flows'
+    // last ends do not come in a row.
     for (int offset = 3; offset <= 4; offset++) begin
-      note($sformatf("64-byte requests with their last %0d bytes opening each segment, at full rate", offset));
-      for (int lane = 0; lane < 4; lane++) begin
-        requests.delete();
-        for (int i = 0; i < 40; i++)
-          requests.push_back(sized_request(lane, 296 + 4 * offset + lane, sources[lane], uris[lane][i % 4],
-                                           "pad.example", 64));
-        traffic.queue_offset_stream(requests, offset);
-      end
-      run_traffic($sformatf("last %0d bytes opening each segment", offset), 20000);
+      note($sformatf("64-byte requests with their last %0d bytes opening each segment on sixteen flows", offset));
       for (int lane = 0; lane < 4; lane++)
-        if (stall_cycles[lane] > segment_count[lane] - 1)
-          fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of 64-byte requests", lane,
-                         stall_cycles[lane], segment_count[lane] - 1));
+        for (int flow = 0; flow < 16; flow++) begin
+          requests.delete();
+          for (int i = 0; i < 6; i++)
+            requests.push_back(sized_request(lane, 384 + 64 * (offset - 3) + 16 * lane + flow, sources[lane],
+                                             uris[lane][i % 4], "pad.example", 64));
+          traffic.queue_offset_stream(requests, offset);
+        end
+      run_traffic($sformatf("last %0d bytes opening each segment", offset), 20000);
+      check_full_rate($sformatf("last %0d bytes opening each segment", offset));
+
+      note($sformatf("the same on sixteen flows in turn, each with its own client and URI, %0d bytes opening each segment",
+                     offset));
+      for (int lane = 0; lane < 4; lane++) begin
+        first_beat[lane] = traffic.beats[lane].size();
+        first_want[lane] = traffic.wanted[lane].size();
+        for (int flow = 0; flow < 16; flow++) begin
+          flow_source = traffic.new_client(lane, "pad.example");
+          flow_uri    = traffic.new_uri(lane, -1, 1'b1, "turn");
+          requests.delete();
+          for (int i = 0; i < 4; i++)
+            requests.push_back(sized_request(lane, 128 + 16 * lane + flow, flow_source, flow_uri, "pad.example",
+                                             (i == 3) ? 160 : 64 + (flow % 3)));
+          traffic.queue_offset_stream(requests, offset, 1'b0);
+        end
+        traffic.interleave_segments(lane, first_beat[lane], first_want[lane]);
+      end
+      run_traffic($sformatf("%0d bytes opening each segment, flows in turn", offset), 20000);
+      check_full_rate($sformatf("%0d bytes opening each segment, flows in turn", offset));
     end
     ready_percent = 70;
+  endtask
+
+  // Expect requests longer than 52 bytes to pass at full rate, refused only after each segment
+  task automatic check_full_rate(input string what);
+    for (int lane = 0; lane < 4; lane++)
+      if (stall_cycles[lane] > segment_count[lane] - 1)
+        fail($sformatf("%s: lane %0d refused %0d cycles over %0d segment boundaries", what, lane,
+                       stall_cycles[lane], segment_count[lane] - 1));
   endtask
 
   // End the headers at the start of a segment, after CR LF or after CR LF CR, with verdicts held.
@@ -1084,6 +1207,8 @@ module hfc_tb;
 
   // Interleave one-beat segments of six flows a lane, on one context macro or on both. Flows N and
   // 256 + N share a word address, one in each macro.
+  localparam int INTERLEAVE_ROUNDS = 36;
+
   bit interleave_running = 1'b0;
 
   task automatic test_interleaved();
@@ -1099,8 +1224,14 @@ module hfc_tb;
         sources[lane][k] = traffic.new_client(lane, "mix.example");
         uris[lane][k]    = traffic.new_uri(lane, -1, 1'b1, "mix");
       end
+
+    // After nine plain rounds, give requests at random bodies and Content-Length or Transfer-Encoding
+    // headers, whose decision cycles let segments queue up in the parser's FIFOs, so that the loop
+    // then evicts flows in consecutive cycles and the write-back buffer fills. Segments of 5 and 27
+    // bytes move the context reads against those evictions, and requests that open a new
+    // connection need no context slot.
     note("one-beat segments of six flows in turn");
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < INTERLEAVE_ROUNDS; round++) begin
       for (int lane = 0; lane < 4; lane++) begin
         group.delete();
         for (int k = 0; k < 6; k++) begin
@@ -1113,6 +1244,26 @@ module hfc_tb;
                                           agents[(k + round) % 3]);
           request.segment_size = (round % 2 == 0) ? 16 : 11;
           request.beat_size    = 16;
+          if (round >= 9) begin
+            case (random_below(4))
+              0: request.extra = "Content-Length: 0\015\n";
+              1: begin
+                request.extra = "Content-Length: 3\015\n";
+                request.body  = "abc";
+              end
+              2: begin
+                request.extra = "Transfer-Encoding: chunked\015\n";
+                request.body  = "0\015\n\015\n";
+              end
+              default: ;
+            endcase
+            case (random_below(4))
+              0:       request.segment_size = 5;
+              1:       request.segment_size = 27;
+              default: ;
+            endcase
+            request.reopen = random_below(3) == 0;
+          end
           group.push_back(request);
         end
         traffic.queue_interleaved(group);
@@ -1149,18 +1300,9 @@ module hfc_tb;
     settle_config();
   endtask
 
-  task automatic test_idle();
-    logic [31:0] data;
-    longint      quiet_start;
-    write_setting(ADDR_HALF_LIFE, 32'h2323);
-    traffic.queue_mixed(24, 48, 0);
-    run_traffic("traffic before idle", 20000);
-
-    // Hold every port quiet
-    note("quiet for 30000 cycles");
-    quiet_start = cycle;
-    $display("FIGURE idle_start_ns %0d", longint'($time));
-    for (int i = 0; i < 30000; i++) begin
+  // Hold every port quiet and expect the idle port values
+  task automatic hold_quiet(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
       @(posedge clk);
       if (in_ready !== 4'hF)
         fail($sformatf("in_ready %b dropped while idle", in_ready));
@@ -1169,6 +1311,18 @@ module hfc_tb;
       if (reg_ack !== 1'b0)
         fail("reg_ack while the register port is quiet");
     end
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] data;
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    traffic.queue_mixed(24, 48, 0);
+    run_traffic("traffic before idle", 20000);
+
+    // Hold every port quiet
+    note("quiet for 30000 cycles");
+    $display("FIGURE idle_start_ns %0d", longint'($time));
+    hold_quiet(30000);
     $display("FIGURE idle_end_ns %0d", longint'($time));
 
     // Resume on the same flows, clients and URIs
@@ -1178,6 +1332,82 @@ module hfc_tb;
     reg_read(ADDR_HALF_LIFE, data);
     if (data !== 32'h2323)
       fail($sformatf("HALF_LIFE reads %08h after idle", data));
+
+    fork test_client_tags(); join
+    fork test_scrub_asleep(); join
+  endtask
+
+  // Give two clients of one set keys that differ in a single tag bit, for every tag bit, and
+  // alternate their requests. Each must keep a count of its own.
+  task automatic test_client_tags();
+    request_t    request;
+    logic [31:0] host_hash;
+    logic [31:0] first_source;
+    logic [31:0] flip;
+    string       path [4];
+    note("clients of one set that differ in one tag bit");
+    host_hash = hash32("pair.example", 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      path[lane] = traffic.new_uri(lane, -1, 1'b1, "pair");
+      for (int tag_bit = 0; tag_bit < 23; tag_bit++) begin
+        first_source = traffic.new_client(lane, "pair.example");
+
+        // Keep the set when the flipped key bit also feeds it
+        flip = 32'd1 << (9 + tag_bit);
+        if (tag_bit < 7)
+          flip = flip ^ (32'd1 << (1 + tag_bit));
+        if (client_set(client_key(first_source, host_hash)) != client_set(client_key(first_source ^ flip, host_hash)))
+          fail($sformatf("tag bit %0d pair is not in one set", tag_bit));
+        for (int i = 0; i < 5; i++) begin
+          request = traffic.plain_request(lane, 128 + lane, (i % 2 == 0) ? first_source : first_source ^ flip,
+                                          path[lane], "pair.example", "pair");
+          traffic.queue_request(request);
+        end
+      end
+    end
+    run_traffic("clients that differ in one tag bit", 20000);
+  endtask
+
+  // Take counts at a short client half-life, let the lanes sleep through a whole background scrub
+  // round, and read them again at the longest half-life. A gated lane takes no scrub access, so
+  // no count has been decayed at the short half-life since its last write.
+  localparam int SCRUB_ROUND_CYCLES = 256 * 65;
+
+  task automatic test_scrub_asleep();
+    request_t    request;
+    logic [31:0] sources [4][4];
+    string       path [4];
+    longint      unit;
+    note("counts at H 8 across a sleep of a whole scrub round");
+    write_setting(ADDR_HALF_LIFE, 32'h2308);
+    for (int lane = 0; lane < 4; lane++) begin
+      path[lane] = traffic.new_uri(lane, -1, 1'b1, "asleep");
+      for (int k = 0; k < 4; k++)
+        sources[lane][k] = traffic.new_client(lane, "asleep.example");
+    end
+
+    // Keep each client's accesses inside one time unit, so that no epoch passes between them
+    unit = (cycle - core_reset_release) / 256 + 2;
+    while (cycle < core_reset_release + 256 * unit + 4)
+      @(posedge clk);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 12; i++) begin
+        request = traffic.plain_request(lane, 160 + lane, sources[lane][i % 4], path[lane], "asleep.example", "");
+        request.end_earliest = core_reset_release + 256 * unit + 4;
+        request.end_latest   = core_reset_release + 256 * (unit + 1) - 64;
+        traffic.queue_request(request);
+      end
+    run_traffic("counts at H 8", 2000);
+    hold_quiet(SCRUB_ROUND_CYCLES + 2000);
+
+    note("the same clients at H 35");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 4; k++) begin
+        request = traffic.plain_request(lane, 160 + lane, sources[lane][k], path[lane], "asleep.example", "");
+        traffic.queue_request(request);
+      end
+    run_traffic("counts after the sleep", 2000);
   endtask
 
   // Requests a lane sends for one URI, so that four lanes take its count past 65,535
@@ -1659,6 +1889,20 @@ module hfc_tb;
         run_traffic("traffic after MBIST through the TAP", 20000);
     end join
 
+    // Raise the TAP start for one clk cycle only, by dropping test_mode right after Update-DR. That
+    // is a start, so it clears the last test's done, and it stops before the engines touch a macro.
+    fork begin
+        note("TAP start held for one clk cycle");
+        reg_read(ADDR_MBIST_STATUS, data);
+        if (data !== 32'h8000_0000)
+          fail($sformatf("MBIST_STATUS %08h before the one-cycle start, expected done from the TAP run", data));
+        test_mode = 1'b1;
+        tap_instruction(IR_MBIST_START);
+        tap_start_one_cycle();
+        tap_shift(1'b0, 64'h0, 1, captured);
+        expect_stopped("after a start of one cycle", 1'b0);
+    end join
+
     // Stop a register test while the engines run
     fork begin
         note("MBIST stopped while it runs");
@@ -1688,6 +1932,26 @@ module hfc_tb;
         tap_shift(1'b0, 64'h0, 1, captured);
         expect_stopped("after the stop before the engines start", 1'b0);
     end join
+  endtask
+
+  // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a
+  // clk edge, and drop test_mode just after that edge, so that the start request covers one edge
+  task automatic tap_start_one_cycle();
+    bit ignored;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b1, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tms = 1'b0;
+    #(TCK_HALF_NS);
+    @(negedge clk);
+    tck = 1'b1;
+    @(posedge clk);
+    #0.25;
+    test_mode = 1'b0;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
   endtask
 
   // A stopped test raises no done and lets traffic resume. After a stop while the engines run,
