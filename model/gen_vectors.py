@@ -5,6 +5,8 @@ import argparse
 import os
 import random
 import sys
+from collections import deque
+from math import gcd
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hfc_model as model
@@ -211,30 +213,156 @@ def build_workload(run):
     run.phases = {1: "lane_bytes_per_cycle"}
 
 
+# Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a
+# request every four cycles, which is the verdict rate. Requests are therefore as short as the
+# lane can take at full rate (51.2 bytes on average with 64-byte segments).
+VIRUS_SEGMENT = 64
+VIRUS_SLOTS = 1800
+VIRUS_WARM_SLOTS = 12
+VIRUS_FLOWS = 8
+VIRUS_HOSTS = 16
+VIRUS_URIS_PER_BANK = 12
+VIRUS_RECENT = 4
+VIRUS_HEAD = 39
+
+# Symbols that the protocol allows: pchar and "/" in the URI, reg-name in Host, tchar in User-Agent
+VIRUS_URI_SYMBOLS = (b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+                     b"-._~!$&'()*+,;=:@/")
+VIRUS_HOST_SYMBOLS = (b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+                      b"-._~!$&'()*+,;=")
+VIRUS_AGENT_SYMBOLS = (b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+                       b"!#$%&'*+-.^_`|~")
+
+
+def virus_grid(segment):
+    """Return the lane's request ends in one period of its grid, one every four cycles, and the
+    period in slots and in bytes."""
+    beats = segment // BEAT_BYTES
+    period = 4 // gcd(beats + 1, 4)
+    span = segment * period
+    ends = [(4 * segment * (number + 1)) // (beats + 1) - 1
+            for number in range(span * (beats + 1) // (4 * segment))]
+    return ends, period, span
+
+
+def virus_schedule(rng, flows, slots, period):
+    """Give every segment slot a flow. Consecutive slots of a flow lie 1 apart modulo the grid's
+    period, so that the flow's own request ends stay on the lane's grid. The flow changes at every
+    slot where another one can take it."""
+    sent = {}
+    shift = {}
+    order = []
+    for slot in range(slots):
+        fresh = [flow for flow in flows if flow not in sent]
+        if fresh:
+            flow = fresh[0]
+            sent[flow] = 0
+            shift[flow] = slot % period
+        else:
+            eligible = [flow for flow in flows if (slot - sent[flow]) % period == shift[flow]]
+            others = [flow for flow in eligible if not order or flow != order[-1]]
+            flow = rng.choice(others or eligible)
+        order.append(flow)
+        sent[flow] += 1
+    return order, shift
+
+
+def virus_uri(rng, lane, bank, length):
+    while True:
+        uri = b"/" + bytes(rng.choice(VIRUS_URI_SYMBOLS) for _ in range(length - 1))
+        uri_hash = model.hash32(uri)
+        if uri_hash & 3 == bank and owned(uri_hash, lane, False):
+            return uri
+
+
+def virus_request(rng, uri, host, length):
+    agent = bytes(rng.choice(VIRUS_AGENT_SYMBOLS)
+                  for _ in range(length - VIRUS_HEAD - len(uri) - len(host)))
+    text = request_bytes(b"GET", uri, [(b"Host", host), (b"User-Agent", agent)])
+    assert len(text) == length and agent, (length, text)
+    return text
+
+
 def build_virus(run):
     rng = run.rng
-    run.weights = (1, 4)
+    run.weights = (rng.randint(128, 255), rng.randint(128, 255))
+    grid, period, span = virus_grid(VIRUS_SEGMENT)
     for traffic in run.lanes:
-        uris = []
-        while len(uris) < 48:
-            uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
-            if owned(model.hash32(uri), traffic.lane, False) and uri not in uris:
-                uris.append(uri)
-        flows = rng.sample(range(model.FLOWS), 6)
-        requests = 0
-        while requests < 2000:
-            connections = []
-            for flow in flows:
-                count = rng.randint(40, 120)
-                stream = b"".join(
-                    random_field(rng, 3, (0x20, 0x0D, 0x0A)) + b" " + rng.choice(uris) + b" "
-                    + random_field(rng, 8, (0x0D, 0x0A)) + b"\r\n\r\n"
-                    for _ in range(count))
-                connections.append((flow, stream, rng.getrandbits(32)))
-                requests += count
-            interleave(rng, traffic, connections, 64, 1)
-        for beat in traffic.beats[:48]:
-            beat.phase = 0
+        lane = traffic.lane
+
+        # Draw URIs with distinct entries in every bank, and short random hosts
+        pools = []
+        for bank in range(4):
+            pool = []
+            while len(pool) < VIRUS_URIS_PER_BANK:
+                uri = virus_uri(rng, lane, bank, rng.randint(2, 6))
+                if all(model.hash32(uri) & 0x3FF != model.hash32(other) & 0x3FF for other in pool):
+                    pool.append(uri)
+            pools.append(pool)
+        hosts = [bytes(rng.choice(VIRUS_HOST_SYMBOLS) for _ in range(rng.randint(1, 4)))
+                 for _ in range(VIRUS_HOSTS)]
+        flows = rng.sample(range(model.FLOWS), VIRUS_FLOWS)
+        sources = {flow: rng.getrandbits(32) for flow in flows}
+        order, shift = virus_schedule(rng, flows, VIRUS_SLOTS, period)
+
+        # Place each flow's request ends on the lane's grid, skipping those too close to its start
+        ends = {}
+        for flow in flows:
+            offset = VIRUS_SEGMENT * shift[flow]
+            sent = order.count(flow) * VIRUS_SEGMENT
+            positions = [cycle * span + end - offset for cycle in range(sent // span + 2)
+                         for end in grid]
+            ends[flow] = [end for end in positions if end + 1 >= VIRUS_HEAD + 3]
+
+        # Number the completed requests by their place on the lane's grid
+        slot_of = {flow: [slot for slot, owner in enumerate(order) if owner == flow]
+                   for flow in flows}
+        finished = []
+        for flow in flows:
+            for number, end in enumerate(ends[flow]):
+                segment = end // VIRUS_SEGMENT
+                if segment >= len(slot_of[flow]):
+                    break
+                place = end + VIRUS_SEGMENT * (slot_of[flow][segment] - segment)
+                cycle, position = divmod(place, span)
+                finished.append((cycle * len(grid) + grid.index(position), flow, number))
+        finished.sort()
+
+        # Write requests in the order they end, sending each to the banks in turn and never to
+        # one of the last words that its bank used, so every bank reads and writes its SRAM
+        texts = {flow: {} for flow in flows}
+        recent = [deque(maxlen=VIRUS_RECENT) for _ in range(4)]
+        for place, flow, number in finished:
+            bank = (place + lane) % 4
+            uri = rng.choice([uri for uri in pools[bank] if uri not in recent[bank]])
+            recent[bank].append(uri)
+            length = ends[flow][number] - (ends[flow][number - 1] if number else -1)
+            budget = length - VIRUS_HEAD - len(uri)
+            host = rng.choice([host for host in hosts if len(host) < budget])
+            texts[flow][number] = virus_request(rng, uri, host, length)
+
+        # Fill the rest of each flow's last segment with the start of a request that never ends
+        streams = {}
+        for flow in flows:
+            stream = b""
+            for number in range(len(ends[flow])):
+                if number not in texts[flow]:
+                    length = ends[flow][number] - (ends[flow][number - 1] if number else -1)
+                    bank = rng.randrange(4)
+                    texts[flow][number] = virus_request(rng, rng.choice(pools[bank]), hosts[0],
+                                                        length)
+                stream += texts[flow][number]
+                if len(stream) >= len(slot_of[flow]) * VIRUS_SEGMENT:
+                    break
+            streams[flow] = stream
+
+        # Send the segments in slot order
+        sent = {flow: 0 for flow in flows}
+        for slot, flow in enumerate(order):
+            offset = sent[flow] * VIRUS_SEGMENT
+            traffic.segment(flow, streams[flow][offset:offset + VIRUS_SEGMENT], sources[flow],
+                            offset == 0, 0, int(slot >= VIRUS_WARM_SLOTS))
+            sent[flow] += 1
     run.phases = {1: "lane_cycles_per_verdict"}
 
 

@@ -536,6 +536,66 @@ def test_committed_vectors_are_current():
                     assert fresh.read() == stored.read(), (run, name)
 
 
+def virus_faults(folder, recent=4):
+    """List where a virus run's lanes would rest or its URI banks would hit a cached word."""
+    faults = []
+    accesses = []
+    for lane in range(model.LANES):
+        parser = model.LaneParser(lane)
+        cycle = 0
+        ends = []
+        for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
+            if line >> 239 & 1:
+                break
+            count = line >> 208 & 0xFFFF
+            if count != 16 or line >> 240:
+                faults.append("lane %d beat at cycle %d has %d bytes or idle cycles" % (lane, cycle, count))
+            data = (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+            for request in parser.beat(line >> 192 & 0x1FF, data, bool(line >> 224 & 1),
+                                       bool(line >> 226 & 1), line >> 128 & model.MASK32):
+                ends.append(cycle)
+                accesses.append((cycle, lane, request.uri_hash))
+            cycle += 1 + (line >> 225 & 1)
+
+        # Ends of the steady state four cycles apart, give or take the segment gap
+        steady = ends[len(ends) // 10:]
+        if len(steady) < 2 or steady[-1] - steady[0] > 4 * (len(steady) - 1) + 4:
+            faults.append("lane %d ends a request less often than every 4 cycles" % lane)
+        if any(later - earlier < 3 for earlier, later in zip(steady, steady[1:])):
+            faults.append("lane %d ends two requests within 3 cycles" % lane)
+
+    # Replay the accesses in time order through each bank's least recently used words
+    cached = {bank: [] for bank in range(4)}
+    used = set()
+    for cycle, lane, uri_hash in sorted(accesses):
+        bank, index = uri_hash & 3, uri_hash >> 2 & 0xFF
+        used.add(bank)
+        if index in cached[bank]:
+            faults.append("lane %d hits word %d of bank %d at cycle %d" % (lane, index, bank, cycle))
+            cached[bank].remove(index)
+        cached[bank] = (cached[bank] + [index])[-recent:]
+    if used != {0, 1, 2, 3}:
+        faults.append("banks %s are never used" % sorted({0, 1, 2, 3} - used))
+    return faults
+
+
+def test_virus_load_shape():
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "virus"])
+        faults = virus_faults(os.path.join(folder, "virus"))
+        assert not faults, faults[:5]
+
+        # Let a lane use its bank's last word again, and the check must see hits
+        kept = gen_vectors.VIRUS_RECENT
+        gen_vectors.VIRUS_RECENT = 0
+        try:
+            gen_vectors.main(["--out", folder, "--runs", "virus"])
+        finally:
+            gen_vectors.VIRUS_RECENT = kept
+        faults = virus_faults(os.path.join(folder, "virus"))
+        assert any("hits word" in fault for fault in faults), faults[:5]
+
+
 # Runner without pytest
 
 def main():

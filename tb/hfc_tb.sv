@@ -959,9 +959,15 @@ module hfc_tb;
     report_bytes_per_cycle(1);
   endtask
 
+  // The virus load is only a power virus while every lane takes a beat in each cycle but the one
+  // after a segment, so a lane that refuses more often fails the run
   task automatic test_virus();
     run_case("virus");
     report_cycles_per_verdict(1);
+    for (int lane = 0; lane < 4; lane++)
+      if (stall_cycles[lane] > segment_count[lane] - 1)
+        fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of the virus load", lane,
+                       stall_cycles[lane], segment_count[lane] - 1));
   endtask
 
   task automatic test_hot_uri();
