@@ -1310,6 +1310,61 @@ reaches the verdict limit at line rate. Shorter requests are held to one per 4
 cycles by the admission rule, so a stream of 18-byte requests runs at 4.5
 bytes per cycle.
 
+Virus load
+----------
+
+The virus load runs every lane at its payload rate and at its verdict rate at
+the same time and keeps every URI bank busy. It is the load of the static drop
+sign-off (see `Power grid and IR drop`_). Its bench run (test=virus) sends
+each lane 64-byte segments of eight flows, and the flow changes at every
+segment, so each segment start reads one context and writes another back.
+Every lane takes a beat in each cycle except the one after each segment, which
+is 12.8 bytes per cycle, and ends a request every 4 cycles. The requests are
+therefore 51 or 52 bytes long (51.2 on average), which is the shortest that a
+lane takes at line rate. Shorter requests would only make the admission rule
+hold in_ready low, and the lane would parse fewer bytes at the same verdict
+rate, as the 18-byte requests above do.
+
+Each request is a GET with a Host and a User-Agent header. The bytes of the
+three fields are random characters that the protocol allows in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Characters
+     - Length (bytes)
+   * - URI
+     - "/" followed by pchar characters and "/" (*Uniform Resource Identifier
+       (URI): Generic Syntax*, section 3.3)
+     - 2 to 6
+   * - Host
+     - reg-name characters without percent-encoding (the same document,
+       section 3.2.2)
+     - 1 to 4
+   * - User-Agent
+     - token characters (*HTTP Semantics*, section 5.6.2)
+     - the rest of the request, at least 2
+
+Request n of lane L goes to bank (n + L) mod 4, so the four lanes always use
+four different banks, and each bank takes one request every 4 cycles. A URI
+never names one of the last four words that its lane used in that bank, so no
+access hits the bank's cache of recent words, and every bank reads and writes
+its SRAM once every 4 cycles. The URIs of a lane map to entries that no other
+lane uses, so the bench checks every verdict exactly against the reference
+model, whatever the order in which the lanes reach a bank.
+
+Five requests fill four segments, so a flow keeps its request ends on the
+lane's 4-cycle grid only if each of its segments comes a multiple of 4 slots
+plus 1 after its previous one. The generator (model/gen_vectors.py) picks the
+flow of each slot at random among those that fit, and every flow's first
+request is longer where its first end would fall less than 42 bytes into the
+flow. The run fails when a lane refuses a beat in any cycle other than the one
+after a segment. The model's tests check that the vectors end a request every
+4 cycles and that no bank access can hit a cached word, and they see hits once
+the rule on recent words is dropped. lane_cycles_per_verdict is taken after
+the first 12 segments.
+
 Bank capacity
 -------------
 
@@ -1756,11 +1811,10 @@ its M7 to M9 grid carries the current of all four lanes as well as its own.
      - 2.4%
      - 15.1 mV
 
-The virus load is all lanes at full rate with random payload and shortest
-legal requests, and all banks busy. The SRAM power in it is 3.5 mW per 256x128
-and 2.0 mW per 256x64 macro at 1.0 GHz, which is 11 mW per lane and 8 mW for
-the banks. These macro figures come from typical-only views, and each power
-and IR figure that contains them is an estimate.
+The virus load is defined under `Virus load`_. The SRAM power in it is 3.5 mW
+per 256x128 and 2.0 mW per 256x64 macro at 1.0 GHz, which is 11 mW per lane
+and 8 mW for the banks. These macro figures come from typical-only views, and
+each power and IR figure that contains them is an estimate.
 
 The grid is sized at floorplan for the sustained workload. After routing, the
 IR ECO adds straps and vias and spreads clock buffers where the virus map
@@ -1774,9 +1828,15 @@ the activity of the sustained workload (test=workload). A second run of the
 power and drop checks on each routed level takes the virus run's activity
 instead (``-D load=test=virus``). The lane is fed at its 49 M6 pin shapes of
 each rail and the top at its bump source points. At the top each lane counts
-with the power of the lane's own base run, the sustained workload's, which is
-higher than the lane's virus power. Power and drop include the SRAMs at the
-locked macro power and are estimates.
+with the power of the lane's complete sign-off run in build/signoff/hfc_lane.
+A run with ``--only`` is not taken, and with no complete run the lanes count
+with no power at all. For the top's virus figures the lane's complete run was
+therefore made with ``-D load=test=virus`` into that folder, and the top's
+power note confirms that each lane counts with its 36.51 mW. That lane run
+gives OPEN on every check as the base run does, except its record check,
+which fails because its power is 2.3% above the 35.70 mW recorded for the
+base run. Power and drop include the SRAMs at the locked macro power and are
+estimates.
 
 .. list-table:: Static drop at SS, worst point of each rail
    :header-rows: 1
@@ -1792,9 +1852,9 @@ locked macro power and are estimates.
      - 0.54% (3.39 mV)
      - 0.8%
    * - hfc_lane, virus
-     - 29.7 mW
-     - 0.39% (2.47 mV)
-     - 0.41% (2.58 mV)
+     - 36.5 mW
+     - 0.51% (3.23 mV)
+     - 0.54% (3.42 mV)
      - 0.8%
    * - hfc_top, sustained workload
      - 161.2 mW, the lanes at 35.7 mW each
@@ -1802,21 +1862,85 @@ locked macro power and are estimates.
      - 1.18% (7.46 mV)
      - 1.6%
    * - hfc_top, virus
-     - 164.2 mW, the lanes at 35.7 mW each
-     - 1.27% (8.00 mV)
-     - 1.19% (7.48 mV)
+     - 170.7 mW, the lanes at 36.5 mW each
+     - 1.30% (8.21 mV)
+     - 1.22% (7.67 mV)
      - 1.6%
 
-The lane draws less in the virus run than in the sustained workload, because
-the shortest requests hold each lane to one verdict every four cycles, and the
-parser then sees fewer bytes than at 12.8 bytes a cycle. At the virus load the
-worst drops of the two levels add to 1.68% (VSS in the lane, VDD at the top),
-within the 2.4% that they share, which is 2.1% against the 3% limit at 1.25
-times the virus power. The top's worst point lies at a pin of u_lane0, at
-(60.9, 318.4) um. The maps of the virus run, before the IR ECO, are
+The sustained workload rows come from the base sign-off runs (see `Sign-off of
+the routed layout`_). The virus rows come from ``signoff run
+signoff/hfc_lane.toml -D load=test=virus --only power,ir`` and the same
+command on signoff/hfc_top.toml, on the same layout with the virus vectors of
+commit 87ce3f9.
+
+At the virus load the worst drops of the two levels add to 1.84% (VSS in the
+lane, VDD at the top), within the 2.4% that they share, which is 2.31% against
+the 3% limit at 1.25 times the virus power. The top's worst point lies at a pin
+of u_lane0, at (60.9, 318.4) um, and the lane's at a clock buffer over the
+parser, at (56.9, 123.1) um. The maps of the virus run, before the IR ECO, are
 doc/images/hfc_lane_virus_VDD.png, hfc_lane_virus_VSS.png,
 hfc_top_virus_VDD.png and hfc_top_virus_VSS.png, drawn by ``make ir-maps``
 with the colour scale at the level's share.
+
+The virus load draws the most of every bench run that carries traffic, at
+both levels. Each lane figure below is the power check of ``signoff run
+signoff/hfc_lane.toml -D load=test=RUN --only power``. Each top figure is the
+same command on signoff/hfc_top.toml, run while no complete lane run stood in
+build/signoff, so it holds only the top's own cells and its four banks. The
+chip column adds four times the lane's figure of the same run, and for the
+virus and the sustained workload it equals the top's runs with the lanes
+counted.
+
+.. list-table:: Power at SS by bench run (mW)
+   :header-rows: 1
+
+   * - Run
+     - hfc_lane
+     - hfc_top, own cells and banks
+     - Chip
+   * - virus
+     - 36.51
+     - 24.71
+     - 170.74
+   * - workload
+     - 35.70
+     - 18.42
+     - 161.23
+   * - contention
+     - 34.90
+     - 17.47
+     - 157.07
+   * - hot_uri
+     - 33.23
+     - 16.44
+     - 149.38
+   * - random
+     - 31.50
+     - 13.54
+     - 139.55
+   * - segments
+     - 30.92
+     - 15.23
+     - 138.93
+   * - latency
+     - 23.88
+     - 15.32
+     - 110.85
+   * - decay
+     - 14.30
+     - 10.28
+     - 67.48
+
+The lane draws 0.8 mW more in the virus run than in the sustained workload,
+nearly all of it in combinational logic (7.03 against 6.38 mW), because its
+hashers take random bytes and it resumes another flow from its context at
+every segment. The top draws 6.3 mW more, mostly in the banks' SRAM accesses
+and their logic, because the banks serve one request per cycle instead of
+about one every two. Segments of 48 and 1008 bytes, built by the same
+generator, gave the lane 36.37 and 36.22 mW. Longer segments carry more bytes
+per cycle but resume fewer contexts, and the 64-byte segments of the line
+rate draw the most of the three. The runs regs, tap_mbist, resets and idle
+were not measured.
 
 Lane port budgets
 =================
