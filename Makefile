@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 -include tools/checks.mk
 -include tools/timing.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 .PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
 	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps
