@@ -24,7 +24,7 @@ expect() {
   echo "case $name: $*"
   "$@" > "$OUT/$name.log" 2>&1
   local actual=$?
-  grep -E '^(PASS|FAIL|Layout meets|[0-9]+ (misses|chains traced))|(SCAN SHIFT|FOURSTATE) (PASS|FAIL)|: FAIL$| X in ' \
+  grep -E '^(PASS|FAIL|Layout meets|[0-9]+ (misses|chains traced))|(SCAN SHIFT|FOURSTATE) (PASS|FAIL)|: FAIL$| X in |^ir_map: FAIL|^points [0-9]+, worst' \
     "$OUT/$name.log" | grep -v "grep -q"
   local missing=0
   for message in "${messages[@]}"; do
@@ -68,6 +68,25 @@ expect layout_lane_outline 2 "FAIL input: u_lane0 overlaps u_lane1 with the lane
   --lane-def $cases/layout/wide_lane.def
 expect layout_wrong_level 2 "FAIL input: tests/cases/layout/small_lane.def is not a layout of hfc_top" -- \
   $PYTHON scripts/check_layout.py --level hfc_top --def $cases/layout/small_lane.def --lane-def $cases/layout/small_lane.def
+
+# Draw drop maps of a small die, and refuse tables that cannot be a drop map of it
+expect ir_map_small 0 "worst drop 0.794% (5.00 mV) at (12.0, 4.0) um" "scale 0 to 0.8% (5.04 mV)" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/small_VDD.csv --supply 0.63 --def $cases/ir_map/small.def \
+  --scale-pct 0.8 --title "small VDD" --out $OUT/ir_map_small.png
+expect ir_map_ground 0 "worst drop 0.500% (3.15 mV) at (5.0, 2.0) um" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/small_VSS.csv --supply 0.63 --ground --def $cases/ir_map/small.def \
+  --scale-pct 0.8 --out $OUT/ir_map_ground.png
+expect ir_map_empty fail "FAIL $cases/ir_map/empty.csv holds no voltages" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/empty.csv --supply 0.63 --def $cases/ir_map/small.def --out $OUT/ir_map.png
+expect ir_map_bad_row fail "FAIL $cases/ir_map/bad_row.csv line 3 cannot be read" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/bad_row.csv --supply 0.63 --def $cases/ir_map/small.def --out $OUT/ir_map.png
+expect ir_map_outside fail "FAIL 1 points lie outside the die of 20.0 x 10.0 um, the first at (25.0, 2.0) um" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/outside.csv --supply 0.63 --def $cases/ir_map/small.def --out $OUT/ir_map.png
+expect ir_map_above_supply fail "has a point beyond its supply, 0.64 V at (5.0, 2.0) um" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/above_supply.csv --supply 0.63 --def $cases/ir_map/small.def \
+  --out $OUT/ir_map.png
+expect ir_map_no_die fail "FAIL $cases/ir_map/no_die.def has no DIEAREA or UNITS line" -- \
+  $PYTHON scripts/ir_map.py $cases/ir_map/small_VDD.csv --supply 0.63 --def $cases/ir_map/no_die.def --out $OUT/ir_map.png
 
 # Shift through small netlists with one faulty flop
 expect scan_stopped_clock_small fail "FAIL chain 4 is clocked by TIELOx1_ASAP7_75t_R tie pin L, clk" \
