@@ -109,3 +109,16 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory -f Makefile flat-timing FLAT_TIMING=build/flat_timing_eco \
 	  TIMING_LANE_NETLIST=$(ECO_LANE_NETLIST) TIMING_TOP_NETLIST=$(ECO_TOP_NETLIST) \
 	  TIMING_LANE_SPEF='$(ECO_LANE_SPEF)' TIMING_TOP_SPEF='$(ECO_TOP_SPEF)'
+
+# Hand-off views after the ECO, beside the routed levels' own, with the drop maps from before and after it
+.PHONY: handoff-eco
+handoff-eco: handoff ir-eco
+	for level in hfc_lane hfc_top; do \
+	  mkdir -p $(HANDOFF)/$${level}_eco && \
+	  cp build/$${level}_eco/final.gds build/$${level}_eco/final.v build/$${level}_eco/final.spef \
+	    build/$${level}_eco/final.def build/$${level}_eco/$$level.lef build/$${level}_eco/$${level}_SS.lib \
+	    build/$${level}_eco/$${level}_TT.lib build/$${level}_eco/$${level}_FF.lib $(HANDOFF)/$${level}_eco/ || exit 1; done
+	mkdir -p $(HANDOFF)/ir_maps
+	cp doc/images/hfc_*_virus_*_before.png doc/images/hfc_*_virus_*_after.png $(HANDOFF)/ir_maps/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views after the IR ECO in $(HANDOFF)"

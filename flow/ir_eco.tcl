@@ -108,13 +108,18 @@ dict for {key spans} $ends {
   lappend runs [list {*}$key $run_low $run_high]
 }
 
-# Put a strap pair just inside each run, on the grid's raster, over those rows only.
-# Blockages on M2 to M5 beside the run keep the pair and its vias out of the rows above and below it.
+# Strap pairs to add to the ECO's grid, by the offset of the ground strap from the core on the grid's raster,
+# each with the spans over which it is wanted
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name ireco -voltage_domains CORE
-set blockages {}
-set inset 0.3
 set core_x [expr {double([$core xMin]) / $dbu}]
+set wanted_pairs [dict create]
+proc add_pair {offset low high} {
+  dict lappend ::wanted_pairs [format %.3f $offset] [list $low $high]
+}
+
+# Put a pair just inside each run of row ends, over those rows only
+set inset 0.3
 foreach run $runs {
   lassign $run side x low high
   set x [expr {double($x) / $dbu}]
@@ -128,17 +133,79 @@ foreach run $runs {
   set offset [expr {$strap_offset + $steps * $site_width}]
   puts "M5 strap pair at [format %.3f [expr {$core_x + $offset}]] um by the $side row ends from\
     [microns $low] to [microns $high] um"
-  add_pdn_stripe -grid ireco -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset [format %.3f $offset] -number_of_straps 1
-  set window_low [expr {round(($core_x + $offset - 1.0) * $dbu)}]
-  set window_high [expr {round(($core_x + $offset + $pair_width + 1.0) * $dbu)}]
-  foreach layer {M2 M3 M4 M5} {
-    foreach {bottom top} [list [$core yMin] $low $high [$core yMax]] {
-      if {$top > $bottom} {
-        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $window_low $bottom \
-          $window_high $top]
+  add_pair $offset $low $high
+}
+
+# Over each SRAM, add a pair midway between each two pairs that stand a whole pitch apart. An SRAM's supply
+# pins run across it on M4 and draw its current only where an M5 strap crosses them, so once the rows are
+# fed the SRAMs are the next points to drop, and twice the straps halve their share.
+set grid_pairs {}
+set ground_straps [vertical_straps VSS M5]
+foreach strap [vertical_straps VDD M5] {
+  lassign $strap centre low high
+  if {[lsearch -integer -index 0 $ground_straps [expr {$centre - round(($strap_width + $strap_spacing) * $dbu)}]] >= 0} {
+    lappend grid_pairs $strap
+  }
+}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set supply_layers {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "POWER"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend supply_layers [[$box getTechLayer] getName]
       }
     }
+  }
+  if {"M4" ni $supply_layers} continue
+  set box [$inst getBBox]
+  set over {}
+  foreach strap $grid_pairs {
+    lassign $strap centre low high
+    if {$centre > [$box xMin] && $centre < [$box xMax] && $low < [$box yMax] && $high > [$box yMin]} {
+      lappend over $centre
+    }
+  }
+  set over [lsort -integer -unique $over]
+  set added 0
+  foreach left [lrange $over 0 end-1] right [lrange $over 1 end] {
+    if {$right - $left < 0.75 * $strap_pitch * $dbu} continue
+    set ground [expr {($left + $right) / 2.0 / $dbu - $strap_width - $strap_spacing - $core_x}]
+    set offset [expr {$strap_offset + round(($ground - $strap_offset) / $site_width) * $site_width}]
+    add_pair $offset [$box yMin] [$box yMax]
+    incr added
+  }
+  if {$added} {
+    lappend memories "^[regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]\$"
+    puts "M5 strap pairs over [$inst getName]: $added added between [llength $over]"
+  }
+}
+if {[llength $memories]} {
+  define_pdn_grid -name ireco_memories -voltage_domains CORE -macro -instances $memories
+  add_pdn_connect -grid ireco_memories -layers {M4 M5}
+}
+
+# Draw each pair over its spans only. Blockages on M2 to M5 beside the pair keep it and its vias out of the
+# rest of its column.
+set blockages {}
+dict for {offset spans} $wanted_pairs {
+  add_pdn_stripe -grid ireco -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $offset -number_of_straps 1
+  set window_low [expr {round(($core_x + $offset - 1.0) * $dbu)}]
+  set window_high [expr {round(($core_x + $offset + $pair_width + 1.0) * $dbu)}]
+  set free [$core yMin]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$core yMax] [$core yMax]]]] {
+    lassign $span low high
+    if {$low > $free} {
+      foreach layer {M2 M3 M4 M5} {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $window_low $free \
+          $window_high $low]
+      }
+    }
+    set free [expr {max($free, $high)}]
   }
 }
 add_pdn_connect -grid ireco -layers {M2 M5}
@@ -177,6 +244,18 @@ if {[llength $blocks]} {
   add_pdn_stripe -grid ireco -layer M7 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
     -offset [format %.3f $offset] -starts_with $first_net
 
+  # The middle of each block's M6 pin straps, which the next step serves on its own, so keep this pattern
+  # a little way off it
+  set middles {}
+  foreach inst $blocks {
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend middles [list $inst $middle]
+    set window [expr {round(1.2 * $dbu)}]
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer M7] [expr {$middle - $window}] \
+      [$box yMin] [expr {$middle + $window}] [$box yMax]]
+  }
+
   # Cut the core into bands at every block edge and block M7 wherever no block lies under a band
   set edges [list [$core yMin] [$core yMax]]
   foreach inst $blocks {
@@ -213,6 +292,54 @@ if {[llength $blocks]} {
 pdngen
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+
+# The top's drop analysis counts a block's current at the middle of each of its M6 pin straps, so the drop at
+# a block is mostly the pin strap's own resistance from its middle to the nearest M7 strap of its net. Put an
+# M7 strap of each net beside the middle of every block, where that net has none within the reach below.
+if {[llength $blocks]} {
+  pdngen -reset
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name ireco_middles -voltage_domains CORE
+  set blockages {}
+  set reach [expr {round(0.8 * $dbu)}]
+  set gap 0.3
+  foreach entry $middles {
+    lassign $entry inst middle
+    set box [$inst getBBox]
+    foreach net {VSS VDD} side {-1 1} {
+      set nearest ""
+      foreach strap [vertical_straps $net M7] {
+        lassign $strap centre low high
+        if {$low < [$box yMax] && $high > [$box yMin] &&
+            ($nearest eq "" || abs($centre - $middle) < abs($nearest - $middle))} {
+          set nearest $centre
+        }
+      }
+      if {$nearest ne "" && abs($nearest - $middle) <= $reach} continue
+      set centre [expr {$middle / double($dbu) + $side * ($width + $gap) / 2}]
+      puts "M7 $net strap at [format %.3f $centre] um by the middle of [$inst getName],\
+        [expr {$nearest eq "" ? "none" : "[microns [expr {abs($nearest - $middle)}]] um"}] before"
+      add_pdn_stripe -grid ireco_middles -layer M7 -width $width -pitch $pitch -nets $net \
+        -offset [format %.3f [expr {$centre - $core_x}]] -number_of_straps 1
+      set window_low [expr {round(($centre - 1.0) * $dbu)}]
+      set window_high [expr {round(($centre + 1.0) * $dbu)}]
+      foreach {bottom top} [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+        if {$top > $bottom} {
+          lappend blockages [odb::dbObstruction_create $block [$tech findLayer M7] $window_low $bottom \
+            $window_high $top]
+        }
+      }
+    }
+  }
+  add_pdn_connect -grid ireco_middles -layers {M7 M8}
+  define_pdn_grid -name ireco_blocks -voltage_domains CORE -macro \
+    -cells [lsort -unique [lmap inst $blocks {[$inst getMaster] getName}]]
+  add_pdn_connect -grid ireco_blocks -layers {M6 M7} -cut_pitch 0.078
+  pdngen
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
 
 # Collect the ECO's supply shapes by layer, each grown by its layer's spacing

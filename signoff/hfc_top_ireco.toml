@@ -1,0 +1,188 @@
+# Top level sign-off after the IR ECO
+include = ["signoff/hfc_top.limits.toml", "signoff/hfc_top_sources.toml"]
+design = "design.json"
+
+# Layouts after the ECO and the lane's ECO run, or with -D layout=build/hfc_top -D lane=build/hfc_lane
+# -D lane_run=hfc_lane_ireco_before the routed levels before it
+[vars]
+layout = "build/hfc_top_eco"
+lane = "build/hfc_lane_eco"
+lane_run = "hfc_lane_ireco"
+
+# The virus run's activity gives power and drop
+[power]
+workload = "test=virus"
+
+[files]
+synth = "build/hfc_top/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The ECO keeps the routed top's netlist, ports, pins and outline, and every cell but the clock buffers that
+# it moves under strap pairs and three cells that crowded buffers pushed aside
+[frozen]
+start = "build/hfc_top/final.def"
+keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"]
+except = ["clkbuf_*", "_33785_", "hold6123", "hold8199"]
+reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs; _33785_ and hold6123 make room for clkbuf_leaf_31__05342_, and hold8199 moves two rows for a buffer at the spine's north edge"
+
+# ECO targets (doc/specification.rst, IR ECO): drop per milliwatt at least a third below the lower rail's
+# before the ECO, at most the tree's 208 buffers and a tenth more moved, and at most twice the 728 nets that
+# the ECO tears up rerouted
+[[goal]]
+figure = "ir_drop_mv_per_mw"
+value = "ir_drop_mv / power_mw"
+max = 0.0297
+
+[[goal]]
+figure = "cells_moved"
+max = 228
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1456
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hfc_top_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/hfc_top_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hfc_top_mbist.sdc"]
+
+# Port budgets beyond the specification's, drivers and loads
+[[timing.port]]
+name = ["in_ready"]
+output_ns = [0.0, 0.6]
+[[timing.port]]
+name = ["vd_ready"]
+input_ns = [0.0, 0.55]
+[[timing.port]]
+name = ["in_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.4]
+[[timing.port]]
+name = ["vd_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.55]
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in"]
+input_pct = [0, 25]
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0, 25]
+[[timing.port]]
+name = ["tms", "tdi"]
+input_pct = [0, 40]
+[[timing.port]]
+name = ["tdo"]
+output_pct = [0, 40]
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Kit memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Lane partition after its own IR ECO, counted at the power of its own ECO run
+[[macro]]
+name = "hfc_lane"
+lef = "$lane/hfc_lane.lef"
+gds = "$lane/final.gds"
+lib = { slow = "$lane/hfc_lane_SS.lib", typical = "$lane/hfc_lane_TT.lib", fast = "$lane/hfc_lane_FF.lib" }
+report = "build/signoff/$lane_run/report.json"
+
+# Clock domain crossings
+# The reg_clk chain's last flop drives scan_out[39], which the constraints time against clk. Stitching picks
+# that flop by place, and in this layout it is a bit of request_wdata.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.request_wdata"]
+to = ["scan_out"]
+reason = "scan_out carries data only in scan_shift, where the tester samples scan_out[39] with the reg_clk chain's own clock, and nothing samples it in service"
+
+# Handshakes of the register port and the TAP's MBIST start and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_mbist_ctrl.busy", "u_mbist_ctrl.done"]
+reason = "one-bit handshake and status levels, each through a two-flop synchronizer in the receiving domain"
+
+# Words held while the synchronized handshake reads them
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_addr", "u_regs.request_wdata", "u_regs.request_we"]
+reason = "the access is held from reg_req until the acknowledge returns, and the core reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+to = ["u_regs.reg_rdata"]
+reason = "the read word is held while the acknowledge is up, and the port takes it only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+to = ["u_tap.data_shift"]
+reason = "the fail bits stop changing when MBIST is done, and the TAP captures them only once done is synchronized"
+
+# Resets, each into the synchronizers of its domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is synchronized to clk, and to reg_clk for the port's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "the register port reset is synchronized to reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP's flops directly, with tck stopped if need be, and is released with tms high, so the controller stays in Test-Logic-Reset whichever tck edge first sees the release"
+
+# Static test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test starts and held through it"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Inputs that the logic does not need
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is 16 bits wide or less, so writes take reg_wdata[15:0] and the upper half is ignored"
+
+# Planted memory fault
+[[fault]]
+patch = "tests/faults/sram64_stuck_bit.patch"
+fails = "bench:run/test=tap_mbist"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "hfc_parser_fields"
+text = ["chunked_state = matched_count >= 4'd7"]
+reason = "a partial match of chunked is taken only while fewer than seven of its bytes are in the pass (word_prefix and word_carry_part require it), so matched_count is at most 6 and the TRAIL arm is never selected"
+
+[[coverage.exclude]]
+module = "hfc_mbist_ctrl"
+text = ["if (!request_seen) begin"]
+reason = "the sequencer enters BIST_IDLE only through rst_n or a cycle with the request low, both of which clear request_seen, and leaves it in the first cycle with the request high, so it never finds the request high with request_seen set in BIST_IDLE"
