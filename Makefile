@@ -12,7 +12,8 @@ export TMPDIR ?= /tmp
 -include flow/eco.mk
 
 .PHONY: all test ci ci-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
-	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps
+	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps \
+	signoff-eco signoff-lane-ireco-before signoff-top-ireco-before signoff-lane-ireco signoff-top-ireco
 
 all: place-lane place-top
 
@@ -91,16 +92,21 @@ checks-selftest:
 	tests/checks/run.sh
 	tests/timing/run.sh
 
-# Static drop maps of the virus run, before the IR ECO
-IR_MAPS = build/ir_maps
+# Static drop maps of the virus run before and after the IR ECO, from the ECO configurations' runs.
+# Both maps of a level share one colour scale, which ends at the level's share of the drop limit.
+IR_MAPS = doc/images
 ir-maps:
 	mkdir -p $(IR_MAPS)
 	for level in hfc_lane hfc_top; do \
 	  scale=$$(if [ $$level = hfc_lane ]; then echo 0.8; else echo 1.6; fi); \
-	  $(PYTHON) scripts/ir_map.py build/signoff/$${level}_virus/ir/VDD.voltage.csv --supply 0.63 \
-	    --def build/$$level/final.def --scale-pct $$scale --zoom 2 --out $(IR_MAPS)/$${level}_virus_VDD.png || exit 1; \
-	  $(PYTHON) scripts/ir_map.py build/signoff/$${level}_virus/ir/VSS.voltage.csv --supply 0.63 --ground \
-	    --def build/$$level/final.def --scale-pct $$scale --zoom 2 --out $(IR_MAPS)/$${level}_virus_VSS.png || exit 1; done
+	  for stage in before after; do \
+	    run=build/signoff/$${level}_ireco$$(if [ $$stage = before ]; then echo _before; fi); \
+	    layout=build/$$level$$(if [ $$stage = after ]; then echo _eco; fi); \
+	    for net in VDD VSS; do \
+	      $(PYTHON) scripts/ir_map.py $$run/ir/$$net.voltage.csv --supply 0.63 $$([ $$net = VSS ] && echo --ground) \
+	        --def $$layout/final.def --scale-pct $$scale --zoom 2 \
+	        --title "$$level $$net, virus load, $$stage the IR ECO" \
+	        --out $(IR_MAPS)/$${level}_virus_$${net}_$$stage.png || exit 1; done; done; done
 
 # Full sign-off from a clean checkout: layout of both levels, the sign-off runs, the virus drop runs and the
 # project's own checks. Every step runs and leaves its verdict in build/signoff-steps/verdicts.txt.
@@ -109,8 +115,9 @@ signoff:
 	scripts/run_ci.sh signoff
 
 signoff-steps:
-	@echo layout lane top lane-virus top-virus ir-maps sources check-layout scan-shift fourstate \
-	  fourstate-final flat-timing idle-power checks-selftest
+	@echo layout lane top lane-virus top-virus sources check-layout scan-shift fourstate \
+	  fourstate-final flat-timing idle-power checks-selftest eco lane-ireco-before top-ireco-before \
+	  lane-ireco top-ireco flat-timing-eco ir-maps
 
 signoff-layout: handoff
 
@@ -128,6 +135,25 @@ signoff-top-virus:
 	signoff run signoff/hfc_top.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
 	  --out build/signoff/hfc_top_virus
 
+# IR ECO of both levels and its sign-off. The runs before the ECO use the same configurations on the routed
+# levels, so that both count the virus load and the lanes at their virus power.
+signoff-eco: handoff-eco
+
+signoff-lane-ireco-before:
+	signoff run signoff/hfc_lane_ireco.toml -D layout=build/hfc_lane --only power,ir,lvs -j $(SIGNOFF_CORES) \
+	  --out build/signoff/hfc_lane_ireco_before
+
+signoff-top-ireco-before:
+	signoff run signoff/hfc_top_ireco.toml -D layout=build/hfc_top -D lane=build/hfc_lane \
+	  -D lane_run=hfc_lane_ireco_before --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco_before
+
+signoff-lane-ireco:
+	signoff run signoff/hfc_lane_ireco.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane_ireco
+
+signoff-top-ireco:
+	signoff run signoff/hfc_top_ireco.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco
+
+signoff-flat-timing-eco: flat-timing-eco
 signoff-ir-maps: ir-maps
 
 # The committed feed points must be those of the floorplan that was built
