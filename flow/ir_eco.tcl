@@ -536,62 +536,15 @@ foreach inst $candidates {
   }
 }
 
-# Where no place is free, put the buffer under the nearest pair in its own row and let the legalizer push the
-# cells beside it aside. Every other cell is held meanwhile, so only neighbours within a few sites move.
-set held {}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before $inst [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set window [expr {round(2.0 * $dbu)}]
-foreach inst $crowded {
-  set box [$inst getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest ""
-  foreach centre [pairs_over [$box yMin] [$box yMax]] {
-    if {$nearest eq "" || abs($centre - $middle) < abs($nearest - $middle)} {
-      set nearest $centre
-    }
-  }
-  set x [expr {[$box xMin] + round(double($nearest - $middle) / $site) * $site}]
-  foreach cell [dict get $taken [$box yMin]] {
-    lassign $cell low high other
-    if {$low < $x + [$box getDX] + $window && $high > $x - $window && [$other getPlacementStatus] eq "LOCKED" &&
-        $other in $held} {
-      $other setPlacementStatus PLACED
-    }
-  }
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [$box yMin]
-}
-detailed_placement -max_displacement 5
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set pushed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [dict get $before $inst] eq [$inst getLocation]} continue
-  if {$inst ni $crowded} {
-    lappend pushed [$inst getName]
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set touched [$iterm getNet] 1
-    }
-  }
-}
+# Where no place is free, the buffer stays where it is. Pushing its neighbours aside would move cells that
+# the frozen placement keeps, under names that change with every build.
 set covered 0
 foreach inst $candidates {
   set box [$inst getBBox]
   incr covered [has_pair [pairs_over [$box yMin] [$box yMax]] [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]]
 }
 puts "clock buffers without a strap pair over them: [llength $candidates]; moved into free places: [llength $moved],\
-  into crowded places: [llength $crowded], with [llength $pushed] neighbouring cells pushed aside\
-  ([join $pushed {, }]); $covered now have a pair"
+  left in place for want of room: [llength $crowded]; $covered now have a pair"
 
 # Remove the wires of every touched net and route them again
 dict for {net unused} $touched {

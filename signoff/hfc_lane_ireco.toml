@@ -16,12 +16,12 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # The ECO keeps the routed lane's netlist, ports, pins and outline, and every cell but the clock buffers that
-# it moves under strap pairs and one cell that a crowded buffer pushed aside
+# it moves under strap pairs
 [frozen]
 start = "build/hfc_lane/final.def"
 keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"]
-except = ["clkbuf_*", "_79376_"]
-reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs, and _79376_ moves five sites aside for clkbuf_leaf_98__06145_"
+except = ["clkbuf_*"]
+reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs where a free place lies within reach, and no other cell"
 
 # ECO targets (doc/specification.rst, IR ECO): drop per milliwatt at least a third below the lower rail's
 # before the ECO, at most the tree's 183 buffers and a tenth more moved, and at most twice the 504 nets that

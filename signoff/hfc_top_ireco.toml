@@ -19,12 +19,12 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # The ECO keeps the routed top's netlist, ports, pins and outline, and every cell but the clock buffers that
-# it moves under strap pairs and three cells that crowded buffers pushed aside
+# it moves under strap pairs
 [frozen]
 start = "build/hfc_top/final.def"
 keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"]
-except = ["clkbuf_*", "_33785_", "hold6123", "hold8199"]
-reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs; _33785_ and hold6123 make room for clkbuf_leaf_31__05342_, and hold8199 moves two rows for a buffer at the spine's north edge"
+except = ["clkbuf_*"]
+reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs where a free place lies within reach, and no other cell"
 
 # ECO targets (doc/specification.rst, IR ECO): drop per milliwatt at least a third below the lower rail's
 # before the ECO, at most the tree's 208 buffers and a tenth more moved, and at most twice the 728 nets that
