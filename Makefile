@@ -137,14 +137,16 @@ SIGNOFF_CORES ?= 4
 signoff:
 	scripts/run_ci.sh signoff
 
-# Runs of one line stand side by side; the top's runs read the lane's report, and flat timing and idle
-# power read the parasitics of both levels' runs
+# Runs of one line stand side by side; the top's runs read the lane's report, flat timing and idle power read
+# the parasitics of both levels' runs, and one case of checks-selftest reads the idle power run's activity
 signoff-steps:
 	@echo layout \
-	  lane+lane-virus+lane-ireco-before+check-layout+scan-shift+fourstate+fourstate-final+checks-selftest+check-handoff+eco \
+	  lane+lane-virus+lane-ireco-before+check-layout+simulation-checks+check-handoff+eco \
 	  top+top-virus+top-ireco-before+lane-ireco \
 	  top-ireco+flat-timing+idle-power+sources \
-	  flat-timing-eco+ir-maps
+	  flat-timing-eco+ir-maps+checks-selftest \
+	  handoff-eco \
+	  check-handoff-eco
 
 signoff-layout: handoff
 
@@ -164,7 +166,7 @@ signoff-top-virus:
 
 # IR ECO of both levels and its sign-off. The runs before the ECO use the same configurations on the routed
 # levels, so that both count the virus load and the lanes at their virus power.
-signoff-eco: handoff-eco
+signoff-eco: ir-eco
 
 signoff-lane-ireco-before:
 	signoff run signoff/hfc_lane_ireco.toml -D layout=build/hfc_lane --only power,ir,lvs -j $(SIGNOFF_CORES) \
@@ -189,9 +191,16 @@ signoff-sources:
 
 signoff-check-layout: check-layout
 signoff-scan-shift: scan-shift
+
+# The simulation checks share the cell models that the first of them builds, so they run one after another
+signoff-simulation-checks:
+	$(MAKE) --no-print-directory scan-shift fourstate fourstate-final
+
 signoff-fourstate: fourstate
 signoff-fourstate-final: fourstate-final
 signoff-flat-timing: flat-timing
 signoff-idle-power: idle-power
 signoff-check-handoff: check-handoff
+signoff-handoff-eco: handoff-eco
+signoff-check-handoff-eco: check-handoff-eco
 signoff-checks-selftest: checks-selftest

@@ -12,9 +12,9 @@ ECO_LIBS = $(PLATFORM_DIR)/lib/NLDM
 .PHONY: lane-eco top-eco ir-eco
 
 lane-eco: lane
-	for stage in eco final views; do $(STAGE) $(LANE_ECO)/done/$$stage || exit 1; done
+	for stage in eco final views sdc; do $(STAGE) $(LANE_ECO)/done/$$stage || exit 1; done
 top-eco: top lane-eco
-	for stage in eco final views; do $(STAGE) $(TOP_ECO)/done/$$stage || exit 1; done
+	for stage in eco final views sdc; do $(STAGE) $(TOP_ECO)/done/$$stage || exit 1; done
 ir-eco: top-eco
 
 # Lane straps, vias and clock buffer moves on the routed lane
@@ -93,6 +93,14 @@ $(TOP_ECO)/done/views: $(call stamp,hfc_top_eco/views,$(TOP_ECO_RESULTS)/6_final
 	  || (tail $(TOP_ECO)/views_$$corner.log; false) || exit 1; done
 	touch $@
 
+# Stand-alone constraints of both levels after the ECO, with the port budgets worked out on its clock tree
+$(LANE_ECO)/done/sdc: $(call stamp,hfc_lane_eco/sdc,$(LANE_ECO_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.spef \
+	  $(call HANDOFF_SDC_INPUTS,hfc_lane))
+	$(call handoff_sdc,hfc_lane,$(LANE_ECO_RESULTS),$(LANE_VIEW_LIBS),,$(LANE_ECO))
+$(TOP_ECO)/done/sdc: $(call stamp,hfc_top_eco/sdc,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	  $(call HANDOFF_SDC_INPUTS,hfc_top) $(LANE_ECO_VIEWS))
+	$(call handoff_sdc,hfc_top,$(TOP_ECO_RESULTS),$(ECO_LIBS)/fakeram_256x64.lib $(LANE_ECO)/hfc_lane_CORNER.lib,hfc_lane,$(TOP_ECO))
+
 # Flat timing of the top and its lanes after the ECO, on the ECO runs' netlists and extraction where they
 # have written them, else on the ECO's own final netlists and extraction
 define eco_timing_inputs
@@ -117,8 +125,17 @@ handoff-eco: handoff ir-eco
 	  mkdir -p $(HANDOFF)/$${level}_eco && \
 	  cp build/$${level}_eco/final.gds build/$${level}_eco/final.v build/$${level}_eco/final.spef \
 	    build/$${level}_eco/final.def build/$${level}_eco/$$level.lef build/$${level}_eco/$${level}_SS.lib \
-	    build/$${level}_eco/$${level}_TT.lib build/$${level}_eco/$${level}_FF.lib $(HANDOFF)/$${level}_eco/ || exit 1; done
+	    build/$${level}_eco/$${level}_TT.lib build/$${level}_eco/$${level}_FF.lib build/$${level}_eco/sdc/*.sdc \
+	    $(HANDOFF)/$${level}_eco/ || exit 1; done
 	mkdir -p $(HANDOFF)/ir_maps
 	cp doc/images/hfc_*_virus_*_before.png doc/images/hfc_*_virus_*_after.png $(HANDOFF)/ir_maps/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views after the IR ECO in $(HANDOFF)"
+
+# The stand-alone constraints after the ECO, read as the hand-off's own
+.PHONY: check-handoff-eco
+check-handoff-eco:
+	$(PYTHON) tests/handoff/check_sdc.py --folder $(HANDOFF)/hfc_lane_eco --level hfc_lane --jobs $(NUM_CORES) \
+	  --out build/handoff_check/hfc_lane_eco
+	$(PYTHON) tests/handoff/check_sdc.py --folder $(HANDOFF)/hfc_top_eco --level hfc_top --jobs $(NUM_CORES) \
+	  --out build/handoff_check/hfc_top_eco --block-lib $(HANDOFF)/hfc_lane_eco/hfc_lane_CORNER.lib

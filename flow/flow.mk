@@ -114,19 +114,20 @@ build/hfc_lane/done/views: $(call stamp,hfc_lane/views,$(LANE_RESULTS)/6_final.o
 	touch $@
 
 # Stand-alone constraints of each mode and corner, with the port budgets worked out on the routed layout
-# Arguments: level, flow results, block libraries with CORNER for the corner, hardened blocks
+# Arguments: level, flow results, block libraries with CORNER for the corner, hardened blocks, and the
+# work folder when it is not build/LEVEL
 HANDOFF_MODES = func scan_shift mbist
 HANDOFF_CORNERS = SS TT FF
 define handoff_sdc
-	rm -rf build/$(1)/sdc
-	mkdir -p build/$(1)/sdc
+	rm -rf $(or $(5),build/$(1))/sdc
+	mkdir -p $(or $(5),build/$(1))/sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
 	  xargs -P $(NUM_CORES) -L 1 sh -c 'DESIGN=$(1) MODE=$$0 CORNER=$$1 DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef \
-	    BLOCK_LIBS="$(3)" BLOCKS="$(4)" OUT=build/$(1)/sdc/$(1)_$$0_$$1.sdc \
-	    $(OPENROAD_EXE) -threads 1 -exit -no_splash flow/handoff_sdc.tcl > build/$(1)/sdc/$(1)_$$0_$$1.log 2>&1 \
-	    || { tail build/$(1)/sdc/$(1)_$$0_$$1.log; exit 1; }'
-	grep -h "port registers" build/$(1)/sdc/$(1)_*_SS.log
-	touch build/$(1)/done/sdc
+	    BLOCK_LIBS="$(3)" BLOCKS="$(4)" OUT=$(or $(5),build/$(1))/sdc/$(1)_$$0_$$1.sdc \
+	    $(OPENROAD_EXE) -threads 1 -exit -no_splash flow/handoff_sdc.tcl > $(or $(5),build/$(1))/sdc/$(1)_$$0_$$1.log 2>&1 \
+	    || { tail $(or $(5),build/$(1))/sdc/$(1)_$$0_$$1.log; exit 1; }'
+	grep -h "port registers" $(or $(5),build/$(1))/sdc/$(1)_*_SS.log
+	touch $(or $(5),build/$(1))/done/sdc
 endef
 
 HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(filter-out %_flow.sdc %_views.sdc,$(wildcard constraints/$(1)_*.sdc))
