@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test ci ci-steps ci-beside-steps vectors model-test bench unit docs clean-signoff signoff signoff-steps \
 	check-layout check-layout-lane check-layout-top scan-shift checks checks-selftest ir-maps congestion-maps \
-	check-handoff signoff-eco signoff-lane-ireco-before signoff-top-ireco-before signoff-lane-ireco signoff-top-ireco
+	check-handoff signoff-lane-ireco-before signoff-top-ireco-before signoff-lane-ireco signoff-top-ireco
 
 all: place-lane place-top
 
@@ -137,18 +137,18 @@ SIGNOFF_CORES ?= 4
 signoff:
 	scripts/run_ci.sh signoff
 
-# Runs of one line stand side by side; the top's runs read the lane's report, flat timing and idle power read
-# the parasitics of both levels' runs, and one case of checks-selftest reads the idle power run's activity
+# Runs of one line stand side by side. The layout step builds both levels before and after the IR ECO, the
+# top's runs read the lane's complete runs, flat timing and idle power read the parasitics of the levels'
+# runs, and one case of checks-selftest reads the idle power run's activity.
 signoff-steps:
 	@echo layout \
-	  lane+lane-virus+lane-ireco-before+check-layout+simulation-checks+check-handoff+eco \
-	  top+top-virus+top-ireco-before+lane-ireco \
-	  top-ireco+flat-timing+idle-power+sources \
-	  flat-timing-eco+ir-maps+checks-selftest \
+	  lane+lane-ireco+lane-virus+lane-ireco-before+check-layout+simulation-checks+check-handoff \
+	  top+top-ireco+top-virus+top-ireco-before \
+	  flat-timing+flat-timing-eco+idle-power+sources+ir-maps+checks-selftest \
 	  handoff-eco \
 	  check-handoff-eco
 
-signoff-layout: handoff
+signoff-layout: handoff ir-eco
 
 signoff-lane:
 	signoff run signoff/hfc_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane
@@ -166,8 +166,6 @@ signoff-top-virus:
 
 # IR ECO of both levels and its sign-off. The runs before the ECO use the same configurations on the routed
 # levels, so that both count the virus load and the lanes at their virus power.
-signoff-eco: ir-eco
-
 signoff-lane-ireco-before:
 	signoff run signoff/hfc_lane_ireco.toml -D layout=build/hfc_lane --only power,ir,lvs -j $(SIGNOFF_CORES) \
 	  --out build/signoff/hfc_lane_ireco_before

@@ -102,14 +102,6 @@ lib = { slow = "$lane/hfc_lane_SS.lib", typical = "$lane/hfc_lane_TT.lib", fast 
 report = "build/signoff/$lane_run/report.json"
 
 # Clock domain crossings
-# The reg_clk chain's last flop drives scan_out[39], which the constraints time against clk. Stitching picks
-# that flop by place, and in this layout it is a bit of request_wdata.
-[[crossing]]
-scheme = "other"
-from = ["u_regs.request_wdata"]
-to = ["scan_out"]
-reason = "scan_out carries data only in scan_shift, where the tester samples scan_out[39] with the reg_clk chain's own clock, and nothing samples it in service"
-
 # Handshakes of the register port and the TAP's MBIST start and status
 [[crossing]]
 scheme = "synchroniser"
