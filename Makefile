@@ -134,6 +134,9 @@ ir-maps:
 # Full sign-off from a clean checkout: layout of both levels, the sign-off runs, the virus drop runs and the
 # project's own checks. Every step runs and leaves its verdict in build/signoff-steps/verdicts.txt.
 SIGNOFF_CORES ?= 4
+
+# SIGNOFF_FLAGS=--record writes the complete runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	scripts/run_ci.sh signoff
 
@@ -151,10 +154,10 @@ signoff-steps:
 signoff-layout: handoff ir-eco
 
 signoff-lane:
-	signoff run signoff/hfc_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane
+	signoff run signoff/hfc_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane
 
 signoff-top:
-	signoff run signoff/hfc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_top
+	signoff run signoff/hfc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_top
 
 signoff-lane-virus:
 	signoff run signoff/hfc_lane.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
@@ -175,10 +178,10 @@ signoff-top-ireco-before:
 	  -D lane_run=hfc_lane_ireco_before --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco_before
 
 signoff-lane-ireco:
-	signoff run signoff/hfc_lane_ireco.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane_ireco
+	signoff run signoff/hfc_lane_ireco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane_ireco
 
 signoff-top-ireco:
-	signoff run signoff/hfc_top_ireco.toml -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco
+	signoff run signoff/hfc_top_ireco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco
 
 signoff-flat-timing-eco: flat-timing-eco
 signoff-ir-maps: ir-maps
