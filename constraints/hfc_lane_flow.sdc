@@ -11,3 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 source constraints/hfc_lane_environment.sdc
 source constraints/hfc_lane_ports.sdc
+
+# Ingress margin
+# Layout aims 30 ps inside the ingress budget. In flat timing the east lanes' ingress registers are clocked
+# early and the spine's buffers take more than their 100 ps, which the lane's budget alone does not show.
+set_input_delay {*}$outside -max 530 $ingress

@@ -15,3 +15,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 source constraints/hfc_top_environment.sdc
 source constraints/hfc_top_ports.sdc
+
+# Ingress margin
+# Layout aims 20 ps inside the ingress budget, for the same reason as the lane's flow constraints
+set_input_delay {*}$core_clock -max 420 $ingress
