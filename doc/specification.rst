@@ -1921,27 +1921,83 @@ per 256x128 and 2.0 mW per 256x64 macro at 1.0 GHz, which is 11 mW per lane
 and 8 mW for the banks. These macro figures come from typical-only views, and
 each power and IR figure that contains them is an estimate.
 
-The grid is sized at floorplan for the sustained workload. After routing, the
-IR ECO adds straps and vias and spreads clock buffers where the virus map
-exceeds the limit, as a script on the routed databases of both levels. It is
-signed off separately (hfc_lane_ireco, hfc_top_ireco) with the same limits and
-the virus run as its workload, and the IR maps from before and after it are
-hand-off views. The ECO and its configurations are not built yet.
-
 The base sign-off runs of the routed levels measure the static drop at SS with
-the activity of the sustained workload (test=workload). A second run of the
-power and drop checks on each routed level takes the virus run's activity
-instead (``-D load=test=virus``). The lane is fed at its 49 M6 pin shapes of
-each rail and the top at its bump source points. At the top each lane counts
-with the power of the lane's complete sign-off run in build/signoff/hfc_lane.
-A run with ``--only`` is not taken, and with no complete run the lanes count
-with no power at all. For the top's virus figures the lane's complete run was
-therefore made with ``-D load=test=virus`` into that folder, and the top's
-power note confirms that each lane counts with its 36.51 mW. That lane run
-gives OPEN on every check as the base run does, except its record check,
-which fails because its power is 2.3% above the 35.70 mW recorded for the
-base run. Power and drop include the SRAMs at the locked macro power and are
-estimates.
+the activity of the sustained workload (test=workload). The virus runs take
+the virus run's activity instead, which signoff/hfc_lane_ireco.toml and
+signoff/hfc_top_ireco.toml set as their workload. The lane is fed at its 49 M6
+pin shapes of each rail and the top at its bump source points. At the top each
+lane counts with the power of the lane run named by the ``report`` entry of
+its macro, which is the lane's base run (build/signoff/hfc_lane) in the base
+configuration and the lane's run of the same state of the ECO in the ECO
+configuration. Power and drop include the SRAMs at the locked macro power and
+are estimates.
+
+IR ECO
+------
+
+The grid is sized at floorplan for the sustained workload. After routing, the
+IR ECO (flow/ir_eco.tcl) adds straps and vias at the virus load's hot spots
+and moves clock buffers under strap pairs. It works on a copy of each routed
+database, so that the flow still builds the database that the ECO starts
+from. Its results go to build/hfc_lane_eco and build/hfc_top_eco, where the
+flow's final stage writes the GDS, netlist and parasitics, and where the
+views and stand-alone constraints are written again. ``make ir-eco`` builds
+both levels, the top on the lane's views from after the lane's ECO.
+
+In each level the ECO makes these changes:
+
+* It puts an M5 strap pair just inside each run of row ends that lies more
+  than half a strap pitch from the nearest strap. Rows cut short by a macro's
+  halo otherwise carry the current of their last cells along the M1 and M2
+  rails.
+* Over each SRAM it adds a pair midway between each two existing pairs. An
+  SRAM's M4 supply pins draw current only where an M5 strap crosses them.
+* It moves each clock buffer that has no strap pair over it to the nearest
+  free place under one, within half a strap pitch and two rows. A buffer with
+  no free place in reach stays where it is.
+* At the top it also adds M7 straps over each lane midway between the top's
+  own, and an M7 strap of each net beside the middle of each lane, where the
+  lane's M6 pin straps are farthest from an M7 strap of their net.
+
+Only the nets whose wires come within spacing of the new shapes, or that
+reach a moved buffer, are routed again. The ECO changes no logic, port, pin,
+outline or other cell, which the ``[frozen]`` table of each ECO configuration
+checks against the routed level, with the clock buffers (clkbuf_*) as the
+only exception.
+
+The ECO's targets are [[goal]] entries of the ECO configurations. They were
+derived from the runs before the ECO on the layout of the RTL of commit
+a6bf582.
+
+.. list-table:: IR ECO targets
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Target
+     - Reason
+   * - hfc_lane
+     - worst drop per milliwatt of virus power at most 0.0592 mV/mW
+     - two thirds of the 0.0888 mV/mW before the ECO. The lane's hot spots
+       are row ends beside the SRAMs' halos and clock buffers over the
+       parser, which the new straps reach directly.
+   * - hfc_top
+     - worst drop per milliwatt of virus power at most 0.0476 mV/mW
+     - the figure before the ECO. The top's worst point is the middle of a
+       lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
+       between the bumps, whose straps leave no room for more, so the ECO
+       can only keep it from rising.
+   * - both
+     - cells moved at most 215 in the lane and 228 at the top
+     - the 196 and 207 clock buffers that have no strap pair over them before
+       the ECO, and a tenth more
+   * - both
+     - nets rerouted, recorded without a bound
+     - the router also moves the wires next to the ones it reroutes, and the
+       slack checks of the ECO runs judge the result
+
+The drop is a figure per milliwatt because the virus power of a level moves
+with every change of its netlist, while the grid's resistance does not.
 
 .. list-table:: Static drop at SS, worst point of each rail
    :header-rows: 1
@@ -1952,40 +2008,43 @@ estimates.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - 35.7 mW
-     - 0.51% (3.21 mV)
-     - 0.54% (3.39 mV)
+     - LANE_WL_P
+     - LANE_WL_VDD
+     - LANE_WL_VSS
      - 0.8%
-   * - hfc_lane, virus
-     - 36.5 mW
-     - 0.51% (3.23 mV)
-     - 0.54% (3.42 mV)
+   * - hfc_lane, virus, before the ECO
+     - LANE_VB_P
+     - LANE_VB_VDD
+     - LANE_VB_VSS
+     - 0.8%
+   * - hfc_lane, virus, after the ECO
+     - LANE_VA_P
+     - LANE_VA_VDD
+     - LANE_VA_VSS
      - 0.8%
    * - hfc_top, sustained workload
-     - 161.2 mW, the lanes at 35.7 mW each
-     - 1.27% (7.97 mV)
-     - 1.18% (7.46 mV)
+     - TOP_WL_P
+     - TOP_WL_VDD
+     - TOP_WL_VSS
      - 1.6%
-   * - hfc_top, virus
-     - 170.7 mW, the lanes at 36.5 mW each
-     - 1.30% (8.21 mV)
-     - 1.22% (7.67 mV)
+   * - hfc_top, virus, before the ECO
+     - TOP_VB_P
+     - TOP_VB_VDD
+     - TOP_VB_VSS
+     - 1.6%
+   * - hfc_top, virus, after the ECO
+     - TOP_VA_P
+     - TOP_VA_VDD
+     - TOP_VA_VSS
      - 1.6%
 
-The sustained workload rows come from the base sign-off runs (see `Sign-off of
-the routed layout`_). The virus rows come from ``signoff run
-signoff/hfc_lane.toml -D load=test=virus --only power,ir`` and the same
-command on signoff/hfc_top.toml, on the same layout with the virus vectors of
-commit 87ce3f9.
+IR_FIGURES_PARAGRAPH
 
-At the virus load the worst drops of the two levels add to 1.84% (VSS in the
-lane, VDD at the top), within the 2.4% that they share, which is 2.31% against
-the 3% limit at 1.25 times the virus power. The top's worst point lies at a pin
-of u_lane0, at (60.9, 318.4) um, and the lane's at a clock buffer over the
-parser, at (56.9, 123.1) um. The maps of the virus run, before the IR ECO, are
-doc/images/hfc_lane_virus_VDD.png, hfc_lane_virus_VSS.png,
-hfc_top_virus_VDD.png and hfc_top_virus_VSS.png, drawn by ``make ir-maps``
-with the colour scale at the level's share.
+The maps of the virus load before and after the ECO are
+doc/images/hfc_lane_virus_VDD_before.png and the like, one for each level,
+rail and state, drawn by ``make ir-maps`` from the ECO configurations' runs.
+Both maps of a level share one colour scale in mV and in percent of VDD, which
+ends at the level's share, and each marks its worst point.
 
 The virus load draws the most of every bench run that carries traffic, at
 both levels. Each lane figure below is the power check of ``signoff run
@@ -1994,7 +2053,9 @@ same command on signoff/hfc_top.toml, run while no complete lane run stood in
 build/signoff, so it holds only the top's own cells and its four banks. The
 chip column adds four times the lane's figure of the same run, and for the
 virus and the sustained workload it equals the top's runs with the lanes
-counted.
+counted. These runs were made on the layout of the RTL of commit da83315,
+before the ingress changes of runs/07 and runs/09, and were not repeated on
+the present layout.
 
 .. list-table:: Power at SS by bench run (mW)
    :header-rows: 1
