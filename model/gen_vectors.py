@@ -19,7 +19,7 @@ MAX_WRITES = 64
 BEAT_BYTES = 16
 HALF_LIFE_NO_DECAY = 0x2323
 RUN_SEEDS = {"workload": 101, "virus": 202, "hot_uri": 303, "latency": 404,
-             "segments": 505, "random": 606}
+             "segments": 505, "random": 606, "ingress": 707}
 
 CHECK_EXACT = 0
 CHECK_HOT_URI = 1
@@ -211,6 +211,132 @@ def build_workload(run):
             if connections[flow][2] >= len(stream):
                 connections[flow] = connection()
     run.phases = {1: "lane_bytes_per_cycle"}
+
+
+# Ingress admission at line rate: loads that the ingress must take at one beat a cycle with one
+# lost cycle a segment, each in its own phase
+INGRESS_NAMES = ((b"Connection", (b"keep-alive", b"close")),
+                 (b"Cache-Control", (b"no-cache", b"max-age=0", b"no-store")),
+                 (b"Cookie", (b"id=4f2a", b"session=a81c0d; theme=dark", b"t=1")),
+                 (b"TE", (b"trailers",)),
+                 (b"Traceparent", (b"00-4bf92f3577b34da6a3ce929d0e0e4736-00f067aa0ba902b7-01",)))
+
+
+def name_start_request(rng, uri, host, agent):
+    """A request whose header lines begin like the framing names without being one."""
+    headers = [(b"Host", host), (b"User-Agent", agent)]
+    for name, values in rng.sample(INGRESS_NAMES, rng.randint(3, 5)):
+        headers.append((name, rng.choice(values)))
+    rng.shuffle(headers)
+    return request_bytes(rng.choice((b"GET", b"HEAD")), uri, headers)
+
+
+def chunked_upload(rng, uri, host, agent):
+    """A POST with a chunked body of large chunks, as an upload sends it."""
+    head = request_bytes(b"POST", uri, [(b"Host", host), (b"User-Agent", agent),
+                                        (b"Transfer-Encoding", b"chunked")])
+    body = b""
+    for _ in range(rng.randint(6, 12)):
+        size = rng.randint(128, 512)
+        body += b"%x\r\n" % size + bytes(rng.choice(URI_CHARACTERS) for _ in range(size)) + b"\r\n"
+    return head + body + b"0\r\n\r\n"
+
+
+def length_post(rng, uri, host, agent):
+    """A POST with a short Content-Length body."""
+    body = bytes(rng.choice(URI_CHARACTERS) for _ in range(rng.randint(4, 40)))
+    return request_bytes(b"POST", uri, [(b"Host", host), (b"User-Agent", agent),
+                                        (b"Content-Length", b"%d" % len(body))]) + body
+
+
+def build_ingress(run):
+    rng = run.rng
+    run.weights = (3, 2)
+    for traffic in run.lanes:
+        uris = uri_pool(rng, traffic.lane, 32, longest=40)
+        hosts = [make_host(rng) for _ in range(6)]
+        sources = [rng.getrandbits(32) for _ in range(48)]
+        flows = rng.sample(range(model.FLOWS), 40)
+        started = set()
+
+        def plain_stream():
+            host = rng.choice(hosts)
+            agent = rng.choice(AGENTS)
+            return padded_stream([long_request(rng, rng.choice(uris), host, agent)
+                                  for _ in range(rng.randint(4, 10))])
+
+        def send(flow, piece, phase):
+            traffic.segment(flow, piece, source_of[flow], flow not in started, 0, phase)
+            started.add(flow)
+
+        source_of = {flow: rng.choice(sources) for flow in flows}
+
+        # Phase 1: header lines that begin like cont or tran, eight flows
+        def name_start_stream():
+            host = rng.choice(hosts)
+            agent = rng.choice(AGENTS)
+            return padded_stream([name_start_request(rng, rng.choice(uris), host, agent)
+                                  for _ in range(rng.randint(4, 10))])
+
+        streams = {flow: name_start_stream() for flow in flows[:8]}
+        start = traffic.cycles()
+        while traffic.cycles() - start < 2400:
+            flow = rng.choice(flows[:8])
+            send(flow, streams[flow][:64], 1)
+            streams[flow] = streams[flow][64:] or name_start_stream()
+        for flow, stream in streams.items():
+            for offset in range(0, len(stream), 64):
+                send(flow, stream[offset:offset + 64], 1)
+
+        # Phase 2: seventeen flows in turn, more than the line-end history holds
+        group = flows[8:25]
+        streams = {flow: plain_stream() for flow in group}
+        while any(streams.values()):
+            for flow in group:
+                if streams[flow]:
+                    send(flow, streams[flow][:64], 2)
+                    streams[flow] = streams[flow][64:]
+
+        # Phase 3: thirty-two flows in random order
+        group = flows[8:40]
+        streams = {flow: plain_stream() for flow in group}
+        while any(streams.values()):
+            flow = rng.choice([flow for flow in group if streams[flow]])
+            send(flow, streams[flow][:64], 3)
+            streams[flow] = streams[flow][64:]
+
+        # Phase 4: one chunked upload among eight flows
+        group = flows[:8]
+        streams = {flow: plain_stream() for flow in group[1:]}
+        host = rng.choice(hosts)
+        agent = rng.choice(AGENTS)
+        streams[group[0]] = padded_stream([chunked_upload(rng, rng.choice(uris), host, agent),
+                                           long_request(rng, rng.choice(uris), host, agent)])
+        while streams[group[0]]:
+            flow = rng.choice(group)
+            if not streams[flow]:
+                streams[flow] = plain_stream()
+            send(flow, streams[flow][:64], 4)
+            streams[flow] = streams[flow][64:]
+        for flow in group[1:]:
+            for offset in range(0, len(streams[flow]), 64):
+                send(flow, streams[flow][offset:offset + 64], 4)
+
+        # Phase 5: a POST with a body opening each of eight flows, then plain requests, in
+        # 16-byte segments
+        group = flows[8:16]
+        streams = {}
+        for flow in group:
+            host = rng.choice(hosts)
+            agent = rng.choice(AGENTS)
+            streams[flow] = padded_stream([length_post(rng, rng.choice(uris), host, agent)]
+                                          + [long_request(rng, rng.choice(uris), host, agent)
+                                             for _ in range(6)], 16)
+        while any(streams.values()):
+            flow = rng.choice([flow for flow in group if streams[flow]])
+            send(flow, streams[flow][:16], 5)
+            streams[flow] = streams[flow][16:]
+    run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate"}
 
 
 # Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a
@@ -829,6 +955,7 @@ BUILDERS = {
     "latency": build_latency,
     "segments": build_segments,
     "random": build_random,
+    "ingress": build_ingress,
 }
 
 

@@ -198,6 +198,8 @@ module hfc_tb;
   longint      phase_bytes        [4][8];
   longint      phase_first_offer  [4][8];
   longint      phase_last_accept  [4][8];
+  longint      phase_beats        [4][8];
+  longint      phase_segments     [4][8];
   longint      lane_bytes_total   [4];
   longint      lane_beats_total   [4];
   longint      stall_cycles       [4];
@@ -255,6 +257,8 @@ module hfc_tb;
     if (beat.ends > 0)
       check_admission(lane, beat.ends);
     phase_bytes[lane][beat.phase] += beat.bytes;
+    phase_beats[lane][beat.phase] += 1;
+    phase_segments[lane][beat.phase] += beat.eos;
     phase_last_accept[lane][beat.phase] = cycle;
     lane_bytes_total[lane] += beat.bytes;
     lane_beats_total[lane] += 1;
@@ -399,6 +403,8 @@ module hfc_tb;
         phase_bytes[lane][phase]       = 0;
         phase_first_offer[lane][phase] = -1;
         phase_last_accept[lane][phase] = -1;
+        phase_beats[lane][phase]       = 0;
+        phase_segments[lane][phase]    = 0;
         verdict_first[lane][phase]     = -1;
         verdict_last[lane][phase]      = -1;
         verdict_count[lane][phase]     = 0;
@@ -954,9 +960,47 @@ module hfc_tb;
     run_traffic(name, 4 * traffic.longest + 5000);
   endtask
 
+  // Compare each lane's rate with its line rate: a beat a cycle and one lost cycle a segment
+  // boundary, over the same window from the first offer to the last acceptance
+  task automatic check_line_rate(input int phase, input string what, inout string misses);
+    real    rate;
+    real    line_rate;
+    real    lowest;
+    int     worst;
+    lowest = 2.0;
+    worst  = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (phase_last_accept[lane][phase] < 0)
+        fail($sformatf("%s: lane %0d took nothing", what, lane));
+      rate      = real'(phase_bytes[lane][phase]) / real'(phase_last_accept[lane][phase] - phase_first_offer[lane][phase]);
+      line_rate = real'(phase_bytes[lane][phase]) / real'(phase_beats[lane][phase] + phase_segments[lane][phase] - 2);
+      note($sformatf("%s: lane %0d %0.3f bytes/cycle, line rate %0.3f", what, lane, rate, line_rate));
+      if (rate / line_rate < lowest) begin
+        lowest = rate / line_rate;
+        worst  = lane;
+      end
+    end
+    note($sformatf("%s: lowest lane %0d at %0.4f of its line rate", what, worst, lowest));
+    if (lowest < LINE_RATE_SHARE)
+      misses = {misses, $sformatf("%sphase %0d at %0.4f", misses == "" ? "" : ", ", phase, lowest)};
+  endtask
+
   task automatic test_workload();
+    string misses;
     run_case("workload");
     report_bytes_per_cycle(1);
+    $display("FIGURE workload_end_ns %0d", longint'($time));
+
+    // Check the ingress loads after the power window
+    run_case("ingress");
+    misses = "";
+    check_line_rate(1, "ingress phase 1, header names that begin like cont or tran", misses);
+    check_line_rate(2, "ingress phase 2, seventeen flows in turn", misses);
+    check_line_rate(3, "ingress phase 3, thirty-two flows in random order", misses);
+    check_line_rate(4, "ingress phase 4, a chunked upload among eight flows", misses);
+    check_line_rate(5, "ingress phase 5, a POST opening each flow, 16-byte segments", misses);
+    if (misses != "")
+      fail($sformatf("ingress below %0.3f of line rate: %s", LINE_RATE_SHARE, misses));
   endtask
 
   // The virus load is only a power virus while every lane takes a beat in each cycle but the one

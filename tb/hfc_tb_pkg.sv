@@ -28,6 +28,7 @@ package hfc_tb_pkg;
 
   // Targets held by the figure checks
   localparam real MIN_LANE_BYTES_PER_CYCLE   = 12.8;
+  localparam real LINE_RATE_SHARE            = 0.995;
   localparam real MAX_LANE_CYCLES_PER_VERDICT = 4.0;
   localparam int  MAX_VERDICT_LATENCY        = 14;
 
