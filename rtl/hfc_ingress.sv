@@ -39,6 +39,7 @@ module hfc_ingress (
   localparam int DRAIN_CYCLES    = 15;
   localparam int FLIGHT_DEPTH    = 8;
   localparam int HISTORY_ENTRIES = 16;
+  localparam int FLOWS           = 512;
 
   // Line of a flow as far as body framing goes: at a line start, the first one to three bytes of
   // content-length or transfer-encoding (any case), or any other line
@@ -57,13 +58,15 @@ module hfc_ingress (
   localparam logic [2:0] CODE_A     = 3'd6;
   localparam logic [2:0] CODE_LF    = 3'd7;
 
+  // The body flag follows a flow that the parser left in a body with extra passes (chunks)
   typedef struct packed {
+    logic       body;
     logic       announced;
     logic [2:0] line;
   } framing_t;
 
-  localparam framing_t FRAMING_NEW     = '{announced: 1'b0, line: LINE_START};
-  localparam framing_t FRAMING_UNKNOWN = '{announced: 1'b1, line: LINE_OTHER};
+  localparam framing_t FRAMING_NEW     = '{body: 1'b0, announced: 1'b0, line: LINE_START};
+  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, announced: 1'b1, line: LINE_OTHER};
 
   // Line starts of one beat, independent of the flow's state before it. Bit [w][k] of the
   // resume fields is for a start of k bytes of name w (0 cont, 1 tran) carried into the beat.
@@ -119,7 +122,6 @@ module hfc_ingress (
   logic         history_lf_cr [HISTORY_ENTRIES];
   logic [3:0]   history_victim;
   logic [HISTORY_ENTRIES-1:0] history_hit;
-  logic         history_known;
   logic         history_said_lf;
   logic         history_said_lf_cr;
   framing_t     history_framing [HISTORY_ENTRIES];
@@ -159,17 +161,38 @@ module hfc_ingress (
   framing_t     framing_folded;
   framing_t     framing_now;
   framing_t     framing_looked_up;
+  framing_t     framing_entering;
   framing_t     framing_segment;
-  logic         history_predicts;
-  logic         predict;
+  logic [1:0][3:0] name_resume;
+  logic         hit_marked;
+  logic         hit_body;
+  logic [1:0][3:0] hit_line;
+  logic         marked_entering;
+  logic         completes;
+  logic         marked_now;
+  logic         settle_pending;
   logic         settle;
   logic         settle_start;
   logic         settle_hold;
   logic         drained;
   logic         clear_framing;
+  logic         settle_end;
   logic [47:0]  incoming_codes;
   starts_t      last_starts;
   logic [1:0]   resume_count;
+
+  // Body mark of every flow, for flows that the history no longer holds
+  logic [FLOWS-1:0] flow_mark;
+  logic         mark_write;
+  logic [8:0]   mark_flow;
+  logic         mark_value;
+  logic [8:0]   lookup_flow;
+  logic         lookup_mark;
+  logic         lookup_known;
+  logic [HISTORY_ENTRIES-1:0] lookup_hit;
+  logic [HISTORY_ENTRIES-1:0] record_entry;
+  logic         body_entering;
+  logic         body_now;
 
   // Code a byte for the name starts
   function automatic logic [2:0] code_of(input logic [7:0] value);
@@ -193,7 +216,17 @@ module hfc_ingress (
 
   // A request with these bytes behind it may announce a body
   function automatic logic announces(input framing_t state);
-    return state.announced || state.line[1:0] != 2'd0;
+    return state.body || state.announced || state.line[1:0] != 2'd0;
+  endfunction
+
+  // Drop the mark and any name start once the parser reports the flow free of framing
+  function automatic framing_t cleared(input framing_t state);
+    return '{body: 1'b0, announced: 1'b0, line: state.line[1:0] != 2'd0 ? LINE_OTHER : state.line};
+  endfunction
+
+  // Keep the mark of a flow that the parser left in a body, and note the body
+  function automatic framing_t in_body(input framing_t state);
+    return '{body: 1'b1, announced: state.announced, line: state.line};
   endfunction
 
   // Classify incoming bytes
@@ -211,12 +244,11 @@ module hfc_ingress (
     history_said_lf_cr = 1'b0;
     for (int e = 0; e < HISTORY_ENTRIES; e++) begin
       history_hit[e] = history_valid[e] && history_flow[e] == in_flow;
-      history_said_lf    = history_said_lf || (history_hit[e] && history_lf[e]);
-      history_said_lf_cr = history_said_lf_cr || (history_hit[e] && history_lf_cr[e]);
+      history_said_lf    = history_said_lf || (lookup_hit[e] && history_lf[e]);
+      history_said_lf_cr = history_said_lf_cr || (lookup_hit[e] && history_lf_cr[e]);
     end
   end
 
-  assign history_known = |history_hit;
 
   // Assume both line ends for a continued flow that is not in the history, so no end of headers is missed
   always_comb begin
@@ -226,7 +258,7 @@ module hfc_ingress (
     end else if (in_new) begin
       before_lf    = 1'b0;
       before_lf_cr = 1'b0;
-    end else if (history_known) begin
+    end else if (lookup_known && lookup_hit != '0) begin
       before_lf    = history_said_lf;
       before_lf_cr = history_said_lf_cr;
     end else begin
@@ -300,9 +332,9 @@ module hfc_ingress (
     else if (in_eos)
       ready_next = 1'b0;
     else if (incoming_end)
-      ready_next = ready_if_end && spent_ends == 5'd0 && !predict;
+      ready_next = ready_if_end && spent_ends == 5'd0 && !marked_now;
     else
-      ready_next = ready_if_plain && !predict;
+      ready_next = ready_if_plain;
   end
 
   // Register the ready flag
@@ -392,6 +424,10 @@ module hfc_ingress (
           history_framing[e] <= framing_now;
         end
       end
+    end else if (settle_end) begin
+      for (int e = 0; e < HISTORY_ENTRIES; e++)
+        if (history_valid[e] && history_flow[e] == entry[last_entry].flow)
+          history_framing[e] <= parse_plain ? cleared(history_framing[e]) : in_body(history_framing[e]);
     end
   end
 
@@ -524,26 +560,37 @@ module hfc_ingress (
       end
   end
 
-  // Follow the flow's line starts over the last accepted beat, from the table for a segment's
-  // first beat, where record_hit still holds the lookup made when the beat was accepted
+  // Find the state that a segment's first beat continues: the history's entry, else the flow's
+  // mark read in the cycle before, where a set or unknown mark counts as a body
   always_comb begin
     framing_t looked_up;
     looked_up = '0;
     for (int e = 0; e < HISTORY_ENTRIES; e++)
-      looked_up = looked_up | ({4{record_hit[e]}} & history_framing[e]);
+      looked_up = looked_up | ({$bits(framing_t){lookup_hit[e]}} & history_framing[e]);
     framing_looked_up = looked_up;
-    if (entry[last_entry].new_flow)
-      framing_segment = FRAMING_NEW;
-    else if (record_hit != '0)
-      framing_segment = framing_looked_up;
+    if (in_new)
+      framing_entering = FRAMING_NEW;
+    else if (!lookup_known)
+      framing_entering = FRAMING_UNKNOWN;
+    else if (lookup_hit != '0)
+      framing_entering = framing_looked_up;
+    else if (lookup_known && !lookup_mark)
+      framing_entering = FRAMING_NEW;
     else
-      framing_segment = FRAMING_UNKNOWN;
+      framing_entering = FRAMING_UNKNOWN;
   end
 
+  always_ff @(posedge clk) begin
+    if (accept && in_sos)
+      framing_segment <= framing_entering;
+  end
+
+  // Follow the flow's line starts over the last accepted beat
   assign framing_base = entry[last_entry].sos ? framing_segment : framing_tracked;
   assign resume_count = framing_base.line[1:0];
 
   always_comb begin
+    framing_folded.body      = framing_base.body;
     framing_folded.announced = framing_base.announced || last_starts.whole_inner
                                || (framing_base.line == LINE_START && last_starts.whole_first)
                                || last_starts.resume_whole[framing_base.line[2]][resume_count];
@@ -557,36 +604,102 @@ module hfc_ingress (
 
   assign framing_now = accepted_last ? framing_folded : framing_tracked;
 
-  // Look up whether a segment's flow may have announced a body, which a flow missing from the
-  // table may have
+  // Match the incoming beat's first bytes against the rest of each name start, so that a beat
+  // ending inside a name start holds nothing and the next beat decides
   always_comb begin
-    history_predicts = 1'b0;
-    for (int e = 0; e < HISTORY_ENTRIES; e++)
-      history_predicts = history_predicts || (history_hit[e] && announces(history_framing[e]));
+    logic [7:0] letter;
+    for (int w = 0; w < 2; w++) begin
+      name_resume[w][0] = 1'b0;
+      for (int m = 1; m < 4; m++) begin
+        name_resume[w][m] = in_bytes >= 5'(4 - m);
+        for (int j = 0; j < 4 - m; j++) begin
+          letter = w == 1 ? TRANSFER_START[8*(3 - m - j) +: 8] : CONTENT_START[8*(3 - m - j) +: 8];
+          if ((in_data[8*j +: 8] | 8'h20) != letter)
+            name_resume[w][m] = 1'b0;
+        end
+      end
+    end
   end
 
-  // Hold the port after each beat of a request that may have a body, until the parser has taken
-  // every beat and decided, because the decision and the chunks' passes would otherwise delay the
-  // next request inside the lane, on this flow or another
-  assign predict = in_sos ? !in_new && (!history_known || history_predicts) : announces(framing_now);
+  // Gather the hit entry's state first, so that the beat's bytes only select
+  always_comb begin
+    hit_marked = 1'b0;
+    hit_body   = 1'b0;
+    hit_line   = '0;
+    for (int e = 0; e < HISTORY_ENTRIES; e++) begin
+      hit_marked = hit_marked || (lookup_hit[e] && (history_framing[e].body || history_framing[e].announced));
+      hit_body   = hit_body || (lookup_hit[e] && history_framing[e].body);
+      for (int w = 0; w < 2; w++)
+        for (int m = 1; m < 4; m++)
+          hit_line[w][m] = hit_line[w][m] || (lookup_hit[e] && history_framing[e].line == {w[0], 2'(m)});
+    end
+  end
 
+  assign marked_entering = !in_new && (!lookup_known || (lookup_hit != '0 ? hit_marked || |(hit_line & name_resume)
+                                                                           : lookup_mark));
+  assign body_entering   = !in_new && (!lookup_known || (lookup_hit != '0 ? hit_body : lookup_mark));
+  assign completes       = name_resume[framing_now.line[2]][framing_now.line[1:0]];
+  assign marked_now      = in_sos ? marked_entering : framing_now.body || framing_now.announced || completes;
+  assign body_now        = in_sos ? body_entering : framing_now.body;
+
+  // Hold the port after a possible end or the last beat of a segment of a marked request, until
+  // the parser has taken every beat and decided, because the decision and the chunks' passes
+  // would otherwise delay the next request inside the lane, on this flow or another
   assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
-  assign settle_start  = accepted_last && announces(framing_base);
+  assign settle_start  = settle_pending;
   assign settle_hold   = settle_start || (settle && !drained);
-  assign clear_framing = settle && drained && parse_plain;
+  assign settle_end    = settle && drained;
+  assign clear_framing = settle_end && parse_plain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settle_pending  <= 1'b0;
       settle          <= 1'b0;
       framing_tracked <= FRAMING_NEW;
     end else begin
-      settle    <= settle_hold;
+      settle_pending <= accept && (marked_now && incoming_end || body_now && in_eos);
+      settle         <= settle_hold;
       if (clear_framing)
-        framing_tracked <= '{announced: 1'b0, line: framing_now.line[1:0] != 2'd0 ? LINE_OTHER : framing_now.line};
+        framing_tracked <= cleared(framing_now);
+      else if (settle_end)
+        framing_tracked <= in_body(framing_now);
       else
         framing_tracked <= framing_now;
     end
   end
+
+  // Keep each flow's mark from its last segment until the parser reports it free of framing
+  assign mark_write = record || settle_end;
+  assign mark_flow  = entry[last_entry].flow;
+  assign mark_value = !clear_framing && (settle_end || announces(framing_now));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flow_mark <= '0;
+    else if (mark_write)
+      flow_mark[mark_flow] <= mark_value;
+  end
+
+  // Read the offered flow's mark a cycle ahead, which the segment gap leaves time for
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_flow <= 9'd0;
+      lookup_mark <= 1'b1;
+      lookup_hit  <= '0;
+    end else begin
+      lookup_flow <= in_flow;
+      lookup_mark <= mark_write && mark_flow == in_flow ? mark_value : flow_mark[in_flow];
+      lookup_hit  <= (history_hit & ~record_entry) | (record_entry & {HISTORY_ENTRIES{mark_flow == in_flow}});
+    end
+  end
+
+  // Find the entry that a segment's record writes
+  always_comb begin
+    for (int e = 0; e < HISTORY_ENTRIES; e++)
+      record_entry[e] = record && (record_hit[e] || (record_hit == '0 && history_victim == 4'(e)));
+  end
+
+  assign lookup_known = lookup_flow == in_flow;
 
   // Present the head beat
   assign bt_valid = count != 2'd0 && !gap && !ingress_hold;

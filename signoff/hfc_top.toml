@@ -8,6 +8,8 @@ load = "test=workload"
 
 [power]
 workload = "$load"
+# The workload run goes on with the ingress loads after its power window
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/hfc_top/synth.v"

@@ -982,16 +982,18 @@ module hfc_tb;
     end
     note($sformatf("%s: lowest lane %0d at %0.4f of its line rate", what, worst, lowest));
     if (lowest < LINE_RATE_SHARE)
-      misses = {misses, $sformatf("%sphase %0d at %0.4f", misses == "" ? "" : ", ", phase, lowest)};
+      misses = {misses, $sformatf(" phase %0d at %0.4f", phase, lowest)};
   endtask
 
   task automatic test_workload();
     string misses;
     run_case("workload");
     report_bytes_per_cycle(1);
-    $display("FIGURE workload_end_ns %0d", longint'($time));
+    $display("FIGURE power_end_ns %0d", longint'($time));
 
-    // Check the ingress loads after the power window
+    // Check the ingress loads after the power window, from fresh counters as the model has them
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_core_ready("before the ingress loads");
     run_case("ingress");
     misses = "";
     check_line_rate(1, "ingress phase 1, header names that begin like cont or tran", misses);
@@ -1012,6 +1014,7 @@ module hfc_tb;
       if (stall_cycles[lane] > segment_count[lane] - 1)
         fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of the virus load", lane,
                        stall_cycles[lane], segment_count[lane] - 1));
+    $display("FIGURE power_end_ns %0d", longint'($time));
   endtask
 
   task automatic test_hot_uri();
