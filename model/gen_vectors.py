@@ -265,8 +265,8 @@ def build_ingress(run):
             return padded_stream([long_request(rng, rng.choice(uris), host, agent)
                                   for _ in range(rng.randint(4, 10))])
 
-        def send(flow, piece, phase):
-            traffic.segment(flow, piece, source_of[flow], flow not in started, 0, phase)
+        def send(flow, piece, phase, idle=0):
+            traffic.segment(flow, piece, source_of[flow], flow not in started, idle, phase)
             started.add(flow)
 
         source_of = {flow: rng.choice(sources) for flow in flows}
@@ -322,21 +322,27 @@ def build_ingress(run):
             for offset in range(0, len(streams[flow]), 64):
                 send(flow, streams[flow][offset:offset + 64], 4)
 
-        # Phase 5: a POST with a body opening each of eight flows, then plain requests, in
-        # 16-byte segments
+        # Phase 5: plain requests on eight flows in 16-byte segments, each flow opened by a
+        # POST with a body in phase 6, whose decision holds the port
         group = flows[8:16]
         streams = {}
         for flow in group:
             host = rng.choice(hosts)
             agent = rng.choice(AGENTS)
-            streams[flow] = padded_stream([length_post(rng, rng.choice(uris), host, agent)]
-                                          + [long_request(rng, rng.choice(uris), host, agent)
-                                             for _ in range(6)], 16)
+            emit_segments(traffic, flow, length_post(rng, rng.choice(uris), host, agent),
+                          source_of[flow], flow not in started, 16, 6)
+            started.add(flow)
+            streams[flow] = padded_stream([long_request(rng, rng.choice(uris), host, agent)
+                                           for _ in range(6)], 16)
+        # Start after the last POST's decision, which would otherwise count in the phase
+        idle = 20
         while any(streams.values()):
             flow = rng.choice([flow for flow in group if streams[flow]])
-            send(flow, streams[flow][:16], 5)
+            send(flow, streams[flow][:16], 5, idle)
             streams[flow] = streams[flow][16:]
-    run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate"}
+            idle = 0
+    run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate",
+                  6: "opening POSTs of phase 5"}
 
 
 # Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a

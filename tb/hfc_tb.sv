@@ -1000,7 +1000,7 @@ module hfc_tb;
     check_line_rate(2, "ingress phase 2, seventeen flows in turn", misses);
     check_line_rate(3, "ingress phase 3, thirty-two flows in random order", misses);
     check_line_rate(4, "ingress phase 4, a chunked upload among eight flows", misses);
-    check_line_rate(5, "ingress phase 5, a POST opening each flow, 16-byte segments", misses);
+    check_line_rate(5, "ingress phase 5, eight flows after a POST each, 16-byte segments", misses);
     if (misses != "")
       fail($sformatf("ingress below %0.3f of line rate: %s", LINE_RATE_SHARE, misses));
   endtask
