@@ -49,11 +49,12 @@ First review
      - serious
      - The ingress admission rule keeps an accepted request from waiting in
        the lane behind other requests, and closes the port for a cycle after
-       two beats in a row with request ends. After each beat of a request
-       that may have a Content-Length or Transfer-Encoding header it holds the
-       port until the parser has decided and taken every accepted beat, which
-       the GET behind a short body or behind another flow's chunks needed (18,
-       23 and 28 cycles before, runs/07). The URI part leaves two cycles ahead
+       two beats in a row with request ends. After each possible end of headers
+       of a request that may have a Content-Length or Transfer-Encoding
+       header, and after each segment of a chunked body, it holds the port
+       until the parser has decided and taken every accepted beat, which the
+       GET behind a short body or behind another flow's chunks needed (18, 23
+       and 28 cycles before, runs/07 and runs/09). The URI part leaves two cycles ahead
        of the client part, no
        segment start waits for a context write-back, and the client counter's
        scrub takes free slots. The latency run now measures at most 13 cycles.
@@ -163,3 +164,22 @@ Second review
        one-byte chunk costs three cycles at any alignment.
      - +test=segments (one-byte chunks at each alignment), the parser's
        unit test of chunked bodies
+   * - S6
+     - The body hold of R4 slowed traffic without bodies. A beat ending inside
+       the first bytes of Connection, Cache-Control or Cookie held the port,
+       a flow missing from the 16-entry history counted as marked, a chunked
+       upload was admitted one beat at a time, and a mark outlived its body
+       in the history. Header-only traffic ran at 0.871 of line rate, 17 and
+       32 flows at 0.642 and 0.703, a chunked upload among eight flows at
+       0.654, and flows after a POST in 16-byte segments at 0.331.
+     - serious
+     - The next beat's first bytes decide a begun name as it is accepted. A
+       bit for each of the 512 flows keeps the mark for flows that the
+       history has lost, read a cycle ahead in the segment gap. The end of a
+       hold writes the parser's answer back to the bit and the history entry.
+       A chunked body is held only after its possible ends and its segments'
+       last beats. A chunked upload still costs about four cycles a segment
+       (0.872 of line rate), which stays a listed miss (runs/09).
+     - +test=workload, phases 1 to 5 of tests/cases/ingress, each held to
+       0.995 of line rate; +test=latency phase 6 for the other flow's GET
+       between the segments of a chunked body

@@ -315,8 +315,11 @@ ingress keeps these quantities:
        last bytes of the previous beat, and a segment with in_new has none. A
        segment without in_new takes the last bytes of its flow's previous
        segment from a 16-entry table, which is filled at each in_eos with
-       round-robin replacement. A flow that is not in the table is taken to
-       have ended with both LF and LF CR.
+       round-robin replacement. The table is searched for the flow offered in
+       each cycle, and the result serves the next cycle if the same flow is
+       still offered, which the segment gap allows. A flow that is not in the
+       table, or was not offered in the cycle before, is taken to have ended
+       with both LF and LF CR.
    * - T
      - tokens. The bucket holds at most 2 and may go below 0. When a
        free-running 2-bit phase counter is 3 and T is below 2, T gains one
@@ -331,10 +334,14 @@ ingress keeps these quantities:
    * - a
      - 1 if a beat is accepted in this cycle and it has a possible end
    * - M
-     - 1 if the flow of the beat accepted in this cycle may have announced a
-       body (see Requests with a body below)
+     - 1 if the beat accepted in this cycle belongs to a request that may
+       have announced a body (see Requests with a body below)
+   * - B
+     - 1 if the flow of the beat accepted in this cycle is inside a body that
+       costs the parser extra passes (a chunked body)
    * - H
-     - 1 while the port is held after a beat with M
+     - 1 while the port is held after a beat with a possible end and M, or a
+       beat with in_eos and B
 
 T', P' and C' are the values after the coming edge. They count the cycle's
 refill, retirements, completed requests, rq_done and the charge for the beat
@@ -344,7 +351,7 @@ flop is loaded with
    in_ready = enable and (occupancy < 2) and (no beat with in_eos accepted)
    and (T' - a >= 0) and (4 - C' - P' - a >= 0)
    and not (a = 1 and the beat accepted in the cycle before had a possible end)
-   and not (a beat is accepted and M = 1) and not H'
+   and not (a = 1 and M = 1) and not H'
 
 enable is 0 while a clearing sweep runs and from a rising mbist_start until the
 test has ended and mbist_start has fallen. The last term closes the port for
@@ -353,8 +360,9 @@ ending in consecutive beats would wait two cycles for the client counter. The
 beat that arrives while in_ready is 1 is not known when in_ready is set, and it
 may overdraw the bucket or the credits by one. The beat's own bytes only select
 among three answers computed ahead (no beat, a beat without a possible end, a
-beat with one), so the path from in_data and in_flow is a byte compare, the
-history lookup and an OR over 16 positions. The lane's clock gate stays open
+beat with one), so the path from in_data and in_flow is a byte compare, a
+compare of in_flow with the flow offered in the cycle before, and an OR over
+16 positions. The lane's clock gate stays open
 while in_ready is 0, so the port reopens after a sweep or a test without
 traffic.
 
@@ -377,7 +385,8 @@ real request rate, never faster. The rule has three properties:
   of the fifth until an rq_done arrives.
 * Traffic of requests longer than 52 bytes at 12.8 bytes per cycle is never
   held. With the history table its possible ends are exactly its ends of
-  headers. Any W cycles then hold at most 1 + (12.8 W + 16) / 53 ends, which
+  headers. With more than 16 flows a segment that opens with LF can add a
+  possible end, which costs a token but does not hold the port. Any W cycles then hold at most 1 + (12.8 W + 16) / 53 ends, which
   never exceeds the 2 + floor(W/4) tokens that the bucket can give, because
   12.8 / 53 is below 1/4. in_ready then falls only in the cycle after each
   beat with in_eos.
@@ -394,38 +403,50 @@ A request with a Content-Length or Transfer-Encoding header costs the parser's
 loop two or four decision cycles at its end of headers, and each body or chunk
 event costs one more pass (see Pipeline and passes). A request accepted behind
 it, on its flow or on another, would wait for those cycles in the parser's
-FIFOs. The ingress therefore admits such a request one beat at a time, each
-after the parser has settled.
+FIFOs. The ingress therefore holds the port after each beat that may end such
+a request's headers, and after each segment of a chunked body, until the
+parser has settled.
 
-For each flow the ingress keeps a mark M and how far the current line's first
-bytes match. A line that begins with cont or tran, in any case, sets M once
-its fourth byte is accepted, and a line that so far holds only the first one
-to three of those bytes counts as M too. These lines include every header
-that the parser takes as Content-Length or Transfer-Encoding. Such a header
-line starts at least 16 bytes before its request's last header byte, so its
-first byte is accepted in an earlier beat, and M is set when the beat with
-the end of headers is accepted. The ingress keeps a 3-bit code for each byte
-of a buffered beat (a letter of cont or tran, LF, or another byte) and follows
-the line starts from these codes one cycle behind the port, off the path from
-in_data to in_ready. At in_eos M is stored with the flow's line ends in the
-history table. A segment with in_new starts with M clear, and a continued flow
-missing from the table is taken to have M set.
+For the current segment the ingress keeps a mark M, a body flag B and how far
+the current line's first bytes match. A line that begins with cont or tran, in
+any case, sets M once its fourth byte is accepted. These lines include every
+header that the parser takes as Content-Length or Transfer-Encoding. Such a
+header line starts at least 16 bytes before its request's last header byte,
+so its first byte is accepted in an earlier beat. The ingress keeps a 3-bit
+code for each byte of a buffered beat (a letter of cont or tran, LF, or
+another byte) and follows the line starts from these codes one cycle behind
+the port, off the path from in_data to in_ready. A beat that ends after the
+first one to three bytes of such a line sets nothing. The next beat's first
+bytes are compared with the rest of the name as it is accepted, and M counts
+for that beat if they complete it.
 
-When a beat is accepted while M is set for its flow, H is set in the next
-cycle and held until the ingress buffer is empty, every accepted beat has been
-finished by the loop, and the loop is not deciding. In that cycle M is cleared
-if the loop holds the flow at a request line, in a header line with no
-Content-Length or Transfer-Encoding name begun or seen, in BODY or in LOST.
-The beats of a request after its framing header, and every beat of a chunked
-body up to the empty line after its last chunk, are therefore admitted one at
-a time, and a Content-Length body runs at the full rate once the decision is
-made. A beat accepted after a hold waits at most for the pass that ends a
-Content-Length body.
+At in_eos M, B and the line state are stored with the flow's line ends in the
+history table, and a 512-bit table keeps for every flow whether it ended its
+last segment with M, B or a begun name. This bit is read for the flow offered
+in each cycle and serves the next cycle like the history lookup. A segment
+with in_new starts with M and B clear. A continued flow takes its state from
+the history table, or else M and B from the flow's bit, and both are set if
+the flow was not offered in the cycle before.
 
-Other lines that begin like these, such as a Content-Type header or a line
-whose first byte is c or t at the end of a beat, can cost a hold until the
-parser has taken the beats already accepted, but no latency. Traffic without
-such lines is never held, so the three properties above are unchanged for it.
+When a beat with a possible end is accepted with M or B set, or a beat with
+in_eos with B set, H is set in the next cycle and held until the ingress
+buffer is empty, every accepted beat has been finished by the loop, and the
+loop is not deciding. In that cycle M and B are cleared in the current
+segment, in the flow's history entry and in its bit if the loop holds the flow
+at a request line, in a header line with no Content-Length or Transfer-Encoding
+name begun or seen, in BODY or in LOST. Otherwise B is set. The beats between a
+framing header and its end of headers, and a Content-Length body once the
+decision is made, are therefore admitted at the full rate. A chunked body is
+admitted at the full rate within a segment, and the port is held after its
+segments' last beats and after each possible end, which includes the empty
+line after its last chunk. A beat accepted after a hold waits at most for the
+pass that ends a Content-Length body.
+
+Other lines that begin with cont, such as a Content-Type header, cost a hold
+after the beat with the request's end of headers, but no latency. A flow that
+leaves the history table with a begun name costs one hold at its next
+segment. Traffic without such lines is never held, so the three properties
+above are unchanged for it.
 
 Aligner
 -------
@@ -1333,8 +1354,9 @@ Transfer-Encoding stops its pass at the end of headers for two or four
 decision cycles, and a body or chunk event stops one more pass each. A request
 accepted right behind it would wait 6 cycles behind a short Content-Length
 body, and up to 16 behind the chunks of another flow. The admission rule
-takes a request with such a header one beat at a time from that header on
-(see Requests with a body under Ingress and admission), which leaves a wait of
+holds the port after such a request's possible ends of headers and after each
+segment of a chunked body (see Requests with a body under Ingress and
+admission), which leaves a wait of
 one cycle at most, behind the pass that ends a Content-Length body or behind a
 beat with two ends of headers. The latency is then 13 cycles.
 
@@ -1404,6 +1426,40 @@ cycles carry 51.2 bytes, so a stream of requests longer than 52 bytes never
 reaches the verdict limit at line rate. Shorter requests are held to one per 4
 cycles by the admission rule, so a stream of 18-byte requests runs at 4.5
 bytes per cycle.
+
+Ingress loads
+-------------
+
+Headers, flow counts and bodies must not slow a lane below its line rate, a
+beat per cycle and one lost cycle per segment boundary. After its own vectors
+the workload run (test=workload) resets the core and sends five loads from
+tests/cases/ingress, one phase each. Each lane must take at least 0.995 of its
+line rate over the phase, counted from the first offer to the last acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Phase
+     - Load, 64-byte segments unless stated
+   * - 1
+     - eight flows of header-only requests with Connection, Cache-Control,
+       Cookie, TE and Traceparent headers in random order
+   * - 2
+     - seventeen flows in turn, more than the history table holds
+   * - 3
+     - thirty-two flows in random order
+   * - 4
+     - eight flows in random order, one of them a chunked upload (chunks of
+       128 to 512 bytes)
+   * - 5
+     - eight flows, each opened by a POST with a Content-Length body, then
+       plain requests, in 16-byte segments
+
+A chunked body costs a hold after each of its segments, about four cycles
+while the parser takes the segment's last beats, so phase 4 falls short of the
+share. The power window of the workload run ends at its power_end_ns figure,
+before these loads.
 
 Virus load
 ----------
