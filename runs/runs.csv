@@ -34,3 +34,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 08,a45b429,hfc_lane,sign-off timing,23.5,0,14.5,,,20812,46604,layout identical to c5383f7's; timing group only
 08,a45b429,hfc_top,sign-off constraints and slack,20.0,0,13.8,,,101322,29135,scan chain 39 on reg_clk; 7 checks pass; top rebuilt with a slower tree
 08,a45b429,hfc_top,flat timing,3.58,0,15.8,,,,,worst u_lane3 in_ready; skew 23.4 ps
+09,a6bf582,hfc_lane,synthesis,-79.6,-9698.4,,,,,45164,timed without wires; ready flag -33.8 ps from rq_done; cell area 10095.1 um2
+09,10c6fa5,hfc_lane,synthesis,-41.3,-6719.0,,,,,48128,timed without wires; ready flag -19.7 ps from in_bytes; cell area 10461.5 um2 with 512 flow marks
+09,822ae78,hfc_top,bench,,,,,,,,ingress phases 1 to 5 at 0.9996 0.9954 0.9964 0.8872 0.9983 of line rate (a6bf582: 0.8712 0.6419 0.7028 0.6536 0.3331); phase 4 a listed miss

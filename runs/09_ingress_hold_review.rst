@@ -1,0 +1,177 @@
+Ingress hold against line rate
+==============================
+
+The body hold of runs/07 (commit 29e5a83) closed the port after every beat of
+a request that might carry a body and waited for the parser to settle. A
+simulation review of that RTL found four loads without bodies, or with bodies
+that need no hold, that it slowed below line rate. The workload run now
+measures them after its own vectors, in five phases of tests/cases/ingress
+(specification, Ingress loads). Each lane must take at least 0.995 of its line
+rate, a beat a cycle and one lost cycle a segment boundary, from the phase's
+first offer to its last acceptance. With the RTL of a6bf582 every phase
+failed:
+
+::
+
+   [24824] workload: ingress phase 1, header names that begin like cont or tran: lowest lane 1 at 0.8712 of its line rate
+   [24824] workload: ingress phase 2, seventeen flows in turn: lowest lane 1 at 0.6419 of its line rate
+   [24824] workload: ingress phase 3, thirty-two flows in random order: lowest lane 1 at 0.7028 of its line rate
+   [24824] workload: ingress phase 4, a chunked upload among eight flows: lowest lane 1 at 0.6536 of its line rate
+   [24824] workload: ingress phase 5, a POST opening each flow, 16-byte segments: lowest lane 2 at 0.3331 of its line rate
+
+The segments run of a6bf582 also failed, on 16 flows in turn whose segments
+open with the last 4 bytes of a request (143 refused cycles over 63 segment
+boundaries).
+
+Causes
+------
+
+The ingress counted a line that so far held only the first one to three bytes
+of cont or tran as a mark, so a beat that ended after the Co of Connection or
+Cookie held the port until the parser had taken it (phase 1). The history
+table holds 16 flows, and a continued flow missing from it counted as marked,
+so every segment of a seventeenth flow was held (phases 2 and 3). A chunked
+body was taken one beat at a time, which gave each of its beats a hold of
+about four cycles (phase 4). The parser's answer at the end of a hold cleared
+only the current segment's mark, and the flow's history entry kept the mark
+that the segment's last beat had stored. Every later segment of that flow was
+held again, which in one-beat segments never ended (phase 5).
+
+Fix
+---
+
+Commit 10c6fa5 changes hfc_ingress alone:
+
+* A beat that ends inside a begun name sets nothing. The next beat's first
+  one to three bytes are compared with the rest of the name as that beat is
+  accepted, and it counts as marked if they complete it. A line starts at
+  least 16 bytes before its end of headers, so the hold still comes after the
+  beat that may end the headers.
+* A 512-bit table keeps one bit for every flow, set when a segment ends marked,
+  in a chunked body or inside a begun name. A flow missing from the history
+  takes its mark from this bit. The bit and the history entry are read for the
+  flow offered in each cycle and used in the next, which the segment gap
+  allows, and which takes the history lookup off the path from in_flow to the
+  ready flag. A flow that was not offered in the cycle before counts as marked.
+* The end of each hold writes the parser's answer into the current segment,
+  the flow's bit and its history entry: clear if the loop holds the flow
+  outside a body and outside a begun framing name, else a body flag.
+* The port is held after a beat with a possible end of a marked request, and
+  after the last beat of a segment of a flow with the body flag. Other beats
+  of a chunked body are taken at the full rate.
+
+A drain after each chunked segment keeps the other flows' requests out of the
+chunks' passes, which the latency run's phase 6 checks: another flow's
+shortest GET after each 32-byte segment of 24 one-byte chunks still takes 12
+cycles, and verdict_latency_cycles stays 13 over all phases.
+
+Commit 822ae78 sends the opening POSTs of phase 5 in a phase of their own and
+starts phase 5 after 20 idle cycles, so that the phase measures the flows
+after their bodies and not the POSTs' own decision holds.
+
+Results
+-------
+
+The lowest lane of each phase, in bytes per cycle and as a share of its own
+line rate, from test=workload with the vectors of 822ae78. The line rate is
+that of the lane in the right-hand column, and differs from the left one's by
+at most 0.001:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Phase
+     - a6bf582 (bytes/cycle, share)
+     - 822ae78 (bytes/cycle, share)
+     - Line rate (bytes/cycle)
+   * - 1, names that begin like cont or tran
+     - 11.159, 0.8712
+     - 12.805, 0.9996
+     - 12.809
+   * - 2, seventeen flows in turn
+     - 8.231, 0.6419
+     - 12.765, 0.9954
+     - 12.824
+   * - 3, thirty-two flows in random order
+     - 9.004, 0.7028
+     - 12.766, 0.9964
+     - 12.811
+   * - 4, chunked upload among eight flows
+     - 8.376, 0.6536
+     - 11.371, 0.8872
+     - 12.816
+   * - 5, flows after a POST, 16-byte segments
+     - 2.674, 0.3331
+     - 8.013, 0.9983
+     - 8.027
+
+The other figures are unchanged: lane_bytes_per_cycle 12.801,
+lane_cycles_per_verdict 4.000, hot_uri lane_bytes_per_cycle 12.804 and
+verdict_latency_cycles 13 (tb/run_bench.sh on 10c6fa5).
+
+Synthesis and timing
+--------------------
+
+The lane was synthesized with make synth-lane (3 threads), and each netlist
+was timed in sta without wires or repair, with constraints/hfc_lane_flow.sdc,
+as in runs/07. The present RTL was built from a copy of a6bf582 in the same
+way, and gave the figure that runs/07 records for 29e5a83.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 22 23
+
+   * - RTL
+     - Cells
+     - Registers
+     - Area (um2)
+     - Worst path into the ready flag, no wires
+   * - a6bf582
+     - 45,164
+     - 5,928
+     - 10,095.1
+     - -33.8 ps, from rq_done
+   * - 10c6fa5
+     - 48,128
+     - 6,488
+     - 10,461.5
+     - -19.7 ps, from in_bytes
+
+The worst path of 10c6fa5 runs from in_bytes through the byte-valid mask and
+the possible ends to the flag. Its first synthesis looked the segment's state
+up in the history combinationally and selected the name's rest after the
+lookup, which gave -64.8 ps from in_flow. Reading the lookup a cycle ahead gave
+-91.0 ps from in_data, through 16 copies of the name compare. Gathering the
+hit entry's line state first, so that the beat's bytes only select, gave the
+figure above. Over all paths the worst slack without wires is -41.3 ps, where
+a6bf582 gave -79.6 ps.
+
+The 512 flow bits and their read cost 2,964 cells and 366 um2 of synthesized
+area (3.6%). Scaled by the placed lane's growth over synthesis (46,604 placed
+cells for 45,164 synthesized), this is about 1.8 points of the lane's core,
+from 54.2% to about 56%, under the 57% that the floorplan check allows. That
+is an estimate, because the lane was not placed.
+
+Still open
+----------
+
+Phase 4 is a listed miss. A chunked upload costs a drain of about four cycles
+after each of its segments, and one flow in eight carrying chunks gives 0.887
+of line rate. A drain is needed only when the segment's beats queue extra
+passes, which the codes could tell from the LFs of the segment's beats, but
+that rule needs its own latency phase and was not tried.
+
+test=segments still fails, with 67 refused cycles over 63 boundaries where
+a6bf582 had 143. The first segment of the sub-run arrives with in_valid in a
+cycle after an idle port, so its flow was not read a cycle ahead, and its
+first beat holds a possible end, which costs one hold.
+
+Not run
+-------
+
+The lane was not placed or routed, so utilization, flat timing at the ingress
+and the layout's estimate are not checked. Mutants, coverage, equivalence and
+the four-state runs were not run. The power of the workload run was not
+measured again. Its window now ends at the power_end_ns figure, printed before
+the ingress loads, which leaves it as it was.

@@ -85,9 +85,12 @@ their versions and the step each one runs.
 The RTL is frozen at commit 0b7de66, the RTL of every layout and sign-off run
 since runs/03. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and it is recorded in runs/. One such change has
-landed: the ingress takes a request that may have a body one beat at a time,
-each after the parser has settled, because the latency run measured up to 28
-cycles behind a body (runs/07). It is not yet in a layout.
+landed: the ingress holds the port after a possible end of headers of a
+request that may have a body, and after each segment of a chunked body, until
+the parser has settled, because the latency run measured up to 28 cycles
+behind a body (runs/07). Its first form also held traffic without bodies,
+which the ingress loads of the workload run measure (runs/09). It is not yet
+in a layout.
 
 ## Documents
 
