@@ -445,7 +445,8 @@ pass that ends a Content-Length body.
 Other lines that begin with cont, such as a Content-Type header, cost a hold
 after the beat with the request's end of headers, but no latency. A flow that
 leaves the history table with a begun name costs one hold at its next
-segment. Traffic without such lines is never held, so the three properties
+segment. So does a segment whose first beat arrives at an idle port, where its
+flow could not be read a cycle ahead, if that beat holds a possible end. Traffic without such lines is never held, so the three properties
 above are unchanged for it.
 
 Aligner

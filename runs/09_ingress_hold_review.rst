@@ -172,6 +172,13 @@ Not run
 
 The lane was not placed or routed, so utilization, flat timing at the ingress
 and the layout's estimate are not checked. Mutants, coverage, equivalence and
-the four-state runs were not run. The power of the workload run was not
+the four-state runs on netlists were not run. The four-state run on the RTL
+(make fourstate) passes, and so do the lane's unit tests of the ingress and
+the lane and the model's tests. ``signoff run signoff/hfc_top.toml --only
+lock,design,bench`` and the same run of signoff/hfc_lane.toml end PARTIAL,
+with lock and design passing and bench OPEN on the two rows above in
+signoff/pending. Because the workload run fails, the bench figure
+lane_bytes_per_cycle is taken from test=hot_uri (12.804), and the workload
+run's own 12.801 is not counted. The power of the workload run was not
 measured again. Its window now ends at the power_end_ns figure, printed before
 the ingress loads, which leaves it as it was.
