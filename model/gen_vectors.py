@@ -574,9 +574,12 @@ def build_latency(run):
     # Append after every lane's phases, so that the traffic before stays as it was
     for traffic in run.lanes:
         bodies_then_shortest(run, traffic)
+    for traffic in run.lanes:
+        large_chunks_then_shortest(run, traffic)
     run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
                   3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
-                  5: "verdict_latency_cycles", 6: "verdict_latency_cycles"}
+                  5: "verdict_latency_cycles", 6: "verdict_latency_cycles",
+                  7: "verdict_latency_cycles"}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -625,6 +628,31 @@ def bodies_then_shortest(run, traffic):
     for number, offset in enumerate(range(0, len(stream), 32)):
         traffic.segment(flow, stream[offset:offset + 32], source, False, 40 if number == 0 else 0, 6)
         traffic.segment(other, rng.choice(gets), other_source, number == 0, 0, 6)
+
+
+def large_chunks_then_shortest(run, traffic):
+    """Send a chunked body of 20- to 70-byte chunks in 32-byte segments, many of them without an
+    LF, and the shortest GET of another flow after each segment, in phase 7."""
+    rng = run.rng
+    lane = traffic.lane
+    flow, other = rng.sample(range(model.FLOWS), 2)
+    source = rng.getrandbits(32)
+    other_source = rng.getrandbits(32)
+    gets = []
+    while len(gets) < 4:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    uri = make_uri(rng, lane, True, 2, 8)
+    head = request_bytes(b"POST", uri, [(b"Host", make_host(rng)), (b"Transfer-Encoding", b"chunked")])
+    chunks = b""
+    for _ in range(24):
+        size = rng.randint(20, 70)
+        chunks += b"%x\r\n" % size + bytes(rng.choice(URI_CHARACTERS) for _ in range(size)) + b"\r\n"
+    stream = head + chunks + b"0\r\n\r\n"
+    for number, offset in enumerate(range(0, len(stream), 32)):
+        traffic.segment(flow, stream[offset:offset + 32], source, number == 0, 40 if number == 0 else 0, 7)
+        traffic.segment(other, rng.choice(gets), other_source, number == 0, 0, 7)
 
 
 def segments_scenarios(run, traffic):
