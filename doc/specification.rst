@@ -404,8 +404,8 @@ loop two or four decision cycles at its end of headers, and each body or chunk
 event costs one more pass (see Pipeline and passes). A request accepted behind
 it, on its flow or on another, would wait for those cycles in the parser's
 FIFOs. The ingress therefore holds the port after each beat that may end such
-a request's headers, and after each segment of a chunked body, until the
-parser has settled.
+a request's headers, and after each segment of a chunked body that holds an
+LF, until the parser has settled.
 
 For the current segment the ingress keeps a mark M, a body flag B and how far
 the current line's first bytes match. A line that begins with cont or tran, in
@@ -429,7 +429,7 @@ the history table, or else M and B from the flow's bit, and both are set if
 the flow was not offered in the cycle before.
 
 When a beat with a possible end is accepted with M or B set, or a beat with
-in_eos with B set, H is set in the next cycle and held until the ingress
+in_eos with B set in a segment that holds an LF, H is set in the next cycle and held until the ingress
 buffer is empty, every accepted beat has been finished by the loop, and the
 loop is not deciding. In that cycle M and B are cleared in the current
 segment, in the flow's history entry and in its bit if the loop holds the flow
@@ -437,9 +437,12 @@ at a request line, in a header line with no Content-Length or Transfer-Encoding
 name begun or seen, in BODY or in LOST. Otherwise B is set. The beats between a
 framing header and its end of headers, and a Content-Length body once the
 decision is made, are therefore admitted at the full rate. A chunked body is
-admitted at the full rate within a segment, and the port is held after its
-segments' last beats and after each possible end, which includes the empty
-line after its last chunk. A beat accepted after a hold waits at most for the
+admitted at the full rate within a segment, and the port is held after each
+possible end, which includes the empty line after its last chunk, and after
+the last beat of each segment with an LF. A chunk's size line ends with an
+LF, so a segment without one ends at most one chunk's data and leaves the
+loop at most one extra pass, which a request of another flow behind it can
+wait for. A beat accepted after a hold waits at most for the
 pass that ends a Content-Length body.
 
 Other lines that begin with cont, such as a Content-Type header, cost a hold
@@ -1356,8 +1359,8 @@ decision cycles, and a body or chunk event stops one more pass each. A request
 accepted right behind it would wait 6 cycles behind a short Content-Length
 body, and up to 16 behind the chunks of another flow. The admission rule
 holds the port after such a request's possible ends of headers and after each
-segment of a chunked body (see Requests with a body under Ingress and
-admission), which leaves a wait of
+segment of a chunked body that holds an LF (see Requests with a body under
+Ingress and admission), which leaves a wait of
 one cycle at most, behind the pass that ends a Content-Length body or behind a
 beat with two ends of headers. The latency is then 13 cycles.
 
@@ -1366,8 +1369,10 @@ shortest requests on one flow and on interleaved flows, and a POST followed
 on its flow by the shortest GET. The POST's body has 1, 6 or 16 bytes by
 Content-Length, or is chunked as one chunk of 2 bytes or chunks of 1 and 3
 bytes, each followed by the last chunk. Each body ends once at every byte of a
-beat. A last phase sends a POST with 24 one-byte chunks in 32-byte segments,
-and the shortest GET of another flow after each segment.
+beat. Phase 6 sends a POST with 24 one-byte chunks in 32-byte segments, and
+the shortest GET of another flow after each segment. Phase 7 does the same
+with 24 chunks of 20 to 70 bytes, so that many segments hold no LF and the GET
+follows them without a hold. Its GETs take 12 cycles.
 
 .. list-table:: Latency behind a body, largest over the body's positions and the four lanes
    :header-rows: 1
@@ -1401,6 +1406,10 @@ and the shortest GET of another flow after each segment.
      - 12
      - 12
      - 28
+   * - chunked, 24 chunks of 20 to 70 bytes, GET of another flow
+     - 12
+     - 12
+     - not run
 
 The GET takes 13 cycles when the body's last byte lies in a later beat than
 the POST's end of headers and is not the last byte of its beat, because the
@@ -1457,9 +1466,9 @@ line rate over the phase, counted from the first offer to the last acceptance.
      - eight flows, each opened by a POST with a Content-Length body, then
        plain requests, in 16-byte segments
 
-A chunked body costs a hold after each of its segments, about four cycles
-while the parser takes the segment's last beats, so phase 4 falls short of the
-share. The power window of the workload run ends at its power_end_ns figure,
+A chunked body costs a hold of about four cycles after each of its segments
+that holds an LF, while the parser takes the segment's last beats, so phase 4
+falls short of the share. The power window of the workload run ends at its power_end_ns figure,
 before these loads.
 
 Virus load

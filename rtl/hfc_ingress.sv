@@ -171,6 +171,10 @@ module hfc_ingress (
   logic         completes;
   logic         marked_now;
   logic         settle_pending;
+  logic         segment_lf;
+  logic         segment_lf_before;
+  logic         segment_lf_flop;
+  logic         incoming_lf;
   logic         settle;
   logic         settle_start;
   logic         settle_hold;
@@ -657,7 +661,7 @@ module hfc_ingress (
       settle          <= 1'b0;
       framing_tracked <= FRAMING_NEW;
     end else begin
-      settle_pending <= accept && (marked_now && incoming_end || body_now && in_eos);
+      settle_pending <= accept && (marked_now && incoming_end || body_now && in_eos && segment_lf);
       settle         <= settle_hold;
       if (clear_framing)
         framing_tracked <= cleared(framing_now);
@@ -666,6 +670,20 @@ module hfc_ingress (
       else
         framing_tracked <= framing_now;
     end
+  end
+
+  // Note whether the segment has an LF so far. A chunk's size line ends with one, so a segment
+  // of a chunked body without an LF ends at most one chunk's data and queues one extra pass.
+  assign incoming_lf       = |(byte_lf & byte_valid);
+  assign segment_lf_before = accepted_last ? (!entry[last_entry].sos && segment_lf_flop) || last_starts.line_feed
+                                           : segment_lf_flop;
+  assign segment_lf        = incoming_lf || (!in_sos && segment_lf_before);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      segment_lf_flop <= 1'b0;
+    else if (accepted_last)
+      segment_lf_flop <= !entry[last_entry].eos && ((!entry[last_entry].sos && segment_lf_flop) || last_starts.line_feed);
   end
 
   // Keep each flow's mark from its last segment until the parser reports it free of framing
