@@ -646,9 +646,10 @@ module hfc_ingress (
   assign marked_now      = in_sos ? marked_entering : framing_now.body || framing_now.announced || completes;
   assign body_now        = in_sos ? body_entering : framing_now.body;
 
-  // Hold the port after a possible end or the last beat of a segment of a marked request, until
-  // the parser has taken every beat and decided, because the decision and the chunks' passes
-  // would otherwise delay the next request inside the lane, on this flow or another
+  // Hold the port after a possible end of a marked request, or after the last beat of a chunked
+  // body's segment with an LF, until the parser has taken every beat and decided, because the
+  // decision and the chunks' passes would otherwise delay the next request inside the lane, on
+  // this flow or another
   assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
   assign settle_start  = settle_pending;
   assign settle_hold   = settle_start || (settle && !drained);
