@@ -171,15 +171,16 @@ Second review
        upload was admitted one beat at a time, and a mark outlived its body
        in the history. Header-only traffic ran at 0.871 of line rate, 17 and
        32 flows at 0.642 and 0.703, a chunked upload among eight flows at
-       0.654, and flows after a POST in 16-byte segments at 0.331.
+       0.654, and flows after a POST in 16-byte segments at 0.333.
      - serious
      - The next beat's first bytes decide a begun name as it is accepted. A
        bit for each of the 512 flows keeps the mark for flows that the
        history has lost, read a cycle ahead in the segment gap. The end of a
        hold writes the parser's answer back to the bit and the history entry.
-       A chunked body is held only after its possible ends and its segments'
-       last beats. A chunked upload still costs about four cycles a segment
-       (0.872 of line rate), which stays a listed miss (runs/09).
+       A chunked body is held only after its possible ends and after its
+       segments that hold an LF. The five loads now run at 0.9996, 0.9954,
+       0.9964, 0.9544 and 0.9983 of line rate. The chunked upload stays below
+       0.995 and is a listed miss (runs/09).
      - +test=workload, phases 1 to 5 of tests/cases/ingress, each held to
-       0.995 of line rate; +test=latency phase 6 for the other flow's GET
-       between the segments of a chunked body
+       0.995 of line rate; +test=latency phases 6 and 7 for another flow's
+       GET between the segments of a chunked body

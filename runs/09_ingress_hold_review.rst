@@ -65,6 +65,16 @@ chunks' passes, which the latency run's phase 6 checks: another flow's
 shortest GET after each 32-byte segment of 24 one-byte chunks still takes 12
 cycles, and verdict_latency_cycles stays 13 over all phases.
 
+Commit 264800f drains after a chunked segment only if the segment holds an
+LF. A chunk's size line ends with one, so a segment without an LF ends at most
+one chunk's data and leaves the loop one extra pass. The latency run gained
+phase 7 for this (commit 3050d3d): a chunked body of 24 chunks of 20 to 70
+bytes in 32-byte segments, many of them without an LF, with another flow's
+shortest GET after each segment. Its GETs take 12 cycles with 10c6fa5 and
+with 264800f. A copy of 264800f with no drain after chunked segments at all
+gave 28 cycles in phase 6 and 16 in phase 7, so phase 7 sees the passes that a
+segment with an LF leaves behind.
+
 Commit 822ae78 sends the opening POSTs of phase 5 in a phase of their own and
 starts phase 5 after 20 idle cycles, so that the phase measures the flows
 after their bodies and not the POSTs' own decision holds.
@@ -99,16 +109,17 @@ at most 0.001:
      - 12.811
    * - 4, chunked upload among eight flows
      - 8.376, 0.6536
-     - 11.371, 0.8872
+     - 12.232, 0.9544 (10c6fa5: 11.371, 0.8872)
      - 12.816
    * - 5, flows after a POST, 16-byte segments
      - 2.674, 0.3331
      - 8.013, 0.9983
      - 8.027
 
-The other figures are unchanged: lane_bytes_per_cycle 12.801,
-lane_cycles_per_verdict 4.000, hot_uri lane_bytes_per_cycle 12.804 and
-verdict_latency_cycles 13 (tb/run_bench.sh on 10c6fa5).
+The right-hand column is from 264800f. Phases 1, 2, 3 and 5 gave the same
+figures with 10c6fa5. The other figures are unchanged: lane_bytes_per_cycle
+12.801, lane_cycles_per_verdict 4.000, hot_uri lane_bytes_per_cycle 12.804 and
+verdict_latency_cycles 13.
 
 Synthesis and timing
 --------------------
@@ -116,51 +127,62 @@ Synthesis and timing
 The lane was synthesized with make synth-lane (3 threads), and each netlist
 was timed in sta without wires or repair, with constraints/hfc_lane_flow.sdc,
 as in runs/07. The present RTL was built from a copy of a6bf582 in the same
-way, and gave the figure that runs/07 records for 29e5a83.
+way, and gave the figure that runs/07 records for 29e5a83. The table gives the
+worst path into the ready flag, and the worst path from each group of ports
+where it was taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 22 23
+   :widths: 16 12 12 14 46
 
    * - RTL
      - Cells
      - Registers
      - Area (um2)
-     - Worst path into the ready flag, no wires
+     - Paths into the ready flag, no wires
    * - a6bf582
      - 45,164
      - 5,928
      - 10,095.1
-     - -33.8 ps, from rq_done
+     - -33.8 ps from rq_done, in_flow -30.9, in_bytes +54.0, in_data +63.5
    * - 10c6fa5
      - 48,128
      - 6,488
      - 10,461.5
-     - -19.7 ps, from in_bytes
+     - -19.7 ps from in_bytes
+   * - 264800f
+     - 47,552
+     - 6,489
+     - 10,415.2
+     - -108.4 ps from rq_done, in_data -76.9, in_flow -58.7, in_bytes -27.0
 
-The worst path of 10c6fa5 runs from in_bytes through the byte-valid mask and
-the possible ends to the flag. Its first synthesis looked the segment's state
-up in the history combinationally and selected the name's rest after the
-lookup, which gave -64.8 ps from in_flow. Reading the lookup a cycle ahead gave
--91.0 ps from in_data, through 16 copies of the name compare. Gathering the
-hit entry's line state first, so that the beat's bytes only select, gave the
-figure above. Over all paths the worst slack without wires is -41.3 ps, where
-a6bf582 gave -79.6 ps.
+On the way to 10c6fa5, a first synthesis that looked the segment's state up
+in the history combinationally gave -64.8 ps from in_flow, and one that read
+the lookup a cycle ahead but compared the name's rest in 16 copies gave -91.0
+ps from in_data. Gathering the hit entry's line state first, so that the
+beat's bytes only select, gave -19.7 ps.
 
-The 512 flow bits and their read cost 2,964 cells and 366 um2 of synthesized
-area (3.6%). Scaled by the placed lane's growth over synthesis (46,604 placed
-cells for 45,164 synthesized), this is about 1.8 points of the lane's core,
-from 54.2% to about 56%, under the 57% that the floorplan check allows. That
-is an estimate, because the lane was not placed.
+The figures move by far more than the logic does. 264800f adds a flag that
+feeds only the hold after a segment's last beat, a separate flop, yet its
+worst paths are the credit sum from rq_done (ripple full adders in RVT cells)
+and the possible ends from in_data, neither of which changed since a6bf582.
+Synthesis without wires does not time these paths tightly, and the figures
+only bound the logic depth. The layout's own timing of the ingress (+4.24 ps
+flat in runs/06, after repair) is the figure that counts, and it was not run
+for this RTL.
+
+The 512 flow bits and their read cost about 2,400 to 3,000 cells and 320 to
+370 um2 of synthesized area (3.2 to 3.6%). Scaled by the placed lane's growth
+over synthesis (46,604 placed cells for 45,164 synthesized), this is about 1.8
+points of the lane's core, from 54.2% to about 56%, under the 57% that the
+floorplan check allows. That is an estimate, because the lane was not placed.
 
 Still open
 ----------
 
-Phase 4 is a listed miss. A chunked upload costs a drain of about four cycles
-after each of its segments, and one flow in eight carrying chunks gives 0.887
-of line rate. A drain is needed only when the segment's beats queue extra
-passes, which the codes could tell from the LFs of the segment's beats, but
-that rule needs its own latency phase and was not tried.
+Phase 4 is a listed miss. A chunked upload still costs a drain of about four
+cycles after each of its segments that holds an LF, and one flow in eight
+carrying chunks of 128 to 512 bytes gives 0.954 of line rate.
 
 test=segments still fails, with 67 refused cycles over 63 boundaries where
 a6bf582 had 143. The first segment of the sub-run arrives with in_valid in a

@@ -37,3 +37,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09,a6bf582,hfc_lane,synthesis,-79.6,-9698.4,,,,,45164,timed without wires; ready flag -33.8 ps from rq_done; cell area 10095.1 um2
 09,10c6fa5,hfc_lane,synthesis,-41.3,-6719.0,,,,,48128,timed without wires; ready flag -19.7 ps from in_bytes; cell area 10461.5 um2 with 512 flow marks
 09,822ae78,hfc_top,bench,,,,,,,,ingress phases 1 to 5 at 0.9996 0.9954 0.9964 0.8872 0.9983 of line rate (a6bf582: 0.8712 0.6419 0.7028 0.6536 0.3331); phase 4 a listed miss
+09,264800f,hfc_lane,synthesis,-108.4,-276.4,,,,,47552,timed without wires; ready flag -108.4 ps from rq_done on unchanged credit logic; cell area 10415.2 um2
+09,264800f,hfc_top,bench,,,,,,,,ingress phase 4 at 0.9544 of line rate with the LF rule; latency phases 6 and 7 at 12 cycles
