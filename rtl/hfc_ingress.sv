@@ -198,6 +198,14 @@ module hfc_ingress (
   logic         body_entering;
   logic         body_now;
 
+  // Late read for a segment whose flow was not offered in the cycle before
+  logic         late_read;
+  logic [1:0][3:0] late_resume;
+  framing_t     late_framing;
+  logic         late_marked;
+  logic         late_body;
+  logic         late_settle;
+
   // Code a byte for the name starts
   function automatic logic [2:0] code_of(input logic [7:0] value);
     case (value | 8'h20)
@@ -327,8 +335,10 @@ module hfc_ingress (
   // in consecutive beats would wait two cycles for the client counter.
   assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
                           && !settle_hold;
-  assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0;
-  assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1;
+  assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
+                          && !late_settle;
+  assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1
+                          && !late_settle;
 
   always_comb begin
     if (!accept)
@@ -565,7 +575,8 @@ module hfc_ingress (
   end
 
   // Find the state that a segment's first beat continues: the history's entry, else the flow's
-  // mark read in the cycle before, where a set or unknown mark counts as a body
+  // mark read in the cycle before, where a set mark counts as a body. A flow not read ahead is
+  // looked up one cycle late instead (see late_read).
   always_comb begin
     framing_t looked_up;
     looked_up = '0;
@@ -590,7 +601,7 @@ module hfc_ingress (
   end
 
   // Follow the flow's line starts over the last accepted beat
-  assign framing_base = entry[last_entry].sos ? framing_segment : framing_tracked;
+  assign framing_base = !entry[last_entry].sos ? framing_tracked : late_read ? late_framing : framing_segment;
   assign resume_count = framing_base.line[1:0];
 
   always_comb begin
@@ -639,9 +650,9 @@ module hfc_ingress (
     end
   end
 
-  assign marked_entering = !in_new && (!lookup_known || (lookup_hit != '0 ? hit_marked || |(hit_line & name_resume)
-                                                                           : lookup_mark));
-  assign body_entering   = !in_new && (!lookup_known || (lookup_hit != '0 ? hit_body : lookup_mark));
+  assign marked_entering = !in_new && lookup_known && (lookup_hit != '0 ? hit_marked || |(hit_line & name_resume)
+                                                                         : lookup_mark);
+  assign body_entering   = !in_new && lookup_known && (lookup_hit != '0 ? hit_body : lookup_mark);
   assign completes       = name_resume[framing_now.line[2]][framing_now.line[1:0]];
   assign marked_now      = in_sos ? marked_entering : framing_now.body || framing_now.announced || completes;
   assign body_now        = in_sos ? body_entering : framing_now.body;
@@ -651,7 +662,7 @@ module hfc_ingress (
   // decision and the chunks' passes would otherwise delay the next request inside the lane, on
   // this flow or another
   assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
-  assign settle_start  = settle_pending;
+  assign settle_start  = settle_pending || late_settle;
   assign settle_hold   = settle_start || (settle && !drained);
   assign settle_end    = settle && drained;
   assign clear_framing = settle_end && parse_plain;
@@ -719,6 +730,35 @@ module hfc_ingress (
   end
 
   assign lookup_known = lookup_flow == in_flow;
+
+  // Take the first beat of a segment whose flow was not offered in the cycle before, after an idle
+  // port, as unmarked, and decide it in the next cycle from the lookup made as it was accepted.
+  // A marked flow then holds the port one beat later, which keeps the read off the ready flag's path.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late_read <= 1'b0;
+    else
+      late_read <= accept && in_sos && !in_new && !lookup_known;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && in_sos)
+      late_resume <= name_resume;
+  end
+
+  always_comb begin
+    if (lookup_hit != '0)
+      late_framing = framing_looked_up;
+    else if (lookup_mark)
+      late_framing = FRAMING_UNKNOWN;
+    else
+      late_framing = FRAMING_NEW;
+  end
+
+  assign late_marked = lookup_hit != '0 ? hit_marked || |(hit_line & late_resume) : lookup_mark;
+  assign late_body   = lookup_hit != '0 ? hit_body : lookup_mark;
+  assign late_settle = late_read && (late_marked && entry_ends[last_entry] != 5'd0
+                                     || late_body && entry[last_entry].eos && last_starts.line_feed);
 
   // Present the head beat
   assign bt_valid = count != 2'd0 && !gap && !ingress_hold;
