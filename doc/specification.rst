@@ -425,8 +425,14 @@ history table, and a 512-bit table keeps for every flow whether it ended its
 last segment with M, B or a begun name. This bit is read for the flow offered
 in each cycle and serves the next cycle like the history lookup. A segment
 with in_new starts with M and B clear. A continued flow takes its state from
-the history table, or else M and B from the flow's bit, and both are set if
-the flow was not offered in the cycle before.
+the history table, or else M and B from the flow's bit. A flow that was not
+offered in the cycle before, as when the segment's first beat arrives at an
+idle port, has no lookup ready. Its first beat is taken with M and B clear,
+and the lookup made as it is accepted serves the next cycle instead.
+If that lookup finds M with a possible end in the beat, or B in a beat with
+in_eos and an LF, H is set in that next cycle, and the segment continues from
+the state found. The hold then comes one beat later than for a flow read
+ahead, because the next beat may already have been accepted.
 
 When a beat with a possible end is accepted with M or B set, or a beat with
 in_eos with B set in a segment that holds an LF, H is set in the next cycle and held until the ingress
@@ -448,8 +454,7 @@ pass that ends a Content-Length body.
 Other lines that begin with cont, such as a Content-Type header, cost a hold
 after the beat with the request's end of headers, but no latency. A flow that
 leaves the history table with a begun name costs one hold at its next
-segment. So does a segment whose first beat arrives at an idle port, where its
-flow could not be read a cycle ahead, if that beat holds a possible end. Traffic without such lines is never held, so the three properties
+segment. Traffic without such lines is never held, so the three properties
 above are unchanged for it.
 
 Aligner
