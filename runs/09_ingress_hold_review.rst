@@ -177,6 +177,75 @@ over synthesis (46,604 placed cells for 45,164 synthesized), this is about 1.8
 points of the lane's core, from 54.2% to about 56%, under the 57% that the
 floorplan check allows. That is an estimate, because the lane was not placed.
 
+First segment at an idle port
+-----------------------------
+
+The first segment of each test=segments sub-run arrives at an idle port, so
+its flow was not offered in the cycle before and no lookup was ready for it.
+The ingress counted such a flow as marked, and the possible end in the
+segment's first beat cost a hold of four cycles. Commit f13beda takes that
+beat as unmarked and reads the history entry and the flow's bit as the beat is
+accepted, as the port does for every offered flow. In the next cycle the
+result sets the segment's state, and starts the hold if the flow was marked
+and the beat held a possible end, or held an LF and in_eos in a body. A
+marked flow is then held one beat later than a flow read ahead. The lookup
+reaches the ready flag only through flops, so in_flow keeps the 9-bit compare
+as its only term on that path.
+
+::
+
+   [17935] segments: 4 bytes opening each segment, flows in turn: lane 0 took 5677 bytes in 388 beats and 64 segments, 63 cycles refused
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - test=segments, sixteen flows in turn
+     - ea07da4
+     - f13beda
+   * - 3 bytes opening each segment, refused cycles
+     - 63
+     - 63
+   * - 4 bytes opening each segment, refused cycles
+     - 67
+     - 63
+   * - Allowed (segment boundaries)
+     - 63
+     - 63
+
+The other figures of the bench stay as they were: verdict_latency_cycles 13
+(phases 6 and 7 at 12 cycles), lane_cycles_per_verdict 4.000, and ingress
+phases 1 to 5 at 0.9996, 0.9954, 0.9964, 0.9544 and 0.9983 of line rate.
+
+The lane was synthesized again with make synth-lane (3 threads) and timed
+without wires as above. The same timing of an ea07da4 netlist gave the
+264800f figures of the earlier table again, so the two columns compare
+directly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - RTL
+     - Cells
+     - Registers
+     - Area (um2)
+     - Paths into the ready flag, no wires
+   * - ea07da4
+     - 47,552
+     - 6,489
+     - 10,415.2
+     - -108.4 ps from rq_done, in_data -76.9, in_flow -58.7, in_bytes -27.0
+   * - f13beda
+     - 47,177
+     - 6,494
+     - 10,404.4
+     - -84.7 ps from in_data, in_flow -55.2, rq_done -35.3, in_bytes +1.6
+
+The worst path of the whole f13beda netlist, -86.6 ps, ends at the flow-bit
+read register (lookup_mark) from in_flow, and is -72.2 ps in ea07da4. It ends
+at a flop and not at the ready flag.
+
 Still open
 ----------
 
@@ -184,10 +253,7 @@ Phase 4 is a listed miss. A chunked upload still costs a drain of about four
 cycles after each of its segments that holds an LF, and one flow in eight
 carrying chunks of 128 to 512 bytes gives 0.954 of line rate.
 
-test=segments still fails, with 67 refused cycles over 63 boundaries where
-a6bf582 had 143. The first segment of the sub-run arrives with in_valid in a
-cycle after an idle port, so its flow was not read a cycle ahead, and its
-first beat holds a possible end, which costs one hold.
+test=segments passes since f13beda (see above).
 
 Not run
 -------

@@ -39,3 +39,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09,822ae78,hfc_top,bench,,,,,,,,ingress phases 1 to 5 at 0.9996 0.9954 0.9964 0.8872 0.9983 of line rate (a6bf582: 0.8712 0.6419 0.7028 0.6536 0.3331); phase 4 a listed miss
 09,264800f,hfc_lane,synthesis,-108.4,-276.4,,,,,47552,timed without wires; ready flag -108.4 ps from rq_done on unchanged credit logic; cell area 10415.2 um2
 09,264800f,hfc_top,bench,,,,,,,,ingress phase 4 at 0.9544 of line rate with the LF rule; latency phases 6 and 7 at 12 cycles
+09,f13beda,hfc_lane,synthesis,-86.6,-254.6,,,,,47177,timed without wires; ready flag -84.7 ps from in_data (ea07da4 timed the same: -108.4 from rq_done); cell area 10404.4 um2
+09,f13beda,hfc_lane,bench,,,,,,,,test=segments passes: flows in turn refuse 63 cycles over 63 boundaries (ea07da4: 67); ingress phase 4 at 0.9544 still a listed miss; latency 13
