@@ -253,6 +253,15 @@ Phase 4 is a listed miss. A chunked upload still costs a drain of about four
 cycles after each of its segments that holds an LF, and one flow in eight
 carrying chunks of 128 to 512 bytes gives 0.954 of line rate.
 
+A trial copy of 72bcded, not committed, drained only after a chunked segment
+with three or more LFs, decided one cycle behind the port from the buffered
+codes. A chunk boundary brings two LFs, so the segments of phase 4 were no
+longer drained. Phase 4 rose only to 0.9776, and latency phase 7 rose to 15
+cycles, above the limit of 14. A segment with one chunk boundary therefore
+leaves passes that another flow's GET waits for, and phase 4 also loses
+cycles outside these drains. The fix needs a measure of the loop's own
+backlog rather than a count of LFs.
+
 test=segments passes since f13beda (see above).
 
 Not run
