@@ -266,7 +266,7 @@ test=segments passes since f13beda (see above).
 
 The late hold of f13beda, for a marked flow whose first beat arrives at an
 idle port with a possible end, is not reached by the bench. A counted copy of
-fe4a120 saw 52 late lookups over all runs (test=segments, idle, resets and
+fe4a120 saw 47 late lookups over all runs (test=segments, idle, resets and
 tap_mbist) and no late hold. A test that ends a body's headers in such a beat
 is still missing, and the mutants run will likely show it.
 
