@@ -71,10 +71,7 @@ $(TOP_ECO)/done/eco: $(call stamp,hfc_top_eco/eco,$(TOP_RESULTS)/6_final.odb $(T
 	touch $@
 
 # Top final database and GDS after the ECO, with the lane's GDS and views from after its ECO
-TOP_ECO_LAYOUT = $(TOP_LAYOUT) WORK_HOME=$(TOP_ECO) ADDITIONAL_GDS=$(LANE_ECO)/final.gds \
-	ADDITIONAL_LEFS='$$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_ECO)/hfc_lane.lef' \
-	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_ECO)/hfc_lane_SS.lib' \
-	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_ECO)/hfc_lane_FF.lib'
+TOP_ECO_LAYOUT = $(TOP_LAYOUT) WORK_HOME=$(TOP_ECO) LANE_FOLDER=$(LANE_ECO)
 $(TOP_ECO)/done/final: $(call stamp,hfc_top_eco/final,$(TOP_ECO_RESULTS)/5_route.odb flow/hfc_top/config.mk \
 	  flow/top_layer_rc.tcl $(LANE_ECO)/final.gds $(LANE_ECO_VIEWS))
 	$(TOP_ECO_LAYOUT) do-finish

@@ -16,6 +16,12 @@ synth = "build/hfc_top/synth.v"
 def = "build/hfc_top/final.def"
 gds = "build/hfc_top/final.gds"
 
+# The chunked upload among eight flows of the workload run's ingress loads, against the line rate that the
+# other loads are held to in the run itself
+[[goal]]
+figure = "bench_min_chunked_upload_line_share"
+min = 0.995
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hfc_top_func.sdc"]

@@ -12,6 +12,7 @@ lane_run = "hfc_lane_ireco"
 # The virus run's activity gives power and drop
 [power]
 workload = "test=virus"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/hfc_top/synth.v"
@@ -40,6 +41,12 @@ max = 228
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The chunked upload among eight flows of the workload run's ingress loads, against the line rate that the
+# other loads are held to in the run itself
+[[goal]]
+figure = "bench_min_chunked_upload_line_share"
+min = 0.995
 
 [[mode]]
 name = "func"

@@ -11,10 +11,13 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) build/hfc_lane/hfc_lane_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) build/hfc_lane/hfc_lane_FF.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/hfc_lane/hfc_lane.lef
-export ADDITIONAL_GDS = build/hfc_lane/final.gds
+# The IR ECO sets LANE_FOLDER to the lane's folder after its ECO. Setting these lists on make's command
+# line instead would drop the LVT and SLVT LEFs that the platform adds to ADDITIONAL_LEFS.
+LANE_FOLDER ?= build/hfc_lane
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_FOLDER)/hfc_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_FOLDER)/hfc_lane_FF.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_FOLDER)/hfc_lane.lef
+export ADDITIONAL_GDS = $(LANE_FOLDER)/final.gds
 
 # Floorplan
 -include $(WORK_HOME)/floorplan.mk
