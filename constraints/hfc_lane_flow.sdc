@@ -13,6 +13,8 @@ source constraints/hfc_lane_environment.sdc
 source constraints/hfc_lane_ports.sdc
 
 # Ingress margin
-# Layout aims 30 ps inside the ingress budget. In flat timing the east lanes' ingress registers are clocked
-# early and the spine's buffers take more than their 100 ps, which the lane's budget alone does not show.
+# Layout aims 30 ps inside the ingress budget and 40 ps inside the in_ready budget. In flat timing the east
+# lanes' ingress registers are clocked early, and the top's wires to and from them take more than the 100 ps
+# and 50 ps that the lane's budgets leave, which the lane alone does not show.
 set_input_delay {*}$outside -max 530 $ingress
+set_output_delay {*}$outside -max 690 [get_ports in_ready]

@@ -17,5 +17,7 @@ source constraints/hfc_top_environment.sdc
 source constraints/hfc_top_ports.sdc
 
 # Ingress margin
-# Layout aims 20 ps inside the ingress budget, for the same reason as the lane's flow constraints
+# Layout aims 20 ps inside the ingress budget and 30 ps inside the in_ready budget, for the same reason as
+# the lane's flow constraints
 set_input_delay {*}$core_clock -max 420 $ingress
+set_output_delay {*}$core_clock -max 630 [get_ports in_ready*]

@@ -13,11 +13,14 @@ registers are specified in `interface.rst <interface.rst>`_ and the function in
 Hand-off views
 ==============
 
-The block is handed off as the views below. ``make handoff`` builds both levels
-and writes their views into build/handoff/hfc_top and build/handoff/hfc_lane,
-with build/handoff/SHA256SUMS over all of them. Check a copy that you receive
-with ``sha256sum -c SHA256SUMS`` in that folder, and check its constraints
-with ``make check-handoff`` (see `Constraints`_).
+The block is handed off as the views below. The production views are those
+after the IR ECO, in build/handoff/hfc_top_eco and build/handoff/hfc_lane_eco,
+which ``make handoff-eco`` writes. ``make handoff`` writes the routed levels
+from before the ECO into build/handoff/hfc_top and build/handoff/hfc_lane,
+which you need only to compare the two states. build/handoff/SHA256SUMS covers
+every file. Check a copy that you receive with ``sha256sum -c SHA256SUMS`` in
+that folder, and check its constraints with ``make check-handoff`` and ``make
+check-handoff-eco`` (see `Constraints`_).
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +44,15 @@ with ``make check-handoff`` (see `Constraints`_).
      - the constraints of each mode (func, scan_shift, mbist) at each corner
        (SS, TT, FF), nine files, each complete in itself
 
-The IR maps at the virus load, before and after the IR ECO, belong to the
-hand-off too. The ECO is not built yet, so they are not in build/handoff.
+build/handoff/ir_maps holds the static drop maps of the virus load at both
+levels, before and after the IR ECO, for each rail. The ECO moves only clock
+buffers and adds supply shapes, so the ports, pins, outline and abstract of
+both levels are the same in both states.
 
 Using the views
 ---------------
 
-Place the block from hfc_top.lef. It is 239.328 x 423.36 um, with its pins on
+Place the block from hfc_top.lef. It is 237.168 x 419.04 um, with its pins on
 the edges given under `Placement and bumps`_. The abstract blocks every layer
 from M1 to M9 over the whole block, so route chip signals around it. Its VDD
 and VSS pins are the M9 straps (1.5 um wide, a VDD and VSS pair on every 5 um)
@@ -181,7 +186,7 @@ MBIST_CONTROL register, which rst_n clears.
 Placement and bumps
 ===================
 
-The block is a rectangle of 239.328 x 423.36 um in its routed layout. Its pins
+The block is a rectangle of 237.168 x 419.04 um in its routed layout. Its pins
 are on three edges:
 
 * ingress (in_*, in_ready), clk and rst_n on the west edge, in the spine, from

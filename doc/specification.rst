@@ -1914,7 +1914,7 @@ VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
 die, starting 25 um from its corner, with VDD where the column and row numbers
 add up to an even number. A bump is placed only where its whole 20 um pad lies
 over the core. That gives about 28 sites on the planned 200 x 355 um, and 5
-columns by 8 rows (20 VDD, 20 VSS) on the routed outline of 239.3 x 423.4 um.
+columns by 8 rows (20 VDD, 20 VSS) on the routed outline of 237.2 x 419.0 um.
 The bumps land on M9. The grid's sources are points on the M9 straps under each
 pad, three on each of the four straps of the bump's own net, which makes 240
 points for each rail.
