@@ -41,3 +41,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09,264800f,hfc_top,bench,,,,,,,,ingress phase 4 at 0.9544 of line rate with the LF rule; latency phases 6 and 7 at 12 cycles
 09,f13beda,hfc_lane,synthesis,-86.6,-254.6,,,,,47177,timed without wires; ready flag -84.7 ps from in_data (ea07da4 timed the same: -108.4 from rq_done); cell area 10404.4 um2
 09,f13beda,hfc_lane,bench,,,,,,,,test=segments passes: flows in turn refuse 63 cycles over 63 boundaries (ea07da4: 67); ingress phase 4 at 0.9544 still a listed miss; latency 13
+09,ea07da4,hfc_top,flat timing,-13.97,,10.33,,,,,flow budgets as signed off; in_data to u_lane1 ready flag
+09,042d6e1,hfc_top,flat timing,5.41,0,9.03,,,,,ea07da4 RTL with the ingress aimed 30 ps (lane) and 20 ps (top) inside its budget
+09,f9ddb33,hfc_top,flat timing,-17.56,,5.08,,,,,f13beda RTL; u_lane1 ready flag to in_ready[1]
+09,a2632bf,hfc_top,flat timing,14.33,0,9.94,,,,,in_ready aimed 40 ps (lane) and 30 ps (top) inside its budget; skew 27.08 ps; lane utilization 56.4%
+11,f9ddb33,hfc_lane,mutants,,,,,,,,25 of 30 caught (83.3%); control passes
+11,f9ddb33,hfc_top,mutants,,,,,,,,25 of 30 caught (83.3%); control passes
+12,cbe2d7d,hfc_lane,power,,,,,,,,virus 37.31 mW against 36.45 mW for the sustained workload; drop 0.526%
+12,cbe2d7d,hfc_top,power,,,,,,,,virus 174.5 mW with the lanes at 37.31 mW; drop 1.319%
