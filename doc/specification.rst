@@ -2480,8 +2480,12 @@ parent folder, one that calls the library without sourcing it, one that
 leaves the clock ideal and one that names a missing port, and pass a small
 clock gate held open.
 
-The IR maps at the virus load come with the IR ECO and are not in the hand-off
-yet. The integration notes say how the views are used.
+``make handoff-eco`` adds the same views of both levels after the IR ECO, in
+build/handoff/hfc_lane_eco and build/handoff/hfc_top_eco, with constraints
+written again on the ECO's clock tree, and the drop maps of the virus load
+before and after the ECO in build/handoff/ir_maps. ``make check-handoff-eco``
+checks the ECO's constraints as ``make check-handoff`` checks the others. The
+integration notes say how the views are used.
 
 Sign-off of the routed layout
 -----------------------------
@@ -2542,13 +2546,29 @@ them is an estimate.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0b7de66, which is the RTL of every layout since
-runs/03 and of the sign-off runs above. The first full pass called for no RTL
-change: its one timing miss was closed by the lane's port budget, and no test
-fails. The request that ends right behind a body-bearing request, which may
-wait longer than 14 cycles, is not measured by any run yet (see the README's
-open items). From here an RTL change needs a reason from a report,
-a review or a failing test, and it is recorded in runs/ with that reason.
+The RTL was frozen at commit 0b7de66, the RTL of every layout from runs/03 to
+runs/06. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, and it is recorded in runs/ with that reason. Two changes
+have landed, both in the lane's ingress:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Commits
+     - Reason
+     - Change
+   * - d59711f to 29e5a83 (runs/07)
+     - the latency run measured up to 28 cycles behind a body-bearing
+       request, against 14
+     - the port holds after possible ends of headers of a request that may
+       carry a body, until the parser has settled
+   * - 10c6fa5 to f13beda (runs/09)
+     - a simulation review of the hold, and the sixteen-flow case of
+       test=segments, found loads without bodies below line rate
+     - name starts decided at the next beat, an exact mark for every flow,
+       the mark cleared at the end of each hold, and chunked bodies held only
+       at their possible ends and segment ends
 
 Equivalence check
 =================
