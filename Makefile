@@ -147,8 +147,8 @@ signoff-steps:
 	@echo layout \
 	  lane+lane-ireco+lane-virus+lane-ireco-before+check-layout+simulation-checks+check-handoff \
 	  top+top-ireco+top-virus+top-ireco-before \
-	  flat-timing+flat-timing-eco+idle-power+sources+ir-maps+checks-selftest \
-	  handoff-eco \
+	  flat-timing+flat-timing-eco+idle-power+sources+ir-maps \
+	  handoff-eco+checks-selftest \
 	  check-handoff-eco
 
 signoff-layout: handoff ir-eco
