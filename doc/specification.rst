@@ -2079,37 +2079,46 @@ with every change of its netlist, while the grid's resistance does not.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - LANE_WL_P
-     - LANE_WL_VDD
-     - LANE_WL_VSS
+     - 37.27 mW
+     - 0.47% (2.98 mV)
+     - 0.48% (3.04 mV)
      - 0.8%
    * - hfc_lane, virus, before the ECO
-     - LANE_VB_P
-     - LANE_VB_VDD
-     - LANE_VB_VSS
+     - 38.14 mW
+     - 0.48% (3.03 mV)
+     - 0.48% (3.04 mV)
      - 0.8%
    * - hfc_lane, virus, after the ECO
-     - LANE_VA_P
-     - LANE_VA_VDD
-     - LANE_VA_VSS
+     - 38.16 mW
+     - 0.24% (1.51 mV)
+     - 0.26% (1.64 mV)
      - 0.8%
    * - hfc_top, sustained workload
-     - TOP_WL_P
-     - TOP_WL_VDD
-     - TOP_WL_VSS
+     - 168.1 mW, the lanes at 37.27 mW each
+     - 1.31% (8.27 mV)
+     - 1.25% (7.87 mV)
      - 1.6%
    * - hfc_top, virus, before the ECO
-     - TOP_VB_P
-     - TOP_VB_VDD
-     - TOP_VB_VSS
+     - 177.9 mW, the lanes at 38.14 mW each
+     - 1.35% (8.49 mV)
+     - 1.29% (8.10 mV)
      - 1.6%
    * - hfc_top, virus, after the ECO
-     - TOP_VA_P
-     - TOP_VA_VDD
-     - TOP_VA_VSS
+     - 178.0 mW, the lanes at 38.16 mW each
+     - 1.31% (8.27 mV)
+     - 1.19% (7.48 mV)
      - 1.6%
 
-IR_FIGURES_PARAGRAPH
+These figures come from the sign-off run of commit 9b5d611 (runs/14). The
+ECO takes the lane's worst drop per milliwatt from 0.0797 to 0.0429 mV/mW,
+against its target of 0.0592, and the top's from 0.0477 to 0.0464 mV/mW,
+against 0.0476. It moved 137 of the lane's 148 clock buffers without a strap
+pair and 143 of the top's 171. At the virus load the worst drops of the two
+levels after the ECO add to 1.57% (VSS in the lane, VDD at the top), within the
+2.4% that they share. The lane's worst point before the ECO is a clock buffer
+by the row ends east of the SRAMs, at (97.3, 175.5) um, and after it a
+register of the parser's loop, at (84.6, 127.4) um. The top's worst point stays
+at the middle of u_lane2's VDD pin straps, at (59.9, 103.9) um.
 
 The maps of the virus load before and after the ECO are
 doc/images/hfc_lane_virus_VDD_before.png and the like, one for each level,
@@ -2490,53 +2499,67 @@ integration notes say how the views are used.
 Sign-off of the routed layout
 -----------------------------
 
-Each level is signed off in full with ``signoff run signoff/hfc_lane.toml``
-and then ``signoff run signoff/hfc_top.toml``. The runs below are on the layout
-built from commit c5383f7 with the bench of commit edbece4. Each report is
-build/signoff/LEVEL/report.json, and runs/reports holds an excerpt of each.
+Each level is signed off in full before and after the IR ECO, with
+signoff/hfc_lane.toml, hfc_top.toml, hfc_lane_ireco.toml and
+hfc_top_ireco.toml, all four in ``make signoff``. The runs below are those of
+``make signoff`` from a fresh clone of commit 9b5d611 (runs/14). Each report
+is build/signoff/NAME/report.json, and runs/reports holds an excerpt of each.
 Slack is the worst over all three modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 18 18 18
 
    * - Figure
      - hfc_lane
+     - hfc_lane_ireco
      - hfc_top
+     - hfc_top_ireco
    * - Verdict
-     - OPEN, with the mutants listed in signoff/pending
-     - OPEN, with the mutants listed in signoff/pending and the lane's open
-       verdict
+     - OPEN
+     - OPEN
+     - OPEN
+     - FAIL (hold)
    * - Setup slack, SS
-     - +23.5 ps
-     - +37.1 ps, with the lanes as their views
+     - +38.9 ps
+     - +37.9 ps
+     - +23.6 ps
+     - +22.7 ps
    * - Hold slack, FF
-     - +14.5 ps
-     - +17.2 ps
+     - +16.6 ps
+     - +13.8 ps
+     - +7.8 ps
+     - -4.6 ps
    * - DRC violations, router violations
      - 0, 0
      - 0, 0
+     - 0, 0
+     - 0, 0
    * - Coverage, lines and branches
-     - 99.3%, 99.1%
-     - 98.7%, 98.2%
+     - 98.9%, 98.8%
+     - 98.9%, 98.8%
+     - 98.5%, 98.1%
+     - 98.5%, 98.1%
    * - Mutants caught, all and control
-     - 66.7% (bar 85%), 75% (bar 70%)
-     - 73.3% (bar 85%), 75% (bar 70%)
-   * - Planted memory fault
-     - caught by the MBIST run (test=tap_mbist)
-     - caught by the MBIST run (test=tap_mbist)
+     - 83.3%, 80%
+     - 83.3%, 80%
+     - 83.3%, 70%
+     - 83.3%, 70%
 
-Every check of the layout passes at both levels (placement, macros, grid,
-routing, DRC, LVS, parasitics, corners, slack, clocks, electrical and drop), and
-so do the bench, coverage, gate-level simulation (MBIST of all 20 macros and
-the TAP on the final netlists among its runs), equivalence and crossings. The
-mutants miss the 85% bar over all modules at both levels and stand in
-signoff/pending. The project's own checks, run by ``make signoff``, add flat
-timing (setup +8.6 ps at SS, hold +17.3 ps at FF, in every mode), skew through
-the hierarchy (28.9 ps), idle power (7.7% of the sustained workload's), the
-scan shift and the four-state runs, which pass, and the layout check, in which
-the top's utilization of 46.3% misses its 52% and is listed in
-signoff/pending.
+The open items are the mutants (bar 85% over all modules), the goal on the
+chunked upload's line rate, and at the top the levels check, which carries the
+lane's open verdict. They stand in signoff/pending. The hold miss of
+hfc_top_ireco lies on five scan-in paths of bank 3, whose launch and capture
+clocks the ECO's clock buffer moves set apart, and is listed there as well.
+Every other check passes in all four runs, among them placement, macros, grid,
+routing, DRC, LVS, parasitics, corners, clocks, electrical, drop, the
+gate-level runs with MBIST of all 20 macros and the TAP, equivalence,
+crossings, the frozen check of the ECO and the planted memory fault. The
+project's own checks in the same run give flat timing of setup +16.55 ps and
+hold +7.98 ps before the ECO and setup +15.47 ps and hold -4.57 ps after it,
+skew through the hierarchy of 29.4 ps (52.5 ps after the ECO), idle power of
+8.83% of the sustained workload's, and pass the layout check, the scan shift,
+the four-state runs and the hand-off constraints of both states.
 
 The top is timed with the lanes' timing views, so its slack leaves out the
 paths inside the lanes, which the flat timing run covers (see `Lane port

@@ -49,3 +49,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 11,f9ddb33,hfc_top,mutants,,,,,,,,25 of 30 caught (83.3%); control passes
 12,cbe2d7d,hfc_lane,power,,,,,,,,virus 37.31 mW against 36.45 mW for the sustained workload; drop 0.526%
 12,cbe2d7d,hfc_top,power,,,,,,,,virus 174.5 mW with the lanes at 37.31 mW; drop 1.319%
+13,9b5d611,hfc_lane,IR ECO,37.9,0,13.8,,0,20812,53045,virus drop 0.482% before and 0.260% after; 137 clock buffers moved
+13,9b5d611,hfc_top,IR ECO,22.7,,-4.6,,0,99383,29591,virus drop 1.348% before and 1.312% after; hold misses on five scan-in paths of bank 3
+14,9b5d611,hfc_lane,sign-off,38.9,0,16.6,,0,20812,53045,SIGNOFF OPEN; mutants 25 of 30 and chunked upload goal open
+14,9b5d611,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 25 of 30; chunked upload goal and levels open
+14,9b5d611,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +15.47 ps and hold -4.57 ps

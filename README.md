@@ -11,118 +11,132 @@ top (hfc_top), with 20 SRAM macros in all.
 
 ![Top level, routed](doc/images/hfc_top_small.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through the full sign-off run. Each level's run is OPEN: every check passes
-except the mutants, which are listed in signoff/pending with the top's
-utilization, and the top's levels check, which carries the lane's open
-verdict. The RTL is frozen at commit 0b7de66. The figures below come from
-the layout built from commit c5383f7 with the bench of commit edbece4, and each
-run is named in the table. Figures that rest on the SRAMs' typical-only views
-(power, drop, and slack on paths through a macro) are estimates.
+This is release 1.0 (doc/release_1.0.rst). The design is **not signed off**.
+`make signoff` from a fresh clone of commit 9b5d611 (runs/14) gave SIGNOFF OPEN
+for hfc_lane, hfc_top and hfc_lane_ireco, and SIGNOFF FAIL for hfc_top_ireco.
+The open items at every level are the mutant draws (25 of 30 caught against a
+bar of 85%) and the chunked upload's line rate (0.954 against 0.995), and the
+top's levels check carries the lane's open verdict. After its IR ECO the top
+misses hold at FF by 4.6 ps on five scan-in paths, because the ECO's clock
+buffer moves open a clock skew there, and flat timing after the ECO misses by
+the same 4.6 ps. Every other check of the four runs passes, and so does every
+own check except the checks' self-test, which the run started before the
+idle power run that one of its cases reads (it passes when run after it). The
+hand-off views before and after the ECO were built by the same run. The
+figures below come from that run, and those that rest on the SRAMs'
+typical-only views are estimates.
 
 ## Targets and results
 
+Figures from the sign-off run of commit 9b5d611 (`make signoff` from a fresh
+clone, runs/14), unless another run is named. Figures that rest on the SRAMs'
+typical-only views (power, drop, and slack on paths through a macro) are
+estimates.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload, top sign-off run |
+| Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
+| Ingress loads at line rate (names like cont or tran, 17 and 32 flows, flows after a POST) | at least 0.995 of line rate | 0.9954 to 0.9996 | test=workload, runs/09 |
+| Chunked upload among eight flows | at least 0.995 of line rate | **0.9544** (open) | goal on test=workload's figure |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency, commit 29e5a83 (runs/07) |
-| Setup at SS, every mode, lane | slack at least 0 | +23.5 ps | lane sign-off run |
-| Setup at SS, every mode, top with lane views | slack at least 0 | +37.1 ps | top sign-off run |
-| Hold at FF, every mode | slack at least 0 | +14.5 ps lane, +17.2 ps top | sign-off runs |
-| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +8.6 ps (SS), hold +17.3 ps (FF) | make flat-timing |
-| Skew through the hierarchy | at most 100 ps | 28.9 ps over 27,684 registers | make flat-timing |
-| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | 0.41% lane, 1.27% top | virus runs of power and ir |
-| Static IR drop at sustained workload (estimate) | as above | 0.54% lane, 1.27% top | sign-off runs |
-| Idle standard-cell power | at most 15% of the sustained workload's | 7.66% (5.36 of 69.93 mW, SS) | make idle-power |
-| SLVT share | at most 35% of cells | 18.2% lane, 15.0% top, 17.8% chip | make check-layout |
-| Utilization | 52% | 52.3% lane, **46.3% top** (open) | make check-layout |
+| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency |
+| Setup at SS, every mode | slack at least 0 | +38.9 ps lane, +23.6 ps top | hfc_lane, hfc_top runs |
+| Hold at FF, every mode | slack at least 0 | +16.6 ps lane, +7.8 ps top | hfc_lane, hfc_top runs |
+| The same after the IR ECO | slack at least 0 | setup +37.9 ps and hold +13.8 ps lane, setup +22.7 ps and **hold -4.6 ps** (open) top | hfc_lane_ireco, hfc_top_ireco runs |
+| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +16.55 ps, hold +7.98 ps; after the ECO setup +15.47 ps, **hold -4.57 ps** (open) | make flat-timing, make flat-timing-eco |
+| Skew through the hierarchy | at most 100 ps | 29.4 ps (52.5 ps after the ECO) | make flat-timing |
+| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.482% lane, 1.348% top; after 0.260% lane, 1.312% top | IR ECO runs |
+| Static IR drop at sustained workload (estimate) | as above | 0.482% lane, 1.312% top | hfc_lane, hfc_top runs |
+| Idle standard-cell power | at most 15% of the sustained workload's | 8.83% (6.85 mW, SS) | make idle-power |
+| SLVT share | at most 35% of cells | 22.4% lane, 18.1% top, 21.9% chip | make check-layout |
+| Utilization | 52% (47% to 57%) | 56.4% lane, 48.1% top | make check-layout |
+| Die area | at most 21,000 um2 lane, 99,800 um2 top | 20,812 lane, 99,383 top | goals |
 | Plain channels between lanes | at most 12 um | 2.24 um (lanes abut) | make check-layout |
 | Scan chains | 8 a lane and 8 at the top, about 1,100 flops at most | 40 chains, longest 720; every scan flop shifts | make scan-shift |
 | Control outputs after reset | never unknown | none unknown in 2,000 cycles, RTL and final netlists | make fourstate fourstate-final |
-| MBIST of 20 macros and the TAP on the final netlists | pass | pass (gatesim, both levels) | sign-off runs |
-| Planted memory fault | fails the MBIST run | caught at both levels | sign-off faults check |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.1% lane, 98.7% and 98.2% top | sign-off runs; CI |
-| Mutants caught, all and control | 85% and 70% | **66.7%** and 75% lane, **73.3%** and 75% top (open) | sign-off runs |
-| DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | sign-off runs |
-| Size | about 130,000 cells placed | about 216,000 (4 x 46,604 + 29,544) | make check-layout |
+| MBIST of 20 macros and the TAP on the final netlists | pass | pass at both levels | gatesim check |
+| Planted memory fault | fails the MBIST run | caught at both levels | faults check |
+| Coverage, lines and branches | at least 90% | 98.9% and 98.8% lane, 98.5% and 98.1% top | coverage check |
+| Mutants caught, all and control | 85% and 70% | **83.3%** and 80% lane, **83.3%** and 70% top (open) | mutants check |
+| DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | drc, routing, lvs checks |
+| Size | about 130,000 cells placed | about 242,000 (4 x 53,045 + 29,591) | placement check |
 
 ## Layout
 
-| Level | Die (um) | Cells routed | Macros |
+| Level | Die (um) | Cells placed | Macros |
 |---|---|---|---|
-| hfc_lane | 117.504 x 177.12 | 46,604 and 2,757 taps | 2 x fakeram_256x128, 2 x fakeram_256x64 |
-| hfc_top | 239.328 x 423.36 | 29,544 and 2,076 taps | 4 lanes, 4 x fakeram_256x64 |
+| hfc_lane | 117.504 x 177.12 | 53,045 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
+| hfc_top | 237.168 x 419.04 | 29,591 | 4 lanes, 4 x fakeram_256x64 |
 
-The lanes stand in a 2 x 2 array around a 64.8 um horizontal spine that holds
-the four URI banks. Ingress enters at the west end of the spine, verdicts
-leave at the east end, and the register port, TAP and scan ports are on the
-south edge. The lane's picture is doc/images/hfc_lane_routed.png, and the drop
-maps of the virus run, from before the IR ECO, are
-doc/images/hfc_{lane,top}_virus_{VDD,VSS}.png.
+The lanes stand in a 2 x 2 array around a horizontal spine that holds the four
+URI banks. Ingress enters at the west end of the spine, verdicts leave at the
+east end, and the register port, TAP and scan ports are on the south edge. The
+full pictures are doc/images/hfc_lane_routed.png and hfc_top_routed.png. The
+drop maps of the virus load before and after the IR ECO are
+doc/images/hfc_{lane,top}_virus_{VDD,VSS}_{before,after}.png.
 
 ## Using the repository
+
+You need the installed tools that tools/README.rst lists, the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off tool. Link build/ to
+an empty folder outside the checkout before the first run, for example
+`mkdir -p /var/cache/hfc-build && ln -s /var/cache/hfc-build build`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through the sign-off tool, model and unit tests, document check, lane synthesis and placement, floorplan check, equivalence of the placed lane, and the early sign-off of both levels |
-| `make signoff` | both levels from synthesis to GDS and hand-off views, the full sign-off of each, the virus drop runs and maps, and the project's own checks; every verdict goes to build/signoff-steps/verdicts.txt |
+| `make signoff` | both levels from synthesis to GDS, the IR ECO of both, the complete sign-off of each level before and after the ECO, the virus drop runs and maps, the project's own checks and the hand-off views; every verdict goes to build/signoff-steps/verdicts.txt |
 | `make lane`, `make top` | one level through every layout stage (the top builds the lane first) |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, DEF and a stand-alone SDC of each mode and corner of each level in build/handoff |
-| `make check-layout scan-shift fourstate fourstate-final flat-timing idle-power check-handoff` | the project's own checks on the routed levels and the hand-off constraints |
+| `make ir-eco` | the IR ECO of both routed levels, into build/hfc_lane_eco and build/hfc_top_eco |
+| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, DEF and a stand-alone SDC of each mode and corner, before and after the ECO, with the drop maps, in build/handoff |
+| `make check-layout scan-shift fourstate fourstate-final flat-timing flat-timing-eco idle-power check-handoff check-handoff-eco` | the project's own checks on the routed levels and the hand-off constraints |
 | `make checks-selftest` | each own check run on bad inputs, where it must fail |
 | `make vectors` | regenerates the bench vectors in tests/cases from the reference model |
-| `make pictures`, `make ir-maps` | layout pictures and drop maps in doc/images and build/ir_maps |
+| `make pictures`, `make ir-maps` | layout pictures and drop maps in doc/images |
 
-Build products go to build/, which should be a link to a folder outside the
-checkout (for example /var/cache). A stage of the layout is redone when the
-content of its inputs changes. The tools that synthesize, place and route,
-simulate and check equivalence are named only in tools/, whose README.rst gives
-their versions and the step each one runs.
-
-## RTL freeze
-
-The RTL is frozen at commit 0b7de66, the RTL of every layout and sign-off run
-since runs/03. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, and it is recorded in runs/. One such change has
-landed: the ingress holds the port after a possible end of headers of a
-request that may have a body, and after each segment of a chunked body, until
-the parser has settled, because the latency run measured up to 28 cycles
-behind a body (runs/07). Its first form also held traffic without bodies,
-which the ingress loads of the workload run measure (runs/09). It is not yet
-in a layout.
+`make signoff SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4` took 3 hours on 15
+cores. A stage of the layout is redone when the content of its inputs
+changes. The tools that synthesize, place and route, simulate and check
+equivalence are named only in tools/, whose README.rst gives their versions
+and the step each one runs.
 
 ## Documents
 
 - doc/specification.rst: the specification, with the floorplan, clocking,
-  layout flow and the derivation of every budget
+  layout flow, IR ECO and the derivation of every budget
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
 - doc/integration.rst: the hand-off views and notes for chip integration
 - doc/design_review.rst: the review cases and the runs that cover them
+- doc/release_1.0.rst: the release note
 - runs/: the table of runs and a record of each run that decided something
 
 ## Open items
 
-- Mutants: 20 of 30 caught in the lane's draw and 22 of 30 in the top's, below
-  the bar of 85% (signoff/pending). The survivors are listed in each run's
-  mutants.csv and in runs/04 and runs/06.
-- The top's utilization is 46.3% against 52%. Its core is the spine, whose
-  height is set by an upright bank, its halos and the 8.64 um row strips that
-  carry about 720 wires past each bank. A 58.3 um spine gave 51.4% but missed
-  flat timing at the ingress by up to 35 ps (runs/06).
-- The IR ECO is not built, so there are no after-ECO drop maps. The virus drop
-  is within each level's share before it.
-- At the top, the virus drop counts each lane at its sustained-workload power
-  (35.7 mW), which is higher than the lane's own virus power (29.7 mW).
-- The ingress hold behind requests with a body (runs/07) adds about 2,900
-  cells to the lane's synthesis and has not been placed, so the lane's flat
-  timing at the ingress is not checked again with it.
+- Mutants: 25 of 30 caught at both levels against a bar of 85%, one short
+  (signoff/pending). The survivors and the tests that are still missing are in
+  runs/11.
+- A chunked upload among eight flows takes 0.954 of line rate against 0.995,
+  because the ingress drains the parser after each chunked segment that holds
+  an LF (runs/09). The other ingress loads run at line rate.
+- hfc_top_ireco: hold at FF misses by 4.6 ps on five scan-in paths of bank 3,
+  in the sign-off run and in flat timing after the ECO. The ECO moved clock
+  buffers of two branches of the bank's gated clock apart. The top's drop lies
+  at the lanes' pins, so the top's ECO can leave its clock buffers in place.
+  That change is not built yet (runs/13).
+- The checks' self-test ran beside the idle power run, whose activity one of
+  its cases reads, and failed that case. The order is corrected after the run
+  (commit 09d68bd), and the self-test passed when run again on the same
+  build, but no complete run has been made with the new order.
+- The top's IR ECO lowers its drop per milliwatt by 2.7% only. The top's drop
+  is set by the M8 and M9 mesh between the bumps, which the ECO does not
+  change.
+- The late hold of the ingress at an idle port is not reached by the bench.
 - Coverage does not reach the background scrub, which starts every 2^24
   cycles, or a client count's saturation, because the bench cannot set the
   time base from the ports.
-- Every step of `make signoff` has been run on this layout, but one at a time,
-  not yet as one command from a clean checkout.
-- The design places at about 216,000 cells against the requirement's
-  estimate of 130,000. Nothing was padded or cut.
+- The design places at about 242,000 cells against the requirement's estimate
+  of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
+- CI (`make ci`) took 30 minutes on a run beside the sign-off run, with 3 bench
+  cores. It was not timed on its own.
