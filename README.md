@@ -20,8 +20,9 @@ top's levels check carries the lane's open verdict. After its IR ECO the top
 misses hold at FF by 4.6 ps on five scan-in paths, because the ECO's clock
 buffer moves open a clock skew there, and flat timing after the ECO misses by
 the same 4.6 ps. Every other check of the four runs passes, and so does every
-own check except the checks' self-test, which the run started before the
-idle power run that one of its cases reads (it passes when run after it). The
+own check except flat timing after the ECO and the checks' self-test, which
+the run started beside the idle power run that one of its cases reads (it
+passes when run after it). The
 hand-off views before and after the ECO were built by the same run. The
 figures below come from that run, and those that rest on the SRAMs'
 typical-only views are estimates.
