@@ -344,3 +344,142 @@ f9ddb33 moves its bar out of the run: test=workload prints the phase's share
 as the figure chunked_upload_line_share, and each sign-off configuration
 holds it to 0.995 by a goal. The goal fails at 0.9544 and stands in
 signoff/pending. Phases 1, 2, 3 and 5 keep their bar inside the run.
+
+Third attempt: release on the loop's backlog
+--------------------------------------------
+
+A trial copy of 342d5eb, not committed, ends the hold after a chunked segment
+as soon as the loop's own state shows that every beat still queued costs one
+pass. While the loop is in chunk data it reports the flow it holds and how
+many whole beats of the chunk remain (the remaining length over 16, up to 7).
+The ingress counts the beats accepted and not yet retired in a 4-bit register.
+Besides the drain as before, the hold ends in the first cycle in which the
+loop holds the segment's flow, the chunk's whole beats are at least the beats
+not yet retired, and at most four beats are not yet retired. The next
+segment's first beat reaches the loop three cycles after it is accepted, so
+four beats ahead of it at one pass each do not delay it. Every term comes from
+a flop: the loop's mode, remaining length, flow and held flag, the count, and
+the flow of the last accepted beat. The in_* pins gain no term on the path to
+the ready flag.
+
+Every run of tb/run_bench.sh passes with the trial, test=workload and
+test=latency included:
+
+::
+
+   [20818] workload: ingress phase 4, a chunked upload among eight flows: lowest lane 1 at 0.9729 of its line rate
+   test=latency              1398 ms  BENCH PASS  verdict_latency_cycles 13
+
+.. list-table:: Lowest lane's share of its line rate, and the largest latency over the four lanes
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - 342d5eb
+     - Trial
+     - Trial, no hold after chunked segments
+   * - ingress phase 1
+     - 0.9996
+     - 0.9996
+     - 0.9996
+   * - ingress phase 2
+     - 0.9954
+     - 0.9954
+     - 0.9954
+   * - ingress phase 3
+     - 0.9964
+     - 0.9964
+     - 0.9964
+   * - ingress phase 4 (chunked_upload_line_share)
+     - 0.9544
+     - 0.9729
+     - 0.9811
+   * - ingress phase 5
+     - 0.9983
+     - 0.9983
+     - 0.9983
+   * - latency phases 1 to 5 (cycles)
+     - 12, 13, 12, 13, 12
+     - 12, 13, 12, 13, 12
+     - 12, 13, 12, 13, 12
+   * - latency phases 6 and 7 (cycles)
+     - 12, 12
+     - 12, 12
+     - 28, 16
+
+The trial gave the same figures with a limit of five or six beats not yet
+retired instead of four. The hold then ends when the loop is back in chunk
+data after a chunk boundary, not on the count.
+
+The trial misses the goal, and no change to this hold alone can meet it. A
+simulation trace of lane 1 counted the refused cycles of phase 4, beyond the
+one after each segment, over the phase's 1,615 cycles at line rate. The share
+of 0.995 leaves about 8 of them. The column for 342d5eb was traced with the
+trial's release turned off, which gives 342d5eb's share of 0.9544 again.
+
+.. list-table:: Refused cycles of lane 1 in ingress phase 4
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cause
+     - 342d5eb
+     - Trial
+     - No hold after chunked segments
+   * - holds at the upload's end of headers and at its last chunk
+     - 18
+     - 16
+     - 16
+   * - holds after the nine chunked segments with an LF
+     - 57
+     - 27
+     - 0
+   * - aligner full behind a chunk boundary's passes
+     - 0
+     - 0
+     - 13
+   * - all, against about 8 allowed
+     - 75
+     - 43
+     - 29
+
+The two decision holds of the upload alone take twice that budget, and the
+three extra passes of each chunk boundary cost port cycles even without a
+hold, once the aligner and the class stage are full. The goal therefore needs
+the decision holds to end before the loop has decided, and the boundary passes
+to be overlapped with admission. Both change the admission rule itself, which
+this attempt did not. The RTL therefore stays at 264800f's drain, and
+bench_min_chunked_upload_line_share stays in signoff/pending at 0.954, the
+figure of the committed RTL.
+
+The lane was synthesized with make synth-lane (2 threads) and timed without
+wires as before, against constraints/hfc_lane_flow.sdc. The trial's release
+terms reach the ready flag about 12 gate levels after the loop's registers,
+with 492.9 ps of slack. Its worst path from any register into the ready flag
+starts at the last-entry pointer, which now also selects the held segment's
+flow, and has 96.8 ps of slack against 131.0 ps for 342d5eb. The worst paths
+from the ports move by synthesis noise, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - RTL
+     - Cells
+     - Registers
+     - Area (um2)
+     - Paths into the ready flag, no wires
+   * - 342d5eb
+     - 47,536
+     - 6,494
+     - 10,444.4
+     - -78.0 ps from in_flow, in_data -57.9, rq_done -40.9, in_bytes +7.2
+   * - Trial
+     - 47,804
+     - 6,498
+     - 10,449.0
+     - -49.9 ps from in_data, in_flow -30.5, rq_done -25.1, in_bytes -22.3
+
+The lane's unit tests of the ingress and the lane pass with the trial, whose
+ingress unit test ties the new inputs to a loop outside chunk data. The trial
+was not placed, and mutants, coverage and the sign-off bench were not run on
+it.
