@@ -2008,7 +2008,7 @@ IR ECO
 
 The grid is sized at floorplan for the sustained workload. After routing, the
 IR ECO (flow/ir_eco.tcl) adds straps and vias at the virus load's hot spots
-and moves clock buffers under strap pairs. It works on a copy of each routed
+and, in the lane, moves clock buffers under strap pairs. It works on a copy of each routed
 database, so that the flow still builds the database that the ECO starts
 from. Its results go to build/hfc_lane_eco and build/hfc_top_eco, where the
 flow's final stage writes the GDS, netlist and parasitics, and where the
@@ -2023,18 +2023,43 @@ In each level the ECO makes these changes:
   rails.
 * Over each SRAM it adds a pair midway between each two existing pairs. An
   SRAM's M4 supply pins draw current only where an M5 strap crosses them.
-* It moves each clock buffer that has no strap pair over it to the nearest
-  free place under one, within half a strap pitch and two rows. A buffer with
-  no free place in reach stays where it is.
+* In the lane it moves each clock buffer that has no strap pair over it to
+  the nearest free place under one, within half a strap pitch and two rows. A
+  buffer with no free place in reach stays where it is.
 * At the top it also adds M7 straps over each lane midway between the top's
   own, and an M7 strap of each net beside the middle of each lane, where the
   lane's M6 pin straps are farthest from an M7 strap of their net.
 
 Only the nets whose wires come within spacing of the new shapes, or that
-reach a moved buffer, are routed again. The ECO changes no logic, port, pin,
-outline or other cell, which the ``[frozen]`` table of each ECO configuration
-checks against the routed level, with the clock buffers (clkbuf_*) as the
-only exception.
+reach a moved buffer, are routed again. The ECO changes no logic, port, pin or
+outline and moves no other cell, which the ``[frozen]`` table of each ECO
+configuration checks against the routed level. The lane's clock buffers
+(clkbuf_*) are the only cells that move, and the top's hold cells (below) the
+only cells added.
+
+The top keeps its clock tree as the flow built it. Its worst drop lies at the
+lanes' pins and not at its own buffers, and in the sign-off run of runs/14 the
+buffer moves set two branches of a bank's gated clock 51 ps apart, which broke
+hold at FF on the bank's scan-in paths.
+
+The lane's ECO makes the lane's clock about 10 ps later at its registers (its
+FF view's minimum clock tree path goes from 116 to 124 ps), while the top's
+tree is balanced to the lane before the ECO. After the straps, the top's ECO
+therefore times both corners on its own extraction with the lane's views from
+after the lane's ECO, and puts a delay cell (eco_hold_*) ahead of each
+endpoint whose hold slack at FF is under 10 ps. Sign-off read the worst lane
+pin 4 ps below this extraction, so the margin leaves about 6 ps. A hold buffer
+(HB1xp67) is used where the endpoint's setup slack at SS exceeds 60 ps, and a
+small buffer otherwise.
+
+The same stage (flow/eco_repair.tcl) also clears slew. The top's port buffers
+stand abutted in the spine's rows, and some drive wires of about 180 um through
+the channels between the lanes to the south edge. The ECO's M7 straps beside
+such a wire raise its load (tdo from 24 to 36 fF), which took tdo's buffer to
+374 ps of slew at SS against the limit of 320 ps. A buffer over the limit gets
+a faster flavour of the same footprint, or a stronger buffer where one fits in
+place, until its pin is a tenth under the limit. The stage stops the build if
+hold still misses or a pin is still over its slew limit after it.
 
 The ECO's targets are [[goal]] entries of the ECO configurations. They were
 derived from the runs before the ECO on the layout of the RTL of commit
@@ -2058,10 +2083,14 @@ a6bf582.
        lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
        between the bumps, whose straps leave no room for more, so the ECO
        can only keep it from rising.
-   * - both
-     - cells moved at most 215 in the lane and 228 at the top
-     - the 196 and 207 clock buffers that have no strap pair over them before
-       the ECO, and a tenth more
+   * - hfc_lane
+     - cells moved at most 215
+     - the 196 clock buffers that have no strap pair over them before the
+       ECO, and a tenth more
+   * - hfc_top
+     - no cell moved, and the added hold cells recorded
+     - the top's ECO adds straps, vias and the delay cells that hold at the
+       lanes' pins needs
    * - both
      - nets rerouted, recorded without a bound
      - the router also moves the wires next to the ones it reroutes, and the

@@ -14,18 +14,18 @@ ECO_LIBS = $(PLATFORM_DIR)/lib/NLDM
 lane-eco: lane
 	for stage in eco final views sdc; do $(STAGE) $(LANE_ECO)/done/$$stage || exit 1; done
 top-eco: top lane-eco
-	for stage in eco final views sdc; do $(STAGE) $(TOP_ECO)/done/$$stage || exit 1; done
+	for stage in eco repair final views sdc; do $(STAGE) $(TOP_ECO)/done/$$stage || exit 1; done
 ir-eco: top-eco
 
 # Lane straps, vias and clock buffer moves on the routed lane
 $(LANE_ECO)/done/eco: $(call stamp,hfc_lane_eco/eco,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc \
-	  flow/ir_eco.tcl)
+	  flow/ir_eco.tcl flow/eco.mk)
 	rm -rf $(LANE_ECO)
 	mkdir -p $(LANE_ECO)/done $(LANE_ECO_RESULTS) $(LANE_ECO)/reports
 	cp build/hfc_lane/floorplan.mk $(LANE_ECO)/
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LIBS="$(ECO_LIBS)/fakeram_256x128.lib $(ECO_LIBS)/fakeram_256x64.lib" \
-	DATABASE=$(LANE_RESULTS)/6_final.odb SDC=$(LANE_RESULTS)/6_final.sdc MAX_ROUTING_LAYER=M6 \
+	DATABASE=$(LANE_RESULTS)/6_final.odb SDC=$(LANE_RESULTS)/6_final.sdc MAX_ROUTING_LAYER=M6 MOVE_CLOCK_BUFFERS=1 \
 	REPORT_DIR=$(LANE_ECO)/reports OUT_DB=$(LANE_ECO_RESULTS)/5_route.odb \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash flow/ir_eco.tcl > $(LANE_ECO)/eco.log 2>&1 \
 	  || (tail -20 $(LANE_ECO)/eco.log; false)
@@ -50,12 +50,14 @@ $(LANE_ECO)/done/views: $(call stamp,hfc_lane_eco/views,$(LANE_ECO_RESULTS)/6_fi
 	  || (tail $(LANE_ECO)/views_$$corner.log; false) || exit 1; done
 	touch $@
 
-# Top straps, vias and clock buffer moves on the routed top, timed with the lane's views after its ECO.
-# The top's database holds the lane's abstract from before the ECO, which the ECO must leave as it was.
+# Top straps and vias on the routed top, timed with the lane's views after its ECO. The top's database holds
+# the lane's abstract from before the ECO, which the ECO must leave as it was. The top keeps its clock tree,
+# because its worst drop lies at the lanes' pins, and buffer moves there opened 51 ps of skew inside a bank's
+# gated clock, which broke hold at FF.
 LANE_ECO_VIEWS = $(LANE_ECO)/hfc_lane.lef $(LANE_ECO)/hfc_lane_SS.lib $(LANE_ECO)/hfc_lane_TT.lib \
 	$(LANE_ECO)/hfc_lane_FF.lib
 $(TOP_ECO)/done/eco: $(call stamp,hfc_top_eco/eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
-	  flow/ir_eco.tcl $(LANE_ECO_VIEWS))
+	  flow/ir_eco.tcl flow/eco.mk $(LANE_ECO_VIEWS))
 	cmp build/hfc_lane/hfc_lane.lef $(LANE_ECO)/hfc_lane.lef || \
 	  (echo "the lane's abstract changed in its ECO, so the top must be built again from its floorplan"; false)
 	rm -rf $(TOP_ECO)
@@ -63,11 +65,25 @@ $(TOP_ECO)/done/eco: $(call stamp,hfc_top_eco/eco,$(TOP_RESULTS)/6_final.odb $(T
 	cp build/hfc_top/floorplan.mk $(TOP_ECO)/
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LIBS="$(ECO_LIBS)/fakeram_256x64.lib $(LANE_ECO)/hfc_lane_SS.lib" \
-	DATABASE=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_RESULTS)/6_final.sdc MAX_ROUTING_LAYER=M7 \
-	REPORT_DIR=$(TOP_ECO)/reports OUT_DB=$(TOP_ECO_RESULTS)/5_route.odb \
+	DATABASE=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_RESULTS)/6_final.sdc MAX_ROUTING_LAYER=M7 MOVE_CLOCK_BUFFERS=0 \
+	REPORT_DIR=$(TOP_ECO)/reports OUT_DB=$(TOP_ECO)/straps.odb \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash flow/ir_eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || (tail -20 $(TOP_ECO)/eco.log; false)
 	@grep -E "^(before|after) the ECO|strap|clock buffers|nets routed|signal nets|added supply" $(TOP_ECO)/eco.log
+	touch $@
+
+# Top timing repair after the straps, on the lane's views after its ECO. The lane's ECO makes its clock about
+# 10 ps later, which the top's tree, balanced to the lane before the ECO, doesn't allow for, and new straps
+# beside long port wires add to their load. The hold margin covers the 4 ps by which sign-off read the worst
+# lane pin below the ECO's own extraction.
+$(TOP_ECO)/done/repair: $(call stamp,hfc_top_eco/repair,$(TOP_ECO)/straps.odb $(TOP_RESULTS)/6_final.sdc \
+	  flow/eco_repair.tcl flow/eco.mk $(LANE_ECO_VIEWS))
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LIBS="$(ECO_LIBS)/fakeram_256x64.lib $(LANE_ECO)/hfc_lane_CORNER.lib" \
+	DATABASE=$(TOP_ECO)/straps.odb SDC=$(TOP_RESULTS)/6_final.sdc MAX_ROUTING_LAYER=M7 HOLD_MARGIN=10 \
+	REPORT_DIR=$(TOP_ECO)/reports OUT_DB=$(TOP_ECO_RESULTS)/5_route.odb \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash flow/eco_repair.tcl > $(TOP_ECO)/repair.log 2>&1 \
+	  || (tail -20 $(TOP_ECO)/repair.log; false)
+	@grep -E "the repair:|hold margin|slew limit|inserted|sized up" $(TOP_ECO)/repair.log
 	touch $@
 
 # Top final database and GDS after the ECO, with the lane's GDS and views from after its ECO

@@ -484,12 +484,14 @@ foreach inst [$block getInsts] {
 
 # Move each of them to the nearest free place in its own row or the two rows either side where a strap pair
 # stands over its middle. Its current then goes up the pair's via stack instead of along the rails. Moves stay
-# within half a strap pitch across, so the clock wires change by a few microns.
+# within half a strap pitch across, so the clock wires change by a few microns. A level run with
+# MOVE_CLOCK_BUFFERS=0 keeps its tree as the flow built it.
 set site [expr {round($site_width * $dbu)}]
 set reach [expr {round($strap_pitch * $dbu)}]
 set moved {}
 set crowded {}
-foreach inst $candidates {
+set movable [expr {$::env(MOVE_CLOCK_BUFFERS) ? $candidates : {}}]
+foreach inst $movable {
   set box [$inst getBBox]
   set width [$box getDX]
   set best ""
@@ -536,7 +538,7 @@ foreach inst $candidates {
   }
 }
 
-# Where no place is free, the buffer stays where it is. Pushing its neighbours aside would move cells that
+# Where no place is free, or the level keeps its clock tree, the buffer stays where it is. Pushing its neighbours aside would move cells that
 # the frozen placement keeps, under names that change with every build.
 set covered 0
 foreach inst $candidates {
@@ -544,7 +546,8 @@ foreach inst $candidates {
   incr covered [has_pair [pairs_over [$box yMin] [$box yMax]] [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]]
 }
 puts "clock buffers without a strap pair over them: [llength $candidates]; moved into free places: [llength $moved],\
-  left in place for want of room: [llength $crowded]; $covered now have a pair"
+  left in place for want of room: [llength $crowded], kept with the clock tree: [expr {[llength $candidates] - [llength $movable]}];\
+  $covered now have a pair"
 
 # Remove the wires of every touched net and route them again
 dict for {net unused} $touched {

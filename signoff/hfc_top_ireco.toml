@@ -19,17 +19,14 @@ synth = "build/hfc_top/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO keeps the routed top's netlist, ports, pins and outline, and every cell but the clock buffers that
-# it moves under strap pairs
+# The ECO keeps the routed top's ports, pins, outline and logic, and every cell where it stands
 [frozen]
 start = "build/hfc_top/final.def"
-keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"]
-except = ["clkbuf_*"]
-reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs where a free place lies within reach, and no other cell"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
+reason = "flow/ir_eco.tcl adds only straps and vias at the top and leaves its clock tree as the flow built it; flow/eco_repair.tcl then adds delay cells (eco_hold_*) ahead of the lane pins that the lane's later clock leaves short of hold, and gives a faster flavour or size to a buffer whose wire the new straps load past the slew limit"
 
 # ECO targets (doc/specification.rst, IR ECO): the worst drop per milliwatt of virus power no more than the
-# 0.0476 mV/mW before it, at most the 207 clock buffers without a strap pair and a tenth more moved, and the
-# rerouted nets recorded
+# 0.0476 mV/mW before it, no cell moved, and the added and resized cells and rerouted nets recorded
 [[goal]]
 figure = "ir_drop_mv_per_mw"
 value = "ir_drop_mv / power_mw"
@@ -37,7 +34,13 @@ max = 0.0476
 
 [[goal]]
 figure = "cells_moved"
-max = 228
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
 
 [[goal]]
 figure = "nets_rerouted"
