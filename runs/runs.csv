@@ -54,3 +54,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14,9b5d611,hfc_lane,sign-off,38.9,0,16.6,,0,20812,53045,SIGNOFF OPEN; mutants 25 of 30 and chunked upload goal open
 14,9b5d611,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 25 of 30; chunked upload goal and levels open
 14,9b5d611,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +15.47 ps and hold -4.57 ps
+15,342d5eb with the top's tree kept,hfc_top,IR ECO,23.0,,-4.7,,,99383,29591,top ECO without clock buffer moves; hold misses at u_lane2's in_data pins by the lane's later clock
+15,0d0222c,hfc_top,IR ECO,23.0,,6.0,,,99383,29603,12 hold cells and one flavour swap after the straps; slack frozen electrical clocks routing pass
