@@ -45,9 +45,12 @@ check-handoff-eco`` (see `Constraints`_).
        (SS, TT, FF), nine files, each complete in itself
 
 build/handoff/ir_maps holds the static drop maps of the virus load at both
-levels, before and after the IR ECO, for each rail. The ECO moves only clock
-buffers and adds supply shapes, so the ports, pins, outline and abstract of
-both levels are the same in both states.
+levels, before and after the IR ECO, for each rail. The ECO adds supply
+shapes, moves clock buffers in the lane, and adds twelve delay cells and swaps
+one port buffer's flavour at the top. The ports, pins, outline and abstract of
+both levels are the same in both states, but the lane's clock insertion is
+about 10 ps longer after the ECO, so use the timing views and constraints of
+the state that you place.
 
 Using the views
 ---------------
