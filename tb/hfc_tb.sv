@@ -1044,6 +1044,7 @@ module hfc_tb;
     fork test_interleaved(); join
     fork test_field_ends(); join
     fork test_split_names(); join
+    fork test_name_misses(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1132,6 +1133,49 @@ module hfc_tb;
         end
     end
     run_traffic("Transfer-Encoding split across beats", 40000);
+    ready_percent = 70;
+  endtask
+
+  // Start header lines one letter away from cont or tran with their first one to three bytes at
+  // the end of a beat, at every byte of beats of 1 to 16 bytes, and complete the rest of the word
+  // in the next beat. No line begins with cont or tran, so the port must take every beat at once.
+  task automatic test_name_misses();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       words [2];
+    string       start;
+    string       lead;
+    string       pad;
+    int          place;
+    note("header lines one letter away from cont or tran, split after their first bytes");
+    ready_percent = 100;
+    words = '{"cont", "tran"};
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "miss.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "miss");
+      for (int beat_size = 1; beat_size <= 16; beat_size++)
+        for (int word = 0; word < 2; word++)
+          for (int tail = 1; tail <= 3; tail++)
+            for (int wrong = 0; wrong < tail; wrong++) begin
+              start = words[word];
+              start[wrong] = "x";
+
+              // Pad so that the line starts tail bytes before a beat boundary
+              lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: miss.example\015\nX-Pad: "};
+              place = (beat_size - (lead.len() + 3 + tail) % beat_size) % beat_size;
+              pad = "p";
+              for (int i = 0; i < place; i++)
+                pad = {pad, "p"};
+              request = traffic.plain_request(lane, 300 + lane, sources[lane], path[lane], "miss.example", "");
+              request.extra        = {"X-Pad: ", pad, "\015\n", start, "ix: 1\015\n"};
+              request.segment_size = 256;
+              request.beat_size    = beat_size;
+              traffic.queue_request(request);
+            end
+    end
+    run_traffic("lines one letter away from cont or tran", 40000);
+    check_full_rate("lines one letter away from cont or tran");
     ready_percent = 70;
   endtask
 
