@@ -154,6 +154,7 @@ module hfc_tb;
   int           extra_idle_max     = 0;
   int           ready_percent      = 100;
   bit   [3:0]   hold_verdicts      = 4'h0;
+  bit           idle_flow_changes  = 1'b0;
 
   logic [3:0]   drive_valid = 4'h0;
   logic [127:0] lane_data  [4];
@@ -304,7 +305,8 @@ module hfc_tb;
 
       drive_valid[lane]    <= (lane_state[lane] == LANE_OFFER);
       lane_data[lane]      <= current[lane].data;
-      lane_flow[lane]      <= current[lane].flow;
+      lane_flow[lane]      <= (idle_flow_changes && lane_state[lane] != LANE_OFFER) ? ~current[lane].flow
+                                                                                    : current[lane].flow;
       lane_bytes[lane]     <= 5'(current[lane].bytes);
       lane_sos[lane]       <= current[lane].sos;
       lane_eos[lane]       <= current[lane].eos;
@@ -931,9 +933,9 @@ module hfc_tb;
       fail($sformatf("lane_cycles_per_verdict %0.3f is above %0.1f", value, MAX_LANE_CYCLES_PER_VERDICT));
   endtask
 
-  task automatic report_latency();
+  task automatic report_latency(input int earlier = 0);
     int largest;
-    largest = 0;
+    largest = earlier;
     for (int lane = 0; lane < 4; lane++)
       for (int phase = 0; phase < 8; phase++) begin
         if (verdict_count[lane][phase] > 0)
@@ -1031,9 +1033,57 @@ module hfc_tb;
     report_bytes_per_cycle(2);
   endtask
 
+  function automatic int largest_latency();
+    int largest;
+    largest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int phase = 0; phase < 8; phase++)
+        if (latency_max[lane][phase] > largest)
+          largest = latency_max[lane][phase];
+    return largest;
+  endfunction
+
   task automatic test_latency();
+    int vectors_largest;
     run_case("latency");
-    report_latency();
+    vectors_largest = largest_latency();
+    fork test_idle_port_ends(); join
+    report_latency(vectors_largest);
+  endtask
+
+  // End the headers of a request with a Content-Length body in the first beat of a segment that
+  // arrives at an idle port, whose flow the port did not see in the cycle before, and follow it on
+  // its flow with a short GET. The Content-Length line ends the segment before. Each lane has a
+  // bank of its own, so that no request waits for another lane's.
+  task automatic test_idle_port_ends();
+    request_t    request;
+    logic [31:0] source;
+    string       post;
+    string       get;
+    note("headers of a request with a body ending in the first beat of a segment at an idle port");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      source = traffic.new_client(lane, "idle.example");
+      for (int length = 17; length <= 20; length++) begin
+        post = traffic.new_uri(lane, lane, 1'b1, "idle");
+        get  = traffic.new_uri(lane, lane, 1'b1, "g");
+        request = traffic.plain_request(lane, 320 + lane, source, post, "idle.example", "");
+        request.extra = $sformatf("Content-Length: %0d\015\n", length);
+        request.body  = "";
+        for (int i = 0; i < length; i++)
+          request.body = {request.body, "b"};
+        request.segment_size = 4 + post.len() + 11 + 20 + request.extra.len();
+        request.gap   = 6;
+        traffic.queue_request(request);
+        request = traffic.plain_request(lane, 320 + lane, source, get, "", "");
+        traffic.queue_request(request);
+      end
+    end
+    idle_flow_changes = 1'b1;
+    run_traffic("headers ending at an idle port", 20000);
+    idle_flow_changes = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("headers ending at an idle port: lane %0d largest latency %0d cycles", lane, latency_max[lane][0]));
   endtask
 
   task automatic test_segments();
