@@ -1053,10 +1053,12 @@ module hfc_tb;
 
   // End the headers of a request with a Content-Length body in the first beat of a segment that
   // arrives at an idle port, whose flow the port did not see in the cycle before, and follow it on
-  // its flow with a short GET. The Content-Length line ends the segment before. Each lane has a
-  // bank of its own, so that no request waits for another lane's.
+  // its flow with a short GET. The Content-Length line ends the segment before. Then send a chunked
+  // body in one-beat segments of two chunks, each at an idle port, with a GET of another flow after
+  // each. Each lane has a bank of its own, so that no request waits for another lane's.
   task automatic test_idle_port_ends();
     request_t    request;
+    request_t    group [$];
     logic [31:0] source;
     string       post;
     string       get;
@@ -1078,6 +1080,23 @@ module hfc_tb;
         request = traffic.plain_request(lane, 320 + lane, source, get, "", "");
         traffic.queue_request(request);
       end
+
+      // Cut the chunked request after its headers and then after every two chunks
+      group.delete();
+      request = traffic.plain_request(lane, 324 + lane, source, traffic.new_uri(lane, lane, 1'b1, "chunks"),
+                                      "idle.example", "");
+      request.extra = "Transfer-Encoding: chunked\015\n";
+      request.body  = "";
+      for (int i = 0; i < 4; i++)
+        request.body = {request.body, "1\015\nx\015\n1\015\ny\015\n"};
+      request.body  = {request.body, "0\015\n\015\n"};
+      request.segment_size       = 4 + request.uri.len() + 11 + 20 + request.extra.len() + 2;
+      request.later_segment_size = 12;
+      request.gap                = 6;
+      group.push_back(request);
+      for (int i = 0; i < 5; i++)
+        group.push_back(traffic.plain_request(lane, 328 + lane, source, traffic.new_uri(lane, lane, 1'b1, "g"), "", ""));
+      traffic.queue_interleaved(group);
     end
     idle_flow_changes = 1'b1;
     run_traffic("headers ending at an idle port", 20000);

@@ -88,6 +88,7 @@ package hfc_tb_pkg;
     string       body;
     bit          reopen;
     int          segment_size;
+    int          later_segment_size;
     int          beat_size;
     int          gap;
     int          kind;

@@ -181,6 +181,7 @@ class hfc_tb_traffic;
     request.body         = "";
     request.reopen       = 1'b0;
     request.segment_size = 64;
+    request.later_segment_size = 0;
     request.beat_size    = 16;
     request.gap          = 0;
     request.kind         = CHECK_EXACT;
@@ -252,7 +253,8 @@ class hfc_tb_traffic;
       beat.phase = 0;
       beat.sos   = (segment_left == 0);
       if (beat.sos)
-        segment_left = request.segment_size;
+        segment_left = (position > 0 && request.later_segment_size > 0) ? request.later_segment_size
+                                                                        : request.segment_size;
       take = request.beat_size;
       if (take > segment_left)
         take = segment_left;
