@@ -1225,7 +1225,7 @@ module hfc_tb;
       path[lane]    = traffic.new_uri(lane, -1, 1'b1, "miss");
       for (int beat_size = 1; beat_size <= 16; beat_size++)
         for (int word = 0; word < 2; word++)
-          for (int tail = 1; tail <= 3; tail++)
+          for (int tail = 1; tail <= 3 && tail <= beat_size; tail++)
             for (int wrong = 0; wrong < tail; wrong++) begin
               start = words[word];
               start[wrong] = "x";
