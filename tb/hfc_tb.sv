@@ -154,6 +154,7 @@ module hfc_tb;
   int           extra_idle_max     = 0;
   int           ready_percent      = 100;
   bit   [3:0]   hold_verdicts      = 4'h0;
+  bit           idle_flow_changes  = 1'b0;
 
   logic [3:0]   drive_valid = 4'h0;
   logic [127:0] lane_data  [4];
@@ -304,7 +305,8 @@ module hfc_tb;
 
       drive_valid[lane]    <= (lane_state[lane] == LANE_OFFER);
       lane_data[lane]      <= current[lane].data;
-      lane_flow[lane]      <= current[lane].flow;
+      lane_flow[lane]      <= (idle_flow_changes && lane_state[lane] != LANE_OFFER) ? ~current[lane].flow
+                                                                                    : current[lane].flow;
       lane_bytes[lane]     <= 5'(current[lane].bytes);
       lane_sos[lane]       <= current[lane].sos;
       lane_eos[lane]       <= current[lane].eos;
@@ -931,9 +933,9 @@ module hfc_tb;
       fail($sformatf("lane_cycles_per_verdict %0.3f is above %0.1f", value, MAX_LANE_CYCLES_PER_VERDICT));
   endtask
 
-  task automatic report_latency();
+  task automatic report_latency(input int earlier = 0);
     int largest;
-    largest = 0;
+    largest = earlier;
     for (int lane = 0; lane < 4; lane++)
       for (int phase = 0; phase < 8; phase++) begin
         if (verdict_count[lane][phase] > 0)
@@ -1031,9 +1033,76 @@ module hfc_tb;
     report_bytes_per_cycle(2);
   endtask
 
+  function automatic int largest_latency();
+    int largest;
+    largest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int phase = 0; phase < 8; phase++)
+        if (latency_max[lane][phase] > largest)
+          largest = latency_max[lane][phase];
+    return largest;
+  endfunction
+
   task automatic test_latency();
+    int vectors_largest;
     run_case("latency");
-    report_latency();
+    vectors_largest = largest_latency();
+    fork test_idle_port_ends(); join
+    report_latency(vectors_largest);
+  endtask
+
+  // End the headers of a request with a Content-Length body in the first beat of a segment that
+  // arrives at an idle port, whose flow the port did not see in the cycle before, and follow it on
+  // its flow with a short GET. The Content-Length line ends the segment before. Then send a chunked
+  // body in one-beat segments of two chunks, each at an idle port, with a GET of another flow after
+  // each. Each lane has a bank of its own, so that no request waits for another lane's.
+  task automatic test_idle_port_ends();
+    request_t    request;
+    request_t    group [$];
+    logic [31:0] source;
+    string       post;
+    string       get;
+    note("headers of a request with a body ending in the first beat of a segment at an idle port");
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      source = traffic.new_client(lane, "idle.example");
+      for (int length = 17; length <= 20; length++) begin
+        post = traffic.new_uri(lane, lane, 1'b1, "idle");
+        get  = traffic.new_uri(lane, lane, 1'b1, "g");
+        request = traffic.plain_request(lane, 320 + lane, source, post, "idle.example", "");
+        request.extra = $sformatf("Content-Length: %0d\015\n", length);
+        request.body  = "";
+        for (int i = 0; i < length; i++)
+          request.body = {request.body, "b"};
+        request.segment_size = 4 + post.len() + 11 + 20 + request.extra.len();
+        request.gap   = 6;
+        traffic.queue_request(request);
+        request = traffic.plain_request(lane, 320 + lane, source, get, "", "");
+        traffic.queue_request(request);
+      end
+
+      // Cut the chunked request after its headers and then after every two chunks
+      group.delete();
+      request = traffic.plain_request(lane, 324 + lane, source, traffic.new_uri(lane, lane, 1'b1, "chunks"),
+                                      "idle.example", "");
+      request.extra = "Transfer-Encoding: chunked\015\n";
+      request.body  = "";
+      for (int i = 0; i < 4; i++)
+        request.body = {request.body, "1\015\nx\015\n1\015\ny\015\n"};
+      request.body  = {request.body, "0\015\n\015\n"};
+      request.segment_size       = 4 + request.uri.len() + 11 + 20 + request.extra.len() + 2;
+      request.later_segment_size = 12;
+      request.gap                = 6;
+      group.push_back(request);
+      for (int i = 0; i < 5; i++)
+        group.push_back(traffic.plain_request(lane, 328 + lane, source, traffic.new_uri(lane, lane, 1'b1, "g"), "", ""));
+      traffic.queue_interleaved(group);
+    end
+    idle_flow_changes = 1'b1;
+    run_traffic("headers ending at an idle port", 20000);
+    idle_flow_changes = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("headers ending at an idle port: lane %0d largest latency %0d cycles", lane, latency_max[lane][0]));
   endtask
 
   task automatic test_segments();
@@ -1044,6 +1113,7 @@ module hfc_tb;
     fork test_interleaved(); join
     fork test_field_ends(); join
     fork test_split_names(); join
+    fork test_name_misses(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1132,6 +1202,49 @@ module hfc_tb;
         end
     end
     run_traffic("Transfer-Encoding split across beats", 40000);
+    ready_percent = 70;
+  endtask
+
+  // Start header lines one letter away from cont or tran with their first one to three bytes at
+  // the end of a beat, at every byte of beats of 1 to 16 bytes, and complete the rest of the word
+  // in the next beat. No line begins with cont or tran, so the port must take every beat at once.
+  task automatic test_name_misses();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       words [2];
+    string       start;
+    string       lead;
+    string       pad;
+    int          place;
+    note("header lines one letter away from cont or tran, split after their first bytes");
+    ready_percent = 100;
+    words = '{"cont", "tran"};
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "miss.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "miss");
+      for (int beat_size = 1; beat_size <= 16; beat_size++)
+        for (int word = 0; word < 2; word++)
+          for (int tail = 1; tail <= 3 && tail <= beat_size; tail++)
+            for (int wrong = 0; wrong < tail; wrong++) begin
+              start = words[word];
+              start[wrong] = "x";
+
+              // Pad so that the line starts tail bytes before a beat boundary
+              lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: miss.example\015\nX-Pad: "};
+              place = (beat_size - (lead.len() + 3 + tail) % beat_size) % beat_size;
+              pad = "p";
+              for (int i = 0; i < place; i++)
+                pad = {pad, "p"};
+              request = traffic.plain_request(lane, 300 + lane, sources[lane], path[lane], "miss.example", "");
+              request.extra        = {"X-Pad: ", pad, "\015\n", start, "ix: 1\015\n"};
+              request.segment_size = 256;
+              request.beat_size    = beat_size;
+              traffic.queue_request(request);
+            end
+    end
+    run_traffic("lines one letter away from cont or tran", 40000);
+    check_full_rate("lines one letter away from cont or tran");
     ready_percent = 70;
   endtask
 
