@@ -92,3 +92,164 @@ The top's control draw also left the late settle of the ingress
 and a test that ends a body's headers in the first beat of a segment at an
 idle port is still missing. None of the survivors has been worked through
 with a new test since this draw.
+
+Second pass on the survivors
+----------------------------
+
+The draws of commit 342d5eb were run again with ``signoff run
+signoff/hfc_lane.toml --only lock,design,bench,coverage,mutants`` and the same
+for signoff/hfc_top.toml. They are the draws listed above, with each mutant's
+exact change in mutants/mutants.csv. Each survivor was worked through from the
+RTL line to the ports, and the bench gained three cases.
+
+* test=segments (commits 37b479f and 15c6d72) starts header lines one
+  letter away from cont or tran (xont, cxnt, xran and so on) one to three
+  bytes before the end of beats of 1 to 16 bytes, and completes the word in
+  the next beat. No such line announces a body, so the port must
+  refuse only the cycle after each segment. This catches both lane survivors
+  at hfc_ingress.sv:539, which take any short tail of a beat as a begun name
+  and hold the port (183 and 179 refused cycles over 175 segment boundaries).
+* test=latency (commit 7913127) ends the headers of a request with a
+  Content-Length body in the first beat of a segment that arrives at an idle
+  port, with a flow that the port did not see in the cycle before, and sends a
+  short GET on the same flow after it. The driver changes in_flow while
+  in_valid is low, which the interface allows. The GETs take 12 cycles. In a
+  trial on a copy of the ingress with the late hold taken out they took 16,
+  so the case fails without that hold. No mutant of this draw sits there.
+* test=latency (commit ba25dbd) also sends a chunked body in one-beat
+  segments of two chunks, each at an idle port, with a GET of another flow
+  after each. This catches the top's control survivor at hfc_ingress.sv:761
+  (the late body hold), whose GETs take 16 cycles on the mutated lane.
+
+The GETs of both cases count in verdict_latency_cycles, which stays at 13.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+None of the survivors below changes what the ports show under inputs that the
+interface allows, as far as the analysis goes, so no test written from the
+specification catches them. The equivalence proof did not settle any of them
+within its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - lane, hfc_mbist.sv:220, fail bit 0 inverted at each update
+     - The bit toggles at every read of context macro 0. March C- reads each
+       word five times, 1,280 reads, so the bit is 0 at done on a fault-free
+       macro. Only a faulty macro shows it, and the bench can neither plant
+       a fault in the macro models nor reach inside the design.
+   * - lane, hfc_parser_pkg.sv:116, bit 1 of the smear stuck at 1 in
+       agent_mask_second
+     - It clears bit 0 of the second region's User-Agent mask. The second
+       region begins after an end of headers inside the pass, so it never
+       holds byte 0.
+   * - lane, hfc_parser_names.sv:71, byte 12 of the digit stops stuck at 1
+       for offset 4
+     - It changes the digit run from byte 4 only when bytes 4 to 15 are all
+       digits, to 28 instead of 12. Both are more than 8 digits, so the
+       Content-Length is invalid either way. Carried digits, which could make
+       the 5-bit total wrap, only occur at a pass's first byte.
+   * - top, hfc_parser_fields.sv:274, in_beat[11] of lane 1 stuck at 1
+     - The field stage reads in_beat only to find the Transfer-Encoding
+       value's first byte and the byte after chunked, and compares the result
+       with the byte count. A beat of 12 bytes or more has bit 11 set anyway,
+       and in a shorter beat position 11 is beyond the count, so every compare
+       gives the same result.
+   * - top, hfc_aligner.sv:59, bytes beyond the count of lane 3 filled with
+       0x20 instead of 0
+     - Every byte class and field mask of the parser is qualified with the
+       byte count, so these bytes are never read.
+   * - top, hfc_context.sv:179, first write-back slot of lane 1 taken as free
+     - It loses an entry only when an eviction meets a read of the same
+       macro while the entry that arrived at the edge before is still waiting.
+       That needs evictions in consecutive cycles. Segment starts, and so
+       evictions and reads, are at least two cycles apart. A trial with
+       one-beat segments of eight new connections queued behind a stopped
+       loop still evicted every second cycle and did not catch it.
+   * - top, hfc_lane.sv:317, lane 2's MBIST start not waiting for its client
+       counter
+     - The counter's last access is dropped by the wrapper's BIST path or
+       lands before the first March element writes every word. The fail bits
+       and the counts after the test are the same.
+   * - top, hfc_uri_bank.sv:265, no-epoch test of bank 0 stuck at 0 in the
+       borrow branch
+     - The borrow branch is taken only when a stamp is above now[23:0], after
+       tm_time[23:0] wraps 2^32 cycles (4.3 s) after reset, which no bench
+       run reaches. A trial that moved the saturation run's URI to bank 0 did
+       not catch it, which places the mutant in that branch.
+
+Figures
+~~~~~~~
+
+The runs after the changes are of commit 15c6d72, from the same RTL as
+342d5eb. Bench time is rtl_simulation_s, the sum of the twelve runs as the
+sign-off tool took them, three at a time beside the other level's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - 342d5eb
+     - 15c6d72
+     - Bar
+   * - hfc_lane
+     - mutants, all
+     - 25 of 30 (83.3%)
+     - 27 of 30 (90.0%)
+     - 85%
+   * - hfc_lane
+     - mutants, control
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 70%
+   * - hfc_lane
+     - lines, branches
+     - 98.90%, 98.77%
+     - 98.90%, 98.77%
+     - 90%
+   * - hfc_lane
+     - bench time
+     - 23.3 s
+     - 22.4 s
+     - 40 s
+   * - hfc_top
+     - mutants, all
+     - 25 of 30 (83.3%)
+     - 25 of 30 (83.3%)
+     - 85%
+   * - hfc_top
+     - mutants, control
+     - 14 of 20 (70%)
+     - 15 of 20 (75%)
+     - 70%
+   * - hfc_top
+     - lines, branches
+     - 98.47%, 98.07%
+     - 98.47%, 98.07%
+     - 90%
+   * - hfc_top
+     - bench time
+     - 22.8 s
+     - 21.9 s
+     - 40 s
+
+The lane's run reads:
+
+::
+
+   FAIL  mutants      2 of 3 items passed, 656 s
+         fail pending/all: nothing fails under the pending row hfc_lane*:mutants:all: remove the row
+
+Its draw of all modules passes with 27 of 30 caught (90%), so the lane's row
+in signoff/pending has nothing left under it and has to go. The top stays at
+25 of 30, one short of the bar, with the five survivors above, and its row
+stays.
+
+The new cases add about 0.25 s to test=segments and 0.05 s to test=latency,
+measured alone. Between the two sign-off runs single runs move by up to half a
+second with the load of the machine, which is larger than the change.

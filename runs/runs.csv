@@ -54,3 +54,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14,9b5d611,hfc_lane,sign-off,38.9,0,16.6,,0,20812,53045,SIGNOFF OPEN; mutants 25 of 30 and chunked upload goal open
 14,9b5d611,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 25 of 30; chunked upload goal and levels open
 14,9b5d611,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +15.47 ps and hold -4.57 ps
+11,15c6d72,hfc_lane,mutants,,,,,,,,27 of 30 caught (90.0%); control 16 of 20
+11,15c6d72,hfc_top,mutants,,,,,,,,25 of 30 caught (83.3%); control 15 of 20
