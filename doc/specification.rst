@@ -2008,11 +2008,12 @@ IR ECO
 
 The grid is sized at floorplan for the sustained workload. After routing, the
 IR ECO (flow/ir_eco.tcl) adds straps and vias at the virus load's hot spots
-and, in the lane, moves clock buffers under strap pairs. It works on a copy of each routed
-database, so that the flow still builds the database that the ECO starts
-from. Its results go to build/hfc_lane_eco and build/hfc_top_eco, where the
-flow's final stage writes the GDS, netlist and parasitics, and where the
-views and stand-alone constraints are written again. ``make ir-eco`` builds
+and, in the lane, moves clock buffers under strap pairs. It works on a copy
+of each routed database, so that the flow still builds the database that the
+ECO starts from. Its results go to build/hfc_lane_eco and
+build/hfc_top_eco, where the flow's final stage writes the GDS, netlist and
+parasitics, and where the views and stand-alone constraints are written
+again. ``make ir-eco`` builds
 both levels, the top on the lane's views from after the lane's ECO.
 
 In each level the ECO makes these changes:
@@ -2138,11 +2139,12 @@ with every change of its netlist, while the grid's resistance does not.
      - 1.19% (7.48 mV)
      - 1.6%
 
-These figures come from the sign-off run of commit 9b5d611 (runs/14). The
+These figures come from the sign-off run of commit 9c3a7d6 (runs/16). The
 ECO takes the lane's worst drop per milliwatt from 0.0797 to 0.0429 mV/mW,
 against its target of 0.0592, and the top's from 0.0477 to 0.0464 mV/mW,
 against 0.0476. It moved 137 of the lane's 148 clock buffers without a strap
-pair and 143 of the top's 171. At the virus load the worst drops of the two
+pair. At the top it moved no cell, added the twelve delay cells and gave one
+port buffer a faster flavour. At the virus load the worst drops of the two
 levels after the ECO add to 1.57% (VSS in the lane, VDD at the top), within the
 2.4% that they share. The lane's worst point before the ECO is a clock buffer
 by the row ends east of the SRAMs, at (97.3, 175.5) um, and after it a
@@ -2531,7 +2533,7 @@ Sign-off of the routed layout
 Each level is signed off in full before and after the IR ECO, with
 signoff/hfc_lane.toml, hfc_top.toml, hfc_lane_ireco.toml and
 hfc_top_ireco.toml, all four in ``make signoff``. The runs below are those of
-``make signoff`` from a fresh clone of commit 9b5d611 (runs/14). Each report
+``make signoff`` from a fresh clone of commit 9c3a7d6 (runs/16). Each report
 is build/signoff/NAME/report.json, and runs/reports holds an excerpt of each.
 Slack is the worst over all three modes.
 
@@ -2548,17 +2550,17 @@ Slack is the worst over all three modes.
      - OPEN
      - OPEN
      - OPEN
-     - FAIL (hold)
+     - OPEN
    * - Setup slack, SS
      - +38.9 ps
      - +37.9 ps
      - +23.6 ps
-     - +22.7 ps
+     - +23.0 ps
    * - Hold slack, FF
      - +16.6 ps
      - +13.8 ps
      - +7.8 ps
-     - -4.6 ps
+     - +6.0 ps
    * - DRC violations, router violations
      - 0, 0
      - 0, 0
@@ -2570,25 +2572,24 @@ Slack is the worst over all three modes.
      - 98.5%, 98.1%
      - 98.5%, 98.1%
    * - Mutants caught, all and control
-     - 83.3%, 80%
-     - 83.3%, 80%
-     - 83.3%, 70%
-     - 83.3%, 70%
+     - 90.0%, 80%
+     - 90.0%, 80%
+     - 83.3%, 75%
+     - 83.3%, 75%
 
-The open items are the mutants (bar 85% over all modules), the goal on the
-chunked upload's line rate, and at the top the levels check, which carries the
-lane's open verdict. They stand in signoff/pending. The hold miss of
-hfc_top_ireco lies on five scan-in paths of bank 3, whose launch and capture
-clocks the ECO's clock buffer moves set apart, and is listed there as well.
-Every other check passes in all four runs, among them placement, macros, grid,
+The open items are the goal on the chunked upload's line rate at every level,
+and at the top the mutants (bar 85% over all modules) and the levels check,
+which carries the lane's open verdict. They stand in signoff/pending. Every
+other check passes in all four runs, among them placement, macros, grid,
 routing, DRC, LVS, parasitics, corners, clocks, electrical, drop, the
 gate-level runs with MBIST of all 20 macros and the TAP, equivalence,
 crossings, the frozen check of the ECO and the planted memory fault. The
 project's own checks in the same run give flat timing of setup +16.55 ps and
-hold +7.98 ps before the ECO and setup +15.47 ps and hold -4.57 ps after it,
-skew through the hierarchy of 29.4 ps (52.5 ps after the ECO), idle power of
+hold +7.98 ps before the ECO and setup +19.51 ps and hold +12.95 ps after it,
+skew through the hierarchy of 29.4 ps (39.9 ps after the ECO), idle power of
 8.83% of the sustained workload's, and pass the layout check, the scan shift,
-the four-state runs and the hand-off constraints of both states.
+the four-state runs, the hand-off constraints of both states and their own
+self-test.
 
 The top is timed with the lanes' timing views, so its slack leaves out the
 paths inside the lanes, which the flat timing run covers (see `Lane port

@@ -65,17 +65,17 @@ hfc_top_ireco,bench_lane_bytes_per_cycle,12.801
 hfc_top_ireco,bench_lane_cycles_per_verdict,4
 hfc_top_ireco,bench_power_end_ns,10278
 hfc_top_ireco,bench_verdict_latency_cycles,13
-hfc_top_ireco,cell_area_um2,4212.37
+hfc_top_ireco,cell_area_um2,4213.07
 hfc_top_ireco,core_area_um2,13705.7
 hfc_top_ireco,die_area_um2,99382.9
 hfc_top_ireco,excepted_endpoints,1284
 hfc_top_ireco,exceptions,20
-hfc_top_ireco,hold_slack_ns,-0.004588
-hfc_top_ireco,ir_drop_mv_per_mw,0.0464354
+hfc_top_ireco,hold_slack_ns,0.006002
+hfc_top_ireco,ir_drop_mv_per_mw,0.0464426
 hfc_top_ireco,max_delays_ns,23
 hfc_top_ireco,period_ns,1
-hfc_top_ireco,power_mw,178.032
-hfc_top_ireco,setup_slack_ns,0.022743
+hfc_top_ireco,power_mw,178.005
+hfc_top_ireco,setup_slack_ns,0.022976
 hfc_top_ireco,synth_cells,23256
 hfc_top_ireco,timed_endpoints,32871
-hfc_top_ireco,wire_length_um,376352
+hfc_top_ireco,wire_length_um,375610

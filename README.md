@@ -11,26 +11,23 @@ top (hfc_top), with 20 SRAM macros in all.
 
 ![Top level, routed](doc/images/hfc_top_small.png)
 
-This is release 1.0 (doc/release_1.0.rst). The design is **not signed off**.
-`make signoff` from a fresh clone of commit 9b5d611 (runs/14) gave SIGNOFF OPEN
-for hfc_lane, hfc_top and hfc_lane_ireco, and SIGNOFF FAIL for hfc_top_ireco.
-The open items at every level are the mutant draws (25 of 30 caught against a
-bar of 85%) and the chunked upload's line rate (0.954 against 0.995), and the
-top's levels check carries the lane's open verdict. After its IR ECO the top
-misses hold at FF by 4.6 ps on five scan-in paths, because the ECO's clock
-buffer moves open a clock skew there, and flat timing after the ECO misses by
-the same 4.6 ps. Every other check of the four runs passes, and so does every
-own check except flat timing after the ECO and the checks' self-test, which
-the run started beside the idle power run that one of its cases reads (it
-passes when run after it). The
+This is release 1.0 (doc/release_1.0.rst), commit 9c3a7d6. The design is
+**not signed off**. `make signoff` from a fresh clone of that commit (runs/16)
+gave SIGNOFF OPEN for all four configurations: hfc_lane and hfc_top, and both
+after the IR ECO (hfc_lane_ireco, hfc_top_ireco). Every check of the four runs
+passes except the two items on the pending list, and every own check of the
+run passes. The open items are the chunked upload among eight flows, which
+runs at 0.954 of line rate against 0.995 at both levels after three attempts
+(runs/09), and the top's mutant draw, which catches 25 of 30 against a bar of
+85% (runs/11). The top's levels check carries the lane's open verdict. The
 hand-off views before and after the ECO were built by the same run. The
 figures below come from that run, and those that rest on the SRAMs'
 typical-only views are estimates.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 9b5d611 (`make signoff` from a fresh
-clone, runs/14), unless another run is named. Figures that rest on the SRAMs'
+Figures from the sign-off run of commit 9c3a7d6 (`make signoff` from a fresh
+clone, runs/16), unless another run is named. Figures that rest on the SRAMs'
 typical-only views (power, drop, and slack on paths through a macro) are
 estimates.
 
@@ -43,9 +40,9 @@ estimates.
 | Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency |
 | Setup at SS, every mode | slack at least 0 | +38.9 ps lane, +23.6 ps top | hfc_lane, hfc_top runs |
 | Hold at FF, every mode | slack at least 0 | +16.6 ps lane, +7.8 ps top | hfc_lane, hfc_top runs |
-| The same after the IR ECO | slack at least 0 | setup +37.9 ps and hold +13.8 ps lane, setup +22.7 ps and **hold -4.6 ps** (open) top | hfc_lane_ireco, hfc_top_ireco runs |
-| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +16.55 ps, hold +7.98 ps; after the ECO setup +15.47 ps, **hold -4.57 ps** (open) | make flat-timing, make flat-timing-eco |
-| Skew through the hierarchy | at most 100 ps | 29.4 ps (52.5 ps after the ECO) | make flat-timing |
+| The same after the IR ECO | slack at least 0 | setup +37.9 ps and hold +13.8 ps lane, setup +23.0 ps and hold +6.0 ps top | hfc_lane_ireco, hfc_top_ireco runs |
+| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +16.55 ps, hold +7.98 ps; after the ECO setup +19.51 ps, hold +12.95 ps | make flat-timing, make flat-timing-eco |
+| Skew through the hierarchy | at most 100 ps | 29.4 ps (39.9 ps after the ECO) | make flat-timing |
 | Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.482% lane, 1.348% top; after 0.260% lane, 1.312% top | IR ECO runs |
 | Static IR drop at sustained workload (estimate) | as above | 0.482% lane, 1.312% top | hfc_lane, hfc_top runs |
 | Idle standard-cell power | at most 15% of the sustained workload's | 8.83% (6.85 mW, SS) | make idle-power |
@@ -58,7 +55,7 @@ estimates.
 | MBIST of 20 macros and the TAP on the final netlists | pass | pass at both levels | gatesim check |
 | Planted memory fault | fails the MBIST run | caught at both levels | faults check |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.8% lane, 98.5% and 98.1% top | coverage check |
-| Mutants caught, all and control | 85% and 70% | **83.3%** and 80% lane, **83.3%** and 70% top (open) | mutants check |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 80% lane, **83.3%** and 75% top (open) | mutants check |
 | DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | drc, routing, lvs checks |
 | Size | about 130,000 cells placed | about 242,000 (4 x 53,045 + 29,591) | placement check |
 
@@ -95,8 +92,8 @@ an empty folder outside the checkout before the first run, for example
 | `make vectors` | regenerates the bench vectors in tests/cases from the reference model |
 | `make pictures`, `make ir-maps` | layout pictures and drop maps in doc/images |
 
-`make signoff SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4` took 3 hours on 15
-cores. A stage of the layout is redone when the content of its inputs
+`make signoff SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4` took 166 minutes on
+15 cores (runs/16). A stage of the layout is redone when the content of its inputs
 changes. The tools that synthesize, place and route, simulate and check
 equivalence are named only in tools/, whose README.rst gives their versions
 and the step each one runs.
@@ -113,25 +110,22 @@ and the step each one runs.
 
 ## Open items
 
-- Mutants: 25 of 30 caught at both levels against a bar of 85%, one short
-  (signoff/pending). The survivors and the tests that are still missing are in
-  runs/11.
 - A chunked upload among eight flows takes 0.954 of line rate against 0.995,
-  because the ingress drains the parser after each chunked segment that holds
-  an LF (runs/09). The other ingress loads run at line rate.
-- hfc_top_ireco: hold at FF misses by 4.6 ps on five scan-in paths of bank 3,
-  in the sign-off run and in flat timing after the ECO. The ECO moved clock
-  buffers of two branches of the bank's gated clock apart. The top's drop lies
-  at the lanes' pins, so the top's ECO can leave its clock buffers in place.
-  That change is not built yet (runs/13).
-- The checks' self-test ran beside the idle power run, whose activity one of
-  its cases reads, and failed that case. The order is corrected after the run
-  (commit 09d68bd), and the self-test passed when run again on the same
-  build, but no complete run has been made with the new order.
+  because the ingress holds the port while the parser drains after each
+  chunked segment that holds an LF. Three attempts are recorded in runs/09.
+  The best, a release on the parser loop's own backlog, reached 0.973 and was
+  not committed. The upload's two decision holds and the chunk boundaries'
+  extra passes alone take more cycles than the bar leaves, so closing it needs
+  a change to the admission rule. The other ingress loads run at line rate.
+- The top's mutant draw catches 25 of 30 against a bar of 85%, one short. Two
+  passes over its survivors found no test from the specification that shows
+  any of them at the ports (runs/11). The lane's draw catches 27 of 30.
 - The top's IR ECO lowers its drop per milliwatt by 2.7% only. The top's drop
   is set by the M8 and M9 mesh between the bumps, which the ECO does not
   change.
-- The late hold of the ingress at an idle port is not reached by the bench.
+- After the lane's ECO the lane's clock reaches its registers about 10 ps
+  later, and the top's ECO adds twelve delay cells at lane pins to keep hold
+  (runs/15). An integrator must use the views of the state that is placed.
 - Coverage does not reach the background scrub, which starts every 2^24
   cycles, or a client count's saturation, because the bench cannot set the
   time base from the ports.
@@ -139,5 +133,5 @@ and the step each one runs.
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- CI (`make ci`) took 30 minutes on a run beside the sign-off run, with 3 bench
-  cores. It was not timed on its own.
+- CI (`make ci`) took 29 minutes on a clone of commit 3e38521 beside the
+  sign-off run, with 3 bench cores (runs/16). It was not timed on its own.
