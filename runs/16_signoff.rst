@@ -84,4 +84,6 @@ hold the verdict lines of each run and step.
 CI, ``.ci/run`` on a fresh clone of commit 3e38521, which adds only the
 record of runs/11 and the top's pending row text to 9c3a7d6, passed all 10
 steps in 29 minutes (1,753 s) with CI=true and an empty HOME. It ran beside
-this run with 3 bench cores (CI_BENCH_CORES=3) and was not timed on its own.
+this run with 3 bench cores (CI_BENCH_CORES=3). On a clone of commit 66f1bb2,
+which adds this record and the documents' figures, it passed all 10 steps in
+875 s with the machine to itself and the default 8 bench cores.

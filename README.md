@@ -133,5 +133,6 @@ and the step each one runs.
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- CI (`make ci`) took 29 minutes on a clone of commit 3e38521 beside the
-  sign-off run, with 3 bench cores (runs/16). It was not timed on its own.
+- CI (`make ci`) passed in 875 s (15 minutes) on a clone of commit 66f1bb2
+  with the machine to itself, and in 29 minutes on a clone of 3e38521 beside
+  the sign-off run (runs/16).
