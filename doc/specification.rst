@@ -1269,8 +1269,16 @@ The test runs in these steps:
 All flow contexts and counts are lost, and each flow restarts at REQ_START with
 sequence number 0. A test whose start request falls before done (the start bit
 cleared, trst_n, or test_mode low during a TAP test) stops at once. Each lane
-and each bank then clears its macros with a 256-cycle sweep, done does not
-rise, and traffic resumes after the sweep.
+that has begun its March and each bank then clears its macros with a 256-cycle
+sweep, done does not rise, and traffic resumes after the sweep.
+
+A lane's engine begins its March in the first cycle in which mbist_en is high
+and the lane has no functional SRAM access left: no request in flight, no
+context write-back waiting and no clearing sweep. A test started within 256
+cycles of the end of rst_n therefore begins the lanes' Marches when the sweep
+after the reset has ended. A stop before a lane has begun its March leaves that
+lane's macros as they are, the lane does not sweep again, and its in_ready
+rises when its own sweep after the reset ends, as without the test.
 
 Verdict
 =======

@@ -2106,6 +2106,43 @@ module hfc_tb;
         tap_shift(1'b0, 64'h0, 1, captured);
         expect_stopped("after the stop before the engines start", 1'b0);
     end join
+
+    // Start a TAP test as soon as rst_n has ended and stop it, by dropping test_mode, after mbist_en
+    // has risen but while the clearing sweep after the reset still runs. A lane begins its March
+    // only when its functional accesses, the sweep among them, have ended, so no lane has touched
+    // a macro, none sweeps again after the stop, and in_ready rises when the reset sweep ends.
+    fork begin
+        longint released;
+        longint started;
+        longint stopped;
+        note("TAP MBIST started at once after rst_n and stopped inside the clearing sweep");
+        test_mode = 1'b1;
+        tap_instruction(IR_MBIST_START);
+        core_reset(CORE_RESET_CYCLES, 0);
+        @(posedge clk);
+        @(negedge clk);
+        released = core_reset_release;
+        tap_shift(1'b0, 64'h1, 1, captured);
+        started = cycle;
+        wait_cycles(MBIST_DRAIN_CYCLES + 16);
+        @(negedge clk);
+        test_mode = 1'b0;
+        stopped = cycle;
+        if (stopped - released > SWEEP_CYCLES - 32)
+          fail($sformatf("the stop came %0d cycles after rst_n ended, too late to fall inside the clearing sweep",
+                         stopped - released));
+        while (in_ready !== 4'hF) begin
+          @(posedge clk);
+          if (cycle - released > SWEEP_CYCLES + 64)
+            fail($sformatf("in_ready %b still low %0d cycles after rst_n ended, after a stop inside the clearing sweep",
+                           in_ready, cycle - released));
+        end
+        note($sformatf("TAP start %0d cycles and stop %0d cycles after rst_n ended, in_ready high after %0d",
+                       started - released, stopped - released, cycle - released));
+        tap_instruction(IR_MBIST_START);
+        tap_shift(1'b0, 64'h0, 1, captured);
+        expect_stopped("after a TAP test stopped inside the clearing sweep", 1'b1);
+    end join
   endtask
 
   // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a

@@ -39,6 +39,7 @@ package hfc_tb_pkg;
   localparam int CORE_RESET_CYCLES     = 8;
   localparam int REG_RESET_CYCLES      = 4;
   localparam int SWEEP_CYCLES          = 256;
+  localparam int MBIST_DRAIN_CYCLES    = 64;
   localparam int CORE_RESET_ALLOWANCE  = 4;
   localparam int REG_RESET_ALLOWANCE   = 2;
 
