@@ -253,3 +253,123 @@ stays.
 The new cases add about 0.25 s to test=segments and 0.05 s to test=latency,
 measured alone. Between the two sign-off runs single runs move by up to half a
 second with the load of the machine, which is larger than the change.
+
+Third pass on the top's survivors
+---------------------------------
+
+Commit cc024af adds one case to test=tap_mbist and one paragraph to the
+specification's Memory BIST section. The draw is the one listed above, and the
+RTL is unchanged.
+
+The survivor at hfc_lane.sv:317 drops the client counter's busy flag from the
+condition under which lane 2's engine leaves its drain and begins its March.
+That flag is the only one of the lane's terms that covers the clearing sweep
+after rst_n (the context store's own sweep runs in the same 256 cycles but is
+not in its busy flag). The specification's first step already had each lane
+finish its functional SRAM accesses before the test, and the new paragraph
+states what follows from it: a lane begins its March only when its sweep
+after the reset has ended, and a stop before that leaves its macros as they
+are, so it does not sweep again and its in_ready rises when the reset sweep
+ends.
+
+The new case loads the TAP's MBIST_START instruction with test_mode high, ends
+a core reset, shifts the start bit in at once and drops test_mode 80 cycles
+later, after mbist_en has risen and while the sweep still runs. It then
+requires in_ready to be 1 on all four lanes within 320 cycles of the end of
+rst_n (the bound that the bench already allows for the reset sweep), reads
+MBIST_STATUS and the TAP status as 0, and runs traffic with every flow at
+REQ_START. The case fails its own run if the stop comes later than 224
+cycles after the reset, where it would no longer fall inside the sweep.
+
+::
+
+   [22150] tap_mbist: TAP start 61 cycles and stop 141 cycles after rst_n ended, in_ready high after 261
+
+On a scratch copy of the RTL with lane 2 alone mutated as the draw mutates it,
+the run fails:
+
+::
+
+   tap_mbist: BENCH FAIL in_ready 1011 still low 321 cycles after rst_n ended, after a stop inside the clearing sweep
+
+The mutated lane had begun its March at mbist_en, so the stop sent it into the
+256-cycle sweep that follows an aborted March.
+
+For the other four survivors a differential run was made on scratch copies,
+not committed: each mutant applied to all four lanes (or all banks), all
+twelve bench runs and test=random with seeds 2 to 9, and every top output
+(in_ready, vd_valid, vd_data, reg_ack, reg_rdata, tdo and scan_out) written at
+every clk edge and compared with the same runs of the unmutated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Third pass
+   * - hfc_parser_fields.sv:274, in_beat[11] stuck at 1
+     - All 20 runs pass, and every output is the same at every edge. No
+       stimulus of the bench reaches a port with it.
+   * - hfc_aligner.sv:59, bytes beyond the count filled with 0x20
+     - The same: 20 runs, no output differs.
+   * - hfc_context.sv:179, first write-back slot taken as free
+     - The same: 20 runs, no output differs. A probe in the unmutated RTL
+       counted 56,687 evictions over the four lanes and the 20 runs, none in
+       the cycle after another, so the mutant's one condition (an eviction
+       while the first slot still waits behind a read of its macro) never
+       arose. The probe does not prove that it cannot arise.
+   * - hfc_uri_bank.sv:265, no-epoch test in the borrow branch
+     - Not run: the branch needs tm_time[23:0] to wrap, 2^32 cycles after
+       reset, and tm_time is a free-running count that no register sets.
+
+``signoff run signoff/hfc_top.toml --only lock,design,bench,coverage,mutants
+-j 8`` on cc024af, beside the same run of signoff/hfc_lane.toml with -j 6:
+
+::
+
+   FAIL  mutants      2 of 3 items passed, 906 s
+         fail pending/all: nothing fails under the pending row hfc_top*:mutants:all: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - 15c6d72
+     - cc024af
+     - Bar
+   * - hfc_top
+     - mutants, all
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - hfc_top
+     - mutants, control
+     - 15 of 20 (75%)
+     - 15 of 20 (75%)
+     - 70%
+   * - hfc_top
+     - lines, branches
+     - 98.47%, 98.07%
+     - 98.47%, 98.07%
+     - 90%
+   * - hfc_top
+     - bench time
+     - 21.9 s
+     - 24.4 s
+     - 40 s
+   * - hfc_lane
+     - mutants, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+     - 85%, 70%
+   * - hfc_lane
+     - bench time
+     - 22.4 s
+     - 21.4 s
+     - 40 s
+
+The top's draw of all modules now passes, so its row in signoff/pending has
+nothing left under it and goes. The four survivors stand as noted by the
+check, none argued away here. The bench times were taken with the two levels'
+runs side by side and move with the load of the machine.
