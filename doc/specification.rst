@@ -2147,7 +2147,8 @@ with every change of its netlist, while the grid's resistance does not.
      - 1.19% (7.48 mV)
      - 1.6%
 
-These figures come from the sign-off run of commit 9c3a7d6 (runs/16). The
+These figures come from the sign-off run of commit 525b2cf (runs/17), and
+are the same as in the run of 9c3a7d6 (runs/16). The
 ECO takes the lane's worst drop per milliwatt from 0.0797 to 0.0429 mV/mW,
 against its target of 0.0592, and the top's from 0.0477 to 0.0464 mV/mW,
 against 0.0476. It moved 137 of the lane's 148 clock buffers without a strap
@@ -2541,7 +2542,7 @@ Sign-off of the routed layout
 Each level is signed off in full before and after the IR ECO, with
 signoff/hfc_lane.toml, hfc_top.toml, hfc_lane_ireco.toml and
 hfc_top_ireco.toml, all four in ``make signoff``. The runs below are those of
-``make signoff`` from a fresh clone of commit 9c3a7d6 (runs/16). Each report
+``make signoff`` from a fresh clone of commit 525b2cf (runs/17). Each report
 is build/signoff/NAME/report.json, and runs/reports holds an excerpt of each.
 Slack is the worst over all three modes.
 
@@ -2582,12 +2583,11 @@ Slack is the worst over all three modes.
    * - Mutants caught, all and control
      - 90.0%, 80%
      - 90.0%, 80%
-     - 83.3%, 75%
-     - 83.3%, 75%
+     - 86.7%, 75%
+     - 86.7%, 75%
 
 The open items are the goal on the chunked upload's line rate at every level,
-and at the top the mutants (bar 85% over all modules) and the levels check,
-which carries the lane's open verdict. They stand in signoff/pending. Every
+and at the top the levels check, which carries the lane's open verdict. They stand in signoff/pending. Every
 other check passes in all four runs, among them placement, macros, grid,
 routing, DRC, LVS, parasitics, corners, clocks, electrical, drop, the
 gate-level runs with MBIST of all 20 macros and the TAP, equivalence,

@@ -63,3 +63,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 16,9c3a7d6,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 25 of 30; chunked upload goal and levels open
 16,9c3a7d6,hfc_top,IR ECO,23.0,0,6.0,,0,99383,29603,SIGNOFF OPEN; virus drop 1.348% before and 1.312% after; 12 cells added and 1 resized
 16,9c3a7d6,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +19.51 ps, hold +12.95 ps and skew 39.88 ps
+17,525b2cf,hfc_lane,sign-off,38.9,0,16.6,,0,20812,53045,SIGNOFF OPEN; chunked upload goal open; mutants 27 of 30
+17,525b2cf,hfc_lane,IR ECO,37.9,0,13.8,,0,20812,53045,SIGNOFF OPEN; virus drop 0.482% before and 0.260% after; 137 clock buffers moved
+17,525b2cf,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 26 of 30; chunked upload goal and levels open
+17,525b2cf,hfc_top,IR ECO,23.0,0,6.0,,0,99383,29603,SIGNOFF OPEN; virus drop 1.348% before and 1.312% after; 12 cells added and 1 resized
+17,525b2cf,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +19.51 ps, hold +12.95 ps and skew 39.88 ps
