@@ -133,7 +133,6 @@ ir-maps:
 
 # Full sign-off from a clean checkout: layout of both levels, the sign-off runs, the virus drop runs and the
 # project's own checks. Every step runs and leaves its verdict in build/signoff-steps/verdicts.txt.
-SIGNOFF_CORES ?= 4
 
 # SIGNOFF_FLAGS=--record writes the complete runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -153,35 +152,43 @@ signoff-steps:
 
 signoff-layout: handoff ir-eco
 
+# Sign-off jobs of each run
+# The two complete runs of the lane take 12 cores and those of the top 14. The virus drop runs beside them
+# are chains of a few tools that gain little past 2 jobs, and they end within about a quarter of an hour.
+# SIGNOFF_CORES, where it is set, gives every run that count, unless the run's own variable is set too.
+LANE_CORES ?= $(or $(SIGNOFF_CORES),6)
+TOP_CORES ?= $(or $(SIGNOFF_CORES),7)
+VIRUS_CORES ?= $(or $(SIGNOFF_CORES),2)
+
 signoff-lane:
-	signoff run signoff/hfc_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane
+	signoff run signoff/hfc_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_CORES) --out build/signoff/hfc_lane
 
 signoff-top:
-	signoff run signoff/hfc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_top
+	signoff run signoff/hfc_top.toml $(SIGNOFF_FLAGS) -j $(TOP_CORES) --out build/signoff/hfc_top
 
 signoff-lane-virus:
-	signoff run signoff/hfc_lane.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
+	signoff run signoff/hfc_lane.toml -D load=test=virus --only power,ir -j $(VIRUS_CORES) \
 	  --out build/signoff/hfc_lane_virus
 
 signoff-top-virus:
-	signoff run signoff/hfc_top.toml -D load=test=virus --only power,ir -j $(SIGNOFF_CORES) \
+	signoff run signoff/hfc_top.toml -D load=test=virus --only power,ir -j $(VIRUS_CORES) \
 	  --out build/signoff/hfc_top_virus
 
 # IR ECO of both levels and its sign-off. The runs before the ECO use the same configurations on the routed
 # levels, so that both count the virus load and the lanes at their virus power.
 signoff-lane-ireco-before:
-	signoff run signoff/hfc_lane_ireco.toml -D layout=build/hfc_lane --only power,ir,lvs -j $(SIGNOFF_CORES) \
+	signoff run signoff/hfc_lane_ireco.toml -D layout=build/hfc_lane --only power,ir,lvs -j $(VIRUS_CORES) \
 	  --out build/signoff/hfc_lane_ireco_before
 
 signoff-top-ireco-before:
 	signoff run signoff/hfc_top_ireco.toml -D layout=build/hfc_top -D lane=build/hfc_lane \
-	  -D lane_run=hfc_lane_ireco_before --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco_before
+	  -D lane_run=hfc_lane_ireco_before --only power,ir -j $(VIRUS_CORES) --out build/signoff/hfc_top_ireco_before
 
 signoff-lane-ireco:
-	signoff run signoff/hfc_lane_ireco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_lane_ireco
+	signoff run signoff/hfc_lane_ireco.toml $(SIGNOFF_FLAGS) -j $(LANE_CORES) --out build/signoff/hfc_lane_ireco
 
 signoff-top-ireco:
-	signoff run signoff/hfc_top_ireco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/hfc_top_ireco
+	signoff run signoff/hfc_top_ireco.toml $(SIGNOFF_FLAGS) -j $(TOP_CORES) --out build/signoff/hfc_top_ireco
 
 signoff-flat-timing-eco: flat-timing-eco
 signoff-ir-maps: ir-maps

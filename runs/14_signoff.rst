@@ -8,8 +8,8 @@ levels from synthesis to GDS, their IR ECO and hand-off views, and ran the
 four complete sign-off runs, the virus drop runs, the project's own checks and
 the drop maps. With ``--record`` the four complete runs wrote their figures to
 runs/signoff.csv, so their record checks compared nothing in this run. The
-clone has no ../shared, so the lock checks had nothing to compare; they passed
-in the runs made in the working checkout.
+clone had no lock to compare, so the lock checks were not applicable in this
+run. They passed in the runs made in the working checkout.
 
 .. list-table::
    :header-rows: 1

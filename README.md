@@ -92,12 +92,39 @@ an empty folder outside the checkout before the first run, for example
 | `make vectors` | regenerates the bench vectors in tests/cases from the reference model |
 | `make pictures`, `make ir-maps` | layout pictures and drop maps in doc/images |
 
-`make signoff SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4` took 166 minutes on
-15 cores (runs/16), and 179 minutes with CI beside it for half an hour
-(runs/17). A stage of the layout is redone when the content of its inputs
-changes. The tools that synthesize, place and route, simulate and check
-equivalence are named only in tools/, whose README.rst gives their versions
-and the step each one runs.
+You run the sign-off with `make signoff NUM_CORES=8 TIMING_JOBS=4`. It takes
+the lines of `make signoff-steps` in order and runs the parts of a line side by
+side. NUM_CORES sets the threads of the layout and the sessions of the
+hand-off constraint checks, and TIMING_JOBS the sessions of flat timing and
+the build jobs of the idle power simulation. Each sign-off run has its own
+number of jobs:
+
+| Variable | Default | Sign-off runs |
+|---|---|---|
+| LANE_CORES | 6 | hfc_lane and hfc_lane_ireco |
+| TOP_CORES | 7 | hfc_top and hfc_top_ireco |
+| VIRUS_CORES | 2 | the four virus drop runs, before and after the IR ECO |
+
+The top's two runs take 14 of the 15 cores and the lane's two take 12. The
+virus drop runs stand beside them and end within about a quarter of an hour.
+`SIGNOFF_CORES=N` gives every sign-off run N jobs, unless one of the three
+variables is also set, which then holds for its own runs. On a machine with
+fewer cores, lower them together.
+
+With `SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4`, which gives the lane's and
+the top's two runs 6 jobs between them, the sign-off took 166 to 179 minutes
+on a machine with 15 cores and 47 GB of memory (runs/14, runs/16 and runs/17,
+the last with CI beside it for its first 28 minutes). The defaults above have
+not yet been timed in a complete run. Scaled from the step times of runs/16
+and runs/17, on the assumption that the lane's and top's runs, whose mutants
+check sets their length, shorten in proportion to their jobs, the sign-off
+should take about 85 to 95 minutes. That is an estimate, and the memory that a
+run with these defaults needs has not been measured either.
+
+A stage of the layout is redone when the content of its inputs changes. The
+tools that synthesize, place and route, simulate and check equivalence are
+named only in tools/, whose README.rst gives their versions and the step each
+one runs.
 
 ## Documents
 
