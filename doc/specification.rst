@@ -334,16 +334,14 @@ ingress keeps these quantities:
    * - a
      - 1 if a beat is accepted in this cycle and it has a possible end
    * - M
-     - 1 if the beat accepted in this cycle belongs to a request that may
-       have announced a body (see Requests with a body below)
-   * - B
-     - 1 if the flow of the beat accepted in this cycle is inside a body that
-       costs the parser extra passes (a chunked body)
-   * - H
-     - 1 while the port is held after a beat with a possible end and M, or a
-       beat with in_eos and B
+     - 1 if the beat accepted in this cycle carries a framing or chunk mark,
+       or opens a segment whose flow was not looked up in the cycle before
+       (see Requests with a body below)
+   * - U
+     - the backlog, the loop cycles still owed for the beats accepted (see
+       Requests with a body below)
 
-T', P' and C' are the values after the coming edge. They count the cycle's
+T', P', C' and U' are the values after the coming edge. They count the cycle's
 refill, retirements, completed requests, rq_done and the charge for the beat
 accepted in the previous cycle, but not the beat accepted in this cycle. The
 flop is loaded with
@@ -351,9 +349,9 @@ flop is loaded with
    in_ready = enable and (occupancy < 2) and (no beat with in_eos accepted)
    and (T' - a >= 0) and (4 - C' - P' - a >= 0)
    and not (a = 1 and the beat accepted in the cycle before had a possible end)
-   and not (a = 1 and M = 1) and not H'
+   and not (a = 1 and M = 1) and (U' + v <= U_max)
 
-enable is 0 while a clearing sweep runs and from a rising mbist_start until the
+v is 1 if any beat is accepted in this cycle. enable is 0 while a clearing sweep runs and from a rising mbist_start until the
 test has ended and mbist_start has fallen. The last term closes the port for
 one cycle after two beats in a row with possible ends, because a third request
 ending in consecutive beats would wait two cycles for the client counter. The
@@ -383,8 +381,8 @@ real request rate, never faster. The rule has three properties:
   part). The credits keep the requests in the lane and at the top to four, or
   five with the overdrawn beat, and the request port then holds the URI part
   of the fifth until an rq_done arrives.
-* Traffic of requests longer than 52 bytes at 12.8 bytes per cycle is never
-  held. With the history table its possible ends are exactly its ends of
+* Traffic of requests longer than 52 bytes at 12.8 bytes per cycle, without
+  framing headers, is never held. With the history table its possible ends are exactly its ends of
   headers. With more than 16 flows a segment that opens with LF can add a
   possible end, which costs a token but does not hold the port. Any W cycles then hold at most 1 + (12.8 W + 16) / 53 ends, which
   never exceeds the 2 + floor(W/4) tokens that the bucket can give, because
@@ -399,63 +397,101 @@ the first cycle in which the lane is in reset.
 Requests with a body
 ~~~~~~~~~~~~~~~~~~~~
 
-A request with a Content-Length or Transfer-Encoding header costs the parser's
-loop two or four decision cycles at its end of headers, and each body or chunk
-event costs one more pass (see Pipeline and passes). A request accepted behind
-it, on its flow or on another, would wait for those cycles in the parser's
-FIFOs. The ingress therefore holds the port after each beat that may end such
-a request's headers, and after each segment of a chunked body that holds an
-LF, until the parser has settled.
+Some beats cost the parser's loop more than one cycle (see Pipeline and
+passes). The end of headers of a request with a Content-Length or
+Transfer-Encoding header stops its pass for two or four decision cycles, a
+Content-Length body that ends inside a beat stops one pass, and each chunk
+boundary or small chunk inside a beat stops one pass. A request accepted behind
+such beats waits for these cycles in the parser's FIFOs. The ingress therefore
+keeps the backlog U, the loop cycles still owed for the beats that it has
+accepted, and closes the port while U is above the limit U_max. The port is
+otherwise never held for a beat's content, so a chunked upload or a framing
+header costs the port only the cycles by which the loop falls behind.
 
-For the current segment the ingress keeps a mark M, a body flag B and how far
-the current line's first bytes match. A line that begins with cont or tran, in
-any case, sets M once its fourth byte is accepted. These lines include every
-header that the parser takes as Content-Length or Transfer-Encoding. Such a
-header line starts at least 16 bytes before its request's last header byte,
-so its first byte is accepted in an earlier beat. The ingress keeps a 3-bit
-code for each byte of a buffered beat (a letter of cont or tran, LF, or
-another byte) and follows the line starts from these codes one cycle behind
-the port, off the path from in_data to in_ready. A beat that ends after the
-first one to three bytes of such a line sets nothing. The next beat's first
-bytes are compared with the rest of the name as it is accepted, and M counts
-for that beat if they complete it.
+Each accepted beat b is charged an upper bound c(b) of its loop cycles, one
+cycle after it is accepted, from the codes kept with the beat:
 
-At in_eos M, B and the line state are stored with the flow's line ends in the
-history table, and a 512-bit table keeps for every flow whether it ended its
-last segment with M, B or a begun name. This bit is read for the flow offered
-in each cycle and serves the next cycle like the history lookup. A segment
-with in_new starts with M and B clear. A continued flow takes its state from
-the history table, or else M and B from the flow's bit. A flow that was not
-offered in the cycle before, as when the segment's first beat arrives at an
-idle port, has no lookup ready. Its first beat is taken with M and B clear,
-and the lookup made as it is accepted serves the next cycle instead.
-If that lookup finds M with a possible end in the beat, or B in a beat with
-in_eos and an LF, H is set in that next cycle, and the segment continues from
-the state found. The hold then comes one beat later than for a flow read
-ahead, because the next beat may already have been accepted.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-When a beat with a possible end is accepted with M or B set, or a beat with
-in_eos with B set in a segment that holds an LF, H is set in the next cycle and held until the ingress
-buffer is empty, every accepted beat has been finished by the loop, and the
-loop is not deciding. In that cycle M and B are cleared in the current
-segment, in the flow's history entry and in its bit if the loop holds the flow
-at a request line, in a header line with no Content-Length or Transfer-Encoding
-name begun or seen, in BODY or in LOST. Otherwise B is set. The beats between a
-framing header and its end of headers, and a Content-Length body once the
-decision is made, are therefore admitted at the full rate. A chunked body is
-admitted at the full rate within a segment, and the port is held after each
-possible end, which includes the empty line after its last chunk, and after
-the last beat of each segment with an LF. A chunk's size line ends with an
-LF, so a segment without one ends at most one chunk's data and leaves the
-loop at most one extra pass, which a request of another flow behind it can
-wait for. A beat accepted after a hold waits at most for the
-pass that ends a Content-Length body.
+   * - Beat
+     - c(b)
+   * - a beat with a possible end, of a request with a framing mark
+     - 2 + D + max(1, L'), with D = 4 if the request has a line that begins
+       with cont, else 2
+   * - a beat of a flow with the chunk mark
+     - 1 + L
+   * - any other beat
+     - 1
 
-Other lines that begin with cont, such as a Content-Type header, cost a hold
-after the beat with the request's end of headers, but no latency. A flow that
-leaves the history table with a begun name costs one hold at its next
-segment. Traffic without such lines is never held, so the three properties
-above are unchanged for it.
+L is the number of LFs in the beat and L' the number after its first possible
+end. Each pass of the loop that ends before the end of its beat ends at a
+framing event, and in a legal chunked body every such event has its own LF in
+the beat: the LF of the size line before a chunk's data, the LF of the CR LF
+after it, the LF of the last chunk's size line or the LF that ends the
+trailer. A beat of a chunked body therefore takes at most 1 + L passes. In a
+beat that ends the headers, D counts the decision, and 1 + max(1, L') the
+passes after it, which for a Content-Length body include the pass that ends the
+body inside the beat.
+
+U is the sum of c(b) over the beats accepted and not yet finished by the loop,
+less the loop cycles already spent on the oldest of them. The loop keeps a
+beat that ends a request's headers at the head of its FIFO until the decision
+is made, so the decision cycles count against that beat. Retired beats and
+loop cycles reach the ingress one cycle late, so U never counts low. The port
+is loaded with the earlier rule and the new term
+
+   in_ready = ... and (U' + v <= U_max)
+
+where v is 1 if a beat is accepted in this cycle. A beat with a possible end
+and M closes the port for the next cycle (the term not (a = 1 and M = 1)),
+because its charge is not known in time. This includes the first beat of a
+segment whose flow was not looked up in the cycle before.
+
+Marks
+   For the current segment the ingress keeps the length mark (a line that
+   begins with cont, in any case), the chunked mark (a line that begins with
+   tran), how far the current line's first bytes match, and the chunk mark.
+   These lines include every header that the parser takes as Content-Length
+   or Transfer-Encoding, and such a line starts at least 16 bytes before its
+   request's end of headers. The lines are followed from 3-bit byte codes one
+   cycle behind the port, and a beat that ends after the first one to three
+   bytes of such a line sets nothing; the next beat's first bytes are compared
+   with the rest of the name as it is accepted.
+Framing end
+   The first possible end after a framing mark is the request's end of
+   headers. Its beat clears both framing marks and sets the chunk mark if the
+   chunked mark was set, because the parser then reads chunks. An end that
+   rests on the assumed line ends of a flow missing from the history table (its
+   first two bytes) is charged as a framing end but clears no mark. Inside a
+   chunked body a framing end never clears the chunk mark, since a chunk's data
+   may hold lines that begin like the names.
+Chunk end
+   The loop reports each flow whose trailer it has finished, and the ingress
+   then clears that flow's chunk mark in the current segment and in the
+   history table. It drops the report while a beat with a framing end is
+   accepted and not yet finished by the loop, because that beat may have set
+   the mark for a new body of the same flow. A Transfer-Encoding value other
+   than chunked, and a body that turns LOST, leave the chunk mark set, which
+   only charges more than the loop needs.
+Flows
+   At in_eos the marks and the line state are stored with the flow's line
+   ends in the history table, and a 512-bit table keeps for every flow whether
+   it ended its last segment with a mark or a begun name. A segment with in_new
+   starts with no mark. A continued flow takes its state from the history
+   table, or else every mark from the flow's bit. The bit is read for the flow
+   offered in each cycle and serves the next cycle like the history lookup. A
+   flow that was not offered in the cycle before, as when a segment's first
+   beat arrives at an idle port, has no lookup ready. Its first beat is taken
+   without marks and charged from the lookup made as it is accepted, one cycle
+   later than other beats.
+
+With U_max, a request beat accepted behind any backlog waits at most
+U_max - U_0 cycles in the parser's FIFOs, where U_0 is the backlog of traffic
+at line rate with no extra passes (see Latency). Traffic without framing
+headers or chunked bodies is never charged more than one cycle a beat, so the
+three properties above are unchanged for it.
 
 Aligner
 -------
@@ -774,19 +810,37 @@ the headers or the framing event, in three cases only:
        pass from the next byte
    * - a second end of headers would fall in the same pass
      - the rest of the beat, from the next byte
-   * - a body or chunk framing event (body end, chunk size line end, chunk
-       data end, chunk end, trailer end)
+   * - a body or chunk framing event (body end, a chunk's data end or data
+       start when the data ends inside the beat, the last chunk's size line,
+       trailer end), as detailed below
      - the rest of the beat, from the next byte
 
 The decision waits one loop cycle for the field stage to finish the value and
 then selects the next state by the end-of-headers rule. That takes two loop
 cycles, and four when a body follows, because the eight BCD digits of the
-Content-Length are then converted to binary in two more registered steps. Each
-pass handles at most one framing event, so a small chunk never needs several
-dependent steps of the loop within one cycle, and the loop never loses its
-place, because each event ends a pass at a known offset. The remaining body or
-chunk length (28 bits) and the chunk size, gathered from its hex digits as they
-arrive, are held in the loop.
+Content-Length are then converted to binary in two more registered steps. The
+beat that ends the headers stays at the head of the class stage until the last
+decision cycle, even when the end of headers is its last byte, so that the
+ingress counts the decision against it. The remaining body or chunk length (28
+bits) and the chunk size, gathered from its hex digits as they arrive, are held
+in the loop.
+
+A chunk boundary takes one pass, and a chunk's data is entered in the pass
+that ends its size line:
+
+* A pass that starts in CHUNK_END or CHUNK_END_LF takes the CR LF, the next
+  size line and the start of the next chunk's data.
+* A pass that ends a size line (CHUNK_SIZE, CHUNK_EXT or CHUNK_SIZE_CR) goes on
+  into the chunk's data. It ends the beat if the data reaches the beat's end,
+  or ends one or two bytes before it with a CR, an LF or a CR LF after it.
+  Otherwise it stops at the data's first byte.
+* A pass in CHUNK_DATA stops at the data's end, unless that is the beat's end
+  or only a CR, an LF or a CR LF follows in the beat.
+
+Each pass therefore meets at most one size line and one data end, which keeps
+the loop's depth within a cycle: the size line is read from the class stage's
+tables at an offset of one or two bytes from the pass's registered start. A
+pass that ends early ends at a known offset and the loop never loses its place.
 
 .. list-table:: Cost in loop cycles
    :header-rows: 1
@@ -798,30 +852,29 @@ arrive, are held in the loop.
      - one per beat
    * - a request with a Content-Length body
      - one per beat, plus one if bytes follow the end of headers in its beat,
-       plus four decision cycles, plus one if the body ends before the end of
-       a beat
+       plus four decision cycles, plus one if the body ends more than two bytes
+       before the end of a beat
    * - a request with Transfer-Encoding, or an invalid or zero
        Content-Length
      - one per beat, plus one if bytes follow the end of headers in its beat,
        plus two decision cycles
    * - body bytes
      - one per beat of at most 16 bytes
-   * - a chunk
-     - one pass ending at the size line's LF, one ending at the data's end,
-       one for the CR LF after the data, plus one per beat that the size line
-       or the data spans
+   * - a chunk boundary (data end, CR LF, size line) inside a beat
+     - one more, and none if the data ends at the beat's end
+   * - a chunk whose data starts and ends inside one beat
+     - two more
    * - the last chunk (size 0) and trailer
-     - the size line's pass, then one pass ending at the empty line
-   * - LOST
-     - one per beat
+     - one pass ending at the size line, then one pass ending at the empty line
 
-A run of one-byte chunks therefore costs three cycles a chunk at any
-alignment. Requests of 18 bytes or more hold at most one end of headers in a
-16-byte beat, so header-only traffic of such requests runs at one beat per
-cycle with the request ends anywhere in the beat. req_valid pulses are at
-least two cycles apart, and a pass that would complete a request in the cycle
-right after another one waits one cycle. Requests shorter than about 32 bytes
-can end in consecutive beats and then see that cycle.
+A run of one-byte chunks therefore costs about two cycles a chunk, and large
+chunks cost one cycle at each boundary. Requests of 18 bytes or more hold at
+most one end of headers in a 16-byte beat, so header-only traffic of such
+requests runs at one beat per cycle with the request ends anywhere in the
+beat. req_valid pulses are at least two cycles apart, and a pass that would
+complete a request in the cycle right after another one waits one cycle.
+Requests shorter than about 32 bytes can end in consecutive beats and then see
+that cycle.
 
 Field hashes
 ------------
