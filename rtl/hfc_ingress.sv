@@ -29,14 +29,16 @@ module hfc_ingress (
 
   input  logic         req_done_early,
   input  logic         beat_retired,
+  input  logic         beat_step,
+  input  logic         chunks_done,
+  input  logic [8:0]   chunks_done_flow,
   input  logic         rq_done,
-  input  logic         parse_deciding,
-  input  logic         parse_plain,
 
   output logic         ingress_busy
 );
 
   localparam int DRAIN_CYCLES    = 15;
+  localparam int BACKLOG_LIMIT   = 6;
   localparam int FLIGHT_DEPTH    = 8;
   localparam int HISTORY_ENTRIES = 16;
   localparam int FLOWS           = 512;
@@ -58,22 +60,31 @@ module hfc_ingress (
   localparam logic [2:0] CODE_A     = 3'd6;
   localparam logic [2:0] CODE_LF    = 3'd7;
 
-  // The body flag follows a flow that the parser left in a body with extra passes (chunks)
+  // Marks of a flow: a chunked body, a line that began with cont, one that began with tran
   typedef struct packed {
     logic       body;
-    logic       announced;
+    logic       length;
+    logic       chunked;
     logic [2:0] line;
   } framing_t;
 
-  localparam framing_t FRAMING_NEW     = '{body: 1'b0, announced: 1'b0, line: LINE_START};
-  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, announced: 1'b1, line: LINE_OTHER};
+  localparam framing_t FRAMING_NEW     = '{body: 1'b0, length: 1'b0, chunked: 1'b0, line: LINE_START};
+  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, length: 1'b1, chunked: 1'b1, line: LINE_OTHER};
+
+  // How a beat is charged to the loop
+  typedef struct packed {
+    logic framing_end;
+    logic clears;
+    logic long_decision;
+    logic chunk_body;
+  } charge_t;
 
   // Line starts of one beat, independent of the flow's state before it. Bit [w][k] of the
   // resume fields is for a start of k bytes of name w (0 cont, 1 tran) carried into the beat.
   typedef struct packed {
     logic            line_feed;
-    logic            whole_inner;
-    logic            whole_first;
+    logic [1:0]      whole_inner;
+    logic [1:0]      whole_first;
     logic [2:0]      tail;
     logic [1:0][3:0] resume_whole;
     logic [1:0][3:0] resume_open;
@@ -90,6 +101,7 @@ module hfc_ingress (
     logic [15:0]  ends;
     logic         after_lf;
     logic [47:0]  codes;
+    charge_t      kind;
   } beat_t;
 
   beat_t        entry [2];
@@ -164,23 +176,32 @@ module hfc_ingress (
   framing_t     framing_entering;
   framing_t     framing_segment;
   logic [1:0][3:0] name_resume;
-  logic         hit_marked;
+  logic         hit_announced;
+  logic         hit_length;
   logic         hit_body;
   logic [1:0][3:0] hit_line;
-  logic         marked_entering;
+  logic         announced_entering;
+  logic         length_entering;
   logic         completes;
   logic         marked_now;
-  logic         settle_pending;
-  logic         segment_lf;
-  logic         segment_lf_before;
-  logic         segment_lf_flop;
-  logic         incoming_lf;
-  logic         settle;
-  logic         settle_start;
-  logic         settle_hold;
-  logic         drained;
-  logic         clear_framing;
-  logic         settle_end;
+  logic         announced_now;
+  logic         length_now;
+  charge_t      incoming_kind;
+  charge_t      late_kind;
+  charge_t      kind_of [2];
+  logic [5:0]   charge_of [2];
+  logic [5:0]   flight_charge [FLIGHT_DEPTH];
+  logic [7:0]   flight_charge_sum;
+  logic         flight_framing [FLIGHT_DEPTH];
+  logic [3:0]   framing_in_flight;
+  logic         history_assumed;
+  logic         chunk_clear;
+  logic [5:0]   head_spent;
+  logic [5:0]   head_credit;
+  logic [7:0]   buffer_charge;
+  logic [7:0]   backlog;
+  logic         backlog_idle_ok;
+  logic         backlog_beat_ok;
   logic [47:0]  incoming_codes;
   starts_t      last_starts;
   logic [1:0]   resume_count;
@@ -202,9 +223,9 @@ module hfc_ingress (
   logic         late_read;
   logic [1:0][3:0] late_resume;
   framing_t     late_framing;
-  logic         late_marked;
+  logic         late_announced;
+  logic         late_length;
   logic         late_body;
-  logic         late_settle;
 
   // Code a byte for the name starts
   function automatic logic [2:0] code_of(input logic [7:0] value);
@@ -228,17 +249,29 @@ module hfc_ingress (
 
   // A request with these bytes behind it may announce a body
   function automatic logic announces(input framing_t state);
-    return state.body || state.announced || state.line[1:0] != 2'd0;
+    return state.body || state.length || state.chunked || state.line[1:0] != 2'd0;
   endfunction
 
-  // Drop the mark and any name start once the parser reports the flow free of framing
-  function automatic framing_t cleared(input framing_t state);
-    return '{body: 1'b0, announced: 1'b0, line: state.line[1:0] != 2'd0 ? LINE_OTHER : state.line};
-  endfunction
-
-  // Keep the mark of a flow that the parser left in a body, and note the body
-  function automatic framing_t in_body(input framing_t state);
-    return '{body: 1'b1, announced: state.announced, line: state.line};
+  // Charge a beat with the loop cycles that it can cost
+  function automatic logic [5:0] charge(input beat_t held, input charge_t kind);
+    logic [4:0]  lines;
+    logic [4:0]  lines_after;
+    logic [15:0] after_end;
+    logic [15:0] line_feed;
+    logic [5:0]  framing;
+    logic [5:0]  chunks;
+    for (int p = 0; p < 16; p++)
+      line_feed[p] = 5'(p) < held.bytes && held.codes[3*p +: 3] == CODE_LF;
+    after_end   = ~((held.ends & ~(held.ends - 16'd1)) | ((held.ends & ~(held.ends - 16'd1)) - 16'd1));
+    lines       = 5'($countones(line_feed));
+    lines_after = 5'($countones(line_feed & after_end & {16{held.ends != '0}}));
+    framing = 6'd2 + (kind.long_decision ? 6'd4 : 6'd2) + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
+    chunks  = 6'd1 + 6'(lines);
+    if (kind.framing_end)
+      return kind.chunk_body && chunks > framing ? chunks : framing;
+    else if (kind.chunk_body)
+      return chunks;
+    return 6'd1;
   endfunction
 
   // Classify incoming bytes
@@ -278,6 +311,8 @@ module hfc_ingress (
       before_lf_cr = 1'b1;
     end
   end
+
+  assign history_assumed = in_sos && !in_new && !(lookup_known && lookup_hit != '0);
 
   // Mark every LF that could end an empty line
   always_comb begin
@@ -334,11 +369,11 @@ module hfc_ingress (
   // A beat with an end right behind another one closes the port for a cycle, because a third request
   // in consecutive beats would wait two cycles for the client counter.
   assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && !settle_hold;
+                          && backlog_idle_ok;
   assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && !late_settle;
+                          && backlog_beat_ok;
   assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1
-                          && !late_settle;
+                          && backlog_beat_ok;
 
   always_comb begin
     if (!accept)
@@ -374,7 +409,10 @@ module hfc_ingress (
       entry[head ^ count[0]].ends     <= incoming_ends;
       entry[head ^ count[0]].after_lf <= before_lf;
       entry[head ^ count[0]].codes    <= incoming_codes;
+      entry[head ^ count[0]].kind     <= incoming_kind;
     end
+    if (late_read)
+      entry[last_entry].kind <= late_kind;
   end
 
   // Track occupancy and the segment gap
@@ -422,6 +460,10 @@ module hfc_ingress (
   end
 
   always_ff @(posedge clk) begin
+    if (chunk_clear)
+      for (int e = 0; e < HISTORY_ENTRIES; e++)
+        if (history_flow[e] == chunks_done_flow)
+          history_framing[e].body <= 1'b0;
     if (!rst_n) begin
       history_victim <= 4'd0;
       for (int e = 0; e < HISTORY_ENTRIES; e++)
@@ -438,18 +480,58 @@ module hfc_ingress (
           history_framing[e] <= framing_now;
         end
       end
-    end else if (settle_end) begin
-      for (int e = 0; e < HISTORY_ENTRIES; e++)
-        if (history_valid[e] && history_flow[e] == entry[last_entry].flow)
-          history_framing[e] <= parse_plain ? cleared(history_framing[e]) : in_body(history_framing[e]);
     end
   end
 
   // Keep the request ends of each beat until the parser retires it
   always_ff @(posedge clk) begin
-    if (handoff)
-      flight_ends[flight_tail] <= entry_ends[head];
+    if (handoff) begin
+      flight_ends[flight_tail]   <= entry_ends[head];
+      flight_charge[flight_tail]  <= charge_of[head];
+      flight_framing[flight_tail] <= kind_of[head].framing_end;
+    end
   end
+
+  // Count the ends of headers with framing marks not yet finished by the loop
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      framing_in_flight <= 4'd0;
+    else
+      framing_in_flight <= framing_in_flight + 4'(accept && incoming_kind.framing_end)
+                           - 4'(beat_retired && flight_framing[flight_head]);
+  end
+
+  // Count the loop cycles still owed for the accepted beats, less those spent on the oldest one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_charge_sum <= 8'd0;
+      head_spent        <= 6'd0;
+    end else begin
+      flight_charge_sum <= flight_charge_sum + (handoff ? 8'(charge_of[head]) : 8'd0)
+                           - (beat_retired ? 8'(flight_charge[flight_head]) : 8'd0);
+      if (beat_retired)
+        head_spent <= 6'd0;
+      else if (beat_step && head_spent != 6'd63)
+        head_spent <= head_spent + 6'd1;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      kind_of[e]   = late_read && last_entry == e[0] ? late_kind : entry[e].kind;
+      charge_of[e] = charge(entry[e], kind_of[e]);
+    end
+    buffer_charge = 8'd0;
+    for (int e = 0; e < 2; e++)
+      if (2'(e) < count)
+        buffer_charge = buffer_charge + 8'(charge_of[head ^ e[0]]);
+    head_credit = flight_head == flight_tail ? 6'd0
+                : head_spent < flight_charge[flight_head] ? head_spent : flight_charge[flight_head];
+    backlog = buffer_charge + flight_charge_sum - 8'(head_credit);
+  end
+
+  assign backlog_idle_ok = backlog <= 8'(BACKLOG_LIMIT);
+  assign backlog_beat_ok = backlog < 8'(BACKLOG_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -491,7 +573,7 @@ module hfc_ingress (
   end
 
   assign ingress_busy = count != 2'd0 || flight_head != flight_tail || drain_count != 4'd0
-                        || credits_used != 4'd0 || tokens != 7'sd2 || settle;
+                        || credits_used != 4'd0 || tokens != 7'sd2;
 
   // Code the incoming bytes
   always_comb begin
@@ -526,9 +608,9 @@ module hfc_ingress (
         for (int k = 0; k < 4; k++)
           fits = fits && start_byte(code[p+k], w[0], k);
         if (p == 0)
-          last_starts.whole_first = last_starts.whole_first || fits;
+          last_starts.whole_first[w] = last_starts.whole_first[w] || fits;
         else
-          last_starts.whole_inner = last_starts.whole_inner || (fits && line_feed[p-1]);
+          last_starts.whole_inner[w] = last_starts.whole_inner[w] || (fits && line_feed[p-1]);
       end
 
     // Match the bytes from each offset to the beat's end against a name start
@@ -605,19 +687,43 @@ module hfc_ingress (
   assign resume_count = framing_base.line[1:0];
 
   always_comb begin
-    framing_folded.body      = framing_base.body;
-    framing_folded.announced = framing_base.announced || last_starts.whole_inner
-                               || (framing_base.line == LINE_START && last_starts.whole_first)
-                               || last_starts.resume_whole[framing_base.line[2]][resume_count];
+    logic     resumed;
+    charge_t  kind;
+    resumed                = last_starts.resume_whole[framing_base.line[2]][resume_count];
+    framing_folded.body    = framing_base.body;
+    framing_folded.length  = framing_base.length || last_starts.whole_inner[0]
+                             || (framing_base.line == LINE_START && last_starts.whole_first[0])
+                             || (resumed && !framing_base.line[2]);
+    framing_folded.chunked = framing_base.chunked || last_starts.whole_inner[1]
+                             || (framing_base.line == LINE_START && last_starts.whole_first[1])
+                             || (resumed && framing_base.line[2]);
     if (last_starts.line_feed || framing_base.line == LINE_START)
       framing_folded.line = last_starts.tail;
     else if (last_starts.resume_open[framing_base.line[2]][resume_count])
       framing_folded.line = {framing_base.line[2], resume_count + entry[last_entry].bytes[1:0]};
     else
       framing_folded.line = LINE_OTHER;
+
+    // End the framing marks at the request's end of headers. A name line starts at least 16 bytes
+    // before its end of headers, so no mark of the next request is in this beat. An end that rests on
+    // assumed bytes of a flow missing from the history clears nothing.
+    kind = kind_of[last_entry];
+    if (kind.clears) begin
+      framing_folded.body    = framing_folded.body || framing_folded.chunked;
+      framing_folded.length  = 1'b0;
+      framing_folded.chunked = 1'b0;
+    end
   end
 
-  assign framing_now = accepted_last ? framing_folded : framing_tracked;
+  // End the chunk mark when the loop reports the flow's trailer done. A framing end still in flight
+  // may have set the mark again, so the report is then dropped, which only charges more.
+  assign chunk_clear = chunks_done && framing_in_flight == 4'd0;
+
+  always_comb begin
+    framing_now = accepted_last ? framing_folded : framing_tracked;
+    if (chunk_clear && chunks_done_flow == entry[last_entry].flow)
+      framing_now.body = 1'b0;
+  end
 
   // Match the incoming beat's first bytes against the rest of each name start, so that a beat
   // ending inside a name start holds nothing and the next beat decides
@@ -638,70 +744,50 @@ module hfc_ingress (
 
   // Gather the hit entry's state first, so that the beat's bytes only select
   always_comb begin
-    hit_marked = 1'b0;
-    hit_body   = 1'b0;
-    hit_line   = '0;
+    hit_announced = 1'b0;
+    hit_length    = 1'b0;
+    hit_body      = 1'b0;
+    hit_line      = '0;
     for (int e = 0; e < HISTORY_ENTRIES; e++) begin
-      hit_marked = hit_marked || (lookup_hit[e] && (history_framing[e].body || history_framing[e].announced));
-      hit_body   = hit_body || (lookup_hit[e] && history_framing[e].body);
+      hit_announced = hit_announced || (lookup_hit[e] && (history_framing[e].length || history_framing[e].chunked));
+      hit_length    = hit_length || (lookup_hit[e] && history_framing[e].length);
+      hit_body      = hit_body || (lookup_hit[e] && history_framing[e].body);
       for (int w = 0; w < 2; w++)
         for (int m = 1; m < 4; m++)
           hit_line[w][m] = hit_line[w][m] || (lookup_hit[e] && history_framing[e].line == {w[0], 2'(m)});
     end
   end
 
-  assign marked_entering = !in_new && lookup_known && (lookup_hit != '0 ? hit_marked || |(hit_line & name_resume)
-                                                                         : lookup_mark);
-  assign body_entering   = !in_new && lookup_known && (lookup_hit != '0 ? hit_body : lookup_mark);
-  assign completes       = name_resume[framing_now.line[2]][framing_now.line[1:0]];
-  assign marked_now      = in_sos ? marked_entering : framing_now.body || framing_now.announced || completes;
-  assign body_now        = in_sos ? body_entering : framing_now.body;
+  assign announced_entering = !in_new && lookup_known && (lookup_hit != '0 ? hit_announced || |(hit_line & name_resume)
+                                                                            : lookup_mark);
+  assign length_entering    = !in_new && lookup_known && (lookup_hit != '0 ? hit_length || |(hit_line[0] & name_resume[0])
+                                                                            : lookup_mark);
+  assign body_entering      = !in_new && lookup_known && (lookup_hit != '0 ? hit_body : lookup_mark);
+  assign completes          = name_resume[framing_now.line[2]][framing_now.line[1:0]];
+  assign announced_now      = in_sos ? announced_entering : framing_now.length || framing_now.chunked || completes;
+  assign length_now         = in_sos ? length_entering : framing_now.length || (completes && !framing_now.line[2]);
+  assign body_now           = in_sos ? body_entering : framing_now.body;
+  assign marked_now         = announced_now || body_now || (in_sos && !in_new && !lookup_known);
 
-  // Hold the port after a possible end of a marked request, or after the last beat of a chunked
-  // body's segment with an LF, until the parser has taken every beat and decided, because the
-  // decision and the chunks' passes would otherwise delay the next request inside the lane, on
-  // this flow or another
-  assign drained       = count == 2'd0 && flight_head == flight_tail && !parse_deciding;
-  assign settle_start  = settle_pending || late_settle;
-  assign settle_hold   = settle_start || (settle && !drained);
-  assign settle_end    = settle && drained;
-  assign clear_framing = settle_end && parse_plain;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_pending  <= 1'b0;
-      settle          <= 1'b0;
-      framing_tracked <= FRAMING_NEW;
-    end else begin
-      settle_pending <= accept && (marked_now && incoming_end || body_now && in_eos && segment_lf);
-      settle         <= settle_hold;
-      if (clear_framing)
-        framing_tracked <= cleared(framing_now);
-      else if (settle_end)
-        framing_tracked <= in_body(framing_now);
-      else
-        framing_tracked <= framing_now;
-    end
+  // Note how the loop will take the incoming beat
+  always_comb begin
+    incoming_kind.framing_end   = incoming_end && announced_now;
+    incoming_kind.clears        = announced_now && |(incoming_ends & ~{14'd0, {2{history_assumed}}});
+    incoming_kind.long_decision = length_now;
+    incoming_kind.chunk_body    = body_now;
   end
-
-  // Note whether the segment has an LF so far. A chunk's size line ends with one, so a segment
-  // of a chunked body without an LF ends at most one chunk's data and queues one extra pass.
-  assign incoming_lf       = |(byte_lf & byte_valid);
-  assign segment_lf_before = accepted_last ? (!entry[last_entry].sos && segment_lf_flop) || last_starts.line_feed
-                                           : segment_lf_flop;
-  assign segment_lf        = incoming_lf || (!in_sos && segment_lf_before);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      segment_lf_flop <= 1'b0;
-    else if (accepted_last)
-      segment_lf_flop <= !entry[last_entry].eos && ((!entry[last_entry].sos && segment_lf_flop) || last_starts.line_feed);
+      framing_tracked <= FRAMING_NEW;
+    else
+      framing_tracked <= framing_now;
   end
 
-  // Keep each flow's mark from its last segment until the parser reports it free of framing
-  assign mark_write = record || settle_end;
+  // Keep each flow's marks from its last segment
+  assign mark_write = record;
   assign mark_flow  = entry[last_entry].flow;
-  assign mark_value = !clear_framing && (settle_end || announces(framing_now));
+  assign mark_value = announces(framing_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -732,8 +818,8 @@ module hfc_ingress (
   assign lookup_known = lookup_flow == in_flow;
 
   // Take the first beat of a segment whose flow was not offered in the cycle before, after an idle
-  // port, as unmarked, and decide it in the next cycle from the lookup made as it was accepted.
-  // A marked flow then holds the port one beat later, which keeps the read off the ready flag's path.
+  // port, as unmarked, and charge it in the next cycle from the lookup made as it was accepted.
+  // A marked flow then closes the port one beat later, which keeps the read off the ready flag's path.
   always_ff @(posedge clk) begin
     if (!rst_n)
       late_read <= 1'b0;
@@ -755,10 +841,16 @@ module hfc_ingress (
       late_framing = FRAMING_NEW;
   end
 
-  assign late_marked = lookup_hit != '0 ? hit_marked || |(hit_line & late_resume) : lookup_mark;
-  assign late_body   = lookup_hit != '0 ? hit_body : lookup_mark;
-  assign late_settle = late_read && (late_marked && entry_ends[last_entry] != 5'd0
-                                     || late_body && entry[last_entry].eos && last_starts.line_feed);
+  assign late_announced = lookup_hit != '0 ? hit_announced || |(hit_line & late_resume) : lookup_mark;
+  assign late_length    = lookup_hit != '0 ? hit_length || |(hit_line[0] & late_resume[0]) : lookup_mark;
+  assign late_body      = lookup_hit != '0 ? hit_body : lookup_mark;
+
+  always_comb begin
+    late_kind.framing_end   = entry_ends[last_entry] != 5'd0 && late_announced;
+    late_kind.clears        = late_announced && |(entry[last_entry].ends & 16'hFFFC);
+    late_kind.long_decision = late_length;
+    late_kind.chunk_body    = late_body;
+  end
 
   // Present the head beat
   assign bt_valid = count != 2'd0 && !gap && !ingress_hold;

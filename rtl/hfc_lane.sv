@@ -79,8 +79,9 @@ module hfc_lane (
   logic [127:0] evict_data;
   logic [255:0] context_bist_rdata;
   logic         beat_retired;
-  logic         parse_deciding;
-  logic         parse_plain;
+  logic         beat_step;
+  logic         chunks_done;
+  logic [8:0]   chunks_done_flow;
   logic         parser_busy;
   logic         context_busy;
 
@@ -160,8 +161,9 @@ module hfc_lane (
     .req_done_early (req_done_early),
     .beat_retired   (beat_retired),
     .rq_done        (rq_done),
-    .parse_deciding (parse_deciding),
-    .parse_plain    (parse_plain),
+    .beat_step      (beat_step),
+    .chunks_done    (chunks_done),
+    .chunks_done_flow (chunks_done_flow),
     .ingress_busy   (ingress_busy)
   );
 
@@ -218,8 +220,9 @@ module hfc_lane (
     .req_stall      (req_stall),
     .req_done_early (req_done_early),
     .beat_retired   (beat_retired),
-    .parse_deciding (parse_deciding),
-    .parse_plain    (parse_plain),
+    .beat_step      (beat_step),
+    .chunks_done    (chunks_done),
+    .chunks_done_flow (chunks_done_flow),
     .parser_busy    (parser_busy)
   );
 

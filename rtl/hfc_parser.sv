@@ -31,13 +31,15 @@ module hfc_parser (
   input  logic         req_stall,
   output logic         req_done_early,
   output logic         beat_retired,
-  output logic         parse_deciding,
-  output logic         parse_plain,
+  output logic         beat_step,
+  output logic         chunks_done,
+  output logic [8:0]   chunks_done_flow,
   output logic         parser_busy
 );
 
   logic         take;
   logic         loop_busy;
+  logic         loop_step;
   logic         req_pending;
   logic         beat_valid;
   logic [127:0] beat_data;
@@ -131,8 +133,9 @@ module hfc_parser (
     .pass_window, .pass_first_region, .pass_first, .pass_last, .pass_eoh, .pass_phase_after,
     .pass_data, .pass_flow, .pass_seq, .pass_src,
     .loop_busy,
-    .loop_deciding (parse_deciding),
-    .loop_plain    (parse_plain)
+    .loop_step,
+    .chunks_done,
+    .chunks_done_flow
   );
 
   hfc_parser_fields u_fields (
@@ -150,12 +153,15 @@ module hfc_parser (
 
   assign req_done_early = pass_eoh;
 
-  // Retire a beat at the loop edge that finished it
+  // Retire a beat at the loop edge that finished it, and report each loop cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       beat_retired <= 1'b0;
-    else
+      beat_step    <= 1'b0;
+    end else begin
       beat_retired <= take;
+      beat_step    <= loop_step;
+    end
   end
 
   assign parser_busy = beat_valid || pass_valid || req_pending || loop_busy;

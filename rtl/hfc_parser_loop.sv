@@ -80,8 +80,9 @@ module hfc_parser_loop
   output logic [4:0]   pass_seq,
   output logic [31:0]  pass_src,
   output logic         loop_busy,
-  output logic         loop_deciding,
-  output logic         loop_plain
+  output logic         loop_step,
+  output logic         chunks_done,
+  output logic [8:0]   chunks_done_flow
 );
 
   loop_mode_t  mode;
@@ -100,6 +101,7 @@ module hfc_parser_loop
   logic        last_eoh;
   logic        staged;
   logic        forward;
+  logic        take_owed;
   loop_mode_t  staged_mode;
   logic [2:0]  staged_digits;
   logic [27:0] staged_remaining;
@@ -126,6 +128,8 @@ module hfc_parser_loop
   logic [2:0]  next_digits;
 
   logic        deciding;
+  logic        decide_last;
+  logic        owe_take;
   logic        sos_pending;
   logic        entering;
   logic        act;
@@ -158,7 +162,13 @@ module hfc_parser_loop
   logic        body_header;
   logic        stop;
 
+  logic [1:0]  size_skip;
+  logic [15:0] size_one;
+  logic [4:0]  size_count_at;
   logic [27:0] chunk_value;
+  logic        last_cr;
+  logic        last_lf;
+  logic        last_crlf;
   logic [13:0] convert_low;
   logic [13:0] convert_high;
   logic [27:0] converted;
@@ -364,17 +374,33 @@ module hfc_parser_loop
                         || current_mode == LOOP_TRAILER_LINE;
   assign stop         = eoh_valid && (trailer_pass || eoh_second || body_header);
 
+  // Find the size line of a pass, at its start or behind a CR LF or LF there
+  always_comb begin
+    size_skip = 2'd0;
+    if (current_mode == LOOP_CHUNK_END || current_mode == LOOP_CHUNK_END_LF)
+      size_skip = pick(line_feed, start_one) ? 2'd1 : 2'd2;
+  end
+
+  assign size_one      = start_one << size_skip;
+  assign size_count_at = pick5(size_count, size_one);
+
   // Gather the digits of a chunk size
   always_comb begin
     logic [63:0] ordered;
     logic [63:0] shifted;
-    logic [4:0]  count;
-    count = pick5(size_count, start_one);
+    logic [27:0] carried;
     for (int p = 0; p < 16; p++)
       ordered[4*(15 - p) +: 4] = hex_value[4*p +: 4];
-    shifted     = ordered << (4 * start);
-    chunk_value = count > 5'd7 ? 28'd0 : ((current_remaining << (4 * count)) | (shifted[63:36] >> (4 * (5'd7 - count))));
+    shifted     = (ordered << (4 * start)) << (4 * size_skip);
+    carried     = current_mode == LOOP_CHUNK_SIZE ? current_remaining : 28'd0;
+    chunk_value = size_count_at > 5'd7 ? 28'd0
+                : ((carried << (4 * size_count_at)) | (shifted[63:36] >> (4 * (5'd7 - size_count_at))));
   end
+
+  // Look at the last one or two bytes, where a chunk's data end may leave only its CR LF
+  assign last_cr   = |(carriage_return & last_one);
+  assign last_lf   = |(line_feed & last_one);
+  assign last_crlf = last_lf && |(carriage_return & (last_one >> 1));
 
   // Choose the next state
   always_comb begin
@@ -383,6 +409,10 @@ module hfc_parser_loop
 
     logic [4:0]  count;
     logic [4:0]  total;
+    logic [4:0]  data_start;
+    logic [4:0]  data_room;
+    logic [4:0]  tail;
+    logic        size_open;
     logic        size_end_seen;
     logic [4:0]  size_position;
     logic        lost;
@@ -405,8 +435,12 @@ module hfc_parser_loop
     available         = beat_bytes - 5'(start);
     tail_length       = beat_bytes - tail_start;
 
-    count = pick5(size_count, start_one);
-    total = 5'(current_digits) + count;
+    count     = size_count_at;
+    total     = (current_mode == LOOP_CHUNK_SIZE ? 5'(current_digits) : 5'd0) + count;
+    size_open  = 1'b0;
+    tail       = 5'd0;
+    data_start = 5'd0;
+    data_room  = 5'd0;
 
     case (current_mode)
       LOOP_DECIDE_WAIT: next_mode = LOOP_DECIDE_CONVERT;
@@ -434,67 +468,75 @@ module hfc_parser_loop
       LOOP_BODY, LOOP_CHUNK_DATA: begin
         if (current_remaining[27:5] == 23'd0 && current_remaining[4:0] <= available) begin
           end_position = 5'(start) + current_remaining[4:0];
+          tail         = available - current_remaining[4:0];
           next_mode    = current_mode == LOOP_BODY ? LOOP_REQUEST_START : LOOP_CHUNK_END;
           next_start   = end_position[3:0];
           consume      = end_position == beat_bytes;
+          // Finish a chunk's CR LF in the same pass when nothing else follows in the beat
+          if (current_mode == LOOP_CHUNK_DATA && tail == 5'd1 && last_cr) begin
+            next_mode = LOOP_CHUNK_END_LF;
+            consume   = 1'b1;
+          end else if (current_mode == LOOP_CHUNK_DATA && ((tail == 5'd1 && last_lf) || (tail == 5'd2 && last_crlf))) begin
+            next_mode      = LOOP_CHUNK_SIZE;
+            next_digits    = 3'd0;
+            next_remaining = 28'd0;
+            consume        = 1'b1;
+          end
         end else begin
           next_remaining = current_remaining - 28'(available);
           consume        = 1'b1;
         end
       end
 
-      LOOP_CHUNK_END: begin
-        if (pick(line_feed, start_one)) begin
-          size_position = 5'(start);
-          next_mode     = LOOP_CHUNK_SIZE;
-          next_digits   = 3'd0;
-          next_remaining = 28'd0;
-          next_start    = 4'(start + 4'd1);
-          consume       = pick(last_one, start_one);
-        end else if (pick(carriage_return & last_one, start_one)) begin
+      LOOP_CHUNK_END, LOOP_CHUNK_END_LF: begin
+        next_digits    = 3'd0;
+        next_remaining = 28'd0;
+        if (current_mode == LOOP_CHUNK_END && pick(carriage_return & last_one, start_one)) begin
           next_mode = LOOP_CHUNK_END_LF;
           consume   = 1'b1;
-        end else if (pick(carriage_return, start_one) && pick(line_feed, start_one << 1)) begin
-          next_mode      = LOOP_CHUNK_SIZE;
-          next_digits    = 3'd0;
-          next_remaining = 28'd0;
-          next_start     = 4'(start + 4'd2);
-          consume        = pick(last_one, start_one << 1);
-        end else
+        end else if (!(pick(line_feed, start_one)
+                       || (current_mode == LOOP_CHUNK_END && pick(carriage_return, start_one)
+                           && pick(line_feed, start_one << 1))))
           lost = 1'b1;
+        else if (pick(last_one, start_one << (size_skip - 2'd1))) begin
+          next_mode = LOOP_CHUNK_SIZE;
+          consume   = 1'b1;
+        end else
+          size_open = 1'b1;
       end
 
-      LOOP_CHUNK_END_LF: begin
-        if (pick(line_feed, start_one)) begin
-          next_mode      = LOOP_CHUNK_SIZE;
-          next_digits    = 3'd0;
-          next_remaining = 28'd0;
-          next_start     = 4'(start + 4'd1);
-          consume        = pick(last_one, start_one);
-        end else
-          lost = 1'b1;
-      end
+      LOOP_CHUNK_SIZE:
+        size_open = 1'b1;
 
-      LOOP_CHUNK_SIZE: begin
+      default: ;
+    endcase
+
+    // Read a size line from its start, or from behind the chunk end
+    if (size_open) begin
         next_remaining = chunk_value;
         if (total > 5'd7)
           lost = 1'b1;
-        else if (pick3(size_kind, start_one) == SIZE_OPEN) begin
+        else if (pick3(size_kind, size_one) == SIZE_OPEN) begin
+          next_mode   = LOOP_CHUNK_SIZE;
           next_digits = total[2:0];
           consume     = 1'b1;
-        end else if (total == 5'd0 || pick3(size_kind, start_one) == SIZE_BAD)
+        end else if (total == 5'd0 || pick3(size_kind, size_one) == SIZE_BAD)
           lost = 1'b1;
-        else if (pick3(size_kind, start_one) == SIZE_CR) begin
+        else if (pick3(size_kind, size_one) == SIZE_CR) begin
           next_mode = LOOP_CHUNK_SIZE_CR;
           consume   = 1'b1;
-        end else if (pick(size_found, start_one)) begin
+        end else if (pick(size_found, size_one)) begin
           size_end_seen = 1'b1;
-          size_position = 5'(pick4(size_end, start_one));
+          size_position = 5'(pick4(size_end, size_one));
         end else begin
           next_mode = LOOP_CHUNK_EXT;
           consume   = 1'b1;
         end
-      end
+    end
+
+    case (current_mode)
+      LOOP_DECIDE_WAIT, LOOP_DECIDE_CONVERT, LOOP_DECIDE_SCALE, LOOP_DECIDE, LOOP_BODY, LOOP_CHUNK_DATA,
+      LOOP_CHUNK_END, LOOP_CHUNK_END_LF, LOOP_CHUNK_SIZE: ;
 
       LOOP_CHUNK_EXT: begin
         if (any_lf) begin
@@ -568,12 +610,32 @@ module hfc_parser_loop
       end
     endcase
 
-    // End a chunk size line
+    // End a chunk size line and enter the chunk's data in the same pass
     if (size_end_seen) begin
-      next_start  = 4'(size_position + 5'd1);
-      consume     = size_position + 5'd1 == beat_bytes;
+      data_start  = size_position + 5'd1;
+      data_room   = beat_bytes - data_start;
+      next_start  = data_start[3:0];
+      consume     = data_start == beat_bytes;
       next_digits = 3'd0;
       next_mode   = next_remaining == 28'd0 ? LOOP_TRAILER_START : LOOP_CHUNK_DATA;
+      if (next_remaining != 28'd0) begin
+        tail = data_room - next_remaining[4:0];
+        if (next_remaining[27:5] != 23'd0 || next_remaining[4:0] > data_room) begin
+          next_remaining = next_remaining - 28'(data_room);
+          consume        = 1'b1;
+        end else if (next_remaining[4:0] == data_room) begin
+          next_mode      = LOOP_CHUNK_END;
+          next_remaining = 28'd0;
+          consume        = 1'b1;
+        end else if (tail == 5'd1 && last_cr) begin
+          next_mode = LOOP_CHUNK_END_LF;
+          consume   = 1'b1;
+        end else if ((tail == 5'd1 && last_lf) || (tail == 5'd2 && last_crlf)) begin
+          next_mode      = LOOP_CHUNK_SIZE;
+          next_remaining = 28'd0;
+          consume        = 1'b1;
+        end
+      end
     end
 
     if (lost) begin
@@ -592,7 +654,12 @@ module hfc_parser_loop
   // Keep records at least two cycles apart
   assign squash  = header_pass && eoh_valid && last_eoh;
   assign perform = act && !squash;
-  assign take    = perform && consume && !deciding;
+
+  // Keep the beat that ends the headers until the decision is made, so that the ingress counts it
+  assign owe_take    = !deciding && consume && next_mode == LOOP_DECIDE_WAIT;
+  assign decide_last = mode == LOOP_DECIDE || (mode == LOOP_DECIDE_CONVERT && next_mode != LOOP_DECIDE_SCALE);
+  assign take        = perform && (deciding ? decide_last && take_owed : consume && !owe_take);
+  assign loop_step   = perform;
 
   assign context_pop = perform && entering && !beat_new;
 
@@ -611,12 +678,6 @@ module hfc_parser_loop
   end
 
   assign loop_busy = deciding || staged;
-
-  // Tell the ingress whether the held flow may still announce a body or skip one with extra passes
-  assign loop_deciding = deciding;
-  assign loop_plain    = !body_seen && name_count == 5'd0
-                         && (mode == LOOP_REQUEST_START || mode == LOOP_REQUEST_LINE || mode == LOOP_LINE_START
-                             || mode == LOOP_LINE_CR || mode == LOOP_LINE || mode == LOOP_BODY || mode == LOOP_LOST);
 
   // Stage the loop state of a flow that leaves, its field state lands one cycle later
   always_ff @(posedge clk) begin
@@ -652,8 +713,11 @@ module hfc_parser_loop
       held         <= 1'b0;
       entered      <= 1'b0;
       last_eoh     <= 1'b0;
+      take_owed    <= 1'b0;
     end else begin
       last_eoh <= perform && header_pass && eoh_valid;
+      if (perform)
+        take_owed <= owe_take || (take_owed && !take);
       if (perform) begin
         mode         <= next_mode;
         start        <= next_start;
@@ -682,6 +746,15 @@ module hfc_parser_loop
     convert_high <= binary_of(end_length[31:16]);
     converted    <= (28'(convert_high) << 13) + (28'(convert_high) << 10) + (28'(convert_high) << 9)
                     + (28'(convert_high) << 8) + (28'(convert_high) << 4) + 28'(convert_low);
+  end
+
+  // Report the end of a chunked body's trailer, which ends the ingress's chunk mark
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chunks_done <= 1'b0;
+    else
+      chunks_done <= perform && trailer_pass && eoh_valid;
+    chunks_done_flow <= entering ? beat_flow : flow;
   end
 
   // Register the pass for the field stage

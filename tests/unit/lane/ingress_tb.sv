@@ -37,8 +37,9 @@ module ingress_tb;
   always #500 clk = !clk;
 
   logic         beat_retired;
-  logic         parse_deciding = 1'b0;
-  logic         parse_plain = 1'b1;
+  logic         beat_step;
+  logic         chunks_done = 1'b0;
+  logic [8:0]   chunks_done_flow = 9'd0;
 
   hfc_ingress dut (.*, .ingress_hold(1'b0));
 
@@ -269,6 +270,7 @@ module ingress_tb;
     end
 
     beat_retired <= 1'b0;
+    beat_step    <= retire_times.size() != 0;
     if (retire_times.size() != 0 && retire_times[0] <= cycle) begin
       void'(retire_times.pop_front());
       beat_retired <= 1'b1;
@@ -333,12 +335,19 @@ module ingress_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // Requests with a body, and the cycles that the port must refuse behind them
+  string body_cases [3] = '{"POST /a HTTP/1.1|Host: h|Content-Length: 1||bGET / HTTP/1.1||",
+                            "POST /c HTTP/1.1|Transfer-Encoding: chunked||1|x|1|y|1|z|0||GET / HTTP/1.1||",
+                            "POST /d HTTP/1.1|Host: h|Content-Type: text/plain||GET /e HTTP/1.1||"};
+  int    body_throttle [3] = '{2, 2, 1};
+
   initial begin
     real rate;
     rst_n          = 1'b0;
     accept_enable  = 1'b0;
     req_done_early = 1'b0;
     beat_retired   = 1'b0;
+    beat_step      = 1'b0;
     rq_done        = 1'b0;
     in_valid       = 1'b0;
     in_data        = '0;
@@ -454,21 +463,20 @@ module ingress_tb;
       errors++;
     end
 
-    $display("ingress: a request with a body holds the port until the parser has decided");
-    parse_deciding <= 1'b1;
-    accepted_beats = 0;
-    queue_text("POST /a HTTP/1.1|Host: h|Content-Length: 1||bGET / HTTP/1.1||", 9'd7, 1'b1);
-    repeat (40) @(posedge clk);
-    $display("ingress: %0d of 5 beats taken while the parser decides", accepted_beats);
-    if (accepted_beats != 3) begin
-      $display("error: the beat after an end of headers with a body was not held, or an earlier one was");
-      errors++;
-    end
-    parse_deciding <= 1'b0;
-    wait_drained();
-    if (accepted_beats != 5) begin
-      $display("error: the port did not reopen after the parser decided");
-      errors++;
+    $display("ingress: an end of headers with a framing header closes the port while it is owed");
+    foreach (body_cases[c]) begin
+      int beats;
+      accepted_beats   = 0;
+      throttled_cycles = 0;
+      queue_text(body_cases[c], 9'(7 + c), 1'b1);
+      beats = send_queue.size();
+      wait_drained();
+      $display("ingress: %0d beats, %0d throttled cycles, at least %0d expected", accepted_beats, throttled_cycles,
+               body_throttle[c]);
+      if (accepted_beats != beats || throttled_cycles < body_throttle[c]) begin
+        $display("error: the port did not close behind an end of headers with a framing header, or stayed shut");
+        errors++;
+      end
     end
 
     $display("ingress: header-only requests with names that start alike are not held");
