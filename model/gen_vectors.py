@@ -102,6 +102,7 @@ class Run:
         self.hot_uri = False
         self.bank_per_lane = False
         self.phases = {}
+        self.scored_beats = None
 
 
 # Request text
@@ -341,8 +342,63 @@ def build_ingress(run):
             send(flow, streams[flow][:16], 5, idle)
             streams[flow] = streams[flow][16:]
             idle = 0
+
+    # Append after every lane's phases, so that the traffic before stays as it was
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        small_chunk_phase(run, traffic)
     run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate",
-                  6: "opening POSTs of phase 5"}
+                  6: "opening POSTs of phase 5", 7: "line rate, figure only"}
+
+
+def small_chunk_upload(rng, uri, host, agent):
+    """A POST with a chunked body of 1- to 15-byte chunks."""
+    head = request_bytes(b"POST", uri, [(b"Host", host), (b"User-Agent", agent),
+                                        (b"Transfer-Encoding", b"chunked")])
+    body = b""
+    for _ in range(rng.randint(160, 200)):
+        size = rng.randint(1, 15)
+        body += b"%x\r\n" % size + bytes(rng.choice(URI_CHARACTERS) for _ in range(size)) + b"\r\n"
+    return head + body + b"0\r\n\r\n"
+
+
+def small_chunk_phase(run, traffic):
+    """Send one upload of small chunks among eight flows in 64-byte segments, in phase 7."""
+    rng = run.rng
+    uris = uri_pool(rng, traffic.lane, 16, longest=40)
+    hosts = [make_host(rng) for _ in range(4)]
+    group = rng.sample(range(model.FLOWS), 8)
+    source_of = {flow: rng.getrandbits(32) for flow in group}
+    started = set()
+
+    def plain_stream():
+        host = rng.choice(hosts)
+        agent = rng.choice(AGENTS)
+        return padded_stream([long_request(rng, rng.choice(uris), host, agent)
+                              for _ in range(rng.randint(4, 10))])
+
+    def send(flow, piece, idle=0):
+        traffic.segment(flow, piece, source_of[flow], flow not in started, idle, 7)
+        started.add(flow)
+
+    streams = {flow: plain_stream() for flow in group[1:]}
+    host = rng.choice(hosts)
+    agent = rng.choice(AGENTS)
+    streams[group[0]] = padded_stream([small_chunk_upload(rng, rng.choice(uris), host, agent),
+                                       long_request(rng, rng.choice(uris), host, agent)])
+
+    # Start after phase 5's last segments have been parsed
+    idle = 20
+    while streams[group[0]]:
+        flow = rng.choice(group)
+        if not streams[flow]:
+            streams[flow] = plain_stream()
+        send(flow, streams[flow][:64], idle)
+        streams[flow] = streams[flow][64:]
+        idle = 0
+    for flow in group[1:]:
+        for offset in range(0, len(streams[flow]), 64):
+            send(flow, streams[flow][offset:offset + 64])
 
 
 # Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a
@@ -576,10 +632,13 @@ def build_latency(run):
         bodies_then_shortest(run, traffic)
     for traffic in run.lanes:
         large_chunks_then_shortest(run, traffic)
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        bodies_then_other_get(run, traffic)
     run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
                   3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
                   5: "verdict_latency_cycles", 6: "verdict_latency_cycles",
-                  7: "verdict_latency_cycles"}
+                  7: "verdict_latency_cycles", 8: "verdict_latency_cycles"}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -653,6 +712,36 @@ def large_chunks_then_shortest(run, traffic):
     for number, offset in enumerate(range(0, len(stream), 32)):
         traffic.segment(flow, stream[offset:offset + 32], source, number == 0, 40 if number == 0 else 0, 7)
         traffic.segment(other, rng.choice(gets), other_source, number == 0, 0, 7)
+
+
+def bodies_then_other_get(run, traffic):
+    """Send a POST with a body and then the shortest GET of another flow, with the POST's end of
+    headers at each byte of a beat, in phase 8. Every body has a fixed length, so its last byte
+    also falls on each byte of a beat."""
+    rng = run.rng
+    lane = traffic.lane
+    flow, other = rng.sample(range(model.FLOWS), 2)
+    source = rng.getrandbits(32)
+    other_source = rng.getrandbits(32)
+    host = make_host(rng)
+    gets = []
+    while len(gets) < 4:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    cases = [([(b"Content-Length", b"%d" % length)], b"b" * length) for length in LATENCY_BODY_LENGTHS]
+    cases += [([(b"Transfer-Encoding", b"chunked")], chunks) for chunks in LATENCY_CHUNKS]
+    first = True
+    for framing, body in cases:
+        for alignment in range(BEAT_BYTES):
+            base = len(request_bytes(b"POST", b"", [(b"Host", host)] + framing))
+            uri_length = (alignment + 1 - base) % BEAT_BYTES + BEAT_BYTES
+            uri = make_uri(rng, lane, True, uri_length, uri_length)
+            head = request_bytes(b"POST", uri, [(b"Host", host)] + framing)
+            assert (len(head) - 1) % BEAT_BYTES == alignment
+            traffic.segment(flow, head + body, source, first, 32, 8)
+            traffic.segment(other, rng.choice(gets), other_source, first, 0, 8)
+            first = False
 
 
 def segments_scenarios(run, traffic):
@@ -877,6 +966,112 @@ def chunked_boundaries(run, traffic):
         traffic.segment(flow, stream[cut:], source, False)
 
 
+def framing_splits(run, traffic):
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 40))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&\r\n") for _ in range(size))
+
+    def chunked_head():
+        return request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                         (b"Transfer-Encoding", b"chunked")])
+
+    def split(flow, other, source, stream, cut):
+        # Cut at a beat boundary inside one segment, then between segments back to back, then
+        # between segments with another flow's segment in between
+        traffic.segment(flow, stream, source, False, 0, 0, cut % BEAT_BYTES or BEAT_BYTES)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(other, get(), source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+
+    # Split chunk size lines after each of their bytes
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for line in (b"2c\r\n", b"000003A\r\n", b"2C\n"):
+        size = int(line.split(b"\r")[0].split(b"\n")[0], 16)
+        for offset in range(1, len(line)):
+            head = chunked_head()
+            stream = head + b"3\r\nabc\r\n" + line + data(size) + b"\r\n0\r\n\r\n" + get()
+            split(flow, other, source, stream, len(head) + 8 + offset)
+
+    # Split Content-Length values between their digits
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for value in (b"137", b"00000045"):
+        for offset in range(1, len(value)):
+            head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                             (b"Content-Length", value)])
+            stream = head + data(int(value)) + get()
+            split(flow, other, source, stream, head.index(b"Content-Length: ") + 16 + offset)
+
+    # Carry chunked bodies in back-to-back one-beat segments of one flow, of 16 bytes and then of
+    # 1 to 16 bytes
+    flow = next(flows)
+    source = rng.choice(sources)
+    for whole in (True, False):
+        body = b""
+        for _ in range(12):
+            size = rng.randint(1, 40)
+            body += b"%x\r\n" % size + data(size) + b"\r\n"
+        stream = chunked_head() + body + b"0\r\n\r\n" + get()
+        offset = 0
+        while offset < len(stream):
+            size = BEAT_BYTES if whole else rng.randint(1, BEAT_BYTES)
+            traffic.segment(flow, stream[offset:offset + size], source, whole and offset == 0)
+            offset += size
+
+    # Send chunked bodies on twenty flows in turn, more than the line-end history holds
+    group = [next(flows) for _ in range(20)]
+    streams = {}
+    for flow in group:
+        body = b""
+        for _ in range(rng.randint(3, 6)):
+            size = rng.choice((1, 2, 3, rng.randint(4, 40)))
+            body += b"%x\r\n" % size + data(size) + b"\r\n"
+        streams[flow] = chunked_head() + body + b"0\r\n\r\n" + get() + get()
+    size_of = {flow: 16 + 8 * (number % 3) for number, flow in enumerate(group)}
+    source_of = {flow: rng.choice(sources) for flow in group}
+    started = set()
+    while any(streams.values()):
+        for flow in group:
+            if streams[flow]:
+                traffic.segment(flow, streams[flow][:size_of[flow]], source_of[flow], flow not in started)
+                started.add(flow)
+                streams[flow] = streams[flow][size_of[flow]:]
+
+    # Follow size lines with an extension by small and large chunks
+    flow = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    for _ in range(2):
+        body = b""
+        for large in (False, True, False, False, True, False):
+            size = rng.randint(200, 700) if large else rng.randint(1, 15)
+            body += b"%x;name=value\r\n" % size + data(size) + b"\r\n"
+        stream = chunked_head() + body + b"0\r\n\r\n" + get()
+        offset = 0
+        while offset < len(stream):
+            size = rng.randint(16, 64)
+            traffic.segment(flow, stream[offset:offset + size], source, False)
+            offset += size
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -885,6 +1080,9 @@ def build_segments(run):
     # Append after every lane's scenarios, so that the traffic before stays as it was
     for traffic in run.lanes:
         chunked_boundaries(run, traffic)
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        framing_splits(run, traffic)
 
 
 def random_body(rng):
@@ -1014,18 +1212,21 @@ def evaluate(run):
     # Parse lanes and estimate request times
     requests = [[] for _ in run.lanes]
     events = []
+    scored = set()
     for traffic in run.lanes:
         lane = traffic.lane
         parser = classifier.parsers[lane]
         time = 0
         last = -4
-        for beat in traffic.beats:
+        for index, beat in enumerate(traffic.beats):
             time += beat.idle + 1
             ended = parser.beat(beat.flow, beat.data, beat.sos, beat.new, beat.src)
             beat.ends = len(ended)
             for request in ended:
                 time = max(time, last + 4)
                 last = time
+                if run.scored_beats is None or index < run.scored_beats[lane]:
+                    scored.add((lane, len(requests[lane])))
                 events.append((time, lane, len(requests[lane])))
                 requests[lane].append(request)
             time += beat.eos
@@ -1043,10 +1244,11 @@ def evaluate(run):
                                           classifier.registers.half_life_uri)[0]
         rates[(lane, index)] = (client, uri)
 
-    # Choose thresholds that spread the actions
+    # Choose thresholds that spread the actions. Only the requests before a run's appended cases
+    # count, so that appending leaves the thresholds and the earlier verdicts as they were.
     weight_client, weight_uri = run.weights
     scores = [model.score(weight_client, client, weight_uri, uri)
-              for client, uri in rates.values()]
+              for key, (client, uri) in rates.items() if key in scored]
     thresholds = pick_thresholds(scores)
     half_life = 0x3F3F if run.name == "random" else HALF_LIFE_NO_DECAY
     run.writes = [
@@ -1135,7 +1337,10 @@ def write_run(run, folder):
         ranges = []
         for traffic in run.lanes:
             indices = [index for index, beat in enumerate(traffic.beats) if beat.phase == phase]
-            ranges.append("lane%d %d-%d" % (traffic.lane, indices[0], indices[-1]))
+            if indices:
+                ranges.append("lane%d %d-%d" % (traffic.lane, indices[0], indices[-1]))
+            else:
+                ranges.append("lane%d none" % traffic.lane)
         lines.append("phase%d = %s; beat lines %s" % (phase, figure, ", ".join(ranges)))
     write("meta.txt", "\n".join(lines) + "\n")
     return paths, beats, verdicts, estimate

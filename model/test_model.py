@@ -536,6 +536,66 @@ def test_committed_vectors_are_current():
                     assert fresh.read() == stored.read(), (run, name)
 
 
+APPENDED_CASES = {"ingress": "small_chunk_phase", "latency": "bodies_then_other_get",
+                  "segments": "framing_splits"}
+
+
+def test_appended_cases_leave_earlier_vectors():
+    runs = sorted(APPENDED_CASES)
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", os.path.join(folder, "full"), "--runs"] + runs)
+        kept = {name: getattr(gen_vectors, name) for name in APPENDED_CASES.values()}
+        try:
+            for name in APPENDED_CASES.values():
+                setattr(gen_vectors, name, lambda run, traffic: None)
+            gen_vectors.main(["--out", os.path.join(folder, "cut"), "--runs"] + runs)
+        finally:
+            for name, function in kept.items():
+                setattr(gen_vectors, name, function)
+
+        # Compare each file without its end line, which the full file carries further on
+        for run in runs:
+            def lines(version, name):
+                with open(os.path.join(folder, version, run, name)) as stream:
+                    return stream.read().splitlines()
+            assert lines("cut", "config.hex") == lines("full", "config.hex"), run
+            for lane in range(4):
+                for kind in ("beats", "verdicts"):
+                    name = "lane%d.%s.hex" % (lane, kind)
+                    cut, full = lines("cut", name)[:-1], lines("full", name)[:-1]
+                    assert len(full) > len(cut) and full[:len(cut)] == cut, (run, name)
+
+
+def test_latency_phase_8_alignments():
+    """Each body of latency phase 8 must end its POST's headers and itself at every byte of a beat,
+    and another flow's GET must follow it."""
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "latency"])
+        for lane in range(4):
+            segments = []
+            for line in read_hex(os.path.join(folder, "latency", "lane%d.beats.hex" % lane)):
+                if line >> 239 & 1:
+                    break
+                if line >> 232 & 0xF != 8:
+                    continue
+                count = line >> 208 & 0xFFFF
+                data = (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+                if line >> 224 & 1:
+                    segments.append([line >> 192 & 0x1FF, b""])
+                segments[-1][1] += data
+            heads = {}
+            ends = {}
+            for (flow, text), (other, get) in zip(segments[0::2], segments[1::2]):
+                assert text.startswith(b"POST ") and get.startswith(b"GET ") and other != flow
+                head = text[:text.index(b"\r\n\r\n") + 4]
+                body = text[len(head):]
+                heads.setdefault(body, set()).add((len(head) - 1) % 16)
+                ends.setdefault(body, set()).add((len(text) - 1) % 16)
+            assert len(heads) == 5, lane
+            for body in heads:
+                assert heads[body] == set(range(16)) == ends[body], (lane, body)
+
+
 def virus_faults(folder, recent=4):
     """List where a virus run's lanes would rest or its URI banks would hit a cached word."""
     faults = []

@@ -189,18 +189,23 @@ module hfc_tb;
     end
   end
 
-  // Acceptance records
+  // Acceptance records by lane and phase, which the vector files give in 4 bits. The phase loops
+  // run to a variable for the same reason as the lane loops.
+  localparam int PHASES = 16;
+
+  int           phase_count = PHASES;
+
   typedef struct {
     longint cycle;
     int     phase;
   } end_record_t;
 
   end_record_t end_queue [4][$];
-  longint      phase_bytes        [4][8];
-  longint      phase_first_offer  [4][8];
-  longint      phase_last_accept  [4][8];
-  longint      phase_beats        [4][8];
-  longint      phase_segments     [4][8];
+  longint      phase_bytes        [4][PHASES];
+  longint      phase_first_offer  [4][PHASES];
+  longint      phase_last_accept  [4][PHASES];
+  longint      phase_beats        [4][PHASES];
+  longint      phase_segments     [4][PHASES];
   longint      lane_bytes_total   [4];
   longint      lane_beats_total   [4];
   longint      stall_cycles       [4];
@@ -383,14 +388,14 @@ module hfc_tb;
   int          shared_last   [4];
 
   // Verdict measurements
-  longint      verdict_first   [4][8];
-  longint      verdict_last    [4][8];
-  int          verdict_count   [4][8];
-  real         verdict_sum_x   [4][8];
-  real         verdict_sum_y   [4][8];
-  real         verdict_sum_xx  [4][8];
-  real         verdict_sum_xy  [4][8];
-  int          latency_max     [4][8];
+  longint      verdict_first   [4][PHASES];
+  longint      verdict_last    [4][PHASES];
+  int          verdict_count   [4][PHASES];
+  real         verdict_sum_x   [4][PHASES];
+  real         verdict_sum_y   [4][PHASES];
+  real         verdict_sum_xx  [4][PHASES];
+  real         verdict_sum_xy  [4][PHASES];
+  int          latency_max     [4][PHASES];
   int          verdicts_total  [4];
   bit          trace_verdicts = 1'b0;
 
@@ -401,7 +406,7 @@ module hfc_tb;
 
   task automatic clear_measurements();
     for (int lane = 0; lane < 4; lane++) begin
-      for (int phase = 0; phase < 8; phase++) begin
+      for (int phase = 0; phase < phase_count; phase++) begin
         phase_bytes[lane][phase]       = 0;
         phase_first_offer[lane][phase] = -1;
         phase_last_accept[lane][phase] = -1;
@@ -937,7 +942,7 @@ module hfc_tb;
     int largest;
     largest = earlier;
     for (int lane = 0; lane < 4; lane++)
-      for (int phase = 0; phase < 8; phase++) begin
+      for (int phase = 0; phase < phase_count; phase++) begin
         if (verdict_count[lane][phase] > 0)
           note($sformatf("lane %0d phase %0d: largest latency %0d cycles", lane, phase, latency_max[lane][phase]));
         if (latency_max[lane][phase] > largest)
@@ -994,6 +999,7 @@ module hfc_tb;
   task automatic test_workload();
     string misses;
     real   chunked_share;
+    real   small_chunk_share;
     run_case("workload");
     report_bytes_per_cycle(1);
     $display("FIGURE power_end_ns %0d", longint'($time));
@@ -1006,11 +1012,13 @@ module hfc_tb;
     check_line_rate(1, "ingress phase 1, header names that begin like cont or tran", misses);
     check_line_rate(2, "ingress phase 2, seventeen flows in turn", misses);
     check_line_rate(3, "ingress phase 3, thirty-two flows in random order", misses);
-    // The chunked upload's share goes to the sign-off's goals as a figure, so that its miss does not stop
-    // the checks that need every run to pass
+    // The chunked uploads' shares are figures and not bars. The sign-off's goals read the first, so
+    // that its miss does not stop the checks that need every run to pass.
     line_rate_share(4, "ingress phase 4, a chunked upload among eight flows", chunked_share);
     $display("FIGURE chunked_upload_line_share %0.4f", chunked_share);
     check_line_rate(5, "ingress phase 5, eight flows after a POST each, 16-byte segments", misses);
+    line_rate_share(7, "ingress phase 7, an upload of 1- to 15-byte chunks among eight flows", small_chunk_share);
+    $display("FIGURE small_chunk_upload_line_share %0.4f", small_chunk_share);
     if (misses != "")
       fail($sformatf("ingress below %0.3f of line rate: %s", LINE_RATE_SHARE, misses));
   endtask
@@ -1037,16 +1045,33 @@ module hfc_tb;
     int largest;
     largest = 0;
     for (int lane = 0; lane < 4; lane++)
-      for (int phase = 0; phase < 8; phase++)
+      for (int phase = 0; phase < phase_count; phase++)
         if (latency_max[lane][phase] > largest)
           largest = latency_max[lane][phase];
     return largest;
   endfunction
 
+  // Give a vector phase's largest latency over the four lanes
+  task automatic note_phase_latency(input int phase);
+    int largest;
+    int count;
+    largest = 0;
+    count   = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      count += verdict_count[lane][phase];
+      if (latency_max[lane][phase] > largest)
+        largest = latency_max[lane][phase];
+    end
+    if (count > 0)
+      note($sformatf("phase %0d: %0d verdicts, largest latency %0d cycles", phase, count, largest));
+  endtask
+
   task automatic test_latency();
     int vectors_largest;
     run_case("latency");
     vectors_largest = largest_latency();
+    for (int phase = 1; phase < phase_count; phase++)
+      note_phase_latency(phase);
     fork test_idle_port_ends(); join
     report_latency(vectors_largest);
   endtask
@@ -2143,6 +2168,151 @@ module hfc_tb;
         tap_shift(1'b0, 64'h0, 1, captured);
         expect_stopped("after a TAP test stopped inside the clearing sweep", 1'b1);
     end join
+
+    fork test_mbist_in_body(); join
+  endtask
+
+  // Build a request with a chunked body of 26-byte chunks, or with a Content-Length body of as
+  // many 26-byte pieces, each of which holds a whole shortest request that the parser must skip
+  function automatic request_t body_request(input int lane, input int flow, input logic [31:0] src,
+                                            input string host, input bit chunked, input int pieces);
+    request_t request;
+    request = traffic.plain_request(lane, flow, src, traffic.new_uri(lane, -1, 1'b1, "body"), host, "");
+    request.body = "";
+    if (chunked) begin
+      request.extra = "Transfer-Encoding: chunked\015\n";
+      for (int i = 0; i < pieces; i++)
+        request.body = {request.body, "14\015\nabcdefgh\015\nijklmnop\nq\015\n"};
+      request.body = {request.body, "0\015\n\015\n"};
+    end else begin
+      request.extra = $sformatf("Content-Length: %0d\015\n", 26 * pieces);
+      for (int i = 0; i < pieces; i++)
+        request.body = {request.body, "GET /b HTTP/1.1\015\n\015\n1234567"};
+    end
+    return request;
+  endfunction
+
+  function automatic longint queued_bytes(input int lane, input int first);
+    longint total;
+    total = 0;
+    for (int i = first; i < traffic.beats[lane].size(); i++)
+      total += traffic.beats[lane][i].bytes;
+    return total;
+  endfunction
+
+  // Wait until every lane has taken the given number of bytes since the measurements were cleared
+  task automatic wait_bytes_taken(input longint bytes, input string what);
+    int waited;
+    waited = 0;
+    for (int lane = 0; lane < 4; lane++)
+      while (lane_bytes_total[lane] < bytes) begin
+        @(posedge clk);
+        waited += 1;
+        if (waited > 4000)
+          fail($sformatf("%s: lane %0d took %0d bytes, fewer than %0d", what, lane, lane_bytes_total[lane], bytes));
+      end
+  endtask
+
+  // Start MBIST through the TAP while every lane is inside a body, chunked in lanes 0 and 2 and of
+  // a Content-Length in lanes 1 and 3. The lanes finish the request whose headers they took, and
+  // the rest of the body is never sent. The test clears every context, so the flow starts again at
+  // REQ_START with sequence number 0 and without in_new, although its next segment follows the one
+  // that the parser held when the test began.
+  task automatic test_mbist_in_body();
+    request_t    request;
+    logic [31:0] sources [4];
+    logic [63:0] captured;
+    longint      post_bytes [4];
+    longint      body_bytes [4];
+    longint      threshold;
+    int          first;
+    int          polls;
+    int          waited;
+    note("TAP MBIST started in the middle of a body");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "bist.example");
+      first = traffic.beats[lane].size();
+      request = body_request(lane, 448 + lane, sources[lane], "bist.example", lane % 2 == 0, 60);
+      request.segment_size = 32;
+      request.gap          = 8;
+      traffic.queue_request(request);
+      post_bytes[lane] = queued_bytes(lane, first);
+      body_bytes[lane] = request.body.len();
+      request = traffic.plain_request(lane, 448 + lane, sources[lane], traffic.new_uri(lane, -1, 1'b1, "g"), "", "");
+      traffic.queue_request(request);
+    end
+
+    // Load the instruction first, so that the start follows the threshold within a few tck cycles
+    test_mode = 1'b1;
+    tap_instruction(IR_MBIST_START);
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'hF;
+    threshold = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (post_bytes[lane] - body_bytes[lane] + 64 > threshold)
+        threshold = post_bytes[lane] - body_bytes[lane] + 64;
+    wait_bytes_taken(threshold, "before the TAP start in a body");
+    tap_shift(1'b0, 64'h1, 1, captured);
+    check_ready_dropped("TAP start in a body");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_bytes_total[lane] <= post_bytes[lane] - body_bytes[lane] || lane_bytes_total[lane] >= post_bytes[lane])
+        fail($sformatf("lane %0d took %0d bytes of a %0d-byte request with a %0d-byte body, so the start fell outside the body",
+                       lane, lane_bytes_total[lane], post_bytes[lane], body_bytes[lane]));
+      note($sformatf("lane %0d took %0d bytes of the %0d-byte body before in_ready fell", lane,
+                     lane_bytes_total[lane] - post_bytes[lane] + body_bytes[lane], body_bytes[lane]));
+    end
+
+    // Take the verdicts of the requests in flight, then drop what the port did not take
+    waited = 0;
+    for (int lane = 0; lane < 4; lane++)
+      while (end_queue[lane].size() != 0) begin
+        @(posedge clk);
+        waited += 1;
+        if (waited > 200)
+          fail($sformatf("lane %0d gave no verdict for a request in flight when MBIST started", lane));
+      end
+    @(negedge clk);
+    traffic_on  = 4'h0;
+    flush_lanes = 4'hF;
+    @(negedge clk);
+    traffic.flush();
+
+    // Finish the test through the TAP
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      tap_shift(1'b0, 64'h0, 22, captured);
+      polls += 1;
+      if (polls > 60)
+        fail($sformatf("MBIST started in a body not done after %0d scans, status %06h", polls - 1, captured[21:0]));
+    end while (!captured[21]);
+    if (captured[19:0] !== 20'h0)
+      fail($sformatf("MBIST started in a body failed: status %06h, failing %s", captured[21:0],
+                     failing_macros(captured[19:0])));
+    tap_instruction(IR_MBIST_START);
+    tap_shift(1'b0, 64'h0, 1, captured);
+    test_mode = 1'b0;
+    wait_core_ready("after MBIST started in a body");
+
+    // Continue the flow without in_new: a GET, a short body of the same kind and a GET
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    traffic.mark_new = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      request = traffic.plain_request(lane, 448 + lane, sources[lane], traffic.new_uri(lane, -1, 1'b1, "g"), "", "");
+      traffic.queue_request(request);
+      request = body_request(lane, 448 + lane, sources[lane], "bist.example", lane % 2 == 0, 3);
+      request.segment_size = 32;
+      traffic.queue_request(request);
+      request = traffic.plain_request(lane, 448 + lane, sources[lane], traffic.new_uri(lane, -1, 1'b1, "g"), "", "");
+      traffic.queue_request(request);
+    end
+    traffic.mark_new = 1'b1;
+    run_traffic("traffic after MBIST started in a body", 20000);
   endtask
 
   // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a
@@ -2417,6 +2587,66 @@ module hfc_tb;
         tap_expect_idcode("after minimum trst_n");
         run_traffic("traffic around minimum trst_n", 20000);
     end join
+
+    fork test_reset_in_bodies(); join
+  endtask
+
+  // Reset the core while each lane is inside a chunked body on one flow and a Content-Length body
+  // on another, sent in 48-byte segments in turn. The clearing sweep returns both flows to
+  // REQ_START with sequence number 0, so the traffic after the reset carries no in_new.
+  task automatic test_reset_in_bodies();
+    request_t    group [$];
+    request_t    request;
+    logic [31:0] sources [4][2];
+    longint      total [4];
+    int          first;
+    note("rst_n in the middle of a chunked body and of a Content-Length body");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      first = traffic.beats[lane].size();
+      group.delete();
+      for (int kind = 0; kind < 2; kind++) begin
+        sources[lane][kind] = traffic.new_client(lane, "reset.example");
+        request = body_request(lane, 440 + 4 * kind + lane, sources[lane][kind], "reset.example", kind == 0, 24);
+        request.segment_size = 48;
+        group.push_back(request);
+      end
+      traffic.queue_interleaved(group);
+      total[lane] = queued_bytes(lane, first);
+    end
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'hF;
+
+    // Both heads end within each flow's first two segments, and each flow's last segment is at
+    // most 48 bytes, so this window lies inside both bodies
+    wait_bytes_taken(400, "before rst_n in the bodies");
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_bytes_total[lane] > total[lane] - 96)
+        fail($sformatf("lane %0d took %0d of %0d bytes, so rst_n fell outside the bodies", lane,
+                       lane_bytes_total[lane], total[lane]));
+    note($sformatf("rst_n after %0d, %0d, %0d, %0d of about %0d bytes", lane_bytes_total[0], lane_bytes_total[1],
+                   lane_bytes_total[2], lane_bytes_total[3], total[0]));
+    core_reset(CORE_RESET_CYCLES, 0);
+
+    // Continue both flows without in_new: a GET, a short body of the same kind and a GET
+    traffic.mark_new = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      group.delete();
+      for (int kind = 0; kind < 2; kind++) begin
+        group.push_back(traffic.plain_request(lane, 440 + 4 * kind + lane, sources[lane][kind],
+                                              traffic.new_uri(lane, -1, 1'b1, "g"), "reset.example", ""));
+        request = body_request(lane, 440 + 4 * kind + lane, sources[lane][kind], "reset.example", kind == 0, 3);
+        request.segment_size = 48;
+        group.push_back(request);
+        group.push_back(traffic.plain_request(lane, 440 + 4 * kind + lane, sources[lane][kind],
+                                              traffic.new_uri(lane, -1, 1'b1, "g"), "reset.example", ""));
+      end
+      traffic.queue_interleaved(group);
+    end
+    traffic.mark_new = 1'b1;
+    run_traffic("traffic on both flows after rst_n in their bodies", 20000);
   endtask
 
   // Start every run from all three resets
