@@ -39,6 +39,7 @@ module hfc_ingress (
 
   localparam int DRAIN_CYCLES    = 15;
   localparam int BACKLOG_LIMIT   = 6;
+  localparam int BACKLOG_LINE    = 4;
   localparam int FLIGHT_DEPTH    = 8;
   localparam int HISTORY_ENTRIES = 16;
   localparam int FLOWS           = 512;
@@ -194,6 +195,7 @@ module hfc_ingress (
   logic [7:0]   flight_charge_sum;
   logic         flight_framing [FLIGHT_DEPTH];
   logic [3:0]   framing_in_flight;
+  logic         framing_held;
   logic         history_assumed;
   logic         chunk_clear;
   logic [5:0]   head_spent;
@@ -202,6 +204,7 @@ module hfc_ingress (
   logic [7:0]   backlog;
   logic         backlog_idle_ok;
   logic         backlog_beat_ok;
+  logic         backlog_calm;
   logic [47:0]  incoming_codes;
   starts_t      last_starts;
   logic [1:0]   resume_count;
@@ -260,12 +263,26 @@ module hfc_ingress (
     logic [15:0] line_feed;
     logic [5:0]  framing;
     logic [5:0]  chunks;
+    logic [15:0] first_end;
+    logic        rest;
+    logic        zero;
     for (int p = 0; p < 16; p++)
       line_feed[p] = 5'(p) < held.bytes && held.codes[3*p +: 3] == CODE_LF;
     after_end   = ~((held.ends & ~(held.ends - 16'd1)) | ((held.ends & ~(held.ends - 16'd1)) - 16'd1));
     lines       = 5'($countones(line_feed));
     lines_after = 5'($countones(line_feed & after_end & {16{held.ends != '0}}));
-    framing = 6'd2 + (kind.long_decision ? 6'd4 : 6'd2) + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
+    // A Transfer-Encoding decision takes two cycles, and its pass behind them stops only at a chunk
+    // that ends in the beat, which needs two LFs, or at a last chunk, whose size line begins with 0
+    first_end = held.ends & ~(held.ends - 16'd1);
+    rest      = |(after_end & line_feed) || |(after_end & ((16'd1 << held.bytes) - 16'd1));
+    zero      = 1'b0;
+    for (int p = 0; p < 15; p++)
+      if (first_end[p] && held.data[8*(p+1) +: 8] == "0")
+        zero = 1'b1;
+    if (kind.long_decision)
+      framing = 6'd2 + 6'd4 + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
+    else
+      framing = 6'd3 + 6'(rest) + (lines_after == 5'd1 && !zero ? 6'd0 : 6'(lines_after));
     chunks  = 6'd1 + 6'(lines);
     if (kind.framing_end)
       return kind.chunk_body && chunks > framing ? chunks : framing;
@@ -381,7 +398,7 @@ module hfc_ingress (
     else if (in_eos)
       ready_next = 1'b0;
     else if (incoming_end)
-      ready_next = ready_if_end && spent_ends == 5'd0 && !marked_now;
+      ready_next = ready_if_end && spent_ends == 5'd0 && !marked_now && backlog_calm;
     else
       ready_next = ready_if_plain;
   end
@@ -492,13 +509,20 @@ module hfc_ingress (
     end
   end
 
-  // Count the ends of headers with framing marks not yet finished by the loop
+  // Count the ends of headers with framing marks handed to the parser and not yet finished by it
   always_ff @(posedge clk) begin
     if (!rst_n)
       framing_in_flight <= 4'd0;
     else
-      framing_in_flight <= framing_in_flight + 4'(accept && incoming_kind.framing_end)
+      framing_in_flight <= framing_in_flight + 4'(handoff && kind_of[head].framing_end)
                            - 4'(beat_retired && flight_framing[flight_head]);
+  end
+
+  always_comb begin
+    framing_held = 1'b0;
+    for (int e = 0; e < 2; e++)
+      if (2'(e) < count && kind_of[head ^ e[0]].framing_end)
+        framing_held = 1'b1;
   end
 
   // Count the loop cycles still owed for the accepted beats, less those spent on the oldest one
@@ -532,6 +556,7 @@ module hfc_ingress (
 
   assign backlog_idle_ok = backlog <= 8'(BACKLOG_LIMIT);
   assign backlog_beat_ok = backlog < 8'(BACKLOG_LIMIT);
+  assign backlog_calm    = backlog <= 8'(BACKLOG_LINE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -715,9 +740,10 @@ module hfc_ingress (
     end
   end
 
-  // End the chunk mark when the loop reports the flow's trailer done. A framing end still in flight
-  // may have set the mark again, so the report is then dropped, which only charges more.
-  assign chunk_clear = chunks_done && framing_in_flight == 4'd0;
+  // End the chunk mark when the loop reports the flow's trailer done. A framing end accepted before
+  // and not yet finished may have set the mark again, so the report is then dropped, which only
+  // charges more. A beat accepted in this cycle folds its marks in after the clear.
+  assign chunk_clear = chunks_done && framing_in_flight == 4'd0 && !framing_held;
 
   always_comb begin
     framing_now = accepted_last ? framing_folded : framing_tracked;

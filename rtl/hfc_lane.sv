@@ -201,6 +201,7 @@ module hfc_lane (
     .head_bytes     (head_bytes),
     .head_flow      (head_flow),
     .head_sos       (head_sos),
+    .head_eos       (head_eos),
     .head_new       (head_new),
     .head_src       (head_src),
     .head_pop       (head_pop),

@@ -10,6 +10,7 @@ module hfc_parser (
   input  logic [4:0]   head_bytes,
   input  logic [8:0]   head_flow,
   input  logic         head_sos,
+  input  logic         head_eos,
   input  logic         head_new,
   input  logic [31:0]  head_src,
   output logic         head_pop,
@@ -46,6 +47,7 @@ module hfc_parser (
   logic [4:0]   beat_bytes;
   logic [8:0]   beat_flow;
   logic         beat_sos;
+  logic         beat_eos;
   logic         beat_new;
   logic         beat_same;
   logic         beat_prior;
@@ -106,9 +108,9 @@ module hfc_parser (
 
   hfc_parser_classes u_classes (
     .clk, .rst_n, .flush,
-    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_new, .head_src, .head_pop,
+    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_eos, .head_new, .head_src, .head_pop,
     .take,
-    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_new, .beat_same, .beat_prior, .beat_src,
+    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_eos, .beat_new, .beat_same, .beat_prior, .beat_src,
     .line_feed, .carriage_return, .hex_value, .size_count, .size_kind, .size_end, .size_found,
     .line_empty, .line_all_cr,
     .empty_from, .other_to_lf, .all_cr_from, .tail_start, .tail_empty, .tail_cr, .tail_all_cr,
@@ -118,7 +120,7 @@ module hfc_parser (
 
   hfc_parser_loop u_loop (
     .clk, .rst_n, .flush, .req_stall,
-    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_new, .beat_same, .beat_prior, .beat_src,
+    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_eos, .beat_new, .beat_same, .beat_prior, .beat_src,
     .line_feed, .carriage_return, .hex_value, .size_count, .size_kind, .size_end, .size_found,
     .line_empty, .line_all_cr,
     .empty_from, .other_to_lf, .all_cr_from, .tail_start, .tail_empty, .tail_cr, .tail_all_cr,

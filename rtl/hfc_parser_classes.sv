@@ -12,6 +12,7 @@ module hfc_parser_classes
   input  logic [4:0]   head_bytes,
   input  logic [8:0]   head_flow,
   input  logic         head_sos,
+  input  logic         head_eos,
   input  logic         head_new,
   input  logic [31:0]  head_src,
   output logic         head_pop,
@@ -23,6 +24,7 @@ module hfc_parser_classes
   output logic [4:0]   beat_bytes,
   output logic [8:0]   beat_flow,
   output logic         beat_sos,
+  output logic         beat_eos,
   output logic         beat_new,
   output logic         beat_same,
   output logic         beat_prior,
@@ -244,6 +246,7 @@ module hfc_parser_classes
     logic [4:0]     beat_bytes;
     logic [8:0]     beat_flow;
     logic           beat_sos;
+    logic           beat_eos;
     logic           beat_new;
     logic           beat_same;
     logic           beat_prior;
@@ -290,6 +293,7 @@ module hfc_parser_classes
     incoming.beat_bytes         = head_bytes;
     incoming.beat_flow          = head_flow;
     incoming.beat_sos           = head_sos;
+    incoming.beat_eos           = head_eos;
     incoming.beat_new           = head_new;
     incoming.beat_same          = last_valid && head_flow == last_flow;
     incoming.beat_prior         = prior_valid && head_flow == prior_flow;
@@ -366,6 +370,7 @@ module hfc_parser_classes
   assign beat_bytes         = current.beat_bytes;
   assign beat_flow          = current.beat_flow;
   assign beat_sos           = current.beat_sos;
+  assign beat_eos           = current.beat_eos;
   assign beat_new           = current.beat_new;
   assign beat_same          = current.beat_same;
   assign beat_prior         = current.beat_prior;

@@ -13,6 +13,7 @@ module hfc_parser_loop
   input  logic [4:0]   beat_bytes,
   input  logic [8:0]   beat_flow,
   input  logic         beat_sos,
+  input  logic         beat_eos,
   input  logic         beat_new,
   input  logic         beat_same,
   input  logic         beat_prior,
@@ -102,6 +103,8 @@ module hfc_parser_loop
   logic        staged;
   logic        forward;
   logic        take_owed;
+  logic        skipping;
+  logic        next_skipping;
   loop_mode_t  staged_mode;
   logic [2:0]  staged_digits;
   logic [27:0] staged_remaining;
@@ -649,6 +652,28 @@ module hfc_parser_loop
       next_window_start = 16'hFFFF;
     end else if (!(stop && (header_pass || trailer_pass)))
       next_window_start = ~((16'd1 << next_start) - 16'd1);
+
+    // Start the segment's next beat behind a body or chunk that ends inside it, which saves the pass
+    // that would stop there. The bytes below the start are the body's, and a beat that holds no more
+    // than those is taken whole.
+    next_skipping = 1'b0;
+    if (skipping && 5'(start) >= beat_bytes) begin
+      consume           = 1'b1;
+      next_start        = 4'd0;
+      next_window_start = 16'hFFFF;
+      next_remaining    = 28'(5'(start) - beat_bytes);
+      if (5'(start) == beat_bytes)
+        next_mode = current_mode == LOOP_REQUEST_START ? LOOP_REQUEST_START : LOOP_CHUNK_END;
+      else
+        next_mode = current_mode == LOOP_REQUEST_START ? LOOP_BODY : LOOP_CHUNK_DATA;
+    end else if ((current_mode == LOOP_BODY || current_mode == LOOP_CHUNK_DATA) && !beat_eos && !lost
+                 && current_remaining[27:6] == 22'd0 && current_remaining[5:0] > 6'(available)
+                 && current_remaining[5:0] < 6'(available) + 6'd16) begin
+      next_mode         = current_mode == LOOP_BODY ? LOOP_REQUEST_START : LOOP_CHUNK_END;
+      next_start        = current_remaining[3:0] - available[3:0];
+      next_window_start = ~((16'd1 << next_start) - 16'd1);
+      next_skipping     = 1'b1;
+    end
   end
 
   // Keep records at least two cycles apart
@@ -714,10 +739,15 @@ module hfc_parser_loop
       entered      <= 1'b0;
       last_eoh     <= 1'b0;
       take_owed    <= 1'b0;
+      skipping     <= 1'b0;
     end else begin
       last_eoh <= perform && header_pass && eoh_valid;
-      if (perform)
+      if (perform) begin
         take_owed <= owe_take || (take_owed && !take);
+        skipping  <= next_skipping;
+      end
+      if (flush)
+        skipping <= 1'b0;
       if (perform) begin
         mode         <= next_mode;
         start        <= next_start;

@@ -112,7 +112,7 @@ module parser_tb;
 
   hfc_parser u_parser (
     .clk, .rst_n, .flush (mbist_en),
-    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_new, .head_src, .head_pop,
+    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_eos, .head_new, .head_src, .head_pop,
     .context_valid, .context_data, .context_pop, .evict_valid, .evict_flow, .evict_data,
     .req_valid, .req_flow, .req_seq, .req_uri_hash, .req_host_hash, .req_ua_hash, .req_src,
     .req_stall, .req_done_early, .beat_retired, .parser_busy
