@@ -347,8 +347,55 @@ def build_ingress(run):
     run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
     for traffic in run.lanes:
         small_chunk_phase(run, traffic)
+    for traffic in run.lanes:
+        after_upload_phase(run, traffic)
     run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate",
-                  6: "opening POSTs of phase 5", 7: "line rate, figure only"}
+                  6: "opening POSTs of phase 5", 7: "line rate, figure only", 8: "line rate",
+                  9: "opening uploads of phase 8"}
+
+
+def after_upload_phase(run, traffic):
+    """Send plain requests of short header lines on eight flows in 64-byte segments, in phase 8,
+    after each of the flows has finished a chunked upload, in phase 9."""
+    rng = run.rng
+    uris = uri_pool(rng, traffic.lane, 16, longest=40)
+    hosts = [make_host(rng) for _ in range(4)]
+    group = rng.sample(range(model.FLOWS), 8)
+    source_of = {flow: rng.getrandbits(32) for flow in group}
+    started = set()
+
+    def send(flow, piece, phase, idle=0):
+        traffic.segment(flow, piece, source_of[flow], flow not in started, idle, phase)
+        started.add(flow)
+
+    def plain_stream():
+        host = rng.choice(hosts)
+        agent = rng.choice(AGENTS)
+        return padded_stream([name_start_request(rng, rng.choice(uris), host, agent)
+                              for _ in range(rng.randint(4, 10))])
+
+    # Each flow's upload, whose trailer the loop reports done before phase 8 begins
+    idle = 20
+    for flow in group:
+        head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                         (b"Transfer-Encoding", b"chunked")])
+        body = b"".join(b"%x\r\n" % size + b"u" * size + b"\r\n"
+                        for size in (rng.randint(100, 200), rng.randint(100, 200)))
+        stream = padded_stream([head + body + b"0\r\n\r\n"])
+        for offset in range(0, len(stream), 64):
+            send(flow, stream[offset:offset + 64], 9, idle)
+            idle = 0
+    streams = {flow: plain_stream() for flow in group}
+    idle = 20
+    start = traffic.cycles()
+    while traffic.cycles() - start < 1600:
+        flow = rng.choice(group)
+        send(flow, streams[flow][:64], 8, idle)
+        streams[flow] = streams[flow][64:] or plain_stream()
+        idle = 0
+    for flow, stream in streams.items():
+        for offset in range(0, len(stream), 64):
+            send(flow, stream[offset:offset + 64], 8)
 
 
 def small_chunk_upload(rng, uri, host, agent):
@@ -635,10 +682,11 @@ def build_latency(run):
     run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
     for traffic in run.lanes:
         bodies_then_other_get(run, traffic)
-    run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
-                  3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
-                  5: "verdict_latency_cycles", 6: "verdict_latency_cycles",
-                  7: "verdict_latency_cycles", 8: "verdict_latency_cycles"}
+    for traffic in run.lanes:
+        backlog_cases(run, traffic)
+    for traffic in run.lanes:
+        continued_framing_cases(run, traffic)
+    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 16)}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -742,6 +790,217 @@ def bodies_then_other_get(run, traffic):
             traffic.segment(flow, head + body, source, first, 32, 8)
             traffic.segment(other, rng.choice(gets), other_source, first, 0, 8)
             first = False
+
+
+def shortest_gets(rng, lane, count=4):
+    """Shortest GETs with one-byte URIs in the lane's own bank."""
+    gets = []
+    while len(gets) < count:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    return gets
+
+
+def short_uri(rng, lane, length):
+    """A URI of one or two bytes in the lane's own bank."""
+    prefix = b"/" if length == 2 else b""
+    while True:
+        uri = prefix + random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            return uri
+
+
+def aligned_head(rng, lane, method, headers, alignment, span=BEAT_BYTES):
+    """Pick the URI length that puts the end of headers at the given byte of a span."""
+    base = len(request_bytes(method, b"", headers))
+    uri_length = (alignment + 1 - base - 16) % span + 16
+    head = request_bytes(method, make_uri(rng, lane, True, uri_length, uri_length), headers)
+    assert (len(head) - 1) % span == alignment
+    return head
+
+
+class CaseFlows:
+    """Flows of one lane's appended cases, each opened with in_new at its first segment."""
+
+    def __init__(self, traffic, phase):
+        self.traffic = traffic
+        self.phase = phase
+        self.sources = {}
+
+    def send(self, flow, data, idle=0):
+        opening = flow not in self.sources
+        if opening:
+            self.sources[flow] = self.traffic.rng.getrandbits(32)
+        self.traffic.segment(flow, data, self.sources[flow], opening, idle, self.phase)
+
+
+BURST_HEADER_ENDS = (3, 7, 10, 13)
+BURST_BODY_LENGTHS = (1, 2, 3, 4)
+LATER_BEAT_HEADER_ENDS = (1, 6, 11, 15)
+LF_CHUNKS = (b"6\r\nhello\n\r\n", b"6\r\n\nhello\r\n", b"8\r\nab\r\n\r\ncd\r\n")
+NAME_SPLITS = (1, 2, 3, 4, 5, 6)
+
+
+def backlog_cases(run, traffic):
+    """Send the cases that load the ingress backlog in phases 9 to 15, one case a phase."""
+    rng = run.rng
+    lane = traffic.lane
+    gets = shortest_gets(rng, lane)
+    host = make_host(rng)
+
+    # Phase 9: a burst of four request ends in consecutive beats right behind a Content-Length
+    # body that ends a segment, the body's end of headers at bytes 3, 7, 10 and 13 of its beat
+    cases = CaseFlows(traffic, 9)
+    burst, poster = rng.sample(range(model.FLOWS), 2)
+    burst_tail = b""
+    post_tail = b""
+    for header_end in BURST_HEADER_ENDS:
+        for length in BURST_BODY_LENGTHS:
+            if post_tail:
+                cases.send(poster, post_tail, 40)
+            cases.send(burst, burst_tail + rng.choice(gets)[:16], 40)
+            framing = [(b"Host", host), (b"Content-Length", b"%d" % length)]
+            head = aligned_head(rng, lane, b"POST", framing, header_end)
+            stream = head + b"b" * length + rng.choice(gets)
+            cut = len(head) + BEAT_BYTES - 1 - header_end
+            cases.send(poster, stream[:cut], 40)
+            group = [rng.choice(gets) for _ in range(4)]
+            cases.send(burst, b"\r\n" + group[0] + group[1] + group[2] + group[3][:8])
+            burst_tail = group[3][8:]
+            post_tail = stream[cut:]
+    cases.send(poster, post_tail, 40)
+    cases.send(burst, burst_tail)
+
+    # Phase 10: a Content-Length body that ends at bytes 0 to 3 of a later beat than its headers,
+    # then four shortest GETs in the same segment, or in another flow's segment right after it
+    cases = CaseFlows(traffic, 10)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for header_end in LATER_BEAT_HEADER_ENDS:
+        for body_end in range(4):
+            for later in (1, 2):
+                length = BEAT_BYTES - 1 - header_end + BEAT_BYTES * (later - 1) + body_end + 1
+                framing = [(b"Host", host), (b"Content-Length", b"%d" % length)]
+                head = aligned_head(rng, lane, b"POST", framing, header_end)
+                four = b"".join(rng.choice(gets) for _ in range(4))
+                cases.send(poster, head + b"b" * length + four, 40)
+                head = aligned_head(rng, lane, b"POST", framing, header_end)
+                cases.send(poster, head + b"b" * length, 40)
+                cases.send(other, b"".join(rng.choice(gets) for _ in range(4)))
+
+    # Phase 11: chunked uploads whose first chunk has an LF at the end or start of its data, or
+    # an empty line inside it, then 24 one-byte chunks, in 32-byte segments with another flow's
+    # shortest GET after each
+    cases = CaseFlows(traffic, 11)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    framing = [(b"Host", host), (b"Transfer-Encoding", b"chunked")]
+    for first_chunk in LF_CHUNKS:
+        for alignment in (2, 11, 20, 29):
+            head = aligned_head(rng, lane, b"POST", framing, alignment, 32)
+            stream = head + first_chunk + b"1\r\nx\r\n" * 24 + b"0\r\n\r\n"
+            for number, offset in enumerate(range(0, len(stream), 32)):
+                cases.send(poster, stream[offset:offset + 32], 40 if number == 0 else 0)
+                cases.send(other, rng.choice(gets))
+
+    # Phase 12: a flow that leaves the 16-entry history inside a Content-Length line, and comes
+    # back with the line's LF, its body and a GET in one segment, among 24 flows
+    cases = CaseFlows(traffic, 12)
+    flows = rng.sample(range(model.FLOWS), 24)
+    for _ in range(4):
+        order = rng.sample(flows, 22)
+        poster, other, passing = order[0], order[1], order[2:]
+        uri = short_uri(rng, lane, 2)
+        cases.send(poster, b"POST " + uri + b" HTTP/1.1\r\nContent-Length: 5\r", 40)
+        for flow in passing:
+            cases.send(flow, rng.choice(gets))
+        cases.send(poster, b"\nHost: abcdefghi" + b"\r\n\r\nhello" + rng.choice(gets))
+        cases.send(other, rng.choice(gets))
+
+    # Phase 13: back-to-back segments of one flow split inside the Content-Length name, the
+    # second one right after the first
+    cases = CaseFlows(traffic, 13)
+    poster = rng.randrange(model.FLOWS)
+    for split in NAME_SPLITS:
+        for _ in range(2):
+            uri = make_uri(rng, lane, True, 17, 17)
+            value = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(7 - split))
+            first = b"POST " + uri + b" HTTP/1.1\r" + b"\nHost: " + value + b"\r\n"
+            first += b"Content-Length"[:split]
+            assert len(first) == 48
+            cases.send(poster, first, 40)
+            cases.send(poster, b"Content-Length: 1\r\n\r\n"[split:] + b"x" + rng.choice(gets))
+
+    # Phase 14: a segment whose first beat ends the headers of a request with a body at an idle
+    # port, where the bench shows another flow while the beat waits
+    cases = CaseFlows(traffic, 14)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for _ in range(4):
+        uri = short_uri(rng, lane, 1)
+        length_head = b"POST " + uri + b" HTTP/1.1\r\nContent-Length: 1\r\n"
+        chunked_head = b"POST " + uri + b" HTTP/1.1\r\nTransfer-Encoding: chunked\r\n"
+        get = rng.choice(gets)
+        variants = [
+            (length_head, b"\r\nx" + get[:13], get[13:]),
+            (chunked_head, b"\r\n1\r\nA\r\n0\r\n\r\n" + get[:3], get[3:]),
+            (chunked_head, b"\r\n1\r\nA\r\n1\r\nB\r\n0\r", b"\n\r\n" + get),
+        ]
+        for earlier, first, second in variants:
+            assert len(first) == BEAT_BYTES
+            cases.send(poster, earlier, 40)
+            cases.send(poster, first + second, 16)
+            cases.send(other, rng.choice(gets))
+
+    # Phase 15: a GET with a Content-Type header and no body, its end of headers at each byte of
+    # a beat, then another flow's shortest GET
+    cases = CaseFlows(traffic, 15)
+    sender, other = rng.sample(range(model.FLOWS), 2)
+    for alignment in range(BEAT_BYTES):
+        head = aligned_head(rng, lane, b"GET", [(b"Host", host), (b"Content-Type", b"text/plain")],
+                            alignment)
+        cases.send(sender, head, 40)
+        cases.send(other, rng.choice(gets))
+
+
+def continued_framing_cases(run, traffic):
+    """Send framing headers that a continued segment carries on, in phase 13 after its other cases,
+    each with another flow's burst of four shortest GETs right behind it."""
+    rng = run.rng
+    lane = traffic.lane
+    gets = shortest_gets(rng, lane)
+    host = make_host(rng)
+
+    def burst():
+        group = [rng.choice(gets) for _ in range(4)]
+        return b"\r\n" + group[0] + group[1] + group[2] + group[3]
+
+    # A Content-Length line ends a segment, and the next segment of the flow, sent back to back,
+    # opens with the end of headers at byte 1, 6, 9 or 13 and a short body
+    cases = CaseFlows(traffic, 13)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for header_end in (1, 6, 9, 13):
+        for length in (1, 3):
+            head = request_bytes(b"POST", make_uri(rng, lane, True, 4, 8),
+                                 [(b"Host", host), (b"Content-Length", b"%d" % length)])
+            cases.send(poster, head[:-2], 40)
+            line = b"" if header_end == 1 else b"Y: " + b"y" * (header_end - 6) + b"\r\n"
+            cases.send(poster, line + b"\r\n" + b"b" * length + rng.choice(gets))
+            cases.send(other, burst())
+
+    # The first letters of Content-Length end a segment, one or two more follow in a segment of one
+    # or two bytes, and the rest of the name in the next segment
+    cases = CaseFlows(traffic, 13)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    name = b"Content-Length"
+    for split in (1, 2, 3):
+        for short in (1, 2):
+            for length in (1, 4):
+                head = request_bytes(b"POST", make_uri(rng, lane, True, 4, 8),
+                                     [(b"Host", host), (b"Content-Length", b"%d" % length)])
+                start = head.index(name)
+                cases.send(poster, head[:start + split], 40)
+                cases.send(poster, head[start + split:start + split + short], 0)
+                cases.send(poster, head[start + split + short:] + b"b" * length + rng.choice(gets), 0)
+                cases.send(other, burst(), 0)
 
 
 def segments_scenarios(run, traffic):

@@ -2,6 +2,7 @@
 # Reference model tests
 
 import os
+import re
 import random
 import sys
 import tempfile
@@ -536,34 +537,43 @@ def test_committed_vectors_are_current():
                     assert fresh.read() == stored.read(), (run, name)
 
 
-APPENDED_CASES = {"ingress": "small_chunk_phase", "latency": "bodies_then_other_get",
-                  "segments": "framing_splits"}
+# Cases appended to each run, in the order in which they were appended
+APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase"),
+                  "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases"),
+                  "segments": ("framing_splits",)}
 
 
 def test_appended_cases_leave_earlier_vectors():
     runs = sorted(APPENDED_CASES)
     with tempfile.TemporaryDirectory() as folder:
         gen_vectors.main(["--out", os.path.join(folder, "full"), "--runs"] + runs)
-        kept = {name: getattr(gen_vectors, name) for name in APPENDED_CASES.values()}
-        try:
-            for name in APPENDED_CASES.values():
-                setattr(gen_vectors, name, lambda run, traffic: None)
-            gen_vectors.main(["--out", os.path.join(folder, "cut"), "--runs"] + runs)
-        finally:
-            for name, function in kept.items():
-                setattr(gen_vectors, name, function)
 
-        # Compare each file without its end line, which the full file carries further on
-        for run in runs:
-            def lines(version, name):
-                with open(os.path.join(folder, version, run, name)) as stream:
-                    return stream.read().splitlines()
-            assert lines("cut", "config.hex") == lines("full", "config.hex"), run
-            for lane in range(4):
-                for kind in ("beats", "verdicts"):
-                    name = "lane%d.%s.hex" % (lane, kind)
-                    cut, full = lines("cut", name)[:-1], lines("full", name)[:-1]
-                    assert len(full) > len(cut) and full[:len(cut)] == cut, (run, name)
+        # Leave out each appended case and all that followed it, one level at a time
+        for level in range(max(len(names) for names in APPENDED_CASES.values())):
+            cut_runs = [run for run in runs if len(APPENDED_CASES[run]) > level]
+            names = [name for run in cut_runs for name in APPENDED_CASES[run][level:]]
+            cut_folder = os.path.join(folder, "cut%d" % level)
+            kept = {name: getattr(gen_vectors, name) for name in names}
+            try:
+                for name in names:
+                    setattr(gen_vectors, name, lambda run, traffic: None)
+                gen_vectors.main(["--out", cut_folder, "--runs"] + cut_runs)
+            finally:
+                for name, function in kept.items():
+                    setattr(gen_vectors, name, function)
+
+            # Compare each file without its end line, which the full file carries further on
+            for run in cut_runs:
+                def lines(version, name):
+                    with open(os.path.join(version, run, name)) as stream:
+                        return stream.read().splitlines()
+                full_folder = os.path.join(folder, "full")
+                assert lines(cut_folder, "config.hex") == lines(full_folder, "config.hex"), run
+                for lane in range(4):
+                    for kind in ("beats", "verdicts"):
+                        name = "lane%d.%s.hex" % (lane, kind)
+                        cut, full = lines(cut_folder, name)[:-1], lines(full_folder, name)[:-1]
+                        assert len(full) > len(cut) and full[:len(cut)] == cut, (run, level, name)
 
 
 def test_latency_phase_8_alignments():
@@ -594,6 +604,187 @@ def test_latency_phase_8_alignments():
             assert len(heads) == 5, lane
             for body in heads:
                 assert heads[body] == set(range(16)) == ends[body], (lane, body)
+
+
+def latency_segments(folder, lane):
+    """Split a lane's beats into segments, with the offsets of the request ends the model finds."""
+    parser = model.LaneParser(lane)
+    segments = []
+    for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
+        if line >> 239 & 1:
+            break
+        count = line >> 208 & 0xFFFF
+        flow = line >> 192 & 0x1FF
+        data = (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+        flow_parser = parser.flow(flow)
+        if line >> 224 & 1:
+            flow_parser.begin_segment(line >> 128 & model.MASK32, bool(line >> 226 & 1))
+            segments.append({"flow": flow, "phase": line >> 232 & 0xF, "idle": line >> 240,
+                             "beats": [], "text": b"", "ends": []})
+        segment = segments[-1]
+        for position, byte in enumerate(data):
+            if flow_parser.feed(byte) is not None:
+                segment["ends"].append(len(segment["text"]) + position)
+        segment["beats"].append(data)
+        segment["text"] += data
+    return segments
+
+
+def content_length(text):
+    start = text.index(b"Content-Length: ") + 16
+    return int(text[start:text.index(b"\r", start)])
+
+
+def check_backlog_phases(folder):
+    """Check the layout of latency phases 9 to 15 in every lane and return the cases found."""
+    found = {phase: set() for phase in range(9, 16)}
+    for lane in range(4):
+        segments = latency_segments(folder, lane)
+        by_phase = {phase: [] for phase in range(9, 16)}
+        for index, segment in enumerate(segments):
+            if segment["phase"] in by_phase:
+                by_phase[segment["phase"]].append(index)
+
+        def after(index):
+            return segments[index + 1] if index + 1 < len(segments) else None
+
+        # Phase 9: a 64-byte burst with an end in each beat right behind a body that ends a segment
+        for index in by_phase[9]:
+            burst = segments[index]
+            if len(burst["text"]) != 64:
+                continue
+            body = segments[index - 1]
+            assert burst["idle"] == 0 and burst["flow"] != body["flow"], (lane, index)
+            assert burst["ends"] == [1, 19, 37, 55], (lane, index, burst["ends"])
+            assert len(body["beats"][-1]) == 16 and body["ends"][-1] >= len(body["text"]) - 16
+            found[9].add((body["ends"][-1] % 16, content_length(body["text"])))
+
+        # Phase 10: a body ending at bytes 0 to 3 of a later beat, then four GETs
+        for index in by_phase[10]:
+            post = segments[index]
+            if not post["text"].startswith(b"POST "):
+                continue
+            head_end = post["ends"][0]
+            last = head_end + content_length(post["text"])
+            assert last // 16 > head_end // 16 and last % 16 <= 3, (lane, index)
+            if len(post["ends"]) == 5:
+                form = "same flow"
+            else:
+                other = after(index)
+                assert len(post["text"]) == last + 1 and other["flow"] != post["flow"]
+                assert other["idle"] == 0 and len(other["ends"]) == 4, (lane, index)
+                form = "other flow"
+            found[10].add((form, head_end % 16, last % 16, last // 16 - head_end // 16))
+
+        # Phase 11: chunked uploads in 32-byte segments, another flow's GET after each segment
+        uploads = {}
+        for index in by_phase[11]:
+            segment = segments[index]
+            if len(segment["ends"]) == 1 and segment["text"].startswith(b"GET "):
+                continue
+            following = after(index)
+            assert len(segment["text"]) <= 32 and following["idle"] == 0
+            assert following["flow"] != segment["flow"] and len(following["ends"]) == 1
+            uploads[segment["flow"]] = uploads.get(segment["flow"], b"") + segment["text"]
+        for stream in uploads.values():
+            for upload in stream.split(b"POST ")[1:]:
+                body = upload[upload.index(b"\r\n\r\n") + 4:]
+                first = body[:len(body) - 24 * 6 - 5]
+                assert body[len(first):] == b"1\r\nx\r\n" * 24 + b"0\r\n\r\n", (lane, body)
+                found[11].add(first)
+
+        # Phase 12: a flow out of the history comes back with the LF of its Content-Length line
+        flows = {segments[index]["flow"] for index in by_phase[12]}
+        assert len(flows) == 24, (lane, len(flows))
+        for position, index in enumerate(by_phase[12]):
+            segment = segments[index]
+            if not segment["text"].startswith(b"\nHost: "):
+                continue
+            beats = segment["beats"]
+            assert beats[0] == b"\nHost: abcdefghi" and beats[1][:9] == b"\r\n\r\nhello"
+            assert beats[1][9:13] == b"GET " and beats[2] == b"TTP/1.1\r\n\r\n", (lane, beats)
+            earlier = [other for other in by_phase[12][:position]
+                       if segments[other]["flow"] == segment["flow"]][-1]
+            assert segments[earlier]["text"].endswith(b"Content-Length: 5\r")
+            passing = {segments[other]["flow"] for other in range(earlier + 1, index)}
+            assert len(passing) == index - earlier - 1 == 20, (lane, index, len(passing))
+            assert segment["flow"] not in passing
+            assert after(index)["flow"] != segment["flow"] and after(index)["idle"] == 0
+            found[12].add(len(passing))
+
+        # Phase 13: a Content-Length name split over back-to-back segments of one flow
+        for index in by_phase[13]:
+            first = segments[index]
+            if not first["text"].startswith(b"POST "):
+                continue
+            second = after(index)
+            # The continued framing cases: a Content-Length line that ends a segment, or the
+            # name's first letters with one or two more in a segment of their own
+            if re.search(rb"Content-Length: \d\r\n$", first["text"]):
+                assert second["flow"] == first["flow"] and second["idle"] == 0
+                found.setdefault("length line", set()).add(second["ends"][0])
+                continue
+            if len(second["text"]) <= 2:
+                assert second["flow"] == first["flow"] and second["idle"] == 0
+                split = first["text"].rindex(b"\r\n") + 2
+                assert (first["text"][split:] + second["text"] + after(index + 1)["text"]).startswith(b"Content-Length")
+                found.setdefault("short name", set()).add((len(first["text"]) - split, len(second["text"])))
+                continue
+            assert second["flow"] == first["flow"] and second["idle"] == 0
+            assert len(first["text"]) == 48 and first["beats"][-1].startswith(b"\nHost: ")
+            split = first["text"].rindex(b"\r\n") + 2
+            name = first["text"][split:]
+            assert name + second["text"][:21 - len(name)] == b"Content-Length: 1\r\n\r\n"
+            if name == b"Conte":
+                assert second["beats"][0] == b"nt-Length: 1\r\n\r\n"
+                assert second["beats"][1][:5] == b"xGET " and second["beats"][2] == b"\n\r\n"
+            found[13].add(len(name))
+
+        # Phase 14: headers that end in the first beat of a segment after an idle gap
+        for index in by_phase[14]:
+            segment = segments[index]
+            if not segment["text"].startswith(b"\r\n"):
+                continue
+            earlier = segments[index - 1]
+            assert earlier["flow"] == segment["flow"] and segment["idle"] >= 10
+            assert len(segment["beats"][0]) == 16 and segment["ends"][0] == 1, (lane, index)
+            first = segment["beats"][0]
+            if earlier["text"].endswith(b"Content-Length: 1\r\n"):
+                assert first[:7] == b"\r\nxGET " and segment["beats"][1] == b"1\r\n\r\n", (lane, first)
+                found[14].add(b"\r\nxGET")
+            else:
+                assert earlier["text"].endswith(b"Transfer-Encoding: chunked\r\n")
+                assert first in (b"\r\n1\r\nA\r\n0\r\n\r\nGET", b"\r\n1\r\nA\r\n1\r\nB\r\n0\r"), (lane, first)
+                found[14].add(first)
+
+        # Phase 15: a Content-Type header without a body, at each byte of a beat
+        for index in by_phase[15]:
+            segment = segments[index]
+            if b"Content-Type: text/plain\r\n" not in segment["text"]:
+                continue
+            assert segment["ends"] == [len(segment["text"]) - 1]
+            assert after(index)["flow"] != segment["flow"] and after(index)["idle"] == 0
+            found[15].add(segment["ends"][0] % 16)
+    return found
+
+
+def test_latency_backlog_phases():
+    """Latency phases 9 to 15 must hold every case of the backlog rule on every lane."""
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "latency"])
+        found = check_backlog_phases(os.path.join(folder, "latency"))
+    assert found[9] == {(end, length) for end in gen_vectors.BURST_HEADER_ENDS
+                        for length in gen_vectors.BURST_BODY_LENGTHS}, found[9]
+    assert found[10] == {(form, end, last, later) for form in ("same flow", "other flow")
+                         for end in gen_vectors.LATER_BEAT_HEADER_ENDS
+                         for last in range(4) for later in (1, 2)}, found[10]
+    assert found[11] == set(gen_vectors.LF_CHUNKS), found[11]
+    assert found[12] == {20}
+    assert found[13] == set(gen_vectors.NAME_SPLITS), found[13]
+    assert found["length line"] == {1, 6, 9, 13}, found["length line"]
+    assert found["short name"] == {(split, short) for split in (1, 2, 3) for short in (1, 2)}, found["short name"]
+    assert found[14] == {b"\r\nxGET", b"\r\n1\r\nA\r\n0\r\n\r\nGET", b"\r\n1\r\nA\r\n1\r\nB\r\n0\r"}, found[14]
+    assert found[15] == set(range(16)), found[15]
 
 
 def virus_faults(folder, recent=4):

@@ -155,6 +155,7 @@ module hfc_tb;
   int           ready_percent      = 100;
   bit   [3:0]   hold_verdicts      = 4'h0;
   bit           idle_flow_changes  = 1'b0;
+  bit   [15:0]  idle_flow_phases   = 16'h0000;
 
   logic [3:0]   drive_valid = 4'h0;
   logic [127:0] lane_data  [4];
@@ -310,8 +311,8 @@ module hfc_tb;
 
       drive_valid[lane]    <= (lane_state[lane] == LANE_OFFER);
       lane_data[lane]      <= current[lane].data;
-      lane_flow[lane]      <= (idle_flow_changes && lane_state[lane] != LANE_OFFER) ? ~current[lane].flow
-                                                                                    : current[lane].flow;
+      lane_flow[lane]      <= ((idle_flow_changes || idle_flow_phases[current[lane].phase])
+                               && lane_state[lane] != LANE_OFFER) ? ~current[lane].flow : current[lane].flow;
       lane_bytes[lane]     <= 5'(current[lane].bytes);
       lane_sos[lane]       <= current[lane].sos;
       lane_eos[lane]       <= current[lane].eos;
@@ -1019,6 +1020,7 @@ module hfc_tb;
     check_line_rate(5, "ingress phase 5, eight flows after a POST each, 16-byte segments", misses);
     line_rate_share(7, "ingress phase 7, an upload of 1- to 15-byte chunks among eight flows", small_chunk_share);
     $display("FIGURE small_chunk_upload_line_share %0.4f", small_chunk_share);
+    check_line_rate(8, "ingress phase 8, plain requests on eight flows after each one's chunked upload", misses);
     if (misses != "")
       fail($sformatf("ingress below %0.3f of line rate: %s", LINE_RATE_SHARE, misses));
   endtask
@@ -1068,7 +1070,11 @@ module hfc_tb;
 
   task automatic test_latency();
     int vectors_largest;
+
+    // Show another flow while phase 14's beats wait, so that its segments open at an idle port
+    idle_flow_phases = 16'h4000;
     run_case("latency");
+    idle_flow_phases = 16'h0000;
     vectors_largest = largest_latency();
     for (int phase = 1; phase < phase_count; phase++)
       note_phase_latency(phase);
