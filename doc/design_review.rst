@@ -184,3 +184,114 @@ Second review
      - +test=workload, phases 1 to 5 of tests/cases/ingress, each held to
        0.995 of line rate; +test=latency phases 6 and 7 for another flow's
        GET between the segments of a chunked body
+
+Third review
+============
+
+The admission rule for bodies was changed to the backlog rule of the
+specification (Ingress and admission, Requests with a body), with the loop's
+chunk boundaries folded into one pass. The changed plan was reviewed against
+the requirements alone, by working byte streams through the charges, the
+backlog and the loop's passes cycle by cycle. Latency phases 9 to 15 of
+test=latency hold the review's cases, each also run on a copy of the RTL
+without the backlog closure, where cases T2 to T7 exceed 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The in_ready formula kept the old hold terms, and the latency and
+       ingress load sections still described the hold.
+     - serious
+     - The formula takes the backlog term, and the sections describe the new
+       rule and its figures.
+     - the lane's ingress unit test (the port closes behind a framing end)
+   * - T2
+     - With U_max 5, four shortest requests ending in consecutive beats of
+       another flow right behind a Content-Length body reach 15 cycles,
+       because the client counter's spacing already takes the fourth to 14.
+     - serious
+     - U_max is 6, and a beat with a possible end accepted while the backlog
+       is above 4 closes the port for a cycle, so no run of request ends
+       starts behind a backlog.
+     - +test=latency phase 9 (14 cycles)
+   * - T3
+     - A Content-Length body that ends in a later beat than its headers costs
+       a pass that no charge covers. Four shortest GETs after it in the same
+       segment reach 15 cycles.
+     - serious
+     - A pass that takes a beat whole with a body or chunk ending inside the
+       segment's next beat starts that beat's pass behind the end, so the end
+       costs no pass. A segment's last beat keeps the stop, which the segment
+       gap absorbs.
+     - +test=latency phase 10 (14 cycles)
+   * - T4
+     - Chunk data that ends or begins with LF, or holds an empty line, was
+       taken as the trailer's end and cleared the chunk mark, so the small
+       chunks after it were charged as plain beats (20 cycles).
+     - serious
+     - The loop reports each finished trailer by flow, and only that report
+       clears the chunk mark. A framing end still owed drops the report.
+     - +test=latency phase 11 (14 cycles); +test=workload ingress phase 8
+       (0.9995), which fails at 0.8892 if the mark is never cleared
+   * - T5
+     - An end that rests on the assumed line ends of a flow missing from the
+       history cleared the framing marks before the real end of headers (17
+       cycles).
+     - serious
+     - Such an end is charged as a framing end but clears no mark.
+     - +test=latency phase 12 (13 cycles)
+   * - T6
+     - The first beat of a segment at an idle port was taken without marks
+       and did not close the port, so a request in the next beat waited for
+       its decision (18 cycles).
+     - serious
+     - That beat closes the port for the next cycle if it has a possible end,
+       and is charged from the late lookup.
+     - +test=latency phase 14 (13 cycles)
+   * - T7
+     - Back-to-back segments of one flow split inside a framing name might
+       see stale marks.
+     - none
+     - No fault: the record of a segment's end is bypassed to the next
+       segment's lookup. The case is kept as a test, with segments that end
+       a Content-Length line and names split over a one- or two-byte segment.
+     - +test=latency phase 13 (13 cycles)
+   * - T8
+     - A chunk data line that begins with cont or tran made a later possible
+       end in the body a framing end, charged less than its chunks.
+     - minor
+     - A beat that holds both is charged the larger charge, and a framing end
+       inside a chunked body never clears the chunk mark.
+     - +test=latency phase 11
+   * - T9
+     - A request line that begins with Content-Type, and other lines that
+       begin with cont, are charged as a Content-Length decision. 64-byte
+       requests with such a header run at about 0.6 of line rate.
+     - minor
+     - None. The charge needs only the first four letters, which keeps the
+       ready flag's path short. The cost is throughput only, and no load of
+       the specification carries such headers.
+     - +test=latency phase 15 (12 cycles); the ingress unit test
+   * - T10
+     - An MBIST start in the middle of a body might leave the loop, the marks
+       or the backlog inconsistent.
+     - minor
+     - The sweep after the test clears the contexts and the loop's flow, and
+       the backlog returns to 0 as the parser drains. The flow continues at
+       sequence 0.
+     - +test=tap_mbist (start inside a 1,560-byte body)
+   * - T11
+     - The chunked upload among eight flows cannot reach 0.995 of line rate
+       with U_max 4.
+     - serious
+     - U_max is 6, and a Transfer-Encoding decision is charged exactly when
+       its beat holds only a size line after the end of headers.
+     - +test=workload ingress phase 4 (0.9957, goal
+       bench_min_chunked_upload_line_share)

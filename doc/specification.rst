@@ -417,9 +417,11 @@ cycle after it is accepted, from the codes kept with the beat:
 
    * - Beat
      - c(b)
-   * - a beat with a possible end, of a request with a framing mark
-     - 2 + D + max(1, L'), with D = 4 if the request has a line that begins
-       with cont, else 2
+   * - a beat with a possible end, of a request with a length mark
+     - 6 + max(1, L')
+   * - a beat with a possible end, of a request with only a chunked mark
+     - 3 + R + S, where R is 1 if bytes follow the first possible end, and S
+       is 0 if L' is 1 and the byte after the end is not a 0, else L'
    * - a beat of a flow with the chunk mark
      - 1 + L
    * - any other beat
@@ -430,10 +432,13 @@ end. Each pass of the loop that ends before the end of its beat ends at a
 framing event, and in a legal chunked body every such event has its own LF in
 the beat: the LF of the size line before a chunk's data, the LF of the CR LF
 after it, the LF of the last chunk's size line or the LF that ends the
-trailer. A beat of a chunked body therefore takes at most 1 + L passes. In a
-beat that ends the headers, D counts the decision, and 1 + max(1, L') the
-passes after it, which for a Content-Length body include the pass that ends the
-body inside the beat.
+trailer. A beat of a chunked body therefore takes at most 1 + L passes. A beat
+that ends the headers of a request with a length mark takes its pass, four
+decision cycles and 1 + max(1, L') passes after them, which include the pass
+that ends a body inside the beat. With only a chunked mark the decision takes
+two cycles. The pass behind it stops only at a chunk that ends inside the beat,
+which needs a second LF, or at a last chunk, whose size line begins with 0. A
+beat that holds both marks' framing end is charged the larger of its charges.
 
 U is the sum of c(b) over the beats accepted and not yet finished by the loop,
 less the loop cycles already spent on the oldest of them. The loop keeps a
@@ -444,10 +449,14 @@ is loaded with the earlier rule and the new term
 
    in_ready = ... and (U' + v <= U_max)
 
-where v is 1 if a beat is accepted in this cycle. A beat with a possible end
-and M closes the port for the next cycle (the term not (a = 1 and M = 1)),
-because its charge is not known in time. This includes the first beat of a
-segment whose flow was not looked up in the cycle before.
+where v is 1 if a beat is accepted in this cycle, and U_max is 6. A beat with
+a possible end and M closes the port for the next cycle (the term not (a = 1
+and M = 1)), because its charge is not known in time. This includes the first
+beat of a segment whose flow was not looked up in the cycle before. A beat with
+a possible end that is accepted while U is above 4 also closes the port for the
+next cycle. Requests that end in consecutive beats queue for the client
+counter, whose two-cycle spacing already takes the fourth of them to 14
+cycles, so a request end behind a backlog must not start such a run.
 
 Marks
    For the current segment the ingress keeps the length mark (a line that
@@ -826,7 +835,13 @@ bits) and the chunk size, gathered from its hex digits as they arrive, are held
 in the loop.
 
 A chunk boundary takes one pass, and a chunk's data is entered in the pass
-that ends its size line:
+that ends its size line. A pass that takes a beat whole in BODY or CHUNK_DATA,
+with a remaining length that ends inside the segment's next beat, starts that
+beat's pass behind the body's or the data's end (in REQUEST_START or CHUNK_END),
+so the end costs no pass of its own. If that beat turns out to be no longer than
+the remaining length, it is taken whole as body or data. A segment's last beat
+keeps the stop, because the flow's next segment may be short, and the segment
+gap absorbs its cycle.
 
 * A pass that starts in CHUNK_END or CHUNK_END_LF takes the CR LF, the next
   size line and the start of the next chunk's data.
@@ -835,7 +850,8 @@ that ends its size line:
   or ends one or two bytes before it with a CR, an LF or a CR LF after it.
   Otherwise it stops at the data's first byte.
 * A pass in CHUNK_DATA stops at the data's end, unless that is the beat's end
-  or only a CR, an LF or a CR LF follows in the beat.
+  or only a CR, an LF or a CR LF follows in the beat, or the data started in
+  an earlier beat of the segment (see above).
 
 Each pass therefore meets at most one size line and one data end, which keeps
 the loop's depth within a cycle: the size line is read from the class stage's
@@ -852,8 +868,8 @@ pass that ends early ends at a known offset and the loop never loses its place.
      - one per beat
    * - a request with a Content-Length body
      - one per beat, plus one if bytes follow the end of headers in its beat,
-       plus four decision cycles, plus one if the body ends more than two bytes
-       before the end of a beat
+       plus four decision cycles, plus one if the body ends inside the beat of
+       its headers or inside a segment's first beat
    * - a request with Transfer-Encoding, or an invalid or zero
        Content-Length
      - one per beat, plus one if bytes follow the end of headers in its beat,
@@ -861,14 +877,14 @@ pass that ends early ends at a known offset and the loop never loses its place.
    * - body bytes
      - one per beat of at most 16 bytes
    * - a chunk boundary (data end, CR LF, size line) inside a beat
-     - one more, and none if the data ends at the beat's end
+     - none if the data started in an earlier beat of the segment, else one
    * - a chunk whose data starts and ends inside one beat
      - two more
    * - the last chunk (size 0) and trailer
      - one pass ending at the size line, then one pass ending at the empty line
 
 A run of one-byte chunks therefore costs about two cycles a chunk, and large
-chunks cost one cycle at each boundary. Requests of 18 bytes or more hold at
+chunks cost nothing at their boundaries inside a segment. Requests of 18 bytes or more hold at
 most one end of headers in a 16-byte beat, so header-only traffic of such
 requests runs at one beat per cycle with the request ends anywhere in the
 beat. req_valid pulses are at least two cycles apart, and a pass that would
@@ -1419,16 +1435,23 @@ crossbar for its bank adds one, which the limit excludes as bank contention. A
 scrub access of the client counter or of a URI bank can take the slot that a
 request would have used, which delays that request by one slot. Each cycle
 that the request's beat waits in the parser's FIFOs, behind a pass that
-stopped early, also adds one. A request with Content-Length or
-Transfer-Encoding stops its pass at the end of headers for two or four
-decision cycles, and a body or chunk event stops one more pass each. A request
-accepted right behind it would wait 6 cycles behind a short Content-Length
-body, and up to 16 behind the chunks of another flow. The admission rule
-holds the port after such a request's possible ends of headers and after each
-segment of a chunked body that holds an LF (see Requests with a body under
-Ingress and admission), which leaves a wait of
-one cycle at most, behind the pass that ends a Content-Length body or behind a
-beat with two ends of headers. The latency is then 13 cycles.
+stopped early or a decision, also adds one.
+
+The backlog U of the admission rule bounds that wait (see Requests with a
+body). A beat accepted in cycle 0 has its pass at edge 3. In a cycle in which
+the port takes a beat each cycle and no beat costs more than one pass, U' + v
+is 4: the beats accepted in the three cycles before, which the ingress still
+counts, and the beat in flight. With U_max = 6 a request beat is admitted
+behind at most two loop cycles that its own pipeline does not hide, and the
+charges are upper bounds for legal traffic. One cost is not charged: a
+Content-Length body that ends inside the first beat of the flow's next
+segment stops that beat's pass, which the idle cycle before that segment
+absorbs. Requests that end in consecutive beats wait for the client counter,
+which takes one request per two cycles, so the fourth of four such requests
+takes 14 cycles with no backlog. A request end accepted while U is above 4
+therefore closes the port for a cycle, which keeps such runs from starting
+behind a backlog. The lane's ingress has no top input register, so the 14
+cycles leave two cycles for these waits.
 
 The latency run (test=latency) measures single requests, back-to-back
 shortest requests on one flow and on interleaved flows, and a POST followed
@@ -1437,50 +1460,55 @@ Content-Length, or is chunked as one chunk of 2 bytes or chunks of 1 and 3
 bytes, each followed by the last chunk. Each body ends once at every byte of a
 beat. Phase 6 sends a POST with 24 one-byte chunks in 32-byte segments, and
 the shortest GET of another flow after each segment. Phase 7 does the same
-with 24 chunks of 20 to 70 bytes, so that many segments hold no LF and the GET
-follows them without a hold. Its GETs take 12 cycles.
+with 24 chunks of 20 to 70 bytes. Phase 8 sends each body of phases 4 and 5
+with its end of headers at every byte of a beat, followed at once by another
+flow's shortest GET. Phases 9 to 15 hold the cases of the third design review
+(doc/design_review.rst, T2 to T9): a burst of four request ends behind a
+Content-Length body, bodies that end at bytes 0 to 3 of a later beat, chunk
+data with an LF or an empty line in it, a flow that leaves the history inside
+a framing line, framing names and lines split over back-to-back segments,
+headers that end in the first beat at an idle port, and a Content-Type header
+without a body. The run ends with a Content-Length and a chunked body whose
+headers end in the first beat of a segment at an idle port.
 
-.. list-table:: Latency behind a body, largest over the body's positions and the four lanes
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 60 20
 
-   * - Body
-     - POST
-     - GET, port held
-     - GET, without the hold
-   * - Content-Length 1
+   * - Phase
+     - Cycles
+   * - 1, single requests
      - 12
+   * - 2, back-to-back shortest requests on one flow
      - 13
-     - 18
-   * - Content-Length 6
+   * - 3, the same on interleaved flows
      - 12
+   * - 4, Content-Length bodies, GET on the POST's flow
      - 13
-     - 18
-   * - Content-Length 16
-     - 12
+   * - 5, chunked bodies, GET on the POST's flow
      - 13
-     - 18
-   * - chunked, one 2-byte chunk
+   * - 6, 24 one-byte chunks, another flow's GET after each segment
+     - 13
+   * - 7, 24 chunks of 20 to 70 bytes, the same
+     - 13
+   * - 8, each body at every alignment, another flow's GET behind it
      - 12
+   * - 9, four request ends behind a Content-Length body
+     - 14
+   * - 10, bodies that end early in a later beat, four GETs behind
+     - 14
+   * - 11, chunk data with an LF or an empty line
+     - 14
+   * - 12, a flow that leaves the history inside a Content-Length line
+     - 13
+   * - 13, framing names and lines over back-to-back segments
+     - 13
+   * - 14, headers that end in the first beat at an idle port
+     - 13
+   * - 15, a Content-Type header without a body
      - 12
-     - 20
-   * - chunked, chunks of 1 and 3 bytes
-     - 12
-     - 12
-     - 23
-   * - chunked, 24 chunks of 1 byte, GET of another flow
-     - 12
-     - 12
-     - 28
-   * - chunked, 24 chunks of 20 to 70 bytes, GET of another flow
-     - 12
-     - 12
-     - not run
-
-The GET takes 13 cycles when the body's last byte lies in a later beat than
-the POST's end of headers and is not the last byte of its beat, because the
-pass that ends the body then stops early. Otherwise it takes 12. The column
-without the hold is the frozen RTL's (runs/07).
+   * - headers ending at an idle port
+     - 13
 
 Throughput
 ==========
@@ -1510,7 +1538,9 @@ Headers, flow counts and bodies must not slow a lane below its line rate, a
 beat per cycle and one lost cycle per segment boundary. After its own vectors
 the workload run (test=workload) resets the core and sends five loads from
 tests/cases/ingress, one phase each. Each lane must take at least 0.995 of its
-line rate over the phase, counted from the first offer to the last acceptance.
+line rate over phases 1 to 5, counted from the first offer to the last
+acceptance. The workload run holds phases 1, 2, 3, 5 and 8 to it, and the
+sign-off's goal on chunked_upload_line_share holds phase 4.
 
 .. list-table::
    :header-rows: 1
@@ -1532,10 +1562,40 @@ line rate over the phase, counted from the first offer to the last acceptance.
      - eight flows, each opened by a POST with a Content-Length body, then
        plain requests, in 16-byte segments
 
-A chunked body costs a hold of about four cycles after each of its segments
-that holds an LF, while the parser takes the segment's last beats, so phase 4
-falls short of the share. The power window of the workload run ends at its power_end_ns figure,
-before these loads.
+Two more loads follow. Phase 8, held to 0.995 in the run, sends plain requests
+on eight flows after each of them has finished a chunked upload (in phase 9),
+so that a chunk mark that outlives its body would show. Phase 7 (phase 6 holds
+the opening POSTs of phase 5) has no bar:
+eight flows in random order, one of them a chunked upload of 160 to 200
+chunks of 1 to 15 bytes. Each such chunk costs the loop two
+passes beyond its beats, one at the data's start and one at its end, and a
+chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
+beat per cycle, and the port closes whenever the backlog exceeds U_max. The
+run prints the lowest lane's share as small_chunk_upload_line_share.
+
+.. list-table:: Lowest lane's share of its line rate (test=workload)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Phase
+     - Share
+   * - 1, names that begin like cont or tran
+     - 0.9996
+   * - 2, seventeen flows in turn
+     - 0.9954
+   * - 3, thirty-two flows in random order
+     - 0.9964
+   * - 4, chunked upload among eight flows (chunked_upload_line_share)
+     - 0.9957
+   * - 5, flows after a POST, 16-byte segments
+     - 0.9983
+   * - 7, upload of 1- to 15-byte chunks among eight flows (small_chunk_upload_line_share)
+     - 0.8638
+   * - 8, plain requests on eight flows after each one's chunked upload
+     - 0.9995
+
+The power window of the workload run ends at its power_end_ns figure, before
+these loads.
 
 Virus load
 ----------
@@ -2124,8 +2184,12 @@ place, until its pin is a tenth under the limit. The stage stops the build if
 hold still misses or a pin is still over its slew limit after it.
 
 The ECO's targets are [[goal]] entries of the ECO configurations. They were
-derived from the runs before the ECO on the layout of the RTL of commit
-a6bf582.
+derived from the runs before the ECO (make signoff-lane-ireco-before and
+signoff-top-ireco-before) on the layout of the RTL of commit 8f38790: the
+lane's worst point of 4.99 mV (VSS) at 39.21 mW of virus power, at a row end
+beside an SRAM's halo, and the top's 8.73 mV (VDD) at 182.39
+mW. The layout of commit a6bf582 had given 0.0888 mV/mW in the lane, with 196
+clock buffers under no strap pair, and 0.0476 mV/mW at the top.
 
 .. list-table:: IR ECO targets
    :header-rows: 1
@@ -2135,19 +2199,19 @@ a6bf582.
      - Target
      - Reason
    * - hfc_lane
-     - worst drop per milliwatt of virus power at most 0.0592 mV/mW
-     - two thirds of the 0.0888 mV/mW before the ECO. The lane's hot spots
+     - worst drop per milliwatt of virus power at most 0.0848 mV/mW
+     - two thirds of the 0.1272 mV/mW before the ECO. The lane's hot spots
        are row ends beside the SRAMs' halos and clock buffers over the
        parser, which the new straps reach directly.
    * - hfc_top
-     - worst drop per milliwatt of virus power at most 0.0476 mV/mW
+     - worst drop per milliwatt of virus power at most 0.0479 mV/mW
      - the figure before the ECO. The top's worst point is the middle of a
        lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
        between the bumps, whose straps leave no room for more, so the ECO
        can only keep it from rising.
    * - hfc_lane
-     - cells moved at most 215
-     - the 196 clock buffers that have no strap pair over them before the
+     - cells moved at most 204
+     - the 185 clock buffers that have no strap pair over them before the
        ECO, and a tenth more
    * - hfc_top
      - no cell moved, and the added hold cells recorded
