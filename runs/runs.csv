@@ -68,3 +68,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,525b2cf,hfc_top,sign-off,23.6,0,7.8,,0,99383,29591,SIGNOFF OPEN; mutants 26 of 30; chunked upload goal and levels open
 17,525b2cf,hfc_top,IR ECO,23.0,0,6.0,,0,99383,29603,SIGNOFF OPEN; virus drop 1.348% before and 1.312% after; 12 cells added and 1 resized
 17,525b2cf,hfc_top,flat timing,16.55,0,7.98,,,,,before the ECO; skew 29.37 ps; after the ECO setup +19.51 ps, hold +12.95 ps and skew 39.88 ps
+18,8f38790,hfc_lane,sign-off slack,30.9,0,14.2,,,20812,,--only slack corners; backlog admission first layout
+18,8f38790,hfc_top,flat timing,16.13,0,12.79,,,,,skew 29.4 ps
+18,8209834,hfc_top,flat timing,25.28,0,16.63,,,99383,,skew 27.47 ps; lane 57.3% of core against 57% (check-layout miss)
+18,counts at the port,hfc_top,flat timing,-66.58,,,,,99383,,in_data to the stored LF counts; lane 57.4%; dropped
+18,wider lane 117.936 um,hfc_top,flat timing,-87.31,,,,,99745,,skew 50.46 ps; lane 57.02%; dropped

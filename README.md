@@ -14,14 +14,19 @@ top (hfc_top), with 20 SRAM macros in all.
 This is release 1.1 (doc/release_1.1.rst), commit 525b2cf. The design is
 **not signed off**. `make signoff` from a fresh clone of that commit (runs/17)
 gave SIGNOFF OPEN for all four configurations: hfc_lane and hfc_top, and both
-after the IR ECO (hfc_lane_ireco, hfc_top_ireco). Every check of the four runs
-passes except the one item on the pending list, and every own check of the
-run passes. The open item is the chunked upload among eight flows, which runs
-at 0.954 of line rate against 0.995 at both levels after three attempts
-(runs/09). The top's levels check carries the lane's open verdict. The
-hand-off views before and after the ECO were built by the same run. The
+after the IR ECO (hfc_lane_ireco, hfc_top_ireco). The open item was the chunked
+upload among eight flows, at 0.954 of line rate against 0.995 (runs/09). The
 figures below come from that run, and those that rest on the SRAMs'
 typical-only views are estimates.
+
+Since release 1.1, the lane admits on the parser's backlog instead of holding
+the port until the parser drains (specification, Requests with a body; runs/18,
+RTL of commit 8209834). In the bench the chunked upload runs at 0.9957 of line
+rate, every ingress load keeps its bar, and the largest latency over 15
+latency phases is 14 cycles. Its layout passes flat timing at +25.28 ps setup
+and +16.63 ps hold, but the placed lane fills 57.3% of its core against the
+layout check's 57%. No complete sign-off has run on this RTL yet, so the table
+below is still release 1.1's.
 
 ## Targets and results
 
@@ -138,13 +143,19 @@ one runs.
 
 ## Open items
 
-- A chunked upload among eight flows takes 0.954 of line rate against 0.995,
-  because the ingress holds the port while the parser drains after each
-  chunked segment that holds an LF. Three attempts are recorded in runs/09.
-  The best, a release on the parser loop's own backlog, reached 0.973 and was
-  not committed. The upload's two decision holds and the chunk boundaries'
-  extra passes alone take more cycles than the bar leaves, so closing it needs
-  a change to the admission rule. The other ingress loads run at line rate.
+- The backlog admission of runs/18 (commit 8209834) has not had a complete
+  sign-off run. Its placed lane fills 57.3% of its core, 0.3 points above the
+  layout check, and three attempts to cut that (runs/18) failed flat timing or
+  the check. Release 1.2 needs that fixed and one clean `make signoff`.
+- In that RTL's bench, the upload of 1- to 15-byte chunks runs at 0.8638 of
+  line rate (ingress phase 7, no bar). Each such chunk costs the parser two
+  passes beyond its beats. Lines that begin with cont but are no
+  Content-Length (a Content-Type header) are charged as a Content-Length
+  decision, which costs port cycles but no latency (design review T9).
+- The top's mutant draw on that RTL caught 24 of 30 (80%) before two tests
+  were added for its survivors in the new ingress (runs/18); the draw has not
+  been run again. One of them (hfc_ingress.sv:735) shows at no port under
+  legal traffic.
 - The top's mutant draw catches 26 of 30 and the lane's 27 of 30, both above
   the bar. In differential runs against the unmutated RTL, three of the top's
   four survivors changed no port in 20 bench runs, and the fourth needs the
