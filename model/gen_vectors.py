@@ -102,6 +102,7 @@ class Run:
         self.hot_uri = False
         self.bank_per_lane = False
         self.phases = {}
+        self.scored_beats = None
 
 
 # Request text
@@ -341,8 +342,110 @@ def build_ingress(run):
             send(flow, streams[flow][:16], 5, idle)
             streams[flow] = streams[flow][16:]
             idle = 0
+
+    # Append after every lane's phases, so that the traffic before stays as it was
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        small_chunk_phase(run, traffic)
+    for traffic in run.lanes:
+        after_upload_phase(run, traffic)
     run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate",
-                  6: "opening POSTs of phase 5"}
+                  6: "opening POSTs of phase 5", 7: "line rate, figure only", 8: "line rate",
+                  9: "opening uploads of phase 8"}
+
+
+def after_upload_phase(run, traffic):
+    """Send plain requests of short header lines on eight flows in 64-byte segments, in phase 8,
+    after each of the flows has finished a chunked upload, in phase 9."""
+    rng = run.rng
+    uris = uri_pool(rng, traffic.lane, 16, longest=40)
+    hosts = [make_host(rng) for _ in range(4)]
+    group = rng.sample(range(model.FLOWS), 8)
+    source_of = {flow: rng.getrandbits(32) for flow in group}
+    started = set()
+
+    def send(flow, piece, phase, idle=0):
+        traffic.segment(flow, piece, source_of[flow], flow not in started, idle, phase)
+        started.add(flow)
+
+    def plain_stream():
+        host = rng.choice(hosts)
+        agent = rng.choice(AGENTS)
+        return padded_stream([name_start_request(rng, rng.choice(uris), host, agent)
+                              for _ in range(rng.randint(4, 10))])
+
+    # Each flow's upload, whose trailer the loop reports done before phase 8 begins
+    idle = 20
+    for flow in group:
+        head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                         (b"Transfer-Encoding", b"chunked")])
+        body = b"".join(b"%x\r\n" % size + b"u" * size + b"\r\n"
+                        for size in (rng.randint(100, 200), rng.randint(100, 200)))
+        stream = padded_stream([head + body + b"0\r\n\r\n"])
+        for offset in range(0, len(stream), 64):
+            send(flow, stream[offset:offset + 64], 9, idle)
+            idle = 0
+    streams = {flow: plain_stream() for flow in group}
+    idle = 20
+    start = traffic.cycles()
+    while traffic.cycles() - start < 1600:
+        flow = rng.choice(group)
+        send(flow, streams[flow][:64], 8, idle)
+        streams[flow] = streams[flow][64:] or plain_stream()
+        idle = 0
+    for flow, stream in streams.items():
+        for offset in range(0, len(stream), 64):
+            send(flow, stream[offset:offset + 64], 8)
+
+
+def small_chunk_upload(rng, uri, host, agent):
+    """A POST with a chunked body of 1- to 15-byte chunks."""
+    head = request_bytes(b"POST", uri, [(b"Host", host), (b"User-Agent", agent),
+                                        (b"Transfer-Encoding", b"chunked")])
+    body = b""
+    for _ in range(rng.randint(160, 200)):
+        size = rng.randint(1, 15)
+        body += b"%x\r\n" % size + bytes(rng.choice(URI_CHARACTERS) for _ in range(size)) + b"\r\n"
+    return head + body + b"0\r\n\r\n"
+
+
+def small_chunk_phase(run, traffic):
+    """Send one upload of small chunks among eight flows in 64-byte segments, in phase 7."""
+    rng = run.rng
+    uris = uri_pool(rng, traffic.lane, 16, longest=40)
+    hosts = [make_host(rng) for _ in range(4)]
+    group = rng.sample(range(model.FLOWS), 8)
+    source_of = {flow: rng.getrandbits(32) for flow in group}
+    started = set()
+
+    def plain_stream():
+        host = rng.choice(hosts)
+        agent = rng.choice(AGENTS)
+        return padded_stream([long_request(rng, rng.choice(uris), host, agent)
+                              for _ in range(rng.randint(4, 10))])
+
+    def send(flow, piece, idle=0):
+        traffic.segment(flow, piece, source_of[flow], flow not in started, idle, 7)
+        started.add(flow)
+
+    streams = {flow: plain_stream() for flow in group[1:]}
+    host = rng.choice(hosts)
+    agent = rng.choice(AGENTS)
+    streams[group[0]] = padded_stream([small_chunk_upload(rng, rng.choice(uris), host, agent),
+                                       long_request(rng, rng.choice(uris), host, agent)])
+
+    # Start after phase 5's last segments have been parsed
+    idle = 20
+    while streams[group[0]]:
+        flow = rng.choice(group)
+        if not streams[flow]:
+            streams[flow] = plain_stream()
+        send(flow, streams[flow][:64], idle)
+        streams[flow] = streams[flow][64:]
+        idle = 0
+    for flow in group[1:]:
+        for offset in range(0, len(streams[flow]), 64):
+            send(flow, streams[flow][offset:offset + 64])
 
 
 # Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a
@@ -576,10 +679,14 @@ def build_latency(run):
         bodies_then_shortest(run, traffic)
     for traffic in run.lanes:
         large_chunks_then_shortest(run, traffic)
-    run.phases = {1: "verdict_latency_cycles", 2: "verdict_latency_cycles",
-                  3: "verdict_latency_cycles", 4: "verdict_latency_cycles",
-                  5: "verdict_latency_cycles", 6: "verdict_latency_cycles",
-                  7: "verdict_latency_cycles"}
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        bodies_then_other_get(run, traffic)
+    for traffic in run.lanes:
+        backlog_cases(run, traffic)
+    for traffic in run.lanes:
+        continued_framing_cases(run, traffic)
+    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 16)}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -653,6 +760,247 @@ def large_chunks_then_shortest(run, traffic):
     for number, offset in enumerate(range(0, len(stream), 32)):
         traffic.segment(flow, stream[offset:offset + 32], source, number == 0, 40 if number == 0 else 0, 7)
         traffic.segment(other, rng.choice(gets), other_source, number == 0, 0, 7)
+
+
+def bodies_then_other_get(run, traffic):
+    """Send a POST with a body and then the shortest GET of another flow, with the POST's end of
+    headers at each byte of a beat, in phase 8. Every body has a fixed length, so its last byte
+    also falls on each byte of a beat."""
+    rng = run.rng
+    lane = traffic.lane
+    flow, other = rng.sample(range(model.FLOWS), 2)
+    source = rng.getrandbits(32)
+    other_source = rng.getrandbits(32)
+    host = make_host(rng)
+    gets = []
+    while len(gets) < 4:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    cases = [([(b"Content-Length", b"%d" % length)], b"b" * length) for length in LATENCY_BODY_LENGTHS]
+    cases += [([(b"Transfer-Encoding", b"chunked")], chunks) for chunks in LATENCY_CHUNKS]
+    first = True
+    for framing, body in cases:
+        for alignment in range(BEAT_BYTES):
+            base = len(request_bytes(b"POST", b"", [(b"Host", host)] + framing))
+            uri_length = (alignment + 1 - base) % BEAT_BYTES + BEAT_BYTES
+            uri = make_uri(rng, lane, True, uri_length, uri_length)
+            head = request_bytes(b"POST", uri, [(b"Host", host)] + framing)
+            assert (len(head) - 1) % BEAT_BYTES == alignment
+            traffic.segment(flow, head + body, source, first, 32, 8)
+            traffic.segment(other, rng.choice(gets), other_source, first, 0, 8)
+            first = False
+
+
+def shortest_gets(rng, lane, count=4):
+    """Shortest GETs with one-byte URIs in the lane's own bank."""
+    gets = []
+    while len(gets) < count:
+        uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            gets.append(b"GET " + uri + b" HTTP/1.1\r\n\r\n")
+    return gets
+
+
+def short_uri(rng, lane, length):
+    """A URI of one or two bytes in the lane's own bank."""
+    prefix = b"/" if length == 2 else b""
+    while True:
+        uri = prefix + random_field(rng, 1, (0x20, 0x0D, 0x0A))
+        if owned(model.hash32(uri), lane, True):
+            return uri
+
+
+def aligned_head(rng, lane, method, headers, alignment, span=BEAT_BYTES):
+    """Pick the URI length that puts the end of headers at the given byte of a span."""
+    base = len(request_bytes(method, b"", headers))
+    uri_length = (alignment + 1 - base - 16) % span + 16
+    head = request_bytes(method, make_uri(rng, lane, True, uri_length, uri_length), headers)
+    assert (len(head) - 1) % span == alignment
+    return head
+
+
+class CaseFlows:
+    """Flows of one lane's appended cases, each opened with in_new at its first segment."""
+
+    def __init__(self, traffic, phase):
+        self.traffic = traffic
+        self.phase = phase
+        self.sources = {}
+
+    def send(self, flow, data, idle=0):
+        opening = flow not in self.sources
+        if opening:
+            self.sources[flow] = self.traffic.rng.getrandbits(32)
+        self.traffic.segment(flow, data, self.sources[flow], opening, idle, self.phase)
+
+
+BURST_HEADER_ENDS = (3, 7, 10, 13)
+BURST_BODY_LENGTHS = (1, 2, 3, 4)
+LATER_BEAT_HEADER_ENDS = (1, 6, 11, 15)
+LF_CHUNKS = (b"6\r\nhello\n\r\n", b"6\r\n\nhello\r\n", b"8\r\nab\r\n\r\ncd\r\n")
+NAME_SPLITS = (1, 2, 3, 4, 5, 6)
+
+
+def backlog_cases(run, traffic):
+    """Send the cases that load the ingress backlog in phases 9 to 15, one case a phase."""
+    rng = run.rng
+    lane = traffic.lane
+    gets = shortest_gets(rng, lane)
+    host = make_host(rng)
+
+    # Phase 9: a burst of four request ends in consecutive beats right behind a Content-Length
+    # body that ends a segment, the body's end of headers at bytes 3, 7, 10 and 13 of its beat
+    cases = CaseFlows(traffic, 9)
+    burst, poster = rng.sample(range(model.FLOWS), 2)
+    burst_tail = b""
+    post_tail = b""
+    for header_end in BURST_HEADER_ENDS:
+        for length in BURST_BODY_LENGTHS:
+            if post_tail:
+                cases.send(poster, post_tail, 40)
+            cases.send(burst, burst_tail + rng.choice(gets)[:16], 40)
+            framing = [(b"Host", host), (b"Content-Length", b"%d" % length)]
+            head = aligned_head(rng, lane, b"POST", framing, header_end)
+            stream = head + b"b" * length + rng.choice(gets)
+            cut = len(head) + BEAT_BYTES - 1 - header_end
+            cases.send(poster, stream[:cut], 40)
+            group = [rng.choice(gets) for _ in range(4)]
+            cases.send(burst, b"\r\n" + group[0] + group[1] + group[2] + group[3][:8])
+            burst_tail = group[3][8:]
+            post_tail = stream[cut:]
+    cases.send(poster, post_tail, 40)
+    cases.send(burst, burst_tail)
+
+    # Phase 10: a Content-Length body that ends at bytes 0 to 3 of a later beat than its headers,
+    # then four shortest GETs in the same segment, or in another flow's segment right after it
+    cases = CaseFlows(traffic, 10)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for header_end in LATER_BEAT_HEADER_ENDS:
+        for body_end in range(4):
+            for later in (1, 2):
+                length = BEAT_BYTES - 1 - header_end + BEAT_BYTES * (later - 1) + body_end + 1
+                framing = [(b"Host", host), (b"Content-Length", b"%d" % length)]
+                head = aligned_head(rng, lane, b"POST", framing, header_end)
+                four = b"".join(rng.choice(gets) for _ in range(4))
+                cases.send(poster, head + b"b" * length + four, 40)
+                head = aligned_head(rng, lane, b"POST", framing, header_end)
+                cases.send(poster, head + b"b" * length, 40)
+                cases.send(other, b"".join(rng.choice(gets) for _ in range(4)))
+
+    # Phase 11: chunked uploads whose first chunk has an LF at the end or start of its data, or
+    # an empty line inside it, then 24 one-byte chunks, in 32-byte segments with another flow's
+    # shortest GET after each
+    cases = CaseFlows(traffic, 11)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    framing = [(b"Host", host), (b"Transfer-Encoding", b"chunked")]
+    for first_chunk in LF_CHUNKS:
+        for alignment in (2, 11, 20, 29):
+            head = aligned_head(rng, lane, b"POST", framing, alignment, 32)
+            stream = head + first_chunk + b"1\r\nx\r\n" * 24 + b"0\r\n\r\n"
+            for number, offset in enumerate(range(0, len(stream), 32)):
+                cases.send(poster, stream[offset:offset + 32], 40 if number == 0 else 0)
+                cases.send(other, rng.choice(gets))
+
+    # Phase 12: a flow that leaves the 16-entry history inside a Content-Length line, and comes
+    # back with the line's LF, its body and a GET in one segment, among 24 flows
+    cases = CaseFlows(traffic, 12)
+    flows = rng.sample(range(model.FLOWS), 24)
+    for _ in range(4):
+        order = rng.sample(flows, 22)
+        poster, other, passing = order[0], order[1], order[2:]
+        uri = short_uri(rng, lane, 2)
+        cases.send(poster, b"POST " + uri + b" HTTP/1.1\r\nContent-Length: 5\r", 40)
+        for flow in passing:
+            cases.send(flow, rng.choice(gets))
+        cases.send(poster, b"\nHost: abcdefghi" + b"\r\n\r\nhello" + rng.choice(gets))
+        cases.send(other, rng.choice(gets))
+
+    # Phase 13: back-to-back segments of one flow split inside the Content-Length name, the
+    # second one right after the first
+    cases = CaseFlows(traffic, 13)
+    poster = rng.randrange(model.FLOWS)
+    for split in NAME_SPLITS:
+        for _ in range(2):
+            uri = make_uri(rng, lane, True, 17, 17)
+            value = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(7 - split))
+            first = b"POST " + uri + b" HTTP/1.1\r" + b"\nHost: " + value + b"\r\n"
+            first += b"Content-Length"[:split]
+            assert len(first) == 48
+            cases.send(poster, first, 40)
+            cases.send(poster, b"Content-Length: 1\r\n\r\n"[split:] + b"x" + rng.choice(gets))
+
+    # Phase 14: a segment whose first beat ends the headers of a request with a body at an idle
+    # port, where the bench shows another flow while the beat waits
+    cases = CaseFlows(traffic, 14)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for _ in range(4):
+        uri = short_uri(rng, lane, 1)
+        length_head = b"POST " + uri + b" HTTP/1.1\r\nContent-Length: 1\r\n"
+        chunked_head = b"POST " + uri + b" HTTP/1.1\r\nTransfer-Encoding: chunked\r\n"
+        get = rng.choice(gets)
+        variants = [
+            (length_head, b"\r\nx" + get[:13], get[13:]),
+            (chunked_head, b"\r\n1\r\nA\r\n0\r\n\r\n" + get[:3], get[3:]),
+            (chunked_head, b"\r\n1\r\nA\r\n1\r\nB\r\n0\r", b"\n\r\n" + get),
+        ]
+        for earlier, first, second in variants:
+            assert len(first) == BEAT_BYTES
+            cases.send(poster, earlier, 40)
+            cases.send(poster, first + second, 16)
+            cases.send(other, rng.choice(gets))
+
+    # Phase 15: a GET with a Content-Type header and no body, its end of headers at each byte of
+    # a beat, then another flow's shortest GET
+    cases = CaseFlows(traffic, 15)
+    sender, other = rng.sample(range(model.FLOWS), 2)
+    for alignment in range(BEAT_BYTES):
+        head = aligned_head(rng, lane, b"GET", [(b"Host", host), (b"Content-Type", b"text/plain")],
+                            alignment)
+        cases.send(sender, head, 40)
+        cases.send(other, rng.choice(gets))
+
+
+def continued_framing_cases(run, traffic):
+    """Send framing headers that a continued segment carries on, in phase 13 after its other cases,
+    each with another flow's burst of four shortest GETs right behind it."""
+    rng = run.rng
+    lane = traffic.lane
+    gets = shortest_gets(rng, lane)
+    host = make_host(rng)
+
+    def burst():
+        group = [rng.choice(gets) for _ in range(4)]
+        return b"\r\n" + group[0] + group[1] + group[2] + group[3]
+
+    # A Content-Length line ends a segment, and the next segment of the flow, sent back to back,
+    # opens with the end of headers at byte 1, 6, 9 or 13 and a short body
+    cases = CaseFlows(traffic, 13)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    for header_end in (1, 6, 9, 13):
+        for length in (1, 3):
+            head = request_bytes(b"POST", make_uri(rng, lane, True, 4, 8),
+                                 [(b"Host", host), (b"Content-Length", b"%d" % length)])
+            cases.send(poster, head[:-2], 40)
+            line = b"" if header_end == 1 else b"Y: " + b"y" * (header_end - 6) + b"\r\n"
+            cases.send(poster, line + b"\r\n" + b"b" * length + rng.choice(gets))
+            cases.send(other, burst())
+
+    # The first letters of Content-Length end a segment, one or two more follow in a segment of one
+    # or two bytes, and the rest of the name in the next segment
+    cases = CaseFlows(traffic, 13)
+    poster, other = rng.sample(range(model.FLOWS), 2)
+    name = b"Content-Length"
+    for split in (1, 2, 3):
+        for short in (1, 2):
+            for length in (1, 4):
+                head = request_bytes(b"POST", make_uri(rng, lane, True, 4, 8),
+                                     [(b"Host", host), (b"Content-Length", b"%d" % length)])
+                start = head.index(name)
+                cases.send(poster, head[:start + split], 40)
+                cases.send(poster, head[start + split:start + split + short], 0)
+                cases.send(poster, head[start + split + short:] + b"b" * length + rng.choice(gets), 0)
+                cases.send(other, burst(), 0)
 
 
 def segments_scenarios(run, traffic):
@@ -877,6 +1225,112 @@ def chunked_boundaries(run, traffic):
         traffic.segment(flow, stream[cut:], source, False)
 
 
+def framing_splits(run, traffic):
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 40))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&\r\n") for _ in range(size))
+
+    def chunked_head():
+        return request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                         (b"Transfer-Encoding", b"chunked")])
+
+    def split(flow, other, source, stream, cut):
+        # Cut at a beat boundary inside one segment, then between segments back to back, then
+        # between segments with another flow's segment in between
+        traffic.segment(flow, stream, source, False, 0, 0, cut % BEAT_BYTES or BEAT_BYTES)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(other, get(), source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+
+    # Split chunk size lines after each of their bytes
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for line in (b"2c\r\n", b"000003A\r\n", b"2C\n"):
+        size = int(line.split(b"\r")[0].split(b"\n")[0], 16)
+        for offset in range(1, len(line)):
+            head = chunked_head()
+            stream = head + b"3\r\nabc\r\n" + line + data(size) + b"\r\n0\r\n\r\n" + get()
+            split(flow, other, source, stream, len(head) + 8 + offset)
+
+    # Split Content-Length values between their digits
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for value in (b"137", b"00000045"):
+        for offset in range(1, len(value)):
+            head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                             (b"Content-Length", value)])
+            stream = head + data(int(value)) + get()
+            split(flow, other, source, stream, head.index(b"Content-Length: ") + 16 + offset)
+
+    # Carry chunked bodies in back-to-back one-beat segments of one flow, of 16 bytes and then of
+    # 1 to 16 bytes
+    flow = next(flows)
+    source = rng.choice(sources)
+    for whole in (True, False):
+        body = b""
+        for _ in range(12):
+            size = rng.randint(1, 40)
+            body += b"%x\r\n" % size + data(size) + b"\r\n"
+        stream = chunked_head() + body + b"0\r\n\r\n" + get()
+        offset = 0
+        while offset < len(stream):
+            size = BEAT_BYTES if whole else rng.randint(1, BEAT_BYTES)
+            traffic.segment(flow, stream[offset:offset + size], source, whole and offset == 0)
+            offset += size
+
+    # Send chunked bodies on twenty flows in turn, more than the line-end history holds
+    group = [next(flows) for _ in range(20)]
+    streams = {}
+    for flow in group:
+        body = b""
+        for _ in range(rng.randint(3, 6)):
+            size = rng.choice((1, 2, 3, rng.randint(4, 40)))
+            body += b"%x\r\n" % size + data(size) + b"\r\n"
+        streams[flow] = chunked_head() + body + b"0\r\n\r\n" + get() + get()
+    size_of = {flow: 16 + 8 * (number % 3) for number, flow in enumerate(group)}
+    source_of = {flow: rng.choice(sources) for flow in group}
+    started = set()
+    while any(streams.values()):
+        for flow in group:
+            if streams[flow]:
+                traffic.segment(flow, streams[flow][:size_of[flow]], source_of[flow], flow not in started)
+                started.add(flow)
+                streams[flow] = streams[flow][size_of[flow]:]
+
+    # Follow size lines with an extension by small and large chunks
+    flow = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    for _ in range(2):
+        body = b""
+        for large in (False, True, False, False, True, False):
+            size = rng.randint(200, 700) if large else rng.randint(1, 15)
+            body += b"%x;name=value\r\n" % size + data(size) + b"\r\n"
+        stream = chunked_head() + body + b"0\r\n\r\n" + get()
+        offset = 0
+        while offset < len(stream):
+            size = rng.randint(16, 64)
+            traffic.segment(flow, stream[offset:offset + size], source, False)
+            offset += size
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -885,6 +1339,9 @@ def build_segments(run):
     # Append after every lane's scenarios, so that the traffic before stays as it was
     for traffic in run.lanes:
         chunked_boundaries(run, traffic)
+    run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
+    for traffic in run.lanes:
+        framing_splits(run, traffic)
 
 
 def random_body(rng):
@@ -1014,18 +1471,21 @@ def evaluate(run):
     # Parse lanes and estimate request times
     requests = [[] for _ in run.lanes]
     events = []
+    scored = set()
     for traffic in run.lanes:
         lane = traffic.lane
         parser = classifier.parsers[lane]
         time = 0
         last = -4
-        for beat in traffic.beats:
+        for index, beat in enumerate(traffic.beats):
             time += beat.idle + 1
             ended = parser.beat(beat.flow, beat.data, beat.sos, beat.new, beat.src)
             beat.ends = len(ended)
             for request in ended:
                 time = max(time, last + 4)
                 last = time
+                if run.scored_beats is None or index < run.scored_beats[lane]:
+                    scored.add((lane, len(requests[lane])))
                 events.append((time, lane, len(requests[lane])))
                 requests[lane].append(request)
             time += beat.eos
@@ -1043,10 +1503,11 @@ def evaluate(run):
                                           classifier.registers.half_life_uri)[0]
         rates[(lane, index)] = (client, uri)
 
-    # Choose thresholds that spread the actions
+    # Choose thresholds that spread the actions. Only the requests before a run's appended cases
+    # count, so that appending leaves the thresholds and the earlier verdicts as they were.
     weight_client, weight_uri = run.weights
     scores = [model.score(weight_client, client, weight_uri, uri)
-              for client, uri in rates.values()]
+              for key, (client, uri) in rates.items() if key in scored]
     thresholds = pick_thresholds(scores)
     half_life = 0x3F3F if run.name == "random" else HALF_LIFE_NO_DECAY
     run.writes = [
@@ -1135,7 +1596,10 @@ def write_run(run, folder):
         ranges = []
         for traffic in run.lanes:
             indices = [index for index, beat in enumerate(traffic.beats) if beat.phase == phase]
-            ranges.append("lane%d %d-%d" % (traffic.lane, indices[0], indices[-1]))
+            if indices:
+                ranges.append("lane%d %d-%d" % (traffic.lane, indices[0], indices[-1]))
+            else:
+                ranges.append("lane%d none" % traffic.lane)
         lines.append("phase%d = %s; beat lines %s" % (phase, figure, ", ".join(ranges)))
     write("meta.txt", "\n".join(lines) + "\n")
     return paths, beats, verdicts, estimate

@@ -10,6 +10,7 @@ module hfc_parser (
   input  logic [4:0]   head_bytes,
   input  logic [8:0]   head_flow,
   input  logic         head_sos,
+  input  logic         head_eos,
   input  logic         head_new,
   input  logic [31:0]  head_src,
   output logic         head_pop,
@@ -31,19 +32,22 @@ module hfc_parser (
   input  logic         req_stall,
   output logic         req_done_early,
   output logic         beat_retired,
-  output logic         parse_deciding,
-  output logic         parse_plain,
+  output logic         beat_step,
+  output logic         chunks_done,
+  output logic [8:0]   chunks_done_flow,
   output logic         parser_busy
 );
 
   logic         take;
   logic         loop_busy;
+  logic         loop_step;
   logic         req_pending;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [4:0]   beat_bytes;
   logic [8:0]   beat_flow;
   logic         beat_sos;
+  logic         beat_eos;
   logic         beat_new;
   logic         beat_same;
   logic         beat_prior;
@@ -104,9 +108,9 @@ module hfc_parser (
 
   hfc_parser_classes u_classes (
     .clk, .rst_n, .flush,
-    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_new, .head_src, .head_pop,
+    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_eos, .head_new, .head_src, .head_pop,
     .take,
-    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_new, .beat_same, .beat_prior, .beat_src,
+    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_eos, .beat_new, .beat_same, .beat_prior, .beat_src,
     .line_feed, .carriage_return, .hex_value, .size_count, .size_kind, .size_end, .size_found,
     .line_empty, .line_all_cr,
     .empty_from, .other_to_lf, .all_cr_from, .tail_start, .tail_empty, .tail_cr, .tail_all_cr,
@@ -116,7 +120,7 @@ module hfc_parser (
 
   hfc_parser_loop u_loop (
     .clk, .rst_n, .flush, .req_stall,
-    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_new, .beat_same, .beat_prior, .beat_src,
+    .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_eos, .beat_new, .beat_same, .beat_prior, .beat_src,
     .line_feed, .carriage_return, .hex_value, .size_count, .size_kind, .size_end, .size_found,
     .line_empty, .line_all_cr,
     .empty_from, .other_to_lf, .all_cr_from, .tail_start, .tail_empty, .tail_cr, .tail_all_cr,
@@ -131,8 +135,9 @@ module hfc_parser (
     .pass_window, .pass_first_region, .pass_first, .pass_last, .pass_eoh, .pass_phase_after,
     .pass_data, .pass_flow, .pass_seq, .pass_src,
     .loop_busy,
-    .loop_deciding (parse_deciding),
-    .loop_plain    (parse_plain)
+    .loop_step,
+    .chunks_done,
+    .chunks_done_flow
   );
 
   hfc_parser_fields u_fields (
@@ -150,12 +155,15 @@ module hfc_parser (
 
   assign req_done_early = pass_eoh;
 
-  // Retire a beat at the loop edge that finished it
+  // Retire a beat at the loop edge that finished it, and report each loop cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       beat_retired <= 1'b0;
-    else
+      beat_step    <= 1'b0;
+    end else begin
       beat_retired <= take;
+      beat_step    <= loop_step;
+    end
   end
 
   assign parser_busy = beat_valid || pass_valid || req_pending || loop_busy;
