@@ -153,9 +153,13 @@ one runs.
   Content-Length (a Content-Type header) are charged as a Content-Length
   decision, which costs port cycles but no latency (design review T9).
 - The top's mutant draw on that RTL caught 24 of 30 (80%) before two tests
-  were added for its survivors in the new ingress (runs/18); the draw has not
-  been run again. One of them (hfc_ingress.sv:735) shows at no port under
-  legal traffic.
+  were added for its survivors in the new ingress (runs/18). One of them
+  (hfc_ingress.sv:735) shows at no port under legal traffic. CI's draw on the
+  merged commit then caught 13 of 20 in control logic (65%, bar 70%). Its new
+  survivors are the loop's handling of a short beat inside a segment after a
+  body that ends in it (hfc_parser_loop.sv:660), which the bench never sends,
+  and the loop's entered flag (hfc_parser_loop.sv:766). The row stands in
+  signoff/pending until tests for them are written.
 - The top's mutant draw catches 26 of 30 and the lane's 27 of 30, both above
   the bar. In differential runs against the unmutated RTL, three of the top's
   four survivors changed no port in 20 bench runs, and the fourth needs the
