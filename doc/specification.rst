@@ -2564,8 +2564,10 @@ layout step (4 unless given).
    * - ``make place-lane``, ``make place-top``
      - a level through placement, the top after the whole lane
 
-Timing is repaired at the slow and fast corners together, with a hold margin of
-20 ps and no setup margin. Placement aims at a density of 0.62.
+Timing is repaired at the slow and fast corners together, with no setup margin
+and a hold margin of 20 ps at the top and 12 ps in the lane, where the hold
+buffers of a 20 ps margin took the lane above 57% of its core (runs/18).
+Placement aims at a density of 0.62.
 
 Hooks
 -----

@@ -223,6 +223,20 @@ from logic away from the port, or an outline that the top's area goal still
 holds (a wider lane costs the top two width grids, and a taller one a height
 grid of 2.16 um, which takes the lane past 21,000 um2).
 
+The cells that the layout adds to the synthesized lane were then counted by
+name in the lane's final DEF: 1,969 hold buffers (145.8 um2), 5,109
+rebuffering cells (350.6 um2) and 3,184 resized and remapped gates (317.5
+um2). The lane's timing repair used a hold margin of 20 ps, while sign-off
+read the lane's hold at +14.2 ps and flat timing at +16.63 ps, so most hold
+buffers stood on paths that would meet hold with less. With the margin at 12
+ps (flow/hfc_lane/config.mk) and nothing else changed, in a scratch clone of
+68e6580: 1,524 hold buffers, 54,059 placed cells and 7,202.5 um2 of cells,
+56.8% of the core (``make check-layout-lane`` passes; SLVT 27.6%), and flat
+timing with the top rebuilt on that lane +20.50 ps setup and +11.42 ps hold,
+skew 26.73 ps (``make flat-timing TIMING_JOBS=4``). The flat hold keeps the
+4 to 6 ps that a lane's hold loses inside the top. This closes the layout
+check's miss; the sign-off run judges the lane's own hold.
+
 IR drop before and after the ECO
 --------------------------------
 

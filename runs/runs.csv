@@ -73,3 +73,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18,8209834,hfc_top,flat timing,25.28,0,16.63,,,99383,,skew 27.47 ps; lane 57.3% of core against 57% (check-layout miss)
 18,counts at the port,hfc_top,flat timing,-66.58,,,,,99383,,in_data to the stored LF counts; lane 57.4%; dropped
 18,wider lane 117.936 um,hfc_top,flat timing,-87.31,,,,,99745,,skew 50.46 ps; lane 57.02%; dropped
+18,68e6580 with hold margin 12 ps,hfc_top,flat timing,20.50,0,11.42,,,99383,,lane hold buffers 1969 -> 1524; lane 54059 cells and 56.8% of core; skew 26.73 ps

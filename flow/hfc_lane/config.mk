@@ -32,9 +32,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 
-# Timing repair
+# Timing repair (a hold margin of 12 ps keeps the lane under 57% of its core, runs/18)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 
 # Clock tree
 # Skew is held to 30 ps, since registers on port paths must lie within 30 ps of the mean arrival
