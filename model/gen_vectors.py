@@ -1331,6 +1331,57 @@ def framing_splits(run, traffic):
             offset += size
 
 
+def short_end_beats(run, traffic):
+    """End a segment with a short beat while the body or chunk that the beat before it reaches into runs
+    on past the segment's end, by fewer bytes than a beat; the rest of it opens the flow's next
+    segment, with another flow's segment in between or not."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 8))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&\r\n") for _ in range(size))
+
+    for chunked in (False, True):
+        flow = next(flows)
+        other = next(flows)
+        source = rng.choice(sources)
+        traffic.segment(flow, get(), source, True)
+        traffic.segment(other, get(), source, True)
+        for last_bytes in range(1, BEAT_BYTES - 1):
+            for end in sorted({last_bytes + 1, rng.randint(last_bytes + 1, BEAT_BYTES - 1), BEAT_BYTES - 1}):
+                for between in (False, True):
+                    # Headers, a chunk's size line included, end before the segment's last two beats
+                    uri = rng.choice(uris)
+                    host = rng.choice(hosts)
+                    if chunked:
+                        def head_of(size):
+                            return request_bytes(b"POST", uri, [(b"Host", host), (b"Transfer-Encoding", b"chunked")]) \
+                                + b"%04x\r\n" % size
+                    else:
+                        def head_of(size):
+                            return request_bytes(b"POST", uri, [(b"Host", host), (b"Content-Length", b"%03d" % size)])
+                    beats = -(-len(head_of(0)) // BEAT_BYTES) + 1
+                    cut = BEAT_BYTES * beats + last_bytes
+                    size = BEAT_BYTES * beats + end - len(head_of(0))
+                    head = head_of(size)
+                    if chunked:
+                        stream = head + data(size) + b"\r\n0\r\n\r\n" + get()
+                    else:
+                        stream = head + data(size) + get()
+                    assert len(head) + size - cut == end - last_bytes
+                    traffic.segment(flow, stream[:cut], source, False)
+                    if between:
+                        traffic.segment(other, get(), source, False)
+                    traffic.segment(flow, stream[cut:], source, False)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -1342,6 +1393,8 @@ def build_segments(run):
     run.scored_beats = [len(traffic.beats) for traffic in run.lanes]
     for traffic in run.lanes:
         framing_splits(run, traffic)
+    for traffic in run.lanes:
+        short_end_beats(run, traffic)
 
 
 def random_body(rng):
