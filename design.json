@@ -86,7 +86,7 @@
       "+test=idle",
       "+test=contention",
       "+test=decay",
-      "+test=regs",
+      "+test=regs +sram128_fault",
       "+test=tap_mbist",
       "+test=resets"
     ],

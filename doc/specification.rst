@@ -2342,7 +2342,7 @@ and their logic, because the banks serve one request per cycle instead of
 about one every two. Segments of 48 and 1008 bytes, built by the same
 generator, gave the lane 36.37 and 36.22 mW. Longer segments carry more bytes
 per cycle but resume fewer contexts, and the 64-byte segments of the line
-rate draw the most of the three. The runs regs, tap_mbist, resets and idle
+rate draw the most of the three. The runs regs, tap_mbist, mbist_fault, resets and idle
 were not measured.
 
 Top port budgets
@@ -2830,4 +2830,9 @@ All 20 macros are tested by March C- at 1.0 GHz, as described under
 TAP with test_mode high, and read the result from MBIST_STATUS or from the
 TAP's MBIST_STATUS register. The TAP also gives BYPASS and IDCODE. It is reset
 asynchronously by trst_n and works with tck stopped. The tap_mbist run checks
-both paths, on the RTL and on the final netlist.
+both paths, on the RTL and on the final netlist. The mbist_fault run starts
+with +sram128_fault, which makes the context SRAM's model (tb/models for the
+testbench script, tb/macro_models for sign-off's simulations of the top) hold
+bit 77 of address 0xA5 at 1 in every instance. It checks that MBIST_STATUS and
+the TAP's copy name exactly the eight context macros (fail bits 0x03333), and
+again after a second start.

@@ -98,6 +98,8 @@ load_ff = 10
 # Kit memories
 [[macro]]
 name = "fakeram_256x128"
+# Behaves as the kit's model, and plants the memory fault of the mbist_fault run
+model = "tb/macro_models/fakeram_256x128.sv"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1874,6 +1874,12 @@ module hfc_tb;
         queue_same(2, 150);
         run_traffic("score saturation", 20000);
     end join
+
+    // Memory BIST's report, of a planted fault where the run has one
+    fork begin
+        note("MBIST report");
+        check_mbist_report();
+    end join
   endtask
 
   // Send one request many times on one flow of a lane
@@ -1934,7 +1940,7 @@ module hfc_tb;
 
   // Start MBIST from MBIST_CONTROL, poll it to done and compare the TAP's copy of the result.
   // The start bit stays set.
-  task automatic run_register_mbist(input string what);
+  task automatic run_register_mbist(input string what, input logic [19:0] expected_fail = 20'h0);
     logic [31:0] data;
     logic [63:0] captured;
     int          polls;
@@ -1960,9 +1966,23 @@ module hfc_tb;
     note($sformatf("TAP MBIST status after the register run %06h", captured[21:0]));
     if (captured[21:0] !== {data[31], data[30], data[19:0]})
       fail($sformatf("TAP MBIST status %06h differs from MBIST_STATUS %08h", captured[21:0], data));
-    if (data[30:20] !== 11'h0 || data[19:0] !== 20'h0)
-      fail($sformatf("MBIST %s failed: MBIST_STATUS %08h, TAP MBIST status %06h, failing %s", what, data,
-                     captured[21:0], failing_macros(data[19:0])));
+    if (data[30:20] !== 11'h0 || data[19:0] !== expected_fail)
+      fail($sformatf("MBIST %s: MBIST_STATUS %08h, TAP MBIST status %06h, failing %s, expected failing %s", what,
+                     data, captured[21:0], failing_macros(data[19:0]), failing_macros(expected_fail)));
+  endtask
+
+  // Memory BIST with a planted fault. A run started with +sram128_fault holds bit 0 of address 0xA5
+  // at 1 in every context SRAM (bit 0 of a context word is written 0 and read by nothing, so traffic
+  // before is not changed). The test must name exactly those eight macros, through the register and the
+  // TAP, and again after a second start; without the fault it must name none.
+  task automatic check_mbist_report();
+    logic [19:0] expected;
+    expected = $test$plusargs("sram128_fault") ? 20'h03333 : 20'h0;
+    fork run_register_mbist("after the register tests", expected); join
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
+    repeat (8) @(posedge clk);
+    fork run_register_mbist("started again", expected); join
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
   endtask
 
   task automatic test_tap_mbist();

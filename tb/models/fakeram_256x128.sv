@@ -45,9 +45,12 @@ module fakeram_256x128 (
     return result;
   endfunction
 
-  // Start with random contents
+  // Start with random contents; a run started with +sram128_fault plants bit 0 of address 0xA5
+  // stuck at 1 in every instance, as the model of sign-off's simulations does
   initial begin
     fault_enable = 1'b0;
+    if ($test$plusargs("sram128_fault"))
+      plant_fault(8'hA5, 0, 1'b1);
     for (int i = 0; i < 256; i++)
       memory[i] = noise();
   end
