@@ -1382,6 +1382,45 @@ def short_end_beats(run, traffic):
                     traffic.segment(flow, stream[cut:], source, False)
 
 
+def field_end_beats(run, traffic):
+    """Split requests of one flow between two segments inside the URI, the Host value and the User-Agent
+    value, so that the first segment ends in a short beat of 1 to 11 bytes while the field runs on, with
+    another flow's request in between or not."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8, longest=40)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 8))
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))]), source, True)
+    traffic.segment(other, request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))]), source, True)
+    for field in (b"uri", b"Host", b"User-Agent"):
+        for last_bytes in range(1, 12):
+            for between in (False, True):
+                uri = rng.choice(uris)
+                host = rng.choice(hosts)
+                agent = rng.choice(AGENTS)
+                stream = request_bytes(b"GET", uri, [(b"Host", host), (b"User-Agent", agent)])
+                if field == b"uri":
+                    first, last = 4, 4 + len(uri)
+                else:
+                    first = stream.index(field + b": ") + len(field) + 2
+                    last = stream.index(b"\r\n", first)
+                # A cut inside the field, at a beat whose length is last_bytes
+                cuts = [cut for cut in range(first + 1, last) if cut % BEAT_BYTES == last_bytes]
+                if not cuts:
+                    continue
+                cut = rng.choice(cuts)
+                traffic.segment(flow, stream[:cut], source, False)
+                if between:
+                    traffic.segment(other, request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))]),
+                                    source, False)
+                traffic.segment(flow, stream[cut:], source, False)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -1395,6 +1434,8 @@ def build_segments(run):
         framing_splits(run, traffic)
     for traffic in run.lanes:
         short_end_beats(run, traffic)
+    for traffic in run.lanes:
+        field_end_beats(run, traffic)
 
 
 def random_body(rng):

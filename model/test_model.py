@@ -540,7 +540,7 @@ def test_committed_vectors_are_current():
 # Cases appended to each run, in the order in which they were appended
 APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase"),
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases"),
-                  "segments": ("framing_splits", "short_end_beats")}
+                  "segments": ("framing_splits", "short_end_beats", "field_end_beats")}
 
 
 def test_appended_cases_leave_earlier_vectors():
