@@ -74,3 +74,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18,counts at the port,hfc_top,flat timing,-66.58,,,,,99383,,in_data to the stored LF counts; lane 57.4%; dropped
 18,wider lane 117.936 um,hfc_top,flat timing,-87.31,,,,,99745,,skew 50.46 ps; lane 57.02%; dropped
 18,68e6580 with hold margin 12 ps,hfc_top,flat timing,20.50,0,11.42,,,99383,,lane hold buffers 1969 -> 1524; lane 54059 cells and 56.8% of core; skew 26.73 ps
+19,7331f74,hfc_top_ireco,sign-off,22.36,0,11.05,,0,99383,29564,SIGNOFF FAIL: mutants 25 of 30 (bar 26); hfc_lane hfc_lane_ireco hfc_top PASS
+19,3416f07,hfc_lane,sign-off,26.57,0,11.38,,0,20812,54059,SIGNOFF PASS
+19,3416f07,hfc_lane_ireco,sign-off,24.70,0,6.91,,0,20812,54059,SIGNOFF PASS; 0.0509 mV/mW; 172 cells moved
+19,3416f07,hfc_top,sign-off,22.54,0,15.55,,0,99383,29564,SIGNOFF PASS
+19,3416f07,hfc_top_ireco,sign-off,22.36,0,11.05,,0,99383,29564,SIGNOFF PASS; 0.0465 mV/mW; no cell moved
+19,3416f07,hfc_top,flat timing,23.80,0,11.32,,,99383,,skew 22.97 ps; after the ECO +13.87/+6.85 ps and 28.80 ps
