@@ -46,11 +46,11 @@ check-handoff-eco`` (see `Constraints`_).
 
 build/handoff/ir_maps holds the static drop maps of the virus load at both
 levels, before and after the IR ECO, for each rail. The ECO adds supply
-shapes, moves clock buffers in the lane, and adds twelve delay cells and swaps
-one port buffer's flavour at the top. The ports, pins, outline and abstract of
-both levels are the same in both states, but the lane's clock insertion is
-about 10 ps longer after the ECO, so use the timing views and constraints of
-the state that you place.
+shapes at both levels and moves clock buffers in the lane; in release 1.2 the
+top's ECO found no pin to repair and added no cell. The ports, pins, outline
+and abstract of both levels are the same in both states, but the lane's clock
+insertion is about 10 ps longer after the ECO, so use the timing views and
+constraints of the state that you place.
 
 Using the views
 ---------------
@@ -91,8 +91,8 @@ give its mean late and early arrival at the corner of the file, measured on the
 routed layout, and every port delay is the budget with the arrival added (an
 input) or taken away (an output): the late arrival in each -max delay and the
 early one in each -min delay. For example, the top's in_* inputs have 400 ps,
-which hfc_top_func_SS.sdc writes as ``-max 806.0``, because clk reaches the
-top's port registers 406.0 ps after its source at SS on average (late figure).
+which hfc_top_func_SS.sdc writes as ``-max 780.2``, because clk reaches the
+top's port registers 380.2 ps after its source at SS on average (late figure).
 Use the file of the corner that you time, because the arrival differs between
 corners.
 
@@ -115,8 +115,8 @@ top in scan_shift and mbist). The block's sign-off times them. The check
 accepts these endpoints only because each of them is timed once the mode's
 case analysis is lifted.
 
-The figures below are those of the hand-off built with ``make handoff`` from
-commit a45b429.
+The figures below are those of the hand-off built by ``make signoff`` from a
+fresh clone of commit 3416f07, release 1.2 (runs/19).
 
 .. list-table:: Mean clock arrival at the port registers (late, early)
    :header-rows: 1
@@ -127,21 +127,21 @@ commit a45b429.
      - TT
      - FF
    * - hfc_top, clk (232 registers)
-     - 406.0, 352.7 ps
-     - 301.6, 262.9 ps
-     - 242.5, 212.1 ps
+     - 380.2, 329.9 ps
+     - 279.0, 243.0 ps
+     - 221.7, 193.9 ps
    * - hfc_top, reg_clk (64)
-     - 189.1, 167.2 ps
-     - 137.2, 121.5 ps
-     - 108.9, 96.6 ps
+     - 192.7, 170.5 ps
+     - 140.0, 124.0 ps
+     - 111.2, 98.7 ps
    * - hfc_top, tck (50)
-     - 171.4, 150.9 ps
-     - 122.7, 108.1 ps
-     - 95.8, 84.7 ps
-   * - hfc_lane, clk (1,617)
-     - 255.6, 218.1 ps
-     - 188.6, 161.7 ps
-     - 150.6, 129.7 ps
+     - 220.1, 195.1 ps
+     - 158.0, 140.1 ps
+     - 123.7, 109.9 ps
+   * - hfc_lane, clk (2,450)
+     - 246.7, 210.1 ps
+     - 177.3, 151.7 ps
+     - 138.8, 119.3 ps
 
 At the top, the lanes are left out of the mean, because their clock pins stand
 ahead of their own trees.

@@ -2234,48 +2234,58 @@ with every change of its netlist, while the grid's resistance does not.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - 37.27 mW
-     - 0.47% (2.98 mV)
-     - 0.48% (3.04 mV)
+     - 37.90 mW
+     - 0.55% (3.45 mV)
+     - 0.51% (3.22 mV)
      - 0.8%
    * - hfc_lane, virus, before the ECO
-     - 38.14 mW
-     - 0.48% (3.03 mV)
-     - 0.48% (3.04 mV)
+     - 38.81 mW
+     - 0.55% (3.48 mV)
+     - 0.52% (3.31 mV)
      - 0.8%
    * - hfc_lane, virus, after the ECO
-     - 38.16 mW
-     - 0.24% (1.51 mV)
-     - 0.26% (1.64 mV)
+     - 38.83 mW
+     - 0.31% (1.97 mV)
+     - 0.30% (1.88 mV)
      - 0.8%
    * - hfc_top, sustained workload
-     - 168.1 mW, the lanes at 37.27 mW each
-     - 1.31% (8.27 mV)
-     - 1.25% (7.87 mV)
+     - 170.6 mW, the lanes at 37.90 mW each
+     - 1.33% (8.40 mV)
+     - 1.27% (8.00 mV)
      - 1.6%
    * - hfc_top, virus, before the ECO
-     - 177.9 mW, the lanes at 38.14 mW each
-     - 1.35% (8.49 mV)
-     - 1.29% (8.10 mV)
+     - 177.0 mW, the lanes at 38.81 mW each
+     - 1.34% (8.44 mV)
+     - 1.28% (8.05 mV)
      - 1.6%
    * - hfc_top, virus, after the ECO
-     - 178.0 mW, the lanes at 38.16 mW each
-     - 1.31% (8.27 mV)
-     - 1.19% (7.48 mV)
+     - 180.7 mW, the lanes at 38.83 mW each
+     - 1.33% (8.41 mV)
+     - 1.21% (7.60 mV)
      - 1.6%
 
-These figures come from the sign-off run of commit 525b2cf (runs/17), and
-are the same as in the run of 9c3a7d6 (runs/16). The
-ECO takes the lane's worst drop per milliwatt from 0.0797 to 0.0429 mV/mW,
-against its target of 0.0592, and the top's from 0.0477 to 0.0464 mV/mW,
-against 0.0476. It moved 137 of the lane's 148 clock buffers without a strap
-pair. At the top it moved no cell, added the twelve delay cells and gave one
-port buffer a faster flavour. At the virus load the worst drops of the two
-levels after the ECO add to 1.57% (VSS in the lane, VDD at the top), within the
-2.4% that they share. The lane's worst point before the ECO is a clock buffer
-by the row ends east of the SRAMs, at (97.3, 175.5) um, and after it a
-register of the parser's loop, at (84.6, 127.4) um. The top's worst point stays
-at the middle of u_lane2's VDD pin straps, at (59.9, 103.9) um.
+These figures come from the sign-off run of commit 3416f07 (runs/19). The
+ECO takes the lane's worst drop per milliwatt from 0.0897 to 0.0509 mV/mW,
+against its target of 0.0848, and the top's from 0.0478 to 0.0465 mV/mW (the
+runs before the ECO, make signoff-lane-ireco-before and
+signoff-top-ireco-before, against the ECO configurations), against 0.0479. It
+moved 172 of the lane's 182 clock buffers without a strap pair; the other ten
+had no free place within reach. At the top it moved, added and resized no
+cell: with the lane's clock after its ECO, no lane pin stood under the ECO's
+hold margin. At the virus load the worst drops of the two levels after the ECO
+add to 1.65% (VDD in both), within the 2.4% that they share. The lane's worst
+point before the ECO is a clock buffer over the parser, at (56.9, 131.0) um,
+and after it another, at (86.0, 128.3) um. The top's worst point stays at the
+middle of u_lane2's VDD pin straps, at (59.9, 103.9) um.
+
+The targets above were derived from the layout of commit 8f38790. The lane's
+hold margin of 12 ps (runs/18) changed the layout. Derived in the same way
+from the runs before the ECO on the release's layout, the targets would be
+0.0598 mV/mW (two thirds of 0.0897) and 200 moved cells (182 clock buffers
+without a strap pair, and a tenth more) in the lane, and 0.0478 mV/mW at the
+top. The ECO configurations keep the earlier targets, which the sign-off run
+judged; its figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465
+mV/mW and no cell moved at the top) meet both sets.
 
 The maps of the virus load before and after the ECO are
 doc/images/hfc_lane_virus_VDD_before.png and the like, one for each level,
@@ -2661,7 +2671,7 @@ Sign-off of the routed layout
 Each level is signed off in full before and after the IR ECO, with
 signoff/hfc_lane.toml, hfc_top.toml, hfc_lane_ireco.toml and
 hfc_top_ireco.toml, all four in ``make signoff``. The runs below are those of
-``make signoff`` from a fresh clone of commit 525b2cf (runs/17). Each report
+``make signoff`` from a fresh clone of commit 3416f07 (runs/19). Each report
 is build/signoff/NAME/report.json, and runs/reports holds an excerpt of each.
 Slack is the worst over all three modes.
 
@@ -2675,48 +2685,46 @@ Slack is the worst over all three modes.
      - hfc_top
      - hfc_top_ireco
    * - Verdict
-     - OPEN
-     - OPEN
-     - OPEN
-     - OPEN
+     - PASS
+     - PASS
+     - PASS
+     - PASS
    * - Setup slack, SS
-     - +38.9 ps
-     - +37.9 ps
-     - +23.6 ps
-     - +23.0 ps
+     - +26.6 ps
+     - +24.7 ps
+     - +22.5 ps
+     - +22.4 ps
    * - Hold slack, FF
-     - +16.6 ps
-     - +13.8 ps
-     - +7.8 ps
-     - +6.0 ps
+     - +11.4 ps
+     - +6.9 ps
+     - +15.6 ps
+     - +11.1 ps
    * - DRC violations, router violations
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
    * - Coverage, lines and branches
-     - 98.9%, 98.8%
-     - 98.9%, 98.8%
-     - 98.5%, 98.1%
-     - 98.5%, 98.1%
+     - 99.4%, 98.9%
+     - 99.4%, 98.9%
+     - 98.8%, 98.2%
+     - 98.8%, 98.2%
    * - Mutants caught, all and control
-     - 90.0%, 80%
-     - 90.0%, 80%
-     - 86.7%, 75%
-     - 86.7%, 75%
+     - 86.7%, 80%
+     - 86.7%, 80%
+     - 90.0%, 70%
+     - 90.0%, 70%
 
-The open items are the goal on the chunked upload's line rate at every level,
-and at the top the levels check, which carries the lane's open verdict. They stand in signoff/pending. Every
-other check passes in all four runs, among them placement, macros, grid,
-routing, DRC, LVS, parasitics, corners, clocks, electrical, drop, the
-gate-level runs with MBIST of all 20 macros and the TAP, equivalence,
-crossings, the frozen check of the ECO and the planted memory fault. The
-project's own checks in the same run give flat timing of setup +16.55 ps and
-hold +7.98 ps before the ECO and setup +19.51 ps and hold +12.95 ps after it,
-skew through the hierarchy of 29.4 ps (39.9 ps after the ECO), idle power of
-8.83% of the sustained workload's, and pass the layout check, the scan shift,
-the four-state runs, the hand-off constraints of both states and their own
-self-test.
+Every check passes in all four runs, among them the goal on the chunked
+upload's line rate (0.9957), placement, macros, grid, routing, DRC, LVS,
+parasitics, corners, clocks, electrical, drop, the gate-level runs with MBIST
+of all 20 macros and the TAP, equivalence, crossings, the frozen check of the
+ECO and the planted memory fault. The project's own checks in the same run
+give flat timing of setup +23.80 ps and hold +11.32 ps before the ECO and
+setup +13.87 ps and hold +6.85 ps after it, skew through the hierarchy of
+22.97 ps (28.80 ps after the ECO), idle power of 9.36% of the sustained
+workload's, and pass the layout check, the scan shift, the four-state runs,
+the hand-off constraints of both states and their own self-test.
 
 The top is timed with the lanes' timing views, so its slack leaves out the
 paths inside the lanes, which the flat timing run covers (see `Lane port
@@ -2728,8 +2736,8 @@ RTL freeze
 
 The RTL was frozen at commit 0b7de66, the RTL of every layout from runs/03 to
 runs/06. After the freeze an RTL change needs a reason from a report, a review
-or a failing test, and it is recorded in runs/ with that reason. Two changes
-have landed, both in the lane's ingress:
+or a failing test, and it is recorded in runs/ with that reason. Three changes
+have landed, all in the lane's ingress and parser:
 
 .. list-table::
    :header-rows: 1
@@ -2749,6 +2757,13 @@ have landed, both in the lane's ingress:
      - name starts decided at the next beat, an exact mark for every flow,
        the mark cleared at the end of each hold, and chunked bodies held only
        at their possible ends and segment ends
+   * - 9cfc3e7 to 8209834 (runs/18)
+     - the sign-off run of release 1.1 measured a chunked upload among eight
+       flows at 0.9544 of line rate, against 0.995
+     - admission on the parser loop's backlog instead of the hold, a chunk
+       boundary in one pass, the next beat started behind a body or chunk
+       that ends inside it, and the framing mark split into a length mark and
+       a chunk mark
 
 Equivalence check
 =================

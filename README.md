@@ -11,65 +11,61 @@ top (hfc_top), with 20 SRAM macros in all.
 
 ![Top level, routed](doc/images/hfc_top_small.png)
 
-This is release 1.1 (doc/release_1.1.rst), commit 525b2cf. The design is
-**not signed off**. `make signoff` from a fresh clone of that commit (runs/17)
-gave SIGNOFF OPEN for all four configurations: hfc_lane and hfc_top, and both
-after the IR ECO (hfc_lane_ireco, hfc_top_ireco). The open item was the chunked
-upload among eight flows, at 0.954 of line rate against 0.995 (runs/09). The
-figures below come from that run, and those that rest on the SRAMs'
-typical-only views are estimates.
+This is release 1.2 (doc/release_1.2.rst), commit 3416f07. `make signoff`
+from a fresh clone of that commit (runs/19) gave **SIGNOFF PASS** for all four
+configurations: hfc_lane and hfc_top, and both after the IR ECO
+(hfc_lane_ireco, hfc_top_ireco), and every check of the project's own passed.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
-Since release 1.1, the lane admits on the parser's backlog instead of holding
-the port until the parser drains (specification, Requests with a body; runs/18,
-RTL of commit 8209834). In the bench the chunked upload runs at 0.9957 of line
-rate, every ingress load keeps its bar, and the largest latency over 15
-latency phases is 14 cycles. Its layout passes flat timing at +25.28 ps setup
-and +16.63 ps hold, but the placed lane fills 57.3% of its core against the
-layout check's 57%. No complete sign-off has run on this RTL yet, so the table
-below is still release 1.1's.
+Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
+parser's backlog (specification, Requests with a body; runs/18), which brings
+a chunked upload among eight flows from 0.9544 to 0.9957 of line rate. The
+lane's timing repair keeps a hold margin of 12 ps instead of 20, which keeps
+the placed lane under 57% of its core.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 525b2cf (`make signoff` from a fresh
-clone, runs/17), unless another run is named. The layout and every figure of
-that run are the same as those of release 1.0 (commit 9c3a7d6, runs/16).
-Figures that rest on the SRAMs' typical-only views (power, drop, and slack on
-paths through a macro) are estimates.
+Figures from the sign-off run of commit 3416f07 (`make signoff` from a fresh
+clone, runs/19), unless another run is named. Figures that rest on the SRAMs'
+typical-only views (power, drop, and slack on paths through a macro) are
+estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
-| Ingress loads at line rate (names like cont or tran, 17 and 32 flows, flows after a POST) | at least 0.995 of line rate | 0.9954 to 0.9996 | test=workload, runs/09 |
-| Chunked upload among eight flows | at least 0.995 of line rate | **0.9544** (open) | goal on test=workload's figure |
+| Ingress loads at line rate (names like cont or tran, 17 and 32 flows, flows after a POST, plain requests after uploads) | at least 0.995 of line rate | 0.9954 to 0.9996 | test=workload |
+| Chunked upload among eight flows | at least 0.995 of line rate | 0.9957 | goal on test=workload's figure |
+| Upload of 1- to 15-byte chunks among other flows | none (a figure) | 0.8638 | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 13, also behind bodies | test=latency |
-| Setup at SS, every mode | slack at least 0 | +38.9 ps lane, +23.6 ps top | hfc_lane, hfc_top runs |
-| Hold at FF, every mode | slack at least 0 | +16.6 ps lane, +7.8 ps top | hfc_lane, hfc_top runs |
-| The same after the IR ECO | slack at least 0 | setup +37.9 ps and hold +13.8 ps lane, setup +23.0 ps and hold +6.0 ps top | hfc_lane_ireco, hfc_top_ireco runs |
-| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +16.55 ps, hold +7.98 ps; after the ECO setup +19.51 ps, hold +12.95 ps | make flat-timing, make flat-timing-eco |
-| Skew through the hierarchy | at most 100 ps | 29.4 ps (39.9 ps after the ECO) | make flat-timing |
-| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.482% lane, 1.348% top; after 0.260% lane, 1.312% top | IR ECO runs |
-| Static IR drop at sustained workload (estimate) | as above | 0.482% lane, 1.312% top | hfc_lane, hfc_top runs |
-| Idle standard-cell power | at most 15% of the sustained workload's | 8.83% (6.85 mW, SS) | make idle-power |
-| SLVT share | at most 35% of cells | 22.4% lane, 18.1% top, 21.9% chip | make check-layout |
-| Utilization | 52% (47% to 57%) | 56.4% lane, 48.1% top | make check-layout |
+| Verdict latency, no bank contention | at most 14 cycles | 14 (13 over latency phases 1 to 8) | test=latency |
+| Setup at SS, every mode | slack at least 0 | +26.6 ps lane, +22.5 ps top | hfc_lane, hfc_top runs |
+| Hold at FF, every mode | slack at least 0 | +11.4 ps lane, +15.6 ps top | hfc_lane, hfc_top runs |
+| The same after the IR ECO | slack at least 0 | setup +24.7 ps and hold +6.9 ps lane, setup +22.4 ps and hold +11.1 ps top | hfc_lane_ireco, hfc_top_ireco runs |
+| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +23.80 ps, hold +11.32 ps; after the ECO setup +13.87 ps, hold +6.85 ps | make flat-timing, make flat-timing-eco |
+| Skew through the hierarchy | at most 100 ps | 22.97 ps (28.80 ps after the ECO) | make flat-timing |
+| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.553% lane, 1.340% top; after 0.313% lane, 1.335% top | IR ECO runs |
+| Static IR drop at sustained workload (estimate) | as above | 0.548% lane, 1.334% top | hfc_lane, hfc_top runs |
+| Idle standard-cell power | at most 15% of the sustained workload's | 9.36% (7.505 mW, SS) | make idle-power |
+| SLVT share | at most 35% of cells | 27.6% lane, 15.9% top, 26.2% chip | make check-layout |
+| Utilization | 52% (47% to 57%) | 56.8% lane, 48.0% top | make check-layout |
 | Die area | at most 21,000 um2 lane, 99,800 um2 top | 20,812 lane, 99,383 top | goals |
 | Plain channels between lanes | at most 12 um | 2.24 um (lanes abut) | make check-layout |
-| Scan chains | 8 a lane and 8 at the top, about 1,100 flops at most | 40 chains, longest 720; every scan flop shifts | make scan-shift |
+| Scan chains | 8 a lane and 8 at the top, about 1,100 flops at most | 40 chains, longest 827; every scan flop shifts | make scan-shift |
 | Control outputs after reset | never unknown | none unknown in 2,000 cycles, RTL and final netlists | make fourstate fourstate-final |
 | MBIST of 20 macros and the TAP on the final netlists | pass | pass at both levels | gatesim check |
+| MBIST report of a planted stuck bit in every context SRAM | names exactly those eight macros | as required, RTL and final netlists | test=regs with +sram128_fault |
 | Planted memory fault | fails the MBIST run | caught at both levels | faults check |
-| Coverage, lines and branches | at least 90% | 98.9% and 98.8% lane, 98.5% and 98.1% top | coverage check |
-| Mutants caught, all and control | 85% and 70% | 90.0% and 80% lane, 86.7% and 75% top | mutants check |
+| Coverage, lines and branches | at least 90% | 99.4% and 98.9% lane, 98.8% and 98.2% top | coverage check |
+| Mutants caught, all and control | 85% and 70% | 86.7% and 80% lane, 90.0% and 70% top | mutants check |
 | DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | drc, routing, lvs checks |
-| Size | about 130,000 cells placed | about 242,000 (4 x 53,045 + 29,591) | placement check |
+| Size | about 130,000 cells placed | about 246,000 (4 x 54,059 + 29,564) | placement check |
 
 ## Layout
 
 | Level | Die (um) | Cells placed | Macros |
 |---|---|---|---|
-| hfc_lane | 117.504 x 177.12 | 53,045 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
-| hfc_top | 237.168 x 419.04 | 29,591 | 4 lanes, 4 x fakeram_256x64 |
+| hfc_lane | 117.504 x 177.12 | 54,059 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
+| hfc_top | 237.168 x 419.04 | 29,564 | 4 lanes, 4 x fakeram_256x64 |
 
 The lanes stand in a 2 x 2 array around a horizontal spine that holds the four
 URI banks. Ingress enters at the west end of the spine, verdicts leave at the
@@ -116,15 +112,15 @@ virus drop runs stand beside them and end within about a quarter of an hour.
 variables is also set, which then holds for its own runs. On a machine with
 fewer cores, lower them together.
 
-With `SIGNOFF_CORES=3 NUM_CORES=8 TIMING_JOBS=4`, which gives the lane's and
-the top's two runs 6 jobs between them, the sign-off took 166 to 179 minutes
-on a machine with 15 cores and 47 GB of memory (runs/14, runs/16 and runs/17,
-the last with CI beside it for its first 28 minutes). The defaults above have
-not yet been timed in a complete run. Scaled from the step times of runs/16
-and runs/17, on the assumption that the lane's and top's runs, whose mutants
-check sets their length, shorten in proportion to their jobs, the sign-off
-should take about 85 to 95 minutes. That is an estimate, and the memory that a
-run with these defaults needs has not been measured either.
+With these defaults and `NUM_CORES=8 TIMING_JOBS=4`, on a machine with 15
+cores and 47 GB of memory, the sign-off took 107 to 114 minutes (runs/19:
+107 on a fresh clone of 3416f07, 114 on one of 7331f74 with short bench runs
+beside it), against 166 to 179 minutes with `SIGNOFF_CORES=3` (runs/14, 16
+and 17). The lane's and the top's configurations, whose mutants check sets
+their length, took 34 to 39 and 53 to 55 minutes side by side. Alone, the run
+used at most 38.9 GB of memory (sampled every 30 s). With CI (`make ci`, 3
+bench cores) beside it as well, memory ran out and the kernel killed one
+sign-off configuration (runs/19), so give the sign-off the machine to itself.
 
 A stage of the layout is redone when the content of its inputs changes. The
 tools that synthesize, place and route, simulate and check equivalence are
@@ -138,45 +134,41 @@ one runs.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
 - doc/integration.rst: the hand-off views and notes for chip integration
 - doc/design_review.rst: the review cases and the runs that cover them
-- doc/release_1.1.rst and release_1.0.rst: the release notes
+- doc/release_1.2.rst, release_1.1.rst and release_1.0.rst: the release notes
 - runs/: the table of runs and a record of each run that decided something
 
 ## Open items
 
-- The backlog admission of runs/18 (commit 8209834) has not had a complete
-  sign-off run. Its placed lane fills 57.3% of its core, 0.3 points above the
-  layout check, and three attempts to cut that (runs/18) failed flat timing or
-  the check. Release 1.2 needs that fixed and one clean `make signoff`.
-- In that RTL's bench, the upload of 1- to 15-byte chunks runs at 0.8638 of
-  line rate (ingress phase 7, no bar). Each such chunk costs the parser two
-  passes beyond its beats. Lines that begin with cont but are no
-  Content-Length (a Content-Type header) are charged as a Content-Length
-  decision, which costs port cycles but no latency (design review T9).
-- The top's mutant draw on that RTL caught 24 of 30 (80%) before two tests
-  were added for its survivors in the new ingress (runs/18). One of them
-  (hfc_ingress.sv:735) shows at no port under legal traffic. CI's draw on the
-  merged commit then caught 13 of 20 in control logic (65%, bar 70%). Its new
-  survivors are the loop's handling of a short beat inside a segment after a
-  body that ends in it (hfc_parser_loop.sv:660), which the bench never sends,
-  and the loop's entered flag (hfc_parser_loop.sv:766). The row stands in
-  signoff/pending until tests for them are written.
-- The top's mutant draw catches 26 of 30 and the lane's 27 of 30, both above
-  the bar. In differential runs against the unmutated RTL, three of the top's
-  four survivors changed no port in 20 bench runs, and the fourth needs the
-  time base to wrap after 2^32 cycles (runs/11).
-- The top's IR ECO lowers its drop per milliwatt by 2.7% only. The top's drop
-  is set by the M8 and M9 mesh between the bumps, which the ECO does not
-  change.
-- After the lane's ECO the lane's clock reaches its registers about 10 ps
-  later, and the top's ECO adds twelve delay cells at lane pins to keep hold
-  (runs/15). An integrator must use the views of the state that is placed.
+- The upload of 1- to 15-byte chunks among other flows runs at 0.8638 of line
+  rate (ingress phase 7, no bar). Each such chunk costs the parser two passes
+  beyond its beats. Lines that begin with cont but are no Content-Length (a
+  Content-Type header) are charged as a Content-Length decision, which costs
+  port cycles but no latency (design review T9).
+- The in_* pins still reach in_ready through the admission logic, so the
+  cause that failed the 58.32 um spine of runs/10 remains, and that spine was
+  not built again; the top's core stays at 48.0% (runs/18).
+- The IR ECO's targets in signoff/hfc_*_ireco.toml were derived from the
+  layout of commit 8f38790. Derived in the same way from this release's runs
+  before the ECO, they would be 0.0598 mV/mW and 200 moved cells in the lane
+  and 0.0478 mV/mW at the top; the release's figures (0.0509, 172 and 0.0465)
+  meet both sets (runs/19).
+- The top's mutant draw catches 14 of 20 in control logic, at its bar of
+  70%. Of its six survivors there, hfc_parser_loop.sv:660 (held at 0 in the
+  logic of consume) passed the segments run's cases that take its branch,
+  since the loop's own pass also consumes such a beat, and
+  hfc_parser_loop.sv:766 (the entered flag) differs, by reasoning only, after
+  a pass without a take, which the take clears (runs/19). The other four lie
+  in the banks' scrub and read-modify-write, the client counter's scrub pass
+  and the write-back buffer's pick. None has a test that catches it. In run 2 of
+  runs/19 the two top configurations judged the draw's mutant 32
+  differently; the cause was not found.
 - Coverage does not reach the background scrub, which starts every 2^24
   cycles, or a client count's saturation, because the bench cannot set the
   time base from the ports.
-- The design places at about 242,000 cells against the requirement's estimate
+- The design places at about 246,000 cells against the requirement's estimate
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- CI (`make ci`) passed in 875 s (15 minutes) on a clone of commit 66f1bb2
-  with the machine to itself (runs/16), and in 1,679 s (28 minutes) on a clone
-  of 525b2cf beside the sign-off run with 3 bench cores (runs/17).
+- CI (`make ci`) passed all 10 steps in 2,046 s (34 minutes) on a clone of
+  commit 3416f07 with 3 bench cores, beside a sign-off run, which then ran
+  out of memory (runs/19). Alone it took 875 s on commit 66f1bb2 (runs/16).
