@@ -169,6 +169,7 @@ one runs.
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- CI (`make ci`) passed all 10 steps in 2,046 s (34 minutes) on a clone of
-  commit 3416f07 with 3 bench cores, beside a sign-off run, which then ran
-  out of memory (runs/19). Alone it took 875 s on commit 66f1bb2 (runs/16).
+- CI (`.ci/run`, which calls `make ci`) passed all 10 steps in 982 s (16
+  minutes) on a clone of commit 9284b46 with the machine to itself, and in
+  2,046 s (34 minutes) on a clone of 3416f07 with 3 bench cores beside a
+  sign-off run, which then ran out of memory (runs/19).
