@@ -13,7 +13,7 @@ import hfc_model as model
 
 GENERATOR = "model/gen_vectors.py"
 FORMAT_VERSION = 1
-MAX_BEATS = 16384
+MAX_BEATS = 32768
 MAX_VERDICTS = 4096
 MAX_WRITES = 64
 BEAT_BYTES = 16
@@ -349,9 +349,16 @@ def build_ingress(run):
         small_chunk_phase(run, traffic)
     for traffic in run.lanes:
         after_upload_phase(run, traffic)
+    for case in (post_flood_phases, content_header_phase, get_post_mix_phase, chunked_post_phase):
+        for traffic in run.lanes:
+            case(run, traffic)
     run.phases = {1: "line rate", 2: "line rate", 3: "line rate", 4: "line rate", 5: "line rate",
                   6: "opening POSTs of phase 5", 7: "line rate, figure only", 8: "line rate",
-                  9: "opening uploads of phase 8"}
+                  9: "opening uploads of phase 8", 10: "POST flood on 8 flows, figure only",
+                  11: "POST flood on 17 flows, figure only", 12: "POST flood on 32 flows, figure only",
+                  13: "GETs with content headers, figure only",
+                  14: "GETs and POSTs with placed body ends, figure only",
+                  15: "chunked POST flood, figure only"}
 
 
 def after_upload_phase(run, traffic):
@@ -446,6 +453,261 @@ def small_chunk_phase(run, traffic):
     for flow in group[1:]:
         for offset in range(0, len(streams[flow]), 64):
             send(flow, streams[flow][offset:offset + 64])
+
+
+# Request floods with framing headers, appended after phase 9: each flow a keep-alive stream of
+# 64-byte segments, the flows in random order, each phase opened after the last one is parsed
+FLOOD_CYCLES = 2400
+FLOOD_LONGEST = 128
+FLOOD_AGENTS = (b"curl/8.4.0", b"Wget/1.21.4", b"bot/0.1", b"okhttp/4.12.0", b"python-requests/2.31",
+                b"Go-http-client/1.1", b"axios/1.6.8")
+FORM_TYPES = (b"application/x-www-form-urlencoded", b"application/json", b"text/plain",
+              b"text/plain; charset=utf-8", b"text/csv", b"application/xml")
+FORM_CHARACTERS = b"abcdefghijklmnopqrstuvwxyz0123456789-_.%+=&"
+CONTENT_TYPES = (b"text/html; charset=utf-8", b"application/json", b"text/plain", b"image/webp",
+                 b"application/octet-stream")
+CONTENT_ENCODINGS = (b"gzip", b"br", b"deflate", b"gzip, br", b"identity")
+CONTENT_LANGUAGES = (b"en", b"en-US", b"de-DE", b"fr-CH, fr", b"da, en-GB;q=0.8")
+
+
+def short_host(rng):
+    if rng.random() < 0.3:
+        return b"192.0.2.%d" % rng.randint(1, 254)
+    return rng.choice(HOST_WORDS).encode() + rng.choice((b".io", b".net", b".dev"))
+
+
+def form_body(rng, size):
+    return bytes(rng.choice(FORM_CHARACTERS) for _ in range(size))
+
+
+def form_head(rng, uri, host, agent, framing=None):
+    """Return the head of a form POST for a body length, with its headers in random order. With
+    framing, that header stands in for Content-Length."""
+    content_type = rng.choice(FORM_TYPES)
+    order = rng.sample(range(4), 4)
+
+    def head(size):
+        headers = [(b"Host", host), (b"User-Agent", agent), (b"Content-Type", content_type),
+                   framing or (b"Content-Length", b"%d" % size)]
+        return request_bytes(b"POST", uri, [headers[index] for index in order])
+    return head
+
+
+class FloodPool:
+    """URIs, hosts and agents of one lane's floods, and their requests, natural or of an exact size."""
+
+    def __init__(self, rng, lane):
+        self.rng = rng
+        self.lane = lane
+        self.uris = uri_pool(rng, lane, 32, longest=12)
+        self.hosts = [make_host(rng) for _ in range(3)] + [short_host(rng) for _ in range(3)]
+
+    def pick(self):
+        return rng_pick(self.rng, self.uris, self.hosts, FLOOD_AGENTS)
+
+    def form_post(self, size=None):
+        """A POST of at most FLOOD_LONGEST bytes with a body of 0 to 48, or of exactly size bytes."""
+        for _ in range(200):
+            head = form_head(self.rng, *self.pick())
+            if size is None:
+                # Draw the body first, so that long bodies are not crowded out by long heads
+                body = self.rng.randint(0, 48)
+                for _ in range(20):
+                    if len(head(body)) + body <= FLOOD_LONGEST:
+                        return head(body) + form_body(self.rng, body)
+                    head = form_head(self.rng, *self.pick())
+                continue
+            fits = [body for body in range(49) if len(head(body)) + body == size]
+            if fits:
+                return head(fits[0]) + form_body(self.rng, fits[0])
+        return None
+
+    def chunked_post(self, size=None):
+        """A chunked POST with one chunk of 1 to 32 bytes and the last chunk."""
+        for _ in range(200):
+            head = form_head(self.rng, *self.pick(), framing=(b"Transfer-Encoding", b"chunked"))(0)
+            if size is None:
+                chunk = self.rng.randint(1, 32)
+            else:
+                fits = [chunk for chunk in range(1, 33) if len(head) + len(b"%x" % chunk) + chunk + 9 == size]
+                if not fits:
+                    continue
+                chunk = fits[0]
+            return head + b"%x\r\n" % chunk + form_body(self.rng, chunk) + b"\r\n0\r\n\r\n"
+        return None
+
+    def content_get(self, size=None):
+        """A GET with Content-Type, Content-Encoding and Content-Language and no body, 53 bytes or
+        more. For an exact size the URI takes the length."""
+        rng = self.rng
+        for _ in range(200):
+            uri, host, agent = rng_pick(rng, self.uris, self.hosts, AGENTS + FLOOD_AGENTS)
+            headers = [(b"Host", host), (b"User-Agent", agent),
+                       (b"Content-Type", rng.choice(CONTENT_TYPES)),
+                       (b"Content-Encoding", rng.choice(CONTENT_ENCODINGS)),
+                       (b"Content-Language", rng.choice(CONTENT_LANGUAGES))]
+            rng.shuffle(headers)
+            if size is not None:
+                length = size - len(request_bytes(b"GET", b"", headers))
+                if not 4 <= length <= 40:
+                    continue
+                uri = make_uri(rng, self.lane, False, length, length)
+            text = request_bytes(b"GET", uri, headers)
+            if len(text) >= 53:
+                return text
+        return None
+
+    def plain_get(self, size=None):
+        """A GET with Host and User-Agent of 53 bytes or more. For an exact size the URI takes the
+        length."""
+        rng = self.rng
+        for _ in range(200):
+            uri, host, agent = rng_pick(rng, self.uris, self.hosts, AGENTS)
+            headers = [(b"Host", host), (b"User-Agent", agent)]
+            if size is None:
+                if rng.random() < 0.5:
+                    headers.append((b"Accept", b"*/*"))
+                text = request_bytes(b"GET", uri, headers)
+                if len(text) >= 53:
+                    return text
+                continue
+            length = size - len(request_bytes(b"GET", b"", headers))
+            if size >= 53 and 4 <= length <= 40:
+                return request_bytes(b"GET", make_uri(rng, self.lane, False, length, length), headers)
+        return None
+
+
+def rng_pick(rng, uris, hosts, agents):
+    return rng.choice(uris), rng.choice(hosts), rng.choice(agents)
+
+
+def fitted_stream(rng, requests, exact, low, high, size=64):
+    """Join requests and end them with one to three of exactly the sizes that fill whole segments."""
+    gap = -sum(len(text) for text in requests) % size
+    if gap == 0:
+        return b"".join(requests)
+    for count in (1, 2, 3):
+        totals = [gap + size * k for k in range(4 * count + 1) if count * low <= gap + size * k <= count * high]
+        if totals:
+            break
+    for _ in range(100):
+        left = rng.choice(totals)
+        sizes = []
+        for index in range(count - 1, 0, -1):
+            part = rng.randint(max(low, left - index * high), min(high, left - index * low))
+            sizes.append(part)
+            left -= part
+        made = [exact(part) for part in sizes + [left]]
+        if all(made):
+            return b"".join(requests + made)
+    raise AssertionError("no fill of %d bytes" % gap)
+
+
+def flood_phase(run, traffic, phase, flows, stream):
+    """Send the streams of the given number of flows in random order as 64-byte segments for
+    FLOOD_CYCLES cycles, then the rest of every stream, and start after 20 idle cycles so that the
+    phase before is parsed."""
+    rng = run.rng
+    group = rng.sample(range(model.FLOWS), flows)
+    source_of = {flow: rng.getrandbits(32) for flow in group}
+    started = set()
+    streams = {flow: stream() for flow in group}
+    idle = 20
+    start = traffic.cycles()
+    while True:
+        open_flows = [flow for flow in group if streams[flow]]
+        if not open_flows:
+            break
+        flow = rng.choice(open_flows)
+        traffic.segment(flow, streams[flow][:64], source_of[flow], flow not in started, idle, phase)
+        started.add(flow)
+        idle = 0
+        streams[flow] = streams[flow][64:]
+        if not streams[flow] and traffic.cycles() - start < FLOOD_CYCLES:
+            streams[flow] = stream()
+
+
+def post_flood_phases(run, traffic):
+    """Send POSTs with Content-Length bodies on 8, 17 and 32 flows, in phases 10, 11 and 12."""
+    rng = run.rng
+    pool = FloodPool(rng, traffic.lane)
+
+    def stream():
+        requests = [pool.form_post() for _ in range(rng.randint(4, 10))]
+        return fitted_stream(rng, requests, pool.form_post, 106, FLOOD_LONGEST)
+
+    for phase, flows in ((10, 8), (11, 17), (12, 32)):
+        flood_phase(run, traffic, phase, flows, stream)
+
+
+def content_header_phase(run, traffic):
+    """Send GETs with Content-Type, Content-Encoding and Content-Language on eight flows, in phase 13."""
+    rng = run.rng
+    pool = FloodPool(rng, traffic.lane)
+
+    def stream():
+        requests = [pool.content_get() for _ in range(rng.randint(4, 10))]
+        return fitted_stream(rng, requests, pool.content_get, 150, 200)
+
+    flood_phase(run, traffic, 13, 8, stream)
+
+
+# Places in a flow's stream where phase 14 ends a body: the last beat of a segment, the first beat
+# of the next segment, or inside another beat so that the next request follows in it
+BODY_END_PLACES = ("last beat", "next segment", "inside a beat")
+
+
+def body_end_place(start, end, size=64):
+    """Name the place of a body from stream offset start to end, both inclusive, or None."""
+    offset = end % size
+    if offset >= size - BEAT_BYTES:
+        return "last beat"
+    if offset < BEAT_BYTES and start // size < end // size:
+        return "next segment"
+    if BEAT_BYTES <= offset < size - BEAT_BYTES and offset % BEAT_BYTES != BEAT_BYTES - 1:
+        return "inside a beat"
+    return None
+
+
+def get_post_mix_phase(run, traffic):
+    """Send GETs and POSTs mixed on eight flows, in phase 14, each body ending at a place drawn from
+    BODY_END_PLACES among those that its head leaves within reach."""
+    rng = run.rng
+    pool = FloodPool(rng, traffic.lane)
+
+    def placed_post(offset):
+        head = form_head(rng, *pool.pick())
+        places = {}
+        for body in range(1, 49):
+            start = offset + len(head(body))
+            place = body_end_place(start, start + body - 1)
+            if place:
+                places.setdefault(place, []).append(body)
+        body = rng.choice(places[rng.choice(sorted(places))])
+        return head(body) + form_body(rng, body)
+
+    def stream():
+        requests = []
+        offset = 0
+        for _ in range(rng.randint(4, 10)):
+            text = placed_post(offset) if rng.random() < 0.5 else pool.plain_get()
+            requests.append(text)
+            offset += len(text)
+        return fitted_stream(rng, requests, pool.plain_get, 60, 110)
+
+    flood_phase(run, traffic, 14, 8, stream)
+
+
+def chunked_post_phase(run, traffic):
+    """Send chunked POSTs of one chunk of 1 to 32 bytes on eight flows, in phase 15."""
+    rng = run.rng
+    pool = FloodPool(rng, traffic.lane)
+
+    def stream():
+        requests = [pool.chunked_post() for _ in range(rng.randint(4, 10))]
+        return fitted_stream(rng, requests, pool.chunked_post, 130, 170)
+
+    flood_phase(run, traffic, 15, 8, stream)
 
 
 # Virus load: every lane takes a beat in every cycle but the one after each segment, and ends a

@@ -538,7 +538,8 @@ def test_committed_vectors_are_current():
 
 
 # Cases appended to each run, in the order in which they were appended
-APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase"),
+APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_flood_phases",
+                              "content_header_phase", "get_post_mix_phase", "chunked_post_phase"),
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases"),
                   "segments": ("framing_splits", "short_end_beats", "field_end_beats")}
 
@@ -785,6 +786,139 @@ def test_latency_backlog_phases():
     assert found["short name"] == {(split, short) for split in (1, 2, 3) for short in (1, 2)}, found["short name"]
     assert found[14] == {b"\r\nxGET", b"\r\n1\r\nA\r\n0\r\n\r\nGET", b"\r\n1\r\nA\r\n1\r\nB\r\n0\r"}, found[14]
     assert found[15] == set(range(16)), found[15]
+
+
+FLOOD_FLOWS = {10: 8, 11: 17, 12: 32, 13: 8, 14: 8, 15: 8}
+FORM_HEADERS = {b"host", b"user-agent", b"content-type", b"content-length"}
+CONTENT_HEADERS = {b"host", b"user-agent", b"content-type", b"content-encoding", b"content-language"}
+
+
+def place_of_body(start, end):
+    """Where a body from stream offset start to end ends: its segment's last beat, the first beat of
+    a later segment, or inside a middle beat with more bytes behind it."""
+    offset = end % 64
+    if offset >= 48:
+        return "last beat"
+    if offset < 16 and start // 64 < end // 64:
+        return "next segment"
+    if offset % 16 != 15 and offset >= 16:
+        return "inside a beat"
+    return "elsewhere"
+
+
+def flood_faults(folder):
+    """Check the requests of ingress phases 10 to 15 in every lane, and count where phase 14's bodies end."""
+    faults = []
+    places = {}
+    for lane in range(4):
+        streams = {}
+        sizes = []
+        for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
+            if line >> 239 & 1:
+                break
+            phase = line >> 232 & 0xF
+            if phase < 10:
+                continue
+            count = line >> 208 & 0xFFFF
+            key = (phase, line >> 192 & 0x1FF)
+            if line >> 224 & 1:
+                sizes.append(0)
+                if line >> 226 & 1:
+                    streams[key] = b""
+            sizes[-1] += count
+            streams[key] += (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+        if set(sizes) != {64}:
+            faults.append("lane %d has segments of %s bytes" % (lane, sorted(set(sizes))))
+        for phase, flows in FLOOD_FLOWS.items():
+            if sum(key[0] == phase for key in streams) != flows:
+                faults.append("lane %d phase %d has not %d flows" % (lane, phase, flows))
+
+        orders = set()
+        lane_places = {}
+        methods = set()
+        for (phase, flow), text in sorted(streams.items()):
+            position = 0
+            while position < len(text):
+                where = "lane %d phase %d flow %d at %d" % (lane, phase, flow, position)
+                end = text.find(b"\r\n\r\n", position) + 4
+                if end < 4:
+                    faults.append(where + ": no end of headers")
+                    break
+                lines = text[position:end - 4].split(b"\r\n")
+                words = lines[0].split(b" ")
+                fields = [line.split(b": ", 1) for line in lines[1:]]
+                if len(words) != 3 or words[2] != b"HTTP/1.1" or not words[1].startswith(b"/") \
+                        or any(len(field) != 2 for field in fields) \
+                        or any(b"\n" in line or b"\r" in line for line in lines):
+                    faults.append(where + ": not a legal head")
+                    break
+                names = [name.lower() for name, _ in fields]
+                values = dict((name.lower(), value) for name, value in fields)
+                body = b""
+                data = b""
+                if b"content-length" in values:
+                    body = data = text[end:end + int(values[b"content-length"])]
+                    if phase == 14 and body:
+                        place = place_of_body(end, end + len(body) - 1)
+                        lane_places[place] = lane_places.get(place, 0) + 1
+                elif values.get(b"transfer-encoding") == b"chunked":
+                    size_end = text.find(b"\r\n", end)
+                    size = int(text[end:size_end], 16)
+                    data = text[size_end + 2:size_end + 2 + size]
+                    body = text[end:size_end + 9 + size]
+                    if not 1 <= size <= 32 or not body.endswith(b"\r\n0\r\n\r\n") or phase != 15:
+                        faults.append(where + ": chunked body of %d bytes" % size)
+                if any(byte < 32 or byte > 126 for byte in data):
+                    faults.append(where + ": body with control bytes")
+                total = end - position + len(body)
+                methods.add((phase, words[0]))
+                if phase <= 12:
+                    orders.add(tuple(names))
+                    if words[0] != b"POST" or set(names) != FORM_HEADERS or len(names) != 4 \
+                            or not 53 <= total <= 128 or len(body) > 48:
+                        faults.append(where + ": %s of %d bytes with %s" % (words[0].decode(), total, names))
+                elif phase == 13:
+                    if words[0] != b"GET" or set(names) != CONTENT_HEADERS or total < 53:
+                        faults.append(where + ": %s of %d bytes with %s" % (words[0].decode(), total, names))
+                elif phase == 14:
+                    if words[0] not in (b"GET", b"POST") or (words[0] == b"POST") != bool(body) \
+                            or len(body) > 48 or total < 53:
+                        faults.append(where + ": %s of %d bytes" % (words[0].decode(), total))
+                elif words[0] != b"POST" or b"transfer-encoding" not in values:
+                    faults.append(where + ": %s without a chunked body" % words[0].decode())
+                position = end + len(body)
+        if len(orders) < 2:
+            faults.append("lane %d sends its POST headers in one order" % lane)
+        if not {(14, b"GET"), (14, b"POST")} <= methods:
+            faults.append("lane %d phase 14 does not mix GETs and POSTs" % lane)
+        for place in ("last beat", "next segment", "inside a beat"):
+            if lane_places.get(place, 0) < 20:
+                faults.append("lane %d phase 14 ends %d bodies in the %s" % (lane, lane_places.get(place, 0), place))
+        places[lane] = lane_places
+    return faults, places
+
+
+def test_ingress_flood_phases():
+    """Ingress phases 10 to 15 must hold the requests they are named for, and phase 14's bodies must end
+    in each of the three places many times."""
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "ingress"])
+        faults, places = flood_faults(os.path.join(folder, "ingress"))
+        assert not faults, faults[:5]
+        print("    phase 14 body ends: %s" % places)
+
+        # Let the POSTs grow past 128 bytes and every body end in a segment's last beat, and the check
+        # must see both
+        kept = gen_vectors.FLOOD_LONGEST, gen_vectors.body_end_place
+        gen_vectors.FLOOD_LONGEST = 160
+        gen_vectors.body_end_place = lambda start, end: "last beat" if end % 64 >= 48 else None
+        try:
+            gen_vectors.main(["--out", folder, "--runs", "ingress"])
+        finally:
+            gen_vectors.FLOOD_LONGEST, gen_vectors.body_end_place = kept
+        faults, _ = flood_faults(os.path.join(folder, "ingress"))
+        assert any("POST of 1" in fault for fault in faults), faults[:5]
+        assert any("bodies in the next segment" in fault for fault in faults), faults[:5]
 
 
 def virus_faults(folder, recent=4):
