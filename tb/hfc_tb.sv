@@ -1001,6 +1001,7 @@ module hfc_tb;
     string misses;
     real   chunked_share;
     real   small_chunk_share;
+    real   flood_share;
     run_case("workload");
     report_bytes_per_cycle(1);
     $display("FIGURE power_end_ns %0d", longint'($time));
@@ -1021,6 +1022,20 @@ module hfc_tb;
     line_rate_share(7, "ingress phase 7, an upload of 1- to 15-byte chunks among eight flows", small_chunk_share);
     $display("FIGURE small_chunk_upload_line_share %0.4f", small_chunk_share);
     check_line_rate(8, "ingress phase 8, plain requests on eight flows after each one's chunked upload", misses);
+
+    // The floods of framing headers are figures and not bars yet
+    line_rate_share(10, "ingress phase 10, POSTs with Content-Length bodies on eight flows", flood_share);
+    $display("FIGURE post_flood_line_share %0.4f", flood_share);
+    line_rate_share(11, "ingress phase 11, the same on seventeen flows", flood_share);
+    $display("FIGURE post_flood_17_flows_line_share %0.4f", flood_share);
+    line_rate_share(12, "ingress phase 12, the same on thirty-two flows", flood_share);
+    $display("FIGURE post_flood_32_flows_line_share %0.4f", flood_share);
+    line_rate_share(13, "ingress phase 13, GETs with Content-Type, Content-Encoding and Content-Language", flood_share);
+    $display("FIGURE content_headers_line_share %0.4f", flood_share);
+    line_rate_share(14, "ingress phase 14, GETs and POSTs with bodies ending at segment and beat edges", flood_share);
+    $display("FIGURE get_post_mix_line_share %0.4f", flood_share);
+    line_rate_share(15, "ingress phase 15, chunked POSTs of one chunk of 1 to 32 bytes", flood_share);
+    $display("FIGURE chunked_post_flood_line_share %0.4f", flood_share);
     if (misses != "")
       fail($sformatf("ingress below %0.3f of line rate: %s", LINE_RATE_SHARE, misses));
   endtask
