@@ -423,8 +423,8 @@ Registers
 =========
 
 reg_addr is a word address. Unlisted addresses read 0 and ignore writes, and
-bits not listed read 0. Writes take reg_wdata[15:0] and ignore the upper half,
-because no register is wider than 16 bits.
+bits not listed read 0. A write to TIME takes all of reg_wdata, and writes to
+the other registers take reg_wdata[15:0] and ignore the upper half.
 
 .. include:: register_map.inc
 
@@ -434,6 +434,15 @@ busy is 1 while a test runs. done rises with the fail bits when all macros have
 finished, and it and the fail bits hold until the next test starts or rst_n.
 MBIST_CONTROL's start bit is cleared by rst_n. The test starts when the bit
 rises, and the lanes stay out of service until you write it back to 0.
+
+TIME counts from 0 after rst_n and advances by one every 256 clk cycles. A read
+returns tm_time at the edge at which the core performs the access. A write
+loads tm_time at that edge and leaves the cycle within the unit running, so
+the next unit boundary comes where it would have come without the write. Use
+it in test to reach a scrub window or the wrap of tm_time. A scrub pass starts
+in every lane and bank when tm_time[15:0] becomes 0, whether by counting or by
+the write, and ends within 16,384 cycles. Stored counts are decayed over the
+jump at their next access, by the decay rule of the specification.
 
 TAP registers
 -------------
@@ -521,7 +530,15 @@ Scrub against traffic
 The background scrub takes slots of the client counter and the URI banks
 between requests, on any entry. The order of a scrub access and a request on
 one entry is free, because a scrub changes no count that a later access
-returns. A scrub access delays a request by at most one slot.
+returns while H stays the same. A scrub access delays a request by at most one
+slot.
+
+A write to HALF_LIFE makes the scrub visible. An entry that a pass has scrubbed
+before the write keeps the decay at the old H up to the scrub, and its next
+access decays it at the new H only from the scrub on. For example, with H 35
+for the build-up and H 16 after it, a count of 4 written in the last 256
+units before a scrub window and read within 256 units after it returns 5 when
+the pass has scrubbed it, and 3 when it has not.
 
 Back-to-back segments of one flow
 ---------------------------------

@@ -1077,13 +1077,14 @@ Every table, client or URI, visits each entry at least once every 2^24 +
 decayed count with ts = now[23:0], and clears valid when that count is 0. With
 the rule that a count of 0 never hits, a scrub changes no count that a later
 access returns, as long as the half-life is the same at both. Epoch counts
-telescope only under one H, so after H is written, an entry scrubbed between
-the write and its next access can decay by one epoch more or less than an
-entry that was not.
+telescope only under one H. An entry scrubbed before a write to HALF_LIFE
+decays at the old H up to the scrub and at the new H from there, while an
+entry that was not scrubbed decays at the new H over the whole time since its
+last write.
 
 A scrub pass of 256 accesses starts whenever tm_time[15:0] becomes 0, which is
-every 2^24 cycles, and no pass or sweep is running. A gated unit opens its
-clock gate for it. The URI bank takes any slot in which no lane is granted, and
+every 2^24 cycles or after a write to TIME, and no pass or sweep is running.
+A gated unit opens its clock gate for it. The URI bank takes any slot in which no lane is granted, and
 when none comes for 63 cycles it reports itself unavailable for one slot and
 takes that. A pass therefore lasts between 512 and 16,384 cycles. The client
 counter also scrubs one set in the background while the lane is awake. Once 64
@@ -1131,6 +1132,17 @@ The time base (hfc_time) is a 40-bit free-running cycle counter on the
 ungated clock, cleared by rst_n. Bits 39:8 go to the lanes on tm_time and to
 the URI banks. It runs ahead of all clock gates, so time passes while a lane
 or bank is idle and gated.
+
+The TIME register reads tm_time, and a write loads bits 39:8 with the written
+value at the edge at which the core performs the access. Bits 7:0 run on, so
+the unit in which the write lands ends at its usual cycle. The preset is a test
+feature. It lets a testbench reach a scrub window (tm_time[15:0] = 0) or the
+wrap of tm_time without waiting 2^24 or 2^40 cycles. Every stored timestamp
+keeps its value, so the next access or scrub decays an entry over the jump by
+the rules of `Decay`_ and `Epoch wrap`_, as if that time had passed. Because
+elapsed is taken modulo 2^24, a jump back or a jump of 2^24 units or more
+makes a stamp look younger or older than it is, so leave TIME alone in
+service.
 
 Crossbar
 --------
@@ -1281,7 +1293,8 @@ Register file
 The register file (hfc_regs) holds the weights, thresholds and half-lives in
 the clk domain, behind a four-phase handshake from reg_clk. A write below 8 to
 a half-life is stored as 8, and above 35 as 35. The client half-life reaches
-every lane on cfg_half_life.
+every lane on cfg_half_life. A write to TIME presets the time base at the edge
+of the access, and a read of TIME returns tm_time at that edge.
 
 The port side samples reg_req in reg_clk and, when it rises, captures reg_we,
 reg_addr and reg_wdata in reg_clk flops that hold still until the transfer

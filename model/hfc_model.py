@@ -11,8 +11,10 @@ HASH32_KEYS = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5D2D1E2F,
 HASH16_INIT = 0x6A09
 HASH16_KEYS = (0x8F1B, 0x3C6E, 0xD2A5, 0x5B97, 0xE4C3, 0x1F2D, 0xA659, 0x74B1)
 
+MASK40 = (1 << 40) - 1
 MASK32 = 0xFFFFFFFF
 MASK24 = 0xFFFFFF
+SCRUB_PERIOD = 1 << 24
 COUNT_MAX = 0xFFFF
 SCORE_MAX = 0xFFFF
 SEQUENCE_MODULUS = 32
@@ -559,6 +561,7 @@ REGISTER_T_DROP = 0x04
 REGISTER_HALF_LIFE = 0x05
 REGISTER_MBIST_CONTROL = 0x06
 REGISTER_MBIST_STATUS = 0x07
+REGISTER_TIME = 0x08
 
 REGISTER_RESET = {
     REGISTER_ID: 0x48464301,
@@ -569,6 +572,7 @@ REGISTER_RESET = {
     REGISTER_HALF_LIFE: 0x1414,
     REGISTER_MBIST_CONTROL: 0,
     REGISTER_MBIST_STATUS: 0,
+    REGISTER_TIME: 0,
 }
 REGISTER_NAMES = {
     REGISTER_ID: "ID",
@@ -579,6 +583,7 @@ REGISTER_NAMES = {
     REGISTER_HALF_LIFE: "HALF_LIFE",
     REGISTER_MBIST_CONTROL: "MBIST_CONTROL",
     REGISTER_MBIST_STATUS: "MBIST_STATUS",
+    REGISTER_TIME: "TIME",
 }
 HALF_LIFE_MIN = 8
 HALF_LIFE_MAX = 35
@@ -588,15 +593,49 @@ def clamp_half_life(value):
     return min(max(value, HALF_LIFE_MIN), HALF_LIFE_MAX)
 
 
+class TimeBase:
+    """The cycle counter of hfc_time, of which tm_time is bits 39:8."""
+
+    def __init__(self):
+        self.cycles = 0
+
+    @property
+    def now(self):
+        return self.cycles >> 8
+
+    def step(self, cycles=1):
+        """Count cycles and return the tm_time of every scrub window that opens on the way."""
+        start = self.cycles
+        self.cycles = start + cycles
+        first = (start // SCRUB_PERIOD + 1) * SCRUB_PERIOD
+        opened = [(edge >> 8) & MASK32 for edge in range(first, self.cycles + 1, SCRUB_PERIOD)]
+        self.cycles &= MASK40
+        return opened
+
+    def preset(self, value):
+        """Load tm_time at an edge, in place of that edge's count, and return the window it opens."""
+        before = self.now
+        self.cycles = (value & MASK32) << 8 | (self.cycles + 1) & 0xFF
+        if self.now & 0xFFFF == 0 and before & 0xFFFF != 0:
+            return [self.now]
+        return []
+
+
 class Registers:
     def __init__(self):
         self.values = dict(REGISTER_RESET)
+        self.time = TimeBase()
 
     def read(self, address):
+        if address == REGISTER_TIME:
+            return self.time.now
         return self.values.get(address, 0)
 
     def write(self, address, data):
+        """Write a register and return the tm_time of any scrub window that the write opens."""
         data &= MASK32
+        if address == REGISTER_TIME:
+            return self.time.preset(data)
         if address == REGISTER_WEIGHTS:
             self.values[address] = data & 0xFFFF
         elif address in (REGISTER_T_CHALLENGE, REGISTER_T_LIMIT, REGISTER_T_DROP):
@@ -607,6 +646,7 @@ class Registers:
             self.values[address] = uri << 8 | client
         elif address == REGISTER_MBIST_CONTROL:
             self.values[address] = data & 1
+        return []
 
     @property
     def weight_client(self):
@@ -702,6 +742,27 @@ class Classifier:
         for client in self.clients:
             client.scrub(now, self.registers.half_life_client)
         self.uri_banks.scrub(now, self.registers.half_life_uri)
+
+    @property
+    def now(self):
+        return self.registers.time.now
+
+    # A pass takes up to 16,384 cycles. Scrubbing every entry where its window opens gives the
+    # same later counts as long as HALF_LIFE is not written during the pass.
+    def advance(self, cycles):
+        """Let cycles pass on the time base and run the scrub passes that start meanwhile."""
+        for now in self.registers.time.step(cycles):
+            self.scrub(now)
+
+    def write(self, address, data):
+        """Write a register at the next edge and run the scrub pass that this edge may start."""
+        if address == REGISTER_TIME:
+            opened = self.registers.write(address, data)
+        else:
+            opened = self.registers.time.step(1)
+            self.registers.write(address, data)
+        for now in opened:
+            self.scrub(now)
 
 
 # Command line

@@ -339,6 +339,66 @@ def test_scrub_keeps_long_gaps():
         assert rate == (1 if scrub else 101)
 
 
+def test_time_register_presets_time_base():
+    registers = model.Registers()
+    assert registers.read(model.REGISTER_TIME) == 0
+    registers.time.step(300)
+    assert registers.read(model.REGISTER_TIME) == 1
+
+    # Load the unit count and keep the cycle within the unit running
+    registers.write(model.REGISTER_TIME, 0x12345678)
+    assert registers.read(model.REGISTER_TIME) == 0x12345678
+    assert registers.time.cycles & 0xFF == 301 & 0xFF
+    registers.time.step(256 - 1 - (301 & 0xFF))
+    assert registers.read(model.REGISTER_TIME) == 0x12345678
+    registers.time.step(1)
+    assert registers.read(model.REGISTER_TIME) == 0x12345679
+
+    # Take all 32 bits, and wrap with the counter
+    registers.write(model.REGISTER_TIME, 0xFFFFFFFF)
+    registers.time.step(256)
+    assert registers.read(model.REGISTER_TIME) == 0
+
+
+def test_time_preset_opens_scrub_window():
+    # Build a count of 4 at H 35 eight units before a window, or before a plain epoch boundary of
+    # H 16, then read it at H 16 from inside the next epoch. Only the scrubbed entry keeps its count.
+    request = model.LaneParser(0).segment(1, b"GET /s HTTP/1.1\r\n\r\n", True, 0x0A000007)[0]
+    results = {}
+    for preset, window in ((0x1234FFF8, True), (0x12340FF8, False)):
+        classifier = model.Classifier()
+        classifier.write(model.REGISTER_HALF_LIFE, 0x2323)
+        classifier.write(model.REGISTER_TIME, preset)
+        for _ in range(4):
+            client = classifier.client_rate(request, classifier.now)
+            uri = classifier.uri_banks.access(request.uri_hash, classifier.now, 35)[0]
+        assert (client, uri) == (4, 4)
+        scrubs = []
+        original = classifier.scrub
+        classifier.scrub = lambda now: (scrubs.append(now), original(now))
+        classifier.advance(8 * 256 + 70 * 256)
+        assert scrubs == ([(preset + 8) & model.MASK32] if window else []), scrubs
+        classifier.write(model.REGISTER_HALF_LIFE, 0x1010)
+        client = classifier.client_rate(request, classifier.now)
+        uri = classifier.uri_banks.access(request.uri_hash, classifier.now, 16)[0]
+        results[window] = (client, uri)
+    assert results == {True: (5, 5), False: (3, 3)}, results
+
+
+def test_time_preset_reaches_epoch_wrap():
+    # Cross the wrap of tm_time at H 12, where both the wrap and the scrub window at 0 lie
+    request = model.LaneParser(0).segment(1, b"GET /w HTTP/1.1\r\n\r\n", True, 0x0A000009)[0]
+    classifier = model.Classifier()
+    classifier.write(model.REGISTER_HALF_LIFE, 0x0C0C)
+    classifier.write(model.REGISTER_TIME, 0xFFFFFFF8)
+    for _ in range(6):
+        rate = classifier.client_rate(request, classifier.now)
+    assert rate == 6
+    classifier.advance(16 * 256)
+    assert classifier.now == 8
+    assert classifier.client_rate(request, classifier.now) == 4
+
+
 def test_client_set_and_tag():
     key = model.ClientCounter.key(0x12345678, 0xABCD0000)
     assert key == 0x12345678 ^ 0x0000ABCD
@@ -450,6 +510,8 @@ def test_register_reset_and_writes():
     assert registers.read(0x40) == 0
     registers.write(0x01, 0xFFFF1234)
     assert registers.read(0x01) == 0x1234
+    registers.write(0x08, 0xFFFF1234)
+    assert registers.read(0x08) == 0xFFFF1234
 
 
 def test_classifier_end_to_end():

@@ -24,6 +24,11 @@ module hfc_regs (
   output logic [5:0]  half_life_client,
   output logic [5:0]  half_life_uri,
 
+  // time base
+  input  logic [31:0] tm_time,
+  output logic        time_preset,
+  output logic [31:0] time_preset_value,
+
   // memory BIST
   output logic        mbist_start,
   input  logic [31:0] mbist_status
@@ -46,7 +51,7 @@ module hfc_regs (
   logic        request_out;
   logic        request_we;
   logic [7:0]  request_addr;
-  logic [15:0] request_wdata;
+  logic [31:0] request_wdata;
   logic        ack_seen;
 
   logic        request_core;
@@ -96,7 +101,7 @@ module hfc_regs (
             request_out   <= 1'b1;
             request_we    <= reg_we;
             request_addr  <= reg_addr;
-            request_wdata <= reg_wdata[15:0];
+            request_wdata <= reg_wdata;
           end
         end
 
@@ -151,6 +156,7 @@ module hfc_regs (
       8'h05:   read_value = {18'd0, half_life_uri, 2'd0, half_life_client};
       8'h06:   read_value = {31'd0, mbist_start};
       8'h07:   read_value = mbist_status;
+      8'h08:   read_value = tm_time;
       default: read_value = '0;
     endcase
   end
@@ -201,6 +207,10 @@ module hfc_regs (
       endcase
     end
   end
+
+  // Load the time base at the edge of the access
+  assign time_preset       = request_core && !ack_core && request_we && request_addr == 8'h08;
+  assign time_preset_value = request_wdata;
 
   // Clamp a half-life to 8..35
   function automatic logic [5:0] clamp_half_life(input logic [5:0] value);

@@ -43,6 +43,8 @@ module hfc_top #(
   logic [3:0]             lane_in_ready;
 
   logic [31:0]            tm_time;
+  logic                   time_preset;
+  logic [31:0]            time_preset_value;
 
   logic [3:0]             rq_uri_valid;
   logic [3:0]             rq_uri_ready;
@@ -114,9 +116,11 @@ module hfc_top #(
 
   // Time base
   hfc_time u_time (
-    .clk     (clk),
-    .rst_n   (core_reset_n),
-    .tm_time (tm_time)
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .preset_valid (time_preset),
+    .preset_time  (time_preset_value),
+    .tm_time      (tm_time)
   );
 
   // Lanes
@@ -343,6 +347,9 @@ module hfc_top #(
     .threshold_drop       (threshold_drop),
     .half_life_client     (half_life_client),
     .half_life_uri        (half_life_uri),
+    .tm_time              (tm_time),
+    .time_preset          (time_preset),
+    .time_preset_value    (time_preset_value),
     .mbist_start          (register_mbist_start),
     .mbist_status         ({mbist_done, mbist_busy, 10'd0, mbist_fail})
   );

@@ -1794,7 +1794,7 @@ module hfc_tb;
         reg_expect(ADDR_HALF_LIFE, HALF_LIFE_RESET, "reset");
         reg_expect(ADDR_MBIST_CONTROL, 32'h0, "reset");
         reg_expect(ADDR_MBIST_STATUS, 32'h0, "reset");
-        unlisted = '{8'h08, 8'h0F, 8'h41, 8'h80, 8'hFF};
+        unlisted = '{8'h09, 8'h0F, 8'h41, 8'h80, 8'hFF};
         for (int i = 0; i < 5; i++)
           reg_expect(unlisted[i], 32'h0, "unlisted address");
     end join

@@ -11,6 +11,7 @@ package hfc_tb_pkg;
   localparam logic [7:0] ADDR_HALF_LIFE     = 8'h05;
   localparam logic [7:0] ADDR_MBIST_CONTROL = 8'h06;
   localparam logic [7:0] ADDR_MBIST_STATUS  = 8'h07;
+  localparam logic [7:0] ADDR_TIME          = 8'h08;
 
   localparam logic [31:0] ID_VALUE          = 32'h4846_4301;
   localparam logic [31:0] WEIGHTS_RESET     = 32'h0000_0101;
