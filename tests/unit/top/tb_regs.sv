@@ -27,6 +27,10 @@ module tb_regs;
   logic [5:0]  half_life_uri;
   logic        mbist_start;
   logic [31:0] mbist_status = 32'h8000_0005;
+  logic [31:0] tm_time = 32'h1357_9BDF;
+  logic        time_preset;
+  logic [31:0] time_preset_value;
+  int          presets = 0;
 
   int errors = 0;
   int transfers = 0;
@@ -73,9 +77,20 @@ module tb_regs;
     .threshold_drop      (threshold_drop),
     .half_life_client    (half_life_client),
     .half_life_uri       (half_life_uri),
+    .tm_time             (tm_time),
+    .time_preset         (time_preset),
+    .time_preset_value   (time_preset_value),
     .mbist_start         (mbist_start),
     .mbist_status        (mbist_status)
   );
+
+  // Load a stand-in time base from the preset and count the loads
+  always_ff @(posedge clk) begin
+    if (time_preset) begin
+      tm_time <= time_preset_value;
+      presets++;
+    end
+  end
 
   // Flag an acknowledge outside a transfer and one during the port reset
   logic ack_before = 1'b0;
@@ -189,6 +204,7 @@ module tb_regs;
     check_read(8'h05, 32'h0000_1414, "HALF_LIFE");
     check_read(8'h06, 32'h0000_0000, "MBIST_CONTROL");
     check_read(8'h07, 32'h8000_0005, "MBIST_STATUS");
+    check_read(8'h08, 32'h1357_9BDF, "TIME");
     check_read(8'h2A, 32'h0000_0000, "unlisted");
 
     // Write and read back, clamping the half-lives
@@ -213,6 +229,13 @@ module tb_regs;
     check_read(8'h00, 32'h4846_4301, "ID after a write");
     write_register(8'h07, 32'h0);
     check_read(8'h07, 32'h8000_0005, "MBIST_STATUS after a write");
+    write_register(8'h08, 32'hFEDC_BA98);
+    check_read(8'h08, 32'hFEDC_BA98, "TIME written");
+    write_register(8'h01, 32'h0000_0101);
+    if (presets != 1) begin
+      $display("ERROR: %0d time base presets for one TIME write", presets);
+      errors++;
+    end
     write_register(8'h06, 32'h1);
     if (!mbist_start) begin
       $display("ERROR: MBIST start not set");
