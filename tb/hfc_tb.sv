@@ -572,6 +572,7 @@ module hfc_tb;
   bit     reg_ack_previous  = 1'b0;
   bit     reg_req_previous  = 1'b0;
   bit     reg_transfer_reset = 1'b0;
+  longint reg_ack_cycle     = 0;
 
   // Note resets shorter than a register clock period
   bit     reset_pulse_seen  = 1'b0;
@@ -605,6 +606,8 @@ module hfc_tb;
       if (reg_ack && $isunknown(reg_rdata))
         fail("unknown reg_rdata with reg_ack");
     end
+    if (reg_ack && !reg_ack_previous)
+      reg_ack_cycle = cycle;
     reg_ack_previous = reg_ack;
     reg_req_previous = reg_req;
   end
@@ -665,6 +668,45 @@ module hfc_tb;
     reg_read(addr, data);
     if (data !== value)
       fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  // Time base as the bench expects it, in units from the end of rst_n or from the unit that the
+  // last TIME write landed in
+  longint      preset_cycle   = 0;
+  logic [31:0] preset_units   = '0;
+  longint      preset_release = -1;
+
+  function automatic logic [31:0] time_at(input longint at);
+    if (preset_release != core_reset_release)
+      return 32'((at - core_reset_release) / 256);
+    return preset_units + 32'((at - preset_cycle) / 256);
+  endfunction
+
+  // Read TIME and expect the time base as it stands between the request and the acknowledge
+  task automatic expect_time(input string what);
+    logic [31:0] data;
+    logic [31:0] earliest;
+    longint      start;
+    start = cycle;
+    reg_read(ADDR_TIME, data);
+    earliest = time_at(start);
+    if (data - earliest > time_at(reg_ack_cycle) - earliest)
+      fail($sformatf("%s: TIME reads %08h, expected %08h to %08h", what, data, earliest, time_at(reg_ack_cycle)));
+  endtask
+
+  // Write TIME early in a unit, so that the access lands well inside it, and read it back
+  task automatic preset_time(input logic [31:0] value);
+    longint start;
+    while ((cycle - core_reset_release) % 256 != 16)
+      @(posedge clk);
+    start = cycle - 16;
+    reg_write(ADDR_TIME, value);
+    if (reg_ack_cycle >= start + 256)
+      fail($sformatf("TIME write of %08h acknowledged %0d cycles into its unit", value, reg_ack_cycle - start));
+    preset_units   = value;
+    preset_cycle   = start;
+    preset_release = core_reset_release;
+    expect_time($sformatf("after a write of %08h", value));
   endtask
 
   // Test access port
@@ -1675,6 +1717,7 @@ module hfc_tb;
         traffic.queue_request(request);
       end
     run_traffic("bank contention", 40000);
+    fork test_join_order(); join
 
     // Drive one URI past the count's limit from all lanes, with no decay and the score equal to the
     // URI rate, so that the joined increments meet the saturation
@@ -1683,7 +1726,7 @@ module hfc_tb;
     write_setting(ADDR_T_LIMIT, 32'h0000_8000);
     write_setting(ADDR_T_DROP, 32'h0000_FFFF);
     ready_percent = 100;
-    shared_path = traffic.new_uri(0, -1, 1'b0, "full");
+    shared_path = traffic.new_uri(0, 0, 1'b0, "full");
     note($sformatf("%0d requests for %s from all lanes", 4 * SATURATION_REQUESTS, shared_path));
     for (int lane = 0; lane < 4; lane++) begin
       request = traffic.plain_request(lane, 100 + lane, 32'hC0A8_0100 + lane, shared_path, "", "");
@@ -1692,6 +1735,41 @@ module hfc_tb;
         traffic.queue_request(request);
     end
     run_traffic("URI count saturation", 8 * SATURATION_REQUESTS);
+  endtask
+
+  // On each bank, let lane 3 leave the pointer at lane 0 and a URI in a cached slot. Then lane 1
+  // asks for that URI and, one cycle later, lanes 0 and 2 for one new URI with beats of the same
+  // shape, so that their URI parts reach the crossbar together. The hit leaves the bank free for
+  // the join in the next cycle, with the pointer past lane 1, so lane 2 ranks first.
+  task automatic test_join_order();
+    request_t request;
+    string    cached;
+    string    joined;
+    int       first [4];
+    for (int bank = 0; bank < 4; bank++) begin
+      note($sformatf("a join on bank %0d right after a hit", bank));
+      cached = traffic.fixed_uri(bank, "join");
+      joined = traffic.fixed_uri(bank, "join");
+      request = traffic.plain_request(3, 300 + bank, traffic.new_client(3, "join.example"), cached,
+                                      "join.example", "");
+      traffic.queue_request(request);
+      run_traffic($sformatf("bank %0d pointer at lane 0", bank), 2000);
+
+      for (int lane = 0; lane < 3; lane++)
+        first[lane] = traffic.beats[lane].size();
+      request = traffic.plain_request(1, 300 + bank, traffic.new_client(1, "join.example"), cached,
+                                      "join.example", "");
+      traffic.queue_request(request);
+      request = traffic.plain_request(2, 300 + bank, traffic.new_client(2, "join.example"), joined,
+                                      "join.example", "");
+      traffic.queue_request(request);
+      request = traffic.plain_request(0, 300 + bank, traffic.new_client(0, "join.example"), joined,
+                                      "join.example", "");
+      traffic.queue_request(request);
+      traffic.beats[0][first[0]].idle = 1;
+      traffic.beats[2][first[2]].idle = 1;
+      run_traffic($sformatf("bank %0d join after a hit", bank), 2000);
+    end
   endtask
 
   // Decay: one lane, one client and one URI, requests placed in the middle of epochs
@@ -1774,6 +1852,166 @@ module hfc_tb;
       decay_request(unit, 100);
     decay_wait();
     run_traffic("decay", 4000);
+
+    fork test_scrub_window(); join
+    fork test_time_wrap(); join
+    fork test_client_saturation(); join
+  endtask
+
+  // Preset the time base eight units short of a scrub window and take counts of 4 at H 35 on
+  // every lane, and on every bank at walking-one and walking-zero indexes, then keep all lanes busy
+  // while the passes run. Read at H 16 within the next 256 units, an entry that its pass scrubbed
+  // returns 5, and one that no pass reached has lost an epoch and returns 3.
+  localparam logic [31:0] SCRUB_WINDOW = 32'h1235_0000;
+  localparam int          PASS_CYCLES  = 16384;
+
+  task automatic test_scrub_window();
+    request_t    request;
+    logic [31:0] sources [4][16];
+    logic [31:0] busy_sources [4][4];
+    string       paths [4][16];
+    string       busy_paths [4][4];
+    longint      window_cycle;
+
+    note("counts at H 35 ahead of a scrub window");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 16; i++) begin
+        sources[lane][i] = traffic.new_client(lane, "scrub.example");
+        paths[lane][i]   = traffic.uri_at(lane, (i < 8) ? 8'd1 << i : ~(8'd1 << (i - 8)), "scrub");
+      end
+      for (int i = 0; i < 4; i++) begin
+        busy_sources[lane][i] = traffic.new_client(lane, "busy.example");
+        busy_paths[lane][i]   = traffic.new_uri(lane, -1, 1'b1, "busy");
+      end
+    end
+    preset_time(SCRUB_WINDOW - 32'd8);
+    window_cycle = preset_cycle + 8 * 256;
+    for (int round = 0; round < 4; round++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 16; i++) begin
+          request = traffic.plain_request(lane, 192 + i, sources[lane][i], paths[lane][i], "scrub.example", "");
+          request.now        = SCRUB_WINDOW - 32'd4;
+          request.end_latest = window_cycle - 64;
+          traffic.queue_request(request);
+        end
+    run_traffic("counts ahead of the window", 2000);
+
+    // Keep every lane busy while the passes start
+    while (cycle < window_cycle + 8)
+      @(posedge clk);
+    note("traffic through the scrub passes");
+    traffic.scrub(SCRUB_WINDOW);
+    for (int round = 0; round < 96; round++)
+      for (int lane = 0; lane < 4; lane++) begin
+        request = traffic.plain_request(lane, 224 + round % 4, busy_sources[lane][round % 4],
+                                        busy_paths[lane][round % 4], "busy.example", "");
+        request.now = SCRUB_WINDOW;
+        traffic.queue_request(request);
+      end
+    run_traffic("traffic through the passes", 4000);
+
+    // Read every count after the longest pass
+    while (cycle < window_cycle + PASS_CYCLES + 256)
+      @(posedge clk);
+    note("the same clients and URIs at H 16");
+    write_setting(ADDR_HALF_LIFE, 32'h1010);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 16; i++) begin
+        request = traffic.plain_request(lane, 192 + i, sources[lane][i], paths[lane][i], "scrub.example", "");
+        request.now        = time_at(cycle);
+        request.end_latest = window_cycle + 255 * 256;
+        traffic.queue_request(request);
+      end
+    run_traffic("counts after the passes", 2000);
+  endtask
+
+  // Decay across the wrap of tm_time, which is an epoch boundary at every H and a scrub window.
+  // Requests stand in the middle of their units, which count from the preset.
+  task automatic test_time_wrap();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       paths [4];
+    int          units [9];
+    longint      target;
+
+    note("decay across the wrap of tm_time at H 12 for clients and 9 for URIs");
+    write_setting(ADDR_HALF_LIFE, 32'h090C);
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "wrap.example");
+      paths[lane]   = traffic.new_uri(lane, -1, 1'b1, "wrap");
+    end
+    preset_time(32'hFFFF_FFF0);
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'hF;
+    units = '{2, 3, 5, 9, 14, 15, 17, 18, 33};
+    foreach (units[u]) begin
+      target = preset_cycle + 256 * longint'(units[u]) + 100;
+      for (int lane = 0; lane < 4; lane++) begin
+        request = traffic.plain_request(lane, 240, sources[lane], paths[lane], "wrap.example", "");
+        queue_at(request, target);
+      end
+    end
+    run_traffic("decay across the wrap", 4000);
+  endtask
+
+  // Take one client of lane 0 past 65,535 at H 35, with the score equal to the client rate, then
+  // let two epochs pass at H 8
+  localparam int CLIENT_SATURATION_REQUESTS = 65_540;
+
+  task automatic test_client_saturation();
+    request_t    request;
+    logic [31:0] source;
+    longint      target;
+
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    write_setting(ADDR_WEIGHTS, 32'h0000_0001);
+    write_setting(ADDR_T_CHALLENGE, 32'h0000_4000);
+    write_setting(ADDR_T_LIMIT, 32'h0000_8000);
+    write_setting(ADDR_T_DROP, 32'h0000_FFFF);
+    source = traffic.new_client(0, "");
+    note($sformatf("%0d shortest requests of one client on lane 0", CLIENT_SATURATION_REQUESTS));
+    request = traffic.plain_request(0, 250, source, "/", "", "");
+    request.now = time_at(cycle);
+    for (int i = 0; i < CLIENT_SATURATION_REQUESTS; i++)
+      traffic.queue_request(request);
+    run_traffic("client count saturation", 8 * CLIENT_SATURATION_REQUESTS);
+
+    // Stamp the saturated count in a known unit, then read it two units later at H 8
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'h1;
+    target = unit_after(cycle) + 100;
+    queue_at(request, target);
+    run_traffic("saturated count stamped", 2000);
+    write_setting(ADDR_HALF_LIFE, 32'h2308);
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'h1;
+    queue_at(request, target + 2 * 256);
+    run_traffic("saturated count two epochs later", 2000);
+  endtask
+
+  // Give the first cycle of the unit after a cycle
+  function automatic longint unit_after(input longint at);
+    longint origin;
+    origin = (preset_release == core_reset_release) ? preset_cycle : core_reset_release;
+    return origin + 256 * ((at - origin) / 256 + 1);
+  endfunction
+
+  // Queue a request whose end of headers falls inside the unit of a target cycle
+  task automatic queue_at(input request_t request, input longint target);
+    longint start;
+    if (cycle > target - 6)
+      fail($sformatf("timed request is late for cycle %0d", target));
+    while (cycle < target - 6)
+      @(posedge clk);
+    start = unit_after(target) - 256;
+    request.now          = time_at(target);
+    request.end_earliest = start + 24;
+    request.end_latest   = start + 216;
+    traffic.queue_request(request);
   endtask
 
   task automatic test_regs();
@@ -1840,6 +2078,20 @@ module hfc_tb;
         end
         reg_write(ADDR_MBIST_CONTROL, 32'h0);
         reg_expect(ADDR_MBIST_CONTROL, 32'h0, "MBIST_CONTROL");
+    end join
+
+    // Check the time base through TIME, with all 32 bits of the write, across the wrap of tm_time,
+    // and back to a time far from any epoch boundary at H 35 for the traffic below
+    fork begin
+        note("time base preset");
+        expect_time("from reset");
+        preset_time(32'hA5A5_5A5A);
+        wait_cycles(700);
+        expect_time("some units after a preset");
+        preset_time(32'hFFFF_FFFF);
+        wait_cycles(300);
+        expect_time("after the wrap of tm_time");
+        preset_time(32'h0000_0100);
     end join
 
     // Restore the reset values
@@ -2722,7 +2974,7 @@ module hfc_tb;
       trace_verdicts = 1'b1;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h1F2E_3D4C ^ (32'(seed) * 32'h2545_F491);
-    watchdog_ns = (test_name == "resets") ? 250_000 : 150_000;
+    watchdog_ns = (test_name == "resets") ? 250_000 : (test_name == "decay") ? 400_000 : 150_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog after %0d ns", watchdog_ns));
   end

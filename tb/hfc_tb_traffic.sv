@@ -168,6 +168,52 @@ class hfc_tb_traffic;
     return count;
   endfunction
 
+  // Scrub every entry at one time, as a pass does at the H in force
+  function void scrub(input logic [31:0] now);
+    foreach (client_count[index]) begin
+      client_count[index] = client_count[index] >> decay_shift(now, client_stamp[index], half_life_client);
+      client_stamp[index] = now[23:0];
+    end
+    foreach (uri_count[entry]) begin
+      uri_count[entry] = uri_count[entry] >> decay_shift(now, uri_stamp[entry], half_life_uri);
+      uri_stamp[entry] = now[23:0];
+    end
+  endfunction
+
+  // Find a URI of fixed length in a bank whose entry no other own URI holds
+  function string fixed_uri(input int bank, input string stem);
+    string       text;
+    logic [31:0] hash;
+    forever begin
+      uri_serial += 1;
+      text = $sformatf("/%s/%06d", stem, uri_serial);
+      hash = hash32(text, 1'b0);
+      if (int'(hash[1:0]) == bank && !uri_count.exists(int'(hash[9:0]))) begin
+        uri_count[int'(hash[9:0])] = 0;
+        uri_tag[int'(hash[9:0])]   = hash[31:10];
+        uri_stamp[int'(hash[9:0])] = '0;
+        return text;
+      end
+    end
+  endfunction
+
+  // Find a URI for one bank and index, and take over its entry
+  function string uri_at(input int bank, input logic [7:0] index, input string stem);
+    string       text;
+    logic [31:0] hash;
+    forever begin
+      uri_serial += 1;
+      text = $sformatf("/%s/%0d", stem, uri_serial);
+      hash = hash32(text, 1'b0);
+      if (int'(hash[1:0]) == bank && hash[9:2] == index) begin
+        uri_count[int'(hash[9:0])] = 0;
+        uri_tag[int'(hash[9:0])]   = hash[31:10];
+        uri_stamp[int'(hash[9:0])] = '0;
+        return text;
+      end
+    end
+  endfunction
+
   function request_t plain_request(input int lane, input int flow, input logic [31:0] src,
                                    input string uri, input string host, input string agent);
     request_t request;

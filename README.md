@@ -159,12 +159,18 @@ one runs.
   hfc_parser_loop.sv:766 (the entered flag) differs, by reasoning only, after
   a pass without a take, which the take clears (runs/19). The other four lie
   in the banks' scrub and read-modify-write, the client counter's scrub pass
-  and the write-back buffer's pick. None has a test that catches it. In run 2 of
-  runs/19 the two top configurations judged the draw's mutant 32
-  differently; the cause was not found.
-- Coverage does not reach the background scrub, which starts every 2^24
-  cycles, or a client count's saturation, because the bench cannot set the
-  time base from the ports.
+  and the write-back buffer's pick. The decay and contention runs now fail on
+  copies of the RTL with the first three of them put in by hand
+  (hfc_uri_bank.sv:208 and :173, hfc_client_counter.sv:227), and on the
+  all-logic survivor hfc_uri_bank.sv:265. The pick (hfc_context.sv:93)
+  changes only the buffer's third entry, which no bench run fills, and stays
+  uncaught. The next sign-off run judges the draw. In run 2 of runs/19 the two
+  top configurations judged the draw's mutant 32 differently; the cause was
+  not found.
+- The bench reaches a scrub window and the wrap of tm_time through the TIME
+  register, and a client count's saturation with 65,540 requests in the decay
+  run, which makes that run about 11 s long and all twelve runs about 50 s.
+  The coverage of that is measured at the next sign-off run.
 - The design places at about 246,000 cells against the requirement's estimate
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
