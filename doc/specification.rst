@@ -398,10 +398,11 @@ Requests with a body
 ~~~~~~~~~~~~~~~~~~~~
 
 Some beats cost the parser's loop more than one cycle (see Pipeline and
-passes). The end of headers of a request with a Content-Length or
-Transfer-Encoding header stops its pass for two or four decision cycles, a
-Content-Length body that ends inside a beat stops one pass, and each chunk
-boundary or small chunk inside a beat stops one pass. A request accepted behind
+passes). The end of headers of a request with a Content-Length header ends its
+pass, and the next pass starts the body at once. With a Transfer-Encoding header
+the pass is followed by two decision cycles. A Content-Length body that ends
+inside a beat stops one pass, and each chunk boundary or small chunk inside a
+beat stops one pass. A request accepted behind
 such beats waits for these cycles in the parser's FIFOs. The ingress therefore
 keeps the backlog U, the loop cycles still owed for the beats that it has
 accepted, and closes the port while U is above the limit U_max. The port is
@@ -417,8 +418,12 @@ cycle after it is accepted, from the codes kept with the beat:
 
    * - Beat
      - c(b)
-   * - a beat with a possible end, of a request with a length mark
+   * - a beat with a possible end, of a request with a length mark and a
+       chunked mark
      - 6 + max(1, L')
+   * - a beat with a possible end, of a request with only a length mark
+     - 1 + max(1, L') when the beat opens no segment and no marked line is
+       open at its first byte, else 2 + max(1, L')
    * - a beat with a possible end, of a request with only a chunked mark
      - 3 + R + S, where R is 1 if bytes follow the first possible end, and S
        is 0 if L' is 1 and the byte after the end is not a 0, else L'
@@ -433,9 +438,17 @@ framing event, and in a legal chunked body every such event has its own LF in
 the beat: the LF of the size line before a chunk's data, the LF of the CR LF
 after it, the LF of the last chunk's size line or the LF that ends the
 trailer. A beat of a chunked body therefore takes at most 1 + L passes. A beat
-that ends the headers of a request with a length mark takes its pass, four
-decision cycles and 1 + max(1, L') passes after them, which include the pass
-that ends a body inside the beat. With only a chunked mark the decision takes
+that ends the headers of a request with only a length mark takes its pass, the
+pass that starts the body and may end it inside the beat, and a pass for the
+rest, which only stops again at a further possible end. When the value was
+complete before the beat, the loop skips a body of fewer than 64 bytes in the
+pass that finds the end of headers, so the pass that starts the body falls
+away. The ingress sees this case as a beat inside a segment whose flow has no
+marked line open at its first byte: a Content-Length line together with the
+end of headers needs at least 18 bytes, so it cannot start in the beat that
+ends the headers. With both marks the
+loop may wait for the field stage, and the beat is charged as if the body
+followed four decision cycles. With only a chunked mark the decision takes
 two cycles. The pass behind it stops only at a chunk that ends inside the beat,
 which needs a second LF, or at a last chunk, whose size line begins with 0. A
 beat that holds both marks' framing end is charged the larger of its charges.
@@ -452,7 +465,16 @@ is loaded with the earlier rule and the new term
 where v is 1 if a beat is accepted in this cycle, and U_max is 6. A beat with
 a possible end and M closes the port for the next cycle (the term not (a = 1
 and M = 1)), because its charge is not known in time. This includes the first
-beat of a segment whose flow was not looked up in the cycle before. A beat with
+beat of a segment whose flow was not looked up in the cycle before. There is
+one exception: when the only mark of the beat's flow is the length mark, the
+port stays open if U' + 3 <= U_max, or U' + 2 <= U_max when the value is known
+before the beat as above. For legal traffic such a beat costs the
+loop at most three cycles whatever L' is, because the body's bytes are skipped
+by their count and the rest of a 16-byte beat cannot hold a whole legal
+request. Its charge of 2 + max(1, L') only keeps U an upper bound for any
+stream, so a body with LFs in that beat can hold the port a few cycles
+longer, but never lets a request of legal traffic wait longer than U_max
+allows. A beat with
 a possible end that is accepted while U is above 4 also closes the port for the
 next cycle. Requests that end in consecutive beats queue for the client
 counter, whose two-cycle spacing already takes the fourth of them to 14
@@ -464,7 +486,8 @@ Marks
    tran), how far the current line's first bytes match, and the chunk mark.
    These lines include every header that the parser takes as Content-Length
    or Transfer-Encoding, and such a line starts at least 16 bytes before its
-   request's end of headers. The lines are followed from 3-bit byte codes one
+   request's end of headers. A further bit tells whether such a line is still
+   open, that is, whether its LF has not yet been accepted. The lines are followed from 3-bit byte codes one
    cycle behind the port, and a beat that ends after the first one to three
    bytes of such a line sets nothing; the next beat's first bytes are compared
    with the rest of the name as it is accepted.
@@ -477,13 +500,15 @@ Framing end
    chunked body a framing end never clears the chunk mark, since a chunk's data
    may hold lines that begin like the names.
 Chunk end
-   The loop reports each flow whose trailer it has finished, and the ingress
+   The loop reports each flow whose trailer it has finished, and each end of
+   headers of a request without a Transfer-Encoding name, and the ingress
    then clears that flow's chunk mark in the current segment and in the
    history table. It drops the report while a beat with a framing end is
    accepted and not yet finished by the loop, because that beat may have set
    the mark for a new body of the same flow. A Transfer-Encoding value other
-   than chunked, and a body that turns LOST, leave the chunk mark set, which
-   only charges more than the loop needs.
+   than chunked, and a body that turns LOST, leave the chunk mark set until the
+   flow's next end of headers without a Transfer-Encoding name, which only
+   charges more than the loop needs.
 Flows
    At in_eos the marks and the line state are stored with the flow's line
    ends in the history table, and a 512-bit table keeps for every flow whether
@@ -815,8 +840,9 @@ the headers or the framing event, in three cases only:
      - Next pass
    * - a Content-Length or Transfer-Encoding name was completed (its colon
        seen) in the request before its end of headers
-     - two or four decision cycles, then a body, chunk, LOST or request-start
-       pass from the next byte
+     - a body, LOST or request-start pass from the next byte, or with a
+       Transfer-Encoding name two decision cycles and then a chunk, body,
+       LOST or request-start pass
    * - a second end of headers would fall in the same pass
      - the rest of the beat, from the next byte
    * - a body or chunk framing event (body end, a chunk's data end or data
@@ -824,15 +850,25 @@ the headers or the framing event, in three cases only:
        trailer end), as detailed below
      - the rest of the beat, from the next byte
 
-The decision waits one loop cycle for the field stage to finish the value and
-then selects the next state by the end-of-headers rule. That takes two loop
-cycles, and four when a body follows, because the eight BCD digits of the
-Content-Length are then converted to binary in two more registered steps. The
-beat that ends the headers stays at the head of the class stage until the last
-decision cycle, even when the end of headers is its last byte, so that the
-ingress counts the decision against it. The remaining body or chunk length (28
-bits) and the chunk size, gathered from its hex digits as they arrive, are held
-in the loop.
+The loop follows the Content-Length value itself (hfc_parser_length), beside
+the pass and by the same rules as the field stage. A whole name can start only
+at the first two bytes of a beat, where the loop already looks for it, and a
+name carried from the previous beat ends at a colon 14 bytes less its carried
+count into the beat. The value's BCD digits, its validity and how far its line
+has got are kept with the flow, so the pass that finds the end of headers also
+knows the request's value, and selects LOST, BODY or REQUEST_START by the
+end-of-headers rule with no decision cycle. The pass that starts the body
+converts the eight BCD digits to binary for the remaining count, and reads only
+the last two digits to find a body end in its beat. The field stage takes the
+value's line state from the loop for the context, so the two never differ.
+
+A request with a Transfer-Encoding name waits for the field stage, which alone
+reads the chunked value. The decision then waits one loop cycle for the field
+stage to finish and selects the next state in a second. The beat that ends the
+headers stays at the head of the class stage until that decision cycle, even
+when the end of headers is its last byte, so that the ingress counts the
+decision against it. The remaining body or chunk length (28 bits) and the chunk
+size, gathered from its hex digits as they arrive, are held in the loop.
 
 A chunk boundary takes one pass, and a chunk's data is entered in the pass
 that ends its size line. A pass that takes a beat whole in BODY or CHUNK_DATA,
@@ -866,14 +902,14 @@ pass that ends early ends at a known offset and the loop never loses its place.
      - Loop cycles
    * - header-only, at most one end of headers per beat
      - one per beat
-   * - a request with a Content-Length body
+   * - a request with a Content-Length header and no Transfer-Encoding
      - one per beat, plus one if bytes follow the end of headers in its beat,
-       plus four decision cycles, plus one if the body ends inside the beat of
-       its headers or inside a segment's first beat
-   * - a request with Transfer-Encoding, or an invalid or zero
-       Content-Length
+       plus one if the body ends inside the beat of its headers or inside a
+       segment's first beat
+   * - a request with Transfer-Encoding
      - one per beat, plus one if bytes follow the end of headers in its beat,
-       plus two decision cycles
+       plus two decision cycles, plus one if a Content-Length body ends inside
+       the beat of its headers or inside a segment's first beat
    * - body bytes
      - one per beat of at most 16 bytes
    * - a chunk boundary (data end, CR LF, size line) inside a beat
