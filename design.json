@@ -20,6 +20,7 @@
     "rtl/hfc_parser_classes.sv",
     "rtl/hfc_parser_fields.sv",
     "rtl/hfc_parser_names.sv",
+    "rtl/hfc_parser_length.sv",
     "rtl/hfc_parser_loop.sv",
     "rtl/hfc_field_hash.sv",
     "rtl/hfc_client_counter.sv",

@@ -40,6 +40,7 @@ module hfc_ingress (
   localparam int DRAIN_CYCLES    = 15;
   localparam int BACKLOG_LIMIT   = 6;
   localparam int BACKLOG_LINE    = 4;
+  localparam int LENGTH_CHARGE   = 3;
   localparam int FLIGHT_DEPTH    = 8;
   localparam int HISTORY_ENTRIES = 16;
   localparam int FLOWS           = 512;
@@ -61,22 +62,26 @@ module hfc_ingress (
   localparam logic [2:0] CODE_A     = 3'd6;
   localparam logic [2:0] CODE_LF    = 3'd7;
 
-  // Marks of a flow: a chunked body, a line that began with cont, one that began with tran
+  // Marks of a flow: a chunked body, a line that began with cont, one that began with tran, and
+  // whether such a line is still open
   typedef struct packed {
     logic       body;
     logic       length;
     logic       chunked;
+    logic       open;
     logic [2:0] line;
   } framing_t;
 
-  localparam framing_t FRAMING_NEW     = '{body: 1'b0, length: 1'b0, chunked: 1'b0, line: LINE_START};
-  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, length: 1'b1, chunked: 1'b1, line: LINE_OTHER};
+  localparam framing_t FRAMING_NEW     = '{body: 1'b0, length: 1'b0, chunked: 1'b0, open: 1'b0, line: LINE_START};
+  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, length: 1'b1, chunked: 1'b1, open: 1'b1, line: LINE_OTHER};
 
   // How a beat is charged to the loop
   typedef struct packed {
     logic framing_end;
     logic clears;
-    logic long_decision;
+    logic length_decision;
+    logic chunked_decision;
+    logic length_known;
     logic chunk_body;
   } charge_t;
 
@@ -86,6 +91,7 @@ module hfc_ingress (
     logic            line_feed;
     logic [1:0]      whole_inner;
     logic [1:0]      whole_first;
+    logic [1:0]      whole_tail;
     logic [2:0]      tail;
     logic [1:0][3:0] resume_whole;
     logic [1:0][3:0] resume_open;
@@ -180,13 +186,19 @@ module hfc_ingress (
   logic         hit_announced;
   logic         hit_length;
   logic         hit_body;
+  logic         hit_chunked;
   logic [1:0][3:0] hit_line;
   logic         announced_entering;
   logic         length_entering;
+  logic         chunked_entering;
   logic         completes;
   logic         marked_now;
   logic         announced_now;
   logic         length_now;
+  logic         chunked_now;
+  logic         length_only_now;
+  logic         length_known_now;
+  logic         backlog_length_ok;
   charge_t      incoming_kind;
   charge_t      late_kind;
   charge_t      kind_of [2];
@@ -228,6 +240,7 @@ module hfc_ingress (
   framing_t     late_framing;
   logic         late_announced;
   logic         late_length;
+  logic         late_chunked;
   logic         late_body;
 
   // Code a byte for the name starts
@@ -279,8 +292,14 @@ module hfc_ingress (
     for (int p = 0; p < 15; p++)
       if (first_end[p] && held.data[8*(p+1) +: 8] == "0")
         zero = 1'b1;
-    if (kind.long_decision)
+    // A Content-Length decision is made from the value that the loop follows in the header lines, so
+    // the end of headers costs its own pass, a pass that may stop at the body's end and a pass for each
+    // further end of headers. With a Transfer-Encoding name as well the decision waits for the field
+    // stage.
+    if (kind.length_decision && kind.chunked_decision)
       framing = 6'd2 + 6'd4 + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
+    else if (kind.length_decision)
+      framing = (kind.length_known ? 6'd1 : 6'd2) + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
     else
       framing = 6'd3 + 6'(rest) + (lines_after == 5'd1 && !zero ? 6'd0 : 6'(lines_after));
     chunks  = 6'd1 + 6'(lines);
@@ -398,7 +417,8 @@ module hfc_ingress (
     else if (in_eos)
       ready_next = 1'b0;
     else if (incoming_end)
-      ready_next = ready_if_end && spent_ends == 5'd0 && !marked_now && backlog_calm;
+      ready_next = ready_if_end && spent_ends == 5'd0 && backlog_calm
+                   && (!marked_now || (length_only_now && backlog_length_ok));
     else
       ready_next = ready_if_plain;
   end
@@ -558,6 +578,10 @@ module hfc_ingress (
   assign backlog_beat_ok = backlog < 8'(BACKLOG_LIMIT);
   assign backlog_calm    = backlog <= 8'(BACKLOG_LINE);
 
+  // Take an end of headers behind a Content-Length mark alone when its charge fits, one cycle less
+  // when no marked line is open, since the loop then knows the value before the pass
+  assign backlog_length_ok = backlog <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE + 32'(length_known_now));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_head <= 3'd0;
@@ -626,6 +650,12 @@ module hfc_ingress (
     last_starts = '0;
     last_starts.line_feed = |line_feed;
 
+    // Take the line after the last LF, or from the first byte
+    tail_first = 16'd1;
+    for (int p = 0; p < 16; p++)
+      if (line_feed[p])
+        tail_first = p < 15 ? 16'd1 << (p + 1) : 16'd0;
+
     // Find four bytes of a name start at a line start
     for (int p = 0; p < 13; p++)
       for (int w = 0; w < 2; w++) begin
@@ -636,6 +666,7 @@ module hfc_ingress (
           last_starts.whole_first[w] = last_starts.whole_first[w] || fits;
         else
           last_starts.whole_inner[w] = last_starts.whole_inner[w] || (fits && line_feed[p-1]);
+        last_starts.whole_tail[w] = last_starts.whole_tail[w] || (fits && tail_first[p]);
       end
 
     // Match the bytes from each offset to the beat's end against a name start
@@ -647,11 +678,6 @@ module hfc_ingress (
             open_at[w][q] = 1'b0;
       end
 
-    // Take the line after the last LF, or from the first byte
-    tail_first = 16'd1;
-    for (int p = 0; p < 16; p++)
-      if (line_feed[p])
-        tail_first = p < 15 ? 16'd1 << (p + 1) : 16'd0;
     tail_left = 2'd0;
     for (int q = 0; q < 16; q++)
       if (tail_first[q])
@@ -722,6 +748,10 @@ module hfc_ingress (
     framing_folded.chunked = framing_base.chunked || last_starts.whole_inner[1]
                              || (framing_base.line == LINE_START && last_starts.whole_first[1])
                              || (resumed && framing_base.line[2]);
+    if (last_starts.line_feed)
+      framing_folded.open = |last_starts.whole_tail;
+    else
+      framing_folded.open = framing_base.open || resumed || (framing_base.line == LINE_START && |last_starts.whole_first);
     if (last_starts.line_feed || framing_base.line == LINE_START)
       framing_folded.line = last_starts.tail;
     else if (last_starts.resume_open[framing_base.line[2]][resume_count])
@@ -773,11 +803,13 @@ module hfc_ingress (
     hit_announced = 1'b0;
     hit_length    = 1'b0;
     hit_body      = 1'b0;
+    hit_chunked   = 1'b0;
     hit_line      = '0;
     for (int e = 0; e < HISTORY_ENTRIES; e++) begin
       hit_announced = hit_announced || (lookup_hit[e] && (history_framing[e].length || history_framing[e].chunked));
       hit_length    = hit_length || (lookup_hit[e] && history_framing[e].length);
       hit_body      = hit_body || (lookup_hit[e] && history_framing[e].body);
+      hit_chunked   = hit_chunked || (lookup_hit[e] && history_framing[e].chunked);
       for (int w = 0; w < 2; w++)
         for (int m = 1; m < 4; m++)
           hit_line[w][m] = hit_line[w][m] || (lookup_hit[e] && history_framing[e].line == {w[0], 2'(m)});
@@ -788,18 +820,25 @@ module hfc_ingress (
                                                                             : lookup_mark);
   assign length_entering    = !in_new && lookup_known && (lookup_hit != '0 ? hit_length || |(hit_line[0] & name_resume[0])
                                                                             : lookup_mark);
+  assign chunked_entering   = !in_new && lookup_known && (lookup_hit != '0 ? hit_chunked || |(hit_line[1] & name_resume[1])
+                                                                            : lookup_mark);
   assign body_entering      = !in_new && lookup_known && (lookup_hit != '0 ? hit_body : lookup_mark);
   assign completes          = name_resume[framing_now.line[2]][framing_now.line[1:0]];
   assign announced_now      = in_sos ? announced_entering : framing_now.length || framing_now.chunked || completes;
   assign length_now         = in_sos ? length_entering : framing_now.length || (completes && !framing_now.line[2]);
+  assign chunked_now        = in_sos ? chunked_entering : framing_now.chunked || (completes && framing_now.line[2]);
   assign body_now           = in_sos ? body_entering : framing_now.body;
+  assign length_only_now    = length_now && !chunked_now && !body_now && !(in_sos && !in_new && !lookup_known);
+  assign length_known_now   = !in_sos && !framing_now.open && !completes;
   assign marked_now         = announced_now || body_now || (in_sos && !in_new && !lookup_known);
 
   // Note how the loop will take the incoming beat
   always_comb begin
     incoming_kind.framing_end   = incoming_end && announced_now;
     incoming_kind.clears        = announced_now && |(incoming_ends & ~{14'd0, {2{history_assumed}}});
-    incoming_kind.long_decision = length_now;
+    incoming_kind.length_decision  = length_now;
+    incoming_kind.chunked_decision = chunked_now;
+    incoming_kind.length_known     = length_known_now;
     incoming_kind.chunk_body    = body_now;
   end
 
@@ -869,12 +908,15 @@ module hfc_ingress (
 
   assign late_announced = lookup_hit != '0 ? hit_announced || |(hit_line & late_resume) : lookup_mark;
   assign late_length    = lookup_hit != '0 ? hit_length || |(hit_line[0] & late_resume[0]) : lookup_mark;
+  assign late_chunked   = lookup_hit != '0 ? hit_chunked || |(hit_line[1] & late_resume[1]) : lookup_mark;
   assign late_body      = lookup_hit != '0 ? hit_body : lookup_mark;
 
   always_comb begin
     late_kind.framing_end   = entry_ends[last_entry] != 5'd0 && late_announced;
     late_kind.clears        = late_announced && |(entry[last_entry].ends & 16'hFFFC);
-    late_kind.long_decision = late_length;
+    late_kind.length_decision  = late_length;
+    late_kind.chunked_decision = late_chunked;
+    late_kind.length_known     = 1'b0;
     late_kind.chunk_body    = late_body;
   end
 

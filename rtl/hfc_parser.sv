@@ -81,12 +81,8 @@ module hfc_parser (
   logic [31:0]  field_uri;
   logic [31:0]  field_host;
   logic [15:0]  field_agent;
-  logic [31:0]  field_length;
   logic         field_chunked;
-  logic         field_invalid;
-  logic [31:0]  end_length;
   logic         end_chunked;
-  logic         end_invalid;
 
   logic         pass_valid;
   logic         pass_header;
@@ -105,6 +101,7 @@ module hfc_parser (
   logic [8:0]   pass_flow;
   logic [4:0]   pass_seq;
   logic [31:0]  pass_src;
+  logic [6:0]   pass_length_state;
 
   hfc_parser_classes u_classes (
     .clk, .rst_n, .flush,
@@ -128,12 +125,12 @@ module hfc_parser (
     .length_done, .length_part, .chunked_done, .chunked_part,
     .take,
     .context_valid, .context_data, .context_pop,
-    .field_mode, .field_uri, .field_host, .field_agent, .field_length, .field_chunked, .field_invalid,
-    .end_length, .end_chunked, .end_invalid,
+    .field_mode, .field_uri, .field_host, .field_agent, .field_chunked,
+    .end_chunked,
     .evict_valid, .evict_flow, .evict_data,
     .pass_valid, .pass_header, .pass_enter, .pass_new, .pass_context, .pass_phase, .pass_bytes,
     .pass_window, .pass_first_region, .pass_first, .pass_last, .pass_eoh, .pass_phase_after,
-    .pass_data, .pass_flow, .pass_seq, .pass_src,
+    .pass_data, .pass_flow, .pass_seq, .pass_src, .pass_length_state,
     .loop_busy,
     .loop_step,
     .chunks_done,
@@ -145,9 +142,9 @@ module hfc_parser (
     .beat_data, .beat_bytes,
     .pass_valid, .pass_header, .pass_enter, .pass_new, .pass_context, .pass_phase, .pass_bytes,
     .pass_window, .pass_first_region, .pass_first, .pass_last, .pass_eoh, .pass_phase_after,
-    .pass_data, .pass_flow, .pass_seq, .pass_src,
-    .field_mode, .field_uri, .field_host, .field_agent, .field_length, .field_chunked, .field_invalid,
-    .end_length, .end_chunked, .end_invalid,
+    .pass_data, .pass_flow, .pass_seq, .pass_src, .pass_length_state,
+    .field_mode, .field_uri, .field_host, .field_agent, .field_chunked,
+    .end_chunked,
     .req_pending,
     .req_stall,
     .req_valid, .req_flow, .req_seq, .req_uri_hash, .req_host_hash, .req_ua_hash, .req_src

@@ -26,18 +26,15 @@ module hfc_parser_fields
   input  logic [8:0]   pass_flow,
   input  logic [4:0]   pass_seq,
   input  logic [31:0]  pass_src,
+  input  logic [6:0]   pass_length_state,
 
   output logic [6:0]   field_mode,
   output logic [31:0]  field_uri,
   output logic [31:0]  field_host,
   output logic [15:0]  field_agent,
-  output logic [31:0]  field_length,
   output logic         field_chunked,
-  output logic         field_invalid,
 
-  output logic [31:0]  end_length,
   output logic         end_chunked,
-  output logic         end_invalid,
 
   output logic         req_pending,
   input  logic         req_stall,
@@ -57,17 +54,13 @@ module hfc_parser_fields
   logic [31:0] uri;
   logic [31:0] host;
   logic [15:0] agent;
-  logic [31:0] length;
   logic        chunked;
-  logic        invalid;
 
   logic [6:0]  base_mode;
   logic [31:0] base_uri;
   logic [31:0] base_host;
   logic [15:0] base_agent;
-  logic [31:0] base_length;
   logic        base_chunked;
-  logic        base_invalid;
   logic        in_request;
   logic [6:0]  fine;
 
@@ -77,12 +70,8 @@ module hfc_parser_fields
     logic [15:0] is_cr;
     logic [15:0] is_sp;
     logic [15:0] is_ws;
-    logic [15:0] is_digit;
-    logic [63:0] digit_value;
-    logic [79:0] digit_length;
     logic [15:0] host_match;
     logic [15:0] agent_match;
-    logic [15:0] length_match;
     logic [15:0] host_prefix;
     logic [15:0] agent_prefix;
     logic [15:0] length_prefix;
@@ -91,7 +80,6 @@ module hfc_parser_fields
     logic [15:0] host_carry_part;
     logic [15:0] agent_carry_done;
     logic [15:0] agent_carry_part;
-    logic [15:0] length_carry_done;
     logic [15:0] length_carry_part;
     logic [17:0] chunked_carry_done;
     logic [17:0] chunked_carry_part;
@@ -113,11 +101,8 @@ module hfc_parser_fields
   logic [15:0] is_cr;
   logic [15:0] is_sp;
   logic [15:0] is_ws;
-  logic [15:0] is_digit;
   logic [15:0] is_crlf;
   logic [15:0] is_term;
-  logic [63:0] digit_value;
-  logic [79:0] digit_length;
 
   logic [15:0] window_lf;
   logic        any_lf;
@@ -129,7 +114,6 @@ module hfc_parser_fields
 
   logic [15:0] host_match;
   logic [15:0] agent_match;
-  logic [15:0] length_match;
   logic [15:0] host_prefix;
   logic [15:0] agent_prefix;
   logic [15:0] length_prefix;
@@ -138,7 +122,6 @@ module hfc_parser_fields
   logic [15:0] host_carry_part;
   logic [15:0] agent_carry_done;
   logic [15:0] agent_carry_part;
-  logic [15:0] length_carry_done;
   logic [15:0] length_carry_part;
   logic [17:0] chunked_carry_done;
   logic [17:0] chunked_carry_part;
@@ -153,7 +136,6 @@ module hfc_parser_fields
 
   logic [15:0] host_colon;
   logic [15:0] agent_colon;
-  logic [15:0] length_colon;
   logic [15:0] chunked_colon;
   logic [15:0] host_pending;
   logic [15:0] agent_pending;
@@ -172,11 +154,7 @@ module hfc_parser_fields
   logic [15:0] agent_first;
   logic [15:0] agent_second;
 
-  logic [31:0] next_length;
-  logic        next_invalid;
   logic        next_chunked;
-  logic [6:0]  length_state;
-  logic        length_state_valid;
   logic [6:0]  chunked_state;
   logic        chunked_state_valid;
   logic [6:0]  next_mode;
@@ -184,9 +162,7 @@ module hfc_parser_fields
   logic [31:0] store_uri;
   logic [31:0] store_host;
   logic [15:0] store_agent;
-  logic [31:0] store_length;
   logic        store_chunked;
-  logic        store_invalid;
 
   function automatic logic [15:0] one_at(input logic [4:0] position);
     return position < 5'd16 ? 16'd1 << position[3:0] : 16'd0;
@@ -205,25 +181,19 @@ module hfc_parser_fields
     base_uri     = uri;
     base_host    = host;
     base_agent   = agent;
-    base_length  = length;
     base_chunked = chunked;
-    base_invalid = invalid;
     in_request   = pass_context[15] || (pass_context[15:9] >= MODE_METHOD && pass_context[15:9] < MODE_BODY);
     if (pass_valid && pass_enter) begin
       base_mode    = pass_new ? MODE_REQUEST_START : pass_context[15:9];
       base_uri     = URI_INIT;
       base_host    = HOST_INIT;
       base_agent   = AGENT_INIT;
-      base_length  = 32'd0;
       base_chunked = 1'b0;
-      base_invalid = 1'b0;
       if (!pass_new && in_request) begin
         base_uri     = pass_context[127:96];
         base_host    = pass_context[95:64];
         base_agent   = pass_context[63:48];
-        base_length  = pass_context[47:16];
         base_chunked = pass_context[2];
-        base_invalid = pass_context[1];
       end
     end
   end
@@ -246,12 +216,8 @@ module hfc_parser_fields
     .is_cr              (upcoming.is_cr),
     .is_sp              (upcoming.is_sp),
     .is_ws              (upcoming.is_ws),
-    .is_digit           (upcoming.is_digit),
-    .digit_value        (upcoming.digit_value),
-    .digit_length       (upcoming.digit_length),
     .host_match         (upcoming.host_match),
     .agent_match        (upcoming.agent_match),
-    .length_match       (upcoming.length_match),
     .host_prefix        (upcoming.host_prefix),
     .agent_prefix       (upcoming.agent_prefix),
     .length_prefix      (upcoming.length_prefix),
@@ -260,7 +226,6 @@ module hfc_parser_fields
     .host_carry_part    (upcoming.host_carry_part),
     .agent_carry_done   (upcoming.agent_carry_done),
     .agent_carry_part   (upcoming.agent_carry_part),
-    .length_carry_done  (upcoming.length_carry_done),
     .length_carry_part  (upcoming.length_carry_part),
     .chunked_carry_done (upcoming.chunked_carry_done),
     .chunked_carry_part (upcoming.chunked_carry_part),
@@ -280,12 +245,8 @@ module hfc_parser_fields
   assign is_cr              = tables.is_cr;
   assign is_sp              = tables.is_sp;
   assign is_ws              = tables.is_ws;
-  assign is_digit           = tables.is_digit;
-  assign digit_value        = tables.digit_value;
-  assign digit_length       = tables.digit_length;
   assign host_match         = tables.host_match;
   assign agent_match        = tables.agent_match;
-  assign length_match       = tables.length_match;
   assign host_prefix        = tables.host_prefix;
   assign agent_prefix       = tables.agent_prefix;
   assign length_prefix      = tables.length_prefix;
@@ -294,7 +255,6 @@ module hfc_parser_fields
   assign host_carry_part    = tables.host_carry_part;
   assign agent_carry_done   = tables.agent_carry_done;
   assign agent_carry_part   = tables.agent_carry_part;
-  assign length_carry_done  = tables.length_carry_done;
   assign length_carry_part  = tables.length_carry_part;
   assign chunked_carry_done = tables.chunked_carry_done;
   assign chunked_carry_part = tables.chunked_carry_part;
@@ -341,18 +301,15 @@ module hfc_parser_fields
   always_comb begin
     host_colon    = (header_start & host_match) << 4;
     agent_colon   = (header_start & agent_match) << 10;
-    length_colon  = (header_start & length_match) << 14;
     chunked_colon = 16'd0;
     if (carried_is_name)
       case (carried_name)
         NAME_HOST:   if (host_carry_done[carried_count[3:0]])   host_colon   = host_colon | one_at(5'd4 - carried_count);
         NAME_AGENT:  if (agent_carry_done[carried_count[3:0]])  agent_colon  = agent_colon | one_at(5'd10 - carried_count);
-        NAME_LENGTH: if (length_carry_done[carried_count[3:0]]) length_colon = length_colon | one_at(5'd14 - carried_count);
         default:     if (chunked_carry_done[carried_count])     chunked_colon = one_at(5'd17 - carried_count);
       endcase
     host_colon    = host_colon & window;
     agent_colon   = agent_colon & window;
-    length_colon  = length_colon & window & first_region;
     chunked_colon = chunked_colon & window & first_region;
   end
 
@@ -414,83 +371,6 @@ module hfc_parser_fields
     .first_hash  (agent_first),
     .second_hash (agent_second)
   );
-
-  // Check a Content-Length value
-  always_comb begin
-    logic [15:0] pending;
-    logic [15:0] begin_value;
-    logic [15:0] carried_digits;
-    logic [15:0] digit_run;
-    logic [15:0] after_digits;
-    logic [15:0] trailing;
-    logic [15:0] finish;
-    logic        fresh;
-    logic [4:0]  count;
-    logic [4:0]  total;
-    logic [15:0] run_begin;
-    logic [15:0] run_end;
-    logic [63:0] placed;
-    logic [31:0] start_length;
-    logic [95:0] joined;
-    logic [31:0] appended;
-    logic        ended;
-    logic        good;
-    logic        carried_trail;
-
-    fresh          = |length_colon;
-    carried_trail  = pass_phase == 3'd4 && fine == MODE_LENGTH_TRAIL;
-    carried_digits = at_first & {16{pass_phase == 3'd4 && fine > MODE_LENGTH_DIGITS && fine <= MODE_LENGTH_DIGITS + 7'd8}};
-    pending        = carry_scan((length_colon << 1) | (at_first & {16{pass_phase == 3'd4 && fine == MODE_LEADING + 7'(NAME_LENGTH)}}),
-                                is_ws << 1) & window & first_region;
-    begin_value    = (pending & ~is_ws) | carried_digits;
-    digit_run      = carry_scan(begin_value & is_digit, is_digit) & window & first_region;
-    after_digits   = ((begin_value & ~is_digit) | ((digit_run << 1) & ~is_digit) | (at_first & {16{carried_trail}}))
-                     & window & first_region;
-    trailing       = carry_scan(after_digits & is_ws, is_ws) & window & first_region;
-    finish         = ((after_digits & ~is_ws) | ((trailing << 1) & ~is_ws)) & window & first_region;
-
-    // Read the run length at the first digit of the run
-    run_begin = digit_run & ~(digit_run << 1);
-    run_end   = digit_run & ~(digit_run >> 1);
-    count     = 5'd0;
-    for (int p = 0; p < 16; p++)
-      if (run_begin[p])
-        count = count | digit_length[5*p +: 5];
-    total       = (|carried_digits ? 5'(fine - MODE_LENGTH_DIGITS) : 5'd0) + count;
-    ended       = |finish;
-    good        = |(finish & is_crlf) && (carried_trail || (total >= 5'd1 && total <= 5'd8));
-
-    // Append the digit run, its ends selected one-hot
-    start_length = fresh ? 32'd0 : base_length;
-    for (int p = 0; p < 16; p++)
-      placed[4*(15 - p) +: 4] = digit_run[p] ? digit_value[4*(15 - p) +: 4] : 4'd0;
-    joined = {32'd0, placed};
-    for (int p = 0; p < 16; p++)
-      if (run_begin[p])
-        joined = joined | ({64'd0, start_length} << (4 * (16 - p)));
-    appended = 32'd0;
-    for (int p = 0; p < 16; p++)
-      if (run_end[p])
-        appended = appended | 32'(joined >> (4 * (15 - p)));
-    next_length = |digit_run ? appended : start_length;
-    next_invalid = fresh ? 1'b0 : base_invalid;
-    if ((ended && !good) || total > 5'd8)
-      next_invalid = 1'b1;
-
-    // Name the value state at the end of the pass
-    length_state_valid = fresh || carried_trail || |carried_digits
-                         || (pass_phase == 3'd4 && fine == MODE_LEADING + 7'(NAME_LENGTH));
-    if (total > 5'd8 || ended)
-      length_state = MODE_SKIP;
-    else if (|(pending & last_byte & is_ws) || |(length_colon & last_byte))
-      length_state = MODE_LEADING + 7'(NAME_LENGTH);
-    else if (|(digit_run & last_byte))
-      length_state = MODE_LENGTH_DIGITS + 7'(total);
-    else if (|(trailing & last_byte) || |(after_digits & last_byte & is_ws))
-      length_state = MODE_LENGTH_TRAIL;
-    else
-      length_state = MODE_SKIP;
-  end
 
   // Check a Transfer-Encoding value
   always_comb begin
@@ -585,8 +465,8 @@ module hfc_parser_fields
       next_mode = MODE_LEADING + 7'(NAME_HOST);
     else if (|(((agent_pending & is_ws) | agent_colon) & last_byte))
       next_mode = MODE_LEADING + 7'(NAME_AGENT);
-    else if (length_state_valid && length_state != MODE_SKIP)
-      next_mode = length_state;
+    else if (pass_length_state != MODE_SKIP)
+      next_mode = pass_length_state;
     else if (chunked_state_valid && chunked_state != MODE_SKIP)
       next_mode = chunked_state;
     else if (any_lf || pass_phase == 3'd2) begin
@@ -626,25 +506,19 @@ module hfc_parser_fields
     store_uri     = base_uri;
     store_host    = base_host;
     store_agent   = base_agent;
-    store_length  = base_length;
     store_chunked = base_chunked;
-    store_invalid = base_invalid;
     if (pass_valid && pass_header) begin
       store_mode = next_mode;
       if (pass_eoh) begin
         store_uri     = uri_second;
         store_host    = host_second;
         store_agent   = agent_second;
-        store_length  = 32'd0;
         store_chunked = 1'b0;
-        store_invalid = 1'b0;
       end else begin
         store_uri     = uri_first;
         store_host    = host_first;
         store_agent   = agent_first;
-        store_length  = next_length;
         store_chunked = next_chunked;
-        store_invalid = next_invalid;
       end
     end
   end
@@ -655,17 +529,13 @@ module hfc_parser_fields
       uri     <= URI_INIT;
       host    <= HOST_INIT;
       agent   <= AGENT_INIT;
-      length  <= 32'd0;
       chunked <= 1'b0;
-      invalid <= 1'b0;
     end else begin
       mode    <= store_mode;
       uri     <= store_uri;
       host    <= store_host;
       agent   <= store_agent;
-      length  <= store_length;
       chunked <= store_chunked;
-      invalid <= store_invalid;
     end
   end
 
@@ -673,21 +543,14 @@ module hfc_parser_fields
   assign field_uri     = uri;
   assign field_host    = host;
   assign field_agent   = agent;
-  assign field_length  = length;
   assign field_chunked = chunked;
-  assign field_invalid = invalid;
 
   // Keep the framing of the last request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_length  <= 32'd0;
+    if (!rst_n)
       end_chunked <= 1'b0;
-      end_invalid <= 1'b0;
-    end else if (pass_valid && pass_header && pass_eoh) begin
-      end_length  <= next_length;
+    else if (pass_valid && pass_header && pass_eoh)
       end_chunked <= next_chunked;
-      end_invalid <= next_invalid;
-    end
   end
 
   // Issue the request record, held while the lane stalls

@@ -52,12 +52,8 @@ module hfc_parser_loop
   input  logic [31:0]  field_uri,
   input  logic [31:0]  field_host,
   input  logic [15:0]  field_agent,
-  input  logic [31:0]  field_length,
   input  logic         field_chunked,
-  input  logic         field_invalid,
-  input  logic [31:0]  end_length,
   input  logic         end_chunked,
-  input  logic         end_invalid,
 
   output logic         evict_valid,
   output logic [8:0]   evict_flow,
@@ -80,6 +76,7 @@ module hfc_parser_loop
   output logic [8:0]   pass_flow,
   output logic [4:0]   pass_seq,
   output logic [31:0]  pass_src,
+  output logic [6:0]   pass_length_state,
   output logic         loop_busy,
   output logic         loop_step,
   output logic         chunks_done,
@@ -91,6 +88,7 @@ module hfc_parser_loop
   logic [15:0] window_start;
   logic [4:0]  seq;
   logic        body_seen;
+  logic        chunked_seen;
   logic        name_chunked;
   logic [4:0]  name_count;
   logic [27:0] remaining;
@@ -110,25 +108,36 @@ module hfc_parser_loop
   logic [27:0] staged_remaining;
   logic [4:0]  staged_seq;
   logic        staged_body_seen;
+  logic        staged_chunked_seen;
   logic [8:0]  staged_flow;
+  logic [31:0] staged_length;
+  logic        staged_invalid;
+  logic [6:0]  staged_length_state;
 
   loop_mode_t  current_mode;
   logic [4:0]  current_seq;
   logic        current_body_seen;
+  logic        current_chunked_seen;
   logic        current_name_chunked;
   logic [4:0]  current_name_count;
   logic [27:0] current_remaining;
   logic [2:0]  current_digits;
+  logic [31:0] current_length;
+  logic        current_invalid;
+  logic [6:0]  current_length_state;
+  logic        current_pending;
 
   loop_mode_t  next_mode;
   logic [3:0]  next_start;
   logic [15:0] next_window_start;
   logic [4:0]  next_seq;
   logic        next_body_seen;
+  logic        next_chunked_seen;
   logic        next_name_chunked;
   logic [4:0]  next_name_count;
   logic [27:0] next_remaining;
   logic [2:0]  next_digits;
+  logic        next_pending;
 
   logic        deciding;
   logic        decide_last;
@@ -163,6 +172,13 @@ module hfc_parser_loop
   logic        eoh_second;
   logic        name_finish;
   logic        body_header;
+  logic        chunked_header;
+  logic [15:0] length_colon;
+  logic [6:0]  length_carried;
+  logic [31:0] length_after;
+  logic        invalid_after;
+  logic [6:0]  length_state_after;
+  logic        fast_decision;
   logic        stop;
 
   logic [1:0]  size_skip;
@@ -172,9 +188,37 @@ module hfc_parser_loop
   logic        last_cr;
   logic        last_lf;
   logic        last_crlf;
-  logic [13:0] convert_low;
-  logic [13:0] convert_high;
-  logic [27:0] converted;
+  logic [31:0] length;
+  logic        invalid;
+  logic [6:0]  length_state;
+  logic        length_ready;
+  logic [5:0]  length_small;
+  logic        current_ready;
+  logic [5:0]  current_small;
+  logic        value_ready;
+  logic [15:0] body_inside;
+  logic [15:0] body_exact;
+  logic [15:0] body_skip;
+  logic [3:0]  known_start [16];
+  logic [15:0] known_window [16];
+  logic [6:0]  known_remaining [16];
+  logic        known_inside;
+  logic        known_exact;
+  logic        known_skip;
+  logic [3:0]  known_start_at;
+  logic [15:0] known_window_at;
+  logic [6:0]  known_remaining_at;
+  logic        fast_skip;
+  logic        pending;
+  logic [31:0] body_length;
+  logic        body_invalid;
+  logic [27:0] body_binary;
+  logic [6:0]  body_small;
+  logic        body_large;
+  logic [27:0] left;
+  logic [5:0]  left_low;
+  logic        left_below_32;
+  logic        left_below_64;
   logic        squash;
 
   // Map a context mode to the loop mode
@@ -233,6 +277,19 @@ module hfc_parser_loop
     return 6'd0;
   endfunction
 
+  // A context mode inside a request, whose field state is kept
+  function automatic logic in_request_of(input logic [6:0] code);
+    return code[6] || (code >= MODE_METHOD && code < MODE_BODY);
+  endfunction
+
+  // Keep the Content-Length value state of a context mode
+  function automatic logic [6:0] length_state_of(input logic [6:0] code);
+    if (code == MODE_LEADING + 7'(NAME_LENGTH) || code == MODE_LENGTH_TRAIL
+        || (code > MODE_LENGTH_DIGITS && code <= MODE_LENGTH_DIGITS + 7'd8))
+      return code;
+    return MODE_SKIP;
+  endfunction
+
   // Convert four decimal digits to binary
   function automatic logic [13:0] binary_of(input logic [15:0] decimal);
     logic [6:0] low_pair;
@@ -275,8 +332,7 @@ module hfc_parser_loop
   endfunction
 
   // Select the state a pass starts from
-  assign deciding    = mode == LOOP_DECIDE_WAIT || mode == LOOP_DECIDE_CONVERT || mode == LOOP_DECIDE_SCALE
-                       || mode == LOOP_DECIDE;
+  assign deciding    = mode == LOOP_DECIDE_WAIT || mode == LOOP_DECIDE_CONVERT;
   assign sos_pending = beat_valid && beat_sos && !entered && !deciding;
   assign entering    = sos_pending && (beat_new || context_valid);
   assign forward     = staged && beat_prior && !beat_new;
@@ -285,28 +341,54 @@ module hfc_parser_loop
     current_mode         = mode;
     current_seq          = seq;
     current_body_seen    = body_seen;
+    current_chunked_seen = chunked_seen;
     current_name_chunked = name_chunked;
     current_name_count   = name_count;
     current_remaining    = remaining;
     current_digits       = digits;
+    current_length       = length;
+    current_invalid      = invalid;
+    current_length_state = length_state;
+    current_pending      = pending;
+    current_ready        = length_ready;
+    current_small        = length_small;
+    if (entering && !beat_same) begin
+      current_ready = beat_new;
+      current_small = 6'd0;
+    end
     if (entering && beat_new) begin
       current_mode         = LOOP_REQUEST_START;
       current_seq          = 5'd0;
       current_body_seen    = 1'b0;
+      current_chunked_seen = 1'b0;
       current_name_count   = 5'd0;
+      current_length       = 32'd0;
+      current_invalid      = 1'b0;
+      current_length_state = MODE_SKIP;
+      current_pending      = 1'b0;
     end else if (entering && forward) begin
       current_mode         = staged_mode;
       current_seq          = staged_seq;
       current_body_seen    = staged_body_seen;
+      current_chunked_seen = staged_chunked_seen;
       current_remaining    = staged_remaining;
       current_digits       = staged_digits;
+      current_length       = staged_length;
+      current_invalid      = staged_invalid;
+      current_length_state = staged_length_state;
+      current_pending      = 1'b0;
       {current_name_chunked, current_name_count} = name_of(field_mode);
     end else if (entering && !beat_same) begin
       current_mode         = loop_mode_of(context_data[15:9]);
       current_seq          = context_data[8:4];
       current_body_seen    = context_data[3];
+      current_chunked_seen = context_data[0];
       current_remaining    = context_data[127:100];
       current_digits       = context_data[11:9];
+      current_length       = in_request_of(context_data[15:9]) ? context_data[47:16] : 32'd0;
+      current_invalid      = in_request_of(context_data[15:9]) && context_data[1];
+      current_length_state = length_state_of(context_data[15:9]);
+      current_pending      = 1'b0;
       {current_name_chunked, current_name_count} = name_of(context_data[15:9]);
     end
   end
@@ -369,6 +451,69 @@ module hfc_parser_loop
   assign body_header = current_body_seen || name_finish
                        || (current_mode == LOOP_LINE_START && start_one[0] && length_name_first)
                        || (window_lf[0] && hs_after[0] && length_name_second);
+  assign chunked_header = current_chunked_seen || (name_finish && current_name_chunked);
+
+  // Follow the Content-Length value in the pass, so that the end of headers knows it. A whole name
+  // in a beat can only start at its first two bytes, and the value of a name carried from the
+  // previous beat follows its colon at 14 less the carried count.
+  always_comb begin
+    length_colon = 16'd0;
+    if (name_finish && !current_name_chunked)
+      length_colon = 16'd1 << (5'd14 - current_name_count);
+    if (current_mode == LOOP_LINE_START && start_one[0] && length_name_first)
+      length_colon = length_colon | 16'h4000;
+    if (window_lf[0] && hs_after[0] && length_name_second)
+      length_colon = length_colon | 16'h8000;
+    length_carried = current_mode == LOOP_LINE ? current_length_state : MODE_SKIP;
+  end
+
+  hfc_parser_length u_length (
+    .beat_data    (beat_data),
+    .beat_bytes   (beat_bytes),
+    .colon        (length_colon),
+    .carried      (length_carried),
+    .base_length  (current_length),
+    .base_invalid (current_invalid),
+    .next_length  (length_after),
+    .next_invalid (invalid_after),
+    .next_state   (length_state_after)
+  );
+
+  // Decide at the end of headers without a Transfer-Encoding name from the value alone
+  assign fast_decision = !chunked_header;
+
+  // Place the body of a value known before the pass behind each possible end of headers, so that
+  // the pass that finds the end also skips a short body, or takes the beat whole
+  assign value_ready = current_ready && length_colon == 16'd0;
+
+  always_comb begin
+    logic [6:0] target;
+    logic [6:0] after;
+    for (int e = 0; e < 16; e++) begin
+      target             = 7'(e) + 7'd1 + 7'(current_small);
+      after              = target - 7'(beat_bytes);
+      body_inside[e]     = target < 7'(beat_bytes);
+      body_exact[e]      = target == 7'(beat_bytes);
+      body_skip[e]       = target > 7'(beat_bytes) && after < 7'd16;
+      known_remaining[e] = after;
+      known_start[e]     = body_inside[e] ? target[3:0] : after[3:0];
+      known_window[e]    = ~((16'd1 << known_start[e]) - 16'd1);
+    end
+  end
+
+  always_comb begin
+    known_start_at     = 4'd0;
+    known_window_at    = 16'd0;
+    known_remaining_at = 7'd0;
+    for (int e = 0; e < 16; e++) begin
+      known_start_at     = known_start_at | ({4{eoh_first[e]}} & known_start[e]);
+      known_window_at    = known_window_at | ({16{eoh_first[e]}} & known_window[e]);
+      known_remaining_at = known_remaining_at | ({7{eoh_first[e]}} & known_remaining[e]);
+    end
+    known_inside = |(eoh_first & body_inside);
+    known_exact  = |(eoh_first & body_exact);
+    known_skip   = |(eoh_first & body_skip) && !beat_eos;
+  end
 
   assign header_pass  = current_mode == LOOP_REQUEST_START || current_mode == LOOP_REQUEST_LINE
                         || current_mode == LOOP_LINE_START || current_mode == LOOP_LINE_CR
@@ -376,6 +521,7 @@ module hfc_parser_loop
   assign trailer_pass = current_mode == LOOP_TRAILER_START || current_mode == LOOP_TRAILER_CR
                         || current_mode == LOOP_TRAILER_LINE;
   assign stop         = eoh_valid && (trailer_pass || eoh_second || body_header);
+  assign fast_skip    = stop && header_pass && fast_decision && value_ready && !known_inside && known_skip;
 
   // Find the size line of a pass, at its start or behind a CR LF or LF there
   always_comb begin
@@ -427,10 +573,12 @@ module hfc_parser_loop
     next_window_start = window_start;
     next_seq          = current_seq;
     next_body_seen    = current_body_seen;
+    next_chunked_seen = current_chunked_seen;
     next_name_chunked = current_name_chunked;
     next_name_count   = current_name_count;
     next_remaining    = current_remaining;
     next_digits       = current_digits;
+    next_pending      = current_pending && current_mode != LOOP_BODY;
     consume           = 1'b0;
     size_end_seen     = 1'b0;
     size_position     = 5'd0;
@@ -453,25 +601,19 @@ module hfc_parser_loop
         next_digits    = 3'd0;
         if (end_chunked)
           next_mode = LOOP_CHUNK_SIZE;
-        else if (end_invalid)
+        else if (body_invalid)
           next_mode = LOOP_LOST;
-        else if (end_length != 32'd0)
-          next_mode = LOOP_DECIDE_SCALE;
-        else
+        else if (body_length != 32'd0) begin
+          next_mode    = LOOP_BODY;
+          next_pending = 1'b1;
+        end else
           next_mode = LOOP_REQUEST_START;
       end
 
-      LOOP_DECIDE_SCALE: next_mode = LOOP_DECIDE;
-
-      LOOP_DECIDE: begin
-        next_mode      = LOOP_BODY;
-        next_remaining = converted;
-      end
-
       LOOP_BODY, LOOP_CHUNK_DATA: begin
-        if (current_remaining[27:5] == 23'd0 && current_remaining[4:0] <= available) begin
-          end_position = 5'(start) + current_remaining[4:0];
-          tail         = available - current_remaining[4:0];
+        if (left_below_32 && left_low[4:0] <= available) begin
+          end_position = 5'(start) + left_low[4:0];
+          tail         = available - left_low[4:0];
           next_mode    = current_mode == LOOP_BODY ? LOOP_REQUEST_START : LOOP_CHUNK_END;
           next_start   = end_position[3:0];
           consume      = end_position == beat_bytes;
@@ -486,7 +628,7 @@ module hfc_parser_loop
             consume        = 1'b1;
           end
         end else begin
-          next_remaining = current_remaining - 28'(available);
+          next_remaining = left - 28'(available);
           consume        = 1'b1;
         end
       end
@@ -538,7 +680,7 @@ module hfc_parser_loop
     end
 
     case (current_mode)
-      LOOP_DECIDE_WAIT, LOOP_DECIDE_CONVERT, LOOP_DECIDE_SCALE, LOOP_DECIDE, LOOP_BODY, LOOP_CHUNK_DATA,
+      LOOP_DECIDE_WAIT, LOOP_DECIDE_CONVERT, LOOP_BODY, LOOP_CHUNK_DATA,
       LOOP_CHUNK_END, LOOP_CHUNK_END_LF, LOOP_CHUNK_SIZE: ;
 
       LOOP_CHUNK_EXT: begin
@@ -567,10 +709,34 @@ module hfc_parser_loop
           if (trailer_pass)
             next_mode = LOOP_REQUEST_START;
           else begin
-            next_mode       = LOOP_DECIDE_WAIT;
-            next_seq        = current_seq + 5'd1;
-            next_body_seen  = 1'b0;
-            next_name_count = 5'd0;
+            if (!fast_decision)
+              next_mode = LOOP_DECIDE_WAIT;
+            else if (value_ready) begin
+              if (known_inside) begin
+                next_mode         = LOOP_REQUEST_START;
+                next_start        = known_start_at;
+                next_window_start = known_window_at;
+                consume           = 1'b0;
+              end else if (known_exact || known_skip) begin
+                next_mode = LOOP_REQUEST_START;
+                consume   = 1'b1;
+              end else begin
+                next_mode      = LOOP_BODY;
+                next_remaining = 28'(known_remaining_at);
+                consume        = 1'b1;
+              end
+            end
+            else if (invalid_after)
+              next_mode = LOOP_LOST;
+            else if (length_after != 32'd0) begin
+              next_mode    = LOOP_BODY;
+              next_pending = 1'b1;
+            end else
+              next_mode = LOOP_REQUEST_START;
+            next_seq          = current_seq + 5'd1;
+            next_body_seen    = 1'b0;
+            next_chunked_seen = 1'b0;
+            next_name_count   = 5'd0;
           end
         end else begin
           consume    = 1'b1;
@@ -595,10 +761,13 @@ module hfc_parser_loop
             next_mode = next_mode == LOOP_LINE_START ? LOOP_TRAILER_START
                       : next_mode == LOOP_LINE_CR ? LOOP_TRAILER_CR : LOOP_TRAILER_LINE;
           if (eoh_valid) begin
-            next_seq       = current_seq + 5'd1;
-            next_body_seen = 1'b0;
-          end else
-            next_body_seen = body_header;
+            next_seq          = current_seq + 5'd1;
+            next_body_seen    = 1'b0;
+            next_chunked_seen = 1'b0;
+          end else begin
+            next_body_seen    = body_header;
+            next_chunked_seen = chunked_header;
+          end
           next_name_count = 5'd0;
           if (!any_lf && current_mode == LOOP_LINE && current_name_count != 5'd0) begin
             if (current_name_chunked ? chunked_part[current_name_count] : length_part[current_name_count])
@@ -657,7 +826,11 @@ module hfc_parser_loop
     // that would stop there. The bytes below the start are the body's, and a beat that holds no more
     // than those is taken whole.
     next_skipping = 1'b0;
-    if (skipping && 5'(start) >= beat_bytes) begin
+    if (fast_skip) begin
+      next_start        = known_start_at;
+      next_window_start = known_window_at;
+      next_skipping     = 1'b1;
+    end else if (skipping && 5'(start) >= beat_bytes) begin
       consume           = 1'b1;
       next_start        = 4'd0;
       next_window_start = 16'hFFFF;
@@ -667,10 +840,9 @@ module hfc_parser_loop
       else
         next_mode = current_mode == LOOP_REQUEST_START ? LOOP_BODY : LOOP_CHUNK_DATA;
     end else if ((current_mode == LOOP_BODY || current_mode == LOOP_CHUNK_DATA) && !beat_eos && !lost
-                 && current_remaining[27:6] == 22'd0 && current_remaining[5:0] > 6'(available)
-                 && current_remaining[5:0] < 6'(available) + 6'd16) begin
+                 && left_below_64 && left_low > 6'(available) && left_low < 6'(available) + 6'd16) begin
       next_mode         = current_mode == LOOP_BODY ? LOOP_REQUEST_START : LOOP_CHUNK_END;
-      next_start        = current_remaining[3:0] - available[3:0];
+      next_start        = left_low[3:0] - available[3:0];
       next_window_start = ~((16'd1 << next_start) - 16'd1);
       next_skipping     = 1'b1;
     end
@@ -682,7 +854,7 @@ module hfc_parser_loop
 
   // Keep the beat that ends the headers until the decision is made, so that the ingress counts it
   assign owe_take    = !deciding && consume && next_mode == LOOP_DECIDE_WAIT;
-  assign decide_last = mode == LOOP_DECIDE || (mode == LOOP_DECIDE_CONVERT && next_mode != LOOP_DECIDE_SCALE);
+  assign decide_last = mode == LOOP_DECIDE_CONVERT;
   assign take        = perform && (deciding ? decide_last && take_owed : consume && !owe_take);
   assign loop_step   = perform;
 
@@ -695,8 +867,8 @@ module hfc_parser_loop
   always_comb begin
     logic [6:0] fine;
     fine       = context_mode_of(staged_mode, staged_digits, field_mode);
-    evict_data = {field_uri, field_host, field_agent, field_length, fine, staged_seq, staged_body_seen,
-                  field_chunked, field_invalid, 1'b0};
+    evict_data = {field_uri, field_host, field_agent, staged_length, fine, staged_seq, staged_body_seen,
+                  field_chunked, staged_invalid, staged_chunked_seen};
     if (staged_mode == LOOP_BODY || staged_mode == LOOP_CHUNK_DATA || staged_mode == LOOP_CHUNK_SIZE
         || staged_mode == LOOP_CHUNK_EXT || staged_mode == LOOP_CHUNK_SIZE_CR)
       evict_data[127:96] = {staged_remaining, 4'd0};
@@ -713,12 +885,16 @@ module hfc_parser_loop
   end
 
   always_ff @(posedge clk) begin
-    staged_mode      <= mode;
-    staged_digits    <= digits;
-    staged_remaining <= remaining;
-    staged_seq       <= seq;
-    staged_body_seen <= body_seen;
-    staged_flow      <= flow;
+    staged_mode         <= mode;
+    staged_digits       <= digits;
+    staged_remaining    <= pending ? body_binary : remaining;
+    staged_seq          <= seq;
+    staged_body_seen    <= body_seen;
+    staged_chunked_seen <= chunked_seen;
+    staged_length       <= length;
+    staged_invalid      <= invalid;
+    staged_length_state <= length_state;
+    staged_flow         <= flow;
   end
 
   // Update the loop state
@@ -729,10 +905,17 @@ module hfc_parser_loop
       window_start <= 16'hFFFF;
       seq          <= 5'd0;
       body_seen    <= 1'b0;
+      chunked_seen <= 1'b0;
       name_chunked <= 1'b0;
       name_count   <= 5'd0;
       remaining    <= 28'd0;
       digits       <= 3'd0;
+      length       <= 32'd0;
+      invalid      <= 1'b0;
+      length_state <= MODE_SKIP;
+      length_ready <= 1'b1;
+      length_small <= 6'd0;
+      pending      <= 1'b0;
       flow         <= 9'd0;
       src          <= 32'd0;
       held         <= 1'b0;
@@ -754,10 +937,32 @@ module hfc_parser_loop
         window_start <= next_window_start;
         seq          <= next_seq;
         body_seen    <= next_body_seen;
+        chunked_seen <= next_chunked_seen;
         name_chunked <= next_name_chunked;
         name_count   <= next_name_count;
         remaining    <= next_remaining;
         digits       <= next_digits;
+        pending      <= next_pending;
+        if (header_pass && eoh_valid) begin
+          length       <= 32'd0;
+          invalid      <= 1'b0;
+          length_state <= MODE_SKIP;
+          length_ready <= 1'b1;
+          length_small <= 6'd0;
+        end else if (header_pass) begin
+          length       <= length_after;
+          invalid      <= invalid_after;
+          length_state <= length_state_after;
+          length_ready <= length_state_after == MODE_SKIP && !invalid_after && length_after[31:8] == 24'd0
+                          && (length_after[7:4] < 4'd6 || (length_after[7:4] == 4'd6 && length_after[3:0] < 4'd4));
+          length_small <= 6'((7'(length_after[7:4]) << 3) + (7'(length_after[7:4]) << 1) + 7'(length_after[3:0]));
+        end else begin
+          length       <= current_length;
+          invalid      <= current_invalid;
+          length_state <= current_length_state;
+          length_ready <= current_ready;
+          length_small <= current_small;
+        end
         if (entering) begin
           flow <= beat_flow;
           src  <= beat_src;
@@ -770,20 +975,39 @@ module hfc_parser_loop
     end
   end
 
-  // Convert the body length over two cycles
+  // Keep the value of the last end of headers for its decision
   always_ff @(posedge clk) begin
-    convert_low  <= binary_of(end_length[15:0]);
-    convert_high <= binary_of(end_length[31:16]);
-    converted    <= (28'(convert_high) << 13) + (28'(convert_high) << 10) + (28'(convert_high) << 9)
-                    + (28'(convert_high) << 8) + (28'(convert_high) << 4) + 28'(convert_low);
+    if (perform && header_pass && eoh_valid) begin
+      body_length  <= length_after;
+      body_invalid <= invalid_after;
+    end
   end
 
-  // Report the end of a chunked body's trailer, which ends the ingress's chunk mark
+  // Convert the body length in the pass that starts the body. Only the remaining count needs all
+  // eight digits, the checks for a body end in the beat read the last two.
+  always_comb begin
+    logic [13:0] low_part;
+    logic [13:0] high_part;
+    low_part    = binary_of(body_length[15:0]);
+    high_part   = binary_of(body_length[31:16]);
+    body_binary = (28'(high_part) << 13) + (28'(high_part) << 10) + (28'(high_part) << 9)
+                  + (28'(high_part) << 8) + (28'(high_part) << 4) + 28'(low_part);
+    body_small  = (7'(body_length[7:4]) << 3) + (7'(body_length[7:4]) << 1) + 7'(body_length[3:0]);
+    body_large  = body_length[31:8] != 24'd0;
+  end
+
+  assign left          = current_pending ? body_binary : current_remaining;
+  assign left_low      = current_pending ? body_small[5:0] : current_remaining[5:0];
+  assign left_below_32 = current_pending ? !body_large && body_small < 7'd32 : current_remaining[27:5] == 23'd0;
+  assign left_below_64 = current_pending ? !body_large && body_small < 7'd64 : current_remaining[27:6] == 22'd0;
+
+  // Report the end of a chunked body's trailer, and every end of headers without a Transfer-Encoding
+  // name, which end the ingress's chunk mark
   always_ff @(posedge clk) begin
     if (!rst_n)
       chunks_done <= 1'b0;
     else
-      chunks_done <= perform && trailer_pass && eoh_valid;
+      chunks_done <= perform && eoh_valid && (trailer_pass || (header_pass && !chunked_header));
     chunks_done_flow <= entering ? beat_flow : flow;
   end
 
@@ -820,6 +1044,7 @@ module hfc_parser_loop
     pass_flow         <= entering ? beat_flow : flow;
     pass_seq          <= current_seq;
     pass_src          <= entering ? beat_src : src;
+    pass_length_state <= length_state_after;
   end
 
 endmodule

@@ -10,12 +10,8 @@ module hfc_parser_names
   output logic [15:0]  is_cr,
   output logic [15:0]  is_sp,
   output logic [15:0]  is_ws,
-  output logic [15:0]  is_digit,
-  output logic [63:0]  digit_value,
-  output logic [79:0]  digit_length,
   output logic [15:0]  host_match,
   output logic [15:0]  agent_match,
-  output logic [15:0]  length_match,
   output logic [15:0]  host_prefix,
   output logic [15:0]  agent_prefix,
   output logic [15:0]  length_prefix,
@@ -24,7 +20,6 @@ module hfc_parser_names
   output logic [15:0]  host_carry_part,
   output logic [15:0]  agent_carry_done,
   output logic [15:0]  agent_carry_part,
-  output logic [15:0]  length_carry_done,
   output logic [15:0]  length_carry_part,
   output logic [17:0]  chunked_carry_done,
   output logic [17:0]  chunked_carry_part,
@@ -62,17 +57,6 @@ module hfc_parser_names
     return CHUNKED_WORD[8*(6 - index) +: 8];
   endfunction
 
-  // Count the digits that follow every offset
-  always_comb begin
-    logic [15:0] stops;
-    logic [4:0]  stop;
-    for (int p = 0; p < 16; p++) begin
-      stops = ~is_digit & ~((16'd1 << p) - 16'd1);
-      stop  = |stops ? 5'(encode(lowest_one(stops))) : 5'd16;
-      digit_length[5*p +: 5] = stop - 5'(p);
-    end
-  end
-
   // Classify each byte
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -82,8 +66,6 @@ module hfc_parser_names
       is_cr[p]       = in_beat[p] && value[p] == 8'h0D;
       is_sp[p]       = in_beat[p] && value[p] == 8'h20;
       is_ws[p]       = in_beat[p] && (value[p] == 8'h20 || value[p] == 8'h09);
-      is_digit[p]    = in_beat[p] && value[p] >= 8'h30 && value[p] <= 8'h39;
-      digit_value[4*(15 - p) +: 4] = value[p][3:0];
     end
   end
 
@@ -92,7 +74,6 @@ module hfc_parser_names
     for (int q = 0; q < 16; q++) begin
       host_match[q]     = q + 4 < 16 && 5'(q + 4) < bytes && value[(q + 4) % 16] == 8'h3A;
       agent_match[q]    = q + 10 < 16 && 5'(q + 10) < bytes && value[(q + 10) % 16] == 8'h3A;
-      length_match[q]   = q + 14 < 16 && 5'(q + 14) < bytes && value[(q + 14) % 16] == 8'h3A;
       host_prefix[q]    = 5'(q) < bytes && bytes - 5'(q) <= 5'd4;
       agent_prefix[q]   = 5'(q) < bytes && bytes - 5'(q) <= 5'd10;
       length_prefix[q]  = 5'(q) < bytes && bytes - 5'(q) <= 5'd14;
@@ -111,11 +92,8 @@ module hfc_parser_names
             if (5'(q + i) < bytes)
               agent_prefix[q] = 1'b0;
           end
-          if (i < 14 && !name_byte(value[q + i], length_char(i))) begin
-            length_match[q] = 1'b0;
-            if (5'(q + i) < bytes)
-              length_prefix[q] = 1'b0;
-          end
+          if (i < 14 && !name_byte(value[q + i], length_char(i)) && 5'(q + i) < bytes)
+            length_prefix[q] = 1'b0;
           if (!name_byte(value[q + i], chunked_char(i)) && 5'(q + i) < bytes)
             chunked_prefix[q] = 1'b0;
           if (i < 7 && !name_byte(value[q + i], word_char(i))) begin
@@ -135,7 +113,6 @@ module hfc_parser_names
       host_carry_part[k]   = k >= 1 && k < 4 && bytes <= 5'(4 - k);
       agent_carry_done[k]  = k >= 1 && k <= 10 && 5'(10 - k) < bytes && value[(10 - k) & 15] == 8'h3A;
       agent_carry_part[k]  = k >= 1 && k < 10 && bytes <= 5'(10 - k);
-      length_carry_done[k] = k >= 1 && k <= 14 && 5'(14 - k) < bytes && value[(14 - k) & 15] == 8'h3A;
       length_carry_part[k] = k >= 1 && k < 14 && bytes <= 5'(14 - k);
       for (int i = 0; i < 14; i++) begin
         if (i < 4 - k && !name_byte(value[i], host_char((k + i) % 4))) begin
@@ -148,11 +125,8 @@ module hfc_parser_names
           if (5'(i) < bytes)
             agent_carry_part[k] = 1'b0;
         end
-        if (i < 14 - k && !name_byte(value[i], length_char((k + i) % 14))) begin
-          length_carry_done[k] = 1'b0;
-          if (5'(i) < bytes)
-            length_carry_part[k] = 1'b0;
-        end
+        if (i < 14 - k && !name_byte(value[i], length_char((k + i) % 14)) && 5'(i) < bytes)
+          length_carry_part[k] = 1'b0;
       end
     end
     for (int k = 0; k < 18; k++) begin

@@ -62,9 +62,7 @@ package hfc_parser_pkg;
     LOOP_TRAILER_LINE,
     LOOP_LOST,
     LOOP_DECIDE_WAIT,
-    LOOP_DECIDE_CONVERT,
-    LOOP_DECIDE_SCALE,
-    LOOP_DECIDE
+    LOOP_DECIDE_CONVERT
   } loop_mode_t;
 
   localparam logic [31:0] URI_INIT   = 32'h2B7E1516;

@@ -8,7 +8,8 @@ build=${BUILD_DIR:-/tmp/parser-unit}
 mkdir -p "$build"
 
 rtl="$root/rtl/hfc_parser_pkg.sv $root/rtl/hfc_field_hash.sv $root/rtl/hfc_aligner.sv
-     $root/rtl/hfc_parser_classes.sv $root/rtl/hfc_parser_names.sv $root/rtl/hfc_parser_loop.sv
+     $root/rtl/hfc_parser_classes.sv $root/rtl/hfc_parser_names.sv $root/rtl/hfc_parser_length.sv
+     $root/rtl/hfc_parser_loop.sv
      $root/rtl/hfc_parser_fields.sv $root/rtl/hfc_parser.sv $root/rtl/hfc_context.sv
      $root/rtl/hfc_sram_256x128.sv $root/tb/models/fakeram_256x128.sv"
 
