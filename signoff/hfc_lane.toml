@@ -22,6 +22,24 @@ gds = "build/hfc_lane/final.gds"
 figure = "bench_min_chunked_upload_line_share"
 min = 0.995
 
+# The POST floods and the GET requests with Content-Type, Content-Encoding and Content-Language headers
+# of the workload run's ingress loads, against the same line rate
+[[goal]]
+figure = "bench_min_post_flood_line_share"
+min = 0.995
+
+[[goal]]
+figure = "bench_min_post_flood_17_flows_line_share"
+min = 0.995
+
+[[goal]]
+figure = "bench_min_post_flood_32_flows_line_share"
+min = 0.995
+
+[[goal]]
+figure = "bench_min_content_headers_line_share"
+min = 0.995
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hfc_lane_func.sdc"]
