@@ -200,7 +200,6 @@ module hfc_parser_loop
   logic [15:0] body_exact;
   logic [15:0] body_skip;
   logic [3:0]  known_start [16];
-  logic [15:0] known_window [16];
   logic [6:0]  known_remaining [16];
   logic        known_inside;
   logic        known_exact;
@@ -487,29 +486,27 @@ module hfc_parser_loop
   assign value_ready = current_ready && length_colon == 16'd0;
 
   always_comb begin
-    logic [6:0] target;
-    logic [6:0] after;
+    logic [7:0] base;
+    logic [7:0] after;
+    base = 8'(current_small) + 8'd1 - 8'(beat_bytes);
     for (int e = 0; e < 16; e++) begin
-      target             = 7'(e) + 7'd1 + 7'(current_small);
-      after              = target - 7'(beat_bytes);
-      body_inside[e]     = target < 7'(beat_bytes);
-      body_exact[e]      = target == 7'(beat_bytes);
-      body_skip[e]       = target > 7'(beat_bytes) && after < 7'd16;
-      known_remaining[e] = after;
-      known_start[e]     = body_inside[e] ? target[3:0] : after[3:0];
-      known_window[e]    = ~((16'd1 << known_start[e]) - 16'd1);
+      after              = base + 8'(e);
+      body_inside[e]     = after[7];
+      body_exact[e]      = after == 8'd0;
+      body_skip[e]       = !after[7] && after != 8'd0 && after < 8'd16;
+      known_remaining[e] = after[6:0];
+      known_start[e]     = after[7] ? 4'(e) + 4'd1 + current_small[3:0] : after[3:0];
     end
   end
 
   always_comb begin
     known_start_at     = 4'd0;
-    known_window_at    = 16'd0;
     known_remaining_at = 7'd0;
     for (int e = 0; e < 16; e++) begin
       known_start_at     = known_start_at | ({4{eoh_first[e]}} & known_start[e]);
-      known_window_at    = known_window_at | ({16{eoh_first[e]}} & known_window[e]);
       known_remaining_at = known_remaining_at | ({7{eoh_first[e]}} & known_remaining[e]);
     end
+    known_window_at = ~((16'd1 << known_start_at) - 16'd1);
     known_inside = |(eoh_first & body_inside);
     known_exact  = |(eoh_first & body_exact);
     known_skip   = |(eoh_first & body_skip) && !beat_eos;
