@@ -422,8 +422,7 @@ cycle after it is accepted, from the codes kept with the beat:
        chunked mark
      - 6 + max(1, L')
    * - a beat with a possible end, of a request with only a length mark
-     - 1 + max(1, L') when the beat opens no segment and no marked line is
-       open at its first byte, else 2 + max(1, L')
+     - 2 + max(1, L')
    * - a beat with a possible end, of a request with only a chunked mark
      - 3 + R + S, where R is 1 if bytes follow the first possible end, and S
        is 0 if L' is 1 and the byte after the end is not a 0, else L'
@@ -440,13 +439,7 @@ after it, the LF of the last chunk's size line or the LF that ends the
 trailer. A beat of a chunked body therefore takes at most 1 + L passes. A beat
 that ends the headers of a request with only a length mark takes its pass, the
 pass that starts the body and may end it inside the beat, and a pass for the
-rest, which only stops again at a further possible end. When the value was
-complete before the beat, the loop skips a body of fewer than 64 bytes in the
-pass that finds the end of headers, so the pass that starts the body falls
-away. The ingress sees this case as a beat inside a segment whose flow has no
-marked line open at its first byte: a Content-Length line together with the
-end of headers needs at least 18 bytes, so it cannot start in the beat that
-ends the headers. With both marks the
+rest, which only stops again at a further possible end. With both marks the
 loop may wait for the field stage, and the beat is charged as if the body
 followed four decision cycles. With only a chunked mark the decision takes
 two cycles. The pass behind it stops only at a chunk that ends inside the beat,
@@ -467,8 +460,7 @@ a possible end and M closes the port for the next cycle (the term not (a = 1
 and M = 1)), because its charge is not known in time. This includes the first
 beat of a segment whose flow was not looked up in the cycle before. There is
 one exception: when the only mark of the beat's flow is the length mark, the
-port stays open if U' + 3 <= U_max, or U' + 2 <= U_max when the value is known
-before the beat as above. For legal traffic such a beat costs the
+port stays open if U' + 3 <= U_max. For legal traffic such a beat costs the
 loop at most three cycles whatever L' is, because the body's bytes are skipped
 by their count and the rest of a 16-byte beat cannot hold a whole legal
 request. Its charge of 2 + max(1, L') only keeps U an upper bound for any
@@ -486,8 +478,7 @@ Marks
    tran), how far the current line's first bytes match, and the chunk mark.
    These lines include every header that the parser takes as Content-Length
    or Transfer-Encoding, and such a line starts at least 16 bytes before its
-   request's end of headers. A further bit tells whether such a line is still
-   open, that is, whether its LF has not yet been accepted. The lines are followed from 3-bit byte codes one
+   request's end of headers. The lines are followed from 3-bit byte codes one
    cycle behind the port, and a beat that ends after the first one to three
    bytes of such a line sets nothing; the next beat's first bytes are compared
    with the rest of the name as it is accepted.
@@ -1642,6 +1633,66 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
      - 0.8638
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
+
+Six request floods with framing headers follow as phases 10 to 15, each in
+64-byte segments, with flows in random order, and each opened after the phase
+before has been parsed. The sign-off's goals hold phases 10 to 13 to 0.995 of
+line rate in every lane, and the run prints all six as figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Phase
+     - Load
+   * - 10
+     - POSTs on eight flows, each with Host, User-Agent, Content-Type and
+       Content-Length headers in random order, bodies of 0 to 29 bytes and
+       requests of 98 to 128 bytes (post_flood_line_share)
+   * - 11
+     - the same on 17 flows (post_flood_17_flows_line_share)
+   * - 12
+     - the same on 32 flows (post_flood_32_flows_line_share)
+   * - 13
+     - GET requests with Content-Type, Content-Encoding and Content-Language
+       headers and no body (content_headers_line_share)
+   * - 14
+     - GETs and POSTs on each flow, with bodies that end in a segment's last
+       beat, in the next segment's first beat, and inside a beat followed by
+       the next request (get_post_mix_line_share)
+   * - 15
+     - POSTs with Transfer-Encoding: chunked, one chunk of 1 to 32 bytes and
+       the last chunk (chunked_post_flood_line_share)
+
+A POST with those four headers is at least 82 bytes, so the floods of phases
+10 to 12 keep their bodies to 29 bytes within 128.
+
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 0fc974d)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Phase
+     - Share
+   * - 10, POST flood, eight flows
+     - 0.9712
+   * - 11, POST flood, 17 flows
+     - 0.8483
+   * - 12, POST flood, 32 flows
+     - 0.6904
+   * - 13, GETs with Content-* headers
+     - 0.9878
+   * - 14, GETs and POSTs with bodies at segment and beat edges
+     - 0.9878
+   * - 15, chunked POST flood
+     - 0.6358
+
+Phases 10 and 13 are held by the admission, not by the loop, which was idle
+in about a sixth of the cycles of phase 10 (runs/20). The charge of a
+length-only end of headers is an upper bound, and U_max - U_0 leaves it two
+cycles. In phases 11 and 12 a flow that misses the history table is taken with
+every mark, the chunk mark included, because the flow table keeps one bit a
+flow. Each chunked POST of phase 15 costs the loop about seven cycles beyond
+its beats.
 
 The power window of the workload run ends at its power_end_ns figure, before
 these loads.

@@ -62,18 +62,16 @@ module hfc_ingress (
   localparam logic [2:0] CODE_A     = 3'd6;
   localparam logic [2:0] CODE_LF    = 3'd7;
 
-  // Marks of a flow: a chunked body, a line that began with cont, one that began with tran, and
-  // whether such a line is still open
+  // Marks of a flow: a chunked body, a line that began with cont, one that began with tran
   typedef struct packed {
     logic       body;
     logic       length;
     logic       chunked;
-    logic       open;
     logic [2:0] line;
   } framing_t;
 
-  localparam framing_t FRAMING_NEW     = '{body: 1'b0, length: 1'b0, chunked: 1'b0, open: 1'b0, line: LINE_START};
-  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, length: 1'b1, chunked: 1'b1, open: 1'b1, line: LINE_OTHER};
+  localparam framing_t FRAMING_NEW     = '{body: 1'b0, length: 1'b0, chunked: 1'b0, line: LINE_START};
+  localparam framing_t FRAMING_UNKNOWN = '{body: 1'b1, length: 1'b1, chunked: 1'b1, line: LINE_OTHER};
 
   // How a beat is charged to the loop
   typedef struct packed {
@@ -81,7 +79,6 @@ module hfc_ingress (
     logic clears;
     logic length_decision;
     logic chunked_decision;
-    logic length_known;
     logic chunk_body;
   } charge_t;
 
@@ -91,7 +88,6 @@ module hfc_ingress (
     logic            line_feed;
     logic [1:0]      whole_inner;
     logic [1:0]      whole_first;
-    logic [1:0]      whole_tail;
     logic [2:0]      tail;
     logic [1:0][3:0] resume_whole;
     logic [1:0][3:0] resume_open;
@@ -197,7 +193,6 @@ module hfc_ingress (
   logic         length_now;
   logic         chunked_now;
   logic         length_only_now;
-  logic         length_known_now;
   logic         backlog_length_ok;
   charge_t      incoming_kind;
   charge_t      late_kind;
@@ -299,7 +294,7 @@ module hfc_ingress (
     if (kind.length_decision && kind.chunked_decision)
       framing = 6'd2 + 6'd4 + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
     else if (kind.length_decision)
-      framing = (kind.length_known ? 6'd1 : 6'd2) + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
+      framing = 6'd2 + (lines_after > 5'd1 ? 6'(lines_after) : 6'd1);
     else
       framing = 6'd3 + 6'(rest) + (lines_after == 5'd1 && !zero ? 6'd0 : 6'(lines_after));
     chunks  = 6'd1 + 6'(lines);
@@ -578,9 +573,8 @@ module hfc_ingress (
   assign backlog_beat_ok = backlog < 8'(BACKLOG_LIMIT);
   assign backlog_calm    = backlog <= 8'(BACKLOG_LINE);
 
-  // Take an end of headers behind a Content-Length mark alone when its charge fits, one cycle less
-  // when no marked line is open, since the loop then knows the value before the pass
-  assign backlog_length_ok = backlog <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE + 32'(length_known_now));
+  // Take an end of headers behind a Content-Length mark alone when its charge fits
+  assign backlog_length_ok = backlog <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -666,7 +660,6 @@ module hfc_ingress (
           last_starts.whole_first[w] = last_starts.whole_first[w] || fits;
         else
           last_starts.whole_inner[w] = last_starts.whole_inner[w] || (fits && line_feed[p-1]);
-        last_starts.whole_tail[w] = last_starts.whole_tail[w] || (fits && tail_first[p]);
       end
 
     // Match the bytes from each offset to the beat's end against a name start
@@ -748,10 +741,6 @@ module hfc_ingress (
     framing_folded.chunked = framing_base.chunked || last_starts.whole_inner[1]
                              || (framing_base.line == LINE_START && last_starts.whole_first[1])
                              || (resumed && framing_base.line[2]);
-    if (last_starts.line_feed)
-      framing_folded.open = |last_starts.whole_tail;
-    else
-      framing_folded.open = framing_base.open || resumed || (framing_base.line == LINE_START && |last_starts.whole_first);
     if (last_starts.line_feed || framing_base.line == LINE_START)
       framing_folded.line = last_starts.tail;
     else if (last_starts.resume_open[framing_base.line[2]][resume_count])
@@ -829,7 +818,6 @@ module hfc_ingress (
   assign chunked_now        = in_sos ? chunked_entering : framing_now.chunked || (completes && framing_now.line[2]);
   assign body_now           = in_sos ? body_entering : framing_now.body;
   assign length_only_now    = length_now && !chunked_now && !body_now && !(in_sos && !in_new && !lookup_known);
-  assign length_known_now   = !in_sos && !framing_now.open && !completes;
   assign marked_now         = announced_now || body_now || (in_sos && !in_new && !lookup_known);
 
   // Note how the loop will take the incoming beat
@@ -838,7 +826,6 @@ module hfc_ingress (
     incoming_kind.clears        = announced_now && |(incoming_ends & ~{14'd0, {2{history_assumed}}});
     incoming_kind.length_decision  = length_now;
     incoming_kind.chunked_decision = chunked_now;
-    incoming_kind.length_known     = length_known_now;
     incoming_kind.chunk_body    = body_now;
   end
 
@@ -916,7 +903,6 @@ module hfc_ingress (
     late_kind.clears        = late_announced && |(entry[last_entry].ends & 16'hFFFC);
     late_kind.length_decision  = late_length;
     late_kind.chunked_decision = late_chunked;
-    late_kind.length_known     = 1'b0;
     late_kind.chunk_body    = late_body;
   end
 

@@ -191,23 +191,6 @@ module hfc_parser_loop
   logic [31:0] length;
   logic        invalid;
   logic [6:0]  length_state;
-  logic        length_ready;
-  logic [5:0]  length_small;
-  logic        current_ready;
-  logic [5:0]  current_small;
-  logic        value_ready;
-  logic [15:0] body_inside;
-  logic [15:0] body_exact;
-  logic [15:0] body_skip;
-  logic [3:0]  known_start [16];
-  logic [6:0]  known_remaining [16];
-  logic        known_inside;
-  logic        known_exact;
-  logic        known_skip;
-  logic [3:0]  known_start_at;
-  logic [15:0] known_window_at;
-  logic [6:0]  known_remaining_at;
-  logic        fast_skip;
   logic        pending;
   logic [31:0] body_length;
   logic        body_invalid;
@@ -349,12 +332,6 @@ module hfc_parser_loop
     current_invalid      = invalid;
     current_length_state = length_state;
     current_pending      = pending;
-    current_ready        = length_ready;
-    current_small        = length_small;
-    if (entering && !beat_same) begin
-      current_ready = beat_new;
-      current_small = 6'd0;
-    end
     if (entering && beat_new) begin
       current_mode         = LOOP_REQUEST_START;
       current_seq          = 5'd0;
@@ -481,44 +458,12 @@ module hfc_parser_loop
   // Decide at the end of headers without a Transfer-Encoding name from the value alone
   assign fast_decision = !chunked_header;
 
-  // Place the body of a value known before the pass behind each possible end of headers, so that
-  // the pass that finds the end also skips a short body, or takes the beat whole
-  assign value_ready = current_ready && length_colon == 16'd0;
-
-  always_comb begin
-    logic [7:0] base;
-    logic [7:0] after;
-    base = 8'(current_small) + 8'd1 - 8'(beat_bytes);
-    for (int e = 0; e < 16; e++) begin
-      after              = base + 8'(e);
-      body_inside[e]     = after[7];
-      body_exact[e]      = after == 8'd0;
-      body_skip[e]       = !after[7] && after != 8'd0 && after < 8'd16;
-      known_remaining[e] = after[6:0];
-      known_start[e]     = after[7] ? 4'(e) + 4'd1 + current_small[3:0] : after[3:0];
-    end
-  end
-
-  always_comb begin
-    known_start_at     = 4'd0;
-    known_remaining_at = 7'd0;
-    for (int e = 0; e < 16; e++) begin
-      known_start_at     = known_start_at | ({4{eoh_first[e]}} & known_start[e]);
-      known_remaining_at = known_remaining_at | ({7{eoh_first[e]}} & known_remaining[e]);
-    end
-    known_window_at = ~((16'd1 << known_start_at) - 16'd1);
-    known_inside = |(eoh_first & body_inside);
-    known_exact  = |(eoh_first & body_exact);
-    known_skip   = |(eoh_first & body_skip) && !beat_eos;
-  end
-
   assign header_pass  = current_mode == LOOP_REQUEST_START || current_mode == LOOP_REQUEST_LINE
                         || current_mode == LOOP_LINE_START || current_mode == LOOP_LINE_CR
                         || current_mode == LOOP_LINE;
   assign trailer_pass = current_mode == LOOP_TRAILER_START || current_mode == LOOP_TRAILER_CR
                         || current_mode == LOOP_TRAILER_LINE;
   assign stop         = eoh_valid && (trailer_pass || eoh_second || body_header);
-  assign fast_skip    = stop && header_pass && fast_decision && value_ready && !known_inside && known_skip;
 
   // Find the size line of a pass, at its start or behind a CR LF or LF there
   always_comb begin
@@ -708,21 +653,6 @@ module hfc_parser_loop
           else begin
             if (!fast_decision)
               next_mode = LOOP_DECIDE_WAIT;
-            else if (value_ready) begin
-              if (known_inside) begin
-                next_mode         = LOOP_REQUEST_START;
-                next_start        = known_start_at;
-                next_window_start = known_window_at;
-                consume           = 1'b0;
-              end else if (known_exact || known_skip) begin
-                next_mode = LOOP_REQUEST_START;
-                consume   = 1'b1;
-              end else begin
-                next_mode      = LOOP_BODY;
-                next_remaining = 28'(known_remaining_at);
-                consume        = 1'b1;
-              end
-            end
             else if (invalid_after)
               next_mode = LOOP_LOST;
             else if (length_after != 32'd0) begin
@@ -823,11 +753,7 @@ module hfc_parser_loop
     // that would stop there. The bytes below the start are the body's, and a beat that holds no more
     // than those is taken whole.
     next_skipping = 1'b0;
-    if (fast_skip) begin
-      next_start        = known_start_at;
-      next_window_start = known_window_at;
-      next_skipping     = 1'b1;
-    end else if (skipping && 5'(start) >= beat_bytes) begin
+    if (skipping && 5'(start) >= beat_bytes) begin
       consume           = 1'b1;
       next_start        = 4'd0;
       next_window_start = 16'hFFFF;
@@ -910,8 +836,6 @@ module hfc_parser_loop
       length       <= 32'd0;
       invalid      <= 1'b0;
       length_state <= MODE_SKIP;
-      length_ready <= 1'b1;
-      length_small <= 6'd0;
       pending      <= 1'b0;
       flow         <= 9'd0;
       src          <= 32'd0;
@@ -944,21 +868,14 @@ module hfc_parser_loop
           length       <= 32'd0;
           invalid      <= 1'b0;
           length_state <= MODE_SKIP;
-          length_ready <= 1'b1;
-          length_small <= 6'd0;
         end else if (header_pass) begin
           length       <= length_after;
           invalid      <= invalid_after;
           length_state <= length_state_after;
-          length_ready <= length_state_after == MODE_SKIP && !invalid_after && length_after[31:8] == 24'd0
-                          && (length_after[7:4] < 4'd6 || (length_after[7:4] == 4'd6 && length_after[3:0] < 4'd4));
-          length_small <= 6'((7'(length_after[7:4]) << 3) + (7'(length_after[7:4]) << 1) + 7'(length_after[3:0]));
         end else begin
           length       <= current_length;
           invalid      <= current_invalid;
           length_state <= current_length_state;
-          length_ready <= current_ready;
-          length_small <= current_small;
         end
         if (entering) begin
           flow <= beat_flow;
