@@ -42,7 +42,7 @@ export HOLD_SLACK_MARGIN = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -sink_clustering_size 36
 
 # Reports
 export SKIP_REPORT_METRICS = 1
