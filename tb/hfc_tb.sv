@@ -155,7 +155,7 @@ module hfc_tb;
   int           ready_percent      = 100;
   bit   [3:0]   hold_verdicts      = 4'h0;
   bit           idle_flow_changes  = 1'b0;
-  bit   [15:0]  idle_flow_phases   = 16'h0000;
+  bit   [31:0]  idle_flow_phases   = 32'h0000_0000;
 
   logic [3:0]   drive_valid = 4'h0;
   logic [127:0] lane_data  [4];
@@ -190,9 +190,9 @@ module hfc_tb;
     end
   end
 
-  // Acceptance records by lane and phase, which the vector files give in 4 bits. The phase loops
+  // Acceptance records by lane and phase, which the vector files give in 7 bits. The phase loops
   // run to a variable for the same reason as the lane loops.
-  localparam int PHASES = 16;
+  localparam int PHASES = 32;
 
   int           phase_count = PHASES;
 
@@ -261,6 +261,8 @@ module hfc_tb;
     end_record_t record;
     if (beat.bytes < 1 || beat.bytes > 16)
       fail($sformatf("lane %0d driver offered %0d bytes", lane, beat.bytes));
+    if (beat.phase >= phase_count)
+      fail($sformatf("lane %0d beat of phase %0d, beyond the %0d phases kept", lane, beat.phase, phase_count));
     if (beat.ends > 0)
       check_admission(lane, beat.ends);
     phase_bytes[lane][beat.phase] += beat.bytes;
@@ -1128,10 +1130,11 @@ module hfc_tb;
   task automatic test_latency();
     int vectors_largest;
 
-    // Show another flow while phase 14's beats wait, so that its segments open at an idle port
-    idle_flow_phases = 16'h4000;
+    // Show another flow while the beats of phases 14 and 18 wait, so that their segments open with
+    // no lookup ready
+    idle_flow_phases = 32'h0004_4000;
     run_case("latency");
-    idle_flow_phases = 16'h0000;
+    idle_flow_phases = 32'h0000_0000;
     vectors_largest = largest_latency();
     for (int phase = 1; phase < phase_count; phase++)
       note_phase_latency(phase);

@@ -103,7 +103,7 @@ package hfc_tb_pkg;
   function automatic beat_t unpack_beat(input logic [255:0] line);
     beat_t beat;
     beat.idle   = int'(line[255:240]);
-    beat.phase  = int'(line[235:232]);
+    beat.phase  = int'(line[238:232]);
     beat.is_new = line[226];
     beat.eos    = line[225];
     beat.sos    = line[224];
