@@ -948,7 +948,9 @@ def build_latency(run):
         backlog_cases(run, traffic)
     for traffic in run.lanes:
         continued_framing_cases(run, traffic)
-    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 16)}
+    for traffic in run.lanes:
+        admission_cases(run, traffic)
+    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 21)}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -1263,6 +1265,131 @@ def continued_framing_cases(run, traffic):
                 cases.send(poster, head[start + split:start + split + short], 0)
                 cases.send(poster, head[start + split + short:] + b"b" * length + rng.choice(gets), 0)
                 cases.send(other, burst(), 0)
+
+
+ADMISSION_IDLES = (20, 21, 22, 23)
+
+
+def admission_cases(run, traffic):
+    """Send the body and lookup cases of the admission in phases 16 to 20, one case a phase. Each
+    case is sent after four idle gaps of 20 to 23 cycles, so that the bucket's refill falls on each
+    of its four phases, and every repetition takes new flows."""
+    rng = run.rng
+    lane = traffic.lane
+
+    def uri():
+        return short_uri(rng, lane, 1)
+
+    def get():
+        return b"GET " + uri() + b" HTTP/1.1\r\n\r\n"
+
+    def beats(*parts):
+        for part in parts[:-1]:
+            assert len(part) % BEAT_BYTES == 0, part
+        return b"".join(parts)
+
+    def fresh(cases, count):
+        return rng.sample([flow for flow in range(model.FLOWS) if flow not in cases.sources], count)
+
+    def two_length_ends(rest):
+        return beats(b"POST " + uri() + b" HTTP/1.1\r\nHost: bbbb\r\nContent-Length:1\r\n\r",
+                     b"\nxPOST " + uri() + b" HTTP/1.",
+                     b"1\r\nContent-Lengt",
+                     b"h:1\r\n\r\ny" + rest)
+
+    # Phase 16: a Content-Length body that ends in the first beat of a continued segment, offered in
+    # the gap right behind another flow's segment of two length-only ends of headers, each with a
+    # one-byte body inside its beat
+    cases = CaseFlows(traffic, 16)
+    for owed in (1, 2):
+        for idle in ADMISSION_IDLES:
+            poster, backlog = fresh(cases, 2)
+            cases.send(poster, b"POST " + uri() + b" HTTP/1.1\r\nHost: aaaa\r\nContent-Length:%d\r\n\r\n"
+                       % (owed + 1) + b"v", 20)
+            cases.send(backlog, two_length_ends(get()[:8]), idle)
+            last = get()
+            cases.send(poster, beats(b"w" * owed + last[:BEAT_BYTES - owed], last[BEAT_BYTES - owed:]))
+            cases.send(backlog, b"TP/1.1\r\n\r\n", 20)
+
+    # Phase 17: a POST of another flow whose GET ends in the beat after its body, then a segment that
+    # opens with a length-only end of headers and ends a GET two beats later. The other flow's POST
+    # ends in its segment or in the segment before.
+    cases = CaseFlows(traffic, 17)
+    for earlier in (False, True):
+        for idle in ADMISSION_IDLES:
+            poster, other = fresh(cases, 2)
+            cases.send(poster, b"POST " + uri() + b" HTTP/1.1\r\nHost: aaaa\r\nContent-Length:1\r\n\r", 20)
+            head = b"POST " + uri() + b" HTTP/1.1\r\nHost: bbbb\r\nContent-Length:1\r\n\r"
+            last = get()
+            if earlier:
+                cases.send(other, head + b"\n", 20)
+                cases.send(other, beats(b"x" + last[:15], last[15:]), idle)
+            else:
+                cases.send(other, beats(head[:16], head[16:32], head[32:], b"\nx" + last[:14], last[14:]), idle)
+            last = get()
+            cases.send(poster, beats(b"\ny" + last[:14], last[14:]))
+
+    # Phase 18: a segment's first beat that ends chunked headers, a last chunk and its trailer and
+    # starts a GET, taken with no lookup ready, at an idle port or one cycle after another flow's
+    # segment that ends in a length-only end of headers. The bench shows another flow while this
+    # phase's beats wait.
+    cases = CaseFlows(traffic, 18)
+    behind = (None,
+              (b"Host: bbbb\r\nContent-Length:1\r\n\r", b"\nx"),
+              (b"Host: bbbbbbb\r\nContent-Length:1", b"\r\n\r\nx"))
+    for before in behind:
+        for idle in ADMISSION_IDLES:
+            poster, other = fresh(cases, 2)
+            cases.send(poster, b"POST " + short_uri(rng, lane, 2) + b" HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r",
+                       20)
+            last = get()
+            text = beats(b"\n0\r\n\r\n" + last[:10], last[10:])
+            if before is None:
+                cases.send(poster, text, idle)
+                continue
+            headers, opening = before
+            first = b"POST " + uri() + b" HTTP/1.1\r\n" + headers
+            assert len(first) == 48
+            tail = get()
+            cut = BEAT_BYTES - len(opening)
+            cases.send(other, first + opening + tail[:cut], idle)
+            cases.send(poster, text, 1)
+            cases.send(other, tail[cut:], 20)
+
+    # Phase 19: a Content-Length line that ends a segment, another flow's segment, and the flow's
+    # next segment with the end of headers, the one-byte body and a GET
+    cases = CaseFlows(traffic, 19)
+    for long_other in (False, True):
+        for idle in ADMISSION_IDLES:
+            poster, other = fresh(cases, 2)
+            cases.send(poster, b"POST " + uri() + b" HTTP/1.1\r\nContent-Length:1\r\n", idle)
+            if long_other:
+                cases.send(other, b"GET " + uri() + b" HTTP/1.1\r\nHost: bbbbbbbbbbbbbbbbbbbbbbbbbb\r\n\r\n")
+            else:
+                cases.send(other, get())
+            last = get()
+            cases.send(poster, beats(b"\r\nx" + last[:13], last[13:]))
+
+    # Phase 20: back-to-back segments of one flow, the first one ending with CR LF and the
+    # Content-Length name, the second with the colon, the value, the end of headers, a one-byte
+    # body and a GET. The first segment is a bare request line, or holds two length-only ends of
+    # headers with one-byte bodies ahead of it, or follows another flow's segment of two such ends.
+    cases = CaseFlows(traffic, 20)
+    for backlog in ("none", "own", "other"):
+        for idle in ADMISSION_IDLES:
+            poster, other = fresh(cases, 2)
+            if backlog == "own":
+                cases.send(poster, two_length_ends(b"POST " + uri() + b" HTTP/1.1\r\nHost: q\r\nContent-Length"),
+                           idle)
+            else:
+                if backlog == "other":
+                    cases.send(other, two_length_ends(get()[:8]), idle)
+                bare = beats(b"POST " + short_uri(rng, lane, 2) + b" HTTP/1.1", b"\r\nContent-Length")
+                cases.send(poster, bare, idle if backlog == "none" else 0)
+            last = get()
+            cases.send(poster, beats(b":1\r\n\r\nz" + last[:9], last[9:]))
+            if backlog == "other":
+                cases.send(other, b"TP/1.1\r\n\r\n", 20)
 
 
 def segments_scenarios(run, traffic):
@@ -1683,6 +1810,128 @@ def field_end_beats(run, traffic):
                 traffic.segment(flow, stream[cut:], source, False)
 
 
+
+def length_value_cases(run, traffic):
+    """Send Content-Length values split over beats and segments, value forms, header combinations,
+    placed body ends and flows that leave the history inside a Content-Length line."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 64))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def shortest():
+        while True:
+            uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+            if owned(model.hash32(uri), lane, False):
+                return b"GET " + uri + b" HTTP/1.1\r\n\r\n"
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&\r\n") for _ in range(size))
+
+    def post(headers, body=b""):
+        return request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts))] + headers) + body
+
+    def opened():
+        flow = next(flows)
+        source = rng.choice(sources)
+        traffic.segment(flow, get(), source, True)
+        return flow, source
+
+    # Split at a beat inside one segment, over back-to-back segments, and around another flow's segment
+    def split(flow, other, source, stream, cut):
+        traffic.segment(flow, stream, source, False, 0, 0, cut % BEAT_BYTES or BEAT_BYTES)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+        traffic.segment(flow, stream[:cut], source, False)
+        traffic.segment(other, get(), source, False)
+        traffic.segment(flow, stream[cut:], source, False)
+
+    # Split the value 42 after its first digit, and the name after Content-Le
+    flow, source = opened()
+    other, _ = opened()
+    for mark in (b"Content-Length: 4", b"Content-Le"):
+        head = post([(b"Content-Length", b"42")])
+        stream = head + data(42) + get()
+        split(flow, other, source, stream, head.index(mark) + len(mark))
+
+    # Send value forms, each followed by GETs, and open the flow again after each one
+    flow, source = opened()
+    forms = ((b"Content-Length: 00000042", 42), (b"Content-Length: 000000001", 1),
+             (b"Content-Length: 4x2", 2), (b"Content-Length: 42 x", 2), (b"Content-Length: -1", 1),
+             (b"Content-Length:", 0), (b"Content-Length: ", 0))
+    for line, length in forms:
+        head = post([])
+        head = head[:-2] + line + b"\r\n\r\n"
+        traffic.segment(flow, head + data(length) + shortest() + get(), source)
+        traffic.segment(flow, get(), source, True)
+
+    # Let the last of two Content-Length headers win, with or without a Transfer-Encoding header
+    flow, source = opened()
+    chunks = b"5\r\nabcde\r\n0\r\n\r\n"
+    combinations = (
+        ([(b"Content-Length", b"5"), (b"Content-Length", b"3")], data(3)),
+        ([(b"Content-Length", b"3"), (b"Content-Length", b"5")], data(5)),
+        ([(b"Content-Length", b"7"), (b"Transfer-Encoding", b"chunked")], chunks),
+        ([(b"Transfer-Encoding", b"chunked"), (b"Content-Length", b"7")], chunks),
+        ([(b"Content-Length", b"6"), (b"Transfer-Encoding", b"gzip")], data(6)),
+        ([(b"Transfer-Encoding", b"gzip"), (b"Content-Length", b"6")], data(6)),
+    )
+    for headers, body in combinations:
+        traffic.segment(flow, post(headers, body) + shortest() + get(), source)
+
+    # End a body at a beat's last byte, at a segment's last byte, one byte into the next beat and one
+    # byte into the next segment, with the shortest GET right behind it
+    flow, source = opened()
+    for place in ("beat end", "segment end", "next beat", "next segment"):
+        for length in (1, 5, 20):
+            head = post([(b"Content-Length", b"%d" % length)])
+            stream = head + data(length) + shortest() + get()
+            end = len(head) + length
+            if place == "beat end":
+                traffic.segment(flow, stream, source, False, 0, 0, (end - 1) % BEAT_BYTES + 1)
+            elif place == "segment end":
+                traffic.segment(flow, stream[:end], source)
+                traffic.segment(flow, stream[end:], source)
+            elif place == "next beat":
+                traffic.segment(flow, stream, source, False, 0, 0, (end - 2) % BEAT_BYTES + 1)
+            else:
+                traffic.segment(flow, stream[:end - 1], source)
+                traffic.segment(flow, stream[end - 1:], source)
+
+    # Follow a POST with the shortest GET of its flow in the same beat and in the next beat
+    flow, source = opened()
+    for body_end in range(BEAT_BYTES):
+        head = post([(b"Content-Length", b"2")])
+        traffic.segment(flow, head + data(2) + shortest(), source, False, 0, 0,
+                        (len(head) + 2 - 1 - body_end) % BEAT_BYTES or BEAT_BYTES)
+
+    # Carry one body over three back-to-back segments of its flow
+    flow, source = opened()
+    head = post([(b"Content-Length", b"40")])
+    stream = head + data(40) + get()
+    cuts = (len(head) + 5, len(head) + 30)
+    traffic.segment(flow, stream[:cuts[0]], source)
+    traffic.segment(flow, stream[cuts[0]:cuts[1]], source)
+    traffic.segment(flow, stream[cuts[1]:], source)
+
+    # Leave the history inside a Content-Length name and inside its value, and come back after 17
+    # other flows with the rest of the line, the body and keep-alive GETs
+    group = [opened() for _ in range(17)]
+    for mark, length in ((b"Content-Le", 2), (b"Content-Length: 4", 42)):
+        flow, source = opened()
+        head = post([(b"Content-Length", b"%d" % length)])
+        cut = head.index(mark) + len(mark)
+        traffic.segment(flow, head[:cut], source)
+        for passing, passing_source in group:
+            traffic.segment(passing, get(), passing_source)
+        traffic.segment(flow, head[cut:] + data(length) + get() + shortest() + get(), source)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -1698,6 +1947,8 @@ def build_segments(run):
         short_end_beats(run, traffic)
     for traffic in run.lanes:
         field_end_beats(run, traffic)
+    for traffic in run.lanes:
+        length_value_cases(run, traffic)
 
 
 def random_body(rng):

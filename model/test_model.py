@@ -602,8 +602,9 @@ def test_committed_vectors_are_current():
 # Cases appended to each run, in the order in which they were appended
 APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_flood_phases",
                               "content_header_phase", "get_post_mix_phase", "chunked_post_phase"),
-                  "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases"),
-                  "segments": ("framing_splits", "short_end_beats", "field_end_beats")}
+                  "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases",
+                              "admission_cases"),
+                  "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases")}
 
 
 def test_appended_cases_leave_earlier_vectors():
@@ -649,7 +650,7 @@ def test_latency_phase_8_alignments():
             for line in read_hex(os.path.join(folder, "latency", "lane%d.beats.hex" % lane)):
                 if line >> 239 & 1:
                     break
-                if line >> 232 & 0xF != 8:
+                if line >> 232 & 0x7F != 8:
                     continue
                 count = line >> 208 & 0xFFFF
                 data = (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
@@ -682,7 +683,7 @@ def latency_segments(folder, lane):
         flow_parser = parser.flow(flow)
         if line >> 224 & 1:
             flow_parser.begin_segment(line >> 128 & model.MASK32, bool(line >> 226 & 1))
-            segments.append({"flow": flow, "phase": line >> 232 & 0xF, "idle": line >> 240,
+            segments.append({"flow": flow, "phase": line >> 232 & 0x7F, "idle": line >> 240,
                              "beats": [], "text": b"", "ends": []})
         segment = segments[-1]
         for position, byte in enumerate(data):
@@ -850,6 +851,71 @@ def test_latency_backlog_phases():
     assert found[15] == set(range(16)), found[15]
 
 
+def check_admission_phases(folder):
+    """Count the cases of latency phases 16 to 20 on every lane that keep the beats, ends and idle
+    cycles of their layout."""
+    found = {phase: [0] * 4 for phase in range(16, 21)}
+    for lane in range(4):
+        segments = latency_segments(folder, lane)
+        for index, segment in enumerate(segments[2:], 2):
+            phase = segment["phase"]
+            before = segments[index - 1]
+            sizes = [len(beat) for beat in segment["beats"]]
+            text = segment["text"]
+            if phase not in found or before["phase"] != phase:
+                continue
+
+            # Phase 16: the continued body ends in the first beat, behind two length-only ends
+            if phase == 16 and text[0:1] == b"w":
+                owed = 2 if text[1:2] == b"w" else 1
+                assert segment["idle"] == 0 and before["flow"] != segment["flow"], (lane, index)
+                assert len(before["text"]) == 96 and before["ends"] == [48, 86], (lane, index, before)
+                assert sizes == [16, 2 + owed] and segment["ends"] == [len(text) - 1], (lane, index, segment)
+                found[phase][lane] += 1
+
+            # Phase 17: a length-only end of headers opens the segment behind another flow's GET
+            if phase == 17 and text.startswith(b"\n"):
+                assert segment["idle"] == 0 and before["flow"] != segment["flow"], (lane, index)
+                assert sizes == [16, 4] and segment["ends"] == [0, 19], (lane, index, segment)
+                assert before["ends"] in ([48, 67], [18]), (lane, index, before)
+                found[phase][lane] += 1
+
+            # Phase 18: chunked headers end in a first beat offered with no lookup
+            if phase == 18 and text.startswith(b"\n0\r\n\r\n"):
+                assert sizes == [16, 8] and segment["ends"] == [0, 23], (lane, index, segment)
+                if before["flow"] == segment["flow"]:
+                    assert segment["idle"] >= 20, (lane, index)
+                else:
+                    assert segment["idle"] == 1 and len(before["text"]) == 64, (lane, index)
+                    assert before["ends"] in ([48], [51]), (lane, index, before)
+                found[phase][lane] += 1
+
+            # Phase 19: the end of headers comes back after another flow's segment
+            if phase == 19 and text.startswith(b"\r\nx"):
+                earlier = segments[index - 2]
+                assert segment["idle"] == 0 and before["idle"] == 0 and before["flow"] != segment["flow"]
+                assert earlier["flow"] == segment["flow"] and earlier["text"].endswith(b"Content-Length:1\r\n")
+                assert sizes == [16, 5] and segment["ends"] == [1, 20], (lane, index, segment)
+                found[phase][lane] += 1
+
+            # Phase 20: the Content-Length name ends a segment and its colon opens the next one
+            if phase == 20 and text.startswith(b":1\r\n\r\nz"):
+                assert segment["idle"] == 0 and before["flow"] == segment["flow"], (lane, index)
+                assert before["beats"][-1] == b"\r\nContent-Length", (lane, index, before)
+                assert sizes == [16, 9] and segment["ends"] == [5, 24], (lane, index, segment)
+                found[phase][lane] += 1
+    return found
+
+
+def test_latency_admission_phases():
+    """Latency phases 16 to 20 must hold every repetition of their case on every lane."""
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "latency"])
+        found = check_admission_phases(os.path.join(folder, "latency"))
+    expected = {16: 8, 17: 8, 18: 12, 19: 8, 20: 12}
+    assert found == {phase: [count] * 4 for phase, count in expected.items()}, found
+
+
 FLOOD_FLOWS = {10: 8, 11: 17, 12: 32, 13: 8, 14: 8, 15: 8}
 FORM_HEADERS = {b"host", b"user-agent", b"content-type", b"content-length"}
 CONTENT_HEADERS = {b"host", b"user-agent", b"content-type", b"content-encoding", b"content-language"}
@@ -878,7 +944,7 @@ def flood_faults(folder):
         for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
             if line >> 239 & 1:
                 break
-            phase = line >> 232 & 0xF
+            phase = line >> 232 & 0x7F
             if phase < 10:
                 continue
             count = line >> 208 & 0xFFFF
