@@ -65,16 +65,19 @@ class LaneTraffic:
         self.estimate = 0
 
     def segment(self, flow, data, src, new=False, idle=0, phase=0, first_beat=BEAT_BYTES,
-                inside_idle=None):
-        """Append one segment. inside_idle(k) gives the idle cycles before beat k > 0."""
+                inside_idle=None, sizes=None):
+        """Append one segment. inside_idle(k) gives the idle cycles before beat k > 0, and sizes, where
+        given, the byte count of every beat."""
         assert data, "empty segment"
-        sizes = []
-        offset = 0
-        size = min(first_beat, BEAT_BYTES)
-        while offset < len(data):
-            sizes.append(min(size, len(data) - offset))
-            offset += sizes[-1]
-            size = BEAT_BYTES
+        if sizes is None:
+            sizes = []
+            offset = 0
+            size = min(first_beat, BEAT_BYTES)
+            while offset < len(data):
+                sizes.append(min(size, len(data) - offset))
+                offset += sizes[-1]
+                size = BEAT_BYTES
+        assert sum(sizes) == len(data) and all(1 <= size <= BEAT_BYTES for size in sizes)
         offset = 0
         for position, size in enumerate(sizes):
             first = position == 0
@@ -1932,6 +1935,96 @@ def length_value_cases(run, traffic):
         traffic.segment(flow, head[cut:] + data(length) + get() + shortest() + get(), source)
 
 
+def short_beats_in_bodies(run, traffic):
+    """Follow a beat that a Content-Length body or a chunk runs past by 1 to 15 bytes with a shorter beat
+    that the body or chunk fills, inside the segment or as its last one. The body is reached from an end
+    of headers whose value came in an earlier beat, from an end of headers in the value's own beat, and
+    from a body beat. The rest of a Content-Length body behind the short beat holds a space as its second
+    byte, so that a parser taking it as a request start would hash another URI."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(4)]
+    flows = iter(rng.sample(range(model.FLOWS), 4))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&") for _ in range(size))
+
+    def send(flow, other, source, stream, body_end, reach, short, inner, between):
+        # End a whole beat reach bytes before the body's end, then send the short beat
+        cut = body_end - reach
+        first = cut % BEAT_BYTES or BEAT_BYTES
+        sizes = [first] + [BEAT_BYTES] * ((cut - first) // BEAT_BYTES) + [short]
+        assert cut - first >= BEAT_BYTES and short <= reach
+        if inner:
+            rest = len(stream) - cut - short
+            sizes += [BEAT_BYTES] * (rest // BEAT_BYTES) + ([rest % BEAT_BYTES] if rest % BEAT_BYTES else [])
+            traffic.segment(flow, stream, source, False, sizes=sizes)
+            return
+        traffic.segment(flow, stream[:cut + short], source, False, sizes=sizes)
+        if between:
+            traffic.segment(other, get(), source, False)
+        traffic.segment(flow, stream[cut + short:], source, False)
+
+    # Content-Length bodies
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for reach in range(3, BEAT_BYTES):
+        for number, placement in enumerate(("earlier", "same", "body")):
+            uri = rng.choice(uris)
+            host = rng.choice(hosts)
+            offset = rng.randint(0, BEAT_BYTES - 1) if placement == "earlier" else rng.randint(7, BEAT_BYTES - 2)
+            size = reach + BEAT_BYTES - 1 - offset
+            headers = [(b"Host", host), (b"Content-Length", b"%d" % size)]
+            if placement == "earlier":
+                headers.append((b"X-Pad", b"p" * rng.randint(18, 30)))
+            if placement == "body":
+                size = reach + BEAT_BYTES + rng.randint(1, 30)
+                headers[1] = (b"Content-Length", b"%d" % size)
+            head = request_bytes(b"POST", uri, headers)
+            short = rng.randint(1, reach - 2)
+            body = bytearray(data(size))
+            body[size - reach + short] = rng.choice(b"abcdefghij")
+            body[size - reach + short + 1] = 0x20
+            stream = head + bytes(body) + get()
+            body_end = len(head) + size
+            if placement != "body":
+                # The end of headers stands at the offset within the beat before the short one
+                assert (len(head) - 1) % BEAT_BYTES == (body_end - reach + offset) % BEAT_BYTES
+                assert body_end - reach - BEAT_BYTES <= len(head) - 1 < body_end - reach
+            if placement == "earlier":
+                value_end = head.index(b"\r\n", head.index(b"Content-Length")) + 2
+                assert value_end <= body_end - reach - BEAT_BYTES
+            if placement == "same":
+                assert head.index(b"Content-Length") + 14 >= body_end - reach - BEAT_BYTES
+                assert len(head) - 1 < body_end - reach - 1
+            send(flow, other, source, stream, body_end, reach, short, (reach + number) % 2 == 0, reach % 3 == number)
+
+    # Chunks, filled by the short beat or run on past it
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    number = 0
+    for reach in range(1, BEAT_BYTES):
+        for short in sorted({reach, rng.randint(1, reach)}):
+            size = reach + BEAT_BYTES + rng.randint(1, 24)
+            head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                           (b"Transfer-Encoding", b"chunked")])
+            head += b"%x\r\n" % size
+            stream = head + data(size) + b"\r\n0\r\n\r\n" + get()
+            send(flow, other, source, stream, len(head) + size, reach, short, number % 2 == 0, number % 4 == 1)
+            number += 1
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -1949,6 +2042,8 @@ def build_segments(run):
         field_end_beats(run, traffic)
     for traffic in run.lanes:
         length_value_cases(run, traffic)
+    for traffic in run.lanes:
+        short_beats_in_bodies(run, traffic)
 
 
 def random_body(rng):

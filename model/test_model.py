@@ -604,7 +604,8 @@ APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_f
                               "content_header_phase", "get_post_mix_phase", "chunked_post_phase"),
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases",
                               "admission_cases"),
-                  "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases")}
+                  "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases",
+                               "short_beats_in_bodies")}
 
 
 def test_appended_cases_leave_earlier_vectors():
