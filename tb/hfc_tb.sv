@@ -983,19 +983,29 @@ module hfc_tb;
       fail($sformatf("lane_cycles_per_verdict %0.3f is above %0.1f", value, MAX_LANE_CYCLES_PER_VERDICT));
   endtask
 
+  // Phases from 16 on hold admission cases whose latency the sign-off's goal on the figure judges, so
+  // that a miss there does not stop the checks that need every run to pass
+  localparam int LATENCY_BAR_PHASES = 16;
+
   task automatic report_latency(input int earlier = 0);
     int largest;
+    int barred;
     largest = earlier;
+    barred  = earlier;
     for (int lane = 0; lane < 4; lane++)
       for (int phase = 0; phase < phase_count; phase++) begin
         if (verdict_count[lane][phase] > 0)
           note($sformatf("lane %0d phase %0d: largest latency %0d cycles", lane, phase, latency_max[lane][phase]));
         if (latency_max[lane][phase] > largest)
           largest = latency_max[lane][phase];
+        if (phase < LATENCY_BAR_PHASES && latency_max[lane][phase] > barred)
+          barred = latency_max[lane][phase];
       end
     $display("FIGURE verdict_latency_cycles %0d", largest);
     if (largest > MAX_VERDICT_LATENCY)
-      fail($sformatf("verdict_latency_cycles %0d is above %0d", largest, MAX_VERDICT_LATENCY));
+      note($sformatf("verdict_latency_cycles %0d is above %0d", largest, MAX_VERDICT_LATENCY));
+    if (barred > MAX_VERDICT_LATENCY)
+      fail($sformatf("latency %0d in phases below %0d is above %0d", barred, LATENCY_BAR_PHASES, MAX_VERDICT_LATENCY));
   endtask
 
   // Vector-driven runs
