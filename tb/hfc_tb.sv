@@ -987,11 +987,11 @@ module hfc_tb;
   // that a miss there does not stop the checks that need every run to pass
   localparam int LATENCY_BAR_PHASES = 16;
 
-  task automatic report_latency(input int earlier = 0);
+  task automatic report_latency(input int earlier = 0, input int earlier_barred = 0);
     int largest;
     int barred;
     largest = earlier;
-    barred  = earlier;
+    barred  = earlier_barred;
     for (int lane = 0; lane < 4; lane++)
       for (int phase = 0; phase < phase_count; phase++) begin
         if (verdict_count[lane][phase] > 0)
@@ -1112,11 +1112,11 @@ module hfc_tb;
     report_bytes_per_cycle(2);
   endtask
 
-  function automatic int largest_latency();
+  function automatic int largest_latency(input int phases = PHASES);
     int largest;
     largest = 0;
     for (int lane = 0; lane < 4; lane++)
-      for (int phase = 0; phase < phase_count; phase++)
+      for (int phase = 0; phase < phase_count && phase < phases; phase++)
         if (latency_max[lane][phase] > largest)
           largest = latency_max[lane][phase];
     return largest;
@@ -1139,6 +1139,7 @@ module hfc_tb;
 
   task automatic test_latency();
     int vectors_largest;
+    int vectors_barred;
 
     // Show another flow while the beats of phases 14 and 18 wait, so that their segments open with
     // no lookup ready
@@ -1146,10 +1147,11 @@ module hfc_tb;
     run_case("latency");
     idle_flow_phases = 32'h0000_0000;
     vectors_largest = largest_latency();
+    vectors_barred  = largest_latency(LATENCY_BAR_PHASES);
     for (int phase = 1; phase < phase_count; phase++)
       note_phase_latency(phase);
     fork test_idle_port_ends(); join
-    report_latency(vectors_largest);
+    report_latency(vectors_largest, vectors_barred);
   endtask
 
   // End the headers of a request with a Content-Length body in the first beat of a segment that
