@@ -295,3 +295,133 @@ without the backlog closure, where cases T2 to T7 exceed 14 cycles.
        its beat holds only a size line after the end of headers.
      - +test=workload ingress phase 4 (0.9957, goal
        bench_min_chunked_upload_line_share)
+
+Fourth review
+=============
+
+The Content-Length decision moved into the loop (specification, Requests with a
+body, and Pipeline and passes), so that an end of headers without a
+Transfer-Encoding name needs no decision cycle, and the admission took a
+length-only end of headers with a charge of 2 + max(1, L'). The changed plan
+was reviewed against the requirements alone, with the cases worked cycle by
+cycle: values split over beats and segments, leading zeros, 8 and 9 digits and
+non-digits, Content-Length: 0, two Content-Length headers, Content-Length with
+Transfer-Encoding, bodies that end at beat and segment edges, a POST followed
+by the shortest GET, back-to-back segments, more than 16 flows, and resets and
+an MBIST start inside a body. Those cases worked. Latency phases 16 to 20 of
+test=latency hold the faults below, and the segments run holds the value and
+header cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A body that ends in a continued segment's first beat stops that beat's
+       pass uncharged, and a backlog from two short-body POSTs of another
+       flow has used the segment gap, so a GET behind it would take 15 cycles.
+     - serious
+     - No fault in the design: its port reopens one cycle later than the
+       plan's reading, and the GET takes 14.
+     - +test=latency phase 16 (14 cycles)
+   * - V2
+     - The two-cycle spacing of request records stalls the loop without a
+       charge. A POST on one flow whose GET ends next, then a length-only end
+       of headers on another flow, lets a GET wait three cycles.
+     - serious
+     - None yet. The main case takes 14 cycles. The variant in which the
+       first POST ends in the segment before takes 15.
+     - +test=latency phase 17 (15 cycles, listed in signoff/pending)
+   * - V3
+     - A segment's first beat taken at an idle port, with no history lookup
+       ready, holding a chunked request's end of headers, its last chunk and
+       a GET's start, is charged one cycle late, and the GET's beat is admitted
+       at U' = 6 before the beat has reached the loop.
+     - serious
+     - None yet. The case in a segment gap takes 13 cycles, at an idle port
+       16.
+     - +test=latency phase 18 (16 cycles, listed in signoff/pending)
+   * - V4
+     - A chunk mark that no chunked body set (a history miss, a line that
+       begins with tran, Transfer-Encoding: gzip) was cleared only by a
+       trailer's end, so its flow stayed charged 1 + L a beat.
+     - serious
+     - The loop reports every end of headers without a Transfer-Encoding
+       name, which clears the mark. A flow that misses the history table
+       still takes every mark again, since the flow table keeps one bit.
+     - +test=workload ingress phases 11 and 12 (0.8284 and 0.6855)
+   * - V5
+     - Streams of short POSTs need about 1.8 extra loop cycles a request, so
+       65-byte POSTs run at about 0.87 of line rate.
+     - serious
+     - The decision costs no cycle now. Skipping a short body in the pass that
+       finds the end of headers took the lane over its utilization limit
+       (runs/20) and was dropped, so the body costs a pass.
+     - +test=workload ingress phase 10 (0.9375)
+   * - V6
+     - Context bit 3 marks both names, so a restored flow cannot tell whether
+       its request waits for the field stage.
+     - serious
+     - Bit 0 of the context word keeps the Transfer-Encoding name.
+     - +test=latency phase 19 (14 cycles)
+   * - V7
+     - Marks of back-to-back segments of one flow are formed one cycle behind
+       the port and need a bypass to the next segment's lookup.
+     - minor
+     - No fault: the record of a segment's end is bypassed to the next
+       segment's lookup (third review, T7).
+     - +test=latency phase 20 (14 cycles)
+   * - V8
+     - An end of headers in a segment's last byte leaves the body length to
+       be converted after the flow is written back.
+     - serious
+     - The staged state converts a pending length as the flow leaves the
+       loop, so the write-back holds the binary count.
+     - +test=segments, keep-alive POSTs cut at every byte among other flows
+       (not shown on a mutant)
+   * - V9
+     - The interface gave 13 cycles for a request behind a body, and the
+       latency table predated the change.
+     - minor
+     - The latency table gives the measured figures of every phase.
+     - +test=latency
+   * - V10
+     - The in_ready rule stood twice without the new exception.
+     - minor
+     - The exception is stated once, beside the charge that it rests on.
+     - specification, Requests with a body
+   * - V11
+     - Reading only the last two BCD digits would end a 105-byte body as a
+       5-byte one.
+     - serious
+     - The body-end checks also test that no higher digit is set, and the
+       remaining count converts all eight digits.
+     - +test=segments (99999999, 100000000)
+   * - V12
+     - Loop state names differ between sections.
+     - minor
+     - The names of the pipeline section are used.
+     - none
+   * - V13
+     - Two statements on a top input register on ingress disagree.
+     - minor
+     - None: the lane's ingress has no top input register, and the latency
+       section says so.
+     - none
+   * - V14
+     - What an MBIST stop before the memory test keeps is not stated.
+     - minor
+     - None in this change. The clearing sweep after a test clears every
+       context, as before.
+     - +test=tap_mbist
+   * - V15
+     - A URI-bank scrub can take the slot of a request at 14 cycles.
+     - minor
+     - None: the latency target excludes bank contention, and a scrub access
+       is one slot of it (specification, Latency).
+     - not run (a scrub window needs the TIME register in a run of its own)

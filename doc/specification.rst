@@ -1509,9 +1509,15 @@ data with an LF or an empty line in it, a flow that leaves the history inside
 a framing line, framing names and lines split over back-to-back segments,
 headers that end in the first beat at an idle port, and a Content-Type header
 without a body. The run ends with a Content-Length and a chunked body whose
-headers end in the first beat of a segment at an idle port.
+headers end in the first beat of a segment at an idle port. Phases 16 to 20
+hold the cases of the fourth design review (V1, V2, V3, V6 and V7). The run
+fails when a phase up to 15 exceeds 14 cycles, and the sign-off's goal on
+verdict_latency_cycles, the largest over all phases, holds the rest. Phases 17
+and 18 exceed the target: a first beat taken with no lookup ready is charged a
+cycle late at an idle port, and the stall that keeps request records two
+cycles apart is not charged.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit a2b0c25)
    :header-rows: 1
    :widths: 60 20
 
@@ -1540,13 +1546,24 @@ headers end in the first beat of a segment at an idle port.
    * - 11, chunk data with an LF or an empty line
      - 14
    * - 12, a flow that leaves the history inside a Content-Length line
-     - 13
+     - 12
    * - 13, framing names and lines over back-to-back segments
-     - 13
+     - 14
    * - 14, headers that end in the first beat at an idle port
      - 13
    * - 15, a Content-Type header without a body
      - 12
+   * - 16, a body that ends in a continued segment's first beat, behind another
+       flow's backlog
+     - 14
+   * - 17, a length-only end of headers behind another flow's POST and GET
+     - 15
+   * - 18, a first beat with no lookup ready, at an idle port and in a gap
+     - 16
+   * - 19, a Content-Length name before a write-back, then the end of headers
+     - 14
+   * - 20, framing names split over back-to-back segments behind a backlog
+     - 14
    * - headers ending at an idle port
      - 13
 
@@ -1667,22 +1684,22 @@ line rate in every lane, and the run prints all six as figures.
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 0fc974d)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit a2b0c25)
    :header-rows: 1
    :widths: 70 30
 
    * - Phase
      - Share
    * - 10, POST flood, eight flows
-     - 0.9712
+     - 0.9375
    * - 11, POST flood, 17 flows
-     - 0.8483
+     - 0.8284
    * - 12, POST flood, 32 flows
-     - 0.6904
+     - 0.6855
    * - 13, GETs with Content-* headers
-     - 0.9878
+     - 0.9836
    * - 14, GETs and POSTs with bodies at segment and beat edges
-     - 0.9878
+     - 0.9770
    * - 15, chunked POST flood
      - 0.6358
 

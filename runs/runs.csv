@@ -80,3 +80,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 19,3416f07,hfc_top,sign-off,22.54,0,15.55,,0,99383,29564,SIGNOFF PASS
 19,3416f07,hfc_top_ireco,sign-off,22.36,0,11.05,,0,99383,29564,SIGNOFF PASS; 0.0465 mV/mW; no cell moved
 19,3416f07,hfc_top,flat timing,23.80,0,11.32,,,99383,,skew 22.97 ps; after the ECO +13.87/+6.85 ps and 28.80 ps
+20,8eea6f8 with the in-pass skip (uncommitted),hfc_lane,sign-off slack,22.11,0,9.33,,,20812,54376,loop decision; utilization 56.7%; SLVT 34.8%
+20,013a164,hfc_top,sign-off slack,19.29,0,16.69,,,99383,29857,
+20,013a164,hfc_lane,detailed route,,,,,,20812,57434,utilization 57.7% over 57%; 494 clock leaves of about 13 sinks
+20,0fc974d,hfc_lane,detailed route,,,,,,20812,57620,utilization 57.8%
+20,a43ddda with the start-only skip (uncommitted),hfc_lane,detailed route,,,,,,20812,55690,utilization 57.2%; leaves capped at 36 sinks
+20,a2b0c25,hfc_lane,detailed route,,,,,,20812,54695,utilization 56.9%; SLVT 34.8%
+20,a2b0c25,hfc_top,detailed route,,,,,,99383,29786,utilization 48.4%; chip SLVT 32.6%

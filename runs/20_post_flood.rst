@@ -1,0 +1,121 @@
+POST floods at line rate: Content-Length decision in the loop
+=============================================================
+
+The specification asks every lane to take headers, flow counts and bodies at
+its line rate. Release 1.2 charged a beat that ends the headers of a request
+with a length mark 6 + max(1, L') loop cycles, and a line that begins with cont
+(Content-Type, Content-Encoding, Content-Language) set that mark. Six ingress
+loads were added to test=workload as phases 10 to 15 (commit ba4d2df, figures
+from a7028b1): POST floods among 8, 17 and 32 flows, GET requests with
+Content-Type, Content-Encoding and Content-Language headers, GETs and POSTs
+with bodies that end at segment and beat edges, and a chunked POST flood.
+Phases 1 to 9 are unchanged.
+
+With Host, User-Agent, Content-Type and Content-Length, a POST's head is at
+least 82 bytes, so the floods of phases 10 to 12 have requests of 98 to 128
+bytes with bodies of 0 to 29 bytes.
+
+Release 1.2
+-----------
+
+Measured on the RTL of release 1.2 with the vectors of ba4d2df (tb/run_bench.sh,
+all 12 runs passing). A trace of lane 0 in phase 10 found 1,479 cycles lost
+over 2,878 cycles of line rate. The loop's own work took 1,285 of them: 1,196
+decision cycles (four for each nonzero Content-Length) and 404 extra passes.
+The backlog term added 193 cycles and the M term 39. In phase 13 the loop
+spends one pass a beat and the whole loss is the charge of the cont lines,
+each end of headers charged 7 and closing the port for a cycle.
+
+Design
+------
+
+The loop follows the Content-Length value beside its pass (hfc_parser_length),
+by the rules of the field stage, so the pass that finds the end of headers
+knows the value and selects LOST, BODY or REQUEST_START with no decision
+cycle. A Transfer-Encoding name keeps the two decision cycles, since only the
+field stage reads the chunked value. The field stage takes the value's line
+state from the loop, and its own Content-Length logic is gone. When the value
+was complete before the beat, the pass that finds the end restarts behind a
+body that ends inside the beat. (The first version also took the beat whole
+for a body that runs on and set the next beat's start behind a body ending
+there; that part was dropped for area, see Layout.) The ingress charges an end of headers with only a length mark
+2 + max(1, L'), or 1 + max(1, L') when no marked line is open at its first
+byte and it opens no segment, and keeps the port open for it while the charge
+fits under U_max. The loop reports every end of headers without a
+Transfer-Encoding name, which clears a stale chunk mark.
+
+.. list-table:: Lowest lane's share of its line rate (test=workload)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Phase
+     - release 1.2
+     - loop decision
+     - known value
+     - 0fc974d
+   * - 10, POST flood, 8 flows
+     - 0.6596
+     - 0.9577
+     - 0.9712
+     - 0.9712
+   * - 11, POST flood, 17 flows
+     - 0.6329
+     - 0.8383
+     - 0.8483
+     - 0.8483
+   * - 12, POST flood, 32 flows
+     - 0.6120
+     - 0.6886
+     - 0.6904
+     - 0.6904
+   * - 13, GETs with Content-* headers
+     - 0.7289
+     - 0.9836
+     - 0.9878
+     - 0.9878
+   * - 14, GETs and POSTs, bodies at edges
+     - 0.8031
+     - 0.9822
+     - 0.9878
+     - 0.9878
+   * - 15, chunked POST flood
+     - 0.6358
+     - 0.6358
+     - 0.6358
+     - 0.6358
+
+The second column is the loop decision with the in-pass body skip and the
+charge 2 + max(1, L'), uncommitted. The third is commit 013a164, which adds the
+charge for a known value and the report of ends of headers. Commit 0fc974d
+builds the skip's table with fewer gates and gives the same figures. Phases 1
+to 9 kept their figures (0.9996, 0.9954, 0.9964, 0.9957, 0.9983, 0.8638 and
+0.9995), and every run passed.
+
+What is still lost
+------------------
+
+A trace of phase 10 on the loop decision found the loop idle in 519 of 3,021
+cycles of lane 0, while the port refused about 125 cycles outside segment
+gaps. The refusals come from the admission, not from the loop: the length-only
+exception needs U' <= 3 (or 4 for a known value), and U_max - U_0 leaves two
+cycles for a charge that is an upper bound. Only an ingress that reads the
+Content-Length value, and the exact header names, could charge these beats
+exactly.
+
+In phases 11 and 12 most beats of a flow that misses the 16-entry history table
+are taken with every mark, the chunk mark included, because the 512-bit flow
+table keeps one bit a flow. In lane 0 of phase 11 the chunk mark was set on
+1,520 of 2,555 accepted beats, each then charged 1 + L and closing the port at
+its possible ends. A second bit a flow, for the chunk mark alone, would cost
+about 512 flops, which the lane's utilization (57% at most) does not allow.
+
+Phase 15 is bounded by the loop: each chunked POST costs the end of headers,
+two decision cycles, the size line, the data, the last chunk and the trailer.
+
+Layout
+------
+
+The first layout of 013a164 placed 57,434 cells at 57.7% of the lane's core,
+over the limit. The skip's table was then built from one subtraction with the
+start selected before its window (0fc974d), which took the loop from 11,316 to
+10,500 gates in a generic synthesis (yosys synth and abc, 13 gate types).

@@ -11,11 +11,21 @@ top (hfc_top), with 20 SRAM macros in all.
 
 ![Top level, routed](doc/images/hfc_top_small.png)
 
-This is release 1.2 (doc/release_1.2.rst), commit 3416f07. `make signoff`
+The last release is 1.2 (doc/release_1.2.rst), commit 3416f07. `make signoff`
 from a fresh clone of that commit (runs/19) gave **SIGNOFF PASS** for all four
 configurations: hfc_lane and hfc_top, and both after the IR ECO
 (hfc_lane_ireco, hfc_top_ireco), and every check of the project's own passed.
 Figures that rest on the SRAMs' typical-only views are estimates.
+
+The main branch has moved on from release 1.2. The parser's loop now follows
+the Content-Length value itself and decides a body at the end of headers with
+no decision cycle, the ingress keeps its port open for a length-only end of
+headers, and six request floods joined the workload run (runs/20). This raised
+a POST flood among eight flows from 0.6596 to 0.9375 of line rate, but four
+new goals and the latency target are missed and stand in signoff/pending, so
+main is not signed off. No sign-off run has been made on it. Its figures
+below, marked main, come from the bench and the layout checks of commit
+a2b0c25 and later; the other figures are release 1.2's.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
 parser's backlog (specification, Requests with a body; runs/18), which brings
@@ -35,9 +45,11 @@ estimates.
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
 | Ingress loads at line rate (names like cont or tran, 17 and 32 flows, flows after a POST, plain requests after uploads) | at least 0.995 of line rate | 0.9954 to 0.9996 | test=workload |
 | Chunked upload among eight flows | at least 0.995 of line rate | 0.9957 | goal on test=workload's figure |
+| POST floods among 8, 17 and 32 flows (main) | at least 0.995 of line rate | **0.9375, 0.8284, 0.6855** (missed) | goals on test=workload's figures |
+| GET requests with Content-* headers (main) | at least 0.995 of line rate | **0.9836** (missed) | goal on test=workload's figure |
 | Upload of 1- to 15-byte chunks among other flows | none (a figure) | 0.8638 | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 14 (13 over latency phases 1 to 8) | test=latency |
+| Verdict latency, no bank contention | at most 14 cycles | 14 (13 over latency phases 1 to 8); main: **16** in phase 18 and 15 in phase 17 (missed), 14 elsewhere | test=latency |
 | Setup at SS, every mode | slack at least 0 | +26.6 ps lane, +22.5 ps top | hfc_lane, hfc_top runs |
 | Hold at FF, every mode | slack at least 0 | +11.4 ps lane, +15.6 ps top | hfc_lane, hfc_top runs |
 | The same after the IR ECO | slack at least 0 | setup +24.7 ps and hold +6.9 ps lane, setup +22.4 ps and hold +11.1 ps top | hfc_lane_ireco, hfc_top_ireco runs |
@@ -139,6 +151,23 @@ one runs.
 
 ## Open items
 
+- Main is not signed off. The POST floods among 8, 17 and 32 flows run at
+  0.9375, 0.8284 and 0.6855 of line rate and the GET requests with
+  Content-* headers at 0.9836, against 0.995 (signoff/pending). The loop is
+  idle about a sixth of the time in the first: the admission's charge of a
+  length-only end of headers is an upper bound that U_max - U_0 leaves two
+  cycles for. A flow missing the history table is taken with every mark.
+  Skipping a known short body in the pass that finds the end of headers, with
+  a lower charge, gave 0.9712, but took the lane over its utilization limit
+  and was dropped (runs/20).
+- Latency phases 17 and 18, cases of the fourth design review (V2, V3), take
+  15 and 16 cycles against 14 (signoff/pending).
+- In the lane's last layout (commit a2b0c25 and its clock-tree setting) SLVT
+  cells are 34.8% of the lane, just under the limit of 35%, and the lane fills
+  56.9% of its core against 57%.
+- The IR ECO targets of signoff/hfc_*_ireco.toml were not derived again from
+  main's layout.
+
 - The upload of 1- to 15-byte chunks among other flows runs at 0.8638 of line
   rate (ingress phase 7, no bar). Each such chunk costs the parser two passes
   beyond its beats. Lines that begin with cont but are no Content-Length (a
@@ -153,11 +182,14 @@ one runs.
   and 0.0478 mV/mW at the top; the release's figures (0.0509, 172 and 0.0465)
   meet both sets (runs/19).
 - The top's mutant draw catches 14 of 20 in control logic, at its bar of
-  70%. Of its six survivors there, hfc_parser_loop.sv:660 (held at 0 in the
-  logic of consume) passed the segments run's cases that take its branch,
-  since the loop's own pass also consumes such a beat, and
-  hfc_parser_loop.sv:766 (the entered flag) differs, by reasoning only, after
-  a pass without a take, which the take clears (runs/19). The other four lie
+  70%. Of its six survivors there, the two in the parser loop (the consume
+  of the branch that takes a short beat whole behind a body end, and the
+  entered flag held by entering) were shown equal to the design by a proof of
+  the aligner, class stage and loop with sby, run once and not kept in the
+  project: the first under the interface's rule that in_sos only follows
+  in_eos, the second with no assumption. A new segments case sends short beats
+  inside a segment behind a body or chunk end, and fails on a copy of the RTL
+  with that whole branch off. The other four lie
   in the banks' scrub and read-modify-write, the client counter's scrub pass
   and the write-back buffer's pick. The decay and contention runs now fail on
   copies of the RTL with the first three of them put in by hand
