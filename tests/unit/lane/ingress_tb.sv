@@ -339,7 +339,9 @@ module ingress_tb;
   string body_cases [3] = '{"POST /a HTTP/1.1|Host: h|Content-Length: 1||bGET / HTTP/1.1||",
                             "POST /c HTTP/1.1|Transfer-Encoding: chunked||1|x|1|y|1|z|0||GET / HTTP/1.1||",
                             "POST /d HTTP/1.1|Host: h|Content-Type: text/plain||GET /e HTTP/1.1||"};
-  int    body_throttle [3] = '{2, 2, 1};
+  // A length-only end of headers at an idle port fits its charge and keeps the port open; a chunked one
+  // closes it while its decision is owed
+  int    body_throttle [3] = '{0, 2, 0};
 
   initial begin
     real rate;
@@ -463,7 +465,7 @@ module ingress_tb;
       errors++;
     end
 
-    $display("ingress: an end of headers with a framing header closes the port while it is owed");
+    $display("ingress: an end of headers with a chunked framing header closes the port while it is owed, a length-only one at an idle port does not");
     foreach (body_cases[c]) begin
       int beats;
       accepted_beats   = 0;
@@ -471,10 +473,10 @@ module ingress_tb;
       queue_text(body_cases[c], 9'(7 + c), 1'b1);
       beats = send_queue.size();
       wait_drained();
-      $display("ingress: %0d beats, %0d throttled cycles, at least %0d expected", accepted_beats, throttled_cycles,
-               body_throttle[c]);
-      if (accepted_beats != beats || throttled_cycles < body_throttle[c]) begin
-        $display("error: the port did not close behind an end of headers with a framing header, or stayed shut");
+      $display("ingress: %0d beats, %0d throttled cycles, %0s%0d expected", accepted_beats, throttled_cycles,
+               body_throttle[c] == 0 ? "" : "at least ", body_throttle[c]);
+      if (accepted_beats != beats || (body_throttle[c] == 0 ? throttled_cycles != 0 : throttled_cycles < body_throttle[c])) begin
+        $display("error: the port did not close behind a chunked end of headers, closed behind a length-only one, or stayed shut");
         errors++;
       end
     end
