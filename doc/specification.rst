@@ -446,21 +446,39 @@ two cycles. The pass behind it stops only at a chunk that ends inside the beat,
 which needs a second LF, or at a last chunk, whose size line begins with 0. A
 beat that holds both marks' framing end is charged the larger of its charges.
 
+A beat with a possible end that is accepted right after a beat with a possible
+end, with or without a segment gap between them, is charged one cycle more,
+because the loop keeps request records two cycles apart and its pass may wait
+for that.
+
 U is the sum of c(b) over the beats accepted and not yet finished by the loop,
 less the loop cycles already spent on the oldest of them. The loop keeps a
 beat that ends a request's headers at the head of its FIFO until the decision
 is made, so the decision cycles count against that beat. Retired beats and
-loop cycles reach the ingress one cycle late, so U never counts low. The port
-is loaded with the earlier rule and the new term
+loop cycles reach the ingress one cycle late, so U never counts low.
 
-   in_ready = ... and (U' + v <= U_max)
+U alone takes the three cycles in which a beat travels to the loop as hidden by
+the beats ahead of it. After an idle port the loop instead waits for the beat,
+and a beat accepted behind a costly one would wait longer than U shows. The
+ingress therefore also counts F, the cycles from now until the loop finishes
+the accepted beats: each cycle F drops by one, and the charge of a beat accepted
+in the cycle before is added to F, or to 1 if F is smaller, since the beat
+reaches the loop two cycles later. F never exceeds U + 2, which lets the
+loop's real progress correct the upper bounds. The port is loaded with the
+earlier rule and the new terms
 
-where v is 1 if a beat is accepted in this cycle, and U_max is 6. A beat with
+   in_ready = ... and (U' + v <= U_max) and (max(2, F') + v <= U_max - 1)
+
+where v is 1 if a beat is accepted in this cycle, or its charge where the rule
+below keeps the port open for a costlier beat, and U_max is 6. With no beat
+accepted the last term is F' <= U_max - 1. A beat accepted in the next cycle
+then waits at most U_max - U_0 = 2 cycles in the parser's FIFOs. A beat with
 a possible end and M closes the port for the next cycle (the term not (a = 1
 and M = 1)), because its charge is not known in time. This includes the first
 beat of a segment whose flow was not looked up in the cycle before. There is
 one exception: when the only mark of the beat's flow is the length mark, the
-port stays open if U' + 3 <= U_max. For legal traffic such a beat costs the
+port stays open if U' + 3 <= U_max, with one cycle more for a beat right
+behind another possible end. For legal traffic such a beat costs the
 loop at most three cycles whatever L' is, because the body's bytes are skipped
 by their count and the rest of a 16-byte beat cannot hold a whole legal
 request. Its charge of 2 + max(1, L') only keeps U an upper bound for any
@@ -1513,11 +1531,11 @@ headers end in the first beat of a segment at an idle port. Phases 16 to 20
 hold the cases of the fourth design review (V1, V2, V3, V6 and V7). The run
 fails when a phase up to 15 exceeds 14 cycles, and the sign-off's goal on
 verdict_latency_cycles, the largest over all phases, holds the rest. Phases 17
-and 18 exceed the target: a first beat taken with no lookup ready is charged a
-cycle late at an idle port, and the stall that keeps request records two
-cycles apart is not charged.
+and 18 led to the finish count F and to the charge of a request end right
+behind another one (Requests with a body); before them they took 15 and 16
+cycles.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit a2b0c25)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit of the finish count, runs/20)
    :header-rows: 1
    :widths: 60 20
 
@@ -1534,13 +1552,13 @@ cycles apart is not charged.
    * - 5, chunked bodies, GET on the POST's flow
      - 13
    * - 6, 24 one-byte chunks, another flow's GET after each segment
-     - 13
+     - 12
    * - 7, 24 chunks of 20 to 70 bytes, the same
-     - 13
+     - 12
    * - 8, each body at every alignment, another flow's GET behind it
      - 12
    * - 9, four request ends behind a Content-Length body
-     - 14
+     - 13
    * - 10, bodies that end early in a later beat, four GETs behind
      - 14
    * - 11, chunk data with an LF or an empty line
@@ -1557,11 +1575,11 @@ cycles apart is not charged.
        flow's backlog
      - 14
    * - 17, a length-only end of headers behind another flow's POST and GET
-     - 15
-   * - 18, a first beat with no lookup ready, at an idle port and in a gap
-     - 16
-   * - 19, a Content-Length name before a write-back, then the end of headers
      - 14
+   * - 18, a first beat with no lookup ready, at an idle port and in a gap
+     - 14
+   * - 19, a Content-Length name before a write-back, then the end of headers
+     - 13
    * - 20, framing names split over back-to-back segments behind a backlog
      - 14
    * - headers ending at an idle port
