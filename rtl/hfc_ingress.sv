@@ -80,6 +80,7 @@ module hfc_ingress (
     logic length_decision;
     logic chunked_decision;
     logic chunk_body;
+    logic follows_end;
   } charge_t;
 
   // Line starts of one beat, independent of the flow's state before it. Bit [w][k] of the
@@ -161,6 +162,15 @@ module hfc_ingress (
   logic signed [6:0] tokens_next;
   logic signed [7:0] tokens_sum;
   logic         accepted_last;
+  logic         end_before;
+  logic [6:0]   finish;
+  logic [6:0]   finish_next;
+  logic [6:0]   finish_bound;
+  logic         finish_idle_ok;
+  logic         finish_beat_ok;
+  logic         finish_length_ok;
+  logic         finish_end_ok;
+  logic         backlog_end_ok;
   logic [4:0]   spent_ends;
   logic [3:0]   credits_next;
   logic signed [8:0] token_margin;
@@ -298,11 +308,12 @@ module hfc_ingress (
     else
       framing = 6'd3 + 6'(rest) + (lines_after == 5'd1 && !zero ? 6'd0 : 6'(lines_after));
     chunks  = 6'd1 + 6'(lines);
+    // A request end right behind another one may wait a cycle for the spacing of request records
     if (kind.framing_end)
-      return kind.chunk_body && chunks > framing ? chunks : framing;
+      return (kind.chunk_body && chunks > framing ? chunks : framing) + 6'(kind.follows_end);
     else if (kind.chunk_body)
-      return chunks;
-    return 6'd1;
+      return chunks + 6'(kind.follows_end && held.ends != '0);
+    return 6'd1 + 6'(kind.follows_end && held.ends != '0);
   endfunction
 
   // Classify incoming bytes
@@ -400,11 +411,11 @@ module hfc_ingress (
   // A beat with an end right behind another one closes the port for a cycle, because a third request
   // in consecutive beats would wait two cycles for the client counter.
   assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && backlog_idle_ok;
+                          && backlog_idle_ok && finish_idle_ok;
   assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && backlog_beat_ok;
+                          && backlog_beat_ok && finish_beat_ok;
   assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1
-                          && backlog_beat_ok;
+                          && backlog_end_ok && finish_end_ok;
 
   always_comb begin
     if (!accept)
@@ -413,7 +424,7 @@ module hfc_ingress (
       ready_next = 1'b0;
     else if (incoming_end)
       ready_next = ready_if_end && spent_ends == 5'd0 && backlog_calm
-                   && (!marked_now || (length_only_now && backlog_length_ok));
+                   && (!marked_now || (length_only_now && backlog_length_ok && finish_length_ok));
     else
       ready_next = ready_if_plain;
   end
@@ -574,7 +585,34 @@ module hfc_ingress (
   assign backlog_calm    = backlog <= 8'(BACKLOG_LINE);
 
   // Take an end of headers behind a Content-Length mark alone when its charge fits
-  assign backlog_length_ok = backlog <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE);
+  assign backlog_length_ok = backlog + 8'(end_before) <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE);
+
+  // Count the cycles until the loop finishes the accepted beats, each of which reaches the loop three
+  // cycles after it is accepted. After an idle port the backlog alone would take a beat's charge as
+  // hidden by the pipeline while the loop in fact waits for it. The count never exceeds the backlog and
+  // the pipeline, since the loop's own progress corrects an upper bound.
+  always_comb begin
+    logic [7:0] aged;
+    aged = finish != 7'd0 ? 8'(finish) - 8'd1 : 8'd0;
+    if (accepted_last)
+      aged = (aged > 8'd2 ? aged : 8'd2) + 8'(charge_of[last_entry]);
+    finish_bound = 7'(backlog) + 7'd3;
+    finish_next  = aged > 8'(finish_bound) ? finish_bound : 7'(aged);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finish <= 7'd0;
+    else
+      finish <= finish_next;
+  end
+
+  assign finish_idle_ok   = finish_next <= 7'(BACKLOG_LIMIT);
+  assign finish_beat_ok   = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'd1 <= 7'(BACKLOG_LIMIT);
+  assign finish_length_ok = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'(LENGTH_CHARGE) + 7'(end_before)
+                            <= 7'(BACKLOG_LIMIT);
+  assign finish_end_ok    = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'd1 + 7'(end_before) <= 7'(BACKLOG_LIMIT);
+  assign backlog_end_ok   = backlog + 8'(end_before) < 8'(BACKLOG_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -596,11 +634,14 @@ module hfc_ingress (
       tokens        <= 7'sd2;
       refill_phase  <= 2'd0;
       accepted_last <= 1'b0;
+      end_before    <= 1'b0;
       credits_used <= 4'd0;
     end else begin
       tokens        <= tokens_next;
       refill_phase  <= refill_phase + 2'd1;
       accepted_last <= accept;
+      if (accept)
+        end_before <= incoming_end;
       credits_used <= credits_next;
     end
   end
@@ -827,6 +868,7 @@ module hfc_ingress (
     incoming_kind.length_decision  = length_now;
     incoming_kind.chunked_decision = chunked_now;
     incoming_kind.chunk_body    = body_now;
+    incoming_kind.follows_end   = end_before;
   end
 
   always_ff @(posedge clk) begin
@@ -904,6 +946,7 @@ module hfc_ingress (
     late_kind.length_decision  = late_length;
     late_kind.chunked_decision = late_chunked;
     late_kind.chunk_body    = late_body;
+    late_kind.follows_end   = entry[last_entry].kind.follows_end;
   end
 
   // Present the head beat
