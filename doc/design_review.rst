@@ -334,18 +334,21 @@ header cases.
        charge. A POST on one flow whose GET ends next, then a length-only end
        of headers on another flow, lets a GET wait three cycles.
      - serious
-     - None yet. The main case takes 14 cycles. The variant in which the
-       first POST ends in the segment before takes 15.
-     - +test=latency phase 17 (15 cycles, listed in signoff/pending)
+     - A request end right behind another one is charged a cycle more, and
+       the port's checks for it count that cycle. The variant in which the
+       first POST ends in the segment before took 15 cycles without it.
+     - +test=latency phase 17 (14 cycles)
    * - V3
      - A segment's first beat taken at an idle port, with no history lookup
        ready, holding a chunked request's end of headers, its last chunk and
        a GET's start, is charged one cycle late, and the GET's beat is admitted
        at U' = 6 before the beat has reached the loop.
      - serious
-     - None yet. The case in a segment gap takes 13 cycles, at an idle port
-       16.
-     - +test=latency phase 18 (16 cycles, listed in signoff/pending)
+     - The ingress counts the cycles until the loop finishes its accepted
+       beats, with each beat reaching the loop three cycles after it is
+       accepted, and holds the port on that count as on the backlog. The case
+       at an idle port took 16 cycles without it.
+     - +test=latency phase 18 (14 cycles)
    * - V4
      - A chunk mark that no chunked body set (a history miss, a line that
        begins with tran, Transfer-Encoding: gzip) was cleared only by a
@@ -354,7 +357,7 @@ header cases.
      - The loop reports every end of headers without a Transfer-Encoding
        name, which clears the mark. A flow that misses the history table
        still takes every mark again, since the flow table keeps one bit.
-     - +test=workload ingress phases 11 and 12 (0.8284 and 0.6855)
+     - +test=workload ingress phases 11 and 12 (0.7628 and 0.6344)
    * - V5
      - Streams of short POSTs need about 1.8 extra loop cycles a request, so
        65-byte POSTs run at about 0.87 of line rate.
@@ -362,7 +365,7 @@ header cases.
      - The decision costs no cycle now. Skipping a short body in the pass that
        finds the end of headers took the lane over its utilization limit
        (runs/20) and was dropped, so the body costs a pass.
-     - +test=workload ingress phase 10 (0.9375)
+     - +test=workload ingress phase 10 (0.9332)
    * - V6
      - Context bit 3 marks both names, so a restored flow cannot tell whether
        its request waits for the field stage.

@@ -1535,7 +1535,7 @@ and 18 led to the finish count F and to the charge of a request end right
 behind another one (Requests with a body); before them they took 15 and 16
 cycles.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit of the finish count, runs/20)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit ee76c62)
    :header-rows: 1
    :widths: 60 20
 
@@ -1665,7 +1665,7 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
    * - 5, flows after a POST, 16-byte segments
      - 0.9983
    * - 7, upload of 1- to 15-byte chunks among eight flows (small_chunk_upload_line_share)
-     - 0.8638
+     - 0.8525
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
 
@@ -1702,24 +1702,24 @@ line rate in every lane, and the run prints all six as figures.
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit a2b0c25)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit ee76c62)
    :header-rows: 1
    :widths: 70 30
 
    * - Phase
      - Share
    * - 10, POST flood, eight flows
-     - 0.9375
+     - 0.9332
    * - 11, POST flood, 17 flows
-     - 0.8284
+     - 0.7628
    * - 12, POST flood, 32 flows
-     - 0.6855
+     - 0.6344
    * - 13, GETs with Content-* headers
-     - 0.9836
+     - 0.9719
    * - 14, GETs and POSTs with bodies at segment and beat edges
-     - 0.9770
+     - 0.9739
    * - 15, chunked POST flood
-     - 0.6358
+     - 0.6027
 
 Phases 10 and 13 are held by the admission, not by the loop, which was idle
 in about a sixth of the cycles of phase 10 (runs/20). The charge of a

@@ -46,50 +46,61 @@ Transfer-Encoding name, which clears a stale chunk mark.
 
 .. list-table:: Lowest lane's share of its line rate (test=workload)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 13 13 14 14 14
 
    * - Phase
      - release 1.2
      - loop decision
      - known value
      - 0fc974d
+     - ee76c62
    * - 10, POST flood, 8 flows
      - 0.6596
      - 0.9577
      - 0.9712
      - 0.9712
+     - 0.9332
    * - 11, POST flood, 17 flows
      - 0.6329
      - 0.8383
      - 0.8483
      - 0.8483
+     - 0.7628
    * - 12, POST flood, 32 flows
      - 0.6120
      - 0.6886
      - 0.6904
      - 0.6904
+     - 0.6344
    * - 13, GETs with Content-* headers
      - 0.7289
      - 0.9836
      - 0.9878
      - 0.9878
+     - 0.9719
    * - 14, GETs and POSTs, bodies at edges
      - 0.8031
      - 0.9822
      - 0.9878
      - 0.9878
+     - 0.9739
    * - 15, chunked POST flood
      - 0.6358
      - 0.6358
      - 0.6358
      - 0.6358
+     - 0.6027
 
 The second column is the loop decision with the in-pass body skip and the
 charge 2 + max(1, L'), uncommitted. The third is commit 013a164, which adds the
 charge for a known value and the report of ends of headers. Commit 0fc974d
-builds the skip's table with fewer gates and gives the same figures. Phases 1
-to 9 kept their figures (0.9996, 0.9954, 0.9964, 0.9957, 0.9983, 0.8638 and
-0.9995), and every run passed.
+builds the skip's table with fewer gates and gives the same figures. Commit
+ee76c62 is the design as it stands: without the skip and the lower charge (see
+Layout), and with the finish count of the latency cases below. Phases 1 to 9
+kept their figures (0.9996, 0.9954, 0.9964, 0.9957, 0.9983, 0.8638 and 0.9995)
+until ee76c62, where phase 7 fell to 0.8525, and every run passed. Without the
+skip and the lower charge, before the finish count (61fe826), phases 10 to 15
+read 0.9375, 0.8284, 0.6855, 0.9836, 0.9770 and 0.6358.
 
 What is still lost
 ------------------
@@ -118,4 +129,33 @@ Layout
 The first layout of 013a164 placed 57,434 cells at 57.7% of the lane's core,
 over the limit. The skip's table was then built from one subtraction with the
 start selected before its window (0fc974d), which took the loop from 11,316 to
-10,500 gates in a generic synthesis (yosys synth and abc, 13 gate types).
+10,500 gates in a generic synthesis (yosys synth and abc, 13 gate types). Its
+layout still filled 57.8%. The tree builder had made 494 clock leaves of about
+13 sinks, against 190 of about 35 in release 1.2 with the same settings, so
+the lane's tree now fills leaf clusters up to 36 sinks (a43ddda), which gave
+183 to 256 leaves. With that, a skip of bodies that end inside the beat only
+filled 57.2%, and without the skip and the lower charge (61fe826) the lane
+filled 56.9%, with 34.8% SLVT cells. On that layout (a2b0c25) sign-off slack
+was +26.0 ps setup and +11.1 ps hold (signoff --only slack,electrical).
+
+Latency cases
+-------------
+
+The design review of the changed plan (doc/design_review.rst, V1 to V15) gave
+five admission cases, now latency phases 16 to 20. On 61fe826 phase 17 took 15
+cycles and phase 18 took 16:
+
+* Phase 18: a first beat at an idle port, with no lookup ready, ends a chunked
+  request's headers, holds its last chunk and starts a GET. The port reopens
+  while the backlog of 6 sits in that beat, which has not reached the loop, so
+  the GET's beat waits four cycles. The ingress now also counts the cycles
+  until the loop finishes its accepted beats, with each beat reaching the loop
+  three cycles after it is accepted, and holds the port on that count.
+* Phase 17: the loop keeps request records two cycles apart, and a request end
+  right behind another one waits a cycle that no charge held. Such a beat is
+  now charged a cycle more.
+
+With both (ee76c62) every phase takes 14 cycles or less. The count is an upper
+bound like the backlog, and where charges are high it holds the port longer:
+phase 7 fell from 0.8638 to 0.8525, phase 11 from 0.8284 to 0.7628 and phase 12
+from 0.6855 to 0.6344.

@@ -87,3 +87,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,a43ddda with the start-only skip (uncommitted),hfc_lane,detailed route,,,,,,20812,55690,utilization 57.2%; leaves capped at 36 sinks
 20,a2b0c25,hfc_lane,detailed route,,,,,,20812,54695,utilization 56.9%; SLVT 34.8%
 20,a2b0c25,hfc_top,detailed route,,,,,,99383,29786,utilization 48.4%; chip SLVT 32.6%
+20,a2b0c25,hfc_lane,sign-off slack,26.03,0,11.12,,,20812,54695,
