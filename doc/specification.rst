@@ -1528,12 +1528,10 @@ a framing line, framing names and lines split over back-to-back segments,
 headers that end in the first beat at an idle port, and a Content-Type header
 without a body. The run ends with a Content-Length and a chunked body whose
 headers end in the first beat of a segment at an idle port. Phases 16 to 20
-hold the cases of the fourth design review (V1, V2, V3, V6 and V7). The run
-fails when a phase up to 15 exceeds 14 cycles, and the sign-off's goal on
-verdict_latency_cycles, the largest over all phases, holds the rest. Phases 17
+hold the cases of the fourth design review (V1, V2, V3, V6 and V7). Phases 17
 and 18 led to the finish count F and to the charge of a request end right
 behind another one (Requests with a body); before them they took 15 and 16
-cycles.
+cycles. The run fails when any phase exceeds 14 cycles.
 
 .. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit ee76c62)
    :header-rows: 1
