@@ -163,14 +163,10 @@ module hfc_ingress (
   logic signed [7:0] tokens_sum;
   logic         accepted_last;
   logic         end_before;
-  logic [6:0]   finish;
-  logic [6:0]   finish_next;
-  logic [6:0]   finish_bound;
-  logic         finish_idle_ok;
-  logic         finish_beat_ok;
-  logic         finish_length_ok;
-  logic         finish_end_ok;
   logic         backlog_end_ok;
+  logic         fresh_hold;
+  logic [2:0]   hold_count;
+  logic         port_held;
   logic [4:0]   spent_ends;
   logic [3:0]   credits_next;
   logic signed [8:0] token_margin;
@@ -410,12 +406,12 @@ module hfc_ingress (
   // Decide for each kind of incoming beat first, so the beat's own bytes only select.
   // A beat with an end right behind another one closes the port for a cycle, because a third request
   // in consecutive beats would wait two cycles for the client counter.
-  assign ready_if_idle  = accept_enable && count_kept != 2'd2 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && backlog_idle_ok && finish_idle_ok;
-  assign ready_if_plain = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd0 && credit_margin >= 9'sd0
-                          && backlog_beat_ok && finish_beat_ok;
-  assign ready_if_end   = accept_enable && count_kept == 2'd0 && token_margin >= 9'sd1 && credit_margin >= 9'sd1
-                          && backlog_end_ok && finish_end_ok;
+  assign ready_if_idle  = accept_enable && !port_held && count_kept != 2'd2 && token_margin >= 9'sd0
+                          && credit_margin >= 9'sd0 && backlog_idle_ok;
+  assign ready_if_plain = accept_enable && !port_held && count_kept == 2'd0 && token_margin >= 9'sd0
+                          && credit_margin >= 9'sd0 && backlog_beat_ok;
+  assign ready_if_end   = accept_enable && !port_held && count_kept == 2'd0 && token_margin >= 9'sd1
+                          && credit_margin >= 9'sd1 && backlog_end_ok;
 
   always_comb begin
     if (!accept)
@@ -424,7 +420,7 @@ module hfc_ingress (
       ready_next = 1'b0;
     else if (incoming_end)
       ready_next = ready_if_end && spent_ends == 5'd0 && backlog_calm
-                   && (!marked_now || (length_only_now && backlog_length_ok && finish_length_ok));
+                   && (!marked_now || (length_only_now && backlog_length_ok));
     else
       ready_next = ready_if_plain;
   end
@@ -587,31 +583,26 @@ module hfc_ingress (
   // Take an end of headers behind a Content-Length mark alone when its charge fits
   assign backlog_length_ok = backlog + 8'(end_before) <= 8'(BACKLOG_LIMIT - LENGTH_CHARGE);
 
-  // Count the cycles until the loop finishes the accepted beats, each of which reaches the loop three
-  // cycles after it is accepted. After an idle port the backlog alone would take a beat's charge as
-  // hidden by the pipeline while the loop in fact waits for it. The count never exceeds the backlog and
-  // the pipeline, since the loop's own progress corrects an upper bound.
-  always_comb begin
-    logic [7:0] aged;
-    aged = finish != 7'd0 ? 8'(finish) - 8'd1 : 8'd0;
-    if (accepted_last)
-      aged = (aged > 8'd2 ? aged : 8'd2) + 8'(charge_of[last_entry]);
-    finish_bound = 7'(backlog) + 7'd3;
-    finish_next  = aged > 8'(finish_bound) ? finish_bound : 7'(aged);
-  end
-
+  // Hold the port behind a costly end of headers taken while the loop had little before it. The
+  // backlog then counts the beat's charge as if earlier beats hid its way to the loop, but the loop
+  // only starts it three cycles after it is accepted. The next beat is taken once the charge less five
+  // cycles has passed, which keeps its wait within U_max - U_0.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      finish <= 7'd0;
-    else
-      finish <= finish_next;
+    if (!rst_n) begin
+      fresh_hold <= 1'b0;
+      hold_count <= 3'd0;
+    end else begin
+      fresh_hold <= accept && incoming_end && marked_now && !(length_only_now && backlog_length_ok)
+                    && backlog <= 8'd2;
+      if (fresh_hold && charge_of[last_entry] > 6'd5)
+        hold_count <= charge_of[last_entry] > 6'd12 ? 3'd7 : 3'(charge_of[last_entry] - 6'd5);
+      else if (hold_count != 3'd0)
+        hold_count <= hold_count - 3'd1;
+    end
   end
 
-  assign finish_idle_ok   = finish_next <= 7'(BACKLOG_LIMIT);
-  assign finish_beat_ok   = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'd1 <= 7'(BACKLOG_LIMIT);
-  assign finish_length_ok = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'(LENGTH_CHARGE) + 7'(end_before)
-                            <= 7'(BACKLOG_LIMIT);
-  assign finish_end_ok    = (finish_next > 7'd3 ? finish_next : 7'd3) + 7'd1 + 7'(end_before) <= 7'(BACKLOG_LIMIT);
+  assign port_held = (fresh_hold && charge_of[last_entry] > 6'd4) || hold_count != 3'd0;
+
   assign backlog_end_ok   = backlog + 8'(end_before) < 8'(BACKLOG_LIMIT);
 
   always_ff @(posedge clk) begin
