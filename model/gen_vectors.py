@@ -2025,6 +2025,133 @@ def short_beats_in_bodies(run, traffic):
             number += 1
 
 
+def length_spacing_cases(run, traffic):
+    """Send Content-Length values of 0 to 7 leading and trailing SP or HTAB around 1 to 8 digits, with
+    and without leading zeros, so that the value's line meets a beat boundary after each of its bytes.
+    The beat before the boundary ends at a varied byte of its beat, so that each of the value's runs
+    also ends a beat at many places. Two values with 9 and 11 leading blanks are placed at every offset
+    of a beat, and some lines are cut between segments, with another flow's segment in between or not.
+    Invalid values, with white space between digits or nine digits, lose their flow until a segment
+    with in_new. A body is a row of short requests and a GET follows it, so that a body taken shorter
+    or longer changes the number of requests and so the sequence numbers of the flow's verdicts."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    sources = [rng.getrandbits(32) for _ in range(8)]
+    flows = iter(rng.sample(range(model.FLOWS), 16))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def shortest():
+        while True:
+            uri = random_field(rng, 1, (0x20, 0x0D, 0x0A))
+            if owned(model.hash32(uri), lane, False):
+                return b"GET " + uri + b" HTTP/1.1\r\n\r\n"
+
+    def blanks(count):
+        return bytes(rng.choice(b" \t") for _ in range(count))
+
+    def body(size):
+        return (b"b /b\n\n" * (size // 6 + 1))[-size:]
+
+    # Place the line after the colon at a beat offset, through a pad header ahead of the name
+    def head_at(value, offset):
+        start = b"POST " + rng.choice(uris) + b" HTTP/1.1\r\nHost: " + rng.choice(hosts) + b"\r\n"
+        pad = (offset - len(start) - len(b"X-Pad: \r\nContent-Length:")) % BEAT_BYTES or BEAT_BYTES
+        tail = b"Accept: */*\r\n" if rng.random() < 0.3 else b""
+        head = start + b"X-Pad: " + b"p" * pad + b"\r\nContent-Length:" + value + b"\r\n" + tail + b"\r\n"
+        return head, len(start) + pad + len(b"X-Pad: \r\nContent-Length:")
+
+    # End a beat of last + 1 bytes right before the byte at cut, in whole beats otherwise
+    def beats_to(length, cut, last):
+        begin = cut - last - 1
+        first = begin % BEAT_BYTES or BEAT_BYTES
+        sizes = [first] + [BEAT_BYTES] * ((begin - first) // BEAT_BYTES) + [last + 1]
+        rest = length - cut
+        return sizes + [BEAT_BYTES] * (rest // BEAT_BYTES) + ([rest % BEAT_BYTES] if rest % BEAT_BYTES else [])
+
+    # Make valid values, each run length once in every lane, and two with long leading runs
+    forms = []
+    for number in range(8):
+        leading = number
+        digits = 1 + (3 * number + 2 * lane) % 8
+        trailing = (5 * number + 3 * lane + 1) % 8
+        size = rng.randint(4, 9) if digits == 1 else rng.randint(10, 60)
+        if digits == 2 and number % 2 == 0:
+            text = b"%d" % size
+        else:
+            text = b"%0*d" % (digits, size)
+        forms.append((blanks(leading) + text + blanks(trailing), size))
+    first, second = rng.randint(10, 60), rng.randint(4, 9)
+    long_forms = [(blanks(9) + b"%d" % first + blanks(2), first)]
+    value = blanks(9) + b"%d" % second + blanks(2)
+    long_forms.append((blanks(2) + value, second))
+
+    # Cross a beat after each byte of the line, ending the beat before at a varied offset
+    flow = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    for number, (value, size) in enumerate(forms + long_forms):
+        for cut in range(len(value) + 2):
+            head, start = head_at(value, 0)
+            stream = head + body(size) + shortest()
+            last = (5 * cut + 3 * number + 7 * lane) % BEAT_BYTES
+            traffic.segment(flow, stream, source, sizes=beats_to(len(stream), start + cut, last))
+
+    # Place the long leading runs at every offset of a beat
+    flow = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    for value, size in long_forms:
+        for offset in range(BEAT_BYTES):
+            head, start = head_at(value, offset)
+            traffic.segment(flow, head + body(size) + shortest(), source)
+
+    # Cut the line between segments in the leading run, the digits and the trailing run, and before
+    # CR and LF
+    flow = next(flows)
+    other = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    traffic.segment(other, get(), source, True)
+    for number, (value, size) in enumerate(forms):
+        leading = len(value) - len(value.lstrip(b" \t"))
+        trailing = len(value) - len(value.rstrip(b" \t"))
+        digits = len(value) - leading - trailing
+        cuts = {rng.randint(0, leading), leading + rng.randint(1, digits), len(value) - rng.randint(0, trailing),
+                len(value), len(value) + 1}
+        for cut in sorted(cuts):
+            head, start = head_at(value, rng.randrange(BEAT_BYTES))
+            stream = head + body(size) + shortest()
+            traffic.segment(flow, stream[:start + cut], source)
+            if (cut + number) % 2:
+                traffic.segment(other, get(), source)
+            traffic.segment(flow, stream[start + cut:], source)
+
+    # Lose the flow to invalid values, then open it again. The values with long blank runs between
+    # digits stand at every offset of a beat, and the others end a beat at every fourth byte of their
+    # line.
+    long_invalid = (b"12" + blanks(5) + b"3", b"06" + blanks(12) + b"1", b"3" + blanks(16) + b"5")
+    short_invalid = (blanks(1) + b"4" + blanks(1) + b"2" + blanks(2), b"7" + blanks(7) + b"00000009",
+                     b"000000005", blanks(2) + b"000000012" + blanks(1), b"1" + blanks(1) + b"23456789")
+    placements = [(value, offset, None) for value in long_invalid for offset in range(BEAT_BYTES)]
+    placements += [(value, 0, cut) for value in short_invalid for cut in range(len(value) % 4, len(value) + 2, 4)]
+    flow = next(flows)
+    source = rng.choice(sources)
+    traffic.segment(flow, get(), source, True)
+    for value, offset, cut in placements:
+        head, start = head_at(value, offset)
+        stream = head + body(12) + shortest() + get()
+        sizes = None
+        if cut is not None:
+            sizes = beats_to(len(stream), start + cut, (3 * cut + 5 * lane + len(value)) % BEAT_BYTES)
+        traffic.segment(flow, stream, source, sizes=sizes)
+        traffic.segment(flow, get(), source)
+        traffic.segment(flow, get(), source, True)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -2044,6 +2171,8 @@ def build_segments(run):
         length_value_cases(run, traffic)
     for traffic in run.lanes:
         short_beats_in_bodies(run, traffic)
+    for traffic in run.lanes:
+        length_spacing_cases(run, traffic)
 
 
 def random_body(rng):

@@ -605,7 +605,7 @@ APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_f
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases",
                               "admission_cases"),
                   "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases",
-                               "short_beats_in_bodies")}
+                               "short_beats_in_bodies", "length_spacing_cases")}
 
 
 def test_appended_cases_leave_earlier_vectors():
@@ -669,6 +669,82 @@ def test_latency_phase_8_alignments():
             assert len(heads) == 5, lane
             for body in heads:
                 assert heads[body] == set(range(16)) == ends[body], (lane, body)
+
+
+def spacing_lines(folder, lane):
+    """List the Content-Length values of the spacing case on a lane, each with the offsets in its line
+    before which a beat ends, the sizes of those beats, the offsets at which a segment ends, the line's
+    offset in its beat, and the request ends of its segment and of the flow's next two segments."""
+    streams = {}
+    for line in read_hex(os.path.join(folder, "lane%d.beats.hex" % lane)):
+        if line >> 239 & 1:
+            break
+        count = line >> 208 & 0xFFFF
+        stream = streams.setdefault(line >> 192 & 0x1FF, {"text": b"", "beats": [], "segments": []})
+        if line >> 224 & 1:
+            stream["segments"].append([len(stream["text"]), bool(line >> 226 & 1), 0])
+        stream["beats"].append((len(stream["text"]), count))
+        stream["text"] += (line & (1 << 128) - 1).to_bytes(16, "little")[:count]
+        stream["segments"][-1][2] += line >> 176 & 0xFFFF
+    values = []
+    for stream in streams.values():
+        text = stream["text"]
+        ends = {start + size: size for start, size in stream["beats"]}
+        segment_ends = {start for start, _, _ in stream["segments"][1:]}
+        for match in re.finditer(rb"X-Pad: p+\r\nContent-Length:", text):
+            first = match.end()
+            value = text[first:text.index(b"\r\n", first)]
+            cuts = {end - first: size for end, size in ends.items() if 0 <= end - first <= len(value) + 1}
+            offset = next(first - start for start, size in stream["beats"] if start <= first < start + size)
+            number = max(index for index, (start, _, _) in enumerate(stream["segments"]) if start <= first)
+            following = [(new, count) for _, new, count in stream["segments"][number:number + 3]]
+            values.append((value, cuts, {cut for cut in cuts if first + cut in segment_ends}, offset, following))
+    return values
+
+
+def test_segments_length_spacing():
+    """The spacing case must end a beat before every byte of each valid value's line, and behind
+    beats of every size, give every run length on every lane, cut lines between segments inside each
+    run, place the long leading runs at every offset of a beat, and lose the flow behind each invalid
+    value until a segment with in_new."""
+    with tempfile.TemporaryDirectory() as folder:
+        gen_vectors.main(["--out", folder, "--runs", "segments"])
+        for lane in range(4):
+            runs = set()
+            beat_cuts = {}
+            sizes = set()
+            segment_cuts = set()
+            long_offsets = set()
+            invalid = 0
+            for value, cuts, segment, offset, following in spacing_lines(os.path.join(folder, "segments"), lane):
+                digits = value.strip(b" \t")
+                leading = len(value) - len(value.lstrip(b" \t"))
+                trailing = len(value) - len(value.rstrip(b" \t"))
+                if not (digits.isdigit() and len(digits) <= 8):
+                    # One verdict for the POST, none until in_new, then the GET's
+                    assert re.fullmatch(rb"[0-9]+[ \t]+[0-9]+|[0-9]{9}", digits), (lane, value)
+                    assert following == [(False, 1), (False, 0), (True, 1)], (lane, value, following)
+                    invalid += 1
+                    continue
+                if leading > 7:
+                    long_offsets.add((value, offset))
+                    continue
+                runs.add((leading, len(digits), trailing, digits[0] == 0x30 and len(digits) > 1))
+                sizes |= {size for cut, size in cuts.items() if cut not in segment}
+                for cut in segment:
+                    segment_cuts.add("leading" if cut <= leading else "digits" if cut < leading + len(digits)
+                                     else "trailing" if cut < len(value) else "CR" if cut == len(value) else "LF")
+                beat_cuts.setdefault(value, set()).update(set(cuts) - segment)
+            for value, cuts in beat_cuts.items():
+                assert cuts == set(range(len(value) + 2)), (lane, value, sorted(cuts))
+            assert {run[0] for run in runs} == set(range(8)), (lane, runs)
+            assert {run[1] for run in runs} == set(range(1, 9)), (lane, runs)
+            assert {run[2] for run in runs} == set(range(8)), (lane, runs)
+            assert {run[3] for run in runs} == {False, True}, (lane, runs)
+            assert sizes == set(range(1, 17)), (lane, sorted(sizes))
+            assert segment_cuts == {"leading", "digits", "trailing", "CR", "LF"}, (lane, segment_cuts)
+            assert len(long_offsets) == 32 and {offset for _, offset in long_offsets} == set(range(16)), lane
+            assert invalid >= 40, (lane, invalid)
 
 
 def latency_segments(folder, lane):
