@@ -2152,6 +2152,126 @@ def length_spacing_cases(run, traffic):
         traffic.segment(flow, get(), source, True)
 
 
+CHUNK_TAIL_PLACES = ("headers end at a beat end", "headers end in the beat", "CR LF opens the beat",
+                     "LF opens the beat", "size digits carried", "size extension carried", "size CR carried",
+                     "size line opens a segment", "data carried from the size line", "data carried over segments",
+                     "data carried around another flow", "data carried from a whole beat")
+CHUNK_TAIL_BYTES = b"x0aZ ;\t\x00\xff"
+CHUNK_TAIL_AFTER_CR = b"x0\r \t"
+CHUNK_TAIL_REST = ("same segment", "next segment", "around another flow")
+
+
+def chunk_end_tails(run, traffic):
+    """End a chunk's data one byte before a beat's last byte with a byte other than CR or LF behind it, and two
+    bytes before it with CR and a byte other than LF, so that the flow is lost. The size line ends in the same
+    beat, or the beat's pass starts in CHUNK_DATA. A last chunk and two GETs follow on the flow and get no
+    verdict, then a segment with in_new brings a GET that does. The same beats ending in an LF, a CR LF, or a
+    CR whose LF opens the next beat keep the flow in step, and their GETs are answered."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 8)
+    hosts = [make_host(rng) for _ in range(3)]
+    flows = rng.sample(range(model.FLOWS), 4)
+    other = flows.pop()
+    source_of = {flow: rng.getrandbits(32) for flow in flows + [other]}
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", rng.choice(hosts))])
+
+    def data(size):
+        return bytes(rng.choice(b"abcdefghij=&") for _ in range(size))
+
+    def whole(stream):
+        return [stream[offset:offset + BEAT_BYTES] for offset in range(0, len(stream), BEAT_BYTES)]
+
+    def size_line(size):
+        return b"%x\r\n" % size
+
+    def send(flow, beats, new=False):
+        traffic.segment(flow, b"".join(beats), source_of[flow], new, sizes=[len(beat) for beat in beats])
+
+    # Open every flow
+    for flow in flows + [other]:
+        send(flow, whole(get()), True)
+
+    tails = []
+    for fill in ("full", "short"):
+        tails.append((bytes([rng.choice(CHUNK_TAIL_BYTES)]), fill))
+        tails.append((b"\r" + bytes([rng.choice(CHUNK_TAIL_AFTER_CR)]), fill))
+    tails += [(b"\n", "full"), (b"\r\n", "full"), (b"\r", "full")]
+
+    number = 0
+    for place in CHUNK_TAIL_PLACES:
+        for tail, fill in tails:
+            flow = flows[number % len(flows)]
+            rest_mode = CHUNK_TAIL_REST[number // len(flows) % len(CHUNK_TAIL_REST)]
+            number += 1
+            room = BEAT_BYTES - len(tail)
+
+            def fitted(left):
+                return left if fill == "full" else rng.randint(1, 3)
+
+            head = request_bytes(b"POST", rng.choice(uris), [(b"Host", rng.choice(hosts)),
+                                                           (b"Transfer-Encoding", b"chunked")])
+
+            # Lay out the segments, the target beat last, which ends with the tail
+            leading = []
+            if place == "headers end at a beat end":
+                size = fitted(room - 3)
+                beats = whole(head) + [size_line(size) + data(size) + tail]
+            elif place == "headers end in the beat":
+                kept = rng.randint(2, 6) if fill == "full" else 2
+                size = fitted(room - kept - 3)
+                beats = whole(head[:-kept]) + [head[-kept:] + size_line(size) + data(size) + tail]
+            elif place in ("CR LF opens the beat", "LF opens the beat"):
+                end = b"\r\n" if place == "CR LF opens the beat" else b"\n"
+                size = fitted(room - len(end) - 3)
+                beats = whole(head) + [size_line(13) + data(13), end + size_line(size) + data(size) + tail]
+            elif place == "size digits carried":
+                size = fitted(room - 3)
+                beats = whole(head) + [size_line(3) + data(3) + b"\r\n0", size_line(size) + data(size) + tail]
+            elif place == "size extension carried":
+                size = fitted(room - 4)
+                beats = whole(head) + [size_line(3) + data(3) + b"\r\n%x;e" % size, b"=1\r\n" + data(size) + tail]
+            elif place == "size CR carried":
+                size = fitted(room - 1)
+                beats = whole(head) + [size_line(3) + data(3) + b"\r\n%x\r" % size, b"\n" + data(size) + tail]
+            elif place == "size line opens a segment":
+                size = fitted(room - 3)
+                leading.append((flow, whole(head + size_line(3) + data(3) + b"\r\n")))
+                beats = [size_line(size) + data(size) + tail]
+            elif place == "data carried from the size line":
+                size = fitted(room)
+                beats = whole(head) + [size_line(12 + size) + data(12), data(size) + tail]
+            elif place in ("data carried over segments", "data carried around another flow"):
+                size = fitted(room)
+                early = rng.randint(1, 20)
+                leading.append((flow, whole(head + size_line(early + size) + data(early))))
+                if place == "data carried around another flow":
+                    leading.append((other, whole(get())))
+                beats = [data(size) + tail]
+            else:
+                size = fitted(room)
+                leading.append((flow, whole(head) + [size_line(28 + size) + data(12), data(16)]))
+                beats = [data(size) + tail]
+            assert all(1 <= len(beat) <= BEAT_BYTES for _, segment in leading for beat in segment + beats)
+            assert beats[-1].endswith(tail) and len(beats[-1]) - len(tail) > 0
+
+            # Follow with the last chunk and two GETs, then restart the flow
+            rest = b"\n" if tail == b"\r" else b""
+            rest += rng.choice((b"0\r\n\r\n", b"5\r\n" + data(5) + b"\r\n0\r\n\r\n")) + get() + get()
+            for leading_flow, segment in leading:
+                send(leading_flow, segment)
+            if rest_mode == "same segment":
+                send(flow, beats + whole(rest))
+            else:
+                send(flow, beats)
+                if rest_mode == "around another flow":
+                    send(other, whole(get()))
+                send(flow, whole(rest))
+            send(flow, whole(get()), True)
+
+
 def build_segments(run):
     run.weights = (220, 3)
     for traffic in run.lanes:
@@ -2173,6 +2293,8 @@ def build_segments(run):
         short_beats_in_bodies(run, traffic)
     for traffic in run.lanes:
         length_spacing_cases(run, traffic)
+    for traffic in run.lanes:
+        chunk_end_tails(run, traffic)
 
 
 def random_body(rng):

@@ -605,7 +605,8 @@ APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_f
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases",
                               "admission_cases"),
                   "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases",
-                               "short_beats_in_bodies", "length_spacing_cases")}
+                               "short_beats_in_bodies", "length_spacing_cases",
+                               "chunk_end_tails")}
 
 
 def test_appended_cases_leave_earlier_vectors():
