@@ -336,18 +336,22 @@ header cases.
      - serious
      - A request end right behind another one is charged a cycle more, and
        the port's checks for it count that cycle. The variant in which the
-       first POST ends in the segment before took 15 cycles without it.
-     - +test=latency phase 17 (14 cycles)
+       first POST's body ends in the first beat of a continued segment still
+       takes 15 cycles, since that beat's stop is not charged. Charging every
+       such beat a cycle more cost the POST flood 5% of line rate and the
+       chunked upload its bar, so it was not kept.
+     - +test=latency phase 17 (15 cycles, listed in signoff/pending)
    * - V3
      - A segment's first beat taken at an idle port, with no history lookup
        ready, holding a chunked request's end of headers, its last chunk and
        a GET's start, is charged one cycle late, and the GET's beat is admitted
        at U' = 6 before the beat has reached the loop.
      - serious
-     - The ingress counts the cycles until the loop finishes its accepted
-       beats, with each beat reaching the loop three cycles after it is
-       accepted, and holds the port on that count as on the backlog. The case
-       at an idle port took 16 cycles without it.
+     - An end of headers with M accepted at a backlog of 2 or less, whose
+       charge c is above 4, holds the port until c - 5 cycles after its charge
+       is known. A count of the cycles until the loop finishes its beats did
+       the same and more, but took the lane over its utilization limit. The
+       case at an idle port took 16 cycles before.
      - +test=latency phase 18 (14 cycles)
    * - V4
      - A chunk mark that no chunked body set (a history miss, a line that
@@ -357,7 +361,7 @@ header cases.
      - The loop reports every end of headers without a Transfer-Encoding
        name, which clears the mark. A flow that misses the history table
        still takes every mark again, since the flow table keeps one bit.
-     - +test=workload ingress phases 11 and 12 (0.7628 and 0.6344)
+     - +test=workload ingress phases 11 and 12 (0.8271 and 0.6847)
    * - V5
      - Streams of short POSTs need about 1.8 extra loop cycles a request, so
        65-byte POSTs run at about 0.87 of line rate.
@@ -365,7 +369,7 @@ header cases.
      - The decision costs no cycle now. Skipping a short body in the pass that
        finds the end of headers took the lane over its utilization limit
        (runs/20) and was dropped, so the body costs a pass.
-     - +test=workload ingress phase 10 (0.9332)
+     - +test=workload ingress phase 10 (0.9359)
    * - V6
      - Context bit 3 marks both names, so a restored flow cannot tell whether
        its request waits for the field stage.

@@ -1535,7 +1535,7 @@ fails when a phase other than 17 exceeds 14 cycles. The sign-off's goal on
 verdict_latency_cycles, the largest over all phases, holds phase 17, and
 signoff/pending lists its miss.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit ee76c62)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit 99a08e5)
    :header-rows: 1
    :widths: 60 20
 
@@ -1552,7 +1552,7 @@ signoff/pending lists its miss.
    * - 5, chunked bodies, GET on the POST's flow
      - 13
    * - 6, 24 one-byte chunks, another flow's GET after each segment
-     - 12
+     - 13
    * - 7, 24 chunks of 20 to 70 bytes, the same
      - 12
    * - 8, each body at every alignment, another flow's GET behind it
@@ -1575,11 +1575,11 @@ signoff/pending lists its miss.
        flow's backlog
      - 14
    * - 17, a length-only end of headers behind another flow's POST and GET
-     - 14
+     - 15
    * - 18, a first beat with no lookup ready, at an idle port and in a gap
      - 14
    * - 19, a Content-Length name before a write-back, then the end of headers
-     - 13
+     - 14
    * - 20, framing names split over back-to-back segments behind a backlog
      - 14
    * - headers ending at an idle port
@@ -1665,7 +1665,7 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
    * - 5, flows after a POST, 16-byte segments
      - 0.9983
    * - 7, upload of 1- to 15-byte chunks among eight flows (small_chunk_upload_line_share)
-     - 0.8525
+     - 0.8638
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
 
@@ -1702,24 +1702,24 @@ line rate in every lane, and the run prints all six as figures.
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit ee76c62)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 99a08e5)
    :header-rows: 1
    :widths: 70 30
 
    * - Phase
      - Share
    * - 10, POST flood, eight flows
-     - 0.9332
+     - 0.9359
    * - 11, POST flood, 17 flows
-     - 0.7628
+     - 0.8271
    * - 12, POST flood, 32 flows
-     - 0.6344
+     - 0.6847
    * - 13, GETs with Content-* headers
-     - 0.9719
+     - 0.9812
    * - 14, GETs and POSTs with bodies at segment and beat edges
-     - 0.9739
+     - 0.9742
    * - 15, chunked POST flood
-     - 0.6027
+     - 0.6256
 
 Phases 10 and 13 are held by the admission, not by the loop, which was idle
 in about a sixth of the cycles of phase 10 (runs/20). The charge of a

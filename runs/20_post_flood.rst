@@ -53,54 +53,54 @@ Transfer-Encoding name, which clears a stale chunk mark.
      - loop decision
      - known value
      - 0fc974d
-     - ee76c62
+     - 99a08e5
    * - 10, POST flood, 8 flows
      - 0.6596
      - 0.9577
      - 0.9712
      - 0.9712
-     - 0.9332
+     - 0.9359
    * - 11, POST flood, 17 flows
      - 0.6329
      - 0.8383
      - 0.8483
      - 0.8483
-     - 0.7628
+     - 0.8271
    * - 12, POST flood, 32 flows
      - 0.6120
      - 0.6886
      - 0.6904
      - 0.6904
-     - 0.6344
+     - 0.6847
    * - 13, GETs with Content-* headers
      - 0.7289
      - 0.9836
      - 0.9878
      - 0.9878
-     - 0.9719
+     - 0.9812
    * - 14, GETs and POSTs, bodies at edges
      - 0.8031
      - 0.9822
      - 0.9878
      - 0.9878
-     - 0.9739
+     - 0.9742
    * - 15, chunked POST flood
      - 0.6358
      - 0.6358
      - 0.6358
      - 0.6358
-     - 0.6027
+     - 0.6256
 
 The second column is the loop decision with the in-pass body skip and the
 charge 2 + max(1, L'), uncommitted. The third is commit 013a164, which adds the
 charge for a known value and the report of ends of headers. Commit 0fc974d
 builds the skip's table with fewer gates and gives the same figures. Commit
-ee76c62 is the design as it stands: without the skip and the lower charge (see
-Layout), and with the finish count of the latency cases below. Phases 1 to 9
-kept their figures (0.9996, 0.9954, 0.9964, 0.9957, 0.9983, 0.8638 and 0.9995)
-until ee76c62, where phase 7 fell to 0.8525, and every run passed. Without the
-skip and the lower charge, before the finish count (61fe826), phases 10 to 15
-read 0.9375, 0.8284, 0.6855, 0.9836, 0.9770 and 0.6358.
+99a08e5 is the design as it stands: without the skip and the lower charge (see
+Layout), and with the changes of the latency cases below. Phases 1 to 9 kept
+their figures (0.9996, 0.9954, 0.9964, 0.9957, 0.9983, 0.8638 and 0.9995), and
+every run passed. Without the skip and the lower charge, before the latency
+changes (61fe826), phases 10 to 15 read 0.9375, 0.8284, 0.6855, 0.9836, 0.9770
+and 0.6358.
 
 What is still lost
 ------------------
@@ -136,26 +136,89 @@ the lane's tree now fills leaf clusters up to 36 sinks (a43ddda), which gave
 183 to 256 leaves. With that, a skip of bodies that end inside the beat only
 filled 57.2%, and without the skip and the lower charge (61fe826) the lane
 filled 56.9%, with 34.8% SLVT cells. On that layout (a2b0c25) sign-off slack
-was +26.0 ps setup and +11.1 ps hold (signoff --only slack,electrical).
+was +26.0 ps setup and +11.1 ps hold (signoff --only slack,electrical). The layout of 99a08e5
+fills 56.8% of the lane's core (32.8% SLVT) and 47.9% of the top's, with
+sign-off slack of +13.0 ps setup and +10.7 ps hold in the lane and +24.1 ps
+and +14.9 ps at the top.
 
 Latency cases
 -------------
 
 The design review of the changed plan (doc/design_review.rst, V1 to V15) gave
 five admission cases, now latency phases 16 to 20. On 61fe826 phase 17 took 15
-cycles and phase 18 took 16:
+cycles and phase 18 took 16.
 
 * Phase 18: a first beat at an idle port, with no lookup ready, ends a chunked
   request's headers, holds its last chunk and starts a GET. The port reopens
   while the backlog of 6 sits in that beat, which has not reached the loop, so
-  the GET's beat waits four cycles. The ingress now also counts the cycles
-  until the loop finishes its accepted beats, with each beat reaching the loop
-  three cycles after it is accepted, and holds the port on that count.
+  the GET's beat waits four cycles.
 * Phase 17: the loop keeps request records two cycles apart, and a request end
-  right behind another one waits a cycle that no charge held. Such a beat is
-  now charged a cycle more.
+  right behind another one waits a cycle that no charge held. The first POST's
+  body also ends in the first beat of a continued segment, whose stop is not
+  charged.
 
-With both (ee76c62) every phase takes 14 cycles or less. The count is an upper
-bound like the backlog, and where charges are high it holds the port longer:
-phase 7 fell from 0.8638 to 0.8525, phase 11 from 0.8284 to 0.7628 and phase 12
-from 0.6855 to 0.6344.
+Four fixes were tried, each with the bench and a routed lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 12 14 14
+
+   * - Change
+     - phase 17
+     - phase 18
+     - phase 10
+     - lane core
+     - kept
+   * - count of the cycles until the loop finishes its beats, and a cycle more
+       for a request end behind another (ee76c62)
+     - 14
+     - 14
+     - 0.9332
+     - 57.3 to 57.5%
+     - no
+   * - the count alone
+     - 15
+     - 14
+     - 0.9332
+     - 57.4%
+     - no
+   * - the extra cycle alone
+     - 15
+     - 16
+     - 0.9375
+     - 56.4%
+     - (part of the last row)
+   * - the extra cycle, and a hold of c - 5 cycles behind an end of headers
+       with M at a backlog of 2 or less (99a08e5)
+     - 15
+     - 14
+     - 0.9359
+     - 56.8%
+     - yes
+
+The count was the costliest: it put an adder and a bound on the ready flag's
+path, and timing repair added about 1,000 cells. Charging every continued
+segment's first beat a cycle more would also fix phase 17, but it took phase 10
+to 0.8856, phase 13 to 0.9219 and the chunked upload of phase 4 to 0.9914,
+below its bar. Phase 17 is therefore held by the sign-off's goal on
+verdict_latency_cycles and listed in signoff/pending; the run bars every other
+phase.
+
+Tests of the survivors of the top's mutant draw on this RTL
+-----------------------------------------------------------
+
+A draw of the top on 10bc5b2 (signoff --only lock,design,bench,coverage,mutants)
+caught 25 of 30 over all (bar 85%) and 14 of 20 in control logic (bar 70%).
+Two segments cases were added for its survivors: Content-Length values with
+runs of leading and trailing blanks crossing every beat offset, which fail on
+every live form of an inverted keep bit in hfc_parser_length's scans (the
+draw's mutant 7), and chunk data ending one or two bytes before a beat's end
+with an illegal byte, which fail on the draw's mutant 101 (last_lf inverted).
+
+The draw of the top on 330b645, which holds both cases, caught 26 of 30 over
+all (86.7%) and 15 of 20 in control logic (75%), and passed. The survivors in
+control logic are the parser loop's skip-branch consume and entered flag,
+which a proof outside the project showed equal to the design, the client
+counter's scrub pass count, the write-back buffer's pick, and the
+chunked-name flag after a trailer, which a trailer's request has already
+cleared. The lane's draw was not run.

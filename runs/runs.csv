@@ -88,3 +88,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,a2b0c25,hfc_lane,detailed route,,,,,,20812,54695,utilization 56.9%; SLVT 34.8%
 20,a2b0c25,hfc_top,detailed route,,,,,,99383,29786,utilization 48.4%; chip SLVT 32.6%
 20,a2b0c25,hfc_lane,sign-off slack,26.03,0,11.12,,,20812,54695,
+20,99a08e5,hfc_lane,sign-off slack,13.05,0,10.74,,,20812,55165,utilization 56.8%; SLVT 32.8%
+20,99a08e5,hfc_top,sign-off slack,24.11,0,14.88,,,99383,29602,utilization 47.9%; chip SLVT 30.8%

@@ -21,12 +21,11 @@ The main branch has moved on from release 1.2. The parser's loop now follows
 the Content-Length value itself and decides a body at the end of headers with
 no decision cycle, the ingress keeps its port open for a length-only end of
 headers, and six request floods joined the workload run (runs/20). This raised
-a POST flood among eight flows from 0.6596 to 0.9332 of line rate, but four
-new goals are missed and stand in signoff/pending, so main is not signed off.
-The ingress also counts when the loop will finish its beats, which keeps
-every latency case at 14 cycles or less. Its figures below, marked main, come
-from the bench of commit ee76c62 and the layout checks of a2b0c25; the other
-figures are release 1.2's.
+a POST flood among eight flows from 0.6596 to 0.9359 of line rate, but four
+new goals and one latency case (15 cycles) are missed and stand in
+signoff/pending, so main is not signed off. No sign-off run has been made on
+it. Its figures below, marked main, come from the bench and the layout checks
+of commit 99a08e5; the other figures are release 1.2's.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
 parser's backlog (specification, Requests with a body; runs/18), which brings
@@ -46,11 +45,11 @@ estimates.
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
 | Ingress loads at line rate (names like cont or tran, 17 and 32 flows, flows after a POST, plain requests after uploads) | at least 0.995 of line rate | 0.9954 to 0.9996 | test=workload |
 | Chunked upload among eight flows | at least 0.995 of line rate | 0.9957 | goal on test=workload's figure |
-| POST floods among 8, 17 and 32 flows (main) | at least 0.995 of line rate | **0.9332, 0.7628, 0.6344** (missed) | goals on test=workload's figures |
-| GET requests with Content-* headers (main) | at least 0.995 of line rate | **0.9719** (missed) | goal on test=workload's figure |
-| Upload of 1- to 15-byte chunks among other flows | none (a figure) | 0.8638; main: 0.8525 | test=workload |
+| POST floods among 8, 17 and 32 flows (main) | at least 0.995 of line rate | **0.9359, 0.8271, 0.6847** (missed) | goals on test=workload's figures |
+| GET requests with Content-* headers (main) | at least 0.995 of line rate | **0.9812** (missed) | goal on test=workload's figure |
+| Upload of 1- to 15-byte chunks among other flows | none (a figure) | 0.8638 | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
-| Verdict latency, no bank contention | at most 14 cycles | 14 (13 over latency phases 1 to 8); main: 14 over phases 1 to 20 | test=latency |
+| Verdict latency, no bank contention | at most 14 cycles | 14 (13 over latency phases 1 to 8); main: **15** in phase 17 (missed), 14 or less in the other 19 phases | test=latency |
 | Setup at SS, every mode | slack at least 0 | +26.6 ps lane, +22.5 ps top | hfc_lane, hfc_top runs |
 | Hold at FF, every mode | slack at least 0 | +11.4 ps lane, +15.6 ps top | hfc_lane, hfc_top runs |
 | The same after the IR ECO | slack at least 0 | setup +24.7 ps and hold +6.9 ps lane, setup +22.4 ps and hold +11.1 ps top | hfc_lane_ireco, hfc_top_ireco runs |
@@ -153,21 +152,20 @@ one runs.
 ## Open items
 
 - Main is not signed off. The POST floods among 8, 17 and 32 flows run at
-  0.9332, 0.7628 and 0.6344 of line rate and the GET requests with
-  Content-* headers at 0.9719, against 0.995 (signoff/pending). The loop is
+  0.9359, 0.8271 and 0.6847 of line rate and the GET requests with
+  Content-* headers at 0.9812, against 0.995 (signoff/pending). The loop is
   idle about a sixth of the time in the first: the admission's charge of a
   length-only end of headers is an upper bound that U_max - U_0 leaves two
   cycles for. A flow missing the history table is taken with every mark.
   Skipping a known short body in the pass that finds the end of headers, with
   a lower charge, gave 0.9712, but took the lane over its utilization limit
   and was dropped (runs/20).
-- The finish count that brought latency phases 17 and 18 from 15 and 16
-  cycles to 14 costs line rate where charges are high: the upload of 1- to
-  15-byte chunks went from 0.8638 to 0.8525, and the POST floods among 17 and
-  32 flows from 0.8284 and 0.6855 to 0.7628 and 0.6344.
-- In the lane's last layout (commit a2b0c25 and its clock-tree setting) SLVT
-  cells are 34.8% of the lane, just under the limit of 35%, and the lane fills
-  56.9% of its core against 57%.
+- Latency phase 17, a case of the fourth design review (V2), takes 15 cycles
+  against 14: a body that ends in a continued segment's first beat stops that
+  beat's pass uncharged (signoff/pending). Phase 18 (V3) was brought from 16
+  cycles to 14 by a hold behind a costly end of headers at a nearly idle loop.
+- In the lane's last layout (commit 99a08e5) the lane fills 56.8% of its core
+  against 57%, with 32.8% SLVT cells; the top fills 47.9%.
 - The IR ECO targets of signoff/hfc_*_ireco.toml were not derived again from
   main's layout.
 
