@@ -25,16 +25,16 @@ except = ["clkbuf_*"]
 reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs where a free place lies within reach, and no other cell"
 
 # ECO targets (doc/specification.rst, IR ECO): the worst drop per milliwatt of virus power at most two thirds
-# of the 0.1272 mV/mW before it, at most the 185 clock buffers without a strap pair and a tenth more moved, and
+# of the 0.0792 mV/mW before it, at most the 227 clock buffers without a strap pair and a tenth more moved, and
 # the rerouted nets recorded
 [[goal]]
 figure = "ir_drop_mv_per_mw"
 value = "ir_drop_mv / power_mw"
-max = 0.0848
+max = 0.0528
 
 [[goal]]
 figure = "cells_moved"
-max = 204
+max = 249
 
 [[goal]]
 figure = "nets_rerouted"
