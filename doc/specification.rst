@@ -2320,11 +2320,12 @@ hold still misses or a pin is still over its slew limit after it.
 
 The ECO's targets are [[goal]] entries of the ECO configurations. They were
 derived from the runs before the ECO (make signoff-lane-ireco-before and
-signoff-top-ireco-before) on the layout of the RTL of commit 8f38790: the
-lane's worst point of 4.99 mV (VSS) at 39.21 mW of virus power, at a row end
-beside an SRAM's halo, and the top's 8.73 mV (VDD) at 182.39
-mW. The layout of commit a6bf582 had given 0.0888 mV/mW in the lane, with 196
-clock buffers under no strap pair, and 0.0476 mV/mW at the top.
+signoff-top-ireco-before) on the layout of commit 99a08e5: the lane's worst
+point of 3.094 mV at 39.05 mW of virus power, and the top's 8.688 mV at 181.11
+mW. The ECO script (make lane-eco) found 227 of the lane's clock buffers under
+no strap pair on that layout. Earlier targets came from the layout of commit
+8f38790 (4.99 mV at 39.21 mW in the lane, 185 clock buffers, 8.73 mV at
+182.39 mW at the top).
 
 .. list-table:: IR ECO targets
    :header-rows: 1
@@ -2334,19 +2335,19 @@ clock buffers under no strap pair, and 0.0476 mV/mW at the top.
      - Target
      - Reason
    * - hfc_lane
-     - worst drop per milliwatt of virus power at most 0.0848 mV/mW
-     - two thirds of the 0.1272 mV/mW before the ECO. The lane's hot spots
+     - worst drop per milliwatt of virus power at most 0.0528 mV/mW
+     - two thirds of the 0.0792 mV/mW before the ECO. The lane's hot spots
        are row ends beside the SRAMs' halos and clock buffers over the
        parser, which the new straps reach directly.
    * - hfc_top
-     - worst drop per milliwatt of virus power at most 0.0479 mV/mW
+     - worst drop per milliwatt of virus power at most 0.04797 mV/mW
      - the figure before the ECO. The top's worst point is the middle of a
        lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
        between the bumps, whose straps leave no room for more, so the ECO
        can only keep it from rising.
    * - hfc_lane
-     - cells moved at most 204
-     - the 185 clock buffers that have no strap pair over them before the
+     - cells moved at most 249
+     - the 227 clock buffers that have no strap pair over them before the
        ECO, and a tenth more
    * - hfc_top
      - no cell moved, and the added hold cells recorded
@@ -2413,14 +2414,11 @@ point before the ECO is a clock buffer over the parser, at (56.9, 131.0) um,
 and after it another, at (86.0, 128.3) um. The top's worst point stays at the
 middle of u_lane2's VDD pin straps, at (59.9, 103.9) um.
 
-The targets above were derived from the layout of commit 8f38790. The lane's
-hold margin of 12 ps (runs/18) changed the layout. Derived in the same way
-from the runs before the ECO on the release's layout, the targets would be
-0.0598 mV/mW (two thirds of 0.0897) and 200 moved cells (182 clock buffers
-without a strap pair, and a tenth more) in the lane, and 0.0478 mV/mW at the
-top. The ECO configurations keep the earlier targets, which the sign-off run
-judged; its figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465
-mV/mW and no cell moved at the top) meet both sets.
+Release 1.2 was judged against the targets of commit 8f38790, and its
+figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465 mV/mW and no
+cell moved at the top) met them. The targets above, from the layout of commit
+99a08e5, have not yet been judged by a sign-off run. On that layout the lane's
+ECO moved 219 of its 227 clock buffers under a strap pair (make lane-eco).
 
 The maps of the virus load before and after the ECO are
 doc/images/hfc_lane_virus_VDD_before.png and the like, one for each level,

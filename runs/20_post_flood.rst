@@ -222,3 +222,14 @@ which a proof outside the project showed equal to the design, the client
 counter's scrub pass count, the write-back buffer's pick, and the
 chunked-name flag after a trailer, which a trailer's request has already
 cleared. The lane's draw was not run.
+
+IR ECO targets
+--------------
+
+The runs before the ECO on the layout of 99a08e5 (make
+signoff-lane-ireco-before and signoff-top-ireco-before) gave 3.094 mV at 39.05
+mW of virus power in the lane and 8.688 mV at 181.11 mW at the top, and the
+lane's ECO (make lane-eco) found 227 clock buffers under no strap pair and
+moved 219 of them. By the specification's method the targets are now 0.0528
+mV/mW and 249 moved cells in the lane and 0.04797 mV/mW at the top. The ECO's
+own drop and timing were not judged.

@@ -166,8 +166,11 @@ one runs.
   cycles to 14 by a hold behind a costly end of headers at a nearly idle loop.
 - In the lane's last layout (commit 99a08e5) the lane fills 56.8% of its core
   against 57%, with 32.8% SLVT cells; the top fills 47.9%.
-- The IR ECO targets of signoff/hfc_*_ireco.toml were not derived again from
-  main's layout.
+- The IR ECO targets of signoff/hfc_*_ireco.toml were derived again from the
+  runs before the ECO on the layout of 99a08e5: 0.0528 mV/mW (two thirds of
+  0.0792) and at most 249 cells moved (227 clock buffers without a strap pair,
+  and a tenth more) in the lane, 0.04797 mV/mW at the top. No sign-off run has
+  judged them yet; the lane's ECO moved 219 cells on that layout.
 
 - The upload of 1- to 15-byte chunks among other flows runs at 0.8638 of line
   rate (ingress phase 7, no bar). Each such chunk costs the parser two passes
@@ -177,11 +180,6 @@ one runs.
 - The in_* pins still reach in_ready through the admission logic, so the
   cause that failed the 58.32 um spine of runs/10 remains, and that spine was
   not built again; the top's core stays at 48.0% (runs/18).
-- The IR ECO's targets in signoff/hfc_*_ireco.toml were derived from the
-  layout of commit 8f38790. Derived in the same way from this release's runs
-  before the ECO, they would be 0.0598 mV/mW and 200 moved cells in the lane
-  and 0.0478 mV/mW at the top; the release's figures (0.0509, 172 and 0.0465)
-  meet both sets (runs/19).
 - The top's mutant draw catches 14 of 20 in control logic, at its bar of
   70%. Of its six survivors there, the two in the parser loop (the consume
   of the branch that takes a short beat whole behind a body end, and the
