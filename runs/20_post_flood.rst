@@ -231,5 +231,7 @@ signoff-lane-ireco-before and signoff-top-ireco-before) gave 3.094 mV at 39.05
 mW of virus power in the lane and 8.688 mV at 181.11 mW at the top, and the
 lane's ECO (make lane-eco) found 227 clock buffers under no strap pair and
 moved 219 of them. By the specification's method the targets are now 0.0528
-mV/mW and 249 moved cells in the lane and 0.04797 mV/mW at the top. The ECO's
-own drop and timing were not judged.
+mV/mW and 249 moved cells in the lane and 0.04797 mV/mW at the top. On the
+lane's ECO layout, signoff --only power,ir,frozen of hfc_lane_ireco gave 1.339
+mV at 39.07 mW (0.0343 mV/mW), 219 cells moved and 640 nets rerouted, with the
+frozen check passing. Its timing and the top's ECO were not run.

@@ -169,8 +169,9 @@ one runs.
 - The IR ECO targets of signoff/hfc_*_ireco.toml were derived again from the
   runs before the ECO on the layout of 99a08e5: 0.0528 mV/mW (two thirds of
   0.0792) and at most 249 cells moved (227 clock buffers without a strap pair,
-  and a tenth more) in the lane, 0.04797 mV/mW at the top. No sign-off run has
-  judged them yet; the lane's ECO moved 219 cells on that layout.
+  and a tenth more) in the lane, 0.04797 mV/mW at the top. No full sign-off
+  run has judged them yet. On that layout the lane's ECO gave 0.0343 mV/mW with
+  219 cells moved (power, ir and frozen checks only); the top's ECO was not run.
 
 - The upload of 1- to 15-byte chunks among other flows runs at 0.8638 of line
   rate (ingress phase 7, no bar). Each such chunk costs the parser two passes
