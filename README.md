@@ -207,7 +207,9 @@ one runs.
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- CI (`.ci/run`, which calls `make ci`) passed all 10 steps in 982 s (16
-  minutes) on a clone of commit 9284b46 with the machine to itself, and in
+- CI (`.ci/run`, which calls `make ci`) passed all 10 steps on a clone of
+  commit e8b96a8, its steps taking 1,624 s with an IR run of the lane beside
+  it. Before, it passed in 982 s (16 minutes) on a clone of commit 9284b46 with
+  the machine to itself, and in
   2,046 s (34 minutes) on a clone of 3416f07 with 3 bench cores beside a
   sign-off run, which then ran out of memory (runs/19).
