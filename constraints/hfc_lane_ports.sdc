@@ -12,7 +12,7 @@ set ingress [get_ports {in_valid in_data* in_flow* in_bytes* in_sos in_eos in_ne
 set_input_delay {*}$outside -max 500 $ingress
 set_input_delay {*}$outside -min 35 $ingress
 
-# in_ready leaves 400 ps to the reassembly block after 50 ps of spine wire
+# in_ready leaves 600 ps to the reassembly block after 50 ps of spine wire
 set_output_delay {*}$outside -max 650 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 

@@ -8,7 +8,9 @@ load = "test=workload"
 
 [power]
 workload = "$load"
-# The workload run goes on with the ingress loads after its power window
+# The workload run's power window, which holds full traffic on every lane; the run goes on with the
+# ingress loads after it
+from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 [files]

@@ -9,6 +9,8 @@ layout = "build/hfc_lane_eco"
 # The virus run's activity gives power and drop
 [power]
 workload = "test=virus"
+# Every lane at full rate, without reset, sweep, set-up and drain
+from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 [files]

@@ -8,7 +8,9 @@ load = "test=workload"
 
 [power]
 workload = "$load"
-# The workload run goes on with the ingress loads after its power window
+# The workload run's power window, which holds full traffic on every lane; the run goes on with the
+# ingress loads after it
+from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 [files]
@@ -153,14 +155,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Inputs that the logic does not need
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
-         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
-         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "every writable register is 16 bits wide or less, so writes take reg_wdata[15:0] and the upper half is ignored"
 
 # Planted memory fault
 [[fault]]

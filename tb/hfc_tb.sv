@@ -269,6 +269,7 @@ module hfc_tb;
     phase_beats[lane][beat.phase] += 1;
     phase_segments[lane][beat.phase] += beat.eos;
     phase_last_accept[lane][beat.phase] = cycle;
+    last_accept_ns[lane] = longint'($time);
     lane_bytes_total[lane] += beat.bytes;
     lane_beats_total[lane] += 1;
     if (beat.eos)
@@ -1052,14 +1053,50 @@ module hfc_tb;
       misses = {misses, $sformatf(" phase %0d at %0.4f", phase, lowest)};
   endtask
 
+  // Power window of a load run. It opens once every lane has returned a verdict, when the whole
+  // pipeline of each lane runs, and closes at the earliest lane's last accepted beat, so that reset,
+  // sweep, register writes and the drain stay out of the power figures.
+  longint last_accept_ns [4];
+  longint power_start_ns = -1;
+
+  task automatic open_power_window(input int phase);
+    fork
+      begin
+        bit running;
+        wait (traffic_on == 4'hF);
+        do begin
+          @(posedge clk);
+          running = 1'b1;
+          for (int lane = 0; lane < 4; lane++)
+            if (verdict_first[lane][phase] < 0)
+              running = 1'b0;
+        end while (!running);
+        power_start_ns = longint'($time);
+        $display("FIGURE power_start_ns %0d", power_start_ns);
+      end
+    join_none
+  endtask
+
+  task automatic close_power_window();
+    longint earliest;
+    earliest = last_accept_ns[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (last_accept_ns[lane] < earliest)
+        earliest = last_accept_ns[lane];
+    if (power_start_ns < 0 || earliest <= power_start_ns)
+      fail($sformatf("no power window: it opens at %0d ns and the first lane ends at %0d ns", power_start_ns, earliest));
+    $display("FIGURE power_end_ns %0d", earliest);
+  endtask
+
   task automatic test_workload();
     string misses;
     real   chunked_share;
     real   small_chunk_share;
     real   flood_share;
+    open_power_window(1);
     run_case("workload");
     report_bytes_per_cycle(1);
-    $display("FIGURE power_end_ns %0d", longint'($time));
+    close_power_window();
 
     // Check the ingress loads after the power window, from fresh counters as the model has them
     core_reset(CORE_RESET_CYCLES, 0);
@@ -1098,13 +1135,14 @@ module hfc_tb;
   // The virus load is only a power virus while every lane takes a beat in each cycle but the one
   // after a segment, so a lane that refuses more often fails the run
   task automatic test_virus();
+    open_power_window(1);
     run_case("virus");
     report_cycles_per_verdict(1);
     for (int lane = 0; lane < 4; lane++)
       if (stall_cycles[lane] > segment_count[lane] - 1)
         fail($sformatf("lane %0d refused %0d cycles over %0d segment boundaries of the virus load", lane,
                        stall_cycles[lane], segment_count[lane] - 1));
-    $display("FIGURE power_end_ns %0d", longint'($time));
+    close_power_window();
   endtask
 
   task automatic test_hot_uri();
