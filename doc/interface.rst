@@ -277,8 +277,9 @@ specification's limit is 14 cycles, and its latency section lists the cases
 that take longer.
 
 vd_ready may stay low for any time. No verdict is dropped. A lane holds at
-most four requests between their completion and their verdict being taken,
-so once four verdicts wait, the lane stops taking beats that could complete
+most five requests (four, and one from a beat that overdraws the credits)
+between their completion and their verdict being taken, so once four verdicts
+wait, the lane stops taking beats that could complete
 another request, and in_ready falls.
 
 .. include:: verdict_layout.inc
@@ -433,7 +434,8 @@ bits 16 to 19 to the URI banks 0 to 3 (bits 18 and 19 read 0 at URI_BANKS = 2).
 busy is 1 while a test runs. done rises with the fail bits when all macros have
 finished, and it and the fail bits hold until the next test starts or rst_n.
 MBIST_CONTROL's start bit is cleared by rst_n. The test starts when the bit
-rises, and the lanes stay out of service until you write it back to 0.
+rises, and the lanes stay out of service until you write it back to 0 and the
+TAP's start bit is clear as well.
 
 TIME counts from 0 after rst_n and advances by one every 256 clk cycles. A read
 returns tm_time at the edge at which the core performs the access. A write
@@ -462,11 +464,14 @@ TAP registers
    * - MBIST_START
      - 0010
      - 1
-     - Update-DR with 1 starts MBIST while test_mode is 1
+     - the start bit, captured at Capture-DR. Update-DR loads the bit with
+       the shifted value while test_mode is 1 and with 0 otherwise, so
+       shifting 0 clears it. A rise starts MBIST while test_mode is 1.
    * - MBIST_STATUS
      - 0011
      - 22
-     - [19:0] fail per macro, [20] busy, [21] done, captured at Capture-DR
+     - [19:0] fail per macro, [20] busy, [21] done, captured at Capture-DR.
+       [19:0] read 0 until done.
    * - BYPASS
      - 1111
      - 1

@@ -254,6 +254,7 @@ is given while the core is in reset.
        request, which is performed on the reset values. A write that was
        acknowledged, and whose reg_req fell, before the reset is lost and
        must be repeated. A running MBIST stops, and its status is cleared.
+       A TAP start bit still set when rst_n ends starts a new test.
    * - reg_rst_n
      - The reg_clk side of the handshake returns to idle and reg_ack falls.
        The configuration registers keep their values.
@@ -1125,6 +1126,7 @@ last write.
 
 A scrub pass of 256 accesses starts whenever tm_time[15:0] becomes 0, which is
 every 2^24 cycles or after a write to TIME, and no pass or sweep is running.
+The 0 that rst_n sets starts no pass.
 A gated unit opens its clock gate for it. The URI bank takes any slot in which no lane is granted, and
 when none comes for 63 cycles it reports itself unavailable for one slot and
 takes that. A pass therefore lasts between 512 and 16,384 cycles. The client
@@ -1369,7 +1371,8 @@ The MBIST sequencer (hfc_mbist_ctrl) starts the engines of the four lanes
 (hfc_mbist) and the engine of the URI banks (hfc_bank_mbist), and gathers their
 20 pass/fail bits. The test starts on a rising start request, which is the
 start bit of MBIST_CONTROL or the TAP's start bit, and only the TAP's start
-bit needs test_mode high. rst_n clears the register's bit and trst_n the TAP's,
+bit needs test_mode high. The start request is the OR of the two bits, and a
+test ends, and traffic resumes, only when both are clear. rst_n clears the register's bit and trst_n the TAP's,
 so no power-up state can start a test in service.
 
 The test runs in these steps:
@@ -1386,14 +1389,16 @@ The test runs in these steps:
    read that differs from the expected all-zeros or all-ones word. done and
    the fail bits hold until the next start.
 #. mbist_en stays high until the start request falls. Traffic resumes only
-   after you clear the start bit that began the test. mbist_start and mbist_en
+   after you clear the start bit that began the test, and the other one if it
+   is set. mbist_start and mbist_en
    then fall, and each bank sweeps its SRAM (256 cycles).
 
 All flow contexts and counts are lost, and each flow restarts at REQ_START with
 sequence number 0. A test whose start request falls before done (the start bit
-cleared, trst_n, or test_mode low during a TAP test) stops at once. Each lane
-that has begun its March and each bank then clears its macros with a 256-cycle
-sweep, done does not rise, and traffic resumes after the sweep.
+cleared, trst_n, or test_mode low during a TAP test) stops at once, and done
+does not rise. Each lane that has begun its March, and each bank once mbist_en
+has risen, then clears its macros with a 256-cycle sweep. A stop before
+mbist_en rises leaves the banks as they are, and traffic resumes at once.
 
 A lane's engine begins its March in the first cycle in which mbist_en is high
 and the lane has no functional SRAM access left: no request in flight, no
