@@ -143,6 +143,7 @@ module hfc_parser_fields
   logic [15:0] agent_value;
   logic [15:0] request_pending;
   logic [15:0] request_begin;
+  logic [15:0] method_end;
   logic [15:0] method;
   logic [15:0] uri_begin;
   logic [15:0] uri_value;
@@ -319,11 +320,12 @@ module hfc_parser_fields
   assign host_value    = carry_scan((host_pending & ~is_ws & ~is_crlf) | (at_first & ~is_crlf & {16{pass_phase == 3'd4 && fine == MODE_HOST_VALUE}}), ~is_crlf) & window;
   assign agent_value   = carry_scan((agent_pending & ~is_ws & ~is_crlf) | (at_first & ~is_crlf & {16{pass_phase == 3'd4 && fine == MODE_AGENT_VALUE}}), ~is_crlf) & window;
 
-  // Mark the URI bytes of each request line
+  // Mark the URI bytes of each request line. An SP that is the method's first byte does not end it.
   assign request_pending = carry_scan(request_start_line, is_cr << 1) & window;
   assign request_begin   = request_pending & ~is_crlf;
-  assign method          = carry_scan(request_begin | (at_first & {16{pass_phase == 3'd1 && fine == MODE_METHOD}}), ~((is_sp | is_lf) << 1)) & window;
-  assign uri_begin       = ((method & is_sp) << 1) | (at_first & {16{pass_phase == 3'd1 && fine == MODE_URI}});
+  assign method_end      = is_sp & ~request_begin;
+  assign method          = carry_scan(request_begin | (at_first & {16{pass_phase == 3'd1 && fine == MODE_METHOD}}), ~((method_end | is_lf) << 1)) & window;
+  assign uri_begin       = ((method & method_end) << 1) | (at_first & {16{pass_phase == 3'd1 && fine == MODE_URI}});
   assign uri_value       = carry_scan(uri_begin & ~is_term, ~is_term) & window;
 
   // Hash the last occurrence in each request
@@ -447,9 +449,9 @@ module hfc_parser_fields
     if (!header_end) begin
       if (tail_start == pass_bytes || |(request_pending & last_byte & is_cr))
         next_mode = MODE_REQUEST_START;
-      else if (|(method & last_byte & ~is_sp))
+      else if (|(method & last_byte & ~method_end))
         next_mode = MODE_METHOD;
-      else if (|(method & last_byte & is_sp) || |(uri_value & last_byte))
+      else if (|(method & last_byte & method_end) || |(uri_value & last_byte))
         next_mode = MODE_URI;
       else
         next_mode = MODE_VERSION;
