@@ -58,6 +58,7 @@ module hfc_parser_length
     logic [31:0] appended;
     logic        ended;
     logic        good;
+    logic        restart;
 
     fresh           = |colon;
     carried_leading = carried == MODE_LEADING + 7'(NAME_LENGTH);
@@ -74,6 +75,7 @@ module hfc_parser_length
     count = 5'($countones(digit_run));
     total = (|carried_digits ? 5'(carried - MODE_LENGTH_DIGITS) : 5'd0) + count;
     ended = |finish;
+    restart = |(colon & last_byte);
     good  = |(finish & is_crlf) && (carried_trail || (total >= 5'd1 && total <= 5'd8));
 
     // Append the digit run to the value
@@ -92,13 +94,16 @@ module hfc_parser_length
         appended = appended | 32'(joined >> (4 * (15 - p)));
     next_length  = |digit_run ? appended : start_length;
     next_invalid = fresh ? 1'b0 : base_invalid;
-    if ((ended && !good) || total > 5'd8)
+    if (((ended && !good) || total > 5'd8) && !restart)
       next_invalid = 1'b1;
 
-    // Name the value state at the beat's end
-    if (!(fresh || carried_leading || carried_trail || |carried_digits) || total > 5'd8 || ended)
+    // Name the value state at the beat's end. A colon at the last byte opens a new value, which
+    // replaces one carried into the beat and ended in it.
+    if (restart)
+      next_state = MODE_LEADING + 7'(NAME_LENGTH);
+    else if (!(fresh || carried_leading || carried_trail || |carried_digits) || total > 5'd8 || ended)
       next_state = MODE_SKIP;
-    else if (|(pending & last_byte & is_ws) || |(colon & last_byte))
+    else if (|(pending & last_byte & is_ws))
       next_state = MODE_LEADING + 7'(NAME_LENGTH);
     else if (|(digit_run & last_byte))
       next_state = MODE_LENGTH_DIGITS + 7'(total);
