@@ -102,10 +102,28 @@ module hfc_parser (
   logic [4:0]   pass_seq;
   logic [31:0]  pass_src;
   logic [6:0]   pass_length_state;
+  logic         opened;
+  logic         loose;
+
+  // Start a flow of its own for a beat without in_sos that finds no flow held, which is the rest
+  // of a segment cut by rst_n or a memory test. It is entered as a new connection's first beat, so
+  // it needs no context read and starts at REQ_START with sequence number 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      opened <= 1'b0;
+    else if (head_pop)
+      opened <= 1'b1;
+  end
+
+  assign loose = !opened && !head_sos;
 
   hfc_parser_classes u_classes (
     .clk, .rst_n, .flush,
-    .head_valid, .head_data, .head_bytes, .head_flow, .head_sos, .head_eos, .head_new, .head_src, .head_pop,
+    .head_valid, .head_data, .head_bytes, .head_flow,
+    .head_sos (head_sos || loose),
+    .head_eos,
+    .head_new (head_new || loose),
+    .head_src, .head_pop,
     .take,
     .beat_valid, .beat_data, .beat_bytes, .beat_flow, .beat_sos, .beat_eos, .beat_new, .beat_same, .beat_prior, .beat_src,
     .line_feed, .carriage_return, .hex_value, .size_count, .size_kind, .size_end, .size_found,
