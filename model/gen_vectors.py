@@ -2295,6 +2295,63 @@ def build_segments(run):
         length_spacing_cases(run, traffic)
     for traffic in run.lanes:
         chunk_end_tails(run, traffic)
+    for traffic in run.lanes:
+        parse_rule_cases(run, traffic)
+
+
+def parse_rule_cases(run, traffic):
+    """Send request lines that open with SP, and Content-Length lines whose colon ends a beat
+    right after a value that ended at the beat's first byte."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 4)
+    host = make_host(rng)
+    source = rng.getrandbits(32)
+    flows = iter(rng.sample(range(model.FLOWS), 32))
+
+    def get(uri, lead=b""):
+        return lead + request_bytes(b"GET", uri, [(b"Host", host)])
+
+    # Open request lines with SP at a segment start, behind CR LF, behind a body, as a one-byte
+    # method and with a second SP, each followed by a plain request of the same URI
+    flow = next(flows)
+    uri = uris[0]
+    stream = (get(uri, b" ") + get(uri) + b"\r\n" + get(uri, b" ")
+              + request_bytes(b"POST", uri, [(b"Content-Length", b"3")]) + b"abc" + get(uri, b" ")
+              + b" M " + uri + b" HTTP/1.1\r\n\r\n" + b"  " + uri + b" HTTP/1.1\n\n" + get(uri))
+    traffic.segment(flow, stream, source, True)
+    emit_segments(traffic, flow, stream, source, False, 21)
+
+    # Put the SP at every place of a beat, the last byte among them
+    flow = next(flows)
+    uri = uris[1]
+    traffic.segment(flow, get(uri), source, True)
+    for place in range(BEAT_BYTES):
+        stream = b"\n" * place + get(uri, b" ") + get(uri)
+        traffic.segment(flow, stream, source, False)
+    traffic.segment(flow, b" ", source, False)
+    traffic.segment(flow, b"M " + uri + b" HTTP/1.1\r\n\r\n", source, False)
+
+    # Follow the last Content-Length value in 16-byte beats, in one segment and across segments.
+    # An invalid last value loses the flow until in_new.
+    tail = get(uris[2]) + get(uris[3])
+    heads = [(b"Content-Length: ", b" 5\n\nabcde"), (b"Content-Length:7", b" 5\n\nabcde"),
+             (b"Content-Length:7", b" x\n\n"), (b"Content-Length:7", b"\n\n"),
+             (b"Content-Length:7", b" 123456789\n\n"), (b"Content-Length:9", b" 00000002\r\n\r\nab")]
+    def pieces(length):
+        return [BEAT_BYTES] * (length // BEAT_BYTES) + ([length % BEAT_BYTES] if length % BEAT_BYTES else [])
+
+    line = b"POST " + uris[2] + b" HTTP/1.1\n"
+    middle = b"\nContent-Length:"
+    for first, second in heads:
+        flow = next(flows)
+        rest = second + tail
+        traffic.segment(flow, line + first + middle + rest, source, True,
+                        sizes=pieces(len(line)) + [BEAT_BYTES, BEAT_BYTES] + pieces(len(rest)))
+        traffic.segment(flow, line + first, source, True, sizes=pieces(len(line)) + [BEAT_BYTES])
+        traffic.segment(flow, middle, source, False)
+        traffic.segment(flow, rest, source, False)
+        traffic.segment(flow, get(uris[3]), source, True)
 
 
 def random_body(rng):

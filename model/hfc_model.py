@@ -416,6 +416,12 @@ class LaneParser:
     def __init__(self, lane=0):
         self.lane = lane
         self.flows = {}
+        self.held = None
+
+    def clear(self):
+        """Return every flow to REQ_START with sequence number 0, as rst_n or a memory test does."""
+        self.flows = {}
+        self.held = None
 
     def flow(self, flow):
         if flow not in self.flows:
@@ -425,8 +431,11 @@ class LaneParser:
     def beat(self, flow, data, sos=True, new=False, src=0):
         """Parse the valid bytes of one beat and return the requests that end in it."""
         parser = self.flow(flow)
-        if sos:
-            parser.begin_segment(src, new)
+
+        # Start the rest of a segment cut by a clear as a new connection, with its own in_src
+        if sos or self.held is None:
+            parser.begin_segment(src, new or not sos)
+        self.held = flow
         requests = []
         for byte in data:
             request = parser.feed(byte)
@@ -713,6 +722,18 @@ class Classifier:
 
     def beat(self, lane, flow, data, sos=True, new=False, src=0):
         return self.parsers[lane].beat(flow, data, sos, new, src)
+
+    def erase(self):
+        """Clear every flow context and count, as a memory test does."""
+        for parser in self.parsers:
+            parser.clear()
+        self.clients = [ClientCounter() for _ in self.clients]
+        self.uri_banks = UriBanks(self.uri_banks.banks)
+
+    def core_reset(self):
+        """Return to the state after rst_n and its clearing sweep."""
+        self.erase()
+        self.registers = Registers()
 
     def client_rate(self, request, now):
         return self.clients[request.lane].access(request.src, request.host_hash, now,

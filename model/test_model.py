@@ -108,6 +108,21 @@ def test_request_line_forms():
     assert [request.sequence for request in requests] == [0, 1, 2, 3]
 
 
+def test_request_line_opening_with_space():
+    get = b"GET /zz HTTP/1.1\r\n\r\n"
+    stream = (b" " + get + b" M GET HTTP/1.1\r\n\r\n" + b"\r\n " + get
+              + b"POST /p HTTP/1.1\r\nContent-Length: 2\r\n\r\nab " + get + b"  /two HTTP/1.1\n\n")
+    uris = [model.hash32(b"/zz"), model.hash32(b"GET"), model.hash32(b"/zz"), model.hash32(b"/p"),
+            model.hash32(b"/zz"), model.hash32(b"/two")]
+    requests, _ = parse(stream)
+    assert [request.uri_hash for request in requests] == uris
+    for cut in range(1, len(stream)):
+        parser = model.LaneParser(0)
+        requests = parse(stream[:cut], parser=parser)[0] + parse(stream[cut:], new=False,
+                                                                 parser=parser)[0]
+        assert [request.uri_hash for request in requests] == uris, cut
+
+
 def test_two_requests_in_one_beat():
     requests, _ = parse(b"G /x\n\nG /y\n\n")
     assert [request.uri_hash for request in requests] == [model.hash32(b"/x"),
@@ -173,6 +188,39 @@ def test_content_length_last_occurrence():
     head = b"POST / HTTP/1.1\r\nContent-Length: 4\r\nContent-Length: x\r\n\r\n"
     requests, parser = parse(head + b"body" + b"GET /x HTTP/1.1\r\n\r\n")
     assert len(requests) == 1 and parser.flow(0).state == model.State.LOST
+
+
+def test_content_length_after_value_ended_at_beat_start():
+    tail = b"GET /two HTTP/1.1\n\nGET /three HTTP/1.1\n\n"
+    cases = [(b"Content-Length: ", b" 5\n\nabcde", 3), (b"Content-Length:7", b" 5\n\nabcde", 3),
+             (b"Content-Length:7", b" x\n\n", 1), (b"Content-Length:7", b"\n\n", 1),
+             (b"Content-Length:7", b" 123456789\n\n", 1), (b"Content-Length:1 ", b"2\n\nab", 3),
+             (b"Content-Length: x", b"0\n\n", 3)]
+    for first, second, count in cases:
+        stream = b"POST / HTTP/1.1\n" + first + b"\nContent-Length:" + second + tail
+        for cuts in ([16, 32, 48], [32], [48], [16, 17, 48]):
+            parser = model.LaneParser(0)
+            requests = []
+            for start, end in zip([0] + cuts, cuts + [len(stream)]):
+                requests += parser.beat(0, stream[start:end], True, start == 0, 0)
+            assert len(requests) == count, (first, second, cuts)
+            if count == 3:
+                assert requests[1].uri_hash == model.hash32(b"/two")
+
+
+def test_rest_of_cut_segment_starts_its_own_flow():
+    classifier = model.Classifier()
+    parser = classifier.parsers[1]
+    assert parser.segment(374, b"GET /one HTTP/1.1\r\n\r\n", True, 0xA)[0].sequence == 0
+    assert parser.beat(374, b"GET /cut HTTP/1.", True, False, 0xA) == []
+    for clear in (classifier.erase, classifier.core_reset):
+        clear()
+        requests = parser.beat(374, b"1\r\nHost: cut.example\r\n\r\n", False, False, 0xB)
+        assert [vars_of(request) for request in requests] == [
+            (374, 0, model.hash32(b""), model.host_hash(b"cut.example"), model.HASH16_INIT, 0xB)]
+        requests = parser.segment(374, b"GET /next HTTP/1.1\r\n\r\n", False, 0xC)
+        assert [(request.sequence, request.src) for request in requests] == [(1, 0xC)]
+        assert parser.beat(374, b"GET /cut HTTP/1.", True, False, 0xA) == []
 
 
 def test_nine_digit_length_is_lost_after_verdict():
@@ -606,7 +654,7 @@ APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_f
                               "admission_cases"),
                   "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases",
                                "short_beats_in_bodies", "length_spacing_cases",
-                               "chunk_end_tails")}
+                               "chunk_end_tails", "parse_rule_cases")}
 
 
 def test_appended_cases_leave_earlier_vectors():
