@@ -87,7 +87,7 @@ class Flow:
             self.mode = "RL"
             self.sub = "METHOD"
             self.uri = H32_INIT
-            mode = "RL"
+            return
         if mode == "RL":
             if self.sub == "METHOD":
                 if value == SP:
@@ -254,12 +254,15 @@ def reference(beats):
     flows = {}
     records = []
     src = {}
+    held = None
     for index, beat in enumerate(beats):
         flow_id = beat["flow"]
-        if beat["sos"]:
+        # A beat without in_sos that finds no flow held starts its flow afresh
+        if beat["sos"] or held is None:
             src[flow_id] = beat["src"]
-            if beat["new"] or flow_id not in flows:
+            if beat["new"] or not beat["sos"] or flow_id not in flows:
                 flows[flow_id] = Flow()
+            held = flow_id
         state = flows[flow_id]
         before = len(records)
         for value in beat["data"]:
@@ -648,6 +651,55 @@ def case_shortflows(rng):
     return stream.beats
 
 
+def case_rules(rng):
+    """The rest of a segment before any flow is held, request lines opening with SP, and a
+    Content-Length line after a value that ends at a beat's first byte."""
+    stream = Stream(rng)
+
+    # Start with a segment's rest, then continue its flow, leave it and come back
+    rest = b"1\r\nHost: cut.example\r\n\r\nGET /after HTTP/1.1\r\n\r\n"
+    stream.segment(400, rest, src=0x0C0FFEE0)
+    stream.beats[0]["sos"] = False
+    stream.segment(400, b"GET /next HTTP/1.1\r\n\r\n")
+    stream.segment(401, b"GET /other HTTP/1.1\r\n\r\n", new=True)
+    stream.segment(400, b"GET /back HTTP/1.1\r\n\r\n")
+
+    # Open request lines with SP at a segment start, behind CR LF, behind a body and at every
+    # place in a beat, the last byte among them
+    get = b"GET /zz HTTP/1.1\r\n\r\n"
+    stream.segment(402, b" " + get, new=True)
+    stream.segment(402, b"\r\n " + get)
+    stream.segment(402, b"POST /p HTTP/1.1\r\nContent-Length: 3\r\n\r\nabc " + get)
+    stream.segment(402, b"  /two-sp HTTP/1.1\r\n\r\n")
+    for place in range(16):
+        payload = b"GET /a HTTP/1.1\n\n" + b"\n" * place + b" " + get + b" " + get
+        stream.segment(403 + place % 2, payload, new=True, cuts=[min(16, len(payload))] + [
+            16] * ((len(payload) - 16) // 16) + ([len(payload) % 16] if len(payload) % 16 else []))
+        stream.segment(403 + place % 2, b" M GET HTTP/1.1\r\n\r\n", cuts=[1, 15, 3])
+
+    # Follow a Content-Length line whose colon ends a beat, right after a value that ended at
+    # the beat's first byte, in one segment and across segments
+    tail = b"GET /two HTTP/1.1\n\nGET /three HTTP/1.1\n\n"
+    heads = [
+        (b"Content-Length: ", b" 5\n\nabcde"),
+        (b"Content-Length:7", b" 5\n\nabcde"),
+        (b"Content-Length:7", b" x\n\n"),
+        (b"Content-Length:7", b"\n\n"),
+        (b"Content-Length:7", b" 123456789\n\n"),
+        (b"Content-Length:1 ", b"2\n\nab"),
+        (b"Content-Length: x", b"0\n\n"),
+    ]
+    for number, (first, second) in enumerate(heads):
+        flow_id = 420 + number
+        payload = b"POST / HTTP/1.1\n" + first + b"\nContent-Length:" + second + tail
+        stream.segment(flow_id, payload, new=True)
+        stream.segment(flow_id, payload[:32], new=True)
+        stream.segment(flow_id, payload[32:48])
+        stream.segment(flow_id, payload[48:])
+        stream.segment(flow_id, b"GET /fresh HTTP/1.1\r\n\r\n", new=True)
+    return stream.beats
+
+
 CASES = [
     ("split", case_split, 1),
     ("backtoback", case_backtoback, 2),
@@ -662,6 +714,7 @@ CASES = [
     ("workload", case_workload, 10),
     ("random", case_random, 11),
     ("shortflows", case_shortflows, 13),
+    ("rules", case_rules, 14),
 ]
 
 

@@ -61,6 +61,8 @@ run double
 run workload +latency=3
 run random
 run shortflows +early=3
+run rules
+run rules +stall=25
 run split +stall=25
 run bodies +stall=25
 run chunked +stall=25
