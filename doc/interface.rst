@@ -70,7 +70,8 @@ Clocks, reset and ingress
      - in
      - 128
      - lane L's source key in [32L+31:32L] (an IPv4 address, or a hash of an
-       IPv6 one). Valid with in_sos.
+       IPv6 one). Valid with in_sos, and with the first beat of the rest of a
+       segment cut by rst_n or MBIST.
 
 Verdicts
 --------
@@ -253,8 +254,10 @@ its lane. The sender holds the beat and its marks stable while in_valid is 1
 and in_ready is 0. A segment is a run of beats of one lane from in_sos to
 in_eos with one flow ID. Idle cycles may fall inside a segment, but another
 flow's beat never does. in_new may be 1 only on a segment's first beat. in_src
-is read only with in_sos. in_bytes is 1 to 16, and the bytes at and above it
-are ignored.
+is read with in_sos, and with the first beat that a lane takes of the rest of
+a segment cut by rst_n or MBIST. Keep in_src at the segment's value on every
+beat, so that such a rest is counted for its own client. in_bytes is 1 to 16,
+and the bytes at and above it are ignored.
 
 in_ready is 0 from the first cycle in which the lane is in reset, during the
 clearing sweep, from the start of MBIST until its start bit is cleared, and
@@ -582,8 +585,10 @@ queued. Beats offered after that wait at the port. The test then erases all
 contexts and counters. in_ready rises again after the start bit is cleared, and
 each flow restarts at REQ_START with sequence number 0. A request that was
 split across the test is therefore lost, and its remaining bytes are parsed
-from REQ_START. Send in_new on the next segment of each flow that was open, or
-run MBIST only when no connection is open.
+from REQ_START on the flow of their segment, with the in_src of their first
+beat. The first request that ends in them gets sequence number 0, and the
+flow's next one gets 1. Send in_new on the next segment of each flow that was
+open, or run MBIST only when no connection is open.
 
 Register accesses are served while the test runs. MBIST_STATUS reads busy
 until the test ends. A second write of 1 to MBIST_CONTROL while the bit is set

@@ -254,6 +254,9 @@ is given while the core is in reset.
        request, which is performed on the reset values. A write that was
        acknowledged, and whose reg_req fell, before the reset is lost and
        must be repeated. A running MBIST stops, and its status is cleared.
+       The rest of a segment cut by rst_n is parsed from REQ_START on its
+       own flow with sequence number 0, and its client key is the in_src of
+       its first beat after the reset.
    * - reg_rst_n
      - The reg_clk side of the handshake returns to idle and reg_ack falls.
        The configuration registers keep their values.
@@ -725,7 +728,10 @@ in_sos to the beat with in_eos, both inclusive, and may be a single beat. in_new
 on a segment's first beat starts the flow from the idle state (REQ_START, with
 sequence number 0), and a partial request of that flow is dropped without a
 verdict. A flow not seen since reset also starts at REQ_START with sequence
-number 0.
+number 0. A beat without in_sos that finds no flow held in the parser is the
+rest of a segment cut by rst_n or by MBIST. It starts its own flow (its in_flow,
+with its in_src) at REQ_START with sequence number 0, as a beat with in_sos and
+in_new would.
 
 Parsing rules
 ~~~~~~~~~~~~~
@@ -800,7 +806,8 @@ Lost stream
 
 Client key
    The verdict's client key is the in_src of the segment in which the
-   end-of-headers byte arrived.
+   end-of-headers byte arrived. For the rest of a segment cut by rst_n or
+   MBIST it is the in_src of the rest's first beat.
 
 Legal requests
 ~~~~~~~~~~~~~~
@@ -1390,10 +1397,12 @@ The test runs in these steps:
    then fall, and each bank sweeps its SRAM (256 cycles).
 
 All flow contexts and counts are lost, and each flow restarts at REQ_START with
-sequence number 0. A test whose start request falls before done (the start bit
-cleared, trst_n, or test_mode low during a TAP test) stops at once. Each lane
-that has begun its March and each bank then clears its macros with a 256-cycle
-sweep, done does not rise, and traffic resumes after the sweep.
+sequence number 0. The rest of a segment cut by the test is parsed from
+REQ_START on its own flow, as described under Parser. A test whose start
+request falls before done (the start bit cleared, trst_n, or test_mode low
+during a TAP test) stops at once. Each lane that has begun its March and each
+bank then clears its macros with a 256-cycle sweep, done does not rise, and
+traffic resumes after the sweep.
 
 A lane's engine begins its March in the first cycle in which mbist_en is high
 and the lane has no functional SRAM access left: no request in flight, no
