@@ -2622,6 +2622,46 @@ module hfc_tb;
     end
     traffic.mark_new = 1'b1;
     run_traffic("traffic after MBIST started in a body", 20000);
+    fork test_mbist_cut_segment(); join
+  endtask
+
+  // Start MBIST from MBIST_CONTROL after the first beat of a segment of lane 1 and send the
+  // segment's other beats after the test, without in_sos. They are parsed from REQ_START on the
+  // segment's own flow with sequence number 0.
+  task automatic test_mbist_cut_segment();
+    string       text;
+    logic [31:0] source;
+    logic [31:0] data;
+    int          polls;
+    note("MBIST between the beats of a segment");
+    ready_percent = 100;
+    text = "GET /cut HTTP/1.1\015\nHost: cut.example\015\n\015\n";
+    source = traffic.new_client(1, "cut.example");
+    traffic.queue_request(traffic.plain_request(1, 375, source, traffic.new_uri(1, -1, 1'b1, "g"), "cut.example", ""));
+    run_traffic("request before MBIST between the beats of a segment", 20000);
+    send_segment_start(1, 375, source, text, 1, 1'b0, "segment cut by MBIST");
+
+    // Offer the rest while the test runs, counted from cleared counters
+    reg_write(ADDR_MBIST_CONTROL, 32'h1);
+    while (in_ready[1] !== 1'b0)
+      @(posedge clk);
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    source = traffic.new_client(1, "cut.example");
+    queue_cut_rest(1, 375, source, text, 16, "", "cut.example", "");
+    polls = 0;
+    do begin
+      reg_read(ADDR_MBIST_STATUS, data);
+      polls += 1;
+      if (polls > 100)
+        fail($sformatf("MBIST between the beats of a segment not done after %0d reads, status %08h", polls - 1, data));
+    end while (!data[31]);
+    if (data[19:0] !== 20'h0)
+      fail($sformatf("MBIST between the beats of a segment: MBIST_STATUS %08h", data));
+    if (lane_beats_total[1] != 1)
+      fail($sformatf("lane 1 took %0d beats before the end of the test", lane_beats_total[1]));
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
+    run_traffic("rest of a segment cut by MBIST", 20000);
   endtask
 
   // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a
@@ -2898,6 +2938,7 @@ module hfc_tb;
     end join
 
     fork test_reset_in_bodies(); join
+    fork test_reset_cut_segment(); join
   endtask
 
   // Reset the core while each lane is inside a chunked body on one flow and a Content-Length body
@@ -2956,6 +2997,111 @@ module hfc_tb;
     end
     traffic.mark_new = 1'b1;
     run_traffic("traffic on both flows after rst_n in their bodies", 20000);
+  endtask
+
+  // Queue bytes first to last of a segment's text in 16-byte beats. The segment ends with the
+  // text, and the beat that holds byte header_end - 1 carries the end of headers.
+  function automatic void queue_text(input int lane, input int flow, input logic [31:0] src, input string text,
+                                     input int first, input int last, input bit sos, input bit is_new,
+                                     input int header_end);
+    beat_t beat;
+    int    position;
+    int    take;
+    position = first;
+    while (position < last) begin
+      take = (last - position > 16) ? 16 : last - position;
+      beat.idle   = 0;
+      beat.phase  = 0;
+      beat.sos    = sos && position == first;
+      beat.is_new = is_new && beat.sos;
+      beat.bytes  = take;
+      beat.flow   = 9'(flow);
+      beat.src    = src;
+      for (int i = 0; i < 4; i++)
+        beat.data[32*i +: 32] = traffic.next_filler();
+      for (int i = 0; i < take; i++)
+        beat.data[8*i +: 8] = text[position + i];
+      position += take;
+      beat.eos  = position == text.len();
+      beat.ends = (header_end > position - take && header_end <= position) ? 1 : 0;
+      traffic.beats[lane].push_back(beat);
+    end
+  endfunction
+
+  // Expect the verdict of a request with the given fields, counted by the testbench's own model
+  function automatic void expect_fields(input int lane, input int flow, input int seq, input logic [31:0] src,
+                                        input string uri, input string host, input string agent);
+    expected_t want;
+    want.kind         = CHECK_EXACT;
+    want.rates_known  = 1'b1;
+    want.client_rate  = traffic.client_access(lane, client_key(src, hash32(host, 1'b1)), '0);
+    want.uri_rate     = traffic.uri_access(hash32(uri, 1'b0), '0);
+    want.low          = 1;
+    want.high         = 1;
+    want.end_earliest = 0;
+    want.end_latest   = 0;
+    want.verdict      = make_verdict(9'(flow), seq, 2'd0, 0, hash16(agent));
+    traffic.wanted[lane].push_back(want);
+  endfunction
+
+  // Queue the rest of a cut segment, which is parsed from REQ_START as a request with sequence
+  // number 0 on its own flow and in_src, and then the flow's next request with sequence number 1
+  function automatic void queue_cut_rest(input int lane, input int flow, input logic [31:0] src, input string text,
+                                         input int cut, input string uri, input string host, input string agent);
+    request_t request;
+    queue_text(lane, flow, src, text, cut, text.len(), 1'b0, 1'b0, text.len());
+    expect_fields(lane, flow, 0, src, uri, host, agent);
+    traffic.flow_sequence[lane * 512 + flow] = 1;
+    request = traffic.plain_request(lane, flow, src, traffic.new_uri(lane, -1, 1'b1, "next"), host, "");
+    traffic.queue_request(request);
+  endfunction
+
+  // Send the first beats of a segment and wait until the port has taken them
+  task automatic send_segment_start(input int lane, input int flow, input logic [31:0] src, input string text,
+                                    input int beats, input bit is_new, input string what);
+    int waited;
+    clear_measurements();
+    queue_text(lane, flow, src, text, 0, 16 * beats, 1'b1, is_new, -1);
+    @(negedge clk);
+    traffic_on = 4'hF;
+    waited = 0;
+    while (lane_beats_total[lane] < beats) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 400)
+        fail($sformatf("%s: lane %0d took %0d of %0d beats", what, lane, lane_beats_total[lane], beats));
+    end
+    wait_cycles(24);
+  endtask
+
+  // Cut a segment of lane 1 by rst_n after its first one or two beats, offer its remaining beats
+  // through the reset, and send them after the clearing sweep without in_sos
+  task automatic test_reset_cut_segment();
+    string       text;
+    logic [31:0] source;
+    int          length;
+    ready_percent = 100;
+    text = "GET /cut0 HTTP/1.1\015\nHost: a\015\nUser-Agent: curl/8.0\015\nAccept: */*\015\n\015\n";
+    for (int beats = 1; beats <= 2; beats++) begin
+      length = CORE_RESET_CYCLES + 7 * (beats - 1);
+      note($sformatf("rst_n of %0d cycles after %0d beats of a segment, its rest sent after the sweep", length, beats));
+      source = traffic.new_client(1, "a");
+      send_segment_start(1, 374, source, text, beats, 1'b1, "segment cut by rst_n");
+      @(negedge clk);
+      assert_core_reset();
+      repeat (CORE_RESET_ALLOWANCE + 1) @(negedge clk);
+
+      // The rest of one beat opens with the line .1, and that of two with er-Agent: curl/8.0
+      source = traffic.new_client(1, beats == 1 ? "a" : "");
+      if (beats == 1)
+        queue_cut_rest(1, 374, source, text, 16, "", "a", "curl/8.0");
+      else
+        queue_cut_rest(1, 374, source, text, 32, "curl/8.0", "", "");
+      traffic_on = 4'hF;
+      repeat (length - CORE_RESET_ALLOWANCE - 1) @(negedge clk);
+      rst_n = 1'b1;
+      run_traffic($sformatf("rest of a segment cut by rst_n after %0d beats", beats), 20000);
+    end
   endtask
 
   // Start every run from all three resets
