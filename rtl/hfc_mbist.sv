@@ -220,7 +220,9 @@ module hfc_mbist (
       mbist_fail <= mbist_fail | mismatch;
   end
 
+  // Stay busy while the wrappers still take the BIST port, which is one cycle past the last step,
+  // because a functional access in that cycle would reach the idle BIST port and be lost
   assign mbist_busy = test_state == TEST_DRAIN || test_state == TEST_RUN || test_state == TEST_FLUSH
-                      || test_state == TEST_CLEAR;
+                      || test_state == TEST_CLEAR || bist_select;
 
 endmodule

@@ -42,6 +42,25 @@ module lane_tb;
 
   hfc_lane dut (.*);
 
+  // Expect no functional access at a wrapper that has taken its BIST port, where it would be lost
+  int           switch_errors = 0;
+
+  task automatic check_switched(input string name, input logic select, input logic enable);
+    if (select && enable) begin
+      if (switch_errors < 4)
+        $display("error: functional access to %s at cycle %0d while it takes the BIST port", name, cycle);
+      switch_errors++;
+      errors++;
+    end
+  endtask
+
+  always @(posedge dut.lane_clk) begin
+    check_switched("context macro 0", dut.u_context.u_context0.mbist_en, dut.u_context.u_context0.ce);
+    check_switched("context macro 1", dut.u_context.u_context1.mbist_en, dut.u_context.u_context1.ce);
+    check_switched("counter way 0", dut.u_client_counter.u_way0.mbist_en, dut.u_client_counter.u_way0.ce);
+    check_switched("counter way 1", dut.u_client_counter.u_way1.mbist_en, dut.u_client_counter.u_way1.ce);
+  end
+
   // Beats to send
   typedef struct {
     logic [127:0] data;

@@ -48,6 +48,19 @@ module mbist_tb;
     .rdata (way_rdata[1])
   );
 
+  // Expect busy in every cycle in which the wrappers take the BIST port, because busy is what
+  // holds the lane's functional accesses off them
+  int           select_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && bist_select && !mbist_busy) begin
+      if (select_errors == 0)
+        $display("error: bist_select high while mbist_busy is low");
+      select_errors++;
+      errors++;
+    end
+  end
+
   // Run one test and return its cycle count
   task automatic run_test(output int cycles);
     mbist_start <= 1'b1;
