@@ -109,6 +109,7 @@ module hfc_lane (
   logic         request_busy;
 
   // Memory BIST
+  logic         lane_idle;
   logic         mbist_busy;
   logic         bist_select;
   logic         bist_ce;
@@ -311,6 +312,10 @@ module hfc_lane (
     .request_busy (request_busy)
   );
 
+  // Wait only for the beats and requests that still reach a macro. Credits, URI parts and verdicts
+  // touch no lane macro, and waiting for them would hold the test as long as vd_ready is low.
+  assign lane_idle = !bt_valid && !head_valid && !parser_busy && !context_busy && !context_sweep && !counter_busy;
+
   hfc_mbist u_mbist (
     .clk           (lane_clk),
     .rst_n         (rst_n),
@@ -318,7 +323,7 @@ module hfc_lane (
     .mbist_start   (mbist_start),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
-    .lane_idle     (!ingress_busy && !parser_busy && !context_busy && !counter_busy && !request_busy),
+    .lane_idle     (lane_idle),
     .mbist_busy    (mbist_busy),
     .bist_select   (bist_select),
     .bist_ce       (bist_ce),
