@@ -49,6 +49,7 @@ module hfc_regs (
   logic        port_clear_n;
   logic        ack_flop;
   logic        request_out;
+  logic        request_send;
   logic        request_we;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
@@ -137,11 +138,15 @@ module hfc_regs (
   // Drop the acknowledge as soon as the core enters reset
   assign reg_ack = ack_flop && core_ready;
 
-  // Bring the request to the core clock
+  // Bring the request to the core clock. A short rst_n can end before any reg_clk edge has cleared
+  // request_out, so the request is withheld until the port has left the core reset, or the core
+  // would perform the access again on its reset values.
+  assign request_send = request_out && core_ready;
+
   hfc_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (request_out),
+    .d     (request_send),
     .q     (request_core)
   );
 
