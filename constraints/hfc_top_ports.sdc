@@ -82,7 +82,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Test access port crossings
-# tck is asynchronous to clk. The MBIST start and status pass two-flop synchronizers and the status word is captured only once done is synchronized, so bound each path to one core period and time no hold.
+# tck is asynchronous to clk. The MBIST start and the status request and acknowledge pass two-flop synchronizers, and the status word is held in clk while the TAP takes it behind the synchronized acknowledge, so bound each path to one core period and time no hold.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -26,7 +26,12 @@ module hfc_mbist_ctrl #(
   // status
   output logic [19:0]      fail,
   output logic             busy,
-  output logic             done
+  output logic             done,
+
+  // status word toward tck
+  input  logic             status_request,
+  output logic             status_ack,
+  output logic [21:0]      status_word
 );
 
   localparam int DRAIN_CYCLES = 64;
@@ -46,6 +51,7 @@ module hfc_mbist_ctrl #(
   logic        bank_done;
   logic [BANKS-1:0] bank_fail;
   logic [3:0]  bank_fail_wide;
+  logic        status_request_clk;
 
   // Bring the TAP start to clk
   hfc_sync u_tap_start_sync (
@@ -116,6 +122,27 @@ module hfc_mbist_ctrl #(
         endcase
       end
     end
+  end
+
+  // Copy the status for the TAP on each change of its request, and hold the copy until the next
+  // one, so that the TAP reads busy, done and fail of one cycle
+  hfc_sync u_status_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_request),
+    .q     (status_request_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_ack <= 1'b0;
+    else
+      status_ack <= status_request_clk;
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_request_clk != status_ack)
+      status_word <= {done, busy, fail};
   end
 
   // Test the banks together

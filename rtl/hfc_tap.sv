@@ -8,11 +8,11 @@ module hfc_tap (
   output logic        tdo,
   input  logic        test_mode,
 
-  // memory BIST, start toward clk and status from clk
+  // memory BIST, start toward clk and status word from clk
   output logic        mbist_start,
-  input  logic [19:0] mbist_fail,
-  input  logic        mbist_busy,
-  input  logic        mbist_done
+  output logic        status_request,
+  input  logic        status_ack,
+  input  logic [21:0] status_word
 );
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1484_6001;
@@ -47,9 +47,8 @@ module hfc_tap (
   logic [31:0] data_shift;
   logic [31:0] data_shifted;
   logic        start_flag;
-  logic [1:0]  status_sync;
-  logic        busy_tck;
-  logic        done_tck;
+  logic        status_ack_tck;
+  logic [21:0] status_tck;
 
   // Step the state machine
   always_comb begin
@@ -81,16 +80,23 @@ module hfc_tap (
       state <= next_state;
   end
 
-  // Bring BIST status to tck
-  hfc_sync #(.WIDTH(2)) u_status_sync (
+  // Take the BIST status word when its acknowledge arrives, and ask for the next one at once
+  hfc_sync u_status_ack_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     ({mbist_done, mbist_busy}),
-    .q     (status_sync)
+    .d     (status_ack),
+    .q     (status_ack_tck)
   );
 
-  assign busy_tck = status_sync[0];
-  assign done_tck = status_sync[1];
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_request <= 1'b0;
+      status_tck     <= '0;
+    end else if (status_ack_tck == status_request) begin
+      status_request <= !status_request;
+      status_tck     <= status_word;
+    end
+  end
 
   // Load the instruction register
   always_ff @(posedge tck or negedge trst_n) begin
@@ -131,7 +137,7 @@ module hfc_tap (
           case (instruction)
             IR_IDCODE:       data_shift <= IDCODE_VALUE;
             IR_MBIST_START:  data_shift <= {31'd0, start_flag};
-            IR_MBIST_STATUS: data_shift <= {10'd0, done_tck, busy_tck, done_tck ? mbist_fail : 20'd0};
+            IR_MBIST_STATUS: data_shift <= {10'd0, status_tck};
             default:         data_shift <= '0;
           endcase
         end

@@ -90,6 +90,9 @@ module hfc_top #(
   logic [19:0]            mbist_fail;
   logic                   mbist_busy;
   logic                   mbist_done;
+  logic                   tap_status_request;
+  logic                   tap_status_ack;
+  logic [21:0]            tap_status_word;
 
   // Banks of 128 entries need their own wrapper
   if (URI_BANKS != 2 && URI_BANKS != 4) begin : g_bank_count_check
@@ -362,10 +365,10 @@ module hfc_top #(
     .tdi         (tdi),
     .tdo         (tdo),
     .test_mode   (test_mode),
-    .mbist_start (tap_mbist_start),
-    .mbist_fail  (mbist_fail),
-    .mbist_busy  (mbist_busy),
-    .mbist_done  (mbist_done)
+    .mbist_start    (tap_mbist_start),
+    .status_request (tap_status_request),
+    .status_ack     (tap_status_ack),
+    .status_word    (tap_status_word)
   );
 
   // Memory BIST
@@ -385,7 +388,10 @@ module hfc_top #(
     .bank_rdata     (bank_rdata),
     .fail           (mbist_fail),
     .busy           (mbist_busy),
-    .done           (mbist_done)
+    .done           (mbist_done),
+    .status_request (tap_status_request),
+    .status_ack     (tap_status_ack),
+    .status_word    (tap_status_word)
   );
 
 endmodule

@@ -134,8 +134,9 @@ report = "build/signoff/$lane_run/report.json"
 # Handshakes of the register port and the TAP's MBIST start and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_mbist_ctrl.busy", "u_mbist_ctrl.done"]
-reason = "one-bit handshake and status levels, each through a two-flop synchronizer in the receiving domain"
+from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_tap.status_request", "u_mbist_ctrl.status_ack"]
+gated_by = ["u_regs.u_core_reset_sync.q"]
+reason = "one-bit handshake levels, each through a two-flop synchronizer in the receiving domain; the register request is gated by the port's synchronized copy of rst_n, a reg_clk flop, so the core sees no request that the port held from before a core reset"
 
 # Words held while the synchronized handshake reads them
 [[crossing]]
@@ -151,9 +152,9 @@ reason = "the read word is held while the acknowledge is up, and the port takes 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_ctrl.fail"]
-to = ["u_tap.data_shift"]
-reason = "the fail bits stop changing when MBIST is done, and the TAP captures them only once done is synchronized"
+from = ["u_mbist_ctrl.status_word"]
+to = ["u_tap.status_tck"]
+reason = "busy, done and the fail bits are copied into one clk word when a TAP request arrives, the word is held until the next request, and the TAP takes it only behind the synchronized acknowledge"
 
 # Resets, each into the synchronizers of its domain
 [[crossing]]

@@ -17,6 +17,7 @@ module tb_tap;
   logic        test_mode = 1'b0;
 
   logic        tap_start;
+  logic        register_start = 1'b0;
   logic        lane_start;
   logic        mbist_en;
   logic [3:0]  lane_done = '0;
@@ -28,6 +29,9 @@ module tb_tap;
   logic [19:0] fail;
   logic        busy;
   logic        done;
+  logic        status_request;
+  logic        status_ack;
+  logic [21:0] status_word;
   logic [BANKS-1:0] available;
   logic [4*BANKS-1:0] result_lanes;
   logic [16*BANKS-1:0] result_base;
@@ -46,16 +50,16 @@ module tb_tap;
     .tdi         (tdi),
     .tdo         (tdo),
     .test_mode   (test_mode),
-    .mbist_start (tap_start),
-    .mbist_fail  (fail),
-    .mbist_busy  (busy),
-    .mbist_done  (done)
+    .mbist_start    (tap_start),
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_word    (status_word)
   );
 
   hfc_mbist_ctrl #(.BANKS(BANKS)) dut_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
-    .register_start (1'b0),
+    .register_start (register_start),
     .tap_start      (tap_start),
     .lane_start     (lane_start),
     .mbist_en       (mbist_en),
@@ -68,7 +72,10 @@ module tb_tap;
     .bank_rdata     (bank_rdata),
     .fail           (fail),
     .busy           (busy),
-    .done           (done)
+    .done           (done),
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_word    (status_word)
   );
 
   for (genvar i = 0; i < BANKS; i++) begin : g_bank
@@ -248,6 +255,37 @@ module tb_tap;
       $display("ERROR: banks not cleared after MBIST");
       errors++;
     end
+
+    // Restart the failed test from the register with the TAP waiting in Capture-DR and tck stopped,
+    // and capture right after done and the fail bits have cleared. The word must be the old
+    // test's or the new one's, never done with the new fail bits.
+    $display("tb_tap: status captured at a restart");
+    shift(1'b1, 64'h3, 4, value);
+    move(1'b1);
+    move(1'b0);
+    @(posedge clk);
+    register_start <= 1'b1;
+    @(posedge clk);
+    while (done)
+      @(posedge clk);
+    begin
+      bit out_bit;
+      value = '0;
+      move(1'b0);
+      for (int i = 0; i < 22; i++) begin
+        tck_cycle(i == 21, 1'b0, out_bit);
+        value[i] = out_bit;
+      end
+      move(1'b1);
+      move(1'b0);
+    end
+    checks++;
+    if (value[21:0] !== {2'b10, 20'h10000} && value[21:0] !== {2'b01, 20'h00000}) begin
+      $display("ERROR: status %06h captured at a restart mixes two words", value[21:0]);
+      errors++;
+    end
+    register_start <= 1'b0;
+    repeat (300) @(posedge clk);
 
     // Stop a test part way when test_mode falls
     shift(1'b1, 64'h2, 4, value);
