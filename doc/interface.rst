@@ -467,6 +467,7 @@ TAP registers
      - 0011
      - 22
      - [19:0] fail per macro, [20] busy, [21] done, captured at Capture-DR
+       as one word of a single clk cycle, at most four tck cycles old
    * - BYPASS
      - 1111
      - 1
@@ -578,7 +579,11 @@ MBIST during traffic
 
 A start of MBIST while traffic runs drops in_ready on all lanes. The requests
 whose last header byte was already accepted finish, and their verdicts are
-queued. Beats offered after that wait at the port. The test then erases all
+queued. A verdict may wait on vd_* through the whole test. A request that
+still waits for a credit when the URI banks enter the test (64 cycles after
+the start), because earlier verdicts wait on vd_*, is counted at its URI bank
+after the start bit is cleared, so its URI rate counts from the cleared bank,
+and its verdict follows then. Beats offered after that wait at the port. The test then erases all
 contexts and counters. in_ready rises again after the start bit is cleared, and
 each flow restarts at REQ_START with sequence number 0. A request that was
 split across the test is therefore lost, and its remaining bytes are parsed
@@ -605,8 +610,9 @@ Resets during a register transfer
        rises, which is after the core has left reset. If reg_req is still
        high when the port side is released, the port takes it as a new
        request and the core performs it on the reset values. A host that saw
-       reg_ack before the reset and dropped reg_req is not served again, so
-       its write is lost and must be repeated.
+       reg_ack before the reset and dropped reg_req is not served again, even
+       where rst_n ends before the port has sampled reg_req low, so its write
+       is lost and must be repeated.
    * - reg_rst_n at any phase
      - reg_ack falls by the second reg_clk edge of the reset, and the port
        returns to idle. An access that the port had captured is performed by

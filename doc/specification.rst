@@ -211,8 +211,12 @@ start are cleared asynchronously by the core reset. Holding rst_n for 8 cycles
 gives twice the four edges of this path, and the assertion is seen by all flops
 even when it misses an edge. rst_n also reaches a synchronizer in reg_clk,
 which is asserted at once and released two reg_clk edges after rst_n rises.
-While it is asserted, reg_ack is held at 0 and the port side of the register
-handshake is cleared.
+While it is asserted, reg_ack is held at 0, the port side of the register
+handshake is cleared at the next reg_clk edge, and the request to the core is
+withheld. An rst_n of 8 cycles can end before that edge, and the core then
+leaves reset while the port still holds its request, which the core never
+sees because the withheld request stays 0 until the port has been cleared.
+8 clk cycles therefore cover the register handshake as well.
 
 reg_rst_n asserts its synchronizer at once, which also clears the acknowledge
 synchronizer. The port's reg_clk flops take the reset at the next edge and
@@ -1358,9 +1362,14 @@ registers listed in the interface document.
 
 The start bit is a tck flop that Update-DR sets only while test_mode is 1, and
 Test-Logic-Reset or trst_n clears it. It reaches clk through a
-synchronizer. Busy and done reach tck through synchronizers, and the fail bits
-are captured only when the synchronized done is set, because they are stable
-from then on.
+synchronizer. Busy, done and the fail bits reach tck together as one 22-bit
+word. The TAP toggles a request, which reaches clk through a synchronizer. At
+the request the sequencer copies the three fields into a clk register and
+returns the toggle as its acknowledge, which reaches tck through a
+synchronizer. The TAP takes the word into a tck register when the acknowledge
+arrives and toggles the request at the same edge. The clk register holds still
+from the copy until the next request arrives, so Capture-DR always reads busy,
+done and fail of one clk cycle, at most four tck cycles old.
 
 Memory BIST
 -----------
@@ -1375,8 +1384,9 @@ so no power-up state can start a test in service.
 The test runs in these steps:
 
 #. The sequencer raises mbist_start to all lanes. Each lane drops in_ready,
-   finishes its requests in flight through the functional SRAM ports, and
-   offers no URI part later than 32 cycles after mbist_start rises.
+   finishes the beats and requests that it holds through the functional SRAM
+   ports, and offers their URI parts no later than 32 cycles after
+   mbist_start rises, except a part that waits for a credit.
 #. 64 cycles after mbist_start, the sequencer raises mbist_en. Each SRAM
    wrapper takes its BIST path, and the engines run March C- on their macros
    at 1.0 GHz. The bank engine tests all banks at once in 2,560 cycles. The
@@ -1396,12 +1406,25 @@ that has begun its March and each bank then clears its macros with a 256-cycle
 sweep, done does not rise, and traffic resumes after the sweep.
 
 A lane's engine begins its March in the first cycle in which mbist_en is high
-and the lane has no functional SRAM access left: no request in flight, no
-context write-back waiting and no clearing sweep. A test started within 256
-cycles of the end of rst_n therefore begins the lanes' Marches when the sweep
-after the reset has ended. A stop before a lane has begun its March leaves that
-lane's macros as they are, the lane does not sweep again, and its in_ready
-rises when its own sweep after the reset ends, as without the test.
+and the lane has no functional SRAM access left: no beat in its ingress buffer
+or aligner, no request in the parser or the client counter, no context
+write-back waiting and no clearing sweep. A test started within 256 cycles of
+the end of rst_n therefore begins the lanes' Marches when the sweep after the
+reset has ended. A stop before a lane has begun its March leaves that lane's
+macros as they are, the lane does not sweep again, and its in_ready rises when
+its own sweep after the reset ends, as without the test. The lane's functional
+ports stay off its macros until the cycle after the wrappers have left the BIST
+path.
+
+A request whose verdict waits on vd_*, or whose URI part waits for a credit or
+for its count, does not delay the March, so the test ends with done however
+long vd_ready stays low. A URI part that the crossbar grants before mbist_en
+rises is counted before the test. A part offered later, such as that of a
+request whose credit frees only after mbist_en has risen, waits in the
+crossbar until the test has ended and its bank has swept the macro, and is
+then counted in the cleared bank. The client rate of such a request is the one
+counted before the test, and its verdict follows after the start request has
+fallen.
 
 Verdict
 =======
