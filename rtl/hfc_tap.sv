@@ -80,7 +80,8 @@ module hfc_tap (
       state <= next_state;
   end
 
-  // Take the BIST status word when its acknowledge arrives, and ask for the next one at once
+  // Take the BIST status word when its acknowledge arrives, and ask for the next one at once. The
+  // request leaves trst_n at 1, so the first word taken after a TAP reset is one that clk has copied.
   hfc_sync u_status_ack_sync (
     .clk   (tck),
     .rst_n (trst_n),
@@ -90,7 +91,7 @@ module hfc_tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_request <= 1'b0;
+      status_request <= 1'b1;
       status_tck     <= '0;
     end else if (status_ack_tck == status_request) begin
       status_request <= !status_request;
