@@ -2163,6 +2163,56 @@ module hfc_tb;
         note("MBIST report");
         check_mbist_report();
     end join
+
+    fork test_tap_capture_at_restart(); join
+  endtask
+
+  // Restart the test that check_mbist_report finished from MBIST_CONTROL while the TAP waits in
+  // Capture-DR of MBIST_STATUS with tck stopped, and capture at the first tck edge after the start
+  // has cleared done and the fail bits. The word must be the finished test's or the new test's,
+  // never a mix of the two.
+  task automatic test_tap_capture_at_restart();
+    logic [19:0] expected;
+    logic [63:0] captured;
+    logic [31:0] data;
+    bit          bit_out;
+    int          waited;
+    note("TAP capture of MBIST_STATUS at a restart");
+    expected = $test$plusargs("sram128_fault") ? 20'h03333 : 20'h0;
+    wait_core_ready("after the test before the restart");
+    reg_read(ADDR_MBIST_STATUS, data);
+    if (data !== {12'h800, expected})
+      fail($sformatf("MBIST_STATUS %08h before the restart, expected %08h", data, {12'h800, expected}));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    fork
+      reg_write(ADDR_MBIST_CONTROL, 32'h1);
+      begin
+        waited = 0;
+        while (in_ready !== 4'h0) begin
+          @(posedge clk);
+          waited += 1;
+          if (waited > 400)
+            fail("restart under a TAP capture: in_ready did not fall");
+        end
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    join
+    captured = '0;
+    for (int i = 0; i < 22; i++) begin
+      tap_step(i == 21, 1'b0, bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    note($sformatf("TAP MBIST status captured at the restart %06h", captured[21:0]));
+    if (captured[21:0] !== {2'b10, expected} && captured[21:0] !== {2'b01, 20'h0})
+      fail($sformatf("TAP MBIST status %06h at a restart mixes two words: expected %06h or %06h", captured[21:0],
+                     {2'b10, expected}, {2'b01, 20'h0}));
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
+    wait_core_ready("after the restart under a TAP capture");
+    expect_mbist_idle("after the restart under a TAP capture was stopped");
   endtask
 
   // Send one request many times on one flow of a lane
@@ -2351,6 +2401,8 @@ module hfc_tb;
         wait_core_ready("after MBIST through the register");
     end join
 
+    fork test_counter_sets_after_mbist("after a complete test"); join
+
     // Expect every flow to restart at sequence 0 and every count at 1
     fork begin
         traffic.clear_model();
@@ -2479,6 +2531,80 @@ module hfc_tb;
     end join
 
     fork test_mbist_in_body(); join
+    fork test_mbist_verdicts_held(); join
+  endtask
+
+  // Send new clients A, B and A into every client set of every lane, A and B differing only in a
+  // tag bit. The test leaves every set empty, so A must hit at its second request in every set.
+  task automatic test_counter_sets_after_mbist(input string what);
+    request_t    request;
+    logic [31:0] host_hash;
+    logic [31:0] key;
+    string       path [4];
+    note($sformatf("new clients A, B, A in every client set %s", what));
+    wait_core_ready($sformatf("before the client sets %s", what));
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    host_hash = hash32("sets.example", 1'b1);
+    for (int lane = 0; lane < 4; lane++)
+      path[lane] = traffic.new_uri(lane, -1, 1'b1, "sets");
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 256; set++)
+        for (int i = 0; i < 3; i++) begin
+          key = 32'hC000_0000 | (32'(lane) << 24) | 32'(set) | (i == 1 ? 32'h0001_0000 : 32'h0);
+          request = traffic.plain_request(lane, 300 + lane, key ^ rotl32(host_hash, 16), path[lane],
+                                          "sets.example", "");
+          traffic.queue_request(request);
+        end
+    run_traffic($sformatf("client sets %s", what), 20000);
+  endtask
+
+  // Start MBIST while verdicts wait on vd_*. Lane 0 holds the verdict of its one request until
+  // the test is done. Lane 1 takes five requests of one URI, four of them on credits and one
+  // overdrawn, with three more waiting at its port, and its vd_ready rises 1,000 cycles into the
+  // test. The fifth request's credit frees only after the banks have entered the test, so its
+  // URI part is counted in the cleared bank after the test, where it and the three later
+  // requests count from 1 again.
+  task automatic test_mbist_verdicts_held();
+    request_t    request;
+    logic [31:0] uri_hash;
+    string       path;
+    note("MBIST with verdicts held on vd_* and requests waiting for credits");
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    ready_percent = 100;
+    hold_verdicts = 4'b0011;
+    request = traffic.plain_request(0, 100, traffic.new_client(0, "held.example"),
+                                    traffic.new_uri(0, -1, 1'b1, "held"), "held.example", "");
+    traffic.queue_request(request);
+    path = traffic.new_uri(1, -1, 1'b1, "credit");
+    uri_hash = hash32(path, 1'b0);
+    for (int i = 0; i < 8; i++) begin
+      if (i == MAX_REQUESTS_IN_FLIGHT - 1)
+        traffic.uri_count[int'(uri_hash[9:0])] = 0;
+      request = traffic.plain_request(1, 120 + i, traffic.new_client(1, "credit.example"), path,
+                                      "credit.example", "");
+      traffic.queue_request(request);
+    end
+    clear_measurements();
+    @(negedge clk);
+    traffic_on = 4'hF;
+    wait_cycles(300);
+    if (vd_valid[0] !== 1'b1)
+      fail("lane 0 shows no verdict to hold");
+    if (end_queue[1].size() != MAX_REQUESTS_IN_FLIGHT)
+      fail($sformatf("lane 1 took %0d requests with its verdicts held, expected %0d", end_queue[1].size(),
+                     MAX_REQUESTS_IN_FLIGHT));
+    fork
+      run_register_mbist("with verdicts held and requests waiting for credits");
+      begin
+        wait_cycles(1000);
+        hold_verdicts[1] = 1'b0;
+      end
+    join
+    hold_verdicts = 4'b0000;
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
+    run_traffic("verdicts held and requests waiting for credits through MBIST", 20000);
   endtask
 
   // Build a request with a chunked body of 26-byte chunks, or with a Content-Length body of as
@@ -2898,6 +3024,65 @@ module hfc_tb;
     end join
 
     fork test_reset_in_bodies(); join
+    fork test_reset_in_register_phases(); join
+  endtask
+
+  // Hold rst_n for its minimum length in each phase of a register transfer:
+  //   0  before the port has sampled reg_req
+  //   1  after the port has sampled it, before reg_ack
+  //   2  after reg_ack, with reg_req held high until the port is out of the reset
+  //   3  after reg_ack and reg_req low, ending before the port has sampled reg_req low
+  // Phases 1 to 3 begin just after a reg_clk edge, so the core leaves the reset before the port
+  // sees another edge.
+  // In phases 0 to 2 the port takes reg_req as a new request after the reset, which is performed
+  // on the reset values and acknowledged. In phase 3 the access is lost, and the register must
+  // hold its reset value. A write of MBIST_CONTROL that is lost must not start a test.
+  task automatic reset_in_register_phase(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                                         input logic [31:0] reset_value, input int phase);
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       what;
+    what = $sformatf("rst_n in phase %0d of a %s of %02h", phase, write ? "write" : "read", addr);
+    @(negedge reg_clk);
+    reg_start(write, addr, data);
+    if (phase >= 1) begin
+      @(posedge reg_clk);
+      #0.5;
+    end
+    if (phase >= 2)
+      while (reg_ack !== 1'b1) begin
+        @(posedge reg_clk);
+        #0.5;
+      end
+    if (phase == 3)
+      reg_req = 1'b0;
+    core_reset(CORE_RESET_CYCLES, 0);
+    if (phase < 3) begin
+      reg_finish(value, 3 * REG_TIMEOUT);
+      expected = write ? 32'h0 : reset_value;
+      if (!write && value !== expected)
+        fail($sformatf("%s: the read returned %08h, expected %08h", what, value, expected));
+    end
+    wait_core_ready(what);
+    expected = (write && phase < 3) ? data : reset_value;
+    reg_expect(addr, expected, what);
+    reg_expect(ADDR_MBIST_STATUS, 32'h0, what);
+    if (addr == ADDR_MBIST_CONTROL && expected != 32'h0) begin
+      reg_write(ADDR_MBIST_CONTROL, 32'h0);
+      wait_core_ready($sformatf("%s, after the test was stopped", what));
+    end
+  endtask
+
+  task automatic test_reset_in_register_phases();
+    note("rst_n of minimum length in each phase of a register transfer");
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_in_register_phase(1'b1, ADDR_HALF_LIFE, 32'h0000_0A0B, HALF_LIFE_RESET, phase);
+      reset_in_register_phase(1'b1, ADDR_T_LIMIT, 32'h0000_1234, T_LIMIT_RESET, phase);
+      write_setting(ADDR_T_LIMIT, 32'h0000_1234);
+      reset_in_register_phase(1'b0, ADDR_T_LIMIT, 32'h0, T_LIMIT_RESET, phase);
+    end
+    reset_in_register_phase(1'b1, ADDR_MBIST_CONTROL, 32'h1, 32'h0, 3);
+    settle_config();
   endtask
 
   // Reset the core while each lane is inside a chunked body on one flow and a Content-Length body
