@@ -1397,7 +1397,9 @@ The test runs in these steps:
    the fail bits hold until the next start.
 #. mbist_en stays high until the start request falls. Traffic resumes only
    after you clear the start bit that began the test. mbist_start and mbist_en
-   then fall, and each bank sweeps its SRAM (256 cycles).
+   then fall, and each bank sweeps its SRAM (256 cycles). A bank's sweep that
+   still runs when the next test raises mbist_en ends there, and that test's
+   end starts a new one.
 
 All flow contexts and counts are lost, and each flow restarts at REQ_START with
 sequence number 0. A test whose start request falls before done (the start bit

@@ -137,11 +137,15 @@ module hfc_uri_bank (
       test_select <= mbist_en;
   end
 
-  // Clear every word after reset and after a test, which may have stopped part way
+  // Clear every word after reset and after a test, which may have stopped part way. A sweep still
+  // running when a new test begins ends as mbist_en rises, because the wrapper takes the BIST port
+  // at that edge and the test's own end starts a full sweep again.
   always_ff @(posedge engine_clk) begin
     if (!rst_n || (test_select && !mbist_en)) begin
       sweep_active  <= 1'b1;
       sweep_address <= '0;
+    end else if (mbist_en) begin
+      sweep_active <= 1'b0;
     end else if (sweep_active) begin
       sweep_address <= sweep_address + 8'd1;
       if (sweep_address == 8'hFF)

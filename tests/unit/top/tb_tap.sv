@@ -78,6 +78,13 @@ module tb_tap;
     .status_word    (status_word)
   );
 
+  // Offer a grant to every available bank while grant_on is set, as the crossbar would
+  logic        grant_on = 1'b0;
+  logic [31:0] grant_hash;
+
+  always @(posedge clk)
+    grant_hash <= $urandom;
+
   for (genvar i = 0; i < BANKS; i++) begin : g_bank
     hfc_uri_bank u_bank (
       .clk           (clk),
@@ -87,12 +94,12 @@ module tb_tap;
       .mbist_en      (mbist_en),
       .half_life     (6'd20),
       .tm_time       (32'h0000_0100),
-      .pending       (1'b0),
+      .pending       (grant_on),
       .available     (available[i]),
-      .grant_valid   (1'b0),
-      .grant_lanes   (4'd0),
+      .grant_valid   (grant_on && available[i]),
+      .grant_lanes   (4'b0001),
       .grant_pointer (2'd0),
-      .grant_hash    (32'd0),
+      .grant_hash    ({grant_hash[31:2], 2'(i)}),
       .result_lanes  (result_lanes[4*i +: 4]),
       .result_base   (result_base[16*i +: 16]),
       .result_rank   (result_rank[8*i +: 8]),
@@ -105,6 +112,20 @@ module tb_tap;
 
     assign dirty[i] = |{u_bank.u_sram.u_macro.memory[0], u_bank.u_sram.u_macro.memory[77],
                         u_bank.u_sram.u_macro.memory[200], u_bank.u_sram.u_macro.memory[255]};
+  end
+
+  // Expect no functional access at a bank wrapper that has taken its BIST port
+  int switch_errors = 0;
+
+  for (genvar i = 0; i < BANKS; i++) begin : g_switch_check
+    always @(posedge g_bank[i].u_bank.engine_clk) begin
+      if (g_bank[i].u_bank.u_sram.mbist_en && g_bank[i].u_bank.u_sram.ce) begin
+        if (switch_errors == 0)
+          $display("ERROR: functional access to bank %0d while it takes the BIST port", i);
+        switch_errors++;
+        errors++;
+      end
+    end
   end
 
   // Stand in for the lanes' engines
@@ -242,7 +263,12 @@ module tb_tap;
     // Run MBIST on good memories, then with a stuck bit in bank 2
     $display("tb_tap: MBIST with test_mode = 1");
     test_mode = 1'b1;
+    $display("tb_tap: clean run with grants offered across both switches");
+    grant_on = 1'b1;
     run_mbist("clean run", 20'h00000);
+    repeat (300) @(posedge clk);
+    grant_on = 1'b0;
+    repeat (8) @(posedge clk);
     g_bank[2].u_bank.u_sram.u_macro.plant_fault(8'd77, 13, 1'b1);
     run_mbist("bank 2 stuck at 1", 20'h40000);
     g_bank[2].u_bank.u_sram.u_macro.clear_fault();
