@@ -579,16 +579,18 @@ MBIST during traffic
 
 A start of MBIST while traffic runs drops in_ready on all lanes. The requests
 whose last header byte was already accepted finish, and their verdicts are
-queued. A verdict may wait on vd_* through the whole test. A request that
-still waits for a credit when the URI banks enter the test (64 cycles after
-the start), because earlier verdicts wait on vd_*, is counted at its URI bank
-after the start bit is cleared, so its URI rate counts from the cleared bank,
-and its verdict follows then. Beats offered after that wait at the port. The test then erases all
+queued. Beats offered after that wait at the port. The test then erases all
 contexts and counters. in_ready rises again after the start bit is cleared, and
 each flow restarts at REQ_START with sequence number 0. A request that was
 split across the test is therefore lost, and its remaining bytes are parsed
 from REQ_START. Send in_new on the next segment of each flow that was open, or
 run MBIST only when no connection is open.
+
+A verdict may wait on vd_* through the whole test. A request that still waits
+for a credit when the URI banks enter the test (64 cycles after the start),
+because earlier verdicts wait on vd_*, is counted at its URI bank after the
+start bit is cleared, so its URI rate counts from the cleared bank, and its
+verdict follows then.
 
 Register accesses are served while the test runs. MBIST_STATUS reads busy
 until the test ends. A second write of 1 to MBIST_CONTROL while the bit is set
