@@ -473,7 +473,8 @@ TAP registers
    * - MBIST_STATUS
      - 0011
      - 22
-     - [19:0] fail per macro, [20] busy, [21] done, captured at Capture-DR.
+     - [19:0] fail per macro, [20] busy, [21] done, captured at Capture-DR
+       as one word of a single clk cycle, at most four tck cycles old.
        [19:0] read 0 until done.
    * - BYPASS
      - 1111
@@ -595,6 +596,12 @@ beat. The first request that ends in them gets sequence number 0, and the
 flow's next one gets 1. Send in_new on the next segment of each flow that was
 open, or run MBIST only when no connection is open.
 
+A verdict may wait on vd_* through the whole test. A request that still waits
+for a credit when the URI banks enter the test (64 cycles after the start),
+because earlier verdicts wait on vd_*, is counted at its URI bank after the
+start bit is cleared, so its URI rate counts from the cleared bank, and its
+verdict follows then.
+
 Register accesses are served while the test runs. MBIST_STATUS reads busy
 until the test ends. A second write of 1 to MBIST_CONTROL while the bit is set
 starts nothing.
@@ -615,8 +622,9 @@ Resets during a register transfer
        rises, which is after the core has left reset. If reg_req is still
        high when the port side is released, the port takes it as a new
        request and the core performs it on the reset values. A host that saw
-       reg_ack before the reset and dropped reg_req is not served again, so
-       its write is lost and must be repeated.
+       reg_ack before the reset and dropped reg_req is not served again, even
+       where rst_n ends before the port has sampled reg_req low, so its write
+       is lost and must be repeated.
    * - reg_rst_n at any phase
      - reg_ack falls by the second reg_clk edge of the reset, and the port
        returns to idle. An access that the port had captured is performed by

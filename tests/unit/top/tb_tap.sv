@@ -17,6 +17,7 @@ module tb_tap;
   logic        test_mode = 1'b0;
 
   logic        tap_start;
+  logic        register_start = 1'b0;
   logic        lane_start;
   logic        mbist_en;
   logic [3:0]  lane_done = '0;
@@ -28,6 +29,9 @@ module tb_tap;
   logic [19:0] fail;
   logic        busy;
   logic        done;
+  logic        status_request;
+  logic        status_ack;
+  logic [21:0] status_word;
   logic [BANKS-1:0] available;
   logic [4*BANKS-1:0] result_lanes;
   logic [16*BANKS-1:0] result_base;
@@ -46,16 +50,16 @@ module tb_tap;
     .tdi         (tdi),
     .tdo         (tdo),
     .test_mode   (test_mode),
-    .mbist_start (tap_start),
-    .mbist_fail  (fail),
-    .mbist_busy  (busy),
-    .mbist_done  (done)
+    .mbist_start    (tap_start),
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_word    (status_word)
   );
 
   hfc_mbist_ctrl #(.BANKS(BANKS)) dut_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
-    .register_start (1'b0),
+    .register_start (register_start),
     .tap_start      (tap_start),
     .lane_start     (lane_start),
     .mbist_en       (mbist_en),
@@ -68,8 +72,18 @@ module tb_tap;
     .bank_rdata     (bank_rdata),
     .fail           (fail),
     .busy           (busy),
-    .done           (done)
+    .done           (done),
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_word    (status_word)
   );
+
+  // Offer a grant to every available bank while grant_on is set, as the crossbar would
+  logic        grant_on = 1'b0;
+  logic [31:0] grant_hash;
+
+  always @(posedge clk)
+    grant_hash <= $urandom;
 
   for (genvar i = 0; i < BANKS; i++) begin : g_bank
     hfc_uri_bank u_bank (
@@ -80,12 +94,12 @@ module tb_tap;
       .mbist_en      (mbist_en),
       .half_life     (6'd20),
       .tm_time       (32'h0000_0100),
-      .pending       (1'b0),
+      .pending       (grant_on),
       .available     (available[i]),
-      .grant_valid   (1'b0),
-      .grant_lanes   (4'd0),
+      .grant_valid   (grant_on && available[i]),
+      .grant_lanes   (4'b0001),
       .grant_pointer (2'd0),
-      .grant_hash    (32'd0),
+      .grant_hash    ({grant_hash[31:2], 2'(i)}),
       .result_lanes  (result_lanes[4*i +: 4]),
       .result_base   (result_base[16*i +: 16]),
       .result_rank   (result_rank[8*i +: 8]),
@@ -98,6 +112,20 @@ module tb_tap;
 
     assign dirty[i] = |{u_bank.u_sram.u_macro.memory[0], u_bank.u_sram.u_macro.memory[77],
                         u_bank.u_sram.u_macro.memory[200], u_bank.u_sram.u_macro.memory[255]};
+  end
+
+  // Expect no functional access at a bank wrapper that has taken its BIST port
+  int switch_errors = 0;
+
+  for (genvar i = 0; i < BANKS; i++) begin : g_switch_check
+    always @(posedge g_bank[i].u_bank.engine_clk) begin
+      if (g_bank[i].u_bank.u_sram.mbist_en && g_bank[i].u_bank.u_sram.ce) begin
+        if (switch_errors == 0)
+          $display("ERROR: functional access to bank %0d while it takes the BIST port", i);
+        switch_errors++;
+        errors++;
+      end
+    end
   end
 
   // Stand in for the lanes' engines
@@ -235,7 +263,12 @@ module tb_tap;
     // Run MBIST on good memories, then with a stuck bit in bank 2
     $display("tb_tap: MBIST with test_mode = 1");
     test_mode = 1'b1;
+    $display("tb_tap: clean run with grants offered across both switches");
+    grant_on = 1'b1;
     run_mbist("clean run", 20'h00000);
+    repeat (300) @(posedge clk);
+    grant_on = 1'b0;
+    repeat (8) @(posedge clk);
     g_bank[2].u_bank.u_sram.u_macro.plant_fault(8'd77, 13, 1'b1);
     run_mbist("bank 2 stuck at 1", 20'h40000);
     g_bank[2].u_bank.u_sram.u_macro.clear_fault();
@@ -248,6 +281,37 @@ module tb_tap;
       $display("ERROR: banks not cleared after MBIST");
       errors++;
     end
+
+    // Restart the failed test from the register with the TAP waiting in Capture-DR and tck stopped,
+    // and capture right after done and the fail bits have cleared. The word must be the old
+    // test's or the new one's, never done with the new fail bits.
+    $display("tb_tap: status captured at a restart");
+    shift(1'b1, 64'h3, 4, value);
+    move(1'b1);
+    move(1'b0);
+    @(posedge clk);
+    register_start <= 1'b1;
+    @(posedge clk);
+    while (done)
+      @(posedge clk);
+    begin
+      bit out_bit;
+      value = '0;
+      move(1'b0);
+      for (int i = 0; i < 22; i++) begin
+        tck_cycle(i == 21, 1'b0, out_bit);
+        value[i] = out_bit;
+      end
+      move(1'b1);
+      move(1'b0);
+    end
+    checks++;
+    if (value[21:0] !== {2'b10, 20'h10000} && value[21:0] !== {2'b01, 20'h00000}) begin
+      $display("ERROR: status %06h captured at a restart mixes two words", value[21:0]);
+      errors++;
+    end
+    register_start <= 1'b0;
+    repeat (300) @(posedge clk);
 
     // Stop a test part way when test_mode falls
     shift(1'b1, 64'h2, 4, value);
