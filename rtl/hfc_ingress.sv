@@ -32,6 +32,8 @@ module hfc_ingress (
   input  logic         beat_step,
   input  logic         chunks_done,
   input  logic [8:0]   chunks_done_flow,
+  input  logic         segment_done,
+  input  logic [3:0]   data_beats,
   input  logic         rq_done,
 
   output logic         ingress_busy
@@ -51,6 +53,8 @@ module hfc_ingress (
   localparam logic [2:0]  LINE_OTHER = 3'd4;
   localparam logic [31:0] CONTENT_START  = "cont";
   localparam logic [31:0] TRANSFER_START = "tran";
+  localparam logic [47:0] CONTENT_NAME   = "conten";
+  localparam logic [47:0] TRANSFER_NAME  = "transf";
 
   // Byte codes kept with a beat: the letters of cont and tran in any case, and LF
   localparam logic [2:0] CODE_OTHER = 3'd0;
@@ -185,6 +189,7 @@ module hfc_ingress (
   framing_t     framing_entering;
   framing_t     framing_segment;
   logic [1:0][3:0] name_resume;
+  logic [1:0]   name_resume_any;
   logic         hit_announced;
   logic         hit_length;
   logic         hit_body;
@@ -222,7 +227,7 @@ module hfc_ingress (
   starts_t      last_starts;
   logic [1:0]   resume_count;
 
-  // Body mark of every flow, for flows that the history no longer holds
+  // Marks of every flow, for flows that the history no longer holds
   logic [FLOWS-1:0] flow_mark;
   logic         mark_write;
   logic [8:0]   mark_flow;
@@ -235,9 +240,27 @@ module hfc_ingress (
   logic         body_entering;
   logic         body_now;
 
+  // Chunk data known ahead for one chunked flow, from the loop's count at each segment end
+  logic         known_valid;
+  logic [8:0]   known_flow;
+  logic [3:0]   known_beats;
+  logic [3:0]   known_record;
+  logic         known_lookup;
+  logic [3:0]   records_made;
+  logic [3:0]   records_reported;
+  logic         report_match;
+  logic [3:0]   known_base;
+  logic         known_own;
+  logic         kept_entering;
+  logic         segment_kept;
+  logic [3:0]   segment_beats;
+  logic         inside_data;
+  logic [15:0]  line_ends;
+
   // Late read for a segment whose flow was not offered in the cycle before
   logic         late_read;
   logic [1:0][3:0] late_resume;
+  logic [1:0]   late_resume_any;
   framing_t     late_framing;
   logic         late_announced;
   logic         late_length;
@@ -262,11 +285,6 @@ module hfc_ingress (
     logic [7:0] letter;
     letter = transfer ? TRANSFER_START[8*(3 - index) +: 8] : CONTENT_START[8*(3 - index) +: 8];
     return code == code_of(letter);
-  endfunction
-
-  // A request with these bytes behind it may announce a body
-  function automatic logic announces(input framing_t state);
-    return state.body || state.length || state.chunked || state.line[1:0] != 2'd0;
   endfunction
 
   // Charge a beat with the loop cycles that it can cost
@@ -352,15 +370,16 @@ module hfc_ingress (
 
   assign history_assumed = in_sos && !in_new && !(lookup_known && lookup_hit != '0);
 
-  // Mark every LF that could end an empty line
+  // Mark every LF that could end an empty line, outside chunk data known ahead
   always_comb begin
-    incoming_ends[0] = byte_valid[0] && byte_lf[0] && (before_lf || before_lf_cr);
-    incoming_ends[1] = byte_valid[1] && byte_lf[1] && (byte_lf[0] || (byte_cr[0] && before_lf));
+    line_ends[0] = byte_valid[0] && byte_lf[0] && (before_lf || before_lf_cr);
+    line_ends[1] = byte_valid[1] && byte_lf[1] && (byte_lf[0] || (byte_cr[0] && before_lf));
     for (int i = 2; i < 16; i++)
-      incoming_ends[i] = byte_valid[i] && byte_lf[i] && (byte_lf[i-1] || (byte_cr[i-1] && byte_lf[i-2]));
+      line_ends[i] = byte_valid[i] && byte_lf[i] && (byte_lf[i-1] || (byte_cr[i-1] && byte_lf[i-2]));
   end
 
-  assign incoming_end = |incoming_ends;
+  assign incoming_ends = line_ends & ~{16{inside_data}};
+  assign incoming_end  = |incoming_ends;
 
   // Count request ends held in the buffer
   always_comb begin
@@ -733,8 +752,9 @@ module hfc_ingress (
   end
 
   // Find the state that a segment's first beat continues: the history's entry, else the flow's
-  // mark read in the cycle before, where a set mark counts as a body. A flow not read ahead is
-  // looked up one cycle late instead (see late_read).
+  // mark read in the cycle before, where a set mark counts as every mark and a name start carried
+  // from the segment before is judged from the beat's first bytes. A flow not read ahead is looked
+  // up one cycle late instead (see late_read).
   always_comb begin
     framing_t looked_up;
     looked_up = '0;
@@ -747,9 +767,12 @@ module hfc_ingress (
       framing_entering = FRAMING_UNKNOWN;
     else if (lookup_hit != '0)
       framing_entering = framing_looked_up;
-    else if (lookup_known && !lookup_mark)
-      framing_entering = FRAMING_NEW;
-    else
+    else if (!lookup_mark) begin
+      framing_entering         = FRAMING_UNKNOWN;
+      framing_entering.body    = 1'b0;
+      framing_entering.length  = name_resume_any[0];
+      framing_entering.chunked = name_resume_any[1];
+    end else
       framing_entering = FRAMING_UNKNOWN;
   end
 
@@ -819,6 +842,26 @@ module hfc_ingress (
     end
   end
 
+  // Match the first bytes against the rest of a name start of any carried length, none included, for
+  // a flow whose line state was not kept. Two letters more than the marks use are compared, which
+  // keeps lines such as TE and Control out, and a beat too short to tell counts as a match.
+  always_comb begin
+    logic [7:0] letter;
+    logic       fits;
+    for (int w = 0; w < 2; w++) begin
+      name_resume_any[w] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        fits = 1'b1;
+        for (int j = 0; j < 6 - m; j++) begin
+          letter = w == 1 ? TRANSFER_NAME[8*(5 - m - j) +: 8] : CONTENT_NAME[8*(5 - m - j) +: 8];
+          if (5'(j) < in_bytes && (in_data[8*j +: 8] | 8'h20) != letter)
+            fits = 1'b0;
+        end
+        name_resume_any[w] = name_resume_any[w] || fits;
+      end
+    end
+  end
+
   // Gather the hit entry's state first, so that the beat's bytes only select
   always_comb begin
     hit_announced = 1'b0;
@@ -838,11 +881,11 @@ module hfc_ingress (
   end
 
   assign announced_entering = !in_new && lookup_known && (lookup_hit != '0 ? hit_announced || |(hit_line & name_resume)
-                                                                            : lookup_mark);
+                                                                            : lookup_mark || |name_resume_any);
   assign length_entering    = !in_new && lookup_known && (lookup_hit != '0 ? hit_length || |(hit_line[0] & name_resume[0])
-                                                                            : lookup_mark);
+                                                                            : lookup_mark || name_resume_any[0]);
   assign chunked_entering   = !in_new && lookup_known && (lookup_hit != '0 ? hit_chunked || |(hit_line[1] & name_resume[1])
-                                                                            : lookup_mark);
+                                                                            : lookup_mark || name_resume_any[1]);
   assign body_entering      = !in_new && lookup_known && (lookup_hit != '0 ? hit_body : lookup_mark);
   assign completes          = name_resume[framing_now.line[2]][framing_now.line[1:0]];
   assign announced_now      = in_sos ? announced_entering : framing_now.length || framing_now.chunked || completes;
@@ -858,7 +901,7 @@ module hfc_ingress (
     incoming_kind.clears        = announced_now && |(incoming_ends & ~{14'd0, {2{history_assumed}}});
     incoming_kind.length_decision  = length_now;
     incoming_kind.chunked_decision = chunked_now;
-    incoming_kind.chunk_body    = body_now;
+    incoming_kind.chunk_body    = body_now && !inside_data;
     incoming_kind.follows_end   = end_before;
   end
 
@@ -872,7 +915,7 @@ module hfc_ingress (
   // Keep each flow's marks from its last segment
   assign mark_write = record;
   assign mark_flow  = entry[last_entry].flow;
-  assign mark_value = announces(framing_now);
+  assign mark_value = framing_now.body || framing_now.length || framing_now.chunked;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -913,8 +956,10 @@ module hfc_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (accept && in_sos)
-      late_resume <= name_resume;
+    if (accept && in_sos) begin
+      late_resume     <= name_resume;
+      late_resume_any <= name_resume_any;
+    end
   end
 
   always_comb begin
@@ -922,13 +967,17 @@ module hfc_ingress (
       late_framing = framing_looked_up;
     else if (lookup_mark)
       late_framing = FRAMING_UNKNOWN;
-    else
-      late_framing = FRAMING_NEW;
+    else begin
+      late_framing         = FRAMING_UNKNOWN;
+      late_framing.body    = 1'b0;
+      late_framing.length  = late_resume_any[0];
+      late_framing.chunked = late_resume_any[1];
+    end
   end
 
-  assign late_announced = lookup_hit != '0 ? hit_announced || |(hit_line & late_resume) : lookup_mark;
-  assign late_length    = lookup_hit != '0 ? hit_length || |(hit_line[0] & late_resume[0]) : lookup_mark;
-  assign late_chunked   = lookup_hit != '0 ? hit_chunked || |(hit_line[1] & late_resume[1]) : lookup_mark;
+  assign late_announced = lookup_hit != '0 ? hit_announced || |(hit_line & late_resume) : lookup_mark || |late_resume_any;
+  assign late_length    = lookup_hit != '0 ? hit_length || |(hit_line[0] & late_resume[0]) : lookup_mark || late_resume_any[0];
+  assign late_chunked   = lookup_hit != '0 ? hit_chunked || |(hit_line[1] & late_resume[1]) : lookup_mark || late_resume_any[1];
   assign late_body      = lookup_hit != '0 ? hit_body : lookup_mark;
 
   always_comb begin
@@ -938,6 +987,62 @@ module hfc_ingress (
     late_kind.chunked_decision = late_chunked;
     late_kind.chunk_body    = late_body;
     late_kind.follows_end   = entry[last_entry].kind.follows_end;
+  end
+
+  // Keep the chunk data known for one chunked flow, as whole beats of data behind its last recorded
+  // segment end. A segment of that flow counts its beats against them, and its end takes them off.
+  // The loop's count at a segment's last beat replaces them unless a later segment end of the flow
+  // has been recorded since. Segment ends are recorded and reported in the same order, so a report
+  // matches the record of the same number.
+  assign report_match = segment_done && known_flow == chunks_done_flow && known_record == records_reported;
+  assign known_base   = report_match ? data_beats : known_beats;
+  assign known_own    = known_valid && known_flow == mark_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known_valid      <= 1'b0;
+      records_made     <= 4'd0;
+      records_reported <= 4'd0;
+    end else begin
+      if (record)
+        records_made <= records_made + 4'd1;
+      if (count == 2'd0 && flight_head == flight_tail)
+        records_reported <= records_made;
+      else if (segment_done)
+        records_reported <= records_reported + 4'd1;
+      if (!accept_enable)
+        known_valid <= 1'b0;
+      else if (record && framing_now.body && (known_own || !known_valid || known_beats == 4'd0))
+        known_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record && (known_own || ((!known_valid || known_beats == 4'd0) && framing_now.body))) begin
+      known_flow   <= mark_flow;
+      known_beats  <= known_own && segment_kept && known_base > segment_beats ? known_base - segment_beats : 4'd0;
+      known_record <= records_made;
+    end else if (report_match)
+      known_beats <= data_beats;
+  end
+
+  always_ff @(posedge clk) begin
+    known_lookup <= known_flow == in_flow;
+  end
+
+  // Take the beats of a segment that lie inside known chunk data as plain beats
+  assign kept_entering = known_valid && known_lookup && lookup_known && !in_new;
+  assign inside_data   = in_sos ? kept_entering && known_beats != 4'd0
+                                : segment_kept && known_valid && known_beats > segment_beats;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !accept_enable) begin
+      segment_kept  <= 1'b0;
+      segment_beats <= 4'd0;
+    end else if (accept) begin
+      segment_kept  <= in_sos ? kept_entering : segment_kept;
+      segment_beats <= in_sos ? 4'd1 : segment_beats + 4'(segment_beats != 4'd15);
+    end
   end
 
   // Present the head beat

@@ -82,6 +82,8 @@ module hfc_lane (
   logic         beat_step;
   logic         chunks_done;
   logic [8:0]   chunks_done_flow;
+  logic         segment_done;
+  logic [3:0]   data_beats;
   logic         parser_busy;
   logic         context_busy;
 
@@ -164,6 +166,8 @@ module hfc_lane (
     .beat_step      (beat_step),
     .chunks_done    (chunks_done),
     .chunks_done_flow (chunks_done_flow),
+    .segment_done   (segment_done),
+    .data_beats     (data_beats),
     .ingress_busy   (ingress_busy)
   );
 
@@ -224,6 +228,8 @@ module hfc_lane (
     .beat_step      (beat_step),
     .chunks_done    (chunks_done),
     .chunks_done_flow (chunks_done_flow),
+    .segment_done   (segment_done),
+    .data_beats     (data_beats),
     .parser_busy    (parser_busy)
   );
 

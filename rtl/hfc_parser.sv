@@ -35,6 +35,8 @@ module hfc_parser (
   output logic         beat_step,
   output logic         chunks_done,
   output logic [8:0]   chunks_done_flow,
+  output logic         segment_done,
+  output logic [3:0]   data_beats,
   output logic         parser_busy
 );
 
@@ -134,7 +136,9 @@ module hfc_parser (
     .loop_busy,
     .loop_step,
     .chunks_done,
-    .chunks_done_flow
+    .chunks_done_flow,
+    .segment_done,
+    .data_beats
   );
 
   hfc_parser_fields u_fields (

@@ -80,7 +80,9 @@ module hfc_parser_loop
   output logic         loop_busy,
   output logic         loop_step,
   output logic         chunks_done,
-  output logic [8:0]   chunks_done_flow
+  output logic [8:0]   chunks_done_flow,
+  output logic         segment_done,
+  output logic [3:0]   data_beats
 );
 
   loop_mode_t  mode;
@@ -923,6 +925,18 @@ module hfc_parser_loop
     else
       chunks_done <= perform && eoh_valid && (trailer_pass || (header_pass && !chunked_header));
     chunks_done_flow <= entering ? beat_flow : flow;
+  end
+
+  // Report each segment's last beat, with the whole beats of chunk data that follow it (at most 15)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      segment_done <= 1'b0;
+    else
+      segment_done <= take && beat_eos;
+    if (next_mode != LOOP_CHUNK_DATA)
+      data_beats <= 4'd0;
+    else
+      data_beats <= next_remaining[27:8] != 20'd0 ? 4'd15 : next_remaining[7:4];
   end
 
   // Register the pass for the field stage

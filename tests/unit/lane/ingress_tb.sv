@@ -40,6 +40,8 @@ module ingress_tb;
   logic         beat_step;
   logic         chunks_done = 1'b0;
   logic [8:0]   chunks_done_flow = 9'd0;
+  logic         segment_done = 1'b0;
+  logic [3:0]   data_beats = 4'd0;
 
   hfc_ingress dut (.*, .ingress_hold(1'b0));
 
@@ -493,6 +495,24 @@ module ingress_tb;
       $display("ingress: %0d beats, %0d throttled cycles", accepted_beats, throttled_cycles);
       if (accepted_beats != beats || throttled_cycles != 0) begin
         $display("error: header-only traffic held");
+        errors++;
+      end
+    end
+
+    $display("ingress: a flow that misses the history after a segment cut inside a name is not held");
+    begin
+      int beats;
+      accepted_beats   = 0;
+      throttled_cycles = 0;
+      queue_text("GET /t HTTP/1.1|Host: h|Tra", 9'd40, 1'b1);
+      for (int f = 0; f < 17; f++)
+        queue_text("GET /o HTTP/1.1|Host: h|Accept-Language: en-US,en||", 9'(41 + f), 1'b1);
+      queue_text("ceparent: 00-01|Connection: close||GET /u HTTP/1.1|Host: h|Accept: text/html||", 9'd40, 1'b0);
+      beats = send_queue.size();
+      wait_drained();
+      $display("ingress: %0d beats, %0d throttled cycles", accepted_beats, throttled_cycles);
+      if (accepted_beats != beats || throttled_cycles != 0) begin
+        $display("error: a continued flow taken as marked");
         errors++;
       end
     end
