@@ -235,14 +235,49 @@ def name_start_request(rng, uri, host, agent):
     return request_bytes(rng.choice((b"GET", b"HEAD")), uri, headers)
 
 
+def framing_name_get(rng, uri, host, length):
+    """A header-only GET of the given length with Host, Connection, Cache-Control, Cookie, TE and
+    Traceparent in random order, the Cookie value taking up the length. None if the URI and host
+    leave no room."""
+    headers = [(b"Host", host)] + [(name, rng.choice(values)) for name, values in INGRESS_NAMES]
+    rng.shuffle(headers)
+    fill = length - len(request_bytes(b"GET", uri, headers))
+    cookie = [index for index, (name, _) in enumerate(headers) if name == b"Cookie"][0]
+    fill += len(headers[cookie][1])
+    if fill < 3:
+        return None
+    headers[cookie] = (b"Cookie", b"s=" + bytes(rng.choice(URI_CHARACTERS) for _ in range(fill - 2)))
+    return request_bytes(b"GET", uri, headers)
+
+
+# Chunk data of an upload: text lines of 20 to 80 bytes ended by CR LF, or bytes of which a tenth
+# are CR or LF
+TEXT_CHARACTERS = b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789 ,.;:-"
+BINARY_CHARACTERS = bytes(byte for byte in range(256) if byte not in (0x0A, 0x0D))
+
+
+def text_lines(rng, size):
+    data = b""
+    while len(data) < size:
+        data += bytes(rng.choice(TEXT_CHARACTERS) for _ in range(rng.randint(18, 78))) + b"\r\n"
+    return data[:size]
+
+
+def line_end_bytes(rng, size):
+    return bytes(rng.choice(b"\r\n") if rng.random() < 0.1 else rng.choice(BINARY_CHARACTERS)
+                 for _ in range(size))
+
+
 def chunked_upload(rng, uri, host, agent):
-    """A POST with a chunked body of large chunks, as an upload sends it."""
+    """A POST with a chunked body of large chunks, as an upload sends it, each chunk's data text
+    lines or bytes dense with line ends."""
     head = request_bytes(b"POST", uri, [(b"Host", host), (b"User-Agent", agent),
                                         (b"Transfer-Encoding", b"chunked")])
     body = b""
     for _ in range(rng.randint(6, 12)):
         size = rng.randint(128, 512)
-        body += b"%x\r\n" % size + bytes(rng.choice(URI_CHARACTERS) for _ in range(size)) + b"\r\n"
+        data = text_lines(rng, size) if rng.random() < 0.5 else line_end_bytes(rng, size)
+        body += b"%x\r\n" % size + data + b"\r\n"
     return head + body + b"0\r\n\r\n"
 
 
@@ -269,6 +304,25 @@ def build_ingress(run):
             return padded_stream([long_request(rng, rng.choice(uris), host, agent)
                                   for _ in range(rng.randint(4, 10))])
 
+        # Draw two to four GETs of 205 to 255 bytes, the last two of lengths that fill whole segments
+        def framing_name_stream():
+            host = rng.choice(hosts)
+            lengths = [rng.randint(205, 255) for _ in range(rng.randint(0, 2))]
+            while True:
+                last = rng.randint(205, 255)
+                fill = -(sum(lengths) + last) % 64
+                fill += 64 * ((205 - fill + 63) // 64)
+                if fill <= 255:
+                    lengths += [last, fill]
+                    break
+            requests = []
+            for length in lengths:
+                text = None
+                while text is None:
+                    text = framing_name_get(rng, rng.choice(uris), host, length)
+                requests.append(text)
+            return b"".join(requests)
+
         def send(flow, piece, phase, idle=0):
             traffic.segment(flow, piece, source_of[flow], flow not in started, idle, phase)
             started.add(flow)
@@ -292,18 +346,19 @@ def build_ingress(run):
             for offset in range(0, len(stream), 64):
                 send(flow, stream[offset:offset + 64], 1)
 
-        # Phase 2: seventeen flows in turn, more than the line-end history holds
+        # Phase 2: seventeen flows in turn, more than the line-end history holds, with header lines
+        # that begin like cont or tran and are cut anywhere by segment ends
         group = flows[8:25]
-        streams = {flow: plain_stream() for flow in group}
+        streams = {flow: framing_name_stream() for flow in group}
         while any(streams.values()):
             for flow in group:
                 if streams[flow]:
                     send(flow, streams[flow][:64], 2)
                     streams[flow] = streams[flow][64:]
 
-        # Phase 3: thirty-two flows in random order
+        # Phase 3: thirty-two flows in random order, the same requests
         group = flows[8:40]
-        streams = {flow: plain_stream() for flow in group}
+        streams = {flow: framing_name_stream() for flow in group}
         while any(streams.values()):
             flow = rng.choice([flow for flow in group if streams[flow]])
             send(flow, streams[flow][:64], 3)
@@ -540,24 +595,17 @@ class FloodPool:
         return None
 
     def content_get(self, size=None):
-        """A GET with Content-Type, Content-Encoding and Content-Language and no body, 53 bytes or
-        more. For an exact size the URI takes the length."""
+        """The shortest GET with Content-Type, Content-Encoding and Content-Language and no body: a
+        Host header besides them, the shortest values and a URI of 5 to 34 bytes, which takes the
+        length for an exact size."""
         rng = self.rng
         for _ in range(200):
-            uri, host, agent = rng_pick(rng, self.uris, self.hosts, AGENTS + FLOOD_AGENTS)
-            headers = [(b"Host", host), (b"User-Agent", agent),
-                       (b"Content-Type", rng.choice(CONTENT_TYPES)),
-                       (b"Content-Encoding", rng.choice(CONTENT_ENCODINGS)),
-                       (b"Content-Language", rng.choice(CONTENT_LANGUAGES))]
+            headers = [(b"Host", rng.choice(self.hosts)), (b"Content-Type", b"text/csv"),
+                       (b"Content-Encoding", b"br"), (b"Content-Language", b"en")]
             rng.shuffle(headers)
-            if size is not None:
-                length = size - len(request_bytes(b"GET", b"", headers))
-                if not 4 <= length <= 40:
-                    continue
-                uri = make_uri(rng, self.lane, False, length, length)
-            text = request_bytes(b"GET", uri, headers)
-            if len(text) >= 53:
-                return text
+            length = rng.randint(5, 34) if size is None else size - len(request_bytes(b"GET", b"", headers))
+            if 5 <= length <= 34:
+                return request_bytes(b"GET", make_uri(rng, self.lane, False, length, length), headers)
         return None
 
     def plain_get(self, size=None):
@@ -649,8 +697,8 @@ def content_header_phase(run, traffic):
     pool = FloodPool(rng, traffic.lane)
 
     def stream():
-        requests = [pool.content_get() for _ in range(rng.randint(4, 10))]
-        return fitted_stream(rng, requests, pool.content_get, 150, 200)
+        requests = [pool.content_get() for _ in range(rng.randint(6, 14))]
+        return fitted_stream(rng, requests, pool.content_get, 112, 140)
 
     flood_phase(run, traffic, 13, 8, stream)
 
