@@ -309,7 +309,8 @@ ingress keeps these quantities:
    * - E(b)
      - the possible request ends of beat b. These are the valid byte positions
        i where byte i is LF and byte i-1 is LF, or byte i-1 is CR and byte i-2
-       is LF.
+       is LF. A beat inside known chunk data (see Requests with a body) has
+       none.
    * - history
      - the bytes before the first byte of b. Inside a segment they are the
        last bytes of the previous beat, and a segment with in_new has none. A
@@ -407,7 +408,8 @@ such beats waits for these cycles in the parser's FIFOs. The ingress therefore
 keeps the backlog U, the loop cycles still owed for the beats that it has
 accepted, and closes the port while U is above the limit U_max. The port is
 otherwise never held for a beat's content, so a chunked upload or a framing
-header costs the port only the cycles by which the loop falls behind.
+header costs the port only the cycles by which the charges of its beats run
+ahead of the loop.
 
 Each accepted beat b is charged an upper bound c(b) of its loop cycles, one
 cycle after it is accepted, from the codes kept with the beat:
@@ -426,7 +428,9 @@ cycle after it is accepted, from the codes kept with the beat:
    * - a beat with a possible end, of a request with only a chunked mark
      - 3 + R + S, where R is 1 if bytes follow the first possible end, and S
        is 0 if L' is 1 and the byte after the end is not a 0, else L'
-   * - a beat of a flow with the chunk mark
+   * - a beat inside known chunk data
+     - 1
+   * - any other beat of a flow with the chunk mark
      - 1 + L
    * - any other beat
      - 1
@@ -517,14 +521,38 @@ Chunk end
 Flows
    At in_eos the marks and the line state are stored with the flow's line
    ends in the history table, and a 512-bit table keeps for every flow whether
-   it ended its last segment with a mark or a begun name. A segment with in_new
-   starts with no mark. A continued flow takes its state from the history
-   table, or else every mark from the flow's bit. The bit is read for the flow
-   offered in each cycle and serves the next cycle like the history lookup. A
-   flow that was not offered in the cycle before, as when a segment's first
-   beat arrives at an idle port, has no lookup ready. Its first beat is taken
-   without marks and charged from the lookup made as it is accepted, one cycle
-   later than other beats.
+   it ended its last segment with a length, chunked or chunk mark. A segment
+   with in_new starts with no mark. A continued flow takes its state from the
+   history table, or else every mark if the flow's bit is set. A flow whose
+   bit is clear may have ended its last segment anywhere in a line, so its
+   first beat sets the length mark if its first bytes can be the rest of
+   conten after none to three of its letters (conten, onten, nten or ten),
+   and the chunked mark likewise for transf. A beat too short to tell counts
+   as a match. Every name that the parser takes as Content-Length or
+   Transfer-Encoding begins with these six letters, and lines such as TE,
+   Connection, Traceparent or Cache-Control cut anywhere do not. The bit is
+   read for the flow offered in each cycle and serves the next cycle like the
+   history lookup. A flow that was not offered in the cycle before, as when a
+   segment's first beat arrives at an idle port, has no lookup ready. Its
+   first beat is taken without marks and charged from the lookup made as it
+   is accepted, one cycle later than other beats.
+Known chunk data
+   The loop reports the last beat of each segment with the whole beats of
+   chunk data that follow it, which is the count of bytes left in the current
+   chunk divided by 16, at most 15. The ingress keeps such a count for one
+   flow with the chunk mark, as beats behind the flow's last segment end,
+   together with the flow ID and the number of that segment end. Segment ends
+   are numbered modulo 16 as they are recorded, and the loop finishes them in
+   the same order, so a report replaces the count only when it carries the
+   number of the kept flow's last segment end. A report can only raise the
+   count, because a beat holds at most 16 bytes. A segment of the kept flow
+   without in_new, whose flow was looked up in the cycle before, counts its
+   beats against the count, and a beat whose position in the segment is below
+   the count lies inside known chunk data. At the segment's in_eos its beats
+   are taken off the count, and any other segment of the kept flow sets it to
+   0. Another flow with the chunk mark takes the place at its in_eos when the
+   count is 0, and the place is emptied while enable is 0. Every byte of a
+   beat inside known chunk data is data that the loop skips in one pass.
 
 With U_max, a request beat accepted behind any backlog waits at most
 U_max - U_0 cycles in the parser's FIFOs, where U_0 is the backlog of traffic
@@ -1617,38 +1645,56 @@ line rate over phases 1 to 5, counted from the first offer to the last
 acceptance. The workload run holds phases 1, 2, 3, 5 and 8 to it, and the
 sign-off's goal on chunked_upload_line_share holds phase 4.
 
+Plain requests are GETs and HEADs with Host and User-Agent headers, and with
+an Accept header in half of them. The last request of a flow's stream is
+lengthened by an X-Pad header where that fills its last segment. URIs are 1
+to 40 bytes long unless stated.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 70 22
 
    * - Phase
      - Load, 64-byte segments unless stated
+     - Requests (bytes)
    * - 1
-     - eight flows of header-only requests with Connection, Cache-Control,
-       Cookie, TE and Traceparent headers in random order
+     - eight flows of header-only GETs and HEADs with Host, User-Agent and
+       three to five of Connection, Cache-Control, Cookie, TE and
+       Traceparent, in random order
+     - 124 to 365
    * - 2
-     - seventeen flows in turn, more than the history table holds
+     - seventeen flows in turn, more than the history table holds, of
+       header-only GETs with Host, Connection, Cache-Control, Cookie, TE and
+       Traceparent in random order
+     - 205 to 255
    * - 3
-     - thirty-two flows in random order
+     - the requests of phase 2 on thirty-two flows in random order
+     - 205 to 255
    * - 4
-     - eight flows in random order, one of them a chunked upload (chunks of
-       128 to 512 bytes)
+     - eight flows in random order, one of them a chunked upload of 6 to 12
+       chunks of 128 to 512 bytes, whose data are CR LF text lines of 20 to
+       80 bytes in half of the chunks and bytes of which a tenth are CR or LF
+       in the others, and plain requests on the other flows
+     - upload head 92 to 141, plain 66 to 227
    * - 5
      - eight flows, each opened by a POST with a Content-Length body, then
        plain requests, in 16-byte segments
+     - 69 to 169
 
 Two more loads follow. Phase 8, held to 0.995 in the run, sends plain requests
 on eight flows after each of them has finished a chunked upload (in phase 9),
-so that a chunk mark that outlives its body would show. Phase 7 (phase 6 holds
-the opening POSTs of phase 5) has no bar:
-eight flows in random order, one of them a chunked upload of 160 to 200
-chunks of 1 to 15 bytes. Each such chunk costs the loop two
+so that a chunk mark that outlives its body would show. Its requests are 119
+to 367 bytes long, with the header names of phase 1, and each upload has two
+chunks of 100 to 200 bytes. Phase 7 (phase 6 holds the opening POSTs of phase
+5, 98 to 199 bytes) has no bar: eight flows in random order, one of them a
+chunked upload of 160 to 200 chunks of 1 to 15 bytes of URI characters, and
+plain requests of 64 to 224 bytes on the others. Each such chunk costs the loop two
 passes beyond its beats, one at the data's start and one at its end, and a
 chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
 beat per cycle, and the port closes whenever the backlog exceeds U_max. The
 run prints the lowest lane's share as small_chunk_upload_line_share.
 
-.. list-table:: Lowest lane's share of its line rate (test=workload)
+.. list-table:: Lowest lane's share of its line rate (test=workload, commit 24dd93e)
    :header-rows: 1
    :widths: 70 30
 
@@ -1657,17 +1703,23 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
    * - 1, names that begin like cont or tran
      - 0.9996
    * - 2, seventeen flows in turn
-     - 0.9954
+     - 0.9956
    * - 3, thirty-two flows in random order
-     - 0.9964
+     - 0.9981
    * - 4, chunked upload among eight flows (chunked_upload_line_share)
-     - 0.9957
+     - 0.9910
    * - 5, flows after a POST, 16-byte segments
      - 0.9983
    * - 7, upload of 1- to 15-byte chunks among eight flows (small_chunk_upload_line_share)
-     - 0.8638
+     - 0.8663
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
+
+Phase 4 misses its bar. The loop counts a chunk's data only at the end of a
+segment, so the beats of the upload that follow its end of headers or a
+chunk's size line in the same segment, and those of a segment that follows the
+upload's previous segment before the loop has finished it, are charged 1 + L,
+and the line ends in their data fill the backlog.
 
 Six request floods with framing headers follow as phases 10 to 15, each in
 64-byte segments, with flows in random order, and each opened after the phase
@@ -1689,37 +1741,41 @@ line rate in every lane, and the run prints all six as figures.
    * - 12
      - the same on 32 flows (post_flood_32_flows_line_share)
    * - 13
-     - GET requests with Content-Type, Content-Encoding and Content-Language
-       headers and no body (content_headers_line_share)
+     - the shortest GET requests with Content-Type, Content-Encoding and
+       Content-Language headers and no body: a Host header besides them, the
+       values text/csv, br and en, URIs of 5 to 34 bytes, requests of 104 to
+       146 bytes (content_headers_line_share)
    * - 14
      - GETs and POSTs on each flow, with bodies that end in a segment's last
        beat, in the next segment's first beat, and inside a beat followed by
-       the next request (get_post_mix_line_share)
+       the next request, GETs of 54 to 142 bytes and POSTs of 105 to 199
+       (get_post_mix_line_share)
    * - 15
      - POSTs with Transfer-Encoding: chunked, one chunk of 1 to 32 bytes and
-       the last chunk (chunked_post_flood_line_share)
+       the last chunk, requests of 119 to 205 bytes
+       (chunked_post_flood_line_share)
 
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 99a08e5)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 24dd93e)
    :header-rows: 1
    :widths: 70 30
 
    * - Phase
      - Share
    * - 10, POST flood, eight flows
-     - 0.9359
+     - 0.9320
    * - 11, POST flood, 17 flows
-     - 0.8271
+     - 0.8575
    * - 12, POST flood, 32 flows
-     - 0.6847
-   * - 13, GETs with Content-* headers
-     - 0.9812
+     - 0.6892
+   * - 13, shortest GETs with Content-* headers
+     - 0.9665
    * - 14, GETs and POSTs with bodies at segment and beat edges
-     - 0.9742
+     - 0.9766
    * - 15, chunked POST flood
-     - 0.6256
+     - 0.6264
 
 Phases 10 and 13 are held by the admission, not by the loop, which was idle
 in about a sixth of the cycles of phase 10 (runs/20). The charge of a
