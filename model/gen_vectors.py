@@ -595,13 +595,14 @@ class FloodPool:
         return None
 
     def content_get(self, size=None):
-        """The shortest GET with Content-Type, Content-Encoding and Content-Language and no body: a
-        Host header besides them, the shortest values and a URI of 5 to 34 bytes, which takes the
+        """The shortest GET with Content-Type, Content-Encoding and Content-Language and no body: Host
+        and User-Agent besides them, the shortest values and a URI of 5 to 34 bytes, which takes the
         length for an exact size."""
         rng = self.rng
         for _ in range(200):
-            headers = [(b"Host", rng.choice(self.hosts)), (b"Content-Type", b"text/csv"),
-                       (b"Content-Encoding", b"br"), (b"Content-Language", b"en")]
+            headers = [(b"Host", rng.choice(self.hosts)), (b"User-Agent", b"bot/0.1"),
+                       (b"Content-Type", b"text/csv"), (b"Content-Encoding", b"br"),
+                       (b"Content-Language", b"en")]
             rng.shuffle(headers)
             length = rng.randint(5, 34) if size is None else size - len(request_bytes(b"GET", b"", headers))
             if 5 <= length <= 34:
@@ -698,7 +699,7 @@ def content_header_phase(run, traffic):
 
     def stream():
         requests = [pool.content_get() for _ in range(rng.randint(6, 14))]
-        return fitted_stream(rng, requests, pool.content_get, 112, 140)
+        return fitted_stream(rng, requests, pool.content_get, 133, 161)
 
     flood_phase(run, traffic, 13, 8, stream)
 
