@@ -1694,7 +1694,7 @@ chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
 beat per cycle, and the port closes whenever the backlog exceeds U_max. The
 run prints the lowest lane's share as small_chunk_upload_line_share.
 
-.. list-table:: Lowest lane's share of its line rate (test=workload, commit 24dd93e)
+.. list-table:: Lowest lane's share of its line rate (test=workload, RTL of 24dd93e)
    :header-rows: 1
    :widths: 70 30
 
@@ -1742,23 +1742,23 @@ line rate in every lane, and the run prints all six as figures.
      - the same on 32 flows (post_flood_32_flows_line_share)
    * - 13
      - the shortest GET requests with Content-Type, Content-Encoding and
-       Content-Language headers and no body: a Host header besides them, the
-       values text/csv, br and en, URIs of 5 to 34 bytes, requests of 104 to
-       146 bytes (content_headers_line_share)
+       Content-Language headers and no body: Host and User-Agent headers
+       besides them, the values text/csv, br, en and bot/0.1, URIs of 5 to 34
+       bytes, requests of 125 to 166 bytes (content_headers_line_share)
    * - 14
      - GETs and POSTs on each flow, with bodies that end in a segment's last
        beat, in the next segment's first beat, and inside a beat followed by
-       the next request, GETs of 54 to 142 bytes and POSTs of 105 to 199
+       the next request, GETs of 54 to 142 bytes and POSTs of 105 to 198
        (get_post_mix_line_share)
    * - 15
      - POSTs with Transfer-Encoding: chunked, one chunk of 1 to 32 bytes and
-       the last chunk, requests of 119 to 205 bytes
+       the last chunk, requests of 124 to 203 bytes
        (chunked_post_flood_line_share)
 
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 24dd93e)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, RTL of 24dd93e)
    :header-rows: 1
    :widths: 70 30
 
@@ -1771,11 +1771,11 @@ A POST with those four headers is at least 82 bytes, so the floods of phases
    * - 12, POST flood, 32 flows
      - 0.6892
    * - 13, shortest GETs with Content-* headers
-     - 0.9665
+     - 0.9788
    * - 14, GETs and POSTs with bodies at segment and beat edges
-     - 0.9766
+     - 0.9747
    * - 15, chunked POST flood
-     - 0.6264
+     - 0.6220
 
 Phases 10 and 13 are held by the admission, not by the loop, which was idle
 in about a sixth of the cycles of phase 10 (runs/20). The charge of a
