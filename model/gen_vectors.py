@@ -2346,6 +2346,8 @@ def build_segments(run):
         chunk_end_tails(run, traffic)
     for traffic in run.lanes:
         parse_rule_cases(run, traffic)
+    for traffic in run.lanes:
+        carried_name_cases(run, traffic)
 
 
 def parse_rule_cases(run, traffic):
@@ -2401,6 +2403,36 @@ def parse_rule_cases(run, traffic):
         traffic.segment(flow, middle, source, False)
         traffic.segment(flow, rest, source, False)
         traffic.segment(flow, get(uris[3]), source, True)
+
+
+def carried_name_cases(run, traffic):
+    """Carry a header name that differs from transfer-encoding in one letter over a beat edge, with two to
+    eleven of its bytes before the edge, inside one segment and between back-to-back segments. The name is
+    ignored, so its value chunked does not make the request chunked, although a real Transfer-Encoding
+    header with another value makes the request wait for the field stage. The next GET is answered."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 4)
+    host = make_host(rng)
+    source = rng.getrandbits(32)
+    flow = rng.choice(range(model.FLOWS))
+
+    def get():
+        return request_bytes(b"GET", rng.choice(uris), [(b"Host", host)])
+
+    # Cross the edge after each carried count, the letter c of the name replaced
+    traffic.segment(flow, get(), source, True)
+    for carried in range(2, 12):
+        for split in (False, True):
+            head = (b"GET " + rng.choice(uris) + b" HTTP/1.1\r\nHost: " + host
+                    + b"\r\nTransfer-Encoding: gzip\r\n")
+            stream = head + b"Transfer-Enxoding: chunked\r\n\r\n" + get()
+            edge = len(head) + carried
+            if split:
+                traffic.segment(flow, stream[:edge], source, False)
+                traffic.segment(flow, stream[edge:], source, False)
+            else:
+                traffic.segment(flow, stream, source, False, 0, 0, (edge - 1) % BEAT_BYTES + 1)
 
 
 def random_body(rng):
