@@ -1789,6 +1789,32 @@ module hfc_tb;
         traffic.queue_request(request);
     end
     run_traffic("URI count saturation", 8 * SATURATION_REQUESTS);
+    test_saturation_across_wrap(shared_path);
+  endtask
+
+  // Stamp the saturated URI count just below a wrap of tm_time[23:0], then jump past the wrap
+  // inside the same epoch at H 35. The stamp is now above the time's low bits, and the count must
+  // stay saturated on each later access. TIME is preset away from tm_time[15:0] = 0, so that no
+  // scrub restamps the entry in between.
+  task automatic test_saturation_across_wrap(input string path);
+    request_t    request;
+    logic [31:0] stamps [2];
+    int          counts [2];
+
+    stamps = '{32'h00FF_FFF0, 32'h0100_0010};
+    counts = '{1, 3};
+    request = traffic.plain_request(0, 104, 32'hC0A8_0104, path, "", "");
+    request.kind = CHECK_BOUNDED;
+    foreach (stamps[i]) begin
+      preset_time(stamps[i]);
+      note($sformatf("%0d requests for the saturated %s at TIME %08h", counts[i], path, stamps[i]));
+      for (int n = 0; n < counts[i]; n++) begin
+        traffic.queue_request(request);
+        traffic.wanted[0][traffic.wanted[0].size() - 1].low  = 16'hFFFF;
+        traffic.wanted[0][traffic.wanted[0].size() - 1].high = 16'hFFFF;
+      end
+      run_traffic("saturated URI count across the wrap of tm_time[23:0]", 2000);
+    end
   endtask
 
   // On each bank, let lane 3 leave the pointer at lane 0 and a URI in a cached slot. Then lane 1
