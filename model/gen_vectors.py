@@ -2346,6 +2346,8 @@ def build_segments(run):
         chunk_end_tails(run, traffic)
     for traffic in run.lanes:
         parse_rule_cases(run, traffic)
+    for traffic in run.lanes:
+        write_back_bursts(run, traffic)
 
 
 def parse_rule_cases(run, traffic):
@@ -2664,6 +2666,55 @@ def write_run(run, folder):
     return paths, beats, verdicts, estimate
 
 
+def write_back_bursts(run, traffic):
+    """Follow a chunked flow's costly beats with one-beat segments of three other flows, so that
+    the loop evicts in consecutive cycles while a read of the first beat behind them takes the
+    macro that the first eviction waits for."""
+    rng = run.rng
+    lane = traffic.lane
+    uris = uri_pool(rng, lane, 6, longest=40)
+    host = make_host(rng)
+    source = rng.getrandbits(32)
+    heavy = rng.sample(range(0, 256), 2) + rng.sample(range(256, 512), 2)
+    light = rng.sample([flow for flow in range(0, 256) if flow not in heavy], 4) \
+        + rng.sample([flow for flow in range(256, 512) if flow not in heavy], 4)
+
+    # Give each heavy flow a chunked body dense with line ends, each light flow long GETs
+    def heavy_stream():
+        head = request_bytes(b"POST", rng.choice(uris), [(b"Host", host), (b"Transfer-Encoding", b"chunked")])
+        return head + b"1\r\nx\r\n" * 40 + b"0\r\n\r\n" + request_bytes(b"GET", rng.choice(uris), [(b"Host", host)])
+
+    def light_stream():
+        return b"".join(request_bytes(b"GET", rng.choice(uris), [(b"Host", host)]) for _ in range(8))
+
+    streams = {flow: heavy_stream() for flow in heavy}
+    streams.update({flow: light_stream() for flow in light})
+    offsets = {flow: 0 for flow in streams}
+
+    def send(flow, size, idle=0):
+        offset = offsets[flow]
+        if offset >= len(streams[flow]):
+            return
+        traffic.segment(flow, streams[flow][offset:offset + size], source, offset == 0, idle)
+        offsets[flow] = offset + size
+
+    # Open every flow, then alternate costly segments with bursts of one-beat segments of flows in
+    # the same macro, at varied spacing
+    for flow in streams:
+        send(flow, 16)
+    for _ in range(96):
+        flow = rng.choice(heavy)
+        send(flow, 32)
+        same = [other for other in light if other >> 8 == flow >> 8]
+        for other in rng.sample(same, 4):
+            send(other, rng.randint(1, 16), rng.choice((0, 0, 1, 2)))
+
+    # Finish every stream
+    for flow in streams:
+        while offsets[flow] < len(streams[flow]):
+            send(flow, 32)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the bench's vector runs")
     parser.add_argument("--out", default="tests/cases", help="folder that receives one folder a run")
@@ -2685,3 +2736,4 @@ def main(argv=None):
 
 if __name__ == "__main__":
     main()
+
