@@ -1908,6 +1908,7 @@ module hfc_tb;
     run_traffic("decay", 4000);
 
     fork test_scrub_window(); join
+    fork test_scrub_pass_once(); join
     fork test_time_wrap(); join
     fork test_client_saturation(); join
   endtask
@@ -1978,6 +1979,61 @@ module hfc_tb;
         traffic.queue_request(request);
       end
     run_traffic("counts after the passes", 2000);
+  endtask
+
+  // Take counts of 4 at client H 9 in the unit before a scrub window, with every lane idle through
+  // the window and the three units after it. The window's pass of 256 accesses, one every other
+  // cycle, scrubs each set once within the window's unit and the next, which lies inside one epoch
+  // after the one that ends at the window, so every count halves to 2. Read at client H 35 three
+  // units later, they return 3. A pass that ran on into the unit after those two would cross the
+  // next epoch boundary and halve counts again.
+  localparam logic [31:0] ONCE_WINDOW = 32'h1237_0000;
+
+  task automatic test_scrub_pass_once();
+    request_t    request;
+    logic [31:0] sources [4][3];
+    string       paths [4][3];
+    longint      window_cycle;
+
+    note("counts at client H 9 ahead of a scrub window with the lanes idle");
+    write_setting(ADDR_HALF_LIFE, 32'h2309);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 3; i++) begin
+        sources[lane][i] = traffic.new_client(lane, "once.example");
+        paths[lane][i]   = traffic.new_uri(lane, -1, 1'b1, "once");
+      end
+    preset_time(ONCE_WINDOW - 32'd2);
+    window_cycle = preset_cycle + 2 * 256;
+
+    // Count in the unit before the window
+    while (cycle < window_cycle - 256 + 8)
+      @(posedge clk);
+    for (int round = 0; round < 4; round++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 3; i++) begin
+          request = traffic.plain_request(lane, 240 + i, sources[lane][i], paths[lane][i], "once.example", "");
+          request.now          = ONCE_WINDOW - 32'd1;
+          request.end_earliest = window_cycle - 256;
+          request.end_latest   = window_cycle - 32;
+          traffic.queue_request(request);
+        end
+    run_traffic("counts ahead of the idle window", 2000);
+    if (cycle >= window_cycle - 16)
+      fail("counts ahead of the idle window ran into the window");
+    traffic.scrub(ONCE_WINDOW);
+
+    // Read after the pass, with the new H landing a unit later
+    while (cycle < window_cycle + 3 * 256 + 64)
+      @(posedge clk);
+    note("the same clients at client H 35 after the window");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 3; i++) begin
+        request = traffic.plain_request(lane, 240 + i, sources[lane][i], paths[lane][i], "once.example", "");
+        request.now = time_at(cycle);
+        traffic.queue_request(request);
+      end
+    run_traffic("counts after the idle window", 2000);
   endtask
 
   // Decay across the wrap of tm_time, which is an epoch boundary at every H and a scrub window.
