@@ -2626,6 +2626,91 @@ module hfc_tb;
 
     fork test_mbist_in_body(); join
     fork test_mbist_verdicts_held(); join
+    fork test_ports_close_at_start(); join
+  endtask
+
+  // Expect every lane's in_ready low from the edge at which the idle lane 0 closes its port for an
+  // MBIST start, because mbist_start reaches all lanes in the same cycle and in_ready is loaded with
+  // enable
+  task automatic check_ports_close_together(input string what);
+    int waited;
+    waited = 0;
+    while (in_ready[0] !== 1'b0) begin
+      @(negedge clk);
+      waited += 1;
+      if (waited > 400)
+        fail($sformatf("%s: in_ready of the idle lane 0 still high %0d cycles after the start", what, waited));
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (in_ready !== 4'h0)
+        fail($sformatf("%s: in_ready %b %0d cycles after the idle lane 0 closed its port for the test", what,
+                       in_ready, i));
+      @(negedge clk);
+    end
+  endtask
+
+  // Start MBIST from MBIST_CONTROL while lanes 1 to 3 take GETs a few idle cycles apart, four to a
+  // segment, so that the bucket holds tokens when an end of headers without in_eos is accepted,
+  // stop it, and repeat at other offsets into the traffic
+  task automatic test_ports_close_at_start();
+    request_t    request;
+    logic [31:0] sources [4];
+    int          waited;
+    int          first;
+    note("MBIST starts under spaced GETs");
+    ready_percent = 100;
+    hold_verdicts = 4'h0;
+    for (int trial = 0; trial < 12; trial++) begin
+      traffic.clear_model();
+      write_setting(ADDR_HALF_LIFE, 32'h2323);
+      for (int lane = 1; lane < 4; lane++) begin
+        sources[lane] = traffic.new_client(lane, "");
+        for (int i = 0; i < 24; i++) begin
+          request = traffic.plain_request(lane, 300 + 8 * trial + lane, sources[lane],
+                                          traffic.new_uri(lane, -1, 1'b1, "s"), "", "");
+          request.beat_size = 12 + (lane + trial + i) % 5;
+          first = traffic.beats[lane].size();
+          traffic.queue_request(request);
+          traffic.beats[lane][first].idle = 3 + (lane + i) % 4;
+
+          // Join four GETs into one segment, so that three of their ends come without in_eos
+          if (i % 4 != 0)
+            traffic.beats[lane][first].sos = 1'b0;
+          if (i % 4 != 3)
+            traffic.beats[lane][traffic.beats[lane].size() - 1].eos = 1'b0;
+        end
+      end
+
+      // Start the test a few cycles into the traffic
+      @(negedge clk);
+      if (in_ready[0] !== 1'b1)
+        fail($sformatf("MBIST start under spaced GETs, trial %0d: idle lane 0 has in_ready low before the start", trial));
+      traffic_on = 4'hE;
+      wait_cycles(24 + 5 * trial);
+      fork
+        reg_write(ADDR_MBIST_CONTROL, 32'h1);
+        check_ports_close_together($sformatf("MBIST start under spaced GETs, trial %0d", trial));
+      join
+
+      // Take the verdicts of the requests in flight, then drop what the ports did not take
+      waited = 0;
+      for (int lane = 1; lane < 4; lane++)
+        while (end_queue[lane].size() != 0) begin
+          @(posedge clk);
+          waited += 1;
+          if (waited > 400)
+            fail($sformatf("lane %0d gave no verdict for a GET in flight when MBIST started", lane));
+        end
+      @(negedge clk);
+      traffic_on  = 4'h0;
+      flush_lanes = 4'hF;
+      @(negedge clk);
+      traffic.flush();
+      reg_write(ADDR_MBIST_CONTROL, 32'h0);
+      wait_core_ready($sformatf("after MBIST start under spaced GETs, trial %0d", trial));
+    end
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
   endtask
 
   // Send new clients A, B and A into every client set of every lane, A and B differing only in a
