@@ -1256,6 +1256,7 @@ module hfc_tb;
     fork test_field_ends(); join
     fork test_split_names(); join
     fork test_name_misses(); join
+    fork test_joined_name_misses(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1387,6 +1388,60 @@ module hfc_tb;
     end
     run_traffic("lines one letter away from cont or tran", 40000);
     check_full_rate("lines one letter away from cont or tran");
+    ready_percent = 70;
+  endtask
+
+  // Send the lines of test_name_misses with the requests of each beat size joined into one segment,
+  // so that each end of headers comes without in_eos. These requests have no framing header, so the
+  // port must still take every beat at once.
+  task automatic test_joined_name_misses();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       words [2];
+    string       start;
+    string       lead;
+    string       pad;
+    int          place;
+    int          first;
+    int          last;
+    note("header lines one letter away from cont or tran, split after their first bytes, in long segments");
+    ready_percent = 100;
+    words = '{"cont", "tran"};
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "joined.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "joined");
+      for (int beat_size = 1; beat_size <= 16; beat_size++) begin
+        first = traffic.beats[lane].size();
+        for (int word = 0; word < 2; word++)
+          for (int tail = 1; tail <= 3 && tail <= beat_size; tail++)
+            for (int wrong = 0; wrong < tail; wrong++) begin
+              start = words[word];
+              start[wrong] = "x";
+
+              // Pad so that the line starts tail bytes before a beat boundary
+              lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: joined.example\015\nX-Pad: "};
+              place = (beat_size - (lead.len() + 3 + tail) % beat_size) % beat_size;
+              pad = "p";
+              for (int i = 0; i < place; i++)
+                pad = {pad, "p"};
+              request = traffic.plain_request(lane, 310 + lane, sources[lane], path[lane], "joined.example", "");
+              request.extra        = {"X-Pad: ", pad, "\015\n", start, "ix: 1\015\n"};
+              request.segment_size = 256;
+              request.beat_size    = beat_size;
+              traffic.queue_request(request);
+            end
+
+        // Join the beat size's requests into one segment
+        last = traffic.beats[lane].size() - 1;
+        for (int b = first; b <= last; b++) begin
+          traffic.beats[lane][b].sos = (b == first);
+          traffic.beats[lane][b].eos = (b == last);
+        end
+      end
+    end
+    run_traffic("lines one letter away from cont or tran in long segments", 40000);
+    check_full_rate("lines one letter away from cont or tran in long segments");
     ready_percent = 70;
   endtask
 
