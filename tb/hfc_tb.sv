@@ -1256,6 +1256,7 @@ module hfc_tb;
     fork test_field_ends(); join
     fork test_split_names(); join
     fork test_name_misses(); join
+    fork test_joined_name_misses(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1387,6 +1388,60 @@ module hfc_tb;
     end
     run_traffic("lines one letter away from cont or tran", 40000);
     check_full_rate("lines one letter away from cont or tran");
+    ready_percent = 70;
+  endtask
+
+  // Send the lines of test_name_misses with the requests of each beat size joined into one segment,
+  // so that each end of headers comes without in_eos. These requests have no framing header, so the
+  // port must still take every beat at once.
+  task automatic test_joined_name_misses();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       words [2];
+    string       start;
+    string       lead;
+    string       pad;
+    int          place;
+    int          first;
+    int          last;
+    note("header lines one letter away from cont or tran, split after their first bytes, in long segments");
+    ready_percent = 100;
+    words = '{"cont", "tran"};
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "joined.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "joined");
+      for (int beat_size = 1; beat_size <= 16; beat_size++) begin
+        first = traffic.beats[lane].size();
+        for (int word = 0; word < 2; word++)
+          for (int tail = 1; tail <= 3 && tail <= beat_size; tail++)
+            for (int wrong = 0; wrong < tail; wrong++) begin
+              start = words[word];
+              start[wrong] = "x";
+
+              // Pad so that the line starts tail bytes before a beat boundary
+              lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: joined.example\015\nX-Pad: "};
+              place = (beat_size - (lead.len() + 3 + tail) % beat_size) % beat_size;
+              pad = "p";
+              for (int i = 0; i < place; i++)
+                pad = {pad, "p"};
+              request = traffic.plain_request(lane, 310 + lane, sources[lane], path[lane], "joined.example", "");
+              request.extra        = {"X-Pad: ", pad, "\015\n", start, "ix: 1\015\n"};
+              request.segment_size = 256;
+              request.beat_size    = beat_size;
+              traffic.queue_request(request);
+            end
+
+        // Join the beat size's requests into one segment
+        last = traffic.beats[lane].size() - 1;
+        for (int b = first; b <= last; b++) begin
+          traffic.beats[lane][b].sos = (b == first);
+          traffic.beats[lane][b].eos = (b == last);
+        end
+      end
+    end
+    run_traffic("lines one letter away from cont or tran in long segments", 40000);
+    check_full_rate("lines one letter away from cont or tran in long segments");
     ready_percent = 70;
   endtask
 
@@ -1934,6 +1989,7 @@ module hfc_tb;
     run_traffic("decay", 4000);
 
     fork test_scrub_window(); join
+    fork test_scrub_pass_once(); join
     fork test_time_wrap(); join
     fork test_client_saturation(); join
   endtask
@@ -2004,6 +2060,61 @@ module hfc_tb;
         traffic.queue_request(request);
       end
     run_traffic("counts after the passes", 2000);
+  endtask
+
+  // Take counts of 4 at client H 9 in the unit before a scrub window, with every lane idle through
+  // the window and the three units after it. The window's pass of 256 accesses, one every other
+  // cycle, scrubs each set once within the window's unit and the next, which lies inside one epoch
+  // after the one that ends at the window, so every count halves to 2. Read at client H 35 three
+  // units later, they return 3. A pass that ran on into the unit after those two would cross the
+  // next epoch boundary and halve counts again.
+  localparam logic [31:0] ONCE_WINDOW = 32'h1237_0000;
+
+  task automatic test_scrub_pass_once();
+    request_t    request;
+    logic [31:0] sources [4][3];
+    string       paths [4][3];
+    longint      window_cycle;
+
+    note("counts at client H 9 ahead of a scrub window with the lanes idle");
+    write_setting(ADDR_HALF_LIFE, 32'h2309);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 3; i++) begin
+        sources[lane][i] = traffic.new_client(lane, "once.example");
+        paths[lane][i]   = traffic.new_uri(lane, -1, 1'b1, "once");
+      end
+    preset_time(ONCE_WINDOW - 32'd2);
+    window_cycle = preset_cycle + 2 * 256;
+
+    // Count in the unit before the window
+    while (cycle < window_cycle - 256 + 8)
+      @(posedge clk);
+    for (int round = 0; round < 4; round++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 3; i++) begin
+          request = traffic.plain_request(lane, 240 + i, sources[lane][i], paths[lane][i], "once.example", "");
+          request.now          = ONCE_WINDOW - 32'd1;
+          request.end_earliest = window_cycle - 256;
+          request.end_latest   = window_cycle - 32;
+          traffic.queue_request(request);
+        end
+    run_traffic("counts ahead of the idle window", 2000);
+    if (cycle >= window_cycle - 16)
+      fail("counts ahead of the idle window ran into the window");
+    traffic.scrub(ONCE_WINDOW);
+
+    // Read after the pass, with the new H landing a unit later
+    while (cycle < window_cycle + 3 * 256 + 64)
+      @(posedge clk);
+    note("the same clients at client H 35 after the window");
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 3; i++) begin
+        request = traffic.plain_request(lane, 240 + i, sources[lane][i], paths[lane][i], "once.example", "");
+        request.now = time_at(cycle);
+        traffic.queue_request(request);
+      end
+    run_traffic("counts after the idle window", 2000);
   endtask
 
   // Decay across the wrap of tm_time, which is an epoch boundary at every H and a scrub window.
@@ -2596,6 +2707,91 @@ module hfc_tb;
 
     fork test_mbist_in_body(); join
     fork test_mbist_verdicts_held(); join
+    fork test_ports_close_at_start(); join
+  endtask
+
+  // Expect every lane's in_ready low from the edge at which the idle lane 0 closes its port for an
+  // MBIST start, because mbist_start reaches all lanes in the same cycle and in_ready is loaded with
+  // enable
+  task automatic check_ports_close_together(input string what);
+    int waited;
+    waited = 0;
+    while (in_ready[0] !== 1'b0) begin
+      @(negedge clk);
+      waited += 1;
+      if (waited > 400)
+        fail($sformatf("%s: in_ready of the idle lane 0 still high %0d cycles after the start", what, waited));
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (in_ready !== 4'h0)
+        fail($sformatf("%s: in_ready %b %0d cycles after the idle lane 0 closed its port for the test", what,
+                       in_ready, i));
+      @(negedge clk);
+    end
+  endtask
+
+  // Start MBIST from MBIST_CONTROL while lanes 1 to 3 take GETs a few idle cycles apart, four to a
+  // segment, so that the bucket holds tokens when an end of headers without in_eos is accepted,
+  // stop it, and repeat at other offsets into the traffic
+  task automatic test_ports_close_at_start();
+    request_t    request;
+    logic [31:0] sources [4];
+    int          waited;
+    int          first;
+    note("MBIST starts under spaced GETs");
+    ready_percent = 100;
+    hold_verdicts = 4'h0;
+    for (int trial = 0; trial < 12; trial++) begin
+      traffic.clear_model();
+      write_setting(ADDR_HALF_LIFE, 32'h2323);
+      for (int lane = 1; lane < 4; lane++) begin
+        sources[lane] = traffic.new_client(lane, "");
+        for (int i = 0; i < 24; i++) begin
+          request = traffic.plain_request(lane, 300 + 8 * trial + lane, sources[lane],
+                                          traffic.new_uri(lane, -1, 1'b1, "s"), "", "");
+          request.beat_size = 12 + (lane + trial + i) % 5;
+          first = traffic.beats[lane].size();
+          traffic.queue_request(request);
+          traffic.beats[lane][first].idle = 3 + (lane + i) % 4;
+
+          // Join four GETs into one segment, so that three of their ends come without in_eos
+          if (i % 4 != 0)
+            traffic.beats[lane][first].sos = 1'b0;
+          if (i % 4 != 3)
+            traffic.beats[lane][traffic.beats[lane].size() - 1].eos = 1'b0;
+        end
+      end
+
+      // Start the test a few cycles into the traffic
+      @(negedge clk);
+      if (in_ready[0] !== 1'b1)
+        fail($sformatf("MBIST start under spaced GETs, trial %0d: idle lane 0 has in_ready low before the start", trial));
+      traffic_on = 4'hE;
+      wait_cycles(24 + 5 * trial);
+      fork
+        reg_write(ADDR_MBIST_CONTROL, 32'h1);
+        check_ports_close_together($sformatf("MBIST start under spaced GETs, trial %0d", trial));
+      join
+
+      // Take the verdicts of the requests in flight, then drop what the ports did not take
+      waited = 0;
+      for (int lane = 1; lane < 4; lane++)
+        while (end_queue[lane].size() != 0) begin
+          @(posedge clk);
+          waited += 1;
+          if (waited > 400)
+            fail($sformatf("lane %0d gave no verdict for a GET in flight when MBIST started", lane));
+        end
+      @(negedge clk);
+      traffic_on  = 4'h0;
+      flush_lanes = 4'hF;
+      @(negedge clk);
+      traffic.flush();
+      reg_write(ADDR_MBIST_CONTROL, 32'h0);
+      wait_core_ready($sformatf("after MBIST start under spaced GETs, trial %0d", trial));
+    end
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
   endtask
 
   // Send new clients A, B and A into every client set of every lane, A and B differing only in a
