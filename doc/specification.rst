@@ -1165,14 +1165,16 @@ last write.
 
 A scrub pass of 256 accesses starts whenever tm_time[15:0] becomes 0, which is
 every 2^24 cycles or after a write to TIME, and no pass or sweep is running.
-The 0 that rst_n sets starts no pass.
-A gated unit opens its clock gate for it. The URI bank takes any slot in which no lane is granted, and
-when none comes for 63 cycles it reports itself unavailable for one slot and
-takes that. A pass therefore lasts between 512 and 16,384 cycles. The client
-counter also scrubs one set in the background while the lane is awake. Once 64
-cycles have passed since its last scrub access, it takes the first free read
-slot, which delays at most one request by one cycle. If none comes within 127
-cycles, it holds new requests for one slot.
+The 0 that rst_n sets starts no pass. A gated unit opens its clock gate for
+it. The URI bank takes any slot in which no lane is granted, and when none
+comes for 63 cycles it reports itself unavailable for one slot and takes that.
+A pass therefore lasts between 512 and 16,384 cycles. A client counter with no
+request coming takes a pass access every other cycle, so its pass lasts 512
+cycles on an idle lane. The client counter also scrubs one set in the
+background while the lane is awake. Once 64 cycles have passed since its last
+scrub access, it takes the first free read slot, which delays at most one
+request by one cycle. If none comes within 127 cycles, it holds new requests
+for one slot.
 
 No stored ts is therefore older than about 2^24 + 2^14 cycles, far inside the
 2^32-cycle range of its 24 bits.
@@ -2414,12 +2416,11 @@ hold still misses or a pin is still over its slew limit after it.
 
 The ECO's targets are [[goal]] entries of the ECO configurations. They were
 derived from the runs before the ECO (make signoff-lane-ireco-before and
-signoff-top-ireco-before) on the layout of commit 99a08e5: the lane's worst
-point of 3.094 mV at 39.05 mW of virus power, and the top's 8.688 mV at 181.11
-mW. The ECO script (make lane-eco) found 227 of the lane's clock buffers under
-no strap pair on that layout. Earlier targets came from the layout of commit
-8f38790 (4.99 mV at 39.21 mW in the lane, 185 clock buffers, 8.73 mV at
-182.39 mW at the top).
+signoff-top-ireco-before) on the layout of commit 6e3a85f, with the virus
+run's power window of full traffic on every lane: the lane's worst point of
+3.685 mV at 41.60 mW of virus power, and the top's 9.257 mV at 193.19 mW. The
+ECO script (make lane-eco) found 229 of the lane's clock buffers under no
+strap pair on that layout.
 
 .. list-table:: IR ECO targets
    :header-rows: 1
@@ -2429,19 +2430,19 @@ no strap pair on that layout. Earlier targets came from the layout of commit
      - Target
      - Reason
    * - hfc_lane
-     - worst drop per milliwatt of virus power at most 0.0528 mV/mW
-     - two thirds of the 0.0792 mV/mW before the ECO. The lane's hot spots
+     - worst drop per milliwatt of virus power at most 0.0590 mV/mW
+     - two thirds of the 0.0886 mV/mW before the ECO. The lane's hot spots
        are row ends beside the SRAMs' halos and clock buffers over the
        parser, which the new straps reach directly.
    * - hfc_top
-     - worst drop per milliwatt of virus power at most 0.04797 mV/mW
+     - worst drop per milliwatt of virus power at most 0.04792 mV/mW
      - the figure before the ECO. The top's worst point is the middle of a
        lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
        between the bumps, whose straps leave no room for more, so the ECO
        can only keep it from rising.
    * - hfc_lane
-     - cells moved at most 249
-     - the 227 clock buffers that have no strap pair over them before the
+     - cells moved at most 251
+     - the 229 clock buffers that have no strap pair over them before the
        ECO, and a tenth more
    * - hfc_top
      - no cell moved, and the added hold cells recorded

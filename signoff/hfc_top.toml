@@ -105,6 +105,11 @@ lib = { slow = "build/hfc_lane/hfc_lane_SS.lib", typical = "build/hfc_lane/hfc_l
 # Clock domain crossings
 # Handshakes of the register port and the TAP's MBIST start and status
 [[crossing]]
+scheme = "reset"
+from = ["u_regs.u_core_reset_sync.q"]
+reason = "the port's reg_clk copy of rst_n, released two reg_clk edges after rst_n; it gates only the register request ahead of that request's clk synchronizer, and while it is low the core is in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_tap.status_request", "u_mbist_ctrl.status_ack"]
 gated_by = ["u_regs.u_core_reset_sync.q"]

@@ -28,11 +28,11 @@ keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
 reason = "flow/ir_eco.tcl adds only straps and vias at the top and leaves its clock tree as the flow built it; flow/eco_repair.tcl then adds delay cells (eco_hold_*) ahead of the lane pins that the lane's later clock leaves short of hold, and gives a faster flavour or size to a buffer whose wire the new straps load past the slew limit"
 
 # ECO targets (doc/specification.rst, IR ECO): the worst drop per milliwatt of virus power no more than the
-# 0.04797 mV/mW before it, no cell moved, and the added and resized cells and rerouted nets recorded
+# 0.04792 mV/mW before it, no cell moved, and the added and resized cells and rerouted nets recorded
 [[goal]]
 figure = "ir_drop_mv_per_mw"
 value = "ir_drop_mv / power_mw"
-max = 0.04797
+max = 0.04792
 
 [[goal]]
 figure = "cells_moved"
@@ -134,6 +134,11 @@ report = "build/signoff/$lane_run/report.json"
 
 # Clock domain crossings
 # Handshakes of the register port and the TAP's MBIST start and status
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.u_core_reset_sync.q"]
+reason = "the port's reg_clk copy of rst_n, released two reg_clk edges after rst_n; it gates only the register request ahead of that request's clk synchronizer, and while it is low the core is in reset"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_out", "u_regs.ack_core", "u_tap.start_flag", "u_tap.status_request", "u_mbist_ctrl.status_ack"]
