@@ -1002,7 +1002,9 @@ def build_latency(run):
         continued_framing_cases(run, traffic)
     for traffic in run.lanes:
         admission_cases(run, traffic)
-    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 21)}
+    for traffic in run.lanes:
+        stale_report_cases(run, traffic)
+    run.phases = {phase: "verdict_latency_cycles" for phase in range(1, 22)}
 
 
 LATENCY_BODY_LENGTHS = (1, 6, 16)
@@ -1442,6 +1444,34 @@ def admission_cases(run, traffic):
             cases.send(poster, beats(b":1\r\n\r\nz" + last[:9], last[9:]))
             if backlog == "other":
                 cases.send(other, b"TP/1.1\r\n\r\n", 20)
+
+
+STALE_REPORT_CUTS = (1, 2, 3)
+STALE_REPORT_IDLES = (4, 8, 16)
+
+
+def stale_report_cases(run, traffic):
+    """Send a chunked upload whose first segment ends right behind a 240-byte chunk size line, at an
+    idle port, and whose next segment of one to three beats of that chunk follows back to back, so
+    that the loop reports the first segment end after the second one is recorded. The third segment
+    carries the rest of the chunk, 1-byte chunks, the last chunk and shortest GETs, and another
+    flow's burst of shortest GETs follows it, in phase 21."""
+    rng = run.rng
+    lane = traffic.lane
+    gets = shortest_gets(rng, lane)
+    host = make_host(rng)
+    cases = CaseFlows(traffic, 21)
+    framing = [(b"Host", host), (b"Transfer-Encoding", b"chunked")]
+    for cut in STALE_REPORT_CUTS:
+        for idle in STALE_REPORT_IDLES:
+            poster, other = rng.sample([flow for flow in range(model.FLOWS) if flow not in cases.sources], 2)
+            data = bytes(rng.choice(URI_CHARACTERS) for _ in range(240))
+            cases.send(poster, aligned_head(rng, lane, b"POST", framing, 11) + b"f0\r\n", 40)
+            cases.send(poster, data[:BEAT_BYTES * cut])
+            small = b"".join(b"1\r\n" + bytes([rng.choice(b"xyz")]) + b"\r\n" for _ in range(8))
+            four = b"".join(rng.choice(gets) for _ in range(4))
+            cases.send(poster, data[BEAT_BYTES * cut:] + b"\r\n" + small + b"0\r\n\r\n" + four, idle)
+            cases.send(other, b"".join(rng.choice(gets) for _ in range(4)))
 
 
 def segments_scenarios(run, traffic):
