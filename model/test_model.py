@@ -651,10 +651,11 @@ def test_committed_vectors_are_current():
 APPENDED_CASES = {"ingress": ("small_chunk_phase", "after_upload_phase", "post_flood_phases",
                               "content_header_phase", "get_post_mix_phase", "chunked_post_phase"),
                   "latency": ("bodies_then_other_get", "backlog_cases", "continued_framing_cases",
-                              "admission_cases"),
+                              "admission_cases", "stale_report_cases"),
                   "segments": ("framing_splits", "short_end_beats", "field_end_beats", "length_value_cases",
                                "short_beats_in_bodies", "length_spacing_cases",
-                               "chunk_end_tails", "parse_rule_cases")}
+                               "chunk_end_tails", "parse_rule_cases", "write_back_bursts",
+                               "carried_name_cases")}
 
 
 def test_appended_cases_leave_earlier_vectors():
