@@ -1725,7 +1725,7 @@ Two more loads follow. Phase 8, held to 0.995 in the run, sends plain requests
 on eight flows after each of them has finished a chunked upload (in phase 9),
 so that a chunk mark that outlives its body would show. Its requests are 119
 to 367 bytes long, with the header names of phase 1, and each upload has two
-chunks of 100 to 200 bytes. Phase 7 (phase 6 holds the opening POSTs of phase
+chunks of 100 to 200 bytes of the letter u. Phase 7 (phase 6 holds the opening POSTs of phase
 5, 98 to 199 bytes) has no bar: eight flows in random order, one of them a
 chunked upload of 160 to 200 chunks of 1 to 15 bytes of URI characters, and
 plain requests of 64 to 224 bytes on the others. Each such chunk costs the loop two
