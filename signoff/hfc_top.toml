@@ -2,6 +2,10 @@
 include = ["signoff/hfc_top.limits.toml", "signoff/hfc_top_sources.toml"]
 design = "design.json"
 
+# Four lanes and the top in one netlist: every tool gets twice its time, so that a mutant's proof is decided
+# on a machine that runs the layout beside it
+patience = 2
+
 # Run whose activity gives power and drop, the sustained workload unless -D load=test=virus
 [vars]
 load = "test=workload"

@@ -2,6 +2,10 @@
 include = ["signoff/hfc_top.limits.toml", "signoff/hfc_top_sources.toml"]
 design = "design.json"
 
+# Four lanes and the top in one netlist: every tool gets twice its time, so that a mutant's proof is decided
+# on a machine that runs the layout beside it
+patience = 2
+
 # Layouts after the ECO and the lane's ECO run, or with -D layout=build/hfc_top -D lane=build/hfc_lane
 # -D lane_run=hfc_lane_ireco_before the routed levels before it
 [vars]
