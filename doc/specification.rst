@@ -1603,7 +1603,7 @@ fails when a phase other than 17 exceeds 14 cycles. The sign-off's goal on
 verdict_latency_cycles, the largest over all phases, holds phase 17, and
 signoff/pending lists its miss.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit 99a08e5)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit abfeb0b)
    :header-rows: 1
    :widths: 60 20
 
@@ -1650,6 +1650,9 @@ signoff/pending lists its miss.
      - 14
    * - 20, framing names split over back-to-back segments behind a backlog
      - 14
+   * - 21, a chunked upload whose segment end the loop reports after the
+       next one is recorded, shortest GETs behind it
+     - 13
    * - headers ending at an idle port
      - 13
 
@@ -2465,55 +2468,52 @@ with every change of its netlist, while the grid's resistance does not.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - 37.90 mW
-     - 0.55% (3.45 mV)
-     - 0.51% (3.22 mV)
+     - 40.59 mW
+     - 0.51% (3.19 mV)
+     - 0.57% (3.57 mV)
      - 0.8%
    * - hfc_lane, virus, before the ECO
-     - 38.81 mW
-     - 0.55% (3.48 mV)
-     - 0.52% (3.31 mV)
+     - 41.60 mW
+     - 0.51% (3.19 mV)
+     - 0.58% (3.69 mV)
      - 0.8%
    * - hfc_lane, virus, after the ECO
-     - 38.83 mW
-     - 0.31% (1.97 mV)
-     - 0.30% (1.88 mV)
+     - 41.62 mW
+     - 0.28% (1.75 mV)
+     - 0.25% (1.55 mV)
      - 0.8%
    * - hfc_top, sustained workload
-     - 170.6 mW, the lanes at 37.90 mW each
-     - 1.33% (8.40 mV)
-     - 1.27% (8.00 mV)
+     - 181.9 mW
+     - 1.43% (8.99 mV)
+     - 1.36% (8.57 mV)
      - 1.6%
    * - hfc_top, virus, before the ECO
-     - 177.0 mW, the lanes at 38.81 mW each
-     - 1.34% (8.44 mV)
-     - 1.28% (8.05 mV)
+     - 193.2 mW
+     - 1.47% (9.26 mV)
+     - 1.40% (8.83 mV)
      - 1.6%
    * - hfc_top, virus, after the ECO
-     - 180.7 mW, the lanes at 38.83 mW each
-     - 1.33% (8.41 mV)
-     - 1.21% (7.60 mV)
+     - 193.3 mW
+     - 1.43% (9.01 mV)
+     - 1.29% (8.15 mV)
      - 1.6%
 
-These figures come from the sign-off run of commit 3416f07 (runs/19). The
-ECO takes the lane's worst drop per milliwatt from 0.0897 to 0.0509 mV/mW,
-against its target of 0.0848, and the top's from 0.0478 to 0.0465 mV/mW (the
-runs before the ECO, make signoff-lane-ireco-before and
-signoff-top-ireco-before, against the ECO configurations), against 0.0479. It
-moved 172 of the lane's 182 clock buffers without a strap pair; the other ten
-had no free place within reach. At the top it moved, added and resized no
-cell: with the lane's clock after its ECO, no lane pin stood under the ECO's
-hold margin. At the virus load the worst drops of the two levels after the ECO
-add to 1.65% (VDD in both), within the 2.4% that they share. The lane's worst
-point before the ECO is a clock buffer over the parser, at (56.9, 131.0) um,
-and after it another, at (86.0, 128.3) um. The top's worst point stays at the
-middle of u_lane2's VDD pin straps, at (59.9, 103.9) um.
+These figures come from the sign-off run of commit abfeb0b (runs/21), whose
+power windows hold full traffic on every lane. The ECO takes the lane's worst
+drop per milliwatt from 0.0886 to 0.0420 mV/mW, against its target of 0.0590,
+and the top's from 0.0479 to 0.0466 mV/mW, against 0.0479. It moved 217 of
+the lane's 229 clock buffers without a strap pair; the other twelve had no
+free place within reach. At the top it moved, added and resized no cell.
+At the virus load the worst drops of the two levels after the ECO add to
+1.71% (VDD in both), within the 2.4% that they share. The lane's worst point
+before the ECO is a clock buffer at the east edge over the parser, at (96.9,
+133.4) um on VSS, and after it a cell at (58.3, 13.2) um on VDD. The top's
+worst point stays at the middle of u_lane2's VDD pin straps, at (59.9, 103.9)
+um.
 
 Release 1.2 was judged against the targets of commit 8f38790, and its
 figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465 mV/mW and no
-cell moved at the top) met them. The targets above, from the layout of commit
-99a08e5, have not yet been judged by a sign-off run. On that layout the lane's
-ECO moved 219 of its 227 clock buffers under a strap pair (make lane-eco).
+cell moved at the top) met them.
 
 The maps of the virus load before and after the ECO are
 doc/images/hfc_lane_virus_VDD_before.png and the like, one for each level,

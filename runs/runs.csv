@@ -90,3 +90,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,a2b0c25,hfc_lane,sign-off slack,26.03,0,11.12,,,20812,54695,
 20,99a08e5,hfc_lane,sign-off slack,13.05,0,10.74,,,20812,55165,utilization 56.8%; SLVT 32.8%
 20,99a08e5,hfc_top,sign-off slack,24.11,0,14.88,,,99383,29602,utilization 47.9%; chip SLVT 30.8%
+21,6e3a85f,hfc_lane,detailed route,,,,,,20812,54202,utilization 56.6%; SLVT 28.8%
+21,6e3a85f,hfc_top,detailed route,,,,,,99383,29879,utilization 48.3%; chip SLVT 27.4%
+21,abfeb0b,hfc_lane,sign-off,23.08,0,11.14,,0,20812,54202,SIGNOFF OPEN (goals)
+21,abfeb0b,hfc_lane_ireco,sign-off,16.44,0,7.35,,0,20812,54202,SIGNOFF OPEN (goals); 0.0420 mV/mW; 217 cells moved
+21,abfeb0b,hfc_top,sign-off,22.09,0,17.44,,0,99383,29879,SIGNOFF OPEN (goals; levels)
+21,abfeb0b,hfc_top_ireco,sign-off,21.94,0,16.63,,0,99383,29879,SIGNOFF OPEN (goals; levels); 0.0466 mV/mW; no cell moved
