@@ -143,7 +143,11 @@ and 17). The lane's and the top's configurations, whose mutants check sets
 their length, took 34 to 39 and 53 to 55 minutes side by side. Alone, the run
 used at most 38.9 GB of memory (sampled every 30 s). With CI (`make ci`, 3
 bench cores) beside it as well, memory ran out and the kernel killed one
-sign-off configuration (runs/19), so give the sign-off the machine to itself.
+sign-off configuration (runs/19), so give the sign-off the machine to itself. The run of runs/21 began
+with its layout already built and took about three and a half hours: 69 and
+74 minutes for the lane's configurations and 102 for each of the top's,
+because the bench runs now take 55 s, which the mutants check repeats, and a
+CI run stood beside the top's runs for half an hour.
 
 A stage of the layout is redone when the content of its inputs changes. The
 tools that synthesize, place and route, simulate and check equivalence are
