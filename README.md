@@ -202,4 +202,7 @@ one runs.
   of runs/21, on a machine loaded past its cores, left the proof of survivor 0
   undecided, counted 25 of 30 and failed that step; its other nine steps
   passed. Both top configurations now give the tools twice their time
-  (patience = 2). CI_RESULT
+  (patience = 2). With that, CI (`.ci/run` on a clone of c60dec2, CI=true,
+  empty HOME, with the sign-off's last checks beside it for its first 17
+  minutes) passed all 10 steps in about 23 minutes, the top's draw at 26 of 30
+  with two survivors proved equivalent.
