@@ -246,6 +246,7 @@ module hfc_ingress (
   logic [3:0]   known_beats;
   logic [3:0]   known_record;
   logic         known_lookup;
+  logic         known_write;
   logic [3:0]   records_made;
   logic [3:0]   records_reported;
   logic         report_match;
@@ -408,12 +409,10 @@ module hfc_ingress (
   // Spend a token for every possible end one cycle after its beat is accepted
   assign spent_ends = accepted_last ? entry_ends[last_entry] : 5'd0;
 
-  // Refill up to the depth, then spend
+  // Refill and spend, then cap at the depth, so a refill that meets a spend is kept
   always_comb begin
-    tokens_sum = 8'(tokens);
-    if (refill_phase == 2'd3 && tokens < 7'sd2)
-      tokens_sum = tokens_sum + 8'sd1;
-    tokens_next = 7'(tokens_sum - signed'({3'b000, spent_ends}));
+    tokens_sum = 8'(tokens) + 8'(refill_phase == 2'd3) - signed'({3'b000, spent_ends});
+    tokens_next = tokens_sum > 8'sd2 ? 7'sd2 : 7'(tokens_sum);
   end
 
   assign credits_next = credits_used + 4'(req_done_early) - 4'(rq_done);
@@ -1017,8 +1016,10 @@ module hfc_ingress (
     end
   end
 
+  assign known_write = record && (known_own || ((!known_valid || known_beats == 4'd0) && framing_now.body));
+
   always_ff @(posedge clk) begin
-    if (record && (known_own || ((!known_valid || known_beats == 4'd0) && framing_now.body))) begin
+    if (known_write) begin
       known_flow   <= mark_flow;
       known_beats  <= known_own && segment_kept && known_base > segment_beats ? known_base - segment_beats : 4'd0;
       known_record <= records_made;
@@ -1026,8 +1027,9 @@ module hfc_ingress (
       known_beats <= data_beats;
   end
 
+  // Compare with the flow that holds the place after this edge
   always_ff @(posedge clk) begin
-    known_lookup <= known_flow == in_flow;
+    known_lookup <= (known_write ? mark_flow : known_flow) == in_flow;
   end
 
   // Take the beats of a segment that lie inside known chunk data as plain beats
