@@ -330,10 +330,10 @@ ingress keeps these quantities:
        table, or was not offered in the cycle before, is taken to have ended
        with both LF and LF CR.
    * - T
-     - tokens. The bucket holds at most 2 and may go below 0. When a
-       free-running 2-bit phase counter is 3 and T is below 2, T gains one
-       token. In the cycle after a beat is accepted, T drops by E of that
-       beat.
+     - tokens. The bucket holds at most 2 and may go below 0. T gains one
+       token in each cycle in which a free-running 2-bit phase counter is 3,
+       and drops by E of a beat in the cycle after the beat is accepted. The
+       sum is then limited to 2, so a refill that meets a spend is kept.
    * - P
      - the sum of E over the beats accepted and not yet retired, that is,
        held in the ingress buffer or handed to the aligner and not yet
@@ -555,7 +555,10 @@ Known chunk data
    number of the kept flow's last segment end. A report can only raise the
    count, because a beat holds at most 16 bytes. A segment of the kept flow
    without in_new, whose flow was looked up in the cycle before, counts its
-   beats against the count, and a beat whose position in the segment is below
+   beats against the count. The lookup compares the offered flow with the flow
+   that holds the place after that cycle, so a segment end recorded in the
+   same cycle, which may give the place to another flow, is taken into
+   account. A beat whose position in the segment is below
    the count lies inside known chunk data. At the segment's in_eos its beats
    are taken off the count, and any other segment of the kept flow sets it to
    0. Another flow with the chunk mark takes the place at its in_eos when the
