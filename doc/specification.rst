@@ -1785,9 +1785,8 @@ line rate in every lane, and the run prints all six as figures.
      - the same on 32 flows (post_flood_32_flows_line_share)
    * - 13
      - the shortest GET requests with Content-Type, Content-Encoding and
-       Content-Language headers and no body: Host and User-Agent headers
-       besides them, the values text/csv, br, en and bot/0.1, URIs of 5 to 34
-       bytes, requests of 125 to 166 bytes (content_headers_line_share)
+       Content-Language headers and no body, on eight flows, as described
+       below, requests of 125 to 166 bytes (content_headers_line_share)
    * - 14
      - GETs and POSTs on each flow, with bodies that end in a segment's last
        beat, in the next segment's first beat, and inside a beat followed by
@@ -1801,7 +1800,35 @@ line rate in every lane, and the run prints all six as figures.
 A POST with those four headers is at least 82 bytes, so the floods of phases
 10 to 12 keep their bodies to 29 bytes within 128.
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, RTL of 24dd93e)
+Phase 13 is the load that model/gen_vectors.py writes into tests/cases/ingress
+with the run's seed, 707. Every lane and phase of the run draws from that one
+seed in turn, so you reproduce the figure from these vectors, or from the
+generator with the phases before left as they are. Each lane draws eight of
+its 512 flows, each opened as a new connection with a source address of its
+own, and a pool of six host names. Three have the form shop3.example.com, with
+a word from shop, api, cdn, mail, static, video, news, auth, img and docs, a
+digit, and example.com, example.net, linseyan.org or test.io, and each letter
+is upper case at a chance of 0.2. The other three are 192.0.2.N (N from 1 to
+254) at a chance of 0.3, or else a word of that list with .io, .net or .dev.
+Every request is a GET of HTTP/1.1 with five header lines, whose order is
+drawn anew for each request: Host, drawn from the pool, User-Agent: bot/0.1,
+Content-Type: text/csv, Content-Encoding: br and Content-Language: en. Its URI
+is a slash and characters from a to z, 0 to 9, "-", "_", "." and "/", redrawn
+until bits 3:2 of its URI hash give the lane's number. A request is therefore
+114 bytes plus its URI and host name. A flow's stream is 6 to 14 requests with
+URIs of 5 to 34 bytes, then one to three requests of 133 to 161 bytes, whose
+URIs set their lengths, so that the stream fills whole 64-byte segments (none
+where it already does). After 20 idle cycles the segments follow back to back,
+each from a flow drawn among those with bytes left. A flow whose stream ends
+within the phase's first 2,400 cycles at line rate gets a new one, and the
+streams then run out. With seed 707 a lane takes 546 to 568 segments and 237
+to 249 requests, and the host names are 6 to 18 characters long. Other loads
+run at other shares. Ten draws of this phase with host names of 6 to 18
+random letters, digits and one dot gave 0.9719 to 0.9815 on the lowest lane,
+and ten with other seeds for this phase alone gave 0.9534 to 0.9802 (RTL of
+c059046, at URI_BANKS = 4 and 2 alike).
+
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, RTL of c059046)
    :header-rows: 1
    :widths: 70 30
 
@@ -1813,7 +1840,7 @@ A POST with those four headers is at least 82 bytes, so the floods of phases
      - 0.8575
    * - 12, POST flood, 32 flows
      - 0.6892
-   * - 13, shortest GETs with Content-* headers
+   * - 13, shortest GETs with Content-* headers, seed 707
      - 0.9788
    * - 14, GETs and POSTs with bodies at segment and beat edges
      - 0.9747

@@ -56,7 +56,7 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | Ingress loads at line rate (names like cont or tran; 17 and 32 flows with TE and Traceparent; flows after a POST; plain requests after uploads) | at least 0.995 of line rate | 0.9956 to 0.9996 | test=workload |
 | Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed) | goal on test=workload's figure |
 | POST floods among 8, 17 and 32 flows, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed) | goals on test=workload's figures |
-| Shortest GET requests with Content-* headers, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure |
+| Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure, RTL of c059046 (tb/run_bench.sh) |
 | Upload of 1- to 15-byte chunks among plain requests of 64 to 224 bytes | none (a figure) | 0.8663 | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
 | Verdict latency, no bank contention | at most 14 cycles | **15** in latency phase 17 (missed), 14 or less in the other 20 phases | test=latency |
@@ -174,11 +174,11 @@ one runs.
   cycle plus their line feeds. A charge that counts only line feeds that can
   stop a pass reached 0.9936 and broke the latency bound, and was not kept
   (runs/21). The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
-  and 0.6892, and the shortest GETs with Content-* headers at 0.9788. The
-  charge of a length-only end of headers is an upper bound that U_max - U_0
-  leaves two cycles for, a flow that misses the history table with its flow
-  bit set takes every mark, and lines that begin with cont set the length
-  mark (runs/20).
+  and 0.6892, and the shortest GETs with Content-* headers of ingress phase 13
+  (seed 707) at 0.9788. The charge of a length-only end of headers is an
+  upper bound that U_max - U_0 leaves two cycles for, a flow that misses the
+  history table with its flow bit set takes every mark, and lines that begin
+  with cont set the length mark (runs/20).
 - Latency phase 17, a case of the fourth design review (V2), takes 15 cycles
   against 14: a body that ends in a continued segment's first beat stops that
   beat's pass uncharged (signoff/pending).
