@@ -409,10 +409,12 @@ module hfc_ingress (
   // Spend a token for every possible end one cycle after its beat is accepted
   assign spent_ends = accepted_last ? entry_ends[last_entry] : 5'd0;
 
-  // Refill and spend, then cap at the depth, so a refill that meets a spend is kept
+  // Refill up to the depth, or at the depth when a spend meets the refill, then spend
   always_comb begin
-    tokens_sum = 8'(tokens) + 8'(refill_phase == 2'd3) - signed'({3'b000, spent_ends});
-    tokens_next = tokens_sum > 8'sd2 ? 7'sd2 : 7'(tokens_sum);
+    tokens_sum = 8'(tokens);
+    if (refill_phase == 2'd3 && (tokens < 7'sd2 || spent_ends != 5'd0))
+      tokens_sum = tokens_sum + 8'sd1;
+    tokens_next = 7'(tokens_sum - signed'({3'b000, spent_ends}));
   end
 
   assign credits_next = credits_used + 4'(req_done_early) - 4'(rq_done);
