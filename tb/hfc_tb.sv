@@ -1177,20 +1177,127 @@ module hfc_tb;
   endtask
 
   task automatic test_latency();
-    int vectors_largest;
-    int vectors_barred;
+    int earlier_largest;
+    int earlier_barred;
 
     // Show another flow while the beats of phases 14 and 18 wait, so that their segments open with
     // no lookup ready
     idle_flow_phases = 32'h0004_4000;
     run_case("latency");
     idle_flow_phases = 32'h0000_0000;
-    vectors_largest = largest_latency();
-    vectors_barred  = largest_latency(1'b1);
+    earlier_largest = largest_latency();
+    earlier_barred  = largest_latency(1'b1);
     for (int phase = 1; phase < phase_count; phase++)
       note_phase_latency(phase);
     fork test_idle_port_ends(); join
-    report_latency(vectors_largest, vectors_barred);
+
+    // Keep the largest latencies so far, because each run of traffic clears them
+    if (largest_latency() > earlier_largest)
+      earlier_largest = largest_latency();
+    if (largest_latency(1'b1) > earlier_barred)
+      earlier_barred = largest_latency(1'b1);
+    fork test_known_chunk_handover(); join
+    report_latency(earlier_largest, earlier_barred);
+  endtask
+
+  // Queue one segment's text in beats of 16 bytes. Each listed position is the last byte of an end
+  // of headers, counted in the beat that holds it.
+  function automatic void queue_segment(input int lane, input int flow, input logic [31:0] src, input string text,
+                                        input bit is_new, input int ends [$]);
+    beat_t beat;
+    int    position;
+    int    take;
+    position = 0;
+    while (position < text.len()) begin
+      take = (text.len() - position > 16) ? 16 : text.len() - position;
+      beat.idle   = 0;
+      beat.phase  = 0;
+      beat.sos    = position == 0;
+      beat.is_new = is_new && beat.sos;
+      beat.bytes  = take;
+      beat.flow   = 9'(flow);
+      beat.src    = src;
+      beat.ends   = 0;
+      for (int i = 0; i < 4; i++)
+        beat.data[32*i +: 32] = traffic.next_filler();
+      for (int i = 0; i < take; i++)
+        beat.data[8*i +: 8] = text[position + i];
+      foreach (ends[e])
+        if (ends[e] >= position && ends[e] < position + take)
+          beat.ends += 1;
+      position += take;
+      beat.eos  = position == text.len();
+      traffic.beats[lane].push_back(beat);
+    end
+  endfunction
+
+  // Spell chunk data of a given length
+  function automatic string chunk_data(input int length);
+    string text;
+    text = "";
+    for (int i = 0; i < length; i++)
+      text = {text, string'(8'h61 + 8'(i % 26))};
+    return text;
+  endfunction
+
+  // On lane 3 alone, let chunked flow 10 end a segment between chunks, so that it holds the place
+  // for known chunk data with a count of 0, and let chunked flow 11 end the next segment inside a
+  // chunk of 1,024 bytes, which hands the place to flow 11. Flow 10 goes on in the segment gap with
+  // the end of its body and eight to fifteen shortest requests, and none of its beats lies inside
+  // flow 11's chunk: each end of headers costs a token and meets the latency target. Each round
+  // then ends flow 11's chunk, which frees the place for the next round.
+  localparam int HANDOVER_ROUNDS = 8;
+
+  task automatic test_known_chunk_handover();
+    logic [31:0] first_source;
+    logic [31:0] second_source;
+    string       text;
+    int          ends [$];
+    int          data_length;
+    int          requests;
+
+    // Start from empty counters, which the earlier traffic has filled
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_core_ready("before the known chunk data handover");
+    note("known chunk data handed from one chunked flow to another at a segment end");
+    ready_percent = 100;
+    first_source  = traffic.new_client(3, "");
+    second_source = traffic.new_client(3, "");
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      data_length = 16 + 11 * round;
+      requests    = 8 + round;
+
+      // End flow 10's segment after a whole chunk
+      text = {"POST /x HTTP/1.1\015\nTransfer-Encoding: chunked\015\n\015\n10\015\n", chunk_data(16), "\015\n"};
+      ends = '{47};
+      queue_segment(3, 10, first_source, text, 1'b1, ends);
+      expect_fields(3, 10, 0, first_source, "/x", "", "");
+
+      // End flow 11's segment inside its chunk
+      text = {"POST /z HTTP/1.1\015\nTransfer-Encoding: chunked\015\n\015\n400\015\n", chunk_data(data_length)};
+      queue_segment(3, 11, second_source, text, 1'b1, ends);
+      expect_fields(3, 11, 0, second_source, "/z", "", "");
+
+      // End flow 10's body and send shortest requests
+      text = "0\015\n\015\n";
+      ends.delete();
+      for (int i = 0; i < requests; i++) begin
+        text = {text, "GET / HTTP/1.1\015\n\015\n"};
+        ends.push_back(text.len() - 1);
+        expect_fields(3, 10, 1 + i, first_source, "/", "", "");
+      end
+      queue_segment(3, 10, first_source, text, 1'b0, ends);
+
+      // End flow 11's chunk and body
+      text = {chunk_data(1024 - data_length), "\015\n0\015\n\015\n"};
+      ends.delete();
+      queue_segment(3, 11, second_source, text, 1'b0, ends);
+    end
+    run_traffic("known chunk data handed to another flow", 20000);
+    note($sformatf("known chunk data handed to another flow: largest latency %0d cycles", latency_max[3][0]));
+    if (latency_max[3][0] > MAX_VERDICT_LATENCY)
+      fail($sformatf("known chunk data handed to another flow: verdict latency %0d cycles, above %0d",
+                     latency_max[3][0], MAX_VERDICT_LATENCY));
   endtask
 
   // End the headers of a request with a Content-Length body in the first beat of a segment that
