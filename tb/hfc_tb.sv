@@ -222,6 +222,10 @@ module hfc_tb;
 
   admitted_t admitted [4][$];
 
+  // Last beats accepted, for the reports of the in_ready watch
+  beat_t     accepted_beats  [4][$];
+  longint    accepted_cycles [4][$];
+
   // Check that any W cycles admit at most 2 + ceil(W/4) ends plus what two beats that in_ready
   // cannot refuse may overdraw, taken at the two largest: all ends of one, all but one of the other
   task automatic check_admission(input int lane, input int ends);
@@ -265,6 +269,12 @@ module hfc_tb;
       fail($sformatf("lane %0d beat of phase %0d, beyond the %0d phases kept", lane, beat.phase, phase_count));
     if (beat.ends > 0)
       check_admission(lane, beat.ends);
+    accepted_beats[lane].push_back(beat);
+    accepted_cycles[lane].push_back(cycle);
+    if (accepted_beats[lane].size() > 8) begin
+      void'(accepted_beats[lane].pop_front());
+      void'(accepted_cycles[lane].pop_front());
+    end
     phase_bytes[lane][beat.phase] += beat.bytes;
     phase_beats[lane][beat.phase] += 1;
     phase_segments[lane][beat.phase] += beat.eos;
@@ -1364,6 +1374,7 @@ module hfc_tb;
     fork test_split_names(); join
     fork test_name_misses(); join
     fork test_joined_name_misses(); join
+    fork test_lf_openings(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1627,6 +1638,293 @@ module hfc_tb;
       check_full_rate($sformatf("%0d bytes opening each segment, flows in turn", offset));
     end
     ready_percent = 70;
+  endtask
+
+  // Watch in_ready on every lane that has beats left to offer, once the port has opened: it may fall
+  // only in the cycle after an accepted beat with in_eos
+  bit   [3:0]   ready_watch      = 4'h0;
+  bit   [3:0]   ready_watch_open = 4'h0;
+  bit   [3:0]   eos_accepted     = 4'h0;
+  string        ready_watch_what = "";
+
+  // Spell a beat's bytes with CR and LF visible
+  function automatic string beat_bytes(input beat_t beat);
+    string text;
+    text = "";
+    for (int i = 0; i < beat.bytes; i++)
+      case (beat.data[8*i +: 8])
+        8'h0D:   text = {text, "\\r"};
+        8'h0A:   text = {text, "\\n"};
+        default: text = {text, string'(beat.data[8*i +: 8])};
+      endcase
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (ready_watch[lane] && !finished && (lane_state[lane] != LANE_EMPTY || traffic.beats[lane].size() > 0)) begin
+        if (in_ready[lane] === 1'b1) begin
+          ready_watch_open[lane] = 1'b1;
+        end else if (ready_watch_open[lane] && !eos_accepted[lane]) begin
+          foreach (accepted_beats[lane][b])
+            note($sformatf("lane %0d accepted at cycle %0d flow %0d%s%s%s, %0d ends of headers: %s", lane,
+                           accepted_cycles[lane][b], accepted_beats[lane][b].flow,
+                           accepted_beats[lane][b].sos ? " sos" : "", accepted_beats[lane][b].eos ? " eos" : "",
+                           accepted_beats[lane][b].is_new ? " new" : "", accepted_beats[lane][b].ends,
+                           beat_bytes(accepted_beats[lane][b])));
+          fail($sformatf("%s: lane %0d in_ready low at cycle %0d, not after a beat with in_eos (flow %0d offered)",
+                         ready_watch_what, lane, cycle, lane_flow[lane]));
+        end
+      end else begin
+        ready_watch_open[lane] = 1'b0;
+      end
+      eos_accepted[lane] = in_valid[lane] && in_ready[lane] === 1'b1 && in_eos[lane];
+    end
+  end
+
+  // Draw the streams from a state of their own, so that they do not depend on the timing of the
+  // traffic before
+  int unsigned draw_state = 32'h6A3D_91C7;
+
+  function automatic int draw_below(input int limit);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return int'(draw_state % limit);
+  endfunction
+
+  // Spell random header text without n or t, so that no cut of it reads as the rest of a name
+  // that begins with cont or tran
+  function automatic string random_text(input int length);
+    string letters;
+    string text;
+    letters = "abcdefghijklmopqrsuvwxyz0123456789";
+    text = "";
+    for (int i = 0; i < length; i++)
+      text = {text, string'(letters[draw_below(letters.len())])};
+    return text;
+  endfunction
+
+  // Give the length of a request with Host and User-Agent
+  function automatic int request_length(input request_t request);
+    return 39 + request.uri.len() + request.host.len() + request.agent.len() + request.extra.len();
+  endfunction
+
+  // Draw a header-only request of 53 to 100 bytes with up to three short header lines after Host and
+  // User-Agent, the User-Agent value taking up the length
+  function automatic request_t drawn_request(input int lane, input int flow, input logic [31:0] src,
+                                             input string uri, input string host);
+    request_t request;
+    string    agent;
+    string    extra;
+    int       length;
+    int       target;
+    extra = "";
+    for (int i = draw_below(4); i > 0; i--)
+      extra = {extra, "X-", random_text(1 + draw_below(3)), ": ", random_text(1 + draw_below(6)), "\015\n"};
+    agent  = random_text(1);
+    target = 53 + draw_below(48);
+    request = traffic.plain_request(lane, flow, src, uri, host, agent);
+    request.extra = extra;
+    length = request_length(request);
+    if (length < target)
+      request.agent = {agent, random_text(target - length)};
+    return request;
+  endfunction
+
+  // Build a request of the given length whose last header line is X-Pad: f
+  function automatic request_t padded_request(input int lane, input int flow, input logic [31:0] src,
+                                              input string uri, input string host, input int length);
+    request_t request;
+    request = sized_request(lane, flow, src, uri, host, length - 10);
+    request.extra = "X-Pad: f\015\n";
+    return request;
+  endfunction
+
+  // Follow the line-end history of a lane, 16 flows replaced in turn at each in_eos, over the beats
+  // queued from the given one, and count the segments that open with LF on a flow missing from it,
+  // and those of them whose first beat also ends a request's headers. Every beat must be whole.
+  int history_model   [4][16];
+  int history_turn    [4];
+  int lf_openings     [4];
+  int lf_opening_ends [4];
+
+  function automatic void clear_history_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int e = 0; e < 16; e++)
+        history_model[lane][e] = -1;
+      history_turn[lane] = 0;
+    end
+  endfunction
+
+  task automatic count_lf_openings(input int lane, input int first);
+    beat_t beat;
+    bit    held;
+    for (int b = first; b < traffic.beats[lane].size(); b++) begin
+      beat = traffic.beats[lane][b];
+      if (beat.bytes != 16)
+        fail($sformatf("lane %0d beat %0d of the segments that open with LF has %0d bytes", lane, b, beat.bytes));
+      held = 1'b0;
+      for (int e = 0; e < 16; e++)
+        held |= history_model[lane][e] == int'(beat.flow);
+      if (beat.sos && !beat.is_new && !held && beat.data[7:0] == 8'h0A) begin
+        lf_openings[lane] += 1;
+        lf_opening_ends[lane] += beat.ends > 0;
+      end
+      if (beat.eos && !held) begin
+        history_model[lane][history_turn[lane]] = int'(beat.flow);
+        history_turn[lane] = (history_turn[lane] + 1) % 16;
+      end
+    end
+  endtask
+
+  // Send header-only requests of 53 bytes or more without framing headers on 17 and on 32 flows a
+  // lane, in 64-byte segments of whole beats, one beat a cycle. The flows fall out of the line-end
+  // history, and a segment whose flow's last segment ended with CR opens with the LF, which adds a
+  // possible end at its first byte. Such traffic is never held: in_ready falls only in the cycle
+  // after each beat with in_eos.
+  localparam int LF_DRAWS        = 4;
+  localparam int LF_OPENINGS_MIN = 100;
+
+  task automatic test_lf_openings();
+    request_t    requests [$];
+    logic [31:0] sources [4][64];
+    string       uris [4][64];
+    string       hosts [64];
+    int          first_beat [4];
+    int          first_want [4];
+    int          flows;
+    int          stream_length;
+    int          total;
+    int          total_ends;
+
+    // Start from empty counters and an empty history
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_core_ready("before the segments that open with LF");
+    clear_history_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      lf_openings[lane]     = 0;
+      lf_opening_ends[lane] = 0;
+    end
+    ready_percent = 100;
+    for (int flow = 0; flow < 64; flow++) begin
+      hosts[flow] = $sformatf("h%0d.example", flow);
+      for (int lane = 0; lane < 4; lane++) begin
+        sources[lane][flow] = traffic.new_client(lane, hosts[flow]);
+        uris[lane][flow]    = traffic.new_uri(lane, -1, 1'b1, "lf");
+      end
+    end
+
+    // Seventeen flows in turn, three segments each. In the second rotation flow 0 ends a request
+    // with the last byte of its segment, and flow 1, which the history no longer holds, follows
+    // with a segment that opens with the LF before X-Pad: f and whose first beat ends that
+    // request's headers. The other flows end their requests in the third rotation. A gap of 3 to 0
+    // cycles after the first segment, beyond the segment gap, puts flow 0's end at each refill phase
+    // of the bucket in turn. The phase restarts at a core reset and stands still while the lane's
+    // clock is gated, so it counts from the first beat.
+    for (int shift = 3; shift >= 0; shift--) begin
+      if (shift < 3) begin
+        core_reset(CORE_RESET_CYCLES, 0);
+        wait_core_ready("before the segments that open with LF");
+        clear_history_model();
+      end
+      note($sformatf("a segment that opens with LF right after another flow's end of headers, %0d more idle cycles",
+                     shift));
+      for (int lane = 0; lane < 4; lane++) begin
+        first_beat[lane] = traffic.beats[lane].size();
+        first_want[lane] = traffic.wanted[lane].size();
+        for (int flow = 0; flow < 17; flow++) begin
+          requests.delete();
+          case (flow)
+            0: begin
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 128));
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 64));
+            end
+            1: begin
+              requests.push_back(padded_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 77));
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 115));
+            end
+            default:
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 192));
+          endcase
+          traffic.queue_cut_stream(requests, 64);
+        end
+        traffic.interleave_segments(lane, first_beat[lane], first_want[lane]);
+        traffic.beats[lane][first_beat[lane] + 4].idle = shift + 1;
+        count_lf_openings(lane, first_beat[lane]);
+      end
+      run_lf_traffic($sformatf("segments that open with LF after an end of headers, %0d more idle cycles", shift));
+    end
+
+    // Seventeen flows in turn with 64-byte requests, 19 segments each. Flow f cuts its request f + 1
+    // between the CR and LF before X-Pad: f, so that one segment in each rotation from the second
+    // on opens with LF and an end of headers, and a last request of 115 bytes ends the stream with
+    // its segment.
+    note("segments that open with LF among 64-byte requests, seventeen flows in turn");
+    for (int lane = 0; lane < 4; lane++) begin
+      first_beat[lane] = traffic.beats[lane].size();
+      first_want[lane] = traffic.wanted[lane].size();
+      for (int flow = 0; flow < 17; flow++) begin
+        requests.delete();
+        for (int i = 0; i < 17; i++)
+          if (i == flow)
+            requests.push_back(padded_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 77));
+          else
+            requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 64));
+        requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 115));
+        traffic.queue_cut_stream(requests, 64);
+      end
+      traffic.interleave_segments(lane, first_beat[lane], first_want[lane]);
+      count_lf_openings(lane, first_beat[lane]);
+    end
+    run_lf_traffic("segments that open with LF among 64-byte requests");
+
+    // Draw streams of 4 to 8 requests a flow, 17 flows in turn and 32 flows in random order. The
+    // last request of each stream is lengthened to end it with its segment.
+    for (int draw = 0; draw < 2 * LF_DRAWS; draw++) begin
+      flows = (draw % 2 == 0) ? 17 : 32;
+      note($sformatf("draw %0d of header-only requests on %0d flows", draw / 2, flows));
+      for (int lane = 0; lane < 4; lane++) begin
+        first_beat[lane] = traffic.beats[lane].size();
+        first_want[lane] = traffic.wanted[lane].size();
+        for (int flow = 32 * (draw % 2); flow < 32 * (draw % 2) + flows; flow++) begin
+          requests.delete();
+          stream_length = 0;
+          for (int i = 4 + draw_below(5); i > 0; i--) begin
+            requests.push_back(drawn_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow]));
+            stream_length += request_length(requests[requests.size() - 1]);
+          end
+          requests[requests.size() - 1].agent = {requests[requests.size() - 1].agent,
+                                                 random_text((64 - stream_length % 64) % 64)};
+          traffic.queue_cut_stream(requests, 64);
+        end
+        traffic.interleave_segments(lane, first_beat[lane], first_want[lane], flows == 32);
+        count_lf_openings(lane, first_beat[lane]);
+      end
+      run_lf_traffic($sformatf("segments that open with LF, draw %0d on %0d flows", draw / 2, flows));
+    end
+
+    // Expect the streams to have cut many lines between CR and LF
+    total      = 0;
+    total_ends = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: %0d segments opened with LF on a flow missing from the history, %0d of them with an end of headers in the first beat",
+                     lane, lf_openings[lane], lf_opening_ends[lane]));
+      total      += lf_openings[lane];
+      total_ends += lf_opening_ends[lane];
+    end
+    if (total_ends < LF_OPENINGS_MIN)
+      fail($sformatf("only %0d segments opened with LF and an end of headers, fewer than %0d", total_ends, LF_OPENINGS_MIN));
+    ready_percent = 70;
+  endtask
+
+  // Run queued traffic with the in_ready watch on
+  task automatic run_lf_traffic(input string what);
+    ready_watch_what = what;
+    ready_watch = 4'hF;
+    run_traffic(what, 20000);
+    ready_watch = 4'h0;
+    check_full_rate(what);
   endtask
 
   // Expect requests longer than 52 bytes to pass at full rate, refused only after each segment
@@ -3686,8 +3984,10 @@ module hfc_tb;
       ;
     if ($test$plusargs("trace"))
       trace_verdicts = 1'b1;
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h1F2E_3D4C ^ (32'(seed) * 32'h2545_F491);
+      draw_state   = 32'h6A3D_91C7 ^ (32'(seed) * 32'h2545_F491);
+    end
     watchdog_ns = (test_name == "resets") ? 250_000 : (test_name == "decay") ? 400_000 : 150_000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog after %0d ns", watchdog_ns));

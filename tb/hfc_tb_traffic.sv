@@ -26,6 +26,7 @@ class hfc_tb_traffic;
   int              uri_serial;
   int              source_serial;
   int unsigned     filler;
+  int unsigned     order_state;
 
   function new();
     shared_total  = 0;
@@ -34,6 +35,7 @@ class hfc_tb_traffic;
     uri_serial    = 0;
     source_serial = 0;
     filler        = 32'h5EED_1234;
+    order_state   = 32'h2F6B_3A91;
     clear_model();
   endfunction
 
@@ -64,6 +66,14 @@ class hfc_tb_traffic;
     filler ^= filler >> 17;
     filler ^= filler << 5;
     return filler;
+  endfunction
+
+  // Draw the random segment order from a state of its own, which no other traffic moves
+  function int unsigned next_order();
+    order_state ^= order_state << 13;
+    order_state ^= order_state >> 17;
+    order_state ^= order_state << 5;
+    return order_state;
   endfunction
 
   // Find a source key whose client set no other own client holds
@@ -424,9 +434,65 @@ class hfc_tb_traffic;
     end
   endfunction
 
+  // Queue requests of one flow and one source as one byte stream, and cut it into segments of a
+  // fixed size, each in beats of up to 16 bytes
+  function void queue_cut_stream(input request_t requests [$], input int segment_size);
+    beat_t       held [$];
+    beat_t       beat;
+    beat_t       opening;
+    logic [7:0]  stream [$];
+    bit          ends_here [$];
+    int          lane;
+    int          first;
+    int          position;
+    int          take;
+    lane = requests[0].lane;
+    first = beats[lane].size();
+    foreach (requests[r])
+      queue_request(requests[r]);
+    while (beats[lane].size() > first)
+      held.push_front(beats[lane].pop_back());
+    opening = held[0];
+
+    // Gather the bytes and the ends of headers
+    foreach (held[b])
+      for (int i = 0; i < held[b].bytes; i++) begin
+        stream.push_back(held[b].data[8*i +: 8]);
+        ends_here.push_back(held[b].ends > 0 && i == held[b].bytes - 1);
+      end
+
+    // Cut beats of up to 16 bytes inside the segments
+    position = 0;
+    while (position < stream.size()) begin
+      beat        = opening;
+      beat.idle   = 0;
+      beat.sos    = position % segment_size == 0;
+      beat.is_new = position == 0 && opening.is_new;
+      beat.ends   = 0;
+      take = segment_size - position % segment_size;
+      if (take > 16)
+        take = 16;
+      if (take > stream.size() - position)
+        take = stream.size() - position;
+      for (int i = 0; i < 4; i++)
+        beat.data[32*i +: 32] = next_filler();
+      for (int i = 0; i < take; i++) begin
+        beat.data[8*i +: 8] = stream[position + i];
+        if (ends_here[position + i])
+          beat.ends += 1;
+      end
+      beat.bytes = take;
+      position  += take;
+      beat.eos   = position == stream.size() || position % segment_size == 0;
+      beats[lane].push_back(beat);
+    end
+  endfunction
+
   // Send the segments queued on a lane since the given beat and verdict, one segment of each flow
-  // in turn, and order the verdicts by the segments that hold their ends of headers
-  function void interleave_segments(input int lane, input int first_beat, input int first_want);
+  // in turn or of a flow drawn at random, and order the verdicts by the segments that hold their
+  // ends of headers
+  function void interleave_segments(input int lane, input int first_beat, input int first_want,
+                                    input bit random_order = 1'b0);
     beat_t     held [int][$];
     expected_t waiting [int][$];
     int        order [$];
@@ -445,12 +511,14 @@ class hfc_tb_traffic;
       waiting[flow].push_front(wanted[lane].pop_back());
     end
 
-    // Take one segment of each flow in turn
+    // Take one segment of each flow in turn, or of a flow drawn from those with segments left
     left = order.size();
     while (left > 0) begin
       left = 0;
       foreach (order[i]) begin
         flow = order[i];
+        if (random_order)
+          flow = order[next_order() % order.size()];
         if (held[flow].size() == 0)
           continue;
         do begin
@@ -459,8 +527,9 @@ class hfc_tb_traffic;
           for (int e = 0; e < beat.ends; e++)
             wanted[lane].push_back(waiting[flow].pop_front());
         end while (!beat.eos);
-        left += held[flow].size() > 0;
       end
+      foreach (order[i])
+        left += held[order[i]].size() > 0;
     end
   endfunction
 
