@@ -75,6 +75,12 @@ min = 0.995
 figure = "bench_min_content_headers_line_share"
 min = 0.995
 
+# Cycles in which in_ready fell outside a segment gap in the segments run's loads of header-only
+# requests longer than 52 bytes on 17 and 32 flows, which the requirements' throughput rule allows none of
+[[goal]]
+figure = "bench_max_lf_opening_held_cycles"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hfc_top_func.sdc"]

@@ -1820,9 +1820,9 @@ module hfc_tb;
     end
 
     // Seventeen flows in turn, three segments each. In the second rotation flow 0 ends a request
-    // two beats before the end of its segment, and flow 1, which the history no longer holds,
+    // in the beat before the end of its segment, and flow 1, which the history no longer holds,
     // follows with a segment that opens with the LF before X-Pad: f and whose first beat ends that
-    // request's headers, so that the two ends are spent four cycles apart. The other flows end their
+    // request's headers, so that the two ends are spent three cycles apart from a full bucket. The other flows end their
     // requests in the third rotation. A gap of 3 to 0 cycles after the first segment, beyond the
     // segment gap, puts flow 0's end at each refill phase of the bucket in turn. The phase restarts
     // at a core reset and stands still while the lane's clock is gated, so it counts from the first
@@ -1842,8 +1842,8 @@ module hfc_tb;
           requests.delete();
           case (flow)
             0: begin
-              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 96));
-              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 96));
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 112));
+              requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 80));
             end
             1: begin
               requests.push_back(padded_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 77));
