@@ -1375,6 +1375,7 @@ module hfc_tb;
     fork test_name_misses(); join
     fork test_joined_name_misses(); join
     fork test_lf_openings(); join
+    fork test_waiting_chunk_mark(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1925,6 +1926,85 @@ module hfc_tb;
     // directed ones, where another flow's end may lie a beat or two before the one in the first beat
     note($sformatf("in_ready low outside a segment gap for %0d cycles in the loads on 17 and 32 flows", held_cycles));
     $display("FIGURE lf_opening_held_cycles %0d", held_cycles);
+    ready_percent = 70;
+  endtask
+
+  // Leave a flow in the middle of its headers, after a Transfer-Encoding line, in the fifth entry
+  // of the line-end history. Another flow, which the history holds with only a length mark, then
+  // ends its headers in the first beat of its next segment behind a drained backlog, where the port
+  // stays open: that flow must not take the waiting flow's chunked mark. The waiting flows then end
+  // their requests.
+  task automatic test_waiting_chunk_mark();
+    request_t    requests [$];
+    logic [31:0] sources [4][8];
+    string       uris [4][8];
+    string       hosts [8];
+    int          ends [$];
+    int          first;
+    string       text;
+
+    // Start from an empty history, whose entries then fill in order
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_core_ready("before the waiting chunked mark");
+    clear_history_model();
+    note("a length-only end of headers while another flow waits after its Transfer-Encoding line");
+    ready_percent = 100;
+    for (int flow = 0; flow < 8; flow++) begin
+      hosts[flow] = $sformatf("w%0d.example", flow);
+      for (int lane = 0; lane < 4; lane++) begin
+        sources[lane][flow] = traffic.new_client(lane, hosts[flow]);
+        uris[lane][flow]    = traffic.new_uri(lane, lane, 1'b1, "wait");
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      // Fill entries 0 to 3 with one segment each
+      for (int flow = 0; flow < 4; flow++) begin
+        requests.delete();
+        requests.push_back(sized_request(lane, 100 + flow, sources[lane][flow], uris[lane][flow], hosts[flow], 64));
+        traffic.queue_cut_stream(requests, 64);
+      end
+
+      // Stop flow 104 after its Transfer-Encoding line
+      text = {"POST ", uris[lane][4], " HTTP/1.1\015\nHost: ", hosts[4], "\015\nTransfer-Encoding: chunked\015\n"};
+      ends.delete();
+      queue_segment(lane, 104, sources[lane][4], text, 1'b1, ends);
+    end
+    run_traffic("five flows that fill the first entries of the history", 20000);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      // Stop flow 105 after its Content-Length line
+      text = {"POST ", uris[lane][5], " HTTP/1.1\015\nHost: ", hosts[5], "\015\nContent-Length: 4\015\n"};
+      ends.delete();
+      queue_segment(lane, 105, sources[lane][5], text, 1'b1, ends);
+
+      // Send the first beat of a GET on flow 106 after the backlog has drained
+      first = traffic.beats[lane].size();
+      ends.delete();
+      queue_segment(lane, 106, sources[lane][6], {"GET ", uris[lane][6], " HTTP/1.1"}, 1'b1, ends);
+      traffic.beats[lane][first].idle = 12;
+
+      // End flow 105's headers in its next segment's first beat, then its body and a GET
+      text = {"\015\nabcdGET ", uris[lane][7], " HTTP/1.1\015\nHost: ", hosts[5], "\015\nUser-Agent: w\015\n\015\n"};
+      ends = '{1, text.len() - 1};
+      queue_segment(lane, 105, sources[lane][5], text, 1'b0, ends);
+      expect_fields(lane, 105, 0, sources[lane][5], uris[lane][5], hosts[5], "");
+      expect_fields(lane, 105, 1, sources[lane][5], uris[lane][7], hosts[5], "w");
+    end
+    run_lf_traffic("a length-only end of headers while another flow waits after its Transfer-Encoding line", 1'b1);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      // End flow 104's headers and its chunked body, and flow 106's GET
+      text = "\015\n0\015\n\015\n";
+      ends = '{1};
+      queue_segment(lane, 104, sources[lane][4], text, 1'b0, ends);
+      expect_fields(lane, 104, 0, sources[lane][4], uris[lane][4], hosts[4], "");
+      text = {"\015\nHost: ", hosts[6], "\015\n\015\n"};
+      ends = '{text.len() - 1};
+      queue_segment(lane, 106, sources[lane][6], text, 1'b0, ends);
+      expect_fields(lane, 106, 0, sources[lane][6], uris[lane][6], hosts[6], "");
+    end
+    run_traffic("the waiting flow's end of headers", 20000);
     ready_percent = 70;
   endtask
 
