@@ -390,13 +390,17 @@ real request rate, never faster. The rule has three properties:
   part). The credits keep the requests in the lane and at the top to four, or
   five with the overdrawn beat, and the request port then holds the URI part
   of the fifth until an rq_done arrives.
-* Traffic of requests longer than 52 bytes at 12.8 bytes per cycle, without
-  framing headers, is never held. With the history table its possible ends are exactly its ends of
-  headers. With more than 16 flows a segment that opens with LF can add a
-  possible end, which costs a token but does not hold the port. Any W cycles then hold at most 1 + (12.8 W + 16) / 53 ends, which
-  never exceeds the 2 + floor(W/4) tokens that the bucket can give, because
-  12.8 / 53 is below 1/4. in_ready then falls only in the cycle after each
-  beat with in_eos.
+* Traffic of requests longer than 52 bytes, without framing headers, costs a
+  token only at its ends of headers while its flows are in the history table.
+  A flow's ends then lie at least 53 bytes apart, and a refill that meets a
+  spend is kept. With more than 16 flows a segment that opens with LF or CR
+  LF on a flow missing from the table adds a possible end that may be false.
+  It costs a token and counts in P and in the rule for possible ends in
+  consecutive beats, so with another flow's end in the beat before the
+  segment gap, or a real end in the next beat, the port can close for a
+  cycle. The segments run counts such cycles on 17 and 32 flows
+  (lf_opening_held_cycles). The requirements allow none, so this stands open
+  in signoff/pending.
 
 in_ready is reset to 0. At the lane's port it falls at the first edge with the
 lane's rst_n low. The top ANDs each lane's in_ready with the stage of its reset
@@ -1606,7 +1610,12 @@ fails when a phase other than 17 exceeds 14 cycles. The sign-off's goal on
 verdict_latency_cycles, the largest over all phases, holds phase 17, and
 signoff/pending lists its miss.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit abfeb0b)
+After its phases the run hands the known chunk data from one chunked flow to
+another at a segment end, on lane 3 in eight rounds, each followed at once by
+eight to fifteen shortest requests of the first flow. It fails when one of
+their verdicts takes more than 14 cycles.
+
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit 2255030)
    :header-rows: 1
    :widths: 60 20
 
@@ -1615,7 +1624,7 @@ signoff/pending lists its miss.
    * - 1, single requests
      - 12
    * - 2, back-to-back shortest requests on one flow
-     - 13
+     - 14
    * - 3, the same on interleaved flows
      - 12
    * - 4, Content-Length bodies, GET on the POST's flow
@@ -1740,7 +1749,7 @@ chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
 beat per cycle, and the port closes whenever the backlog exceeds U_max. The
 run prints the lowest lane's share as small_chunk_upload_line_share.
 
-.. list-table:: Lowest lane's share of its line rate (test=workload, RTL of 24dd93e)
+.. list-table:: Lowest lane's share of its line rate (test=workload, commit 2255030)
    :header-rows: 1
    :widths: 70 30
 
@@ -1761,11 +1770,14 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
 
-Phase 4 misses its bar. The loop counts a chunk's data only at the end of a
-segment, so the beats of the upload that follow its end of headers or a
-chunk's size line in the same segment, and those of a segment that follows the
-upload's previous segment before the loop has finished it, are charged 1 + L,
-and the line ends in their data fill the backlog.
+Phase 4 misses its bar, and ten draws of the run with other seeds gave 0.9856
+to 0.9924 in it. The loop counts a chunk's data only at the end of a segment,
+so the beats of the upload that follow its end of headers or a chunk's size
+line in the same segment, and those of a segment that follows the upload's
+previous segment before the loop has finished it, are charged 1 + L, and the
+line ends in their data fill the backlog. A count reported at every beat comes
+too late to help much, because the loop takes a beat four or more cycles after
+the port.
 
 Six request floods with framing headers follow as phases 10 to 15, each in
 64-byte segments, with flows in random order, and each opened after the phase
@@ -1831,7 +1843,7 @@ random letters, digits and one dot gave 0.9719 to 0.9815 on the lowest lane,
 and ten with other seeds for this phase alone gave 0.9534 to 0.9802 (RTL of
 c059046, at URI_BANKS = 4 and 2 alike).
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, RTL of c059046)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 2255030)
    :header-rows: 1
    :widths: 70 30
 

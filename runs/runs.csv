@@ -96,3 +96,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,abfeb0b,hfc_lane_ireco,sign-off,16.44,0,7.35,,0,20812,54202,SIGNOFF OPEN (goals); 0.0420 mV/mW; 217 cells moved
 21,abfeb0b,hfc_top,sign-off,22.09,0,17.44,,0,99383,29879,SIGNOFF OPEN (goals; levels)
 21,abfeb0b,hfc_top_ireco,sign-off,21.94,0,16.63,,0,99383,29879,SIGNOFF OPEN (goals; levels); 0.0466 mV/mW; no cell moved
+22,c059046,hfc_lane,detailed route,,,,,,20812,56117,utilization 57.4%; SLVT 34.4%; over the 57% limit (bucket capped after the sum)
+22,uncommitted RTL of 03:18,hfc_lane,detailed route,,,,,,20812,56317,utilization 57.7%; SLVT 34.6%; over the 57% limit (c059046 with the token margin taken from the sum before the cap)
+22,40c98ba,hfc_lane,detailed route,18.10,0,10.33,,,20812,55281,utilization 56.9%; SLVT 31.0%; slack from signoff --only slack
+22,40c98ba,hfc_top,detailed route,,,,,,99383,29848,utilization 48.3%; chip SLVT 29.1%
+22,2255030,hfc_lane,sign-off,18.10,0,10.33,,0,20812,55281,SIGNOFF FAIL (mutants control 13 of 20; goals open)
+22,2255030,hfc_lane_ireco,sign-off,15.97,0,7.82,,0,20812,55281,SIGNOFF FAIL (mutants control 13 of 20; goals open)
+22,0e41cc0,hfc_lane,sign-off,18.10,0,10.33,,0,20812,55281,SIGNOFF OPEN (goals)
+22,0e41cc0,hfc_lane_ireco,sign-off,15.97,0,7.82,,0,20812,55281,SIGNOFF OPEN (goals); 0.0511 mV/mW; 154 cells moved
