@@ -1615,7 +1615,7 @@ another at a segment end, on lane 3 in eight rounds, each followed at once by
 eight to fifteen shortest requests of the first flow. It fails when one of
 their verdicts takes more than 14 cycles.
 
-.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit 2255030)
+.. list-table:: Largest latency of each phase over the four lanes (test=latency, U_max = 6, commit 0e41cc0)
    :header-rows: 1
    :widths: 60 20
 
@@ -1749,7 +1749,7 @@ chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
 beat per cycle, and the port closes whenever the backlog exceeds U_max. The
 run prints the lowest lane's share as small_chunk_upload_line_share.
 
-.. list-table:: Lowest lane's share of its line rate (test=workload, commit 2255030)
+.. list-table:: Lowest lane's share of its line rate (test=workload, commit 0e41cc0)
    :header-rows: 1
    :widths: 70 30
 
@@ -1843,7 +1843,7 @@ random letters, digits and one dot gave 0.9719 to 0.9815 on the lowest lane,
 and ten with other seeds for this phase alone gave 0.9534 to 0.9802 (RTL of
 c059046, at URI_BANKS = 4 and 2 alike).
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 2255030)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 0e41cc0)
    :header-rows: 1
    :widths: 70 30
 
@@ -2510,19 +2510,19 @@ with every change of its netlist, while the grid's resistance does not.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - 40.59 mW
-     - 0.51% (3.19 mV)
-     - 0.57% (3.57 mV)
+     - 40.84 mW
+     - 0.58% (3.62 mV)
+     - 0.61% (3.86 mV)
      - 0.8%
    * - hfc_lane, virus, before the ECO
-     - 41.60 mW
-     - 0.51% (3.19 mV)
-     - 0.58% (3.69 mV)
+     - 41.90 mW
+     - 0.59% (3.69 mV)
+     - 0.62% (3.88 mV)
      - 0.8%
    * - hfc_lane, virus, after the ECO
-     - 41.62 mW
-     - 0.28% (1.75 mV)
-     - 0.25% (1.55 mV)
+     - 41.92 mW
+     - 0.34% (2.14 mV)
+     - 0.33% (2.09 mV)
      - 0.8%
    * - hfc_top, sustained workload
      - 181.9 mW
