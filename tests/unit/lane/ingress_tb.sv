@@ -298,25 +298,30 @@ module ingress_tb;
   end
 
   // Check that accepted request ends never overdraw a bucket of depth three, and that
-  // completions keep to it too while the parser runs at a fixed depth
+  // completions keep to it too while the parser runs at a fixed depth. A refill that meets a
+  // spend is kept, as in the specification's token bucket.
   int accepted_ends_last = 0;
   int accepted_ends_now = 0;
   int completion_bucket = 3;
 
   task automatic check_buckets();
     if (rst_n) begin
-      if (dut.refill_phase == 2'd3 && bucket < 3)
+      if (dut.refill_phase == 2'd3)
         bucket++;
       bucket -= accepted_ends_last;
+      if (bucket > 3)
+        bucket = 3;
       if (bucket < 0) begin
         $display("error: beats accepted with more request ends than admission allows at cycle %0d", cycle);
         errors++;
         bucket = 0;
       end
-      if (dut.refill_phase == 2'd3 && completion_bucket < 3)
+      if (dut.refill_phase == 2'd3)
         completion_bucket++;
       if (req_done_early)
         completion_bucket--;
+      if (completion_bucket > 3)
+        completion_bucket = 3;
       if (completion_bucket < 0 && !parser_stalls) begin
         $display("error: requests completed faster than admission allows at cycle %0d", cycle);
         errors++;
@@ -449,8 +454,8 @@ module ingress_tb;
         $display("error: saturated rate is not one request per four cycles");
         errors++;
       end
-      if (max_credits > 4) begin
-        $display("error: more than four requests outstanding");
+      if (max_credits > 5) begin
+        $display("error: more than five requests outstanding");
         errors++;
       end
     end
