@@ -2525,33 +2525,33 @@ with every change of its netlist, while the grid's resistance does not.
      - 0.33% (2.09 mV)
      - 0.8%
    * - hfc_top, sustained workload
-     - 181.9 mW
-     - 1.43% (8.99 mV)
-     - 1.36% (8.57 mV)
+     - 183.0 mW
+     - 1.44% (9.05 mV)
+     - 1.37% (8.62 mV)
      - 1.6%
    * - hfc_top, virus, before the ECO
-     - 193.2 mW
-     - 1.47% (9.26 mV)
-     - 1.40% (8.83 mV)
+     - 194.5 mW
+     - 1.48% (9.32 mV)
+     - 1.41% (8.89 mV)
      - 1.6%
    * - hfc_top, virus, after the ECO
-     - 193.3 mW
-     - 1.43% (9.01 mV)
-     - 1.29% (8.15 mV)
+     - 194.6 mW
+     - 1.44% (9.07 mV)
+     - 1.30% (8.21 mV)
      - 1.6%
 
-These figures come from the sign-off run of commit abfeb0b (runs/21), whose
+These figures come from the sign-off runs of commit 0e41cc0 (runs/22), whose
 power windows hold full traffic on every lane. The ECO takes the lane's worst
-drop per milliwatt from 0.0886 to 0.0420 mV/mW, against its target of 0.0590,
-and the top's from 0.0479 to 0.0466 mV/mW, against 0.0479. It moved 217 of
-the lane's 229 clock buffers without a strap pair; the other twelve had no
-free place within reach. At the top it moved, added and resized no cell.
-At the virus load the worst drops of the two levels after the ECO add to
-1.71% (VDD in both), within the 2.4% that they share. The lane's worst point
-before the ECO is a clock buffer at the east edge over the parser, at (96.9,
-133.4) um on VSS, and after it a cell at (58.3, 13.2) um on VDD. The top's
-worst point stays at the middle of u_lane2's VDD pin straps, at (59.9, 103.9)
-um.
+drop per milliwatt from 0.0925 to 0.0511 mV/mW, against its target of 0.0616,
+and the top's from 0.04794 to 0.0466 mV/mW, against 0.04794. It moved 154 of
+the lane's 170 clock buffers without a strap pair; the other sixteen had no
+free place within reach. At the top it moved and added no cell, and gave three
+buffers a faster flavour or size for slew. At the virus load the worst drops
+of the two levels after the ECO add to 1.78% (VDD in both), within the 2.4%
+that they share. The lane's worst point before the ECO is a clock buffer over
+the parser, at (56.9, 129.6) um on VSS, and after it another at (89.7, 129.3)
+um on VDD. The top's worst point stays at the middle of u_lane2's VDD pin
+straps, at (59.9, 103.9) um.
 
 Release 1.2 was judged against the targets of commit 8f38790, and its
 figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465 mV/mW and no

@@ -7,7 +7,7 @@ cause and each mend has a bench case that fails on the RTL of 2dd900a and
 passes on 40c98ba. Part of the second fault, and the third, stay open: both
 need more storage in the ingress than the lane's core has room for. Both
 levels were laid out again from synthesis on 40c98ba, the IR ECO targets were
-derived again, and the sign-off ran on SIGNOFF_COMMIT.
+derived again, and the sign-off ran on 0e41cc0 (see Sign-off below).
 
 Known chunk data handed to another flow
 ---------------------------------------
@@ -189,4 +189,56 @@ stay open (0e41cc0). The mutant closes it at cycle 65255; the RTL keeps it
 open.
 
 That run was stopped during the top's configurations, since the testbench had
-changed under it. SIGNOFF_RESULTS
+changed under it. The four configurations then ran on 0e41cc0 (make
+signoff-lane, signoff-lane-ireco side by side, then signoff-top,
+signoff-top-ireco), with the top's virus runs and the remaining steps (flat
+timing before and after the ECO, idle power, feed points, drop maps, hand-off
+after the ECO and its check, the checks' self-test) run by their make targets
+beside them. Flat timing ran twice: its first run read the lane's parasitics
+while the lane's configuration was writing them, and its figures (setup 3.13
+ps) are not used.
+
+.. list-table:: Sign-off of 0e41cc0 (runs/reports/22_signoff_*.txt, 22_own_checks.txt)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup / hold (ps)
+     - Mutants, all and control
+     - Drop at virus power
+   * - hfc_lane
+     - OPEN (goals)
+     - +18.1 / +10.3
+     - 27 of 30, 15 of 20
+     - 0.615% before the ECO
+   * - hfc_lane_ireco
+     - OPEN (goals)
+     - +16.0 / +7.8
+     - 27 of 30, 15 of 20
+     - 0.340%, 0.0511 mV/mW, 154 cells moved
+   * - hfc_top
+     - OPEN (goals, levels)
+     - +25.3 / +15.6
+     - 27 of 30, 14 of 20
+     - 1.480% before the ECO
+   * - hfc_top_ireco
+     - OPEN (goals, levels)
+     - +25.0 / +7.6
+     - 27 of 30, 14 of 20
+     - 1.440%, 0.0466 mV/mW, 3 cells resized
+
+Every other check passed at all four. Flat timing gave setup +6.86 ps and
+hold +10.33 ps (+6.29 and +7.81 ps after the ECO), with 27.29 ps of skew
+(39.26 ps). Idle power is 10.17% of the workload's standard-cell power. The
+lane's control draw caught 92 and 99 with the new case, and the top's control
+draw stands exactly at its bar of 14 of 20, with one survivor proved
+equivalent. The bench runs took 56 s in all.
+
+CI (.ci/run on a clone of b604453, CI=true, empty HOME) then passed 9 of 10
+steps. The ingress unit test failed with "beats accepted with more request
+ends than admission allows" and "more than four requests outstanding": its
+reference bucket still gained a refill only below its depth, and with the
+kept refill the saturation with 19-byte requests reaches five credits, which
+the specification allows (four, and the overdrawn beat). The reference now
+refills, spends and caps as the ingress does, and its credit bound is five
+(b9d9dcc). Neither file is read by the sign-off.

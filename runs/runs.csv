@@ -104,3 +104,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,2255030,hfc_lane_ireco,sign-off,15.97,0,7.82,,0,20812,55281,SIGNOFF FAIL (mutants control 13 of 20; goals open)
 22,0e41cc0,hfc_lane,sign-off,18.10,0,10.33,,0,20812,55281,SIGNOFF OPEN (goals)
 22,0e41cc0,hfc_lane_ireco,sign-off,15.97,0,7.82,,0,20812,55281,SIGNOFF OPEN (goals); 0.0511 mV/mW; 154 cells moved
+22,0e41cc0,hfc_top,sign-off,25.30,0,15.57,,0,99383,29848,SIGNOFF OPEN (goals; levels)
+22,0e41cc0,hfc_top_ireco,sign-off,25.02,0,7.61,,0,99383,29848,SIGNOFF OPEN (goals; levels); 0.0466 mV/mW; no cell moved or added; 3 resized

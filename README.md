@@ -26,16 +26,25 @@ the rest of a segment cut by rst_n or MBIST, a Content-Length colon at a
 beat's end, the client counter's scrub at the end of MBIST, MBIST waiting on
 held verdicts and credits, a short rst_n during a register transfer, the TAP's
 status crossing, the admission of flows that miss the history table and of
-chunk data with line ends, and the power window of the IR sign-off.
+chunk data with line ends, and the power window of the IR sign-off. Three
+faults of the ingress admission found on 2dd900a followed (runs/22). Known
+chunk data no longer pass from one chunked flow to another at a segment end,
+and the token bucket keeps a refill that meets a spend. Segments that open
+with LF on flows missing from the history table can still close the port for
+a cycle, and the chunked upload stays below its bar.
 
-`make signoff` on commit abfeb0b (layout of the RTL of 6e3a85f, runs/21) gave
+The sign-off of commit 0e41cc0 (layout of the RTL of 40c98ba, runs/22) gave
 **SIGNOFF OPEN** for all four configurations: every check passed except the
 goals, which are open as listed, and at the top the levels check, which finds
-the lane open. Main is not signed off: the goals of six loads stand in
-signoff/pending, five ingress loads below 0.995 of line rate and latency phase
-17 at 15 cycles. The top's mutants check passed at its bar of 26 of 30, with
-one survivor proved equivalent. The table gives main's figures from that run
-unless another run is named.
+the lane open. It ran as `make signoff` on 2255030, whose layout, check-layout,
+simulation checks, hand-off check and lane virus runs stand, and then as the
+four configurations' runs (make signoff-lane, signoff-lane-ireco, signoff-top,
+signoff-top-ireco) and the remaining steps on 0e41cc0, which adds one
+testbench case. Main is not signed off: the goals of
+seven loads stand in signoff/pending, five ingress loads below 0.995 of line
+rate, segments that open with LF on 17 and 32 flows, and latency phase 17 at
+15 cycles. The table gives main's figures from those runs unless another run
+is named.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
 parser's backlog (specification, Requests with a body; runs/18), which brings
@@ -45,8 +54,8 @@ the placed lane under 57% of its core.
 
 ## Targets and results
 
-Figures from the sign-off run of commit abfeb0b (`make signoff`, runs/21),
-unless another run is named. Figures that rest on the SRAMs' typical-only
+Figures from the sign-off runs of commit 0e41cc0 (runs/22), unless another
+run is named. Figures that rest on the SRAMs' typical-only
 views (power, drop, and slack on paths through a macro) are estimates.
 Request lengths of the loads are given in the specification (Ingress loads).
 
@@ -54,23 +63,24 @@ Request lengths of the loads are given in the specification (Ingress loads).
 |---|---|---|---|
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
 | Ingress loads at line rate (names like cont or tran; 17 and 32 flows with TE and Traceparent; flows after a POST; plain requests after uploads) | at least 0.995 of line rate | 0.9956 to 0.9996 | test=workload |
-| Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed) | goal on test=workload's figure |
+| Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed); 0.9856 to 0.9924 over ten draws of the load (RTL of c059046) | goal on test=workload's figure |
 | POST floods among 8, 17 and 32 flows, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed) | goals on test=workload's figures |
-| Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure, RTL of c059046 (tb/run_bench.sh) |
+| Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure |
+| Header-only requests over 52 bytes on 17 and 32 flows, segments that open with LF | no cycle refused beyond the segment gaps | **79** cycles (missed) | goal on test=segments' figure |
 | Upload of 1- to 15-byte chunks among plain requests of 64 to 224 bytes | none (a figure) | 0.8663 | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
 | Verdict latency, no bank contention | at most 14 cycles | **15** in latency phase 17 (missed), 14 or less in the other 20 phases | test=latency |
-| Setup at SS, every mode | slack at least 0 | +23.1 ps lane, +22.1 ps top | hfc_lane, hfc_top runs |
-| Hold at FF, every mode | slack at least 0 | +11.1 ps lane, +17.4 ps top | hfc_lane, hfc_top runs |
-| The same after the IR ECO | slack at least 0 | setup +16.4 ps and hold +7.3 ps lane, setup +21.9 ps and hold +16.6 ps top | hfc_lane_ireco, hfc_top_ireco runs |
-| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +13.54 ps, hold +11.14 ps; after the ECO setup +11.19 ps, hold +7.31 ps | make flat-timing, make flat-timing-eco |
-| Skew through the hierarchy | at most 100 ps | 22.54 ps (24.41 ps after the ECO) | make flat-timing |
-| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.585% lane, 1.469% top; after 0.278% lane, 1.430% top | IR ECO runs |
-| IR ECO targets | lane 0.0590 mV/mW and 251 cells moved, top 0.04792 mV/mW | lane 0.0420 mV/mW with 217 cells moved, top 0.0466 mV/mW with no cell moved, added or resized | goals of the IR ECO runs |
-| Static IR drop at sustained workload (estimate) | as above | 0.567% lane, 1.428% top | hfc_lane, hfc_top runs |
-| Idle standard-cell power | at most 15% of the sustained workload's | 9.77% (7.767 mW, SS) | make idle-power |
-| SLVT share | at most 35% of cells | 28.8% lane, 17.1% top, 27.4% chip | make check-layout |
-| Utilization | 52% (47% to 57%) | 56.6% lane, 48.3% top | make check-layout |
+| Setup at SS, every mode | slack at least 0 | +18.1 ps lane, +25.3 ps top | hfc_lane, hfc_top runs |
+| Hold at FF, every mode | slack at least 0 | +10.3 ps lane, +15.6 ps top | hfc_lane, hfc_top runs |
+| The same after the IR ECO | slack at least 0 | setup +16.0 ps and hold +7.8 ps lane, setup +25.0 ps and hold +7.6 ps top | hfc_lane_ireco, hfc_top_ireco runs |
+| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +6.86 ps, hold +10.33 ps; after the ECO setup +6.29 ps, hold +7.81 ps | make flat-timing, make flat-timing-eco |
+| Skew through the hierarchy | at most 100 ps | 27.29 ps (39.26 ps after the ECO) | make flat-timing |
+| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.615% lane, 1.480% top; after 0.340% lane, 1.440% top | IR ECO runs |
+| IR ECO targets | lane 0.0616 mV/mW and 187 cells moved, top 0.04794 mV/mW | lane 0.0511 mV/mW with 154 cells moved, top 0.0466 mV/mW with no cell moved or added and 3 resized | goals of the IR ECO runs |
+| Static IR drop at sustained workload (estimate) | as above | 0.612% lane, 1.436% top | hfc_lane, hfc_top runs |
+| Idle standard-cell power | at most 15% of the sustained workload's | 10.17% (8.185 mW, SS) | make idle-power |
+| SLVT share | at most 35% of cells | 31.0% lane, 15.4% top, 29.1% chip | make check-layout |
+| Utilization | 52% (47% to 57%) | 56.9% lane, 48.3% top | make check-layout |
 | Die area | at most 21,000 um2 lane, 99,800 um2 top | 20,812 lane, 99,383 top | goals |
 | Plain channels between lanes | at most 12 um | 2.24 um (lanes abut) | make check-layout |
 | Scan chains | 8 a lane and 8 at the top, about 1,100 flops at most | 40 chains, longest 807; every scan flop shifts | make scan-shift |
@@ -79,16 +89,16 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | MBIST report of a planted stuck bit in every context SRAM | names exactly those eight macros | as required | test=regs with +sram128_fault |
 | Planted memory fault | fails the MBIST run | caught at both levels | faults check |
 | Coverage, lines and branches | at least 90% | 99.75% and 99.54% lane, 99.66% and 99.49% top | coverage check |
-| Mutants caught, all and control | 85% and 70% | 90.0% and 70% lane, 86.7% and 70% top | mutants check |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 75% lane, 90.0% and 70% top | mutants check |
 | DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | drc, routing, lvs checks |
-| Size | about 130,000 cells placed | about 246,700 (4 x 54,202 + 29,879) | placement check |
+| Size | about 130,000 cells placed | about 251,000 (4 x 55,281 + 29,848) | placement check |
 
 ## Layout
 
 | Level | Die (um) | Cells placed | Macros |
 |---|---|---|---|
-| hfc_lane | 117.504 x 177.12 | 54,202 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
-| hfc_top | 237.168 x 419.04 | 29,879 | 4 lanes, 4 x fakeram_256x64 |
+| hfc_lane | 117.504 x 177.12 | 55,281 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
+| hfc_top | 237.168 x 419.04 | 29,848 | 4 lanes, 4 x fakeram_256x64 |
 
 The lanes stand in a 2 x 2 array around a horizontal spine that holds the four
 URI banks. Ingress enters at the west end of the spine, verdicts leave at the
@@ -147,7 +157,9 @@ sign-off configuration (runs/19), so give the sign-off the machine to itself. Th
 with its layout already built and took about three and a half hours: 69 and
 74 minutes for the lane's configurations and 102 for each of the top's,
 because the bench runs now take 55 s, which the mutants check repeats, and a
-CI run stood beside the top's runs for half an hour.
+CI run stood beside the top's runs for half an hour. In runs/22 the lane's two
+configurations took 67 minutes side by side with the top's virus runs and
+the own checks beside them, and the top's two took 98 minutes.
 
 A stage of the layout is redone when the content of its inputs changes. The
 tools that synthesize, place and route, simulate and check equivalence are
@@ -168,41 +180,54 @@ one runs.
 
 - Main is not signed off. Five ingress loads run below 0.995 of line rate
   (signoff/pending). The chunked upload among eight flows, whose chunk data
-  now hold line ends, runs at 0.9910: the parser reports the whole beats of
-  chunk data left only at a segment's last beat, so beats behind the upload's
-  end of headers or a chunk's size line in the same segment are charged one
-  cycle plus their line feeds. A charge that counts only line feeds that can
-  stop a pass reached 0.9936 and broke the latency bound, and was not kept
-  (runs/21). The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
+  hold line ends, runs at 0.9910, and at 0.9856 to 0.9924 over ten draws of
+  the load. The beats behind the upload's end of headers or a chunk's size
+  line are charged one cycle plus their line feeds before the parser, four or
+  more cycles behind the port, can report the chunk data that follow. Reports
+  at every beat with credits for the beats already charged raised the lowest
+  draw only to 0.9873 (runs/22), and a chunk tracker in the ingress does not
+  fit the lane's core. The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
   and 0.6892, and the shortest GETs with Content-* headers of ingress phase 13
   (seed 707) at 0.9788. The charge of a length-only end of headers is an
   upper bound that U_max - U_0 leaves two cycles for, a flow that misses the
   history table with its flow bit set takes every mark, and lines that begin
   with cont set the length mark (runs/20).
+- With more than 16 flows, a segment that opens with LF or CR LF on a flow
+  missing from the line-end history takes a possible end that may be false,
+  and the bucket, the credits or the rule for ends in consecutive beats can
+  then close the port for a cycle: 79 cycles in the segments run's loads on
+  17 and 32 flows, where the requirements allow none (signoff/pending). One of
+  ten redrawn ingress loads also ran phase 2 at 0.9948 for that reason.
+  Knowing every flow's line ends would take 1,024 more flops in each lane.
 - Latency phase 17, a case of the fourth design review (V2), takes 15 cycles
   against 14: a body that ends in a continued segment's first beat stops that
   beat's pass uncharged (signoff/pending).
-- The lane fills 56.6% of its core against 57%.
-- Mutant survivors that no test reaches: in the lane's draw four that change
-  no verdict by reading of the RTL (7, 21, 100, 107), the MBIST fail bit 0
-  inverted, which toggles an even number of times in a clean March (4), and
-  four charge and write-back changes (92, 96, 97, 99); in the top's draw one
-  that changes no verdict by reading (8) and three charge, padding and March
-  timing changes (12, 22, 29). The tool's proofs did not decide them (runs/21).
+- The lane fills 56.9% of its core against 57%. A cap after the sum in the
+  token bucket laid it out at 57.2 to 57.7% (runs/22).
+- Mutant survivors that no test reaches (runs/22). In the lane's draw, five
+  change no verdict by reading of the RTL (7, 21, 100, 107, and 108, the
+  enable of prior_valid). The MBIST fail bit 0 inverted (4) toggles an even
+  number of times in a clean March. Two are charge and write-back changes (96,
+  97). In the top's draw there are three (8, 12, 22) and six control
+  survivors (90, 93, 98, 105, 109, 110), which no test was written for. The
+  tool's proofs did not decide them, and the top's control draw is exactly at
+  its bar of 14 of 20.
 - The test of rst_n within a TAP status handshake is missing: a capture in the
   first tck cycles after a short rst_n can mix the word from before the reset
   with the reset word.
-- The bench runs took 55 s in all in the sign-off run of runs/21, against
+- The bench runs took 56 s in all in the lane's sign-off run of runs/22, against
   the sign-off tool's guidance of 40 s, which makes gatesim and mutants slow.
-- The design places at about 246,000 cells against the requirement's estimate
+- The design places at about 251,000 cells against the requirement's estimate
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
-- The top's mutants check is at its bar: a CI run started beside the sign-off
-  of runs/21, on a machine loaded past its cores, left the proof of survivor 0
-  undecided, counted 25 of 30 and failed that step; its other nine steps
-  passed. Both top configurations now give the tools twice their time
-  (patience = 2). With that, CI (`.ci/run` on a clone of c60dec2, CI=true,
-  empty HOME, with the sign-off's last checks beside it for its first 17
-  minutes) passed all 10 steps in about 23 minutes, the top's draw at 26 of 30
-  with two survivors proved equivalent.
+- The top's control draw is at its bar, 14 of 20 with one survivor proved
+  equivalent (runs/22). A proof that runs out of time on a loaded machine
+  counts its mutant as a survivor, which would fail the check. Both top
+  configurations give the tools twice their time (patience = 2).
+- CI (`.ci/run` on a clone of b604453, CI=true, empty HOME, alone on the
+  machine) passed 9 of its 10 steps in about 23 minutes, the top's mutants
+  among them. Its unit step failed in the ingress unit test, whose reference
+  bucket still lost a refill that met a spend. That bucket was corrected
+  (b9d9dcc) and the unit step (`make ci-unit`) then ran on a clone of b9d9dcc:
+  it passed, the parser, lane and top unit tests all passing.
