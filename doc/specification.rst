@@ -1740,14 +1740,45 @@ Two more loads follow. Phase 8, held to 0.995 in the run, sends plain requests
 on eight flows after each of them has finished a chunked upload (in phase 9),
 so that a chunk mark that outlives its body would show. Its requests are 119
 to 367 bytes long, with the header names of phase 1, and each upload has two
-chunks of 100 to 200 bytes of the letter u. Phase 7 (phase 6 holds the opening POSTs of phase
-5, 98 to 199 bytes) has no bar: eight flows in random order, one of them a
-chunked upload of 160 to 200 chunks of 1 to 15 bytes of URI characters, and
-plain requests of 64 to 224 bytes on the others. Each such chunk costs the loop two
-passes beyond its beats, one at the data's start and one at its end, and a
-chunk of a few bytes is shorter than a beat, so the loop cannot keep up with a
-beat per cycle, and the port closes whenever the backlog exceeds U_max. The
-run prints the lowest lane's share as small_chunk_upload_line_share.
+chunks of 100 to 200 bytes of the letter u.
+
+Phase 7 (phase 6 holds the opening POSTs of phase 5, 98 to 199 bytes) has no
+bar. It is the load that small_chunk_phase in model/gen_vectors.py writes into
+tests/cases/ingress with the run's seed, 707, after phases 1 to 5 of every
+lane, so you reproduce its figure from these vectors, or from the generator
+with the phases before left as they are. Each lane draws eight of its 512
+flows, each opened as a new connection with a source address of its own, 16
+URIs and a pool of four host names of the form shop3.example.com (the first
+form of phase 13). The first of the eight flows carries the upload. Its head
+is a POST of HTTP/1.1 with three header lines in this order: Host, from the
+pool, User-Agent, one of the seven agents of the plain requests (7 to 60
+bytes), and Transfer-Encoding: chunked. A head is therefore 68 bytes plus its
+URI, host name and agent. The body is 160 to 200 chunks, each a size line of
+one hex digit and 1 to 15 data bytes (the count drawn evenly) from a to z, 0
+to 9, "-", "_", "." and "/", and then the last chunk with no trailer. A plain
+request with the upload's host and agent follows on that flow and fills its
+last segment. The other seven flows start with a stream of 4 to 10 plain
+requests each, with one host and agent a stream. After 20 idle cycles the
+segments follow back to back, each from one of the eight flows drawn evenly,
+and a plain flow that is drawn after its stream has ended gets a new one. The
+plain flows therefore run beside the upload until the upload flow has sent its
+last segment, and then send the rest of their streams, one flow after another.
+With seed 707 the upload heads are 110 to 137 bytes, the uploads have 163 to
+187 chunks (2,178 to 2,649 bytes), the plain requests are 64 to 224 bytes, and
+a lane takes 305 to 412 segments, 11% to 13% of them the upload's and 26 to 46
+after its last.
+
+Each of the upload's chunks costs the loop two passes beyond its beats, one at
+the data's start and one at its end, and a chunk of a few bytes is shorter
+than a beat, so the loop cannot keep up with a beat per cycle, and the port
+closes whenever the backlog exceeds U_max. The share counts each lane's phase
+7 alone, from its first offer after the 20 idle cycles to the acceptance of
+its last beat, so the plain segments after the upload count in it, and it
+falls as the upload's part of the lane's segments grows. The run prints the
+lowest lane's share as small_chunk_upload_line_share, 0.8663 with seed 707
+(lane 2). Other draws run at other shares. The generator with seeds 1 to 32
+gave 0.8437 to 0.8947 on the lowest lane (RTL of c86f040, at URI_BANKS = 4,
+and the same figures at 2 for seeds 1 to 8).
 
 .. list-table:: Lowest lane's share of its line rate (test=workload, commit 0e41cc0)
    :header-rows: 1
@@ -1765,7 +1796,7 @@ run prints the lowest lane's share as small_chunk_upload_line_share.
      - 0.9910
    * - 5, flows after a POST, 16-byte segments
      - 0.9983
-   * - 7, upload of 1- to 15-byte chunks among eight flows (small_chunk_upload_line_share)
+   * - 7, upload of 1- to 15-byte chunks among eight flows, seed 707 (small_chunk_upload_line_share)
      - 0.8663
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995

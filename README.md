@@ -67,7 +67,7 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | POST floods among 8, 17 and 32 flows, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed) | goals on test=workload's figures |
 | Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure |
 | Header-only requests over 52 bytes on 17 and 32 flows, segments that open with LF | no cycle refused beyond the segment gaps | **79** cycles (missed) | goal on test=segments' figure |
-| Upload of 1- to 15-byte chunks among plain requests of 64 to 224 bytes | none (a figure) | 0.8663 | test=workload |
+| Upload of 1- to 15-byte chunks among plain requests, ingress phase 7 of seed 707, 64 to 224 bytes | none (a figure) | 0.8663; 0.8437 to 0.8947 over 32 draws of the load (RTL of c86f040) | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
 | Verdict latency, no bank contention | at most 14 cycles | **15** in latency phase 17 (missed), 14 or less in the other 20 phases | test=latency |
 | Setup at SS, every mode | slack at least 0 | +18.1 ps lane, +25.3 ps top | hfc_lane, hfc_top runs |
