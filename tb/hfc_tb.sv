@@ -1862,6 +1862,28 @@ module hfc_tb;
       run_lf_traffic($sformatf("segments that open with LF after an end of headers, %0d more idle cycles", shift), 1'b1);
     end
 
+    // Seventeen flows in turn, each with a request whose second segment ends inside its Accept
+    // value. The third segment opens with the CR LF of that line, and its second beat ends the
+    // headers, so a possible end assumed at the CR LF is spent right before a real one. A request
+    // of 102 bytes ends each stream with its fourth segment.
+    note("segments that open with CR LF inside the headers, seventeen flows in turn");
+    for (int lane = 0; lane < 4; lane++) begin
+      first_beat[lane] = traffic.beats[lane].size();
+      first_want[lane] = traffic.wanted[lane].size();
+      for (int flow = 0; flow < 17; flow++) begin
+        requests.delete();
+        requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow],
+                                         128 - 11 + 2));
+        requests[0].extra = "Accept: */*\015\nX-Line: vvvvvvvvvvvv\015\n";
+        if (request_length(requests[0]) != 154)
+          fail($sformatf("request with an Accept line cut at 128 bytes is %0d bytes long", request_length(requests[0])));
+        requests.push_back(sized_request(lane, flow, sources[lane][flow], uris[lane][flow], hosts[flow], 102));
+        traffic.queue_cut_stream(requests, 64);
+      end
+      traffic.interleave_segments(lane, first_beat[lane], first_want[lane]);
+    end
+    run_lf_traffic("segments that open with CR LF inside the headers", 1'b0);
+
     // Seventeen flows in turn with 64-byte requests, 19 segments each. Flow f cuts its request f + 1
     // between the CR and LF before X-Pad: f, so that one segment in each rotation from the second
     // on opens with LF and an end of headers, and a last request of 115 bytes ends the stream with
@@ -1923,7 +1945,7 @@ module hfc_tb;
       fail($sformatf("only %0d segments opened with LF and an end of headers, fewer than %0d", total_ends, LF_OPENINGS_MIN));
 
     // Report the cycles in which the port closed outside a segment gap in the loads after the
-    // directed ones, where another flow's end may lie a beat or two before the one in the first beat
+    // first directed ones, where a possible end assumed at a segment's first bytes can close it
     note($sformatf("in_ready low outside a segment gap for %0d cycles in the loads on 17 and 32 flows", held_cycles));
     $display("FIGURE lf_opening_held_cycles %0d", held_cycles);
     ready_percent = 70;
