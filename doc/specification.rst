@@ -392,15 +392,18 @@ real request rate, never faster. The rule has three properties:
   of the fifth until an rq_done arrives.
 * Traffic of requests longer than 52 bytes, without framing headers, costs a
   token only at its ends of headers while its flows are in the history table.
-  A flow's ends then lie at least 53 bytes apart, and a refill that meets a
-  spend is kept. With more than 16 flows a segment that opens with LF or CR
-  LF on a flow missing from the table adds a possible end that may be false.
-  It costs a token and counts in P and in the rule for possible ends in
-  consecutive beats, so with another flow's end in the beat before the
-  segment gap, or a real end in the next beat, the port can close for a
-  cycle. The segments run counts such cycles on 17 and 32 flows
-  (lf_opening_held_cycles). The requirements allow none, so this stands open
-  in signoff/pending.
+  One flow at 12.8 bytes per cycle is never held, because its ends lie at
+  least 53 bytes apart and a refill that meets a spend is kept. Flows share
+  the bucket, so interleaved segments that hold two ends each can bring more
+  than 3 + W/4 ends in W cycles, and the port then takes them at the bucket's
+  rate, since a lane issues at most one request per four cycles. With more
+  than 16 flows a segment that opens with LF or CR LF on a flow missing from
+  the table adds a possible end that may be false. It costs a token and
+  counts in P and in the rule for possible ends in consecutive beats, so the
+  port can close for a cycle, for example when the next beat holds a real
+  end. The segments run counts such cycles on 17 and 32 flows
+  (lf_opening_held_cycles). The requirements' throughput rule allows none,
+  so this is an open defect (signoff/pending).
 
 in_ready is reset to 0. At the lane's port it falls at the first edge with the
 lane's rst_n low. The top ANDs each lane's in_ready with the stage of its reset
