@@ -30,8 +30,10 @@ chunk data with line ends, and the power window of the IR sign-off. Three
 faults of the ingress admission found on 2dd900a followed (runs/22). Known
 chunk data no longer pass from one chunked flow to another at a segment end,
 and the token bucket keeps a refill that meets a spend. Segments that open
-with LF on flows missing from the history table can still close the port for
-a cycle, and the chunked upload stays below its bar.
+with LF or CR LF on flows missing from the history table can still close the
+port for a cycle, and the chunked upload stays below its bar. Mends of both
+were built and measured on c86f040 (runs/24), but none fits the lane's cells,
+die area and 57% of its core, so main's RTL is still that of c86f040.
 
 The sign-off of commit 0e41cc0 (layout of the RTL of 40c98ba, runs/22) gave
 **SIGNOFF OPEN** for all four configurations: every check passed except the
@@ -42,9 +44,11 @@ four configurations' runs (make signoff-lane, signoff-lane-ireco, signoff-top,
 signoff-top-ireco) and the remaining steps on 0e41cc0, which adds one
 testbench case. Main is not signed off: the goals of
 seven loads stand in signoff/pending, five ingress loads below 0.995 of line
-rate, segments that open with LF on 17 and 32 flows, and latency phase 17 at
-15 cycles. The table gives main's figures from those runs unless another run
-is named.
+rate, segments that open with LF or CR LF on 17 and 32 flows, and latency phase 17 at
+15 cycles. Since then only the testbench (a load of segments that open with
+CR LF, ee6a680) and documents have changed, so the RTL and the layout are
+those that were signed off. The table gives main's figures from those runs
+unless another run is named.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
 parser's backlog (specification, Requests with a body; runs/18), which brings
@@ -66,7 +70,7 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed); 0.9856 to 0.9924 over ten draws of the load (RTL of c059046) | goal on test=workload's figure |
 | POST floods among 8, 17 and 32 flows, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed) | goals on test=workload's figures |
 | Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure |
-| Header-only requests over 52 bytes on 17 and 32 flows, segments that open with LF | no cycle refused beyond the segment gaps | **79** cycles (missed) | goal on test=segments' figure |
+| Header-only requests over 52 bytes on 17 and 32 flows, segments that open with LF or CR LF | no cycle refused beyond the segment gaps | **273** cycles (missed; test=segments on ee6a680, which added the CR LF load) | goal on test=segments' figure |
 | Upload of 1- to 15-byte chunks among plain requests, ingress phase 7 of seed 707, 64 to 224 bytes | none (a figure) | 0.8663; 0.8437 to 0.8947 over 32 draws of the load (RTL of c86f040) | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
 | Verdict latency, no bank contention | at most 14 cycles | **15** in latency phase 17 (missed), 14 or less in the other 20 phases | test=latency |
@@ -185,8 +189,10 @@ one runs.
   line are charged one cycle plus their line feeds before the parser, four or
   more cycles behind the port, can report the chunk data that follow. Reports
   at every beat with credits for the beats already charged raised the lowest
-  draw only to 0.9873 (runs/22), and a chunk tracker in the ingress does not
-  fit the lane's core. The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
+  draw only to 0.9873 (runs/22). An ingress that reads the size lines itself
+  (runs/patches/24_chunk_size_lines.diff) raised the lowest of eleven draws to
+  0.9922, with five still below 0.995, and adds about 109 um2 to the ingress,
+  which puts the lane near 57.2% to 57.6% of its core (runs/24). The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
   and 0.6892, and the shortest GETs with Content-* headers of ingress phase 13
   (seed 707) at 0.9788. The charge of a length-only end of headers is an
   upper bound that U_max - U_0 leaves two cycles for, a flow that misses the
@@ -195,10 +201,22 @@ one runs.
 - With more than 16 flows, a segment that opens with LF or CR LF on a flow
   missing from the line-end history takes a possible end that may be false,
   and the bucket, the credits or the rule for ends in consecutive beats can
-  then close the port for a cycle: 79 cycles in the segments run's loads on
-  17 and 32 flows, where the requirements allow none (signoff/pending). One of
-  ten redrawn ingress loads also ran phase 2 at 0.9948 for that reason.
-  Knowing every flow's line ends would take 1,024 more flops in each lane.
+  then close the port for a cycle: 273 cycles in the segments run's loads on
+  17 flows in turn and 17 and 32 flows drawn, where the requirements allow
+  none (signoff/pending). A bit per flow for its last line end
+  (runs/patches/24_line_end_table.diff) brings that to 0 but adds 1,424 cells
+  and 230 um2 at synthesis, about 58.2% of the lane's core, and no outline
+  within the lane's 21,000 um2 and the top's 99,800 um2 holds it under 57%.
+  A read of the flow's context word at the closed port
+  (runs/patches/24_context_line_ends.diff) also brings it to 0 but laid the
+  lane out at 57,107 cells and 58.2%, and after a continued one-beat segment
+  on the same context macro it still assumes the line ends (runs/24). Three of
+  32 redrawn ingress loads ran phase 2 at 0.9937 to 0.9950 for the same cause
+  (runs/23 and runs/24), and one ran phase 5 at 0.9916 for a cause not traced.
+- Flows share the token bucket, so several flows of requests longer than 52
+  bytes whose segments each hold two ends are taken at the bucket's rate, a
+  request per four cycles, even with every line end known (specification,
+  Ingress and admission).
 - Latency phase 17, a case of the fourth design review (V2), takes 15 cycles
   against 14: a body that ends in a continued segment's first beat stops that
   beat's pass uncharged (signoff/pending).
