@@ -65,7 +65,8 @@ read is trusted only while at most two in_eos records wait for the loop's
 report, so that the flow's last segment has been written back. The lane
 bench's directed case (flow 400 pushed out of the history and its shadow while
 the loop holds its last segment behind a held URI port) fails when that bound
-is taken out. Laid out with `make lane` on a0da82a, the lane had 57,107 cells
+is taken out. Laid out with `make lane` from c86f040 with the patch, before its
+last change (the kept read below), the lane had 57,107 cells
 and filled 58.2% of its core. The path from in_flow to the macro's address,
 500 ps into the cycle at the lane's port, missed by 36 ps at global placement,
 and the worst slack at global placement fell from -133.7 ps to -288.2 ps. Repair
@@ -82,7 +83,7 @@ with cases worked cycle by cycle:
 * With one-beat segments more than two records can wait for the loop's
   report, and the read is not trusted.
 * A read serves only the cycle after it. A trusted read is now kept while its
-  flow waits (3892b3b).
+  flow waits (the patch's last change).
 * The guarantee that traffic of requests longer than 52 bytes at 12.8 bytes
   per cycle is never held does not hold on several flows even with exact line
   ends. Eight flows of 53-byte requests whose fifth segments each hold two
@@ -101,8 +102,7 @@ about four cycles behind the port. The beats right behind the upload's end of
 headers or a chunk's size line are therefore charged for every LF in their
 data, though the loop takes them in one pass each.
 
-runs/patches/24_chunk_size_lines.diff (against c86f040, measured at e4ccdc1 of
-its branch) lets the ingress read the size line itself, behind chunked headers
+runs/patches/24_chunk_size_lines.diff (against c86f040) lets the ingress read the size line itself, behind chunked headers
 and at a data end that the loop reported as an exact byte count. From the size
 line's first digits it takes a lower bound of the chunk's length and charges
 the beats that bound covers 1. Any framing end of the flow stops those
@@ -169,7 +169,7 @@ Phase 2 of other draws
 
 Thirty-two draws of the ingress run (seeds 1 to 32, runs/23) ran phase 2 at
 0.9937 to 0.9950 in seeds 5, 16 and 17 on c86f040, below the bar of 0.995.
-With the context read (the RTL of a0da82a) every draw ran phase 2 at 0.9973 or
+With the context read (the patch before its kept read) every draw ran phase 2 at 0.9973 or
 more. Seed 13 ran phase 5 at 0.9916 on both, from another cause that was not
 traced.
 

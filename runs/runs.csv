@@ -106,4 +106,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,0e41cc0,hfc_lane_ireco,sign-off,15.97,0,7.82,,0,20812,55281,SIGNOFF OPEN (goals); 0.0511 mV/mW; 154 cells moved
 22,0e41cc0,hfc_top,sign-off,25.30,0,15.57,,0,99383,29848,SIGNOFF OPEN (goals; levels)
 22,0e41cc0,hfc_top_ireco,sign-off,25.02,0,7.61,,0,99383,29848,SIGNOFF OPEN (goals; levels); 0.0466 mV/mW; no cell moved or added; 3 resized
-24,a0da82a,hfc_lane,final (make lane; slack after the clock tree),-2.9,,12.0,,0,20812,57107,context read at the closed port (runs/patches/24_context_line_ends.diff); 58.2% of the core and 34.7% SLVT; check-layout fails utilization; not signed off
+24,c86f040 with 24_context_line_ends.diff,hfc_lane,final (make lane; slack after the clock tree),-2.9,,12.0,,0,20812,57107,context read at the closed port (runs/patches/24_context_line_ends.diff); 58.2% of the core and 34.7% SLVT; check-layout fails utilization; not signed off
