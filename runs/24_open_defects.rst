@@ -66,8 +66,8 @@ report, so that the flow's last segment has been written back. The lane
 bench's directed case (flow 400 pushed out of the history and its shadow while
 the loop holds its last segment behind a held URI port) fails when that bound
 is taken out. Laid out with `make lane` from c86f040 with the patch, before its
-last change (the kept read below), the lane had 57,107 cells
-and filled 58.2% of its core. The path from in_flow to the macro's address,
+last change (the kept read below), the lane had 57,107 cells and filled 58.2%
+of its core. The path from in_flow to the macro's address,
 500 ps into the cycle at the lane's port, missed by 36 ps at global placement,
 and the worst slack at global placement fell from -133.7 ps to -288.2 ps. Repair
 then added 423 buffers, 279 inverters and about 171 um2 of larger gates over
@@ -102,8 +102,8 @@ about four cycles behind the port. The beats right behind the upload's end of
 headers or a chunk's size line are therefore charged for every LF in their
 data, though the loop takes them in one pass each.
 
-runs/patches/24_chunk_size_lines.diff (against c86f040) lets the ingress read the size line itself, behind chunked headers
-and at a data end that the loop reported as an exact byte count. From the size
+runs/patches/24_chunk_size_lines.diff (against c86f040) lets the ingress read
+the size line itself, behind chunked headers and at a data end that the loop reported as an exact byte count. From the size
 line's first digits it takes a lower bound of the chunk's length and charges
 the beats that bound covers 1. Any framing end of the flow stops those
 charges, so U stays an upper bound. It adds a segments case, a chunked upload
