@@ -230,6 +230,10 @@ one runs.
   survivors (90, 93, 98, 105, 109, 110), which no test was written for. The
   tool's proofs did not decide them, and the top's control draw is exactly at
   its bar of 14 of 20.
+- In the lane's unit bench, an idle lane whose clock gate is closed drops
+  in_ready at the second edge with rst_n low, not at the first as the
+  specification says (a probe on 334c22b's RTL, not kept). The top's AND with
+  its reset pipeline keeps the top's port right. The cause was not traced.
 - The test of rst_n within a TAP status handshake is missing: a capture in the
   first tck cycles after a short rst_n can mix the word from before the reset
   with the reset word.
@@ -243,9 +247,6 @@ one runs.
   equivalent (runs/22). A proof that runs out of time on a loaded machine
   counts its mutant as a survivor, which would fail the check. Both top
   configurations give the tools twice their time (patience = 2).
-- CI (`.ci/run` on a clone of b604453, CI=true, empty HOME, alone on the
-  machine) passed 9 of its 10 steps in about 23 minutes, the top's mutants
-  among them. Its unit step failed in the ingress unit test, whose reference
-  bucket still lost a refill that met a spend. That bucket was corrected
-  (b9d9dcc) and the unit step (`make ci-unit`) then ran on a clone of b9d9dcc:
-  it passed, the parser, lane and top unit tests all passing.
+- CI (`.ci/run` on a clone of 334c22b, CI=true, empty HOME) passed all 10
+  of its steps in about 21 minutes, the bench, coverage and the top's mutants
+  among them.
