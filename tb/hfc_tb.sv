@@ -1228,8 +1228,7 @@ module hfc_tb;
       beat.flow   = 9'(flow);
       beat.src    = src;
       beat.ends   = 0;
-      for (int i = 0; i < 4; i++)
-        beat.data[32*i +: 32] = traffic.next_filler();
+      beat.data   = traffic.unused_bytes();
       for (int i = 0; i < take; i++)
         beat.data[8*i +: 8] = text[position + i];
       foreach (ends[e])
@@ -1376,6 +1375,7 @@ module hfc_tb;
     fork test_joined_name_misses(); join
     fork test_lf_openings(); join
     fork test_waiting_chunk_mark(); join
+    fork test_unused_bytes(); join
   endtask
 
   // End the URI, the Host value and the User-Agent value at every byte of a beat, then give empty
@@ -1561,6 +1561,48 @@ module hfc_tb;
     end
     run_traffic("lines one letter away from cont or tran in long segments", 40000);
     check_full_rate("lines one letter away from cont or tran in long segments");
+    ready_percent = 70;
+  endtask
+
+  // Give the bytes at and above in_bytes of every beat as LF, which the design must ignore, in
+  // requests whose beats of 1 to 15 bytes end inside a header value and whose next beat opens
+  // with Content-Length or Transfer-Encoding inside that value. No line begins with a framing
+  // name, so the port must take every beat at once. Taking the LF after a beat's last byte for a
+  // line end would start a name line there and charge a length decision or a chunked body that
+  // no request has.
+  task automatic test_unused_bytes();
+    request_t    request;
+    logic [31:0] sources [4];
+    string       path [4];
+    string       words [2];
+    string       lead;
+    string       pad;
+    int          place;
+    note("LF at and above in_bytes, beats that end inside a value before a framing name");
+    ready_percent = 100;
+    words = '{"Content-Length: 9", "Transfer-Encoding: chunked"};
+    traffic.unused_fill = 8'h0A;
+    for (int lane = 0; lane < 4; lane++) begin
+      sources[lane] = traffic.new_client(lane, "unused.example");
+      path[lane]    = traffic.new_uri(lane, -1, 1'b1, "unused");
+      for (int beat_size = 1; beat_size <= 15; beat_size++)
+        for (int word = 0; word < 2; word++) begin
+          // Pad so that the name in the value starts a beat
+          lead = {"GET ", path[lane], " HTTP/1.1\015\nHost: unused.example\015\nX-Pad: "};
+          place = (beat_size - (lead.len() + 1) % beat_size) % beat_size;
+          pad = "p";
+          for (int i = 0; i < place; i++)
+            pad = {pad, "p"};
+          request = traffic.plain_request(lane, 320 + lane, sources[lane], path[lane], "unused.example", "");
+          request.extra        = {"X-Pad: ", pad, words[word], "\015\n"};
+          request.segment_size = 256;
+          request.beat_size    = beat_size;
+          traffic.queue_request(request);
+        end
+    end
+    traffic.unused_fill = -1;
+    run_traffic("LF at and above in_bytes", 40000);
+    check_full_rate("LF at and above in_bytes");
     ready_percent = 70;
   endtask
 
@@ -3844,6 +3886,7 @@ module hfc_tb;
     end join
 
     fork test_reset_in_bodies(); join
+    fork test_reset_in_flight(); join
     fork test_reset_cut_segment(); join
     fork test_reset_in_register_phases(); join
   endtask
@@ -3982,8 +4025,7 @@ module hfc_tb;
       beat.bytes  = take;
       beat.flow   = 9'(flow);
       beat.src    = src;
-      for (int i = 0; i < 4; i++)
-        beat.data[32*i +: 32] = traffic.next_filler();
+      beat.data   = traffic.unused_bytes();
       for (int i = 0; i < take; i++)
         beat.data[8*i +: 8] = text[position + i];
       position += take;
@@ -4067,6 +4109,46 @@ module hfc_tb;
       rst_n = 1'b1;
       run_traffic($sformatf("rest of a segment cut by rst_n after %0d beats", beats), 20000);
     end
+  endtask
+
+  // Assert rst_n in each cycle from the acceptance of a request's end of headers until after its
+  // verdict would be shown, with a request of its own on every lane, so that the reset meets the
+  // request at each stage of its lane and of the top. A request that the reset cuts gives no
+  // verdict after the reset, and the requests after the sweep are counted from empty counters.
+  task automatic test_reset_in_flight();
+    logic [31:0] source;
+    int          waited;
+    note("rst_n in each cycle of a request's flight");
+    ready_percent = 100;
+    for (int offset = 0; offset <= IN_FLIGHT_CYCLES; offset++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        source = traffic.new_client(lane, "flight.example");
+        traffic.queue_request(traffic.plain_request(lane, 330 + lane, source,
+                                                    traffic.new_uri(lane, -1, 1'b1, "flight"),
+                                                    "flight.example", "flight"));
+      end
+      clear_measurements();
+      @(negedge clk);
+      traffic_on = 4'hF;
+      waited = 0;
+      while (end_queue[0].size() == 0 && verdicts_total[0] == 0) begin
+        @(posedge clk);
+        waited += 1;
+        if (waited > 400)
+          fail($sformatf("rst_n in flight: lane 0 took no end of headers in %0d cycles", waited));
+      end
+      repeat (offset) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES, 0);
+      wait_core_ready($sformatf("after rst_n %0d cycles into a request's flight", offset));
+      for (int lane = 0; lane < 4; lane++) begin
+        source = traffic.new_client(lane, "after.example");
+        traffic.queue_request(traffic.plain_request(lane, 330 + lane, source,
+                                                    traffic.new_uri(lane, -1, 1'b1, "after"),
+                                                    "after.example", "after"));
+      end
+      run_traffic($sformatf("traffic after rst_n %0d cycles into a request's flight", offset), 20000);
+    end
+    ready_percent = 90;
   endtask
 
   // Start every run from all three resets

@@ -44,6 +44,10 @@ package hfc_tb_pkg;
   localparam int CORE_RESET_ALLOWANCE  = 4;
   localparam int REG_RESET_ALLOWANCE   = 2;
 
+  // Cycles from a request's end of headers until its verdict has been shown and taken, with the
+  // two edges by which the lanes' reset follows rst_n and two more
+  localparam int IN_FLIGHT_CYCLES      = MAX_VERDICT_LATENCY + 4;
+
   // Expected verdict check kinds
   localparam int CHECK_EXACT   = 0;
   localparam int CHECK_SHARED  = 1;

@@ -27,6 +27,7 @@ class hfc_tb_traffic;
   int              source_serial;
   int unsigned     filler;
   int unsigned     order_state;
+  int              unused_fill;
 
   function new();
     shared_total  = 0;
@@ -36,6 +37,7 @@ class hfc_tb_traffic;
     source_serial = 0;
     filler        = 32'h5EED_1234;
     order_state   = 32'h2F6B_3A91;
+    unused_fill   = -1;
     clear_model();
   endfunction
 
@@ -66,6 +68,17 @@ class hfc_tb_traffic;
     filler ^= filler >> 17;
     filler ^= filler << 5;
     return filler;
+  endfunction
+
+  // Bytes of a beat at and above in_bytes, which the design ignores: random words, or the byte
+  // unused_fill throughout where it is 0 to 255. The random words are drawn either way.
+  function logic [127:0] unused_bytes();
+    logic [127:0] data;
+    for (int i = 0; i < 4; i++)
+      data[32*i +: 32] = next_filler();
+    if (unused_fill >= 0)
+      data = {16{8'(unused_fill)}};
+    return data;
   endfunction
 
   // Draw the random segment order from a state of its own, which no other traffic moves
@@ -321,8 +334,7 @@ class hfc_tb_traffic;
       first_beat  = 1'b0;
       beat.flow   = 9'(request.flow);
       beat.src    = request.src;
-      for (int i = 0; i < 4; i++)
-        beat.data[32*i +: 32] = next_filler();
+      beat.data = unused_bytes();
       for (int i = 0; i < take; i++)
         beat.data[8*i +: 8] = text[position + i];
       position     += take;
@@ -420,8 +432,7 @@ class hfc_tb_traffic;
       take = 0;
       while (take < 16 && position + take < stream.size() && (take == 0 || !starts_here[position + take]))
         take += 1;
-      for (int i = 0; i < 4; i++)
-        beat.data[32*i +: 32] = next_filler();
+      beat.data = unused_bytes();
       for (int i = 0; i < take; i++) begin
         beat.data[8*i +: 8] = stream[position + i];
         if (ends_here[position + i])
@@ -474,8 +485,7 @@ class hfc_tb_traffic;
         take = 16;
       if (take > stream.size() - position)
         take = stream.size() - position;
-      for (int i = 0; i < 4; i++)
-        beat.data[32*i +: 32] = next_filler();
+      beat.data = unused_bytes();
       for (int i = 0; i < take; i++) begin
         beat.data[8*i +: 8] = stream[position + i];
         if (ends_here[position + i])
