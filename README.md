@@ -33,7 +33,11 @@ and the token bucket keeps a refill that meets a spend. Segments that open
 with LF or CR LF on flows missing from the history table can still close the
 port for a cycle, and the chunked upload stays below its bar. Mends of both
 were built and measured on c86f040 (runs/24), but none fits the lane's cells,
-die area and 57% of its core, so main's RTL is still that of c86f040.
+die area and 57% of its core, so main's RTL is still that of c86f040. The bench
+asserts rst_n in each cycle of a request's flight (test=resets) and sets the
+bytes at and above in_bytes to LF (test=segments). These cases fail on a lost
+reset of the client counter's read stage and on a line-start summary that
+takes byte in_bytes as valid, two faults that no other run shows (runs/25).
 
 The sign-off of commit 0e41cc0 (layout of the RTL of 40c98ba, runs/22) gave
 **SIGNOFF OPEN** for all four configurations: every check passed except the
@@ -46,8 +50,9 @@ testbench case. Main is not signed off: the goals of
 seven loads stand in signoff/pending, five ingress loads below 0.995 of line
 rate, segments that open with LF or CR LF on 17 and 32 flows, and latency phase 17 at
 15 cycles. Since then only the testbench (a load of segments that open with
-CR LF, ee6a680) and documents have changed, so the RTL and the layout are
-those that were signed off. The table gives main's figures from those runs
+CR LF, ee6a680, and the two cases of runs/25, b444407) and documents have
+changed, so the RTL and the layout are those that were signed
+off. The table gives main's figures from those runs
 unless another run is named.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
@@ -229,7 +234,9 @@ one runs.
   97). In the top's draw there are three (8, 12, 22) and six control
   survivors (90, 93, 98, 105, 109, 110), which no test was written for. The
   tool's proofs did not decide them, and the top's control draw is exactly at
-  its bar of 14 of 20.
+  its bar of 14 of 20. Lost resets of other one-cycle valid bits, and other
+  compares of a byte position with in_bytes, were not searched for beyond the
+  two faults of runs/25.
 - In the lane's unit bench, an idle lane whose clock gate is closed drops
   in_ready at the second edge with rst_n low, not at the first as the
   specification says (a probe on 334c22b's RTL, not kept). The top's AND with
@@ -247,6 +254,6 @@ one runs.
   equivalent (runs/22). A proof that runs out of time on a loaded machine
   counts its mutant as a survivor, which would fail the check. Both top
   configurations give the tools twice their time (patience = 2).
-- CI (`.ci/run` on a clone of 334c22b, CI=true, empty HOME) passed all 10
+- CI (`.ci/run` on a clone of b444407, CI=true, empty HOME) passed all 10
   of its steps in about 21 minutes, the bench, coverage and the top's mutants
-  among them.
+  among them (27 of 30, and 14 of 20 in control logic; runs/25).
