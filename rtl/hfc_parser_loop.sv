@@ -822,9 +822,10 @@ module hfc_parser_loop
     staged_flow         <= flow;
   end
 
-  // Update the loop state
+  // Update the loop state. A memory test flushes the loop idle, and leaves it as rst_n does, so that
+  // the rest of a segment cut by the test starts at its first byte.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       mode         <= LOOP_REQUEST_START;
       start        <= 4'd0;
       window_start <= 16'hFFFF;
@@ -852,8 +853,6 @@ module hfc_parser_loop
         take_owed <= owe_take || (take_owed && !take);
         skipping  <= next_skipping;
       end
-      if (flush)
-        skipping <= 1'b0;
       if (perform) begin
         mode         <= next_mode;
         start        <= next_start;
@@ -886,8 +885,6 @@ module hfc_parser_loop
         end
         entered <= take ? 1'b0 : (entering || entered);
       end
-      if (flush)
-        held <= 1'b0;
     end
   end
 

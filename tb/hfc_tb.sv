@@ -3571,6 +3571,14 @@ module hfc_tb;
     traffic.mark_new = 1'b1;
     run_traffic("traffic after MBIST started in a body", 20000);
     fork test_mbist_cut_segment(); join
+
+    // A body of 35 bytes whose last 14 follow the cut, and chunk data of 42 bytes whose last 15 do
+    fork test_mbist_cut_before_body_end({"POST /cut HTTP/1.1\015\nContent-Length: 035\015\n\015\n",
+                                         "imrugarvmmpfipxqdyjrwyjnlqgpnlgl /z", "GET /next HTTP/1.1\015\n\015\n"},
+                                        4, 43, "/cut", "/zGET", "/next", "body"); join
+    fork test_mbist_cut_before_body_end({"POST /ch HTTP/1.1\015\nTransfer-Encoding: chunked\015\n\015\n2a\015\n",
+                                         "qdyjrwyjnlqgpnlglimrugarvmm", "ab /zc HTTP/1.1", "\015\n0\015\n\015\n"},
+                                        5, 49, "/ch", "/zc", "/c", "chunk data"); join
   endtask
 
   // Start MBIST from MBIST_CONTROL after the first beat of a segment of lane 1 and send the
@@ -3610,6 +3618,61 @@ module hfc_tb;
       fail($sformatf("lane 1 took %0d beats before the end of the test", lane_beats_total[1]));
     reg_write(ADDR_MBIST_CONTROL, 32'h0);
     run_traffic("rest of a segment cut by MBIST", 20000);
+  endtask
+
+  // Start MBIST from MBIST_CONTROL after the fourth or fifth beat of a segment of lane 2, whose
+  // body or chunk data ends inside the segment's next beat, and send that beat and the rest after
+  // the test without in_sos. The rest is parsed from its first byte, so the body's or the data's
+  // last bytes open its request line and give its URI. Requests with that URI afterwards count it
+  // once more; a rest parsed from where the body or data ended would count another URI instead.
+  task automatic test_mbist_cut_before_body_end(input string text, input int beats, input int header_end,
+                                                input string head_uri, input string rest_uri,
+                                                input string later_uri, input string what);
+    logic [31:0] source;
+    logic [31:0] data;
+    int          waited;
+    int          polls;
+    note($sformatf("MBIST after %0d beats of a segment whose %s ends in its next beat", beats, what));
+    ready_percent = 100;
+    source = traffic.new_client(2, "");
+    clear_measurements();
+    queue_text(2, 38, source, text, 0, 16 * beats, 1'b1, 1'b1, header_end);
+    expect_fields(2, 38, 0, source, head_uri, "", "");
+    @(negedge clk);
+    traffic_on = 4'hF;
+    waited = 0;
+    while (lane_beats_total[2] < beats || verdicts_total[2] < 1) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 400)
+        fail($sformatf("%s cut by MBIST: lane 2 took %0d of %0d beats and gave %0d verdicts", what,
+                       lane_beats_total[2], beats, verdicts_total[2]));
+    end
+    wait_cycles(24);
+
+    // Offer the rest while the test runs, counted from cleared counters
+    reg_write(ADDR_MBIST_CONTROL, 32'h1);
+    while (in_ready[2] !== 1'b0)
+      @(posedge clk);
+    traffic.clear_model();
+    write_setting(ADDR_HALF_LIFE, 32'h2323);
+    source = traffic.new_client(2, "");
+    queue_cut_rest(2, 38, source, text, 16 * beats, rest_uri, "", "");
+    traffic.queue_request(traffic.plain_request(2, 38, source, rest_uri, "", ""));
+    traffic.queue_request(traffic.plain_request(2, 38, source, later_uri, "", ""));
+    polls = 0;
+    do begin
+      reg_read(ADDR_MBIST_STATUS, data);
+      polls += 1;
+      if (polls > 100)
+        fail($sformatf("MBIST with a %s open not done after %0d reads, status %08h", what, polls - 1, data));
+    end while (!data[31]);
+    if (data[19:0] !== 20'h0)
+      fail($sformatf("MBIST with a %s open: MBIST_STATUS %08h", what, data));
+    if (lane_beats_total[2] != beats)
+      fail($sformatf("lane 2 took %0d beats before the end of the test, expected %0d", lane_beats_total[2], beats));
+    reg_write(ADDR_MBIST_CONTROL, 32'h0);
+    run_traffic($sformatf("rest of a segment cut by MBIST before its %s ended", what), 20000);
   endtask
 
   // Shift 1 into MBIST_START from Run-Test/Idle, raise tck for Update-DR half a clk cycle before a
