@@ -21,8 +21,9 @@ HEIGHT_GRID = 2.16
 CONTEXT_CHANNEL = 20.0
 HALO = 2.0
 LANE_ASPECT = 1.5
-# Outline of the lane at the RTL freeze, at 52%, and the tolerance of the layout check
-LANE_DIE = (117.504, 177.12)
+# Outline of the lane (within the 21,000 um2 goal, and with the top within 99,800 um2), and the
+# tolerance of the layout check
+LANE_DIE = (117.936, 177.12)
 UTILIZATION_TOLERANCE = 0.05
 LANE_MARGIN_X = 0.864
 LANE_MARGIN_Y = 1.08
