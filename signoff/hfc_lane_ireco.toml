@@ -27,16 +27,16 @@ except = ["clkbuf_*"]
 reason = "flow/ir_eco.tcl moves clock tree buffers (clkbuf_*) under M5 strap pairs where a free place lies within reach, and no other cell"
 
 # ECO targets (doc/specification.rst, IR ECO): the worst drop per milliwatt of virus power at most two thirds
-# of the 0.0925 mV/mW before it, at most the 170 clock buffers without a strap pair and a tenth more moved, and
+# of the 0.1216 mV/mW before it, at most the 211 clock buffers without a strap pair and a tenth more moved, and
 # the rerouted nets recorded
 [[goal]]
 figure = "ir_drop_mv_per_mw"
 value = "ir_drop_mv / power_mw"
-max = 0.0616
+max = 0.0810
 
 [[goal]]
 figure = "cells_moved"
-max = 187
+max = 232
 
 [[goal]]
 figure = "nets_rerouted"
