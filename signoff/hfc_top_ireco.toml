@@ -32,11 +32,11 @@ keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
 reason = "flow/ir_eco.tcl adds only straps and vias at the top and leaves its clock tree as the flow built it; flow/eco_repair.tcl then adds delay cells (eco_hold_*) ahead of the lane pins that the lane's later clock leaves short of hold, and gives a faster flavour or size to a buffer whose wire the new straps load past the slew limit"
 
 # ECO targets (doc/specification.rst, IR ECO): the worst drop per milliwatt of virus power no more than the
-# 0.04794 mV/mW before it, no cell moved, and the added and resized cells and rerouted nets recorded
+# 0.04703 mV/mW before it, no cell moved, and the added and resized cells and rerouted nets recorded
 [[goal]]
 figure = "ir_drop_mv_per_mw"
 value = "ir_drop_mv / power_mw"
-max = 0.04794
+max = 0.04703
 
 [[goal]]
 figure = "cells_moved"
