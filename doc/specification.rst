@@ -1783,7 +1783,7 @@ lowest lane's share as small_chunk_upload_line_share, 0.8663 with seed 707
 gave 0.8437 to 0.8947 on the lowest lane (RTL of c86f040, at URI_BANKS = 4,
 and the same figures at 2 for seeds 1 to 8).
 
-.. list-table:: Lowest lane's share of its line rate (test=workload, commit 0e41cc0)
+.. list-table:: Lowest lane's share of its line rate (test=workload, seed 707, RTL of 8035c03)
    :header-rows: 1
    :widths: 70 30
 
@@ -1804,8 +1804,16 @@ and the same figures at 2 for seeds 1 to 8).
    * - 8, plain requests on eight flows after each one's chunked upload
      - 0.9995
 
-Phase 4 misses its bar, and ten draws of the run with other seeds gave 0.9856
-to 0.9924 in it. The loop counts a chunk's data only at the end of a segment,
+The figures are those of seed 707's vectors. Draws of the ingress run with
+seeds 1 to 48 (seed 44 writes no run) gave, on the lowest lane, 0.9929 to
+0.9978 in phase 2, below 0.995 in eight of the 47, 0.9824 to 0.9935 in phase
+4, and 0.9916 to 0.9985 in phase 5, below 0.995 in one; phases 1, 3 and 8
+held their bar in every draw (runs/27, RTL of 8035c03, at URI_BANKS = 4). The
+misses of phase 2 come from flows that miss the 16-entry line-end history (see
+Ingress and admission): with 32 entries the three lowest draws ran at 0.9975
+to 0.9978.
+
+Phase 4 misses its bar in every draw. The loop counts a chunk's data only at the end of a segment,
 so the beats of the upload that follow its end of headers or a chunk's size
 line in the same segment, and those of a segment that follows the upload's
 previous segment before the loop has finished it, are charged 1 + L, and the
@@ -1877,24 +1885,33 @@ random letters, digits and one dot gave 0.9719 to 0.9815 on the lowest lane,
 and ten with other seeds for this phase alone gave 0.9534 to 0.9802 (RTL of
 c059046, at URI_BANKS = 4 and 2 alike).
 
-.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, commit 0e41cc0)
+.. list-table:: Lowest lane's share of its line rate, phases 10 to 15 (test=workload, seed 707, RTL of 8035c03)
    :header-rows: 1
    :widths: 70 30
 
    * - Phase
      - Share
-   * - 10, POST flood, eight flows
+   * - 10, POST flood, eight flows, seed 707
      - 0.9320
-   * - 11, POST flood, 17 flows
+   * - 11, POST flood, 17 flows, seed 707
      - 0.8575
-   * - 12, POST flood, 32 flows
+   * - 12, POST flood, 32 flows, seed 707
      - 0.6892
    * - 13, shortest GETs with Content-* headers, seed 707
      - 0.9788
-   * - 14, GETs and POSTs with bodies at segment and beat edges
+   * - 14, GETs and POSTs with bodies at segment and beat edges, seed 707
      - 0.9747
-   * - 15, chunked POST flood
+   * - 15, chunked POST flood, seed 707
      - 0.6220
+
+Other draws of these loads run at other shares. The ingress run drawn with
+seeds 1 to 48 (seed 44 writes no run) gave on the lowest lane 0.9095 to 0.9379
+in phase 10, 0.8099 to 0.8545 in phase 11, 0.6662 to 0.6962 in phase 12,
+0.9610 to 0.9809 in phase 13, 0.9695 to 0.9789 in phase 14 and 0.6203 to
+0.6305 in phase 15 (runs/27, RTL of 8035c03, at URI_BANKS = 4). Seeds 1 to 8,
+23 and 39 gave the same figures in these phases at URI_BANKS = 2. A POST flood
+on eight flows as described above can therefore run at 0.9095 of line rate,
+below the 0.9320 of seed 707.
 
 Phases 10 and 13 are held by the admission, not by the loop, which was idle
 in about a sixth of the cycles of phase 10 (runs/20). The charge of a

@@ -71,10 +71,10 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Lane payload rate, 64-byte segments | at least 12.8 bytes/cycle | 12.801 (lowest lane) | test=workload |
-| Ingress loads at line rate (names like cont or tran; 17 and 32 flows with TE and Traceparent; flows after a POST; plain requests after uploads) | at least 0.995 of line rate | 0.9956 to 0.9996 | test=workload |
-| Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed); 0.9856 to 0.9924 over ten draws of the load (RTL of c059046) | goal on test=workload's figure |
-| POST floods among 8, 17 and 32 flows, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed) | goals on test=workload's figures |
-| Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed) | goal on test=workload's figure |
+| Ingress loads at line rate (names like cont or tran; 17 and 32 flows with TE and Traceparent; flows after a POST; plain requests after uploads), ingress phases 1, 2, 3, 5 and 8 of seed 707 | at least 0.995 of line rate | 0.9956 to 0.9996; over 47 draws of the loads, **0.9929** in phase 2 (missed in eight draws) and **0.9916** in phase 5 (missed in one) (runs/27) | test=workload |
+| Chunked upload among eight flows, line ends in its chunk data | at least 0.995 of line rate | **0.9910** (missed); 0.9824 to 0.9935 over 47 draws of the load (runs/27) | goal on test=workload's figure |
+| POST floods among 8, 17 and 32 flows, ingress phases 10 to 12 of seed 707, requests of 98 to 128 bytes | at least 0.995 of line rate | **0.9320, 0.8575, 0.6892** (missed); over 47 draws of the loads 0.9095 to 0.9379, 0.8099 to 0.8545 and 0.6662 to 0.6962 (runs/27) | goals on test=workload's figures |
+| Shortest GETs with Content-* headers, ingress phase 13 of seed 707, 125 to 166 bytes | at least 0.995 of line rate | **0.9788** (missed); 0.9610 to 0.9809 over 47 draws of the load (runs/27) | goal on test=workload's figure |
 | Header-only requests over 52 bytes on 17 and 32 flows, segments that open with LF or CR LF | no cycle refused beyond the segment gaps | **273** cycles (missed; test=segments on ee6a680, which added the CR LF load) | goal on test=segments' figure |
 | Upload of 1- to 15-byte chunks among plain requests, ingress phase 7 of seed 707, 64 to 224 bytes | none (a figure) | 0.8663; 0.8437 to 0.8947 over 32 draws of the load (RTL of c86f040) | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
@@ -189,7 +189,7 @@ one runs.
 
 - Main is not signed off. Five ingress loads run below 0.995 of line rate
   (signoff/pending). The chunked upload among eight flows, whose chunk data
-  hold line ends, runs at 0.9910, and at 0.9856 to 0.9924 over ten draws of
+  hold line ends, runs at 0.9910, and at 0.9824 to 0.9935 over 47 draws of
   the load. The beats behind the upload's end of headers or a chunk's size
   line are charged one cycle plus their line feeds before the parser, four or
   more cycles behind the port, can report the chunk data that follow. Reports
@@ -197,9 +197,11 @@ one runs.
   draw only to 0.9873 (runs/22). An ingress that reads the size lines itself
   (runs/patches/24_chunk_size_lines.diff) raised the lowest of eleven draws to
   0.9922, with five still below 0.995, and adds about 109 um2 to the ingress,
-  which puts the lane near 57.2% to 57.6% of its core (runs/24). The POST floods among 8, 17 and 32 flows run at 0.9320, 0.8575
-  and 0.6892, and the shortest GETs with Content-* headers of ingress phase 13
-  (seed 707) at 0.9788. The charge of a length-only end of headers is an
+  which puts the lane near 57.2% to 57.6% of its core (runs/24). The POST
+  floods among 8, 17 and 32 flows run at 0.9320, 0.8575 and 0.6892 with seed
+  707, and down to 0.9095, 0.8099 and 0.6662 over 47 draws of the loads, and
+  the shortest GETs with Content-* headers of ingress phase 13 at 0.9788 with
+  seed 707 and down to 0.9610 (runs/27). The charge of a length-only end of headers is an
   upper bound that U_max - U_0 leaves two cycles for, a flow that misses the
   history table with its flow bit set takes every mark, and lines that begin
   with cont set the length mark (runs/20).
@@ -215,9 +217,11 @@ one runs.
   A read of the flow's context word at the closed port
   (runs/patches/24_context_line_ends.diff) also brings it to 0 but laid the
   lane out at 57,107 cells and 58.2%, and after a continued one-beat segment
-  on the same context macro it still assumes the line ends (runs/24). Three of
-  32 redrawn ingress loads ran phase 2 at 0.9937 to 0.9950 for the same cause
-  (runs/23 and runs/24), and one ran phase 5 at 0.9916 for a cause not traced.
+  on the same context macro it still assumes the line ends (runs/24). Eight of
+  47 redrawn ingress loads ran phase 2, seventeen flows in turn, at 0.9929 to
+  0.9950, below its bar of 0.995, for the same cause: with a 32-entry history
+  the three lowest ran at 0.9975 to 0.9978 (runs/27). One ran phase 5 at
+  0.9916 for a cause not traced.
 - Flows share the token bucket, so several flows of requests longer than 52
   bytes whose segments each hold two ends are taken at the bucket's rate, a
   request per four cycles, even with every line end known (specification,
