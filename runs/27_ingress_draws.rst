@@ -133,8 +133,10 @@ against 0.9929, 0.9937 and 0.9939 in phase 2 with 16 entries. The misses of
 phase 2 therefore come from flows that miss the 16-entry history table,
 whose segments are taken as possibly opening with an end of headers. That is
 the cause of the open defect of segments that open with LF or CR LF. A table
-of 32 entries is not a mend: it was not synthesized, and a load of more than
-32 flows misses it again.
+of 32 entries is not a mend: a load of more than 32 flows misses it again,
+and ``make synth-lane`` on f7724c2 with that ingress gave 49,927 cells and
+10,701.8 um2, against 48,921 cells and 10,509.9 um2 without it (192 um2 more,
+which the lane's core does not hold under 57%).
 
 Documents
 ---------
