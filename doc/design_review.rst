@@ -285,8 +285,11 @@ without the backlog closure, where cases T2 to T7 exceed 14 cycles.
      - minor
      - The sweep after the test clears the contexts and the loop's flow, and
        the backlog returns to 0 as the parser drains. The flow continues at
-       sequence 0.
-     - +test=tap_mbist (start inside a 1,560-byte body)
+       sequence 0. The test's flush also clears where the loop's next pass
+       starts, so the rest of a segment whose body or chunk data ends in the
+       beat after the cut is parsed from its first byte.
+     - +test=tap_mbist (start inside a 1,560-byte body; a 35-byte body and
+       42 bytes of chunk data that end in the beat after the cut)
    * - T11
      - The chunked upload among eight flows cannot reach 0.995 of line rate
        with U_max 4.

@@ -55,7 +55,7 @@ constraints of the state that you place.
 Using the views
 ---------------
 
-Place the block from hfc_top.lef. It is 237.168 x 419.04 um, with its pins on
+Place the block from hfc_top.lef. It is 238.032 x 419.04 um, with its pins on
 the edges given under `Placement and bumps`_. The abstract blocks every layer
 from M1 to M9 over the whole block, so route chip signals around it. Its VDD
 and VSS pins are the M9 straps (1.5 um wide, a VDD and VSS pair on every 5 um)
@@ -189,14 +189,14 @@ MBIST_CONTROL register, which rst_n clears.
 Placement and bumps
 ===================
 
-The block is a rectangle of 237.168 x 419.04 um in its routed layout. Its pins
+The block is a rectangle of 238.032 x 419.04 um in its routed layout. Its pins
 are on three edges:
 
 * ingress (in_*, in_ready), clk and rst_n on the west edge, in the spine, from
-  y = 180.3 to 243.0 um, 718 pins on a 0.087 um pitch on M4 and M6 in turn,
-* verdicts (vd_*) on the east edge, in the spine, from y = 187.8 to 235.6 um,
+  y = 179.2 to 239.8 um, 718 pins on a 0.085 um pitch on M4 and M6 in turn,
+* verdicts (vd_*) on the east edge, in the spine, from y = 185.6 to 233.4 um,
   200 pins on a 0.24 um pitch on M4 and M6 in turn,
-* register port, TAP and scan on the south edge, from x = 80.5 to 158.8 um,
+* register port, TAP and scan on the south edge, from x = 79.9 to 158.2 um,
   164 pins on a 0.48 um pitch on M7.
 
 The block uses M1 to M7 for signals, and M8 and M9 carry its power grid only.
@@ -268,7 +268,7 @@ history to its ready flag behind the 400 ps budget.
 Placing the lane
 ================
 
-The lane is hardened once and placed four times. hfc_lane.lef is 117.504 x
+The lane is hardened once and placed four times. hfc_lane.lef is 117.936 x
 177.12 um, and all its signal pins are on its south edge, on M5. Place the
 lanes of the north row in R0 and those of the south row in MX, so that every
 lane's pins face the spine between the rows. The lanes of a row abut, with no

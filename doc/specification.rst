@@ -774,7 +774,8 @@ verdict. A flow not seen since reset also starts at REQ_START with sequence
 number 0. A beat without in_sos that finds no flow held in the parser is the
 rest of a segment cut by rst_n or by MBIST. It starts its own flow (its in_flow,
 with its in_src) at REQ_START with sequence number 0, as a beat with in_sos and
-in_new would.
+in_new would, and is parsed from its first byte, also where its first bytes end
+a body or chunk data of the cut request.
 
 Parsing rules
 ~~~~~~~~~~~~~
@@ -2110,7 +2111,7 @@ The synthesized cells and registers come from the full sign-off run of each
 level, and the routed figures from the layout check (scripts/check_layout.py)
 on the same final DEF files.
 
-.. list-table:: Routed layout
+.. list-table:: Routed layout (sign-off of f7724c2, runs/26)
    :header-rows: 1
 
    * - Level
@@ -2121,36 +2122,37 @@ on the same final DEF files.
      - Utilization
      - SLVT share
    * - hfc_lane
-     - 42,254
-     - 5,760
-     - 46,604 (2,757)
-     - 20,256
-     - 52.3%
-     - 18.2%
+     - 48,921
+     - 6,454
+     - 55,219 (2,757)
+     - 20,332
+     - 56.9%
+     - 32.3%
    * - hfc_top, URI_BANKS = 4
-     - 23,371
-     - 4,741
-     - 29,544 (2,076)
-     - 15,228
-     - 46.3%
-     - 15.0%
+     - 23,461
+     - 4,803
+     - 29,794 (2,024)
+     - 14,785
+     - 48.1%
+     - 17.1%
    * - 4 x lane and top
      -
      -
-     - 215,960
+     - 250,670
      -
      -
-     - 17.8%
+     - 30.5%
 
-The lane synthesizes to about 50% over its planned 28,000 cells, and it sets
-the chip's total of about 216,000 routed cells against the planned 130,000.
-Timing repair, the clock tree and the port buffers add about 10% to the lane's
-synthesized cells and about 26% to the top's. Both levels stay inside the limit
+The lane synthesizes to about 75% over its planned 28,000 cells, and it sets
+the chip's total of about 251,000 routed cells against the planned 130,000.
+Timing repair, the clock tree and the port buffers add about 13% to the lane's
+synthesized cells and about 27% to the top's. Both levels stay inside the limit
 of twice the estimate.
 SLVT cells stay within the 35% limit at each level and over the chip.
 
 Both levels lie within the layout check's tolerance of the 52% target, which
-is 5 points. The top's own core, which is the spine, holds 48.3%. The spine's
+is 5 points. The lane holds 56.9% of its core and the top's own core, which
+is the spine, 48.1%. The spine's
 height is set by an upright bank with its halos and the rows that carry the
 wires past the banks (see `Floorplan`_), not by the top's logic, which at 52%
 would fill about 58 um of the 62.64 um. A lower spine was tried and missed
@@ -2181,6 +2183,11 @@ below it, or the top's own cells and banks at 52% over the die's width, rounded
 up to the 2.16 um grid. The die is two lanes wide and two lanes plus the spine
 tall, with a margin of 1.08 um, which holds the pins.
 
+Where the lane's cells would ask for more, its outline is held at 117.936 x
+177.12 um (LANE_DIE in flow/floorplan.py), the widest on the 0.432 um grid
+with which the lane stays within its goal of 21,000 um2 and the top within
+99,800 um2 (runs/26).
+
 About 720 wires pass each bank along the spine: the east lanes' ingress, the
 requests and the verdicts. A bank leaves only M6 free above it, so these wires
 run through the row strips above and below the banks, on M2 and M4. With strips
@@ -2205,7 +2212,7 @@ the spine.
      - Routed layout
    * - Lane die
      - about 100 x 150 um (15,100 um2 of core)
-     - 117.504 x 177.12 um, with a core of 115.776 x 174.96 um
+     - 117.936 x 177.12 um, with a core of 116.208 x 174.96 um
    * - Spine
      - about 50 um
      - 62.64 um, set by an upright bank (42 um), its 2 um halos and two
@@ -2213,7 +2220,7 @@ the spine.
        and banks at 52% would need about 58 um.
    * - Die
      - about 200 x 355 um
-     - 237.168 x 419.04 um (99,383 um2, within the goal of 99,800 um2)
+     - 238.032 x 419.04 um (99,745 um2, within the goal of 99,800 um2)
    * - Channels
      - at most 12 um
      - 0 um between lanes. Back-to-back banks stand 0.236 um apart, and the
@@ -2362,7 +2369,7 @@ VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
 die, starting 25 um from its corner, with VDD where the column and row numbers
 add up to an even number. A bump is placed only where its whole 20 um pad lies
 over the core. That gives about 28 sites on the planned 200 x 355 um, and 5
-columns by 8 rows (20 VDD, 20 VSS) on the routed outline of 237.2 x 419.0 um.
+columns by 8 rows (20 VDD, 20 VSS) on the routed outline of 238.0 x 419.0 um.
 The bumps land on M9. The grid's sources are points on the M9 straps under each
 pad, three on each of the four straps of the bump's own net, which makes 240
 points for each rail.
