@@ -2519,10 +2519,10 @@ hold still misses or a pin is still over its slew limit after it.
 
 The ECO's targets are [[goal]] entries of the ECO configurations. They were
 derived from the runs before the ECO (make signoff-lane-ireco-before and
-signoff-top-ireco-before) on the layout of commit 40c98ba, with the virus
+signoff-top-ireco-before) on the layout of commit f7724c2, with the virus
 run's power window of full traffic on every lane: the lane's worst point of
-3.875 mV at 41.90 mW of virus power, and the top's 9.323 mV at 194.47 mW. The
-ECO script (make lane-eco) found 170 of the lane's clock buffers under no
+5.116 mV at 42.07 mW of virus power, and the top's 9.188 mV at 195.37 mW. The
+ECO script (make lane-eco) found 211 of the lane's clock buffers under no
 strap pair on that layout.
 
 .. list-table:: IR ECO targets
@@ -2533,19 +2533,19 @@ strap pair on that layout.
      - Target
      - Reason
    * - hfc_lane
-     - worst drop per milliwatt of virus power at most 0.0616 mV/mW
-     - two thirds of the 0.0925 mV/mW before the ECO. The lane's hot spots
+     - worst drop per milliwatt of virus power at most 0.0810 mV/mW
+     - two thirds of the 0.1216 mV/mW before the ECO. The lane's hot spots
        are row ends beside the SRAMs' halos and clock buffers over the
        parser, which the new straps reach directly.
    * - hfc_top
-     - worst drop per milliwatt of virus power at most 0.04794 mV/mW
+     - worst drop per milliwatt of virus power at most 0.04703 mV/mW
      - the figure before the ECO. The top's worst point is the middle of a
        lane's M6 pin strap, and its drop lies mostly in the M8 and M9 mesh
        between the bumps, whose straps leave no room for more, so the ECO
        can only keep it from rising.
    * - hfc_lane
-     - cells moved at most 187
-     - the 170 clock buffers that have no strap pair over them before the
+     - cells moved at most 232
+     - the 211 clock buffers that have no strap pair over them before the
        ECO, and a tenth more
    * - hfc_top
      - no cell moved, and the added hold cells recorded
