@@ -2568,48 +2568,50 @@ with every change of its netlist, while the grid's resistance does not.
      - VSS drop
      - Share at virus power
    * - hfc_lane, sustained workload
-     - 40.84 mW
-     - 0.58% (3.62 mV)
-     - 0.61% (3.86 mV)
+     - 41.03 mW
+     - 0.80% (5.02 mV)
+     - 0.72% (4.54 mV)
      - 0.8%
    * - hfc_lane, virus, before the ECO
-     - 41.90 mW
-     - 0.59% (3.69 mV)
-     - 0.62% (3.88 mV)
+     - 42.07 mW
+     - 0.81% (5.12 mV), over
+     - 0.73% (4.63 mV)
      - 0.8%
    * - hfc_lane, virus, after the ECO
-     - 41.92 mW
-     - 0.34% (2.14 mV)
-     - 0.33% (2.09 mV)
+     - 42.10 mW
+     - 0.23% (1.47 mV)
+     - 0.23% (1.45 mV)
      - 0.8%
    * - hfc_top, sustained workload
-     - 183.0 mW
-     - 1.44% (9.05 mV)
-     - 1.37% (8.62 mV)
+     - 183.9 mW
+     - 1.42% (8.92 mV)
+     - 1.40% (8.83 mV)
      - 1.6%
    * - hfc_top, virus, before the ECO
-     - 194.5 mW
-     - 1.48% (9.32 mV)
-     - 1.41% (8.89 mV)
+     - 195.4 mW
+     - 1.46% (9.19 mV)
+     - 1.44% (9.10 mV)
      - 1.6%
    * - hfc_top, virus, after the ECO
-     - 194.6 mW
-     - 1.44% (9.07 mV)
-     - 1.30% (8.21 mV)
+     - 195.5 mW
+     - 1.42% (8.97 mV)
+     - 1.33% (8.36 mV)
      - 1.6%
 
-These figures come from the sign-off runs of commit 0e41cc0 (runs/22), whose
-power windows hold full traffic on every lane. The ECO takes the lane's worst
-drop per milliwatt from 0.0925 to 0.0511 mV/mW, against its target of 0.0616,
-and the top's from 0.04794 to 0.0466 mV/mW, against 0.04794. It moved 154 of
-the lane's 170 clock buffers without a strap pair; the other sixteen had no
-free place within reach. At the top it moved and added no cell, and gave three
-buffers a faster flavour or size for slew. At the virus load the worst drops
-of the two levels after the ECO add to 1.78% (VDD in both), within the 2.4%
-that they share. The lane's worst point before the ECO is a clock buffer over
-the parser, at (56.9, 129.6) um on VSS, and after it another at (89.7, 129.3)
-um on VDD. The top's worst point stays at the middle of u_lane2's VDD pin
-straps, at (59.9, 103.9) um.
+These figures come from the sign-off runs of commit f7724c2 and, after the
+ECO, of acd6915 (runs/26), whose power windows hold full traffic on every
+lane. Before the ECO the lane's VDD drop at virus power is 0.812%, over its
+0.8%, and 0.797% at the sustained workload. The worst point of both is a
+clock buffer by the row ends beside the upper client-counter SRAM, at (97.7,
+133.1) um, where the ECO adds a strap pair. The ECO takes the lane's worst
+drop per milliwatt from 0.1216 to 0.0350 mV/mW, against its target of 0.0810,
+and the top's from 0.04703 to 0.0459 mV/mW, against 0.04703. It moved 206 of
+the lane's 211 clock buffers without a strap pair; the other five had no free
+place within reach. At the top it moved, added and resized no cell. At the virus load
+the worst drops of the two levels after the ECO add to 1.66% (VDD in both),
+within the 2.4% that they share. After the ECO the lane's worst point is a
+cell at (74.3, 102.3) um on VDD. The top's worst point stays at the middle of
+u_lane2's VDD pin straps, at (60.1, 103.9) um.
 
 Release 1.2 was judged against the targets of commit 8f38790, and its
 figures (0.0509 mV/mW and 172 cells moved in the lane, 0.0465 mV/mW and no

@@ -107,3 +107,17 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,0e41cc0,hfc_top,sign-off,25.30,0,15.57,,0,99383,29848,SIGNOFF OPEN (goals; levels)
 22,0e41cc0,hfc_top_ireco,sign-off,25.02,0,7.61,,0,99383,29848,SIGNOFF OPEN (goals; levels); 0.0466 mV/mW; no cell moved or added; 3 resized
 24,c86f040 with 24_context_line_ends.diff,hfc_lane,final (make lane; slack after the clock tree),-2.9,,12.0,,0,20812,57107,context read at the closed port (runs/patches/24_context_line_ends.diff); 58.2% of the core and 34.7% SLVT; check-layout fails utilization; not signed off
+26,fd0d1ef,hfc_lane,final (make lane),,,,,,20812,55281,"the layout of runs/22 again: 56.9% of the core, 7,231.7 um2 of cells"
+26,8035c03,hfc_lane,final (make lane),,,,,,20812,55171,"57.0% of the core (7,253.0 um2 of cells), over the layout check's 57%; SLVT 30.5%"
+26,8035c03 with 26_flush_clears_start.diff,hfc_lane,final (make lane),,,,,,20812,55446,"57.3% of the core, SLVT 34.2%; not kept"
+26,8035c03 with 26_flush_own_reset.diff,hfc_lane,final (make lane),,,,,,20812,58497,"58.1% of the core, SLVT 33.8%; not kept"
+26,f7724c2,hfc_lane,detailed route,16.29,0,9.52,,0,20889,55219,"outline 117.936 x 177.12 um; 56.9% of the core; SLVT 32.3%; slack from the sign-off"
+26,f7724c2,hfc_top,detailed route,21.14,0,11.97,,0,99745,29794,"48.1% of the spine; chip SLVT 30.5%; slack from the sign-off"
+26,f7724c2,hfc_lane,sign-off,16.29,0,9.52,,0,20889,55219,SIGNOFF OPEN (goals)
+26,f7724c2,hfc_lane_virus,sign-off,,,,,,20889,55219,"SIGNOFF FAIL (ir: VDD 0.812% against 0.8% before the IR ECO); power, ir and lvs only (make signoff-lane-virus and signoff-lane-ireco-before)"
+26,f7724c2,hfc_lane_ireco,sign-off,15.03,0,8.85,,0,20889,55219,"SIGNOFF FAIL (goals: 206 cells moved against 187, the target of the layout of 40c98ba); 0.0350 mV/mW"
+26,f7724c2,hfc_top,sign-off,21.14,0,11.97,,0,99745,29794,SIGNOFF OPEN (goals; levels)
+26,f7724c2,hfc_top_ireco,sign-off,,,,,,99745,29794,"stopped after its gatesim check to free the cores for the run on acd6915, which supersedes it"
+26,acd6915,hfc_lane_ireco,sign-off,,,,,,20889,55219,"-j 4 beside three other sign-off runs: rtl check reported 354 of 6474 registers (u_aligner.entry) as differing; stopped during its mutants"
+26,acd6915,hfc_lane_ireco,sign-off,15.03,0,8.85,,0,20889,55219,SIGNOFF OPEN (goals); 0.0350 mV/mW; 206 cells moved
+26,acd6915,hfc_top_ireco,sign-off,19.25,0,11.88,,0,99745,29794,"SIGNOFF FAIL (levels: read the lane's failed ECO report at its start; goals open); 0.0459 mV/mW; no cell moved, added or resized"

@@ -33,26 +33,35 @@ and the token bucket keeps a refill that meets a spend. Segments that open
 with LF or CR LF on flows missing from the history table can still close the
 port for a cycle, and the chunked upload stays below its bar. Mends of both
 were built and measured on c86f040 (runs/24), but none fits the lane's cells,
-die area and 57% of its core, so main's RTL is still that of c86f040. The bench
-asserts rst_n in each cycle of a request's flight (test=resets) and sets the
-bytes at and above in_bytes to LF (test=segments). These cases fail on a lost
+die area and 57% of its core. The bench asserts rst_n in each cycle of a
+request's flight (test=resets) and sets the bytes at and above in_bytes to LF
+(test=segments). These cases fail on a lost
 reset of the client counter's read stage and on a line-start summary that
 takes byte in_bytes as valid, two faults that no other run shows (runs/25).
+A memory test now leaves the parser's loop state as rst_n does, so the rest of
+a segment that it cuts is parsed from its first byte, also where the cut
+request's body or chunk data ends in the beat after the cut (runs/26). The
+lane's outline is one 0.432 um step wider than before, 117.936 x 177.12 um,
+which holds the lane under 57% of its core with that change.
 
-The sign-off of commit 0e41cc0 (layout of the RTL of 40c98ba, runs/22) gave
-**SIGNOFF OPEN** for all four configurations: every check passed except the
-goals, which are open as listed, and at the top the levels check, which finds
-the lane open. It ran as `make signoff` on 2255030, whose layout, check-layout,
-simulation checks, hand-off check and lane virus runs stand, and then as the
-four configurations' runs (make signoff-lane, signoff-lane-ireco, signoff-top,
-signoff-top-ireco) and the remaining steps on 0e41cc0, which adds one
-testbench case. Main is not signed off: the goals of
-seven loads stand in signoff/pending, five ingress loads below 0.995 of line
-rate, segments that open with LF or CR LF on 17 and 32 flows, and latency phase 17 at
-15 cycles. Since then only the testbench (a load of segments that open with
-CR LF, ee6a680, and the two cases of runs/25, b444407) and documents have
-changed, so the RTL and the layout are those that were signed
-off. The table gives main's figures from those runs
+`make signoff NUM_CORES=8 TIMING_JOBS=4` on commit f7724c2 (runs/26) laid out
+both levels and gave **SIGNOFF OPEN** for hfc_lane (goals) and hfc_top (goals,
+and the levels check, which finds the lane open). Its layout, check-layout,
+simulation checks, hand-off checks, flat timing, idle power and the top's
+virus runs passed. The lane's virus runs before the IR ECO failed the drop
+budget, 0.812% of VDD against 0.8%, at a clock buffer by the row ends beside
+the upper client-counter SRAM, where the ECO adds a strap pair; after the ECO
+the lane drops 0.234%. The lane's ECO configuration was judged there against
+IR ECO targets derived from the layout of 40c98ba and failed its goal of cells
+moved (206 against 187); the top's was stopped. acd6915 derives the targets from this
+layout's runs before the ECO, as the specification's rule says, and the two
+ECO configurations ran again on it. hfc_lane_ireco gave **SIGNOFF OPEN**
+(goals). hfc_top_ireco gave SIGNOFF FAIL in its levels check alone: it read
+the lane's ECO report when it started, before the lane's run on acd6915 had
+replaced the failed one, and every other check passed, with its goals open
+as the top's. Main is not signed off: the goals of seven loads stand in signoff/pending, five ingress loads below 0.995
+of line rate, segments that open with LF or CR LF on 17 and 32 flows, and
+latency phase 17 at 15 cycles. The table gives main's figures from these runs
 unless another run is named.
 
 Release 1.2 replaces the ingress hold of release 1.1 by an admission on the
@@ -63,7 +72,8 @@ the placed lane under 57% of its core.
 
 ## Targets and results
 
-Figures from the sign-off runs of commit 0e41cc0 (runs/22), unless another
+Figures from the sign-off runs of commit f7724c2 and, for the IR ECO
+configurations, acd6915 (runs/26), unless another
 run is named. Figures that rest on the SRAMs' typical-only
 views (power, drop, and slack on paths through a macro) are estimates.
 Request lengths of the loads are given in the specification (Ingress loads).
@@ -79,35 +89,35 @@ Request lengths of the loads are given in the specification (Ingress loads).
 | Upload of 1- to 15-byte chunks among plain requests, ingress phase 7 of seed 707, 64 to 224 bytes | none (a figure) | 0.8663; 0.8437 to 0.8947 over 32 draws of the load (RTL of c86f040) | test=workload |
 | Verdict rate in saturation | at most 4.0 cycles/verdict | 4.000 (highest lane) | test=virus and test=hot_uri |
 | Verdict latency, no bank contention | at most 14 cycles | **15** in latency phase 17 (missed), 14 or less in the other 20 phases | test=latency |
-| Setup at SS, every mode | slack at least 0 | +18.1 ps lane, +25.3 ps top | hfc_lane, hfc_top runs |
-| Hold at FF, every mode | slack at least 0 | +10.3 ps lane, +15.6 ps top | hfc_lane, hfc_top runs |
-| The same after the IR ECO | slack at least 0 | setup +16.0 ps and hold +7.8 ps lane, setup +25.0 ps and hold +7.6 ps top | hfc_lane_ireco, hfc_top_ireco runs |
-| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +6.86 ps, hold +10.33 ps; after the ECO setup +6.29 ps, hold +7.81 ps | make flat-timing, make flat-timing-eco |
-| Skew through the hierarchy | at most 100 ps | 27.29 ps (39.26 ps after the ECO) | make flat-timing |
-| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO 0.615% lane, 1.480% top; after 0.340% lane, 1.440% top | IR ECO runs |
-| IR ECO targets | lane 0.0616 mV/mW and 187 cells moved, top 0.04794 mV/mW | lane 0.0511 mV/mW with 154 cells moved, top 0.0466 mV/mW with no cell moved or added and 3 resized | goals of the IR ECO runs |
-| Static IR drop at sustained workload (estimate) | as above | 0.612% lane, 1.436% top | hfc_lane, hfc_top runs |
-| Idle standard-cell power | at most 15% of the sustained workload's | 10.17% (8.185 mW, SS) | make idle-power |
-| SLVT share | at most 35% of cells | 31.0% lane, 15.4% top, 29.1% chip | make check-layout |
-| Utilization | 52% (47% to 57%) | 56.9% lane, 48.3% top | make check-layout |
-| Die area | at most 21,000 um2 lane, 99,800 um2 top | 20,812 lane, 99,383 top | goals |
+| Setup at SS, every mode | slack at least 0 | +16.3 ps lane, +21.1 ps top | hfc_lane, hfc_top runs |
+| Hold at FF, every mode | slack at least 0 | +9.5 ps lane, +12.0 ps top | hfc_lane, hfc_top runs |
+| The same after the IR ECO | slack at least 0 | setup +15.0 ps and hold +8.9 ps lane, setup +19.2 ps and hold +11.9 ps top | hfc_lane_ireco, hfc_top_ireco runs |
+| Flat timing of the top and four lanes, every mode | setup and hold met at SS and FF | setup +6.06 ps, hold +6.42 ps; after the ECO setup +5.74 ps, hold +7.27 ps | make flat-timing, make flat-timing-eco |
+| Skew through the hierarchy | at most 100 ps | 28.30 ps (27.34 ps after the ECO) | make flat-timing |
+| Static IR drop at virus power (estimate) | 0.8% lane, 1.6% top (3% at 1.25 times) | before the ECO **0.812%** lane (missed), 1.458% top; after 0.234% lane, 1.425% top | IR ECO runs |
+| IR ECO targets | lane 0.0810 mV/mW and 232 cells moved, top 0.04703 mV/mW (acd6915) | lane 0.0350 mV/mW with 206 cells moved, top 0.0459 mV/mW with no cell moved, added or resized | goals of the IR ECO runs |
+| Static IR drop at sustained workload (estimate) | as above | 0.797% lane, 1.416% top | hfc_lane, hfc_top runs |
+| Idle standard-cell power | at most 15% of the sustained workload's | 10.95% (8.903 mW, SS) | make idle-power |
+| SLVT share | at most 35% of cells | 32.3% lane, 17.1% top, 30.5% chip | make check-layout |
+| Utilization | 52% (47% to 57%) | 56.9% lane, 48.1% top | make check-layout |
+| Die area | at most 21,000 um2 lane, 99,800 um2 top | 20,889 lane, 99,745 top | goals |
 | Plain channels between lanes | at most 12 um | 2.24 um (lanes abut) | make check-layout |
 | Scan chains | 8 a lane and 8 at the top, about 1,100 flops at most | 40 chains, longest 807; every scan flop shifts | make scan-shift |
 | Control outputs after reset | never unknown | none unknown in 2,000 cycles, RTL and final netlists | make fourstate fourstate-final |
 | MBIST of 20 macros and the TAP on the final netlists | pass | pass at both levels | gatesim check |
 | MBIST report of a planted stuck bit in every context SRAM | names exactly those eight macros | as required | test=regs with +sram128_fault |
 | Planted memory fault | fails the MBIST run | caught at both levels | faults check |
-| Coverage, lines and branches | at least 90% | 99.75% and 99.54% lane, 99.66% and 99.49% top | coverage check |
-| Mutants caught, all and control | 85% and 70% | 90.0% and 75% lane, 90.0% and 70% top | mutants check |
+| Coverage, lines and branches | at least 90% | 99.75% and 99.53% lane, 99.66% and 99.49% top | coverage check |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 75% lane, 86.7% and 70% top | mutants check |
 | DRC, router violations, LVS | none | 0 and 0 at both levels, LVS passes | drc, routing, lvs checks |
-| Size | about 130,000 cells placed | about 251,000 (4 x 55,281 + 29,848) | placement check |
+| Size | about 130,000 cells placed | about 251,000 (4 x 55,219 + 29,794) | placement check |
 
 ## Layout
 
 | Level | Die (um) | Cells placed | Macros |
 |---|---|---|---|
-| hfc_lane | 117.504 x 177.12 | 55,281 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
-| hfc_top | 237.168 x 419.04 | 29,848 | 4 lanes, 4 x fakeram_256x64 |
+| hfc_lane | 117.936 x 177.12 | 55,219 | 2 x fakeram_256x128, 2 x fakeram_256x64 |
+| hfc_top | 238.032 x 419.04 | 29,794 | 4 lanes, 4 x fakeram_256x64 |
 
 The lanes stand in a 2 x 2 array around a horizontal spine that holds the four
 URI banks. Ingress enters at the west end of the spine, verdicts leave at the
@@ -229,14 +239,24 @@ one runs.
 - Latency phase 17, a case of the fourth design review (V2), takes 15 cycles
   against 14: a body that ends in a continued segment's first beat stops that
   beat's pass uncharged (signoff/pending).
-- The lane fills 56.9% of its core against 57%. A cap after the sum in the
-  token bucket laid it out at 57.2 to 57.7% (runs/22).
-- Mutant survivors that no test reaches (runs/22). In the lane's draw, five
-  change no verdict by reading of the RTL (7, 21, 100, 107, and 108, the
-  enable of prior_valid). The MBIST fail bit 0 inverted (4) toggles an even
-  number of times in a clean March. Two are charge and write-back changes (96,
-  97). In the top's draw there are three (8, 12, 22) and six control
-  survivors (90, 93, 98, 105, 109, 110), which no test was written for. The
+- The lane fills 56.9% of its core against 57%, on the widest outline that
+  the lane's and the top's area goals allow. A cap after the sum in the token
+  bucket laid it out at 57.2 to 57.7% (runs/22), and the flush of the loop
+  state at 57.0% on the outline before (runs/26).
+- Before the IR ECO the lane drops 0.812% of VDD at virus power, against its
+  budget of 0.8%, at a clock buffer by the row ends beside the upper
+  client-counter SRAM, and 0.797% at the sustained workload (runs/26). The
+  ECO's strap pair by those row ends takes the virus drop to 0.234%, and the
+  hand-off's production views are those after the ECO.
+- Mutant survivors that no test reaches (runs/22, runs/26). In the lane's
+  draw, five change no verdict by reading of the RTL (7, 21, 100, 107, and
+  108, the enable of prior_valid). The MBIST fail bit 0 inverted (4) toggles
+  an even number of times in a clean March. Two are charge and write-back
+  changes (96, 97). In the top's draw there are four (0, 8, 12, 22) and six
+  control survivors (90, 93, 98, 105, 109, 110), which no test was written
+  for. Survivor 0, bit 1 of the constant in the ingress's in_bytes >= 4 - m
+  for a name that resumes in the next beat (rtl/hfc_ingress.sv:836), is new
+  in the draw of f7724c2, whose top caught 26 of 30. The
   tool's proofs did not decide them, and the top's control draw is exactly at
   its bar of 14 of 20. Lost resets of other one-cycle valid bits, and other
   compares of a byte position with in_bytes, were not searched for beyond the
@@ -248,16 +268,19 @@ one runs.
 - The test of rst_n within a TAP status handshake is missing: a capture in the
   first tck cycles after a short rst_n can mix the word from before the reset
   with the reset word.
-- The bench runs took 56 s in all in the lane's sign-off run of runs/22, against
-  the sign-off tool's guidance of 40 s, which makes gatesim and mutants slow.
+- The bench runs took 52 s in all in the lane's sign-off run and 59 s in the
+  top's (runs/26), against the sign-off tool's guidance of 40 s, which makes
+  gatesim and mutants slow.
 - The design places at about 251,000 cells against the requirement's estimate
   of 130,000. Nothing was padded or cut.
 - URI_BANKS accepts 2 and 4. At 8 the banks would need a wrapper for
   fakeram7_128x64, which is not built.
 - The top's control draw is at its bar, 14 of 20 with one survivor proved
-  equivalent (runs/22). A proof that runs out of time on a loaded machine
+  equivalent (runs/22, and again in runs/26). A proof that runs out of time on a loaded machine
   counts its mutant as a survivor, which would fail the check. Both top
   configurations give the tools twice their time (patience = 2).
-- CI (`.ci/run` on a clone of b444407, CI=true, empty HOME) passed all 10
-  of its steps in about 21 minutes, the bench, coverage and the top's mutants
-  among them (27 of 30, and 14 of 20 in control logic; runs/25).
+- CI (`.ci/run` on a clone of 74f6818, CI=true, empty HOME) passed all 10
+  of its steps in about 44 minutes, beside the sign-off runs of runs/26 on the
+  same cores, the bench, coverage and the top's mutants among them (26 of 30,
+  and 14 of 20 in control logic). The commits after 74f6818 change only
+  documents, run records and the recorded sign-off figures.
