@@ -244,8 +244,11 @@ output folder, beside the end of the make run:
 
 build/signoff/hfc_lane_ireco was linked to the lane's run on acd6915 at
 06:25, and that run's report (OPEN) was written at 06:55, but the top's run
-had taken the lane's verdict at its start. The top's ECO configuration is
-therefore not signed off by these runs.
+had taken the lane's verdict at its start. The top's ECO configuration ran
+once more on acd6915 (signoff run signoff/hfc_top_ireco.toml -j 12, its own
+output folder, 07:17 onwards, alone on the machine), with the lane's run on
+acd6915 in build/signoff: SIGNOFF OPEN (goals; levels), with the same figures
+(runs/reports/26_signoff_top-ireco.txt).
 
 Report excerpts: runs/reports/26_signoff_*.txt.
 

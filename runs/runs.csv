@@ -121,3 +121,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 26,acd6915,hfc_lane_ireco,sign-off,,,,,,20889,55219,"-j 4 beside three other sign-off runs: rtl check reported 354 of 6474 registers (u_aligner.entry) as differing; stopped during its mutants"
 26,acd6915,hfc_lane_ireco,sign-off,15.03,0,8.85,,0,20889,55219,SIGNOFF OPEN (goals); 0.0350 mV/mW; 206 cells moved
 26,acd6915,hfc_top_ireco,sign-off,19.25,0,11.88,,0,99745,29794,"SIGNOFF FAIL (levels: read the lane's failed ECO report at its start; goals open); 0.0459 mV/mW; no cell moved, added or resized"
+26,acd6915,hfc_top_ireco,sign-off,19.25,0,11.88,,0,99745,29794,"SIGNOFF OPEN (goals; levels), run again with the lane's ECO run on acd6915 in build/signoff (-j 12); 0.0459 mV/mW; no cell moved, added or resized"

@@ -56,10 +56,9 @@ IR ECO targets derived from the layout of 40c98ba and failed its goal of cells
 moved (206 against 187); the top's was stopped. acd6915 derives the targets from this
 layout's runs before the ECO, as the specification's rule says, and the two
 ECO configurations ran again on it. hfc_lane_ireco gave **SIGNOFF OPEN**
-(goals). hfc_top_ireco gave SIGNOFF FAIL in its levels check alone: it read
-the lane's ECO report when it started, before the lane's run on acd6915 had
-replaced the failed one, and every other check passed, with its goals open
-as the top's. Main is not signed off: the goals of seven loads stand in signoff/pending, five ingress loads below 0.995
+(goals). hfc_top_ireco gave **SIGNOFF OPEN (goals; levels)** in a run that read the
+lane's ECO run on acd6915; an earlier run of it, which had read the lane's
+failed ECO report, failed its levels check alone. Main is not signed off: the goals of seven loads stand in signoff/pending, five ingress loads below 0.995
 of line rate, segments that open with LF or CR LF on 17 and 32 flows, and
 latency phase 17 at 15 cycles. The table gives main's figures from these runs
 unless another run is named.
